@@ -1,0 +1,438 @@
+Caramel-RX interface specification
+==================================
+
+Caramel-RX receives eight serial-LVDS ADC lanes and the ADC frame lane through
+the receiver macro, and sends eight channels of complex baseband samples,
+resampled onto the probe's frame clock, on a 24-bit bus. This note gives what
+is seen at every port and register, and the arithmetic of the datapath exactly
+enough to build a bit-accurate model from. Sizes, floorplan and clocking are in
+the plan (Caramel-RX plan).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - side
+     - function
+   * - ``adc_d_p[7:0]``, ``adc_d_n[7:0]``
+     - inout
+     - south
+     - data lanes 0 to 7 (channel k on lane k), to the receiver macro
+   * - ``adc_fco_p``, ``adc_fco_n``
+     - inout
+     - south
+     - ADC frame lane, to the receiver macro
+   * - ``adc_dco_p``, ``adc_dco_n``
+     - inout
+     - south
+     - ADC data clock, 120 MHz; carries ``core_clk``
+   * - ``rx_avdd``, ``rx_avss``
+     - inout
+     - south
+     - receiver analog supply, to the macro alone
+   * - ``out_data[23:0]``
+     - out
+     - east
+     - output bus; ``out_data[3:0]`` carry the scan outputs while ``test_mode`` is high
+   * - ``out_strobe``
+     - out
+     - east
+     - high during the first word of each output frame
+   * - ``out_clk``
+     - out
+     - east
+     - forwarded bus clock, ``core_clk`` divided by 2
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - west
+     - SPI mode 0 register port
+   * - ``spi_miso``
+     - out
+     - west
+     - SPI read data
+   * - ``frame_clk``
+     - in
+     - west
+     - probe frame clock, 1.25 MHz nominal, asynchronous
+   * - ``rst_n``
+     - in
+     - west
+     - chip reset, active low, asynchronous assertion
+   * - ``pll_lock``
+     - out
+     - west
+     - frame-clock loop locked
+   * - ``test_mode``, ``scan_en``, ``scan_clk``
+     - in
+     - west
+     - scan controls; ``test_mode`` is low in functional use
+   * - ``scan_in[3:0]``
+     - in
+     - west
+     - scan chain inputs
+
+ADC input
+---------
+
+Each lane carries 12-bit two's complement samples, MSB first, at 480 Mb/s,
+four bits per ``core_clk`` cycle. The frame lane is high for the first six bits
+of every word (bit 11 to bit 6) and low for the last six. The receiver macro
+samples every lane at four phases per bit and presents, on each rising edge of
+``CLK_OUT``, the 16 samples of each lane taken during the cycle before:
+
+``RX_DATA[16*L + 4*s + p]`` is lane ``L`` (0 to 7 data, 8 frame), bit slot
+``s`` (0 earliest), phase ``p`` (0 earliest), taken at
+``(4*s + p + 0.5) * T/16`` after the start of the cycle (``T`` = 8.33 ns).
+
+Per-lane tracking (``lane_rx``) picks one phase per lane and emits four bits a
+cycle, three or five when the chosen phase wraps across a slot boundary, so
+that no bit is lost or repeated while a lane drifts. ``word_align`` finds the
+word boundary on the frame lane and cuts all eight data lanes at that boundary,
+so that lane skews of up to 0.4 of a bit period in either direction against
+the frame lane give the correct words. Lane tracking is described in the plan
+(Caramel-RX plan, section Lane receiver).
+
+Reference timeline
+------------------
+
+All datapath timing below counts core cycles ``t`` from the chip reset. Edge
+``t`` is the rising ``core_clk`` edge that starts cycle ``t``, and a register's
+value in cycle ``t`` is the one it took at edge ``t``. Cycle 0 follows the
+second rising edge after ``rst_n`` rises (two synchroniser stages); registers
+still hold their reset values in it and first change at edge 1. ``t`` is not
+restarted by the soft reset.
+
+* Slot ``t mod 3``: slot 0 writes the new sample of every channel into its
+  skew buffer, slot 1 reads the delayed sample, slot 2 serves SPI access to
+  the SRAMs.
+* Sample instant ``n = floor(t / 3)``. Each channel takes one 12-bit sample
+  ``x[n]`` per instant. The aligned ADC sample ``m`` of a channel is written
+  at instant ``n = m + L``, where the offset ``L`` is fixed from word
+  alignment until the next reset or loss of frame alignment, and is the same
+  for all channels.
+* Decimation period ``floor(t / 24)``. Decimated sample ``k`` of a stream
+  covers instants ``8k`` to ``8k + 7`` and is visible to the resampler from
+  cycle ``t = 24(k + 2)`` on.
+* ``s(t) = (t mod 24) + 1`` is the position of cycle ``t`` in the decimation
+  period as seen by the resampler (1 to 24).
+
+Datapath arithmetic
+-------------------
+
+All shifts ``>>>`` are arithmetic (floor). ``sat_w(v)`` clamps ``v`` to the
+range of a ``w``-bit two's complement number.
+
+Skew buffer
+   ``skew_buf`` of channel ``c`` writes ``x[n]`` at address ``A(n)``
+   (``A`` advances by one per enabled instant, modulo 512) and reads address
+   ``A(n) - d`` in slot 1, so that ``y[n] = x[n - d]`` with ``d`` the
+   channel's delay. The stored word is ``x`` sign-extended to 16 bits; the
+   datapath reads bits 11 to 0. ``y[n]`` is zero until the channel has written
+   ``d + 1`` samples since the last chip or soft reset, the last change of its
+   delay or the last time it was enabled (the count saturates at 481). While a
+   channel is disabled, ``y[n]`` is zero and nothing is written. The delay
+   register is sampled at every slot 0: a delay written in the cycle of a slot
+   0 takes effect at the next one.
+
+NCO
+   One phase per instant, common to all channels:
+   ``phi[n] = (M * theta(3n)) mod 2**32``, where ``theta(t)`` is the DPLL phase
+   in cycle ``t`` and ``M`` is ``NCO_MULT`` (carrier = ``M`` x frame clock,
+   5 MHz for ``M`` = 4). With ``p = phi[31:22]``:
+
+   ``SIN(p) = round(8191 * sin(2*pi*(p + 0.5) / 1024))`` and
+   ``COS(p) = SIN((p + 256) mod 1024)``, 14-bit signed. Rounding is to the
+   nearest integer (no value lies on a half).
+
+Mixer
+   ``uI[n] = (x*COS(p) + 1024) >>> 11`` and ``uQ[n] = (-x*SIN(p) + 1024) >>> 11``,
+   14-bit signed (the products never exceed 16,775,168 in magnitude).
+
+CIC
+   Order ``N`` (``INFO.CIC_ORDER``, 4 unless stated), decimation 8,
+   differential delay 1, register width ``W = 14 + 3N``, all sums modulo
+   ``2**W``. For each of the 16 streams (``2c`` is I of channel ``c``, ``2c+1``
+   is Q):
+
+   * integrators: ``I0[n] = u[n]``, ``Ij[n] = Ij[n-1] + I(j-1)[n]`` for
+     ``j = 1..N``
+   * decimation: ``v[k] = IN[8k + 7]``
+   * combs: ``C0[k] = v[k]``, ``Cj[k] = C(j-1)[k] - C(j-1)[k-1]``
+   * output: ``w[k] = CN[k]`` as a ``W``-bit signed number, then
+     ``z[k] = sat_16((w + 2**(sh-1)) >>> sh)`` with ``sh = CIC_SHIFT`` (for
+     ``sh = 0``, ``z = sat_16(w)``).
+
+   All integrator and comb state starts at zero at chip or soft reset, so
+   ``w[k]`` equals the FIR form ``sum h[i] u[8k + 7 - i]`` of
+   ``((1 - z**-8) / (1 - z**-1))**N`` over the inputs since that reset.
+
+DPLL
+   ``theta`` is a 32-bit phase (one frame period is ``2**32``) and ``F`` a
+   32-bit frequency word, ``F0 = 44739243`` (``round(2**32/96)``) after reset,
+   clamped to ``[39146838, 50331648]`` (``F0`` plus or minus ``F0 >> 3``).
+   Every cycle ``theta(t+1) = theta(t) + F(t)``, modulo ``2**32``, except at an
+   update.
+
+   A rising ``frame_clk`` edge at the pad between core edges ``tp - 1`` and
+   ``tp`` is seen in cycle ``tp + 1``. Its phase error is
+   ``e = theta(tp + 1)`` as a signed 32-bit number. The update is applied at
+   edge ``tp + 4``:
+
+   * tracking: ``theta(tp+4) = theta(tp+3) + F(tp+3) - (e >>> KP)`` and
+     ``F(tp+4) = clamp(F(tp+3) - (e >>> KI))``
+   * acquiring (the first edge after a reset or after a missing frame clock,
+     or ``|e| >= 2**30``): ``theta(tp+4) = theta(tp+3) + F(tp+3) - e``, ``F``
+     unchanged; the loop then tracks.
+
+   ``KP`` and ``KI`` are ``DPLL_GAIN`` fields. The frame clock is missing when
+   256 cycles pass without an edge; ``F`` then holds and the next edge
+   acquires. ``pll_lock`` rises after eight consecutive tracking edges with
+   ``|e| < 2**27`` and falls after four consecutive edges with
+   ``|e| >= 2**28``, on a missing frame clock, and at any reset.
+
+   From the pad edge to the updated phase register is at most five cycles,
+   within the nine that the requirements allow. "Without contention" means
+   that no other frame-clock edge arrived in the eight cycles before.
+
+Output instants
+   ``q(t) = theta(t)[31:30]``. A register ``nq`` holds the next quarter
+   expected (``nq = 1`` at reset, and ``q + 1`` of the phase loaded by an
+   acquisition). Cycle ``t`` is an output instant (a tick) when
+   ``(q(t) - nq) mod 4`` is 0 or 1; ``nq`` then becomes ``q(t) + 1``. A tick
+   at an acquisition cycle counts like any other. With
+   ``rem = theta(t)[29:0]`` when ``q(t) = nq`` and 0 otherwise:
+
+   ``sub = min(65535, (rem * 96) >> 16)`` and
+   ``mu = min(65535, ((s(t) * 65536 - sub) * 2731) >> 16)``.
+
+Farrow
+   For each stream, with ``x_-1, x0, x1, x2`` the four newest decimated
+   samples visible in the tick's cycle (``x2`` newest):
+
+   * ``c0 = x0``
+   * ``c1 = ((6*x1 - 2*x_-1 - 3*x0 - x2) * 10923 + 32768) >>> 16``
+   * ``c2 = (x_-1 - 2*x0 + x1 + 1) >>> 1``
+   * ``c3 = ((x2 - x_-1 + 3*x0 - 3*x1) * 10923 + 32768) >>> 16``
+   * ``h2 = sat_18(((c3 * mu) >>> 16) + c2)``
+   * ``h1 = sat_18(((h2 * mu) >>> 16) + c1)``
+   * ``y = sat_16(((h1 * mu) >>> 16) + c0)``
+
+Output bus
+----------
+
+Each tick gives one output frame of 264 bits,
+``{header[7:0], I0, Q0, I1, Q1, ..., I7, Q7}`` (16-bit values ``y`` of streams
+0 to 15), sent as 11 words of 24 bits, most significant first: word ``w`` is
+bits ``263 - 24w`` down to ``240 - 24w``.
+
+* ``header = {seq[3:0], lock, 3'b101}``: ``seq`` counts frames sent since the
+  datapath left reset (modulo 16), ``lock`` is ``pll_lock`` at the tick.
+* Words change on the ``core_clk`` edge that raises ``out_clk``; the receiver
+  samples on the falling edge of ``out_clk``. ``out_strobe`` is high with
+  word 0 only. Between frames ``out_data`` and ``out_strobe`` are low.
+* Word 0 of a tick's frame appears within 40 cycles of the tick. A tick that
+  comes while the previous frame is still waiting for the bus is dropped and
+  sets ``STATUS.OVERRUN``; at any frame clock up to 8% fast none is dropped.
+* While every channel is disabled, the demodulator, resampler and framer
+  clocks stop: no frames are sent, and ``out_clk`` stays low.
+
+Payload rate at the nominal frame clock: 4 frames of 256 payload bits every
+800 ns, 1280 Mb/s.
+
+SPI register port
+-----------------
+
+Mode 0 (MOSI sampled on the rising edge of ``spi_sclk``, MISO changed on the
+falling edge), 32 bits a frame, MSB first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - content
+   * - 31
+     - 1 read, 0 write
+   * - 30 to 24
+     - address
+   * - 23 to 16
+     - turnaround, ignored
+   * - 15 to 0
+     - write data on MOSI, read data on MISO
+
+The read request crosses to the core clock during the turnaround byte, and
+the register's value at that moment is returned. A write is done in the core
+domain within six core cycles of the 32nd rising edge. A frame that ends
+(``spi_cs_n`` rising) before its 32nd rising edge does nothing. ``spi_miso``
+is low outside the data phase of a read. Frames must be separated by at least
+one SCLK period with ``spi_cs_n`` high.
+
+Registers
+---------
+
+16-bit registers. Unlisted addresses read as zero and ignore writes. Reserved
+bits read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - addr
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x00
+     - ID
+     - R
+     - 0xCA12
+     - chip identifier
+   * - 0x01
+     - INFO
+     - R
+     - 0x0184
+     - [3:0] CIC_ORDER, [7:4] channels (8), [15:8] revision (1)
+   * - 0x02
+     - CTRL
+     - RW
+     - 0x0000
+     - [0] SOFT_RST: holds the datapath in reset while set
+   * - 0x03
+     - CH_EN
+     - RW
+     - 0x0000
+     - [7:0] channel enables
+   * - 0x04
+     - STATUS
+     - R
+     - 0x0000
+     - [0] LOCK, [1] FRAME_MISSING, [2] WORD_ALIGNED, [3] SRAM_BUSY,
+       [4] OVERRUN (cleared by reading STATUS)
+   * - 0x05
+     - LANE_STATUS
+     - R
+     - 0x0000
+     - [8:0] lane tracking settled, lane 8 is the frame lane
+   * - 0x06
+     - NCO_MULT
+     - RW
+     - 0x0004
+     - [5:0] carrier as a multiple of the frame clock
+   * - 0x07
+     - CIC_SHIFT
+     - RW
+     - 3N - 2
+     - [4:0] output shift ``sh``
+   * - 0x08
+     - DPLL_GAIN
+     - RW
+     - 0x0A01
+     - [4:0] KP, [12:8] KI
+   * - 0x09
+     - TRACK
+     - RW
+     - 0x0012
+     - [2:0] window, ``2**(4 + value)`` cycles; [4:3] hysteresis, windows
+       that a new phase must win in a row
+   * - 0x0A
+     - RX_CFG_LO
+     - RW
+     - 0x0000
+     - macro ``CFG[15:0]``
+   * - 0x0B
+     - RX_CFG_HI
+     - RW
+     - 0x0000
+     - [3:0] macro ``CFG[19:16]``
+   * - 0x0C
+     - SRAM_ADDR
+     - RW
+     - 0x0000
+     - [8:0] word address, [14:12] channel
+   * - 0x0D
+     - SRAM_WDATA
+     - RW
+     - 0x0000
+     - write data
+   * - 0x0E
+     - SRAM_CMD
+     - RW
+     - 0x0000
+     - write 1 to read, 2 to write; reads [0] busy
+   * - 0x0F
+     - SRAM_RDATA
+     - R
+     - 0x0000
+     - data of the last SRAM read
+   * - 0x10 to 0x17
+     - DELAY0 to DELAY7
+     - RW
+     - 0x0000
+     - [8:0] delay in samples, 0 to 480; a larger value is stored as 480
+   * - 0x18
+     - SCRATCH
+     - RW
+     - 0x0000
+     - free
+
+Where requests meet
+-------------------
+
+* SPI access to an SRAM against the datapath: SPI accesses use slot 2 alone
+  and never collide with the datapath's write (slot 0) or read (slot 1). A
+  command is done at the first slot 2 that is at least two cycles after the
+  write of ``SRAM_CMD``; ``SRAM_BUSY`` is high until then. A write to an
+  address that the datapath reads later is read by the datapath.
+* SPI write to a register that the datapath is reading: the register changes
+  in the cycle after the write is done, and each unit samples it where this
+  note says (delays at slot 0, ``NCO_MULT`` per instant, ``CIC_SHIFT`` per
+  decimated sample, ``DPLL_GAIN`` per frame-clock edge). The order of an SPI
+  write against a datapath sample in the same cycle is therefore fixed: the
+  datapath sees the old value.
+* Delay change against slot 0: as in Skew buffer above; the written-sample
+  count restarts when the new delay takes effect.
+* Channel disable during an SRAM access: the access completes. A channel's
+  clock runs while it is enabled or an access to its SRAM is pending, and
+  its SRAM access path is outside the soft reset.
+* Frame-clock edge during a phase update: an edge is processed in full before
+  the next is seen; a tick in the cycle of an update uses the phase before it.
+* A second ``SRAM_CMD`` while busy is ignored.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it resets
+     - what keeps running
+   * - chip (``rst_n`` low)
+     - everything: registers, datapath, slot counter, SPI shift logic,
+       crossing toggles
+     - nothing; outputs low, ``out_clk`` low, ``pll_lock`` low
+   * - soft (``CTRL.SOFT_RST``)
+     - lane receivers, word alignment, skew-buffer pointers and counts, NCO,
+       mixer, CIC, DPLL, resampler, framer
+     - registers, slot counter, SRAM access path, SPI
+   * - SPI frame (``spi_cs_n`` high)
+     - the SPI shift logic and bit counter
+     - the core, the write toggle and held write data
+
+The SPI shift logic is reset while ``spi_cs_n`` is high or the core is in
+chip reset. The chip reset ends at ``t = 0``; an SPI frame whose
+``spi_cs_n`` falls in the core cycle after that is accepted. No frame is
+accepted while the core is in chip reset, no frame is sent on the output bus
+while the datapath is in soft reset, and ADC data are ignored while the
+datapath is in reset.
+
+Test mode
+---------
+
+With ``test_mode`` high, ``core_clk`` and the SPI clock both come from
+``scan_clk``, every asynchronous reset comes straight from ``rst_n``, and
+``out_data[3:0]`` carry the outputs of scan chains 0 to 3. With ``scan_en``
+high the four chains shift from ``scan_in[3:0]``; the falling-edge capture
+flops head their chains. ``test_mode`` is held low in functional use.

@@ -1,0 +1,290 @@
+Caramel-RX plan
+===============
+
+Caramel-RX is an eight-channel ultrasound receive processor in IHP SG13G2. It
+sits between an eight-channel serial-LVDS ADC (12 bits, 40 MS/s, 480 Mb/s a
+lane) and the probe FPGA. The analog team's receiver macro samples the ADC
+lanes; the digital core aligns them into 12-bit samples, delays each channel
+in its own SRAM, demodulates to complex baseband, decimates by 8 and resamples
+onto a grid locked to the probe's 1.25 MHz frame clock. Eight channels of
+16-bit I/Q at 5 MS/s leave on a 24-bit, 60 MHz bus. The core runs at 120 MHz
+and is signed off flat with its pad ring, eight SRAMs and the macro as a black
+box.
+
+Ports, registers, datapath arithmetic and reset behaviour are specified in the
+interface note (Caramel-RX interface specification). This plan covers the
+structure, clocking, floorplan and the budgets behind them.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - cells (estimate)
+     - job
+   * - lane receiver
+     - ``lane_rx`` x9, ``word_align``
+     - 7,000
+     - capture 144 bits, phase tracking, bit slip, 12-bit words
+   * - skew buffers
+     - ``skew_buf`` x8, ``sram_512x16``
+     - 2,000
+     - write every sample, read at a delay of 0 to 480
+   * - demodulator
+     - ``nco``, ``mixer``, ``cic``
+     - 11,000
+     - shared NCO, complex mixing, CIC decimation by 8, time-shared
+   * - resampler
+     - ``dpll``, ``farrow``
+     - 7,000
+     - frame-locked phase, cubic Farrow interpolation
+   * - framer and registers
+     - ``out_framer``, ``spi_regs``
+     - 4,000
+     - bus packing, SPI register port
+   * - chip top
+     - ``caramel_rx``, ``slot_counter``, wrappers
+     - pads
+     - pads, clock muxes and gates, reset synchroniser
+
+Clock gates, clock muxes, clock inverters and synchronisers are wrapper
+modules (``clk_gate``, ``clk_mux``, ``clk_inv``, ``sync_2ff``) around kit cells,
+so that the netlist keeps them by name and the constraints can find them.
+
+Data flow
+---------
+
+The chip runs a fixed three-cycle slot schedule from the chip reset. One
+sample per channel arrives every three cycles. Slot 0 writes the new sample
+of every channel into its SRAM, slot 1 reads the delayed one, and slot 2 is
+free for SPI access to the SRAMs. The SRAMs' clock-to-output of 6.3 ns at the
+slow corner is why each read-data register sits beside its SRAM and why the
+read has a slot of its own.
+
+The demodulator takes the eight delayed samples of an instant and the NCO's
+cosine and sine. Three mixer lanes of two 12x14 multipliers process channels
+0 to 2, 3 to 5 and 6 to 7 in the three cycles of the instant. The CIC keeps the
+integrator and comb state of its 16 streams in registers and shares its adders
+across them; combs run once per decimated sample, one stream a cycle.
+
+The DPLL phase ``theta`` advances every cycle and is corrected at each
+frame-clock edge. Each quarter of a frame period is an output instant (a
+tick). At each tick the Farrow filter interpolates the 16 decimated streams,
+one a cycle, with three pipelined 18x16 multipliers in Horner form, and the
+framer sends the 264-bit frame in 11 bus words. A frame takes 11 of the 12
+``out_clk`` cycles of a nominal output period, which leaves room for frame
+clocks up to 9% fast.
+
+Coherence between chips on one frame clock rests on two rules. The NCO phase
+is the DPLL phase times an integer, so every chip mixes with the same carrier
+phase at the same frame-clock instant, whatever its reset time. The first
+frame-clock edge after any reset loads the phase outright, so two chips agree
+from their first edge on.
+
+Lane receiver
+-------------
+
+The macro delivers, per lane and cycle, four bit slots sampled at four phases.
+The capture flops take the 144 bits on the falling edge of ``core_clk``, on
+an inverted clock branch next to the macro's pins, and the lane logic
+re-registers them on the rising edge. Data are valid 0.5 to 1.8 ns after
+``CLK_OUT`` rises, so the falling-edge capture has over 2 ns of setup and
+meets hold with no delay cells even at 2.7 ns of insertion.
+
+Each ``lane_rx`` counts, over a window of ``2**(4 + TRACK.window)`` cycles,
+the transitions between every pair of adjacent samples in time order, sorted
+by the gap ``g`` (0 to 3) between phase ``g`` and phase ``g + 1`` (gap 3 lies
+between phase 3 of one slot and phase 0 of the next). At the end of a window
+with at least eight transitions in all, the candidate phase is
+``(gmax + 2) mod 4``, where ``gmax`` is the gap with the most transitions (the
+lower gap wins a tie). The first candidate after reset is taken at once and
+marks the lane settled. After that a candidate that differs from the current
+phase must win ``TRACK.hysteresis`` windows in a row (at least one), and the
+phase then moves one step toward it (forward when it lies two steps away).
+
+A step from phase 3 to phase 0 moves the sampling point into the next slot:
+that cycle the lane emits three bits, skipping the sample it has already
+taken. A step from phase 0 to phase 3 moves it back: that cycle the lane emits
+five bits, the previous cycle's last sample first. Every other cycle it emits
+the four samples of its phase. The lane also reports its unwrapped position
+(phase plus four times the net slip count), which ``word_align`` uses to
+match bits across lanes.
+
+``word_align`` shifts each lane's bits into its own register. On the frame
+lane it looks for the 6-high, 6-low pattern; four good words in a row set
+``WORD_ALIGNED``, and two bad words in a row clear it and restart the search.
+Data-lane bit ``j`` is the bit whose sampling position lies nearest the frame
+lane's bit ``j``: the difference of unwrapped positions, taken when alignment
+is found, is brought into the range -2 to +1 by whole bits, and bits are then
+matched by count. The eight words of a frame-lane word boundary go through a
+two-entry buffer to the next slot 0 that leaves at least one cycle of margin,
+and that distance is then kept, so that later slips move the word's arrival
+by a cycle without moving its instant.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - notes
+   * - ``core_clk``
+     - port ``adc_dco_p``, through the macro's ``DCO_P`` to ``CLK_OUT`` arc
+     - 8.33 ns
+     - tree rooted at ``CLK_OUT``
+   * - ``out_clk``
+     - ``core_clk`` divided by 2, forwarded on port ``out_clk``
+     - 16.66 ns
+     - generated clock at the port
+   * - ``spi_sclk``
+     - port ``spi_sclk``
+     - 50 ns
+     - asynchronous to ``core_clk``
+   * - ``scan_clk``
+     - port ``scan_clk``
+     - 40 ns
+     - shift mode only
+
+The core tree starts at ``CLK_OUT`` with the test mux (``scan_clk`` while
+``test_mode`` is high) and an ungated trunk. Each unit's clock gate is the
+first cell of its subtree, placed at the unit's end of the trunk: one gate a
+channel (its lane receiver and skew buffer), and one each for the frame lane
+with word alignment, the demodulator, the resampler datapath and the framer.
+The DPLL, the slot counter and the register file stay ungated. A channel's
+gate is open while the channel is enabled or an SRAM access to it is pending;
+the shared gates are open while any channel is enabled. Idle power (every
+channel off, the DPLL tracking) is then the trunk, the DPLL, the register file
+and leakage.
+
+Insertion from ``CLK_OUT`` must stay under 2.7 ns at the slow corner with the
+5% late derate, so the underated tree must stay under 2.7 / 1.05 = 2.57 ns.
+We budget the mux (``sg13g2_mux2_2``) 0.4 ns, the trunk 0.7 ns, the gate
+0.3 ns and the local tree 1.0 ns, which leaves 0.17 ns of margin. Skew is held
+to 0.6 ns over all registers.
+
+``out_clk`` is made by a divider flop beside the output registers, in the
+framer's leaf cluster. Data and strobe launch on the ``core_clk`` edge that
+raises ``out_clk``, from registers in the same cluster, through identical
+output pads. The bus budget is 1.5 ns either side of the forwarded edge at
+the pins, with 10 pF loads.
+
+Resets and crossings
+--------------------
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchroniser on ``core_clk``. The soft reset is a registered copy of
+``CTRL.SOFT_RST`` combined with the chip reset. While ``test_mode`` is high,
+every asynchronous reset comes from ``rst_n`` directly, so that shifting
+through a synchroniser never resets the chip.
+
+The SPI shift logic runs on ``spi_sclk`` and is reset asynchronously while
+``spi_cs_n`` is high or the core is in chip reset. It has no synchroniser of
+its own, because SCLK stops between frames; CS_N falling is timed as a
+recovery check against the first SCLK edge. Writes cross into the core by a
+toggle, synchronised in two flops, and held address and data, all reset by
+the chip reset alone. A read request crosses the same way during the
+turnaround byte, and the core returns the value in a held register that the
+SPI side loads at the start of the data phase. ``frame_clk`` crosses through a
+two-flop synchroniser into the DPLL.
+
+Floorplan
+---------
+
+The chip is pad-limited. The east side carries the 26 bus pads and two I/O
+supply pairs (13 outputs a pair, so that 26 outputs switching within 1.5 ns
+into 10 pF do not all return through one pair): 30 sites of 80 um, two
+180 um corners and 140 um of bond pad and seal ring at each end make
+30 x 80 + 2 x 180 + 2 x 140 = 3040 um. The die is therefore 3.04 mm square.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pads
+   * - south
+     - the macro's 22 ``sg13g2_IOPadAnalog`` sites (ten LVDS pairs, AVDD,
+       AVSS) centred under it, two core supply pairs
+   * - east
+     - 26 bus pads in two groups of 13, each with an I/O supply pair
+   * - west
+     - 14 signal pads (SPI, ``frame_clk``, ``rst_n``, ``pll_lock``, test
+       controls, scan-ins), one I/O pair, two core pairs
+   * - north
+     - one I/O pair, two core pairs
+
+That is 82 pads: 22 + 26 + 14 signals and macro sites, six core pairs
+(``VDD``/``VSS``) and four I/O pairs (``IOVDD``/``IOVSS``). The pinout with
+pad order is in ``flow/pads.tcl``, which places them.
+
+The core holds about 0.78 mm2 of standard cells with scan, 0.36 mm2 of SRAM
+(eight 236.8 x 191.34 um macros) and the 0.22 mm2 receiver macro. At the
+starting utilization of 52% that needs 2.62 mm2, a square core of 1.62 mm. It
+is centred east to west and set against the south ring, so that the macro
+sits right above its pads.
+
+* The receiver macro (700 x 320 um) sits at the south centre of the core,
+  unrotated, with a 30 um cell-free halo. Its 165 signal pins are on Metal3
+  along the north edge: lanes 0 to 3 (west), then the frame lane, ``CLK_OUT``
+  and ``CFG``, then lanes 4 to 7 (east). Its pad pins are on its south edge,
+  and ``VDD``/``VSS`` on Metal5 along the north edge.
+* The lane receivers and capture flops lie directly north of the macro.
+* SRAMs: channels 0 to 3 in a column at the west core edge, channels 4 to 7
+  in a row along the north edge, unrotated, pins (Metal2, bottom edge)
+  facing the core logic. In the west column they stand in facing pairs that
+  share a pin channel. Each read-data register sits at its SRAM's pins.
+* The demodulator takes the centre, the resampler lies north-east of it, the
+  framer and output registers at the east edge, and SPI and DPLL at the west
+  edge near their pads.
+
+Power
+-----
+
+Standard-cell rails run on Metal1, with Metal5 and TopMetal1 straps and a
+TopMetal2 mesh and core ring fed from the six core supply pairs. Metal5
+stripes cross each SRAM's Metal4 supply pins. Nothing but TopMetal2 crosses
+the receiver macro, whose ``VDD``/``VSS`` pins on Metal5 along its north edge
+are reached from the core grid, and whose analog supply comes from its own
+pads alone. Signals use Metal1 to Metal5.
+
+The limit is 3% static drop per rail. The chip is one flat level, so the
+whole 3% (36 mV at 1.2 V) belongs to it. At an estimated 60 mW (50 mA) fed
+from six pad pairs, each pad carries about 8 mA.
+
+Timing budgets
+--------------
+
+* Setup at the slow corner (1.08 V, 125 C) with 5% derates and 250 ps of
+  uncertainty; hold at the slow and fast corners with 50 ps.
+* Receiver bus: data change 0.5 to 1.8 ns after ``CLK_OUT``. Captured on the
+  falling edge after an insertion of at most 2.7 ns, setup has about
+  4.17 - 1.8 - 2.7 + 0.3 = over 2 ns and hold about 0.5 + 4.17 - 2.7 = 1.9 ns
+  less the capture skew. The macro's views carry one delay a corner (slow
+  1.8 ns, fast 0.5 ns, typical 1.15 ns), so a timing run of our own swaps the
+  extremes to show that the margin covers both.
+* Hold buffers must stay under 8% of cell area.
+* SPI: MOSI and CS_N have 2 ns hold and 13 ns setup at the pin; MISO is due
+  12 ns after the falling SCLK edge.
+* Frame clock to updated phase: five cycles (interface note, section DPLL)
+  against the nine allowed.
+
+Test
+----
+
+Four scan chains of about equal length, scan-ins on the west pads and
+scan-outs on ``out_data[3:0]`` while ``test_mode`` is high. Every flop is on a
+chain, the SPI domain's too: ``spi_sclk`` has its own test mux to
+``scan_clk``. Falling-edge capture flops head their chains. Clock gates are
+``sg13g2_slgcp_1`` with ``scan_en`` on the test pin. SRAM BIST pins are tied
+off and ``A_DLY`` is tied high.
+
+CIC order
+---------
+
+The CIC order ``N`` (3 to 5) is the sizing parameter. It starts at 4 and is
+set after the first synthesis so that the chip comes nearest 31,000 cells.
