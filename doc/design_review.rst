@@ -1,0 +1,116 @@
+Caramel-RX design review
+========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding came with a failing case, and the
+plan was changed where the table says so. The last column names the bench
+run, script or sign-off check that covers the finding, and its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The SPI reset was released by a synchroniser on ``spi_sclk``, which
+       stops between frames, so the first frame after reset lost two bits
+       (a write of 0x00FF to 0x05 counted 30 bits).
+     - high
+     - The SPI shift logic is reset asynchronously while ``spi_cs_n`` is high
+       or the chip reset is active, with no SCLK synchroniser. CS_N falling is
+       timed as recovery against the first SCLK edge. The write toggle and
+       held data are reset by the chip reset alone.
+     - bench runs ``chip_reset``, ``soft_reset`` and ``spi_abort`` (write and
+       read-back in the first frame after each reset and after an aborted
+       frame); sign-off ``slack`` (recovery in ``func``)
+   * - 2
+     - With one test mux at ``CLK_OUT``, SPI-domain flops on a shared chain
+       got no ``scan_clk`` and sat in reset while CS_N was high, shifting
+       through the reset synchroniser reset the core mid-shift, and
+       ``out_clk`` had no source in shift.
+     - high
+     - A second test mux on ``spi_sclk``, asynchronous resets straight from
+       ``rst_n`` while ``test_mode`` is high, and a ``shift`` SDC with
+       ``scan_clk`` alone.
+     - scan-shift simulation through the four chains on the routed netlist;
+       sign-off ``constrained`` and ``sdc`` in ``shift``; floorplan and scan
+       check (chains)
+   * - 3
+     - An NCO counted from its own reset made two chips on one frame clock,
+       whose resets differ by a sample, mix 45 degrees apart at 5 MHz.
+     - high
+     - The NCO phase is the DPLL phase times an integer, and the first
+       frame-clock edge after a reset loads the DPLL phase.
+     - bench run ``coherence`` (tone phase against the frame clock after
+       resets at different sample offsets)
+   * - 4
+     - The macro's 22 pad sites need 1760 um, which with the 700 um macro
+       overflows the 2240 um south row.
+     - high
+     - The macro sits inside the core at the south centre with its 22
+       ``sg13g2_IOPadAnalog`` sites centred below it. Die and core were
+       recomputed (Caramel-RX plan, section Floorplan).
+     - floorplan and scan check (pad sides and counts, macro place and
+       orientation); sign-off ``placement`` and ``macros``
+   * - 5
+     - The skew buffer was off by one: with delay 1 the first read after
+       reset was address 511, never written, and X stayed in the CIC
+       integrators for good. Delay 480 failed the same way.
+     - high
+     - Read address ``A(n) - delay``, and zero output until ``delay + 1``
+       samples are written (the count saturates at 481).
+     - bench run ``delays`` (0, 1, 480 from reset and a change while
+       running); sign-off ``gatesim`` from random and all-ones memory
+   * - 6
+     - A channel gate that also stopped the SRAM left an SPI access to a
+       disabled or soft-reset channel pending for good, and on re-enable the
+       first reads returned words from before the channel was switched off.
+     - medium
+     - The gate is open while the channel is on or an access is pending, the
+       slot counter and SRAM access path are outside the soft reset, and the
+       written-sample count restarts on enable.
+     - bench run ``channels`` (SRAM access with the channel off and under
+       soft reset, channel off and on at delay 300)
+   * - 7
+     - Farrow 16x16 multipliers overflowed: a full-scale 1.25 MHz baseband
+       tone gives ``c1 = 4A/3``, an operand of 43,690, and the output could
+       wrap negative.
+     - medium
+     - 18-bit coefficients and partial sums, 18x16 multipliers and a
+       saturated 16-bit output.
+     - bench run ``fullscale`` (full-scale input at ``mu`` near 0.5 against
+       the model)
+   * - 8
+     - 26 outputs into 10 pF switching within 1.5 ns on one east I/O pair
+       draw about 430 mA through it.
+     - medium
+     - Two I/O pairs on the east side (13 outputs a pair) and 16 mA pads; the
+       die grew to 3.04 mm.
+     - pad plan in ``flow/pads.tcl``; floorplan and scan check (supply
+       pairs per side)
+   * - 9
+     - Mux and gate take 0.67 to 0.85 ns, so the 2.7 ns insertion limit with
+       the 5% late derate left 2.57 ns underated.
+     - low
+     - Gates at their units at the end of an ungated trunk; budget restated
+       underated with 0.17 ns of margin.
+     - own insertion and skew script at the slow corner after the clock tree
+       and after routing
+   * - 10
+     - Each receiver view carries one delay, so slow hold and fast setup of
+       the receiver bus are 1.3 ns optimistic.
+     - low
+     - Slow view 1.8 ns, fast 0.5 ns, typical 1.15 ns, and a timing run of
+       our own with the extremes swapped.
+     - own timing run of the receiver bus with swapped views
+   * - 11
+     - The output pads' Liberty capacitance limit (2.1 pF for the 16 mA pad
+       at the slow corner) lies below the 10 pF load.
+     - none
+     - No change. The delay tables reach 15 pF, and each outside pin is
+       listed as a macro pin with that reason.
+     - sign-off ``electrical``
