@@ -1,0 +1,47 @@
+// Shared sizes, reset constants and register addresses of Caramel-RX.
+package caramel_pkg;
+
+  // CIC SIZING
+  parameter int CIC_ORDER = 4;
+  parameter int CIC_WIDTH = 14 + 3*CIC_ORDER;
+
+  // DPLL
+  localparam logic [31:0] DPLL_F0 = 32'd44739243;
+
+  // IDENTIFICATION
+  localparam logic [15:0] CHIP_ID  = 16'hCA12;
+  localparam logic [7:0]  REVISION = 8'd1;
+  localparam logic [3:0]  CHANNELS = 4'd8;
+
+  // REGISTER ADDRESSES
+  localparam logic [6:0] REG_ID          = 7'h00;
+  localparam logic [6:0] REG_INFO        = 7'h01;
+  localparam logic [6:0] REG_CTRL        = 7'h02;
+  localparam logic [6:0] REG_CH_EN       = 7'h03;
+  localparam logic [6:0] REG_STATUS      = 7'h04;
+  localparam logic [6:0] REG_LANE_STATUS = 7'h05;
+  localparam logic [6:0] REG_NCO_MULT    = 7'h06;
+  localparam logic [6:0] REG_CIC_SHIFT   = 7'h07;
+  localparam logic [6:0] REG_DPLL_GAIN   = 7'h08;
+  localparam logic [6:0] REG_TRACK       = 7'h09;
+  localparam logic [6:0] REG_RX_CFG_LO   = 7'h0A;
+  localparam logic [6:0] REG_RX_CFG_HI   = 7'h0B;
+  localparam logic [6:0] REG_SRAM_ADDR   = 7'h0C;
+  localparam logic [6:0] REG_SRAM_WDATA  = 7'h0D;
+  localparam logic [6:0] REG_SRAM_CMD    = 7'h0E;
+  localparam logic [6:0] REG_SRAM_RDATA  = 7'h0F;
+  localparam logic [6:0] REG_DELAY0      = 7'h10;
+  localparam logic [6:0] REG_DELAY7      = 7'h17;
+  localparam logic [6:0] REG_SCRATCH     = 7'h18;
+
+  // REGISTER RESET VALUES
+  localparam logic [15:0] INFO_VALUE       = {REVISION, CHANNELS, 4'(CIC_ORDER)};
+  localparam logic [5:0]  NCO_MULT_RESET   = 6'd4;
+  localparam logic [4:0]  CIC_SHIFT_RESET  = 5'(3*CIC_ORDER - 2);
+  localparam logic [4:0]  KP_RESET         = 5'd1;
+  localparam logic [4:0]  KI_RESET         = 5'd10;
+  localparam logic [2:0]  TRACK_WIN_RESET  = 3'd2;
+  localparam logic [1:0]  TRACK_HYST_RESET = 2'd2;
+  localparam logic [8:0]  DELAY_MAX        = 9'd480;
+
+endpackage
