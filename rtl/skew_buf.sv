@@ -1,0 +1,163 @@
+// Per-channel sample delay line in one SRAM, with SPI access in slot 2.
+module skew_buf (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        acc_rst_n,
+  input  logic [1:0]  slot,
+  input  logic        enable,
+  input  logic [8:0]  delay,
+  input  logic        word_valid,
+  input  logic [11:0] word,
+  output logic [11:0] y,
+  input  logic        acc_req,
+  input  logic        acc_we,
+  input  logic [8:0]  acc_addr,
+  input  logic [15:0] acc_wdata,
+  output logic        acc_ack,
+  output logic [15:0] acc_rdata
+);
+
+  localparam logic [8:0] WRITTEN_MAX = 9'd481;
+
+  // WRITE AND READ POINTERS
+
+  logic [8:0] address;                 // A(n) of the next write
+  logic [8:0] read_address;
+  logic [8:0] delay_used;
+  logic [8:0] written;
+  logic       was_enabled;
+  logic       reading;
+  logic       read_ok;
+  logic       restart;
+
+  assign restart = !was_enabled || (delay != delay_used);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= '0;
+      read_address <= '0;
+      delay_used <= '0;
+      written <= '0;
+      was_enabled <= 1'b0;
+      reading <= 1'b0;
+      read_ok <= 1'b0;
+    end else if (slot == 2'd0) begin
+      was_enabled <= enable;
+      delay_used <= delay;
+      reading <= enable;
+      if (enable) begin
+        address <= address + 9'd1;
+        read_address <= address - delay;
+        if (restart) begin
+          written <= 9'd1;
+          read_ok <= (delay == 9'd0);
+        end else begin
+          written <= (written == WRITTEN_MAX) ? WRITTEN_MAX : written + 9'd1;
+          read_ok <= (written >= delay);
+        end
+      end else begin
+        written <= '0;
+        read_ok <= 1'b0;
+      end
+    end
+  end
+
+  // SPI ACCESS
+
+  typedef enum logic [2:0] {
+    ACCESS_IDLE,
+    ACCESS_WAIT,
+    ACCESS_READY,
+    ACCESS_DATA,
+    ACCESS_ACK
+  } access_state_t;
+
+  access_state_t access_state;
+  logic          access_now;
+  logic          access_read;
+
+  assign access_now = (access_state == ACCESS_READY) && (slot == 2'd2);
+  assign acc_ack = (access_state == ACCESS_ACK);
+
+  // The request has fallen by the cycle after the acknowledge, so the
+  // acknowledge returns to idle without waiting to see it low.
+  always_ff @(posedge clk or negedge acc_rst_n) begin
+    if (!acc_rst_n) begin
+      access_state <= ACCESS_IDLE;
+      access_read <= 1'b0;
+    end else begin
+      case (access_state)
+        ACCESS_IDLE:  if (acc_req) access_state <= ACCESS_WAIT;
+        ACCESS_WAIT:  access_state <= ACCESS_READY;
+        ACCESS_READY: if (access_now) access_state <= ACCESS_DATA;
+        ACCESS_DATA:  access_state <= ACCESS_ACK;
+        default:      access_state <= ACCESS_IDLE;
+      endcase
+      if (access_now) access_read <= !acc_we;
+    end
+  end
+
+  // SRAM
+
+  logic        ram_en;
+  logic        ram_we;
+  logic [8:0]  ram_addr;
+  logic [15:0] ram_wdata;
+  logic [15:0] ram_rdata;
+  logic [11:0] sample;
+
+  assign sample = word_valid ? word : 12'd0;
+
+  always_comb begin
+    case (slot)
+      2'd0: begin
+        ram_en = enable;
+        ram_we = 1'b1;
+        ram_addr = address;
+        ram_wdata = {{4{sample[11]}}, sample};
+      end
+      2'd1: begin
+        ram_en = reading;
+        ram_we = 1'b0;
+        ram_addr = read_address;
+        ram_wdata = '0;
+      end
+      default: begin
+        ram_en = access_now;
+        ram_we = acc_we;
+        ram_addr = acc_addr;
+        ram_wdata = acc_wdata;
+      end
+    endcase
+  end
+
+  sram_512x16 u_sram (
+    .clk   (clk),
+    .en    (ram_en),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (ram_wdata),
+    .rdata (ram_rdata)
+  );
+
+  // READ DATA REGISTERS
+
+  // Both registers sit beside the macro because its output settles 6.3 ns
+  // after the clock at the slow corner.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y <= '0;
+    end else if (slot == 2'd2) begin
+      y <= read_ok ? ram_rdata[11:0] : 12'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge acc_rst_n) begin
+    if (!acc_rst_n) begin
+      acc_rdata <= '0;
+    end else if (access_state == ACCESS_DATA && access_read) begin
+      acc_rdata <= ram_rdata;
+    end
+  end
+
+endmodule
