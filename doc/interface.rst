@@ -92,8 +92,11 @@ Per-lane tracking (``lane_rx``) picks one phase per lane and emits four bits a
 cycle, three or five when the chosen phase wraps across a slot boundary, so
 that no bit is lost or repeated while a lane drifts. ``word_align`` finds the
 word boundary on the frame lane and cuts all eight data lanes at that boundary,
-so that lane skews of up to 0.4 of a bit period in either direction against
-the frame lane give the correct words. Lane tracking is described in the plan
+so that lane skews of up to 0.2 of a bit period in either direction against
+the frame lane at alignment give the correct words. Four phases a bit resolve
+a lane's position against the frame lane only within a window 0.75 of a bit
+wide, which is why the tolerance is not larger. Drift after alignment is
+followed without limit. Lane tracking is described in the plan
 (Caramel-RX plan, section Lane receiver).
 
 Reference timeline
