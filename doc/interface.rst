@@ -240,8 +240,10 @@ bits ``263 - 24w`` down to ``240 - 24w``.
 * Word 0 of a tick's frame appears within 40 cycles of the tick. A tick that
   comes while the previous frame is still waiting for the bus is dropped and
   sets ``STATUS.OVERRUN``; at any frame clock up to 8% fast none is dropped.
-* While every channel is disabled, the demodulator, resampler and framer
-  clocks stop: no frames are sent, and ``out_clk`` stays low.
+* While every channel is disabled, the demodulator, resampler datapath and
+  framer are held in reset and their clocks stop: no frames are sent, and
+  ``out_clk`` stays low. They start again from zero state, with ``seq`` at 0,
+  when a channel is enabled. The DPLL keeps tracking throughout.
 
 Payload rate at the nominal frame clock: 4 frames of 256 payload bits every
 800 ns, 1280 Mb/s.
@@ -397,8 +399,9 @@ Where requests meet
 * Delay change against slot 0: as in Skew buffer above; the written-sample
   count restarts when the new delay takes effect.
 * Channel disable during an SRAM access: the access completes. A channel's
-  clock runs while it is enabled or an access to its SRAM is pending, and
-  its SRAM access path is outside the soft reset.
+  clock runs while it is enabled, for five cycles after it is disabled (so
+  that its skew buffer sees the disable at a slot 0), and while an access to
+  its SRAM is pending. Its SRAM access path is outside the soft reset.
 * Frame-clock edge during a phase update: an edge is processed in full before
   the next is seen; a tick in the cycle of an update uses the phase before it.
 * A second ``SRAM_CMD`` while busy is ignored.
