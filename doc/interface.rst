@@ -156,7 +156,7 @@ Mixer
    14-bit signed (the products never exceed 16,775,168 in magnitude).
 
 CIC
-   Order ``N`` (``INFO.CIC_ORDER``, 4 unless stated), decimation 8,
+   Order ``N`` (``INFO.CIC_ORDER``, 3 in this chip), decimation 8,
    differential delay 1, register width ``W = 14 + 3N``, all sums modulo
    ``2**W``. For each of the 16 streams (``2c`` is I of channel ``c``, ``2c+1``
    is Q):
@@ -297,7 +297,7 @@ bits read as zero.
    * - 0x01
      - INFO
      - R
-     - 0x0184
+     - 0x0183
      - [3:0] CIC_ORDER, [7:4] channels (8), [15:8] revision (1)
    * - 0x02
      - CTRL
@@ -328,8 +328,8 @@ bits read as zero.
    * - 0x07
      - CIC_SHIFT
      - RW
-     - 3N - 2
-     - [4:0] output shift ``sh``
+     - 0x0007
+     - [4:0] output shift ``sh`` (reset value ``3N - 2``)
    * - 0x08
      - DPLL_GAIN
      - RW

@@ -286,5 +286,8 @@ off and ``A_DLY`` is tied high.
 CIC order
 ---------
 
-The CIC order ``N`` (3 to 5) is the sizing parameter. It starts at 4 and is
+The CIC order ``N`` (3 to 5) is the sizing parameter. It started at 4 and was
 set after the first synthesis so that the chip comes nearest 31,000 cells.
+The first full synthesis gave 45,824 cells at ``N = 4`` and 41,399 at
+``N = 3``, with every unit over its estimate, so ``N = 3`` was chosen. The
+counts per unit are in the run record of that synthesis.

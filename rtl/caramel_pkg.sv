@@ -2,7 +2,7 @@
 package caramel_pkg;
 
   // CIC SIZING
-  parameter int CIC_ORDER = 4;
+  parameter int CIC_ORDER = 3;
   parameter int CIC_WIDTH = 14 + 3*CIC_ORDER;
 
   // DPLL
