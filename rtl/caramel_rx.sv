@@ -226,8 +226,11 @@ module caramel_rx (
   logic       resamp_clk;
   logic       framer_clk;
 
-  assign ch_clk_en = ch_en | acc_req;
-  assign any_en    = |ch_en;
+  logic [39:0] ch_en_hist;
+  logic [7:0]  ch_en_hold;
+
+  assign ch_clk_en  = ch_en | ch_en_hold | acc_req;
+  assign any_en     = |ch_en;
 
   clk_gate u_gate_ch [7:0] (
     .clk     (core_clk),
@@ -333,6 +336,29 @@ module caramel_rx (
     .y   (dp_rst_n)
   );
 
+  // The shared datapath sits in reset while every channel is off, so that it
+  // restarts from zero state when its clocks start again.
+  logic any_en_q;
+  logic shared_rst_func_n;
+  logic shared_rst_n;
+
+  always_ff @(posedge core_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      any_en_q <= 1'b0;
+    end else begin
+      any_en_q <= any_en;
+    end
+  end
+
+  assign shared_rst_func_n = dp_rst_func_n & any_en_q;
+
+  clk_mux u_shared_rst_mux (
+    .a   (shared_rst_func_n),
+    .b   (rst_n_in),
+    .sel (test_mode_in),
+    .y   (shared_rst_n)
+  );
+
   assign spi_rst_func_n = rst_sync_n & ~cs_n_in;
 
   clk_mux u_spi_rst_mux (
@@ -341,6 +367,19 @@ module caramel_rx (
     .sel (test_mode_in),
     .y   (spi_rst_n)
   );
+
+  // CHANNEL CLOCK HOLD
+  // A channel's clock runs five cycles past its disable, so that its skew
+  // buffer sees the disable at a slot 0 and clears its output.
+  always_ff @(posedge core_clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      ch_en_hist <= '0;
+    end else begin
+      ch_en_hist <= {ch_en_hist[31:0], ch_en};
+    end
+  end
+
+  assign ch_en_hold = ch_en_hist[7:0] | ch_en_hist[15:8] | ch_en_hist[23:16] | ch_en_hist[31:24] | ch_en_hist[39:32];
 
   // SLOT COUNTER
   logic [1:0] slot;
@@ -414,7 +453,7 @@ module caramel_rx (
 
   demod u_demod (
     .clk       (demod_clk),
-    .rst_n     (dp_rst_n),
+    .rst_n     (shared_rst_n),
     .slot      (slot),
     .phase24   (phase24),
     .theta     (theta),
