@@ -229,6 +229,7 @@ package caramel_model_pkg;
 
     // last stepped cycle
     local longint phase_seen;
+    local longint frequency_seen;
     local bit     lock_seen;
 
     function new(int cic_order);
@@ -280,7 +281,8 @@ package caramel_model_pkg;
     endfunction
 
     function void set_delay(int c, int d);
-      channel_delay[c] = (d < 0) ? 0 : (d > DELAY_MAX) ? DELAY_MAX : d;
+      int field = d & 511;
+      channel_delay[c] = (field > DELAY_MAX) ? DELAY_MAX : field;
     endfunction
 
     function void datapath_reset();
@@ -308,7 +310,7 @@ package caramel_model_pkg;
     endfunction
 
     function longint frequency_word();
-      return frequency;
+      return frequency_seen;
     endfunction
 
     // Skew-buffer output y[n] of the last slot 0 (zero while disabled).
@@ -340,6 +342,7 @@ package caramel_model_pkg;
       good_edges = 0;
       bad_edges = 0;
       phase_seen = 0;
+      frequency_seen = FREQ_RESET;
       lock_seen = 0;
     endfunction
 
@@ -489,6 +492,7 @@ package caramel_model_pkg;
       end
 
       phase_seen = phase;
+      frequency_seen = frequency;
       lock_seen = lock;
 
       if (now % 3 == 0) begin
