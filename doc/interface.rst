@@ -393,7 +393,8 @@ Where requests meet
 * SPI write to a register that the datapath is reading: the register changes
   in the cycle after the write is done, and each unit samples it where this
   note says (delays at slot 0, ``NCO_MULT`` per instant, ``CIC_SHIFT`` per
-  decimated sample, ``DPLL_GAIN`` per frame-clock edge). The order of an SPI
+  decimated sample in cycle ``24(k + 1)`` for ``z[k]``, ``DPLL_GAIN`` in the
+  cycle a frame-clock edge is seen). The order of an SPI
   write against a datapath sample in the same cycle is therefore fixed: the
   datapath sees the old value.
 * Delay change against slot 0: as in Skew buffer above; the written-sample

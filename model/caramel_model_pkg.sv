@@ -209,6 +209,9 @@ package caramel_model_pkg;
     local longint history_index[HISTORY];
     local int     history_value[HISTORY][STREAMS];
     local int     history_count;
+    local longint pending_w[STREAMS];
+    local longint pending_index;
+    local bit     pending_valid;
 
     // dpll state
     local longint phase;
@@ -331,6 +334,7 @@ package caramel_model_pkg;
       foreach (delayed[c]) delayed[c] = 0;
       clocks_running = 0;
       history_count = 0;
+      pending_valid = 0;
       phase = 0;
       frequency = FREQ_RESET;
       next_quarter = 1;
@@ -359,8 +363,13 @@ package caramel_model_pkg;
         clocks_running |= channel_enable[c];
       end
 
-      // Stop the demodulator with its clock while every channel is off.
-      if (!clocks_running) return;
+      // The shared datapath sits in reset while every channel is off.
+      if (!clocks_running) begin
+        foreach (cic[s]) cic[s].clear();
+        history_count = 0;
+        pending_valid = 0;
+        return;
+      end
 
       for (int c = 0; c < CHANNELS; c++) begin
         cic[2 * c].integrate(mix_product(delayed[c], cos_table[p]));
@@ -368,12 +377,24 @@ package caramel_model_pkg;
       end
 
       if (instant % DECIMATION == DECIMATION - 1) begin
-        slot = history_count % HISTORY;
-        history_index[slot] = instant / DECIMATION;
+        pending_index = instant / DECIMATION;
         for (int s = 0; s < STREAMS; s++)
-          history_value[slot][s] = cic_scale(cic[s].decimate(), shift);
-        history_count++;
+          pending_w[s] = cic[s].decimate();
+        pending_valid = 1;
       end
+    endfunction
+
+    // The output shift of z[k] is the CIC_SHIFT value in cycle 24(k + 1).
+    local function void scale_pending();
+      int slot;
+
+      if (!pending_valid || now != 24 * (pending_index + 1)) return;
+      slot = history_count % HISTORY;
+      history_index[slot] = pending_index;
+      for (int s = 0; s < STREAMS; s++)
+        history_value[slot][s] = cic_scale(pending_w[s], shift);
+      history_count++;
+      pending_valid = 0;
     endfunction
 
     // Taps are the four newest decimated samples with 24(k + 2) <= t.
@@ -494,6 +515,8 @@ package caramel_model_pkg;
       phase_seen = phase;
       frequency_seen = frequency;
       lock_seen = lock;
+
+      scale_pending();
 
       if (now % 3 == 0) begin
         run_slot0();

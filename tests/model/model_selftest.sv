@@ -432,7 +432,7 @@ module model_selftest;
       model.step_cycle(t % 97 == 40);
       phase_trace[t] = longint'(model.theta());
       lock_trace[t] = model.locked();
-      if (t % 24 == 21) for (int s = 0; s < 16; s++) produced[t / 24][s] = model.decimated_sample(s, 0);
+      if (t % 24 == 0 && t > 0) for (int s = 0; s < 16; s++) produced[t / 24 - 1][s] = model.decimated_sample(s, 0);
     end
 
     // ticks from the phase trace, the first edge (t = 40) acquiring at t = 44
