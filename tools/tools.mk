@@ -1,0 +1,34 @@
+# SYNTHESIS
+SYNTH         = gatesyn
+SYNTH_SCRIPT  = tools/synth.tcl
+SYNTH_THREADS = 4
+SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Reference of the RTL for the equivalence checker: $(call SYNTH_REF,OUT,LIBS,SOURCES)
+SYNTH_REF = $(SYNTH) ref --top $(TOP) --three-state --threads $(SYNTH_THREADS) \
+	$(addprefix --lib ,$(2)) --findings $(1).findings -o $(1) $(3)
+
+# PLACE AND ROUTE
+PNR         = laypnr
+PNR_THREADS = 8
+PNR_RUN     = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
+
+# SIMULATION
+SIM = poppy sim
+
+# EQUIVALENCE
+EQUIV         = eqcheck
+EQUIV_JOB     = tools/equiv.yaml.in
+EQUIV_THREADS = 4
+EQUIV_WALL_S  = 3600
+EQUIV_RUN     = $(EQUIV) --config
+
+# Pad views that the reference writer and the checker take: $(EQUIV_PAD_VIEW) SOURCE TARGET
+EQUIV_PAD_VIEW = python3 tools/pad_view.py
+
+# Fills the job template: $(call EQUIV_FILL,TEMPLATE,OUT,LIBS)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+EQUIV_FILL = sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|'$(subst $(space),'$(comma) ',$(strip $(abspath $(3))))'|" \
+	-e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' $(1) > $(2)
