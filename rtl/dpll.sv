@@ -89,23 +89,25 @@ module dpll
   end
 
   // ERROR CAPTURE
-  logic [31:0] error;
-  logic [4:0]  kp_a;
-  logic [4:0]  ki_a;
-  logic        acquire;
+  // The frequency step is shifted as the error is taken, to keep the shifter
+  // out of the cycle of the 33-bit subtraction.
+  logic [31:0]        error;
+  logic signed [31:0] error_ki;
+  logic [4:0]         kp_a;
+  logic               acquire;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_a <= 1'b0;
-      error   <= 32'd0;
-      kp_a    <= 5'd0;
-      ki_a    <= 5'd0;
+      valid_a  <= 1'b0;
+      error    <= 32'd0;
+      error_ki <= 32'sd0;
+      kp_a     <= 5'd0;
     end else begin
       valid_a <= take;
       if (take) begin
-        error <= theta;
-        kp_a  <= kp;
-        ki_a  <= ki;
+        error    <= theta;
+        error_ki <= signed'(theta) >>> ki;
+        kp_a     <= kp;
       end
     end
   end
@@ -113,7 +115,6 @@ module dpll
   // CORRECTION
   logic signed [31:0] error_s;
   logic signed [31:0] error_kp;
-  logic signed [31:0] error_ki;
   logic               error_huge;
   logic               error_small;
   logic               error_large;
@@ -123,7 +124,6 @@ module dpll
 
   assign error_s     = signed'(error);
   assign error_kp    = error_s >>> kp_a;
-  assign error_ki    = error_s >>> ki_a;
   assign error_huge  = (error_s >= 32'sd1073741824) || (error_s <= -32'sd1073741824);
   assign error_small = (error_s < 32'sd134217728) && (error_s > -32'sd134217728);
   assign error_large = (error_s >= 32'sd268435456) || (error_s <= -32'sd268435456);
@@ -264,7 +264,6 @@ module dpll
   end
 
   // FRACTIONAL PHASE
-  // The product by 2731 is split over two stages as 85 * 32 + 11.
   logic        valid_1;
   logic        valid_2;
   logic        valid_3;
@@ -272,12 +271,9 @@ module dpll
   logic [4:0]  position_1;
   logic [15:0] sub;
   logic [20:0] span;
-  logic [27:0] upper;
-  logic [24:0] lower;
   logic [16:0] scaled;
 
-  assign sub     = (triple[20:16] != 5'd0) ? 16'hFFFF : triple[15:0];
-  assign scaled  = 17'(({upper, 5'd0} + 33'(lower)) >> 16);
+  assign sub = (triple[20:16] != 5'd0) ? 16'hFFFF : triple[15:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -287,8 +283,7 @@ module dpll
       triple     <= 21'd0;
       position_1 <= 5'd0;
       span       <= 21'd0;
-      upper      <= 28'd0;
-      lower      <= 25'd0;
+      scaled     <= 17'd0;
       mu         <= 16'd0;
     end else begin
       valid_1    <= tick;
@@ -297,8 +292,7 @@ module dpll
       triple     <= 21'(({2'b00, remainder} + {1'b0, remainder, 1'b0}) >> 11);
       position_1 <= position;
       span       <= {position_1, 16'd0} - {5'd0, sub};
-      upper      <= 28'(span) * 28'd85;
-      lower      <= 25'(span) * 25'd11;
+      scaled     <= 17'((33'(span) * 33'd2731) >> 16);
       if (valid_3)
         mu <= scaled[16] ? 16'hFFFF : scaled[15:0];
     end
