@@ -16,9 +16,10 @@ module out_framer (
 
   // ADMISSION
   // A frame waits from its instant until word 0 is on the bus, and for at least
-  // 16 cycles, so that the interpolator has read every stream before the next start.
+  // 18 cycles, so that starts are 19 or more cycles apart. The interpolator
+  // needs that gap to release a held load between the reads of two instants.
   logic       pending;
-  logic [3:0] countdown;
+  logic [4:0] countdown;
   logic       frame_lock;
 
   assign start = tick & ~pending;
@@ -53,7 +54,7 @@ module out_framer (
 
   assign raise     = ~bus_clk;
   assign advance   = sending & (word != 4'd10);
-  assign launch    = ~advance & pending & (countdown == 4'd0);
+  assign launch    = ~advance & pending & (countdown == 5'd0);
   assign word_next = launch ? 4'd0 : word + 4'd1;
   assign frame     = {seq, frame_lock, 3'b101, payload, 120'd0};
   assign word_data = frame[383 - 24*word_next -: 24];
@@ -68,17 +69,17 @@ module out_framer (
       word       <= 4'd0;
       seq        <= 4'd0;
       pending    <= 1'b0;
-      countdown  <= 4'd0;
+      countdown  <= 5'd0;
       frame_lock <= 1'b0;
       overrun    <= 1'b0;
     end else begin
       bus_clk <= ~bus_clk;
       overrun <= tick & pending;
-      if (countdown != 4'd0)
-        countdown <= countdown - 4'd1;
+      if (countdown != 5'd0)
+        countdown <= countdown - 5'd1;
       if (start) begin
         pending    <= 1'b1;
-        countdown  <= 4'd14;
+        countdown  <= 5'd17;
         frame_lock <= tick_lock;
       end
       if (raise) begin

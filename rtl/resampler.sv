@@ -4,6 +4,8 @@ module resampler (
   input  logic         farrow_clk,
   input  logic         framer_clk,
   input  logic         rst_n,
+  input  logic         shared_rst_n,
+  input  logic         scan_en,
   input  logic [4:0]   phase24,
   input  logic         frame_clk,
   input  logic [4:0]   kp,
@@ -26,6 +28,10 @@ module resampler (
   logic [15:0] y;
   logic        y_valid;
   logic        y_first;
+  logic        datapath_rst_n;
+
+  // The loop keeps tracking while the datapath is held in reset.
+  assign datapath_rst_n = rst_n & shared_rst_n;
 
   dpll u_dpll (
     .clk           (clk),
@@ -44,7 +50,8 @@ module resampler (
 
   farrow u_farrow (
     .clk      (farrow_clk),
-    .rst_n    (rst_n),
+    .rst_n    (datapath_rst_n),
+    .scan_en  (scan_en),
     .dec_data (dec_data),
     .dec_load (dec_load),
     .start    (start),
@@ -56,7 +63,7 @@ module resampler (
 
   out_framer u_framer (
     .clk        (framer_clk),
-    .rst_n      (rst_n),
+    .rst_n      (datapath_rst_n),
     .tick       (tick),
     .tick_lock  (tick_lock),
     .y          (y),

@@ -12,6 +12,8 @@ module resampler_tb;
   // DUT
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
+  logic         shared_rst_n = 1'b1;
+  logic         scan_en = 1'b0;
   logic [4:0]   phase24 = 5'd0;
   logic         frame_clk = 1'b0;
   logic [4:0]   kp = 5'd1;
@@ -31,6 +33,8 @@ module resampler_tb;
     .farrow_clk    (clk),
     .framer_clk    (clk),
     .rst_n         (rst_n),
+    .shared_rst_n  (shared_rst_n),
+    .scan_en       (scan_en),
     .phase24       (phase24),
     .frame_clk     (frame_clk),
     .kp            (kp),
@@ -60,6 +64,9 @@ module resampler_tb;
   int missing_seen = 0;
   int lock_lost_on_missing = 0;
   int word0_latency_max = 0;
+  int held_cycles = 0;
+  int late_loads = 0;
+  bit held_at_edge = 1'b0;
   bit running = 1'b0;
   bit full_scale = 1'b0;
   bit steady = 1'b0;
@@ -131,6 +138,7 @@ module resampler_tb;
   longint last_pad_time = -1;
 
   always @(posedge clk) begin
+    held_at_edge = !shared_rst_n;
     if (running) begin
       cycle++;
       phase24 <= 5'(cycle % 24);
@@ -307,7 +315,17 @@ module resampler_tb;
       // a frame that was missing is cleared in the cycle after the edge is seen
       if (m_missing && m_last_rise == t - 1)
         m_missing = 1'b0;
+
+      // the datapath restarts from zero history and ignores loads while held
+      if (held_at_edge) begin
+        for (int s = 0; s < 16; s++)
+          for (int i = 0; i < 4; i++)
+            history[s][i] = 16'd0;
+        load_prev = 1'b0;
+      end
       model_step(t);
+      if (dut.u_farrow.shift && dut.u_farrow.late)
+        late_loads++;
 
       // DPLL state
       if (longint'(theta) != m_theta)
@@ -336,7 +354,11 @@ module resampler_tb;
       // output instant of this cycle
       quarter = int'(m_theta >> 30);
       ahead = (quarter - m_next_quarter) & 3;
-      if (ahead <= 1) begin
+      if (ahead <= 1 && held_at_edge) begin
+        m_tick[t] = 1'b1;
+        m_mu[t] = fraction_mu((ahead == 0) ? (m_theta & 64'h3FFF_FFFF) : 0, (t % 24) + 1);
+        m_next_quarter = (quarter + 1) & 3;
+      end else if (ahead <= 1) begin
         frame_t f;
         remainder = (ahead == 0) ? (m_theta & 64'h3FFF_FFFF) : 0;
         m_tick[t] = 1'b1;
@@ -388,8 +410,18 @@ module resampler_tb;
         end
       end
 
+      // datapath held in reset: no frames, bus and out_clk low
+      if (!shared_rst_n) begin
+        held_cycles++;
+        if (bus_data != 24'd0 || bus_strobe || bus_clk || overrun)
+          fail($sformatf("cycle %0d bus active while the datapath is held", t));
+        expected.delete();
+        in_frame = 1'b0;
+        seq_expected = 0;
+      end
+
       // bus words change only where out_clk rises
-      if (!bus_clk && (bus_data != bus_data_prev || bus_strobe != bus_strobe_prev))
+      if (shared_rst_n && !bus_clk && (bus_data != bus_data_prev || bus_strobe != bus_strobe_prev))
         fail($sformatf("cycle %0d bus changed on a falling out_clk", t));
       bus_data_prev = bus_data;
       bus_strobe_prev = bus_strobe;
@@ -540,6 +572,29 @@ module resampler_tb;
     expect_locked("slow 8%");
     steady = 1'b0;
 
+    phase_name = "shared reset";
+    begin
+      automatic int frames_before = 0;
+      fork
+        run_frames(FRAME_NS / 0.92, 24);
+        begin
+          repeat (400) @(posedge clk);
+          #(longint'($urandom_range(100, PERIOD_PS - 100)));
+          shared_rst_n = 1'b0;
+          repeat (600) @(posedge clk);
+          @(posedge clk iff dut.u_dpll.tick);
+          #100;
+          shared_rst_n = 1'b1;
+          frames_before = frames_checked;
+        end
+      join
+      if (held_cycles < 600)
+        fail($sformatf("datapath held for %0d cycles only", held_cycles));
+      if (frames_checked - frames_before < 20)
+        fail($sformatf("%0d frames after the datapath restarted", frames_checked - frames_before));
+      expect_locked("shared reset");
+    end
+
     phase_name = "fast 12%";
     begin
       automatic int drops_before = drops;
@@ -569,6 +624,7 @@ module resampler_tb;
     $display("instants dropped %0d (%0d while locked), phase updates measured %0d, worst pad edge to update %0d ps (%0.2f cycles)",
              drops, drops_after_lock, latency_count, latency_max_ps, real'(latency_max_ps) / PERIOD_PS);
     $display("worst instant to word 0: %0d cycles", word0_latency_max);
+    $display("cycles with the datapath held %0d, loads held for a read %0d", held_cycles, late_loads);
     if (drops_after_lock != 0)
       fail($sformatf("%0d instants dropped while locked", drops_after_lock));
     if (frames_checked < 1000)
@@ -577,6 +633,8 @@ module resampler_tb;
       fail($sformatf("only %0d full-scale frames with mu near 0.5", frames_full_scale_mid));
     if (saturated_outputs == 0)
       fail("no output reached saturation");
+    if (late_loads < 10)
+      fail($sformatf("only %0d loads held for a read", late_loads));
     if (latency_count < 300)
       fail($sformatf("only %0d phase updates measured", latency_count));
     if (errors == 0)
