@@ -1,0 +1,124 @@
+TOP   := caramel_rx
+BUILD := build/$(TOP)
+KIT   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM  := RM_IHPSG13_1P_512x16_c2_bm_bist
+
+include tools/tools.mk
+
+# SOURCES
+RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC ?= constraints/func.sdc
+SDC_DIR  := /opt/signoff
+
+# The receiver macro is a black box, given to synthesis by its Liberty view.
+SYNTH_SOURCES = $(filter-out rtl/lvds_rx.sv,$(RTL))
+
+# KIT AND MACRO VIEWS
+LIBS_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+             $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib \
+             views/lvds_rx_slow.lib
+LEFS      := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
+             $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+             $(KIT)/sg13g2_io/lef/sg13g2_io.lef \
+             $(KIT)/sg13g2_sram/lef/$(SRAM).lef \
+             views/lvds_rx.lef
+RC_SETUP  := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+export TOP BUILD LIBS_SLOW LEFS FUNC_SDC SDC_DIR RC_SETUP
+
+NETLIST := $(BUILD)/synth/$(TOP).v
+STAGES  := floorplan scan pdn gplace stitch place
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan place check-floorplan equiv early ci-flow clean-flow FORCE
+
+all: place
+
+# STAGE HASHES
+# A stage runs again only when the content of what it reads has changed, so
+# that a new netlist equal to the old one, or a touched file, costs nothing.
+define stage-hash
+@mkdir -p $(@D)
+@{ sha256sum $(filter-out FORCE,$^) | cut -c1-64; echo '$(strip $(1))'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+endef
+
+# SYNTHESIS
+$(BUILD)/synth/inputs.sha: $(SYNTH_SOURCES) $(FUNC_SDC) $(LIBS_SLOW) $(LEFS) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(call stage-hash,$(SYNTH_SOURCES) $(SYNTH_THREADS))
+
+$(NETLIST): $(BUILD)/synth/inputs.sha
+	rm -rf $(@D)/stages
+	TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_RTL="$(SYNTH_SOURCES)" \
+	SYNTH_LIBS="$(LIBS_SLOW)" SYNTH_LEFS="$(LEFS)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=$(SDC_DIR) \
+	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	python3 flow/unit_cells.py $@ > $(@D)/units.rpt
+	cat $(@D)/units.rpt
+
+synth: $(NETLIST)
+
+# LAYOUT STAGES
+# Each stage reads the database of the one before it and leaves its own
+# database and DEF under $(BUILD)/<stage>/.
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC) $(LIBS_SLOW) $(RC_SETUP)
+
+floorplan_INPUTS := $(NETLIST) flow/floorplan.tcl flow/pads.tcl $(LEFS)
+scan_INPUTS      := $(BUILD)/floorplan/$(TOP).odb flow/scan.tcl
+pdn_INPUTS       := $(BUILD)/scan/$(TOP).odb flow/pdn.tcl
+gplace_INPUTS    := $(BUILD)/pdn/$(TOP).odb flow/gplace.tcl
+stitch_INPUTS    := $(BUILD)/gplace/$(TOP).odb flow/stitch.tcl
+place_INPUTS     := $(BUILD)/stitch/$(TOP).odb flow/place.tcl
+
+define layout-stage
+$(BUILD)/$(1)/inputs.sha: $$($(1)_INPUTS) $(FLOW_COMMON) tools/tools.mk FORCE
+	$$(call stage-hash,$(PNR_THREADS))
+
+$(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
+	STAGE=$(1) $$(PNR_RUN) -log $(BUILD)/$(1)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	  || { tail -40 $(BUILD)/$(1)/$(1).log; exit 1; }
+	@grep -h "^\(STAGE\|FLOW\)" $(BUILD)/$(1)/$(1).log || true
+endef
+$(foreach stage,$(STAGES),$(eval $(call layout-stage,$(stage))))
+
+floorplan: $(BUILD)/floorplan/$(TOP).odb
+place: $(BUILD)/place/$(TOP).odb
+
+# CHECKS
+# The check must pass on the placed design and fail on each bad case, each
+# for its own reason.
+CHECK_FLOORPLAN = python3 tests/check_floorplan.py --build $(BUILD) --lefs $(LEFS)
+
+check-floorplan: place
+	$(CHECK_FLOORPLAN) --settings flow/settings.tcl
+	! $(CHECK_FLOORPLAN) --settings tests/cases/wrong_top_layer.tcl > $(BUILD)/check_bad_settings.log 2>&1
+	grep -q "supply top layer TopMetal1" $(BUILD)/check_bad_settings.log
+	! $(CHECK_FLOORPLAN) --settings flow/settings.tcl --def tests/cases/cell_in_halo.def > $(BUILD)/check_bad_def.log 2>&1
+	grep -q "1 cells inside the receiver halo" $(BUILD)/check_bad_def.log
+	@echo "check-floorplan: the placed design passes and both bad cases fail"
+
+# EQUIVALENCE
+# The checker refuses linked paths and inputs in its own folder, so it runs in
+# the resolved build folder with its inputs one level below.
+EQUIV_DIR  = $(realpath $(BUILD))/equiv
+EQUIV_LIBS = $(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(LIBS_SLOW)) $(EQUIV_DIR)/in/sg13g2_io_slow.lib
+
+equiv: place
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(EQUIV_PAD_VIEW) $(filter %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(LIBS_SLOW)) $(EQUIV_DIR)/in/sg13g2_io_slow.lib
+	$(call SYNTH_REF,$(EQUIV_DIR)/in/ref.v,$(EQUIV_LIBS),$(SYNTH_SOURCES)) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -5 $(EQUIV_DIR)/ref.log; exit 1; }
+	cp $(BUILD)/place/$(TOP).v $(EQUIV_DIR)/in/net.v
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	$(call EQUIV_FILL,$(EQUIV_JOB),$(EQUIV_DIR)/job.yaml,$(EQUIV_LIBS))
+	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml > equiv.log 2>&1 || { tail -30 equiv.log; exit 1; }
+	tail -5 $(EQUIV_DIR)/equiv.log
+
+# EARLY SIGN-OFF
+early: place
+	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out build/signoff-early
+
+ci-flow: place check-floorplan equiv early
+
+clean-flow:
+	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) equiv)

@@ -1,0 +1,117 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set top   $::env(TOP)
+set build $::env(BUILD)
+set stage $::env(STAGE)
+file mkdir $build/$stage
+
+foreach lib $::env(LIBS_SLOW) {
+  read_liberty $lib
+}
+
+proc flow_fail {message} {
+  puts "FLOW FAIL $::stage: $message"
+  exit 1
+}
+
+proc flow_note {message} {
+  puts "STAGE $::stage: $message"
+}
+
+# Runs the commands, prints what they print, and fails the stage if that
+# holds the pattern.
+proc fail_on_output {label pattern commands} {
+  with_output_to_variable text {
+    uplevel 1 $commands
+  }
+  puts -nonewline $text
+  set hits [regexp -all -inline -line "^.*(?:$pattern).*$" $text]
+  if {[llength $hits] > 0} {
+    flow_fail "$label: [join $hits {; }]"
+  }
+}
+
+proc load_stage {previous} {
+  read_db $::build/$previous/$::top.odb
+}
+
+proc save_stage {} {
+  write_db $::build/$::stage/$::top.odb
+  write_def $::build/$::stage/$::top.def
+  write_verilog $::build/$::stage/$::top.v
+}
+
+# CONSTRAINTS
+# A constraint that matches nothing, and an endpoint that no constraint
+# times, stop the flow.
+proc read_constraints {} {
+  fail_on_output "constraint matches nothing" {not found|does nothing|matches nothing|no .* match} {
+    read_sdc $::env(FUNC_SDC)
+  }
+  source $::env(RC_SETUP)
+}
+
+# Ports of the analog pads carry no digital timing and are passed over.
+proc check_constraints {} {
+  set analog {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_IOPadAnalog"} {
+        lappend analog [$bterm getName]
+      }
+    }
+  }
+  with_output_to_variable text {
+    check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks
+  }
+  puts -nonewline $text
+  set faults {}
+  foreach line [split $text "\n"] {
+    set item [string trim $line]
+    if {![string match "  *" $line] || $item eq "" || [lsearch -exact $analog $item] >= 0} {
+      continue
+    }
+    lappend faults $item
+  }
+  if {[regexp {unclocked|no clock|not connected} $text] || [llength $faults] > 0} {
+    flow_fail "unconstrained or unclocked: [join $faults {, }]"
+  }
+}
+
+# SUPPLY PINS
+# Every supply pin of every instance must sit on a net after global_connect.
+proc check_supply_pins {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    flow_fail "[llength $open] supply pins on no net, such as [lrange $open 0 4]"
+  }
+}
+
+proc report_design_summary {} {
+  set block [ord::get_db_block]
+  set cells 0
+  set area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set size [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $size}]
+    } elseif {[$master isCore]} {
+      incr cells
+      set area [expr {$area + $size}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  flow_note [format "cells %d, cell area %.0f um2, macros %.0f um2, core %.0f um2, utilization %.1f%%" \
+    $cells $area $macro_area $core_area [expr {100.0 * ($area + $macro_area) / $core_area}]]
+}

@@ -1,0 +1,37 @@
+# DIE AND PAD RING
+set die_size         3040.0
+set pad_offset       140.0          ;# bond pad and seal ring
+set pad_depth        180.0
+set pad_pitch        80.0
+set corner_master    sg13g2_Corner
+set io_fillers       {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# CORE
+set site             CoreSite
+set core_utilization 52.0           ;# percent, cells with scan and macros
+set core_gap_south   40.0           ;# room for the core ring above the south pads
+
+# MACROS
+set rx_macro         u_lvds_rx
+set rx_halo          30.0
+set sram_master      RM_IHPSG13_1P_512x16_c2_bm_bist
+set sram_halo        6.0
+set sram_channel     60.0           ;# pin channel shared by a facing pair
+set sram_gap         40.0
+set west_channels    {0 1 2 3}
+set north_channels   {4 5 6 7}
+
+# ROUTING LAYERS
+set signal_layers    Metal1-Metal5
+set clock_layers     Metal3-Metal5
+set supply_top_layer TopMetal2
+
+# PLACEMENT
+set place_density    0.60
+set dont_use_cells   {sg13g2_IOPad* sg13g2_sdf* sg13g2_dllr* sg13g2_dlhr* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dlygate*}
+
+# SCAN
+set scan_chains      4
+set scan_twins       {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
+set lockup_master    sg13g2_dllrq_1
+set sync_first_stages {*/u_meta */u_stage}
