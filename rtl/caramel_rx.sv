@@ -476,6 +476,8 @@ module caramel_rx (
     .farrow_clk    (resamp_clk),
     .framer_clk    (framer_clk),
     .rst_n         (dp_rst_n),
+    .shared_rst_n  (shared_rst_n),
+    .scan_en       (scan_en_in),
     .phase24       (phase24),
     .frame_clk     (frame_clk_in),
     .kp            (kp),
