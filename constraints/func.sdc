@@ -1,0 +1,89 @@
+# MODE
+# test_mode low selects the receiver clock and the synchronised resets, and scan_en low keeps every
+# clock gate under its own enable and every scan flop on its functional input.
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# CORE CLOCK
+# The analog pad has no timing arc from pad to padres, so the clock is also defined on the macro
+# pin that padres feeds. Both sources carry the same edge, and the tree is then rooted at CLK_OUT
+# through the macro's DCO_P to CLK_OUT arc.
+set core_period 8.33
+create_clock -name core_clk -period $core_period [list [get_ports adc_dco_p] [get_pins u_lvds_rx/DCO_P]]
+
+# OUTPUT BUS CLOCK
+# The master is named because the timer otherwise searches the whole fan-in of the divider's
+# gated clock for it, which does not finish on this netlist.
+set divider [get_pins u_resamp/u_framer/bus_clk*/CLK]
+create_generated_clock -name out_clk -source $divider -master_clock core_clk -divide_by 2 [get_ports out_clk]
+
+# SPI CLOCK
+create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
+
+# ALL CLOCKS
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# BOARD
+set digital_inputs [get_ports {spi_sclk spi_cs_n spi_mosi frame_clk rst_n test_mode scan_en scan_clk scan_in[*]}]
+set digital_outputs [get_ports {out_data[*] out_strobe out_clk spi_miso pll_lock}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $digital_inputs
+set_load 10.0 $digital_outputs
+
+# ANALOG PADS
+# The kit's analog pad model loops its pad pin onto itself through a 1000 ns placeholder arc.
+# The pad is a plain wire to the receiver, so the arc is cut to keep that loop out of the timer.
+set_disable_timing -from pad -to pad [get_cells {u_pad_adc_* u_pad_rx_*}]
+
+# RECEIVER BUS
+# RX_DATA is launched by the macro's DCO_P arcs and captured on the falling edge of the channel
+# clocks, so it needs no constraint of its own.
+
+# OUTPUT BUS
+# Data and strobe change on the core_clk edge that raises out_clk, and are judged against that
+# same out_clk edge at the pins. The multicycles move the setup and hold checks onto that edge.
+set bus_ports [get_ports {out_data[*] out_strobe}]
+set_output_delay -clock out_clk -max -1.5 $bus_ports
+set_output_delay -clock out_clk -min 1.5 $bus_ports
+set_multicycle_path 0 -setup -start -to $bus_ports
+set_multicycle_path -1 -hold -start -to $bus_ports
+
+# SPI PORT
+# MOSI and CS_N are sampled on the rising edge. MISO is launched on the falling edge and sampled
+# by the host on the next rising edge, so a 13 ns output delay leaves 12 ns from the falling edge.
+set_input_delay -clock spi_sclk -max 37.0 [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sclk -min 2.0 [get_ports {spi_mosi spi_cs_n}]
+set_output_delay -clock spi_sclk -max 13.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
+
+# SPI AND CORE CROSSINGS
+# Writes and read requests cross as toggles through two-flop synchronisers with the address and
+# data held beside them, and read data come back in a register that the core holds for the
+# whole data phase. Every path between the two clocks is bounded to one core period, so held
+# data settle before the toggle that qualifies them leaves its synchroniser. Hold is not
+# meaningful between unrelated clocks.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
+set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
+
+# ASYNCHRONOUS INPUTS
+# frame_clk enters the DPLL through a two-flop synchroniser, and rst_n is asserted asynchronously
+# and released through the reset synchroniser. Neither has a clock at the board, so each path is
+# bounded to one core period and has no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {frame_clk rst_n}]
+set_false_path -hold -from [get_ports {frame_clk rst_n}]
+
+# STATUS OUTPUT
+# pll_lock changes a few times a second and is read by the probe without a clock, so its pad path
+# gets a bound of one core period in place of an output delay.
+set_max_delay $core_period -ignore_clock_latency -to [get_ports pll_lock]
