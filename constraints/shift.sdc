@@ -1,0 +1,41 @@
+# MODE
+# test_mode high puts scan_clk on the core and SPI trees and takes every reset from rst_n, and
+# scan_en high opens every clock gate and selects the scan inputs. rst_n is held inactive by the
+# tester while the chains shift, because a reset would clear them.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports rst_n]
+
+# SCAN CLOCK
+set scan_period 40.0
+create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# BOARD
+set digital_inputs [get_ports {spi_sclk spi_cs_n spi_mosi frame_clk rst_n test_mode scan_en scan_clk scan_in[*]}]
+set digital_outputs [get_ports {out_data[*] out_strobe out_clk spi_miso pll_lock}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X $digital_inputs
+set_load 10.0 $digital_outputs
+
+# ANALOG PADS
+# The kit's analog pad model loops its pad pin onto itself through a 1000 ns placeholder arc.
+# The pad is a plain wire to the receiver, so the arc is cut to keep that loop out of the timer.
+set_disable_timing -from pad -to pad [get_cells {u_pad_adc_* u_pad_rx_*}]
+
+# TESTER PORTS
+# The tester drives and samples every port at half the scan period from the scan_clk edge.
+set tester_inputs [get_ports {spi_sclk spi_cs_n spi_mosi frame_clk scan_in[*]}]
+set_input_delay -clock scan_clk -max [expr {$scan_period / 2}] $tester_inputs
+set_input_delay -clock scan_clk -min 0.0 $tester_inputs
+set_output_delay -clock scan_clk -max [expr {$scan_period / 2}] $digital_outputs
+set_output_delay -clock scan_clk -min 0.0 $digital_outputs
