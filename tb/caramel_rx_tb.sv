@@ -1,0 +1,1481 @@
+module caramel_rx_tb;
+
+  // BENCH SETTINGS
+  localparam real DCO_START_NS = 10.0;
+  localparam real SCLK_HALF_NS = 25.0;
+  localparam real FRAME_NOMINAL_NS = 800.0;
+  localparam int  SETTLE_CYCLES = 240;       // filter memory behind an event of unknown cycle
+  localparam int  LATENCY_MAX = 40;          // tick to word 0
+  localparam int  CANDIDATES = 8;
+  localparam int  WRITE_LATE = 7;            // last cycle after the 32nd SCLK edge with the old value
+  localparam int  MESSAGES = 30;
+
+  // REGISTER ADDRESSES
+  localparam int REG_ID = 'h00;
+  localparam int REG_INFO = 'h01;
+  localparam int REG_CTRL = 'h02;
+  localparam int REG_CH_EN = 'h03;
+  localparam int REG_STATUS = 'h04;
+  localparam int REG_LANE_STATUS = 'h05;
+  localparam int REG_NCO_MULT = 'h06;
+  localparam int REG_CIC_SHIFT = 'h07;
+  localparam int REG_DPLL_GAIN = 'h08;
+  localparam int REG_TRACK = 'h09;
+  localparam int REG_RX_CFG_LO = 'h0A;
+  localparam int REG_RX_CFG_HI = 'h0B;
+  localparam int REG_SRAM_ADDR = 'h0C;
+  localparam int REG_SRAM_WDATA = 'h0D;
+  localparam int REG_SRAM_CMD = 'h0E;
+  localparam int REG_SRAM_RDATA = 'h0F;
+  localparam int REG_DELAY0 = 'h10;
+  localparam int REG_SCRATCH = 'h18;
+
+  localparam int STATUS_LOCK = 1;
+  localparam int STATUS_MISSING = 2;
+  localparam int STATUS_ALIGNED = 4;
+  localparam int STATUS_SRAM_BUSY = 8;
+  localparam int STATUS_OVERRUN = 16;
+
+  // MODEL EVENTS
+  typedef enum int {EV_NCO, EV_SHIFT, EV_GAIN, EV_CHANNEL, EV_DELAY, EV_SOFT} event_kind_t;
+
+  typedef struct {
+    longint      cycle;
+    event_kind_t kind;
+    int          index;
+    int          value;
+  } model_event_t;
+
+  // PINS
+  logic        dco = 0;
+  logic        sclk = 0;
+  logic        cs_n = 1;
+  logic        mosi = 0;
+  logic        frame_clk = 0;
+  logic        rst_n = 0;
+  wire  [23:0] out_data;
+  wire         out_strobe;
+  wire         out_clk;
+  wire         miso;
+  wire         pll_lock;
+
+  wire         dco_p = dco;
+  wire         dco_n = ~dco;
+  wire  [7:0]  lane_p = 8'h00;
+  wire  [7:0]  lane_n = 8'hFF;
+  wire         fco_p = 1'b0;
+  wire         fco_n = 1'b1;
+  wire         avdd = 1'b1;
+  wire         avss = 1'b0;
+
+  caramel_rx dut (
+    .adc_d_p    (lane_p),
+    .adc_d_n    (lane_n),
+    .adc_fco_p  (fco_p),
+    .adc_fco_n  (fco_n),
+    .adc_dco_p  (dco_p),
+    .adc_dco_n  (dco_n),
+    .rx_avdd    (avdd),
+    .rx_avss    (avss),
+    .out_data   (out_data),
+    .out_strobe (out_strobe),
+    .out_clk    (out_clk),
+    .spi_sclk   (sclk),
+    .spi_cs_n   (cs_n),
+    .spi_mosi   (mosi),
+    .spi_miso   (miso),
+    .frame_clk  (frame_clk),
+    .rst_n      (rst_n),
+    .pll_lock   (pll_lock),
+    .test_mode  (1'b0),
+    .scan_en    (1'b0),
+    .scan_clk   (1'b0),
+    .scan_in    (4'b0000)
+  );
+
+  // RUN STATE
+  string  test_name = "workload";
+  real    period_ns = 8.33;
+  int     cic_order = 4;
+  int     errors = 0;
+  bit     finished = 0;
+  bit     verbose = 0;
+
+  // TIMEBASE
+  longint edge_count = -1;                   // index of the last rising core edge
+  longint cycle0_edge = 0;                   // edge that starts cycle 0
+  bit     in_chip_reset = 1;
+
+  // FRAME CLOCK
+  real    frame_period_ns = FRAME_NOMINAL_NS;
+  bit     frame_running = 0;
+  real    next_frame_ns = 0.0;
+  longint frame_edge_steps[$];               // edge index that follows each pad edge
+
+  // REFERENCE MODELS
+  caramel_model_pkg::caramel_model candidate[CANDIDATES];
+  int     candidate_offset[CANDIDATES];
+  bit     candidate_alive[CANDIDATES];
+  int     candidate_count = 0;
+  int     chosen = -1;
+  int     search_frames = 0;
+  int     nominal_offset = 0;
+
+  // register values as the datapath sees them in the models
+  int     model_nco = 4;
+  int     model_shift = 10;
+  int     model_kp = 1;
+  int     model_ki = 10;
+  bit     model_enable[8] = '{default: 0};
+  int     model_delay[8] = '{default: 0};
+  bit     model_soft = 0;
+  model_event_t pending[$];
+
+  // model lock against the pin
+  bit     lock_model = 0;
+  int     lock_stable = 0;
+  longint lock_uncertain_until = -1;
+  int     lock_checks = 0;
+
+  // EPOCH: from one datapath reset to the next
+  int     epoch = 0;
+  longint compare_from = -1;
+  longint skip_from[$];
+  longint skip_to[$];
+  longint drop_from = -1;                    // frames starting here may be cut by a reset
+  longint drop_to = -1;
+  longint soft_quiet_from = -1;              // datapath surely in soft reset
+  longint soft_quiet_to = -1;
+  int     epoch_frames = 0;
+  longint last_tick = 0;
+  int     last_seq = 0;
+  bit     frames_forbidden = 0;
+
+  // BUS DECODER
+  int           collected = 0;
+  logic [263:0] frame_bits;
+  longint       frame_start = 0;
+  real          frame_start_ns = 0.0;
+  real          word0_ns[$];
+  int           channel0_i[$];
+  int           channel0_q[$];
+  int           out_clk_rises = 0;
+
+  // TOTALS
+  int     frames_seen = 0;
+  int     frames_checked = 0;
+  int     frames_skipped = 0;
+  int     frames_unchecked = 0;
+  int     frames_dropped = 0;
+  int     epoch_checked = 0;
+  int     spi_reads = 0;
+  int     spi_writes = 0;
+  int     saturated_near_half = 0;
+  int     overrun_reads = 0;
+  int     ticks_dropped = 0;
+  longint drops_allowed_until = -1;
+  int     mu_near_half = 0;
+
+  // expected register contents
+  int     shadow[128];
+
+  // REPORTING
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MESSAGES) $display("[%0.1f ns] ERROR %s", $realtime, message);
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.1f ns] %s", $realtime, message);
+  endfunction
+
+  // TIME AND CYCLES
+  function automatic real edge_time(longint index);
+    return DCO_START_NS + index * period_ns;
+  endfunction
+
+  function automatic longint edge_at(real when_ns);
+    return longint'($floor((when_ns - DCO_START_NS) / period_ns + 1.0e-6));
+  endfunction
+
+  function automatic longint cycle_at(real when_ns);
+    return edge_at(when_ns) - cycle0_edge;
+  endfunction
+
+  function automatic longint cycle_now();
+    return cycle_at($realtime);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge dco);
+  endtask
+
+  task automatic wait_mid_cycle();
+    @(posedge dco);
+    #(period_ns / 2.0);
+  endtask
+
+  task automatic wait_until_cycle(longint target);
+    while (cycle_now() < target) @(posedge dco);
+  endtask
+
+  // ADC STIMULUS
+  function automatic int adc_sample(int channel, longint index);
+    logic [11:0] raw = adc_lanes_pkg::word_of(channel, index);
+    return int'($signed(raw));
+  endfunction
+
+  function automatic int dither(int channel, int index, int span);
+    longint unsigned h = longint'(index) * 64'h9E37_79B9_7F4A_7C15 ^ longint'(channel + 7) * 64'h2545_F491_4F6C_DD1D;
+    h = h ^ (h >> 31);
+    return int'(h % longint'(2 * span + 1)) - span;
+  endfunction
+
+  // Tones are given in MHz at the wire, with samples 3 core cycles apart.
+  task automatic fill_tones(real amplitude[8], real tone_mhz[8], real phase_deg[8], int noise);
+    real sample_ns = 3.0 * period_ns;
+    real value;
+    int  level;
+    for (int channel = 0; channel < 8; channel++)
+      for (int index = 0; index < adc_lanes_pkg::WORDS; index++) begin
+        value = amplitude[channel] * $cos(2.0 * 3.14159265358979 * (tone_mhz[channel] * 1.0e-3 * index * sample_ns
+                                                                     + phase_deg[channel] / 360.0));
+        level = $rtoi(value + (value >= 0.0 ? 0.5 : -0.5)) + dither(channel, index, noise);
+        if (level > 2047) level = 2047;
+        if (level < -2048) level = -2048;
+        adc_lanes_pkg::words[channel][index] = 12'(level);
+      end
+  endtask
+
+  // REFERENCE MODEL UPKEEP
+  function automatic void apply_settings(caramel_model_pkg::caramel_model model);
+    model.set_nco_mult(model_nco);
+    model.set_cic_shift(model_shift);
+    model.set_dpll_gain(model_kp, model_ki);
+    for (int channel = 0; channel < 8; channel++) begin
+      model.set_channel(channel, model_enable[channel]);
+      model.set_delay(channel, model_delay[channel]);
+    end
+  endfunction
+
+  // Candidates differ only in the offset L between ADC sample and instant.
+  function automatic void start_models(longint first_cycle);
+    for (int i = 0; i < CANDIDATES; i++) begin
+      candidate[i] = new(cic_order);
+      apply_settings(candidate[i]);
+      for (longint t = 0; t < first_cycle; t++) begin
+        candidate[i].datapath_reset();
+        candidate[i].step_cycle(1'b0);
+      end
+      candidate_offset[i] = nominal_offset + i - 2;
+      candidate_alive[i] = 1;
+    end
+    candidate_count = CANDIDATES;
+    chosen = -1;
+    search_frames = 0;
+  endfunction
+
+  function automatic void stop_models();
+    for (int i = 0; i < CANDIDATES; i++) begin
+      candidate[i] = null;
+      candidate_alive[i] = 0;
+    end
+    candidate_count = 0;
+    chosen = -1;
+  endfunction
+
+  function automatic void new_epoch();
+    epoch++;
+    compare_from = -1;
+    epoch_frames = 0;
+    epoch_checked = 0;
+    last_seq = 0;
+    collected = 0;
+  endfunction
+
+  function automatic void apply_event(model_event_t change);
+    case (change.kind)
+      EV_NCO: model_nco = change.value;
+      EV_SHIFT: model_shift = change.value;
+      EV_GAIN: begin
+        model_kp = change.value & 31;
+        model_ki = (change.value >> 8) & 31;
+      end
+      EV_CHANNEL: model_enable[change.index] = change.value[0];
+      EV_DELAY: model_delay[change.index] = change.value;
+      EV_SOFT: model_soft = change.value[0];
+      default: ;
+    endcase
+    if (change.kind == EV_SOFT && change.value[0]) begin
+      start_models(change.cycle);
+      new_epoch();
+      return;
+    end
+    for (int i = 0; i < CANDIDATES; i++)
+      if (candidate[i] != null) apply_settings(candidate[i]);
+  endfunction
+
+  function automatic void schedule(longint cycle, event_kind_t kind, int index, int value);
+    model_event_t change;
+    int place = pending.size();
+    change.cycle = cycle;
+    change.kind = kind;
+    change.index = index;
+    change.value = value;
+    while (place > 0 && pending[place - 1].cycle > cycle) place--;
+    pending.insert(place, change);
+  endfunction
+
+  function automatic void skip_window(longint first, longint last);
+    skip_from.push_back(first);
+    skip_to.push_back(last);
+  endfunction
+
+  function automatic bit skipped(longint tick);
+    foreach (skip_from[i])
+      if (tick >= skip_from[i] && tick <= skip_to[i]) return 1;
+    return 0;
+  endfunction
+
+  // One core cycle of every live model, in step with the chip.
+  function automatic void core_edge(longint index);
+    longint t = index - cycle0_edge;
+    bit     pad_edge = 0;
+    int     reference;
+
+    while (frame_edge_steps.size() > 0 && frame_edge_steps[0] <= index) begin
+      if (frame_edge_steps[0] == index) pad_edge = 1;
+      void'(frame_edge_steps.pop_front());
+    end
+    if (in_chip_reset || t < 0 || candidate_count == 0) return;
+
+    while (pending.size() > 0 && pending[0].cycle <= t) apply_event(pending.pop_front());
+
+    for (int i = 0; i < CANDIDATES; i++) begin
+      if (candidate[i] == null || !candidate_alive[i]) continue;
+      if (model_soft) candidate[i].datapath_reset();
+      if (t % 3 == 0)
+        for (int channel = 0; channel < 8; channel++)
+          candidate[i].put_sample(channel, adc_sample(channel, t / 3 - candidate_offset[i]));
+      candidate[i].step_cycle(pad_edge);
+    end
+
+    reference = (chosen >= 0) ? chosen : 0;
+    for (int i = 0; i < CANDIDATES && chosen < 0; i++)
+      if (candidate_alive[i]) begin
+        reference = i;
+        break;
+      end
+    if (candidate[reference] != null) begin
+      if (candidate[reference].locked() == lock_model) lock_stable++;
+      else lock_stable = 0;
+      lock_model = candidate[reference].locked();
+    end
+  endfunction
+
+  // Pins that have a fixed value in this cycle.
+  function automatic void mid_cycle_checks();
+    longint t = edge_count - cycle0_edge;
+
+    if (in_chip_reset || t < 0) begin
+      if (out_data !== '0 || out_strobe !== 1'b0 || out_clk !== 1'b0 || pll_lock !== 1'b0)
+        fail($sformatf("outputs not low in chip reset: out_data %h out_strobe %b out_clk %b pll_lock %b",
+                       out_data, out_strobe, out_clk, pll_lock));
+      if (cs_n && miso !== 1'b0) fail("spi_miso not low in chip reset");
+      return;
+    end
+    if ($isunknown({out_data, out_strobe, out_clk, pll_lock}))
+      fail($sformatf("unknown output in cycle %0d: out_data %h out_strobe %b out_clk %b pll_lock %b",
+                     t, out_data, out_strobe, out_clk, pll_lock));
+    if (candidate_count > 0 && lock_stable >= 3 && t > lock_uncertain_until) begin
+      lock_checks++;
+      if (pll_lock !== lock_model)
+        fail($sformatf("pll_lock is %b in cycle %0d, the model's loop lock is %b", pll_lock, t, lock_model));
+    end
+    if (t >= soft_quiet_from && t <= soft_quiet_to && pll_lock !== 1'b0)
+      fail($sformatf("pll_lock high in cycle %0d while the datapath is in soft reset", t));
+  endfunction
+
+  // CORE CLOCK
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    adc_lanes_pkg::period_ns = period_ns;
+    adc_lanes_pkg::origin_ns = DCO_START_NS;
+    forever begin
+      #(edge_time(edge_count + 1) - $realtime);
+      dco = 1'b1;
+      edge_count++;
+      core_edge(edge_count);
+      #(edge_time(edge_count) + period_ns / 4.0 - $realtime);
+      mid_cycle_checks();
+      #(edge_time(edge_count) + period_ns / 2.0 - $realtime);
+      dco = 1'b0;
+    end
+  end
+
+  // FRAME CLOCK
+  // Each edge is moved to the middle of its core cycle, so that the cycle that sees it is known.
+  initial begin
+    real edge_ns;
+    longint index;
+    forever begin
+      wait (frame_running);
+      if (next_frame_ns < $realtime) next_frame_ns = $realtime + frame_period_ns;
+      index = edge_at(next_frame_ns);
+      edge_ns = edge_time(index) + period_ns / 2.0;
+      #(edge_ns - $realtime);
+      if (!frame_running) continue;
+      frame_clk = 1'b1;
+      frame_edge_steps.push_back(index + 1);
+      #(frame_period_ns / 2.0);
+      frame_clk = 1'b0;
+      next_frame_ns += frame_period_ns;
+    end
+  end
+
+  function automatic void start_frame_clock(real period);
+    frame_period_ns = period;
+    if (!frame_running) next_frame_ns = $realtime + period / 2.0;
+    frame_running = 1;
+  endfunction
+
+  // Whether a frame-clock edge is due within a span of cycles from now.
+  function automatic bit frame_edge_within(longint first, longint last);
+    real start_ns = edge_time(cycle0_edge + first);
+    real stop_ns = edge_time(cycle0_edge + last);
+    if (!frame_running) return 0;
+    for (real when = next_frame_ns; when < stop_ns + period_ns; when += frame_period_ns)
+      if (when > start_ns - period_ns) return 1;
+    return 0;
+  endfunction
+
+  // OUTPUT BUS
+  always @(posedge out_clk) out_clk_rises++;
+
+  always @(negedge out_clk) begin : decoder
+    longint t;
+    bit     tolerated;
+
+    t = cycle_now() - 1;
+    tolerated = (t >= drop_from && t <= drop_to);
+
+    if ($isunknown({out_data, out_strobe}))
+      fail($sformatf("unknown bus word %h strobe %b in cycle %0d", out_data, out_strobe, t));
+    else if (in_chip_reset)
+      collected = 0;
+    else if (collected == 0) begin
+      if (out_strobe) begin
+        frame_bits[263 -: 24] = out_data;
+        frame_start = t;
+        frame_start_ns = $realtime;
+        collected = 1;
+      end else if (out_data != '0 && !tolerated)
+        fail($sformatf("bus not idle between frames in cycle %0d: %h", t, out_data));
+    end else if (out_strobe) begin
+      if (!tolerated && !(frame_start >= drop_from && frame_start <= drop_to))
+        fail($sformatf("frame from cycle %0d cut short after %0d words", frame_start, collected));
+      frame_bits[263 -: 24] = out_data;
+      frame_start = t;
+      frame_start_ns = $realtime;
+      collected = 1;
+    end else begin
+      frame_bits[263 - 24 * collected -: 24] = out_data;
+      collected++;
+      if (collected == 11) begin
+        collected = 0;
+        take_frame(frame_start, frame_start_ns, frame_bits);
+      end
+    end
+  end
+
+  function automatic string frame_difference(caramel_model_pkg::model_frame_t expected, logic [263:0] seen);
+    string text = $sformatf("tick %0d mu %0d", expected.tick_cycle, expected.mu);
+    int shown = 0;
+    if (expected.frame[259] !== seen[259])
+      text = {text, $sformatf(", lock expected %b seen %b", expected.frame[259], seen[259])};
+    for (int stream = 0; stream < 16; stream++)
+      if (expected.frame[255 - 16 * stream -: 16] !== seen[255 - 16 * stream -: 16] && shown < 4) begin
+        text = {text, $sformatf(", stream %0d expected %0d seen %0d", stream,
+                                $signed(expected.frame[255 - 16 * stream -: 16]),
+                                $signed(seen[255 - 16 * stream -: 16]))};
+        shown++;
+      end
+    return text;
+  endfunction
+
+  function automatic bit frame_equal(caramel_model_pkg::model_frame_t expected, logic [263:0] seen);
+    return expected.frame[259:0] === seen[259:0];
+  endfunction
+
+  // Drop model frames that are too old to belong to a frame starting in cycle start.
+  function automatic int trim_old(int i, longint start);
+    int dropped = 0;
+    while (candidate[i].frames.size() > 0 && candidate[i].frames[0].tick_cycle < start - LATENCY_MAX) begin
+      if (i == chosen && !skipped(candidate[i].frames[0].tick_cycle)) dropped++;
+      void'(candidate[i].frames.pop_front());
+    end
+    return dropped;
+  endfunction
+
+  function automatic void count_figures(caramel_model_pkg::model_frame_t expected);
+    bit saturated = 0;
+    for (int stream = 0; stream < 16; stream++) begin
+      logic signed [15:0] value = expected.frame[255 - 16 * stream -: 16];
+      if (value == 16'sh7FFF || value == -16'sh8000) saturated = 1;
+    end
+    if (expected.mu >= 26214 && expected.mu <= 39322) begin
+      mu_near_half++;
+      if (saturated) saturated_near_half++;
+    end
+  endfunction
+
+  function automatic void take_frame(longint start, real start_ns, logic [263:0] bits);
+    int seq = bits[263:260];
+    int hits;
+    int dropped;
+    longint first_missing = -1;
+    caramel_model_pkg::model_frame_t expected;
+
+    frames_seen++;
+    if (bits[258:256] !== 3'b101)
+      fail($sformatf("frame header %h from cycle %0d lacks the 101 marker", bits[263:256], start));
+    if (start >= drop_from && start <= drop_to) begin
+      frames_dropped++;
+      return;
+    end
+    if (frames_forbidden)
+      fail($sformatf("frame sent in cycle %0d while every channel is off", start));
+    if (start >= soft_quiet_from && start <= soft_quiet_to)
+      fail($sformatf("frame sent in cycle %0d while the datapath is in soft reset", start));
+
+    // sequence
+    if (epoch_frames == 0 && seq != 0)
+      fail($sformatf("first frame after reset, cycle %0d, has seq %0d", start, seq));
+    if (epoch_frames > 0 && seq != ((last_seq + 1) & 15))
+      fail($sformatf("frame in cycle %0d has seq %0d after %0d", start, seq, last_seq));
+    last_seq = seq;
+    epoch_frames++;
+    word0_ns.push_back(start_ns);
+    channel0_i.push_back(int'($signed(bits[255:240])));
+    channel0_q.push_back(int'($signed(bits[239:224])));
+
+    if (candidate_count == 0) return;
+
+    // too early: consume the oldest tick of each candidate
+    if (compare_from < 0 || start - LATENCY_MAX < compare_from) begin
+      frames_unchecked++;
+      for (int i = 0; i < CANDIDATES; i++)
+        if (candidate_alive[i]) begin
+          void'(trim_old(i, start));
+          if (candidate[i].frames.size() > 0 && candidate[i].frames[0].tick_cycle < start)
+            void'(candidate[i].frames.pop_front());
+        end
+      return;
+    end
+
+    // search for the offset L
+    if (chosen < 0) begin
+      string nearest[CANDIDATES];
+      hits = 0;
+      for (int i = 0; i < CANDIDATES; i++) begin
+        bit found = 0;
+        nearest[i] = "no tick in reach";
+        if (!candidate_alive[i]) continue;
+        void'(trim_old(i, start));
+        while (candidate[i].frames.size() > 0 && candidate[i].frames[0].tick_cycle < start && !found) begin
+          expected = candidate[i].frames.pop_front();
+          found = frame_equal(expected, bits);
+          nearest[i] = frame_difference(expected, bits);
+        end
+        if (found) hits++;
+        candidate_alive[i] = found;
+      end
+      search_frames++;
+      frames_checked++;
+      epoch_checked++;
+      if (hits == 0) begin
+        fail($sformatf("frame from cycle %0d (seq %0d) hits no candidate offset", start, seq));
+        for (int i = 0; i < CANDIDATES; i++)
+          note($sformatf("  offset L = %0d: %s", candidate_offset[i], nearest[i]));
+        stop_models();
+        return;
+      end
+      if (hits == 1) begin
+        for (int i = 0; i < CANDIDATES; i++)
+          if (candidate_alive[i]) chosen = i;
+          else candidate[i] = null;
+        note($sformatf("offset L = %0d instants (%0d from the wire timing) is the one that matches, epoch %0d",
+                       candidate_offset[chosen], candidate_offset[chosen] - nominal_offset, epoch));
+      end else if (search_frames >= 4)
+        fail($sformatf("%0d candidate offsets still match after %0d frames", hits, search_frames));
+      return;
+    end
+
+    // check against the chosen model
+    if (candidate[chosen].frames.size() > 0 && candidate[chosen].frames[0].tick_cycle < start - LATENCY_MAX)
+      first_missing = candidate[chosen].frames[0].tick_cycle;
+    dropped = trim_old(chosen, start);
+    if (dropped > 0 && verbose)
+      note($sformatf("tick in cycle %0d sent no frame (previous frame tick %0d, next frame from cycle %0d)",
+                     first_missing, last_tick, start));
+    if (dropped > 0 && first_missing <= drops_allowed_until) ticks_dropped += dropped;
+    else if (dropped > 0)
+      fail($sformatf("tick in cycle %0d sent no frame (previous frame tick %0d, next frame from cycle %0d)",
+                     first_missing, last_tick, start));
+    if (candidate[chosen].frames.size() == 0 || candidate[chosen].frames[0].tick_cycle >= start) begin
+      fail($sformatf("frame from cycle %0d has no tick within %0d cycles before it", start, LATENCY_MAX));
+      return;
+    end
+    expected = candidate[chosen].frames.pop_front();
+    last_tick = expected.tick_cycle;
+    if (skipped(expected.tick_cycle)) begin
+      frames_skipped++;
+      return;
+    end
+    frames_checked++;
+    epoch_checked++;
+    count_figures(expected);
+    if (!frame_equal(expected, bits))
+      fail($sformatf("frame from cycle %0d differs: %s", start, frame_difference(expected, bits)));
+  endfunction
+
+  // SPI MASTER
+  // Mode 0, MSB first; edges below 32 cut the frame short.
+  task automatic spi_frame(input bit read, input int address, input int data, input int edges,
+                           output int read_data, output longint last_edge_cycle);
+    logic [31:0] word = {read, 7'(address), 8'h00, 16'(data)};
+    read_data = 0;
+    last_edge_cycle = 0;
+    cs_n = 1'b0;
+    for (int i = 0; i < edges; i++) begin
+      mosi = word[31 - i];
+      #(SCLK_HALF_NS);
+      sclk = 1'b1;
+      if (read && i >= 16) read_data = (read_data << 1) | int'(miso === 1'b1);
+      else if (miso !== 1'b0) fail($sformatf("spi_miso high outside the data phase, edge %0d, address %h", i + 1, address));
+      if (read && i >= 16 && $isunknown(miso)) fail("spi_miso unknown in the data phase");
+      last_edge_cycle = cycle_now();
+      if (i == 31 && !read) written(address, data, last_edge_cycle);
+      #(SCLK_HALF_NS);
+      sclk = 1'b0;
+    end
+    #(SCLK_HALF_NS);
+    cs_n = 1'b1;
+    mosi = 1'b0;
+    #(SCLK_HALF_NS);
+    if (miso !== 1'b0) fail("spi_miso not low after spi_cs_n rose");
+    #(SCLK_HALF_NS);
+  endtask
+
+  // One process runs every SPI frame, so that the frame and its bookkeeping exist once.
+  typedef struct {
+    bit read;
+    int address;
+    int data;
+    int edges;
+  } spi_request_t;
+
+  spi_request_t spi_queue[$];
+  int           spi_issued = 0;
+  int           spi_done = 0;
+  int           spi_result = 0;
+  longint       spi_result_edge = 0;
+
+  initial begin
+    spi_request_t request;
+    forever begin
+      wait (spi_queue.size() > 0);
+      request = spi_queue[0];
+      spi_frame(request.read, request.address, request.data, request.edges, spi_result, spi_result_edge);
+      if (request.edges == 32) begin
+        if (request.read) spi_reads++;
+        else spi_writes++;
+        if (request.read && request.address == REG_STATUS && (spi_result & STATUS_OVERRUN)) overrun_reads++;
+      end
+      void'(spi_queue.pop_front());
+      spi_done++;
+    end
+  end
+
+  task automatic spi_transfer(input bit read, input int address, input int data, input int edges,
+                              output int value, output longint last_edge);
+    spi_request_t request;
+    int ticket = spi_issued;
+    request.read = read;
+    request.address = address;
+    request.data = data;
+    request.edges = edges;
+    spi_issued++;
+    spi_queue.push_back(request);
+    wait (spi_done > ticket);
+    value = spi_result;
+    last_edge = spi_result_edge;
+  endtask
+
+  task automatic spi_read(input int address, output int value);
+    longint last_edge;
+    spi_transfer(1'b1, address, 0, 32, value, last_edge);
+  endtask
+
+  task automatic check_register(input int address, input int expected, input string what);
+    int value;
+    spi_read(address, value);
+    if (value != expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  // Register the model events of a completed write.
+  function automatic void written(int address, int value, longint edge32);
+    longint settle = edge32 + 4;
+    longint late = edge32 + WRITE_LATE;
+    int delay;
+
+    if (verbose) note($sformatf("write %h to register %h, last SCLK edge in cycle %0d", value, address, edge32));
+
+    case (address)
+      REG_CTRL: begin
+        if (value[0] != shadow[address][0]) begin
+          schedule(settle, EV_SOFT, 0, value & 1);
+          if (value[0]) begin
+            drop_from = edge32 - 2 * 11 - LATENCY_MAX;
+            drop_to = late + 2;
+            soft_quiet_from = late + 3;
+            soft_quiet_to = 64'h7FFF_FFFF_FFFF;
+            lock_uncertain_until = late + 3;
+          end else begin
+            soft_quiet_to = edge32;
+            lock_uncertain_until = late + 3;
+          end
+        end
+        shadow[address] = value & 1;
+      end
+      REG_CH_EN: begin
+        for (int channel = 0; channel < 8; channel++)
+          if (value[channel] != shadow[address][channel]) begin
+            schedule(settle, EV_CHANNEL, channel, value[channel]);
+            skip_window(edge32 - 2, late + SETTLE_CYCLES);
+            if (value[channel]) begin
+              delay = shadow[REG_DELAY0 + channel];
+              skip_window(edge32 + 3 * (delay + 1) - 12, late + 3 * (delay + 1) + 12 + SETTLE_CYCLES);
+            end
+          end
+        shadow[address] = value & 'hFF;
+      end
+      REG_NCO_MULT: begin
+        shadow[address] = value & 'h3F;
+        schedule(settle, EV_NCO, 0, value & 'h3F);
+        skip_window(edge32 - 2, late + SETTLE_CYCLES);
+      end
+      REG_CIC_SHIFT: begin
+        shadow[address] = value & 'h1F;
+        schedule(settle, EV_SHIFT, 0, value & 'h1F);
+        skip_window(edge32 - 2, late + 24 + SETTLE_CYCLES);
+      end
+      REG_DPLL_GAIN: begin
+        shadow[address] = value & 'h1F1F;
+        schedule(settle, EV_GAIN, 0, value & 'h1F1F);
+        if (frame_edge_within(edge32 - 6, late + 6))
+          fail("bench: DPLL_GAIN written near a frame-clock edge, so its edge is ambiguous");
+      end
+      REG_TRACK: shadow[address] = value & 'h1F;
+      REG_RX_CFG_LO: shadow[address] = value & 'hFFFF;
+      REG_RX_CFG_HI: shadow[address] = value & 'hF;
+      REG_SRAM_ADDR: shadow[address] = value & 'h71FF;
+      REG_SRAM_WDATA: shadow[address] = value & 'hFFFF;
+      REG_SCRATCH: shadow[address] = value & 'hFFFF;
+      default: begin
+        if (address >= REG_DELAY0 && address < REG_DELAY0 + 8) begin
+          delay = value & 'h1FF;
+          if (delay > 480) delay = 480;
+          shadow[address] = delay;
+          schedule(settle, EV_DELAY, address - REG_DELAY0, delay);
+          if (shadow[REG_CH_EN][address - REG_DELAY0]) begin
+            skip_window(edge32 - 2, late + SETTLE_CYCLES);
+            skip_window(edge32 + 3 * (delay + 1) - 12, late + 3 * (delay + 1) + 12 + SETTLE_CYCLES);
+          end
+        end
+      end
+    endcase
+  endfunction
+
+  task automatic spi_write(input int address, input int value);
+    int unused;
+    longint last_edge;
+    spi_transfer(1'b0, address, value, 32, unused, last_edge);
+  endtask
+
+  // Start a write so that its last edge lands about 30 cycles after a frame-clock edge.
+  task automatic spi_write_away_from_frame_edge(input int address, input int value);
+    real frame_ns = 31.0 * 2.0 * SCLK_HALF_NS + SCLK_HALF_NS;
+    real start_ns;
+    if (frame_running) begin
+      start_ns = next_frame_ns + 30.0 * period_ns - frame_ns;
+      while (start_ns < $realtime) start_ns += frame_period_ns;
+      #(start_ns - $realtime);
+    end
+    spi_write(address, value);
+  endtask
+
+  function automatic void reset_shadow();
+    foreach (shadow[i]) shadow[i] = 0;
+    shadow[REG_ID] = 'hCA12;
+    shadow[REG_INFO] = 'h0180 | cic_order;
+    shadow[REG_NCO_MULT] = 4;
+    shadow[REG_CIC_SHIFT] = 3 * cic_order - 2;
+    shadow[REG_DPLL_GAIN] = 'h0A01;
+    shadow[REG_TRACK] = 'h0012;
+    model_nco = 4;
+    model_shift = 3 * cic_order - 2;
+    model_kp = 1;
+    model_ki = 10;
+    model_soft = 0;
+    foreach (model_enable[i]) model_enable[i] = 0;
+    foreach (model_delay[i]) model_delay[i] = 0;
+  endfunction
+
+  // CHIP RESET
+  task automatic assert_chip_reset();
+    wait_mid_cycle();
+    rst_n = 1'b0;
+    in_chip_reset = 1;
+    stop_models();
+    pending.delete();
+    skip_from.delete();
+    skip_to.delete();
+    drop_from = -1;
+    drop_to = -1;
+    soft_quiet_from = -1;
+    soft_quiet_to = -1;
+    collected = 0;
+    #1.0;
+    if (out_data !== '0 || out_strobe !== 1'b0 || out_clk !== 1'b0 || pll_lock !== 1'b0)
+      fail("outputs not low 1 ns after rst_n fell");
+  endtask
+
+  // Release so that cycle 0 starts at edge first_edge; models start with it.
+  task automatic release_chip_reset(longint first_edge);
+    #(edge_time(first_edge - 1) - period_ns / 2.0 - $realtime);
+    cycle0_edge = first_edge;
+    rst_n = 1'b1;
+    reset_shadow();
+    nominal_offset = int'(((adc_lanes_pkg::origin_ns - DCO_START_NS) / period_ns - first_edge + 3.0) / 3.0);
+    start_models(0);
+    new_epoch();
+    lock_stable = 0;
+    lock_uncertain_until = 4;
+    in_chip_reset = 0;
+  endtask
+
+  // Pick a release edge with no frame-clock edge within 30 cycles of cycle 0.
+  function automatic longint quiet_release_edge(longint earliest);
+    longint first = earliest;
+    real when;
+    if (!frame_running) return first;
+    for (int tries = 0; tries < 200; tries++, first++) begin
+      bit near = 0;
+      for (when = next_frame_ns; when < edge_time(first + 40); when += frame_period_ns)
+        if (when > edge_time(first - 30) && when < edge_time(first + 30)) near = 1;
+      if (!near) return first;
+    end
+    return first;
+  endfunction
+
+  task automatic chip_reset(int low_cycles);
+    assert_chip_reset();
+    wait_cycles(low_cycles);
+    release_chip_reset(quiet_release_edge(edge_count + 3));
+  endtask
+
+  // Read INFO once, then start the run from a fresh reset.
+  task automatic bring_up();
+    int value;
+    rst_n = 1'b0;
+    in_chip_reset = 1;
+    wait_cycles(6);
+    release_chip_reset(edge_count + 3);
+    stop_models();
+    wait_until_cycle(2);
+    spi_read(REG_INFO, value);
+    if (value[3:0] < 3 || value[3:0] > 5 || value[15:4] != 'h018)
+      fail($sformatf("INFO reads %h: CIC order outside 3 to 5 or wrong channels and revision", value));
+    else cic_order = value[3:0];
+    check_register(REG_ID, 'hCA12, "ID");
+    note($sformatf("INFO %h, CIC order %0d", value, cic_order));
+    chip_reset(4);
+  endtask
+
+  // STATUS POLLING
+  task automatic wait_status(input int mask, input int expected, input int timeout_cycles, input string what,
+                             output longint seen_cycle);
+    int value = 0;
+    longint deadline = cycle_now() + timeout_cycles;
+    seen_cycle = -1;
+    while (cycle_now() < deadline) begin
+      spi_read(REG_STATUS, value);
+      if ((value & mask) == expected) begin
+        seen_cycle = cycle_now();
+        return;
+      end
+    end
+    fail($sformatf("%s: STATUS still %h after %0d cycles", what, value, timeout_cycles));
+  endtask
+
+  // Lock and word alignment, then compare from when the oldest enabled delay has seen clean data.
+  task automatic lock_then_compare(input int oldest_delay);
+    longint seen;
+    wait_status(STATUS_LOCK | STATUS_ALIGNED, STATUS_LOCK | STATUS_ALIGNED, 6000, "lock and word alignment", seen);
+    if (pll_lock !== 1'b1) fail("STATUS.LOCK set but pll_lock low");
+    compare_from = seen + 3 * oldest_delay + SETTLE_CYCLES;
+    note($sformatf("epoch %0d: locked and aligned by cycle %0d, frames compared from cycle %0d", epoch, seen, compare_from));
+  endtask
+
+  task automatic wait_checked(input int count, input int timeout_cycles);
+    longint deadline = cycle_now() + timeout_cycles;
+    int goal = epoch_checked + count;
+    while (epoch_checked < goal && cycle_now() < deadline) wait_cycles(24);
+    if (epoch_checked < goal)
+      fail($sformatf("only %0d of %0d frames compared within %0d cycles", epoch_checked, goal, timeout_cycles));
+  endtask
+
+  // SRAM ACCESS OVER SPI
+  task automatic sram_write(input int channel, input int address, input int data);
+    spi_write(REG_SRAM_ADDR, (channel << 12) | address);
+    spi_write(REG_SRAM_WDATA, data);
+    spi_write(REG_SRAM_CMD, 2);
+    check_register(REG_SRAM_CMD, 0, $sformatf("SRAM write, channel %0d", channel));
+  endtask
+
+  task automatic sram_check(input int channel, input int address, input int data);
+    spi_write(REG_SRAM_ADDR, (channel << 12) | address);
+    spi_write(REG_SRAM_CMD, 1);
+    check_register(REG_SRAM_CMD, 0, $sformatf("SRAM read, channel %0d", channel));
+    check_register(REG_SRAM_RDATA, data, $sformatf("SRAM channel %0d address %0d", channel, address));
+  endtask
+
+  // COMMON SET-UPS
+  real tone_amplitude[8] = '{1500.0, 1200.0, 1800.0, 900.0, 1650.0, 700.0, 1950.0, 1100.0};
+  real tone_mhz[8] = '{3.9, 4.3, 4.65, 5.15, 5.4, 5.75, 6.05, 6.6};
+  real tone_phase[8] = '{0.0, 40.0, 95.0, 130.0, 200.0, 250.0, 290.0, 335.0};
+
+  task automatic standard_stimulus();
+    int skews[9] = '{0, 80, -150, 210, -260, 300, -330, 330, 0};
+    foreach (skews[lane]) adc_lanes_pkg::skew_ps[lane] = skews[lane];
+    adc_lanes_pkg::jitter_ps = 50;
+    fill_tones(tone_amplitude, tone_mhz, tone_phase, 3);
+  endtask
+
+  task automatic configure(input int delays[8], input int enables);
+    for (int channel = 0; channel < 8; channel++)
+      if (delays[channel] != shadow[REG_DELAY0 + channel]) spi_write(REG_DELAY0 + channel, delays[channel]);
+    spi_write(REG_CH_EN, enables);
+    check_register(REG_CH_EN, enables, "CH_EN");
+  endtask
+
+  function automatic int largest(int values[8]);
+    int top = 0;
+    foreach (values[i]) if (values[i] > top) top = values[i];
+    return top;
+  endfunction
+
+  // RUNS
+  task automatic run_workload();
+    int  delays[8] = '{0, 7, 19, 33, 50, 64, 90, 120};
+    real window_ns;
+    real window_start;
+    real first_word0;
+    int  frames_in_window = 0;
+    int  periods = 40;
+    int  value;
+
+    standard_stimulus();
+    start_frame_clock(FRAME_NOMINAL_NS);
+    bring_up();
+    configure(delays, 'hFF);
+    lock_then_compare(largest(delays));
+    wait_checked(20, 4000);
+
+    // payload rate over whole frame-clock periods
+    // The window opens half a tick spacing ahead of a word 0, so no word 0 sits near either end.
+    window_start = next_frame_ns;
+    window_ns = periods * FRAME_NOMINAL_NS;
+    #(window_start + 100.0 * period_ns - $realtime);
+    first_word0 = window_start + 100.0 * period_ns;
+    foreach (word0_ns[i])
+      if (word0_ns[i] >= window_start && word0_ns[i] < first_word0) first_word0 = word0_ns[i];
+    window_start = first_word0 - 12.0 * period_ns;
+    #(window_start + window_ns + 200.0 - $realtime);
+    foreach (word0_ns[i])
+      if (word0_ns[i] >= window_start && word0_ns[i] < window_start + window_ns) frames_in_window++;
+    if (pll_lock !== 1'b1) fail("lock lost during the rate window");
+    $display("FIGURE out_mbps %0.1f", 256.0 * frames_in_window * 1000.0 / window_ns);
+    note($sformatf("rate window: %0d frames in %0d frame-clock periods", frames_in_window, periods));
+    if (256.0 * frames_in_window * 1000.0 / window_ns < 1280.0)
+      fail("payload rate below 1280 Mb/s");
+
+    spi_read(REG_STATUS, value);
+    if (value != (STATUS_LOCK | STATUS_ALIGNED))
+      fail($sformatf("STATUS %h after the workload, expected lock and alignment alone", value));
+    check_register(REG_LANE_STATUS, 'h1FF, "every lane settled");
+    if (epoch_checked < 150) fail($sformatf("workload compared %0d frames, fewer than 150", epoch_checked));
+  endtask
+
+  task automatic run_idle();
+    int value;
+    longint seen;
+    int masks[int];
+    int patterns[2] = '{'hFFFF, 'h5A5A};
+
+    standard_stimulus();
+    frames_forbidden = 1;
+    bring_up();
+
+    // register map with the frame clock stopped
+    check_register(REG_INFO, 'h0180 | cic_order, "INFO");
+    check_register(REG_CIC_SHIFT, 3 * cic_order - 2, "CIC_SHIFT reset");
+    check_register(REG_NCO_MULT, 4, "NCO_MULT reset");
+    check_register(REG_DPLL_GAIN, 'h0A01, "DPLL_GAIN reset");
+    check_register(REG_TRACK, 'h0012, "TRACK reset");
+    for (int address = REG_CTRL; address <= REG_SCRATCH; address++)
+      if (!(address inside {REG_STATUS, REG_NCO_MULT, REG_CIC_SHIFT, REG_DPLL_GAIN, REG_TRACK}))
+        check_register(address, 0, "reset value");
+    check_register(REG_STATUS, STATUS_MISSING, "STATUS with no frame clock since reset");
+    masks[REG_NCO_MULT] = 'h3F;
+    masks[REG_CIC_SHIFT] = 'h1F;
+    masks[REG_DPLL_GAIN] = 'h1F1F;
+    masks[REG_TRACK] = 'h1F;
+    masks[REG_RX_CFG_LO] = 'hFFFF;
+    masks[REG_RX_CFG_HI] = 'hF;
+    masks[REG_SRAM_ADDR] = 'h71FF;
+    masks[REG_SRAM_WDATA] = 'hFFFF;
+    masks[REG_SCRATCH] = 'hFFFF;
+    foreach (patterns[p])
+      foreach (masks[address]) begin
+        spi_write(address, patterns[p]);
+        check_register(address, patterns[p] & masks[address], "write and read back");
+      end
+    spi_write(REG_RX_CFG_LO, 'hC3A5);
+    spi_write(REG_RX_CFG_HI, 'h9);
+    wait_cycles(8);
+    if (adc_lanes_pkg::cfg !== 20'h9C3A5)
+      fail($sformatf("macro CFG pins %h after RX_CFG writes of 9 and C3A5", adc_lanes_pkg::cfg));
+    for (int channel = 0; channel < 8; channel++) begin
+      spi_write(REG_DELAY0 + channel, 481 + channel * 4);
+      check_register(REG_DELAY0 + channel, 480, "delay above 480");
+      spi_write(REG_DELAY0 + channel, channel * 60 + 1);
+      check_register(REG_DELAY0 + channel, channel * 60 + 1, "delay");
+    end
+    spi_write(REG_CTRL, 'hFFFF);
+    check_register(REG_CTRL, 1, "CTRL");
+    spi_write(REG_CTRL, 0);
+    foreach (patterns[p]) begin
+      spi_write(REG_ID, patterns[p]);
+      spi_write(REG_INFO, patterns[p]);
+      spi_write(REG_SRAM_RDATA, patterns[p]);
+      spi_write(REG_LANE_STATUS, patterns[p]);
+    end
+    for (int address = 'h19; address < 'h80; address += 'h13) begin
+      spi_write(address, 'hFFFF);
+      check_register(address, 0, "unlisted address");
+    end
+    check_register(REG_ID, 'hCA12, "ID after writes");
+    check_register(REG_INFO, 'h0180 | cic_order, "INFO after writes");
+    check_register(REG_LANE_STATUS, 0, "LANE_STATUS after writes");
+    spi_write(REG_DPLL_GAIN, 'h0A01);
+    spi_write(REG_TRACK, 'h0012);
+
+    // SRAM of a disabled channel
+    sram_write(4, 'h1A5, 'h3C5A);
+    sram_write(7, 0, 'hFFFF);
+    sram_write(7, 511, 'h8001);
+    sram_check(4, 'h1A5, 'h3C5A);
+    sram_check(7, 0, 'hFFFF);
+    sram_check(7, 511, 'h8001);
+
+    // frame clock on, every channel off
+    start_frame_clock(FRAME_NOMINAL_NS);
+    wait_status(STATUS_LOCK | STATUS_MISSING, STATUS_LOCK, 4000, "lock with every channel off", seen);
+    wait_cycles(20 * 96);
+    if (pll_lock !== 1'b1) fail("pll_lock low with the frame clock running");
+    spi_read(REG_STATUS, value);
+    if ((value & (STATUS_LOCK | STATUS_MISSING | STATUS_OVERRUN)) != STATUS_LOCK)
+      fail($sformatf("STATUS %h in idle, expected lock alone", value));
+    if (out_clk_rises != 0) fail($sformatf("out_clk rose %0d times with every channel off", out_clk_rises));
+    if (frames_seen != 0) fail($sformatf("%0d frames on the bus with every channel off", frames_seen));
+    if (lock_checks < 1000) fail($sformatf("pll_lock compared in only %0d cycles", lock_checks));
+    note($sformatf("idle: register map, SRAM of disabled channels, lock held for %0d checked cycles, out_clk still",
+                   lock_checks));
+  endtask
+
+  task automatic run_chip_reset();
+    int delays[8] = '{3, 0, 45, 12, 80, 5, 30, 61};
+    int value;
+    longint first_edge;
+
+    standard_stimulus();
+    start_frame_clock(FRAME_NOMINAL_NS);
+    bring_up();
+    configure(delays, 'hFF);
+    lock_then_compare(largest(delays));
+    wait_checked(30, 4000);
+
+    // reset in the middle of a frame on the bus
+    while (collected < 4) @(negedge out_clk);
+    assert_chip_reset();
+    wait_cycles(20);
+    first_edge = quiet_release_edge(edge_count + 3);
+    release_chip_reset(first_edge);
+
+    // SPI frame with spi_cs_n falling in cycle 1
+    #(edge_time(cycle0_edge + 1) + period_ns / 2.0 - $realtime);
+    spi_write(REG_SCRATCH, 'h00FF);
+    check_register(REG_SCRATCH, 'h00FF, "first write after the chip reset");
+    spi_write(REG_SCRATCH, 'hA50F);
+    check_register(REG_SCRATCH, 'hA50F, "second write after the chip reset");
+    check_register(REG_CH_EN, 0, "CH_EN after the chip reset");
+    check_register(REG_DELAY0 + 2, 0, "DELAY2 after the chip reset");
+    check_register(REG_NCO_MULT, 4, "NCO_MULT after the chip reset");
+    check_register(REG_CIC_SHIFT, 3 * cic_order - 2, "CIC_SHIFT after the chip reset");
+
+    configure(delays, 'hFF);
+    lock_then_compare(largest(delays));
+    wait_checked(40, 5000);
+    note("chip reset mid-frame: outputs low, first SPI frame accepted, registers reset, data matched again");
+  endtask
+
+  task automatic run_soft_reset();
+    int delays[8] = '{10, 20, 30, 40, 50, 60, 70, 80};
+    int value;
+
+    standard_stimulus();
+    start_frame_clock(FRAME_NOMINAL_NS);
+    bring_up();
+    configure(delays, 'hFF);
+    spi_write(REG_NCO_MULT, 5);
+    lock_then_compare(largest(delays));
+    wait_checked(30, 4000);
+
+    spi_write_away_from_frame_edge(REG_CTRL, 1);
+    wait_cycles(200);
+    if (pll_lock !== 1'b0) fail("pll_lock high in soft reset");
+    spi_read(REG_STATUS, value);
+    if ((value & (STATUS_LOCK | STATUS_ALIGNED)) != 0)
+      fail($sformatf("STATUS %h in soft reset, expected lock and alignment clear", value));
+    check_register(REG_CH_EN, 'hFF, "CH_EN kept through soft reset");
+    check_register(REG_DELAY0 + 5, 60, "DELAY5 kept through soft reset");
+    check_register(REG_NCO_MULT, 5, "NCO_MULT kept through soft reset");
+    check_register(REG_CTRL, 1, "CTRL.SOFT_RST");
+
+    spi_write_away_from_frame_edge(REG_CTRL, 0);
+    spi_write(REG_SCRATCH, 'h00FF);
+    check_register(REG_SCRATCH, 'h00FF, "first write after the soft reset");
+    lock_then_compare(largest(delays));
+    wait_checked(40, 5000);
+    note("soft reset: bus quiet and lock low while held, registers kept, SPI at once after, data matched again");
+  endtask
+
+  task automatic run_spi_abort();
+    int delays[8] = '{0, 11, 22, 33, 44, 55, 66, 77};
+    int value;
+    longint last_edge;
+
+    standard_stimulus();
+    start_frame_clock(FRAME_NOMINAL_NS);
+    bring_up();
+    configure(delays, 'hFF);
+    lock_then_compare(largest(delays));
+    wait_checked(20, 4000);
+
+    // cut frames change nothing
+    spi_transfer(1'b0, REG_CH_EN, 'h00, 31, value, last_edge);
+    spi_write(REG_SCRATCH, 'h00FF);
+    check_register(REG_SCRATCH, 'h00FF, "write in the frame after a write cut at 31 edges");
+    spi_transfer(1'b0, REG_DELAY0 + 2, 400, 17, value, last_edge);
+    check_register(REG_DELAY0 + 2, 22, "DELAY2 after a write cut at 17 edges");
+    spi_transfer(1'b1, REG_ID, 0, 24, value, last_edge);
+    spi_write(REG_SCRATCH, 'h1234);
+    check_register(REG_SCRATCH, 'h1234, "write in the frame after a read cut at 24 edges");
+    spi_transfer(1'b0, REG_NCO_MULT, 9, 1, value, last_edge);
+    spi_transfer(1'b0, REG_CTRL, 1, 31, value, last_edge);
+    check_register(REG_CH_EN, 'hFF, "CH_EN after the cut frames");
+    check_register(REG_CTRL, 0, "CTRL after the cut frames");
+    check_register(REG_NCO_MULT, 4, "NCO_MULT after the cut frames");
+    wait_checked(40, 5000);
+    if (frames_skipped != 0) fail("frames were skipped in a run with no register change");
+    note("spi_abort: frames cut at 1, 17, 24 and 31 edges changed nothing, and the next frame worked");
+  endtask
+
+  task automatic run_delays();
+    int delays[8] = '{0, 1, 480, 2, 479, 100, 300, 17};
+
+    standard_stimulus();
+    start_frame_clock(FRAME_NOMINAL_NS);
+    bring_up();
+    configure(delays, 'hFF);
+    lock_then_compare(480);
+    wait_checked(30, 6000);
+
+    // changes while running
+    spi_write(REG_DELAY0 + 5, 200);
+    spi_write(REG_DELAY0 + 1, 0);
+    spi_write(REG_DELAY0 + 4, 511);
+    check_register(REG_DELAY0 + 4, 480, "DELAY4 written as 511");
+    wait_checked(40, 6000);
+
+    // restart channels 0 to 2 so their zero spans begin from the enable
+    spi_write(REG_CH_EN, 'hF8);
+    spi_write(REG_DELAY0 + 1, 1);
+    wait_cycles(300);
+    spi_write(REG_CH_EN, 'hFF);
+    wait_checked(70, 8000);
+    note("delays: 0, 1, 2, 17, 100, 300, 479 and 480 from reset, 100 to 200, 1 to 0, 479 to 480, restarts at 0, 1 and 480");
+  endtask
+
+  task automatic run_channels();
+    int delays[8] = '{4, 8, 16, 24, 32, 40, 48, 56};
+    int value;
+
+    standard_stimulus();
+    start_frame_clock(FRAME_NOMINAL_NS);
+    bring_up();
+    configure(delays, 'hFF);
+    lock_then_compare(largest(delays));
+    wait_checked(20, 4000);
+
+    // channel 5 off, its SRAM through SPI
+    spi_write(REG_CH_EN, 'hDF);
+    sram_write(5, 'h123, 'hBEEF);
+    sram_write(5, 511, 'h0001);
+    sram_check(5, 'h123, 'hBEEF);
+    sram_check(5, 511, 'h0001);
+    wait_checked(15, 4000);
+
+    // back on at delay 300: zeros until 301 new samples, never the old words
+    spi_write(REG_DELAY0 + 5, 300);
+    spi_write(REG_CH_EN, 'hFF);
+    wait_checked(60, 6000);
+
+    // SRAM of an enabled channel under soft reset
+    spi_write_away_from_frame_edge(REG_CTRL, 1);
+    sram_write(2, 'h055, 'h1234);
+    sram_check(2, 'h055, 'h1234);
+    spi_read(REG_STATUS, value);
+    if (value & (STATUS_LOCK | STATUS_ALIGNED | STATUS_SRAM_BUSY | STATUS_OVERRUN))
+      fail($sformatf("STATUS %h in soft reset after the SRAM access", value));
+    spi_write_away_from_frame_edge(REG_CTRL, 0);
+    lock_then_compare(300);
+    wait_checked(30, 6000);
+    note("channels: enable and disable, SRAM with the channel off and in soft reset, channel 5 back on at delay 300");
+  endtask
+
+  task automatic run_drift();
+    int delays[8] = '{2, 9, 14, 27, 31, 45, 52, 66};
+    int start_skew = 700;
+    int end_skew = 1500;
+    int steps = 160;
+
+    for (int lane = 0; lane < 9; lane++) adc_lanes_pkg::skew_ps[lane] = start_skew;
+    adc_lanes_pkg::jitter_ps = 40;
+    fill_tones(tone_amplitude, tone_mhz, tone_phase, 3);
+    start_frame_clock(FRAME_NOMINAL_NS);
+    bring_up();
+    configure(delays, 'hFF);
+    lock_then_compare(largest(delays));
+    wait_checked(10, 4000);
+
+    // lane 3 moves 800 ps later, from phase 2 across the slot boundary to phase 0
+    for (int step = 1; step <= steps; step++) begin
+      adc_lanes_pkg::skew_ps[3] = start_skew + (end_skew - start_skew) * step / steps;
+      wait_cycles(48);
+    end
+    wait_checked(20, 4000);
+    check_register(REG_LANE_STATUS, 'h1FF, "lanes settled after the drift");
+    check_register(REG_STATUS, STATUS_LOCK | STATUS_ALIGNED, "alignment kept through the drift");
+    note($sformatf("drift: lane 3 moved %0d ps against the frame lane over %0d cycles with data matching",
+                   end_skew - start_skew, steps * 48));
+  endtask
+
+  task automatic run_frame_clock();
+    int delays[8] = '{0, 5, 10, 15, 20, 25, 30, 35};
+    int value;
+    longint seen;
+
+    standard_stimulus();
+    start_frame_clock(FRAME_NOMINAL_NS);
+    bring_up();
+    configure(delays, 'hFF);
+    lock_then_compare(largest(delays));
+    wait_checked(10, 4000);
+
+    // A step of the frame clock may drop ticks while the loop pulls in, each one flagged by OVERRUN.
+    frame_period_ns = FRAME_NOMINAL_NS / 1.08;
+    drops_allowed_until = cycle_now() + 12 * 96;
+    wait_cycles(30 * 96);
+    spi_read(REG_STATUS, value);
+    if (ticks_dropped > 0 && overrun_reads == 0) fail($sformatf("%0d ticks dropped without STATUS.OVERRUN", ticks_dropped));
+    note($sformatf("8%% fast step: %0d ticks dropped while pulling in, OVERRUN read %0d times", ticks_dropped, overrun_reads));
+    wait_status(STATUS_LOCK, STATUS_LOCK, 4000, "lock at 8% fast", seen);
+    wait_cycles(10 * 96);
+    spi_read(REG_STATUS, value);
+    if (value & STATUS_OVERRUN) fail("frames dropped at 8% fast");
+    note($sformatf("8%% fast: locked by cycle %0d, %0d frames compared so far", seen, epoch_checked));
+
+    frame_period_ns = FRAME_NOMINAL_NS / 0.92;
+    wait_cycles(30 * 96);
+    spi_read(REG_STATUS, value);
+    if (value & STATUS_OVERRUN) fail("frames dropped at 8% slow");
+    wait_status(STATUS_LOCK, STATUS_LOCK, 4000, "lock at 8% slow", seen);
+    wait_cycles(6 * 96);
+    note($sformatf("8%% slow: locked by cycle %0d, %0d frames compared so far", seen, epoch_checked));
+
+    // missing, then back
+    frame_period_ns = FRAME_NOMINAL_NS;
+    frame_running = 0;
+    wait_cycles(400);
+    if (pll_lock !== 1'b0) fail("pll_lock still high 400 cycles into a missing frame clock");
+    spi_read(REG_STATUS, value);
+    if ((value & (STATUS_LOCK | STATUS_MISSING)) != STATUS_MISSING)
+      fail($sformatf("STATUS %h with the frame clock missing, expected FRAME_MISSING without LOCK", value));
+    start_frame_clock(FRAME_NOMINAL_NS);
+    wait_status(STATUS_LOCK | STATUS_MISSING, STATUS_LOCK, 4000, "lock after the frame clock came back", seen);
+    wait_cycles(4 * 96);
+    spi_read(REG_STATUS, value);
+    if (value & STATUS_OVERRUN) fail("frames dropped in the frame-clock run");
+    if (epoch_checked < 150) fail($sformatf("frame_clock compared %0d frames, fewer than 150", epoch_checked));
+    note("frame_clock: 8% fast and slow tracked, lock lost on a missing frame clock and regained");
+  endtask
+
+  task automatic run_fullscale();
+    int  delays[8] = '{0, 3, 6, 9, 12, 15, 18, 21};
+    real amplitude[8];
+    real tone[8];
+    real phase[8];
+
+    for (int channel = 0; channel < 8; channel++) begin
+      amplitude[channel] = 2047.5;
+      tone[channel] = (channel < 4) ? 6.25 : 3.75;
+      phase[channel] = 22.5 * channel;
+    end
+    adc_lanes_pkg::jitter_ps = 50;
+    fill_tones(amplitude, tone, phase, 0);
+
+    // 1% slow, so that the ticks walk through every mu in 24 frame-clock periods
+    start_frame_clock(FRAME_NOMINAL_NS * 1.01);
+    bring_up();
+    spi_write(REG_CIC_SHIFT, 3 * cic_order - 4);
+    configure(delays, 'hFF);
+    lock_then_compare(largest(delays));
+    wait_checked(130, 8000);
+    note($sformatf("fullscale: %0d frames at mu within 0.1 of 0.5, %0d of them with a saturated output",
+                   mu_near_half, saturated_near_half));
+    if (mu_near_half < 10) fail("too few frames near mu = 0.5");
+    if (saturated_near_half < 4) fail("the full-scale case never saturated the Farrow output near mu = 0.5");
+  endtask
+
+  // Mean phase of channel 0 over the next 16 frames.
+  task automatic measure_phase(output real degrees, output real size);
+    int  first = channel0_i.size();
+    real sum_i = 0.0;
+    real sum_q = 0.0;
+    while (channel0_i.size() < first + 16) wait_cycles(24);
+    for (int i = first; i < first + 16; i++) begin
+      sum_i += channel0_i[i];
+      sum_q += channel0_q[i];
+    end
+    degrees = $atan2(sum_q, sum_i) * 180.0 / 3.14159265358979;
+    size = $sqrt(sum_i * sum_i + sum_q * sum_q) / 16.0;
+  endtask
+
+  task automatic run_coherence();
+    int  delays[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
+    int  offsets[3] = '{30, 33, 51};
+    real amplitude[8];
+    real tone[8];
+    real phase[8];
+    real degrees[3];
+    real size[3];
+    real frame_ns = 96.0 * period_ns;
+    longint edge_reference;
+
+    // a tone on the carrier, with the frame clock exactly 96 cycles
+    for (int channel = 0; channel < 8; channel++) begin
+      amplitude[channel] = 1500.0;
+      tone[channel] = 1000.0 / (24.0 * period_ns);
+      phase[channel] = 30.0 + 10.0 * channel;
+    end
+    adc_lanes_pkg::jitter_ps = 30;
+    fill_tones(amplitude, tone, phase, 0);
+    start_frame_clock(frame_ns);
+    bring_up();
+
+    foreach (offsets[r]) begin
+      assert_chip_reset();
+      wait_cycles(10);
+      edge_reference = edge_at(next_frame_ns) + 1;
+      while (edge_reference < edge_count + 10) edge_reference += 96;
+      release_chip_reset(edge_reference + offsets[r]);
+      configure(delays, 'h01);
+      lock_then_compare(0);
+      wait_checked(12, 4000);
+      measure_phase(degrees[r], size[r]);
+      note($sformatf("reset %0d cycles after a frame-clock edge: channel 0 at %0.2f degrees, magnitude %0.0f",
+                     offsets[r], degrees[r], size[r]));
+    end
+    for (int r = 1; r < 3; r++) begin
+      real difference = degrees[r] - degrees[0];
+      if (difference > 180.0) difference -= 360.0;
+      if (difference < -180.0) difference += 360.0;
+      if (difference > 1.0 || difference < -1.0 || size[r] < 1000.0)
+        fail($sformatf("output phase moved %0.2f degrees between resets %0d samples apart",
+                       difference, (offsets[r] - offsets[0]) / 3));
+    end
+    note("coherence: carrier-frequency tone keeps its phase against the frame clock after resets 1 and 7 samples apart");
+  endtask
+
+  // WATCHDOG
+  initial begin
+    real limit_us = 2000.0;
+    void'($value$plusargs("watchdog_us=%f", limit_us));
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, limit_us));
+    finish_run();
+  end
+
+  function automatic void finish_run();
+    if (finished) return;
+    finished = 1;
+    note($sformatf("run %s: %0d frames seen, %0d compared, %0d skipped near register writes, %0d before comparison, %0d cut by resets",
+                   test_name, frames_seen, frames_checked, frames_skipped, frames_unchecked, frames_dropped));
+    note($sformatf("run %s: %0d SPI reads, %0d SPI writes, pll_lock compared in %0d cycles, %0d out_clk cycles",
+                   test_name, spi_reads, spi_writes, lock_checks, out_clk_rises));
+    if (errors == 0) $display("BENCH PASS");
+    else begin
+      // The simulator stops at the first $error, so the verdict goes out ahead of it.
+      $display("BENCH FAIL");
+      $error("run %s failed with %0d errors", test_name, errors);
+    end
+    $finish;
+  endfunction
+
+  // MAIN
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
+    foreach (shadow[i]) shadow[i] = 0;
+    case (test_name)
+      "workload": run_workload();
+      "idle": run_idle();
+      "chip_reset": run_chip_reset();
+      "soft_reset": run_soft_reset();
+      "spi_abort": run_spi_abort();
+      "delays": run_delays();
+      "channels": run_channels();
+      "drift": run_drift();
+      "frame_clock": run_frame_clock();
+      "fullscale": run_fullscale();
+      "coherence": run_coherence();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
