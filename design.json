@@ -36,11 +36,23 @@
   "more_resets": [],
   "bench": {
     "top": "caramel_rx_tb",
-    "files": ["tb/caramel_rx_tb.sv"],
+    "files": ["model/caramel_model_pkg.sv", "tb/adc_lanes_pkg.sv", "tb/caramel_rx_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 30,
-    "plusargs": ["+test=workload"]
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload",
+      "+test=idle",
+      "+test=chip_reset",
+      "+test=soft_reset",
+      "+test=spi_abort",
+      "+test=delays",
+      "+test=channels",
+      "+test=drift",
+      "+test=frame_clock",
+      "+test=fullscale",
+      "+test=coherence"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/caramel_model_pkg.sv",
