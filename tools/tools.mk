@@ -14,7 +14,13 @@ PNR_THREADS = 8
 PNR_RUN     = $(PNR) -threads $(PNR_THREADS) -no_splash -exit
 
 # SIMULATION
-SIM = poppy sim
+SIM         = poppy sim
+SIM_THREADS = 4
+
+# Four-state run of a testbench, which fails on $error and $fatal:
+# $(call SIM_RUN,TOP,SOURCES,CELL LIBRARIES)
+SIM_RUN = $(SIM) --top $(1) --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	$(2) $(addprefix -v ,$(3))
 
 # EQUIVALENCE
 EQUIV         = eqcheck
