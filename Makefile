@@ -122,3 +122,79 @@ ci-flow: place check-floorplan equiv early
 
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) equiv)
+
+# RESET AND SCAN CHECKS
+DFT_BUILD := build/dft
+
+.PHONY: xcheck scan-sim scan-sim-liberty
+ci-flow: xcheck scan-sim scan-sim-liberty
+
+# The four-state runs take the kit's cell models, with the testbench's models
+# of the receiver macro and the analog pad.
+KIT_MODELS   := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                $(KIT)/sg13g2_io/verilog/sg13g2_io.v \
+                $(KIT)/sg13g2_sram/verilog/$(SRAM).v \
+                $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_MODELS := tb/adc_lanes_pkg.sv tb/lvds_rx_model.sv tb/analog_pad_model.sv
+
+# The reset check runs the RTL from an unknown state.
+XCHECK_RTL ?= $(filter-out rtl/lvds_rx.sv,$(RTL))
+XCHECK_LOG ?= $(DFT_BUILD)/xcheck/xcheck.log
+
+xcheck:
+	@mkdir -p $(dir $(XCHECK_LOG))
+	$(call SIM_RUN,xcheck_tb,$(XCHECK_RTL) $(BENCH_MODELS) tests/xcheck/xcheck_tb.sv,$(KIT_MODELS)) \
+	  > $(XCHECK_LOG) 2>&1 || { grep -v warning $(XCHECK_LOG) | tail -30; exit 1; }
+	grep "^xcheck: PASS" $(XCHECK_LOG)
+
+# The shift check runs the placed netlist and a copy of it with one link of
+# chain 2 cut, which must fail on that chain alone.
+SCAN_NETLIST ?= $(BUILD)/place/$(TOP).v
+SCAN_REPORT  ?= $(BUILD)/stitch/chains.tsv
+SCAN_DIR     := $(DFT_BUILD)/scan
+
+$(SCAN_DIR)/chains.args: FORCE
+	@test -f $(SCAN_NETLIST) || { echo "scan-sim: netlist $(SCAN_NETLIST) is missing"; exit 1; }
+	@mkdir -p $(@D)
+	python3 tests/scan/chains.py --report $(SCAN_REPORT) --netlist $(SCAN_NETLIST) --out $@ \
+	  --cut-chain 2 --cut-netlist $(@D)/cut.v
+
+# $(call scan-shift,NETLIST,LOG)
+scan-shift = $(call SIM_RUN,scan_shift_tb,$(1) $(BENCH_MODELS) tests/scan/scan_shift_tb.sv,$(KIT_MODELS)) \
+  $$(cat $(SCAN_DIR)/chains.args) > $(2) 2>&1
+
+scan-sim: $(SCAN_DIR)/chains.args
+	$(call scan-shift,$(SCAN_NETLIST),$(SCAN_DIR)/stitched.log) || { grep -v warning $(SCAN_DIR)/stitched.log | tail; exit 1; }
+	grep "^scan-sim: PASS" $(SCAN_DIR)/stitched.log
+	! $(call scan-shift,$(SCAN_DIR)/cut.v,$(SCAN_DIR)/cut.log)
+	grep -q "^scan-sim: FAIL, 1 of 4 chains" $(SCAN_DIR)/cut.log
+	grep "^scan-sim: chain 2, " $(SCAN_DIR)/cut.log
+	@echo "scan-sim: every chain shifts on $(SCAN_NETLIST), and the cut copy fails on chain 2"
+
+# The same bench in Verilator, with cell models written from the Liberty
+# views rather than taken from the kit's simulation models.
+LIBERTY_DIR  := $(SCAN_DIR)/liberty
+SCAN_MACROS  := $(filter %$(SRAM)_slow_1p08V_125C.lib views/%,$(LIBS_SLOW))
+SCAN_LIBS    := $(filter-out $(SCAN_MACROS),$(LIBS_SLOW))
+VERILATE     := verilator --binary --timing -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+                --x-initial unique --x-assign unique --top-module scan_shift_tb
+
+# $(call verilate-shift,NAME,NETLIST) and $(call run-shift,NAME) into $(LIBERTY_DIR)/NAME.log
+verilate-shift = $(VERILATE) -Mdir $(LIBERTY_DIR)/$(1) $(LIBERTY_DIR)/cells.v $(2) tests/scan/scan_shift_tb.sv \
+  > $(LIBERTY_DIR)/$(1).build.log 2>&1 || { tail -20 $(LIBERTY_DIR)/$(1).build.log; exit 1; }
+run-shift = $(LIBERTY_DIR)/$(1)/Vscan_shift_tb +verilator+rand+reset+2 +verilator+seed+1 \
+  $$(cat $(SCAN_DIR)/chains.args) > $(LIBERTY_DIR)/$(1).log 2>&1
+
+scan-sim-liberty: $(SCAN_DIR)/chains.args
+	@mkdir -p $(LIBERTY_DIR)
+	python3 tests/scan/cells.py --netlist $(SCAN_NETLIST) $(addprefix --lib ,$(SCAN_LIBS)) \
+	  $(addprefix --macro ,$(SCAN_MACROS)) --out $(LIBERTY_DIR)/cells.v
+	$(call verilate-shift,stitched,$(SCAN_NETLIST))
+	$(call run-shift,stitched) || { cat $(LIBERTY_DIR)/stitched.log; exit 1; }
+	grep "^scan-sim: PASS" $(LIBERTY_DIR)/stitched.log
+	$(call verilate-shift,cut,$(SCAN_DIR)/cut.v)
+	! $(call run-shift,cut)
+	grep -q "^scan-sim: FAIL, 1 of 4 chains" $(LIBERTY_DIR)/cut.log
+	grep "^scan-sim: chain 2, " $(LIBERTY_DIR)/cut.log
+	@echo "scan-sim-liberty: every chain shifts on $(SCAN_NETLIST), and the cut copy fails on chain 2"
