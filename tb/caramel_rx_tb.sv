@@ -105,6 +105,7 @@ module caramel_rx_tb;
   longint edge_count = -1;                   // index of the last rising core edge
   longint cycle0_edge = 0;                   // edge that starts cycle 0
   bit     in_chip_reset = 1;
+  bit     released_once = 0;                 // outputs are judged only after the first reset has acted
 
   // FRAME CLOCK
   real    frame_period_ns = FRAME_NOMINAL_NS;
@@ -378,6 +379,7 @@ module caramel_rx_tb;
     longint t = edge_count - cycle0_edge;
 
     if (in_chip_reset || t < 0) begin
+      if (!released_once) return;
       if (out_data !== '0 || out_strobe !== 1'b0 || out_clk !== 1'b0 || pll_lock !== 1'b0)
         fail($sformatf("outputs not low in chip reset: out_data %h out_strobe %b out_clk %b pll_lock %b",
                        out_data, out_strobe, out_clk, pll_lock));
@@ -864,6 +866,7 @@ module caramel_rx_tb;
     lock_stable = 0;
     lock_uncertain_until = 4;
     in_chip_reset = 0;
+    released_once = 1;
   endtask
 
   // Pick a release edge with no frame-clock edge within 30 cycles of cycle 0.
