@@ -183,8 +183,10 @@ def arc_tables(corner, offset):
     return lines
 
 
-def liberty(role):
-    corner = CORNERS[role]
+def liberty(role, swap=False):
+    corner = dict(CORNERS[role])
+    if swap and role in ("slow", "fast"):
+        corner["data_offset"] = CORNERS["fast" if role == "slow" else "slow"]["data_offset"]
     leakage_mw = VDD_CURRENT_MA * corner["voltage"]
     leakage_pw = leakage_mw * 1e9
     lines = [f"/* {GENERATED} */",
@@ -274,10 +276,13 @@ def liberty(role):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=pathlib.Path(__file__).parent, type=pathlib.Path)
-    folder = parser.parse_args().out
-    (folder / f"{MACRO}.lef").write_text(lef())
+    parser.add_argument("--swap", action="store_true",
+                        help="exchange the slow and fast data offsets, for the timing run that covers the data window")
+    args = parser.parse_args()
+    args.out.mkdir(parents=True, exist_ok=True)
+    (args.out / f"{MACRO}.lef").write_text(lef())
     for role in CORNERS:
-        (folder / f"{MACRO}_{role}.lib").write_text(liberty(role))
+        (args.out / f"{MACRO}_{role}.lib").write_text(liberty(role, args.swap))
 
 
 if __name__ == "__main__":
