@@ -42,7 +42,12 @@ set_load 10.0 $digital_outputs
 # ANALOG PADS
 # The kit's analog pad model loops its pad pin onto itself through a 1000 ns placeholder arc.
 # The pad is a plain wire to the receiver, so the arc is cut to keep that loop out of the timer.
-set_disable_timing -from pad -to pad [get_cells {u_pad_adc_* u_pad_rx_*}]
+set analog_pads [get_cells {u_pad_adc_* u_pad_rx_*}]
+set_disable_timing -from pad -to pad $analog_pads
+
+# The placeholder arc is the same at every corner, so the pad counts as a typical-only view.
+set_timing_derate -early 0.90 -cell_delay $analog_pads
+set_timing_derate -late 1.10 -cell_delay $analog_pads
 
 # RECEIVER BUS
 # RX_DATA is launched by the macro's DCO_P arcs and captured on the falling edge of the channel
@@ -64,6 +69,12 @@ set_input_delay -clock spi_sclk -max 37.0 [get_ports {spi_mosi spi_cs_n}]
 set_input_delay -clock spi_sclk -min 2.0 [get_ports {spi_mosi spi_cs_n}]
 set_output_delay -clock spi_sclk -max 13.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
+
+# In mode 0 SCLK is low while CS_N is high, so the first edge after CS_N falls is a rising one
+# and the falling-edge flops first clock a full period after it. Their recovery from the CS_N
+# reset is moved to that edge, and removal stays where it was.
+set_multicycle_path 2 -setup -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sclk]
+set_multicycle_path 1 -hold -from [get_ports spi_cs_n] -fall_to [get_clocks spi_sclk]
 
 # SPI AND CORE CROSSINGS
 # Writes and read requests cross as toggles through two-flop synchronisers with the address and

@@ -6,6 +6,10 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports rst_n]
 
+# The receiver bus is not sampled while the capture flops take their scan inputs, so the
+# receiver's clock pin is held still and its launch arcs stay out of shift timing.
+set_case_analysis 0 [get_pins u_lvds_rx/DCO_P]
+
 # SCAN CLOCK
 set scan_period 40.0
 create_clock -name scan_clk -period $scan_period [get_ports scan_clk]
@@ -30,7 +34,12 @@ set_load 10.0 $digital_outputs
 # ANALOG PADS
 # The kit's analog pad model loops its pad pin onto itself through a 1000 ns placeholder arc.
 # The pad is a plain wire to the receiver, so the arc is cut to keep that loop out of the timer.
-set_disable_timing -from pad -to pad [get_cells {u_pad_adc_* u_pad_rx_*}]
+set analog_pads [get_cells {u_pad_adc_* u_pad_rx_*}]
+set_disable_timing -from pad -to pad $analog_pads
+
+# The placeholder arc is the same at every corner, so the pad counts as a typical-only view.
+set_timing_derate -early 0.90 -cell_delay $analog_pads
+set_timing_derate -late 1.10 -cell_delay $analog_pads
 
 # TESTER PORTS
 # The tester drives and samples every port at half the scan period from the scan_clk edge.
