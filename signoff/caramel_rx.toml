@@ -1,0 +1,89 @@
+include = "signoff/caramel_rx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/caramel_rx/synth/caramel_rx.v"
+def = "build/caramel_rx/final/caramel_rx.def"
+gds = "build/caramel_rx/final/caramel_rx.gds"
+
+# CORNERS
+# The kit's corners, with the pad library of each beside the cells.
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "lvds_rx"
+lef = "views/lvds_rx.lef"
+lib = { slow = "views/lvds_rx_slow.lib", typical = "views/lvds_rx_typ.lib", fast = "views/lvds_rx_fast.lib" }
+model = ["tb/adc_lanes_pkg.sv", "tb/lvds_rx_model.sv"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# PORTS AND PINS
+[[timing.analog_port]]
+name = ["adc_d_p", "adc_d_n", "adc_fco_p", "adc_fco_n", "adc_dco_p", "adc_dco_n", "rx_avdd", "rx_avss"]
+reason = "the receiver's LVDS inputs and analog supply run from their analog pads straight to the macro, with no digital logic"
+
+[[timing.macro_pin]]
+name = ["u_pad_out_data*/pad", "u_pad_out_strobe/pad", "u_pad_out_clk/pad", "u_pad_spi_miso/pad", "u_pad_pll_lock/pad"]
+reason = "the 10 pF board load lies above the output pad's Liberty capacitance limit, while its delay tables reach 15 pF"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["frame_clk"]
+reason = "the probe's frame clock is asynchronous and enters the DPLL through a two-flop synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode every asynchronous reset is taken from rst_n through the reset muxes, and the tester holds it inactive while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the chip reset is asserted asynchronously and released through the two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs/wr_toggle", "u_regs/rd_toggle", "u_regs/done_toggle"]
+reason = "SPI write, read-request and read-done events cross to the core as toggles through two-flop synchronisers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs/wr_addr", "u_regs/wr_data", "u_regs/rd_addr"]
+reason = "write address, write data and read address are held in the SPI domain and taken by the core only after the write or read toggle has crossed"
+
+[[crossing]]
+scheme = "other"
+from = ["u_regs/rd_hold"]
+reason = "read data are loaded in the core after the read request crosses, then held, and the SPI side takes them at the start of the data phase, eight SCLK periods after the request"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after placement, and the chains leave through the functional output muxes"
