@@ -18,12 +18,15 @@ LIBS_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
              $(KIT)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib \
              views/lvds_rx_slow.lib
-LEFS      := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
-             $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-             $(KIT)/sg13g2_io/lef/sg13g2_io.lef \
+# Layout reads the technology, cell and pad abstracts that sign-off reads.
+# The kit's own copies name other via rules, which sign-off cannot read back.
+PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
+LEFS      := $(PLATFORM)/lef/sg13g2_tech.lef \
+             $(PLATFORM)/lef/sg13g2_stdcell.lef \
+             $(PLATFORM)/lef/sg13g2_io.lef \
              $(KIT)/sg13g2_sram/lef/$(SRAM).lef \
              views/lvds_rx.lef
-RC_SETUP  := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+RC_SETUP  := $(PLATFORM)/setRC.tcl
 
 export TOP BUILD LIBS_SLOW LEFS FUNC_SDC SDC_DIR RC_SETUP
 
