@@ -1,0 +1,219 @@
+Caramel-RX integration notes
+============================
+
+The receiver macro ``lvds_rx`` is the analog team's block and stays a black
+box at every step. We write its abstract and timing views ourselves from one
+script, ``views/gen_lvds_rx_views.py``, which produces ``views/lvds_rx.lef``
+and the three Liberty views. The views are edited only through that script, so
+that pin order, pin shapes and the data offset stay consistent. The chip is
+timed in two modes, ``func`` and ``shift``, from ``constraints/func.sdc`` and
+``constraints/shift.sdc``.
+
+Receiver abstract
+-----------------
+
+The macro is 700 x 320 um with its origin at the lower left. It is placed
+unrotated, and its LEF allows no other orientation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge and layer
+     - order, west to east
+     - shape
+   * - ``RX_DATA``, ``CLK_OUT``, ``CFG``
+     - north, Metal3
+     - ``RX_DATA[0:63]`` (lanes 0 to 3), ``RX_DATA[128:143]`` (frame lane),
+       ``CLK_OUT``, ``CFG[0:19]``, ``RX_DATA[64:127]`` (lanes 4 to 7)
+     - 0.5 x 2 um, 3.84 um pitch from x = 31.2 um
+   * - ``D_P``, ``D_N``, ``FCO``, ``DCO``, ``AVDD``, ``AVSS``
+     - south, Metal2
+     - lanes 0 to 3 as P/N pairs, ``FCO_P``, ``FCO_N``, ``AVDD``, ``AVSS``,
+       ``DCO_P``, ``DCO_N``, lanes 4 to 7
+     - 2 x 2 um (``AVDD``, ``AVSS`` 8 x 2 um), 31.68 um pitch from x = 17.28 um
+   * - ``VSS``, ``VDD``
+     - north, Metal5
+     - full-width bands at y = 296 to 304 um and 308 to 316 um
+     - 700 x 8 um
+
+Pin centres lie on multiples of 0.48 um from the origin, so the macro must be
+placed on the Metal2 and Metal4 track grid for each north pin to sit on a
+track. ``CLK_OUT`` has an empty slot on each side, so that no data wire runs
+next to the clock root. The south pins follow the order of the 22
+``sg13g2_IOPadAnalog`` sites below the macro, so that no two pad wires cross.
+They are on Metal2 because the pad's ``padres`` pin, which the chip top
+connects to the macro, is a Metal2 strip at the pad's core edge. ``AVDD`` and
+``AVSS`` are signal pins, because they are wired from their own pads and never
+join the core grid.
+
+Obstructions cover the whole outline on Metal1 to TopMetal1. They leave open
+only the Metal3 pins and a 4 um access band above them on Metal2 and Metal4,
+the Metal2 south pins, and the two supply bands on Metal5 with TopMetal1 above
+them. The core grid reaches the supply bands from TopMetal1 or TopMetal2, and
+TopMetal2 may cross the macro. ``CFG`` pins carry an assumed gate area of
+0.2 um2 and the outputs a diffusion area of 0.5 um2, so that the antenna check
+protects the macro's inputs. The analog team has not stated either value.
+
+Receiver timing views
+---------------------
+
+``DCO_P`` is a clock pin. The clock reaches ``CLK_OUT`` through a combinational
+arc, and ``RX_DATA`` is launched from ``DCO_P`` by a rising-edge arc that equals
+the ``CLK_OUT`` arc plus the data offset. Each view holds one value per arc,
+which serves for both early and late timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - conditions
+     - ``DCO_P`` to ``CLK_OUT`` (no load)
+     - data offset
+     - leakage (8 mA on ``VDD``)
+   * - ``lvds_rx_slow.lib``
+     - 1.08 V, 125 C
+     - 1.00 ns
+     - 1.80 ns
+     - 8.64 mW
+   * - ``lvds_rx_typ.lib``
+     - 1.20 V, 25 C
+     - 0.70 ns
+     - 1.15 ns
+     - 9.60 mW
+   * - ``lvds_rx_fast.lib``
+     - 1.32 V, -40 C
+     - 0.45 ns
+     - 0.50 ns
+     - 10.56 mW
+
+Both outputs add 1.6, 1.1 and 0.8 ns/pF of load at the three corners, up to a
+limit of 0.2 pF, so the offset holds at any equal load. The 8 mA that the macro
+draws from ``VDD`` is given as leakage power (8 mA times the corner voltage),
+which puts it into the power report at every activity. The idle limit counts
+standard cells only, so this figure is left out of the idle comparison. Pad
+pins load their nets with 0.1 pF and ``CFG`` with 4 fF. Units and operating
+conditions are those of the kit's standard-cell Liberty of each corner.
+
+The views leave out the sampling inside the macro, the LVDS inputs as timed
+signals, jitter and duty cycle of ``CLK_OUT``, and any analog current. ``CFG``
+is static, so it has capacitance and no timing check. What the receiver does
+while ``CFG`` changes is for the analog team to state.
+
+Modes and clocks
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - held by case analysis
+   * - ``func``
+     - ``core_clk`` 8.33 ns, ``out_clk`` 16.66 ns, ``spi_sclk`` 50 ns
+     - ``test_mode`` = 0, ``scan_en`` = 0
+   * - ``shift``
+     - ``scan_clk`` 40 ns
+     - ``test_mode`` = 1, ``scan_en`` = 1, ``rst_n`` = 1, ``u_lvds_rx/DCO_P`` = 0
+
+``core_clk`` is created on ``adc_dco_p`` and on ``u_lvds_rx/DCO_P``, because the
+kit's analog pad has no timing arc from ``pad`` to ``padres``. The tree starts
+at ``CLK_OUT``. ``out_clk`` is a divide-by-2 clock generated on the ``out_clk``
+port from the divider flop ``u_resamp/u_framer/bus_clk``, with ``core_clk``
+named as its master, because the timer's own search for the master through the
+gated framer clock does not finish. All clocks have 0.25 ns of setup and
+0.05 ns of hold uncertainty, and cells and nets are derated by 5% each way. The
+analog pads are derated by 10%, because their one placeholder arc is the same
+at every corner. Inputs are driven by ``sg13g2_buf_4`` and outputs carry
+10 pF. The SDCs name only ports and leaf pins, and are read again after the
+clock tree with ``clock_tree_built`` set, which makes every clock propagated.
+
+In ``shift`` the tester holds ``rst_n`` inactive, and the receiver's clock pin is
+held because the capture flops take their scan inputs.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - against
+     - budget
+   * - ``out_data``, ``out_strobe``
+     - ``func``
+     - ``out_clk`` rising, at the pin
+     - output delay -1.5 ns max, 1.5 ns min
+   * - ``spi_mosi``, ``spi_cs_n``
+     - ``func``
+     - ``spi_sclk`` rising
+     - input delay 37 ns max, 2 ns min
+   * - ``spi_miso``
+     - ``func``
+     - ``spi_sclk`` rising
+     - output delay 13 ns max, 0 ns min
+   * - ``frame_clk``, ``rst_n``
+     - ``func``
+     - none
+     - 8.33 ns maximum delay, no hold check
+   * - ``pll_lock``
+     - ``func``
+     - none
+     - 8.33 ns maximum delay
+   * - every other digital port
+     - ``shift``
+     - ``scan_clk`` rising
+     - 20 ns max, 0 ns min each way
+
+The bus window is the plan's 1.5 ns either side of the forwarded edge. Data and
+strobe are launched by the ``core_clk`` edge that raises ``out_clk``, so both
+are compared with that same edge at the pins. MISO is launched on the falling
+edge and sampled by the host on the next rising edge, so 13 ns before that edge
+leaves the 12 ns clock-to-output of the requirement. MOSI and CS_N get the
+host's 13 ns setup and 2 ns hold. ``pll_lock`` is a status bit that the probe
+reads without a clock. It gets a bound in place of an output delay, so that its
+pad path is still timed.
+
+Exceptions
+----------
+
+Every exception is commented in the SDC. We list here why each is true.
+
+* SPI to core and core to SPI paths are bounded to one core period with
+  ``-ignore_clock_latency``, with no hold check. Writes and read requests cross
+  as toggles through ``sync_2ff`` and carry held address and data, and read data
+  return in ``u_regs/rd_hold``, which stays unchanged for the data phase. The
+  bound keeps held data settled before the toggle leaves its synchroniser.
+  The crossings check judges the synchronisers and the qualified data.
+* ``frame_clk`` and ``rst_n`` are asynchronous. Each is bounded to one core
+  period, with no hold check, into its two-flop synchroniser.
+* The output bus multicycles (0 for setup, -1 for hold, counted at the launch)
+  place both checks on the ``out_clk`` edge that the data leave with. This holds
+  because ``out_framer`` writes ``bus_data`` and ``bus_strobe`` only when
+  ``raise`` is set, which is when ``bus_clk`` goes from 0 to 1. The proof is this
+  structure of the RTL. A testbench assertion that the bus changes only with a
+  rising ``out_clk`` is still wanted.
+* The CS_N multicycles (2 for recovery, 1 for removal, at the falling-edge SPI
+  flops) rest on SPI mode 0. SCLK is low while CS_N is high, so the first edge
+  after CS_N falls is a rising one. This is a rule for the host, so the testbench
+  must assert that ``spi_sclk`` is low whenever ``spi_cs_n`` changes.
+* The ``pad`` to ``pad`` arc of each analog pad is disabled. It is the kit's
+  1000 ns placeholder on a pad that is a plain wire.
+
+Swapped receiver views
+----------------------
+
+Each view carries a single data offset, so the slow corner never sees the
+earliest data and the fast corner never sees the latest. A timing run of our
+own repeats ``func`` on the routed design with the offsets exchanged (slow view
+0.5 ns, fast view 1.8 ns). The views for it are written by
+``views/gen_lvds_rx_views.py --swap --out build/views/swapped``.
+
+The run must show non-negative setup and hold at every falling-edge capture
+flop of ``u_rx`` at both corners. With at most 2.7 ns of insertion from
+``CLK_OUT``, we expect about 1.9 ns of hold at the slow corner
+(0.5 + 4.165 - 2.7, less the hold time) and 2.1 ns of setup plus the fast
+insertion at the fast corner (4.165 - 1.8 - 0.25, less the setup time). It must also show that the launch
+and capture both run through the ``CLK_OUT`` arc, so that its value cancels
+out of both checks.
