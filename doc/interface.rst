@@ -134,7 +134,11 @@ Skew buffer
    (``A`` advances by one per enabled instant, modulo 512) and reads address
    ``A(n) - d`` in slot 1, so that ``y[n] = x[n - d]`` with ``d`` the
    channel's delay. The stored word is ``x`` sign-extended to 16 bits; the
-   datapath reads bits 11 to 0. ``y[n]`` is zero until the channel has written
+   datapath reads bits 11 to 0. A channel's lane receiver stops with its clock,
+   so an enabled channel first acquires its lane again and is matched to the
+   frame lane. Until then, at most five tracking windows and 24 cycles after
+   the enable (344 cycles at the reset ``TRACK``), it writes zero samples,
+   which count as written. ``y[n]`` is zero until the channel has written
    ``d + 1`` samples since the last chip or soft reset, the last change of its
    delay or the last time it was enabled (the count saturates at 481). While a
    channel is disabled, ``y[n]`` is zero and nothing is written. The delay

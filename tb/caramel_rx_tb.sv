@@ -332,6 +332,11 @@ module caramel_rx_tb;
     skip_to.push_back(last);
   endfunction
 
+  // Lane acquisition after an enable: five tracking windows and 24 cycles.
+  function automatic longint reacquire_cycles();
+    return 5 * (longint'(1) << (4 + (shadow[REG_TRACK] & 7))) + 24;
+  endfunction
+
   function automatic bit skipped(longint tick);
     foreach (skip_from[i])
       if (tick >= skip_from[i] && tick <= skip_to[i]) return 1;
@@ -756,9 +761,11 @@ module caramel_rx_tb;
           if (value[channel] != shadow[address][channel]) begin
             schedule(settle, EV_CHANNEL, channel, value[channel]);
             skip_window(edge32 - 2, late + SETTLE_CYCLES);
+            // An enabled channel writes zeros while its lane is acquired again, so
+            // its output differs from the model until those have left the delay line.
             if (value[channel]) begin
               delay = shadow[REG_DELAY0 + channel];
-              skip_window(edge32 + 3 * (delay + 1) - 12, late + 3 * (delay + 1) + 12 + SETTLE_CYCLES);
+              skip_window(edge32 - 2, late + reacquire_cycles() + 3 * (delay + 1) + 12 + SETTLE_CYCLES);
             end
           end
         shadow[address] = value & 'hFF;
