@@ -243,7 +243,9 @@ bits ``263 - 24w`` down to ``240 - 24w``.
   word 0 only. Between frames ``out_data`` and ``out_strobe`` are low.
 * Word 0 of a tick's frame appears within 40 cycles of the tick. A tick that
   comes while the previous frame is still waiting for the bus is dropped and
-  sets ``STATUS.OVERRUN``; at any frame clock up to 8% fast none is dropped.
+  sets ``STATUS.OVERRUN``. At any steady frame clock up to 8% fast none is
+  dropped; for a few frame periods after a step in frequency, while the loop
+  settles, one tick a period can be.
 * While every channel is disabled, the demodulator, resampler datapath and
   framer are held in reset and their clocks stop: no frames are sent, and
   ``out_clk`` stays low. They start again from zero state, with ``seq`` at 0,
