@@ -119,7 +119,7 @@ equiv: place
 
 # EARLY SIGN-OFF
 early: place
-	signoff run signoff/$(TOP).toml --early $(BUILD)/place/$(TOP).def --out build/signoff-early
+	signoff run signoff/$(TOP).toml -j 4 --early $(BUILD)/place/$(TOP).def --out build/signoff-early
 
 ci-flow: place check-floorplan equiv early
 

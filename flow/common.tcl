@@ -51,14 +51,21 @@ proc read_constraints {} {
   source $::env(RC_SETUP)
 }
 
-# Ports of the analog pads carry no digital timing and are passed over.
+# Ports of the analog pads carry no digital timing and are passed over, as
+# are ports that a clock is defined on. An endpoint that the check names but
+# that has a slack (a bound by set_max_delay alone) is timed and passes.
 proc check_constraints {} {
-  set analog {}
+  set passed {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     foreach iterm [[$bterm getNet] getITerms] {
       if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_IOPadAnalog"} {
-        lappend analog [$bterm getName]
+        lappend passed [$bterm getName]
       }
+    }
+  }
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend passed [get_full_name $source]
     }
   }
   with_output_to_variable text {
@@ -68,7 +75,14 @@ proc check_constraints {} {
   set faults {}
   foreach line [split $text "\n"] {
     set item [string trim $line]
-    if {![string match "  *" $line] || $item eq "" || [lsearch -exact $analog $item] >= 0} {
+    if {![string match "  *" $line] || $item eq "" || [lsearch -exact $passed $item] >= 0} {
+      continue
+    }
+    set object [get_pins -quiet $item]
+    if {[llength $object] == 0} {
+      set object [get_ports -quiet $item]
+    }
+    if {[llength $object] == 1 && [get_property $object slack_max] ne "INF"} {
       continue
     }
     lappend faults $item
