@@ -104,6 +104,12 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {frame_clk rst_n}]
 set_false_path -hold -from [get_ports {frame_clk rst_n}]
 
+# SCAN INPUTS
+# The first flop of each chain takes scan_in only while scan_en is high, which this mode holds
+# low, so the pad path gets a bound of one core period and no hold check.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in[*]]
+set_false_path -hold -from [get_ports scan_in[*]]
+
 # STATUS OUTPUT
 # pll_lock changes a few times a second and is read by the probe without a clock, so its pad path
 # gets a bound of one core period in place of an output delay.
