@@ -1,3 +1,6 @@
+# COMMANDS ON PATH
+TOOL_COMMANDS = $(SYNTH) $(PNR) $(firstword $(SIM)) $(EQUIV)
+
 # SYNTHESIS
 SYNTH         = gatesyn
 SYNTH_SCRIPT  = tools/synth.tcl
@@ -21,6 +24,11 @@ SIM_THREADS = 4
 # $(call SIM_RUN,TOP,SOURCES,CELL LIBRARIES)
 SIM_RUN = $(SIM) --top $(1) --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
 	$(2) $(addprefix -v ,$(3))
+
+# Options for testbenches passed among the sources of SIM_RUN
+SIM_FILE_LIST  = -f
+SIM_NO_SPECIFY = -nospecify
+SIM_ZERO_START = --x-initial 0
 
 # EQUIVALENCE
 EQUIV         = eqcheck
