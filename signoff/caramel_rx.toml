@@ -6,6 +6,11 @@ synth = "build/caramel_rx/synth/caramel_rx.v"
 def = "build/caramel_rx/final/caramel_rx.def"
 gds = "build/caramel_rx/final/caramel_rx.gds"
 
+# LAYOUT VIEWS
+# The flow lays out with the platform's abstracts, pads included, so sign-off reads the same.
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+
 # CORNERS
 # The kit's corners, with the pad library of each beside the cells.
 [[corner]]
@@ -55,16 +60,15 @@ from = ["frame_clk"]
 reason = "the probe's frame clock is asynchronous and enters the DPLL through a two-flop synchroniser"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in test mode every asynchronous reset is taken from rst_n through the reset muxes, and the tester holds it inactive while the chains shift"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the chip reset is asserted asynchronously and released through the two-flop reset synchroniser"
+
+[[crossing]]
+scheme = "other"
+from = ["u_rst_sync/u_release"]
+reason = "the synchronised chip reset also clears the SPI shift logic, toggles and held data; SCLK stays stopped while the chip is in reset and until CS_N has fallen after it, so no SPI flop is clocked while the release settles"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -82,6 +86,11 @@ from = ["u_regs/rd_hold"]
 reason = "read data are loaded in the core after the read request crosses, then held, and the SPI side takes them at the start of the data phase, eight SCLK periods after the request"
 
 # SCAN
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches join chain segments that run on different clock branches, so that shifting holds across the skew between them"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*"]
