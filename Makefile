@@ -201,3 +201,62 @@ scan-sim-liberty: $(SCAN_DIR)/chains.args
 	grep -q "^scan-sim: FAIL, 1 of 4 chains" $(LIBERTY_DIR)/cut.log
 	grep "^scan-sim: chain 2, " $(LIBERTY_DIR)/cut.log
 	@echo "scan-sim-liberty: every chain shifts on $(SCAN_NETLIST), and the cut copy fails on chain 2"
+
+# PROJECT TESTS
+# Each test passes only on its exit code and its own pass line.
+TEST_BUILD  := build/ci
+MODEL_PKG   := model/caramel_model_pkg.sv
+UNIT_RTL    := $(filter-out rtl/lvds_rx.sv rtl/caramel_rx.sv,$(RTL))
+UNIT_MODELS := tests/unit/cell_models.sv $(KIT)/sg13g2_sram/verilog/$(SRAM).v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: model-test unit-test latency tools-check ci
+
+model-test:
+	@mkdir -p $(TEST_BUILD)/model
+	$(call SIM_RUN,model_selftest,$(MODEL_PKG) tests/model/model_selftest.sv) > $(TEST_BUILD)/model/model.log 2>&1 \
+	  || { tail -20 $(TEST_BUILD)/model/model.log; exit 1; }
+	grep -E "^[1-9][0-9]* passed, 0 failed$$" $(TEST_BUILD)/model/model.log
+
+# The unit testbenches time the RTL with no delays, so the SRAM model's
+# timing checks are off. The receiver testbench leaves its own gate model
+# and enable history without a start value, which a two-state simulator
+# sets to zero, so its registers start at zero here too.
+UNIT_BENCHES := demod rx resampler spi_regs
+
+demod_PASS     := ^PASS demod_tb$$
+rx_PASS        := ^PASS$$
+resampler_PASS := ^PASS resampler_tb$$
+spi_regs_PASS  := ^spi_regs_tb PASS \([0-9]+ checks\)$$
+rx_OPTIONS     := $(SIM_ZERO_START)
+
+define unit-bench
+.PHONY: unit-$(1)
+unit-$(1):
+	@mkdir -p $(TEST_BUILD)/unit
+	$$(call SIM_RUN,$(1)_tb,$(SIM_NO_SPECIFY) $$($(1)_OPTIONS) $(MODEL_PKG) $(UNIT_RTL) tests/unit/$(1)_tb.sv,$(UNIT_MODELS)) \
+	  > $(TEST_BUILD)/unit/$(1).log 2>&1 || { grep -v warning $(TEST_BUILD)/unit/$(1).log | tail -20; exit 1; }
+	@grep -E "$$($(1)_PASS)" $(TEST_BUILD)/unit/$(1).log \
+	  || { grep -v warning $(TEST_BUILD)/unit/$(1).log | tail -20; echo "unit-$(1): no pass line"; exit 1; }
+endef
+$(foreach bench,$(UNIT_BENCHES),$(eval $(call unit-bench,$(bench))))
+
+unit-test: $(addprefix unit-,$(UNIT_BENCHES))
+
+latency:
+	@mkdir -p $(TEST_BUILD)/latency
+	$(call SIM_RUN,latency_tb,$(SIM_FILE_LIST) tests/latency/latency_tb.f) > $(TEST_BUILD)/latency/latency.log 2>&1 \
+	  || { grep -v warning $(TEST_BUILD)/latency/latency.log | tail -20; exit 1; }
+	grep "^LATENCY PASS$$" $(TEST_BUILD)/latency/latency.log
+
+# CONTINUOUS INTEGRATION
+CI_COMMANDS := signoff $(TOOL_COMMANDS) verilator yosys openroad klayout python3
+
+tools-check:
+	@missing=""; for command in $(CI_COMMANDS); do \
+	  path=$$(command -v $$command) && echo "$$command: $$path" || missing="$$missing $$command"; \
+	done; \
+	test -z "$$missing" || { echo "tools-check: not on PATH:$$missing"; exit 1; }
+
+ci:
+	MAKE="$(MAKE)" bash tests/ci.sh

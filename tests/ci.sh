@@ -1,0 +1,100 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+
+MAKE=${MAKE:-make}
+CONFIG=signoff/caramel_rx.toml
+OUT=build/ci
+LOGS=$OUT/logs
+START=${CI_START:-$(date +%s)}
+passed=0
+failed=0
+
+mkdir -p "$LOGS"
+
+# STEP RUNNER
+# $1 name, $2 time limit in minutes, then the command or function. Its output
+# goes to the step's log, and the last lines of a failed step are printed.
+step() {
+  local name=$1 minutes=$2
+  shift 2
+  local log=$LOGS/$name.log
+  local begin=$SECONDS
+  local status=0
+
+  timeout --kill-after=30 "$((minutes * 60))" bash -c '"$@"' "$name" "$@" > "$log" 2>&1 < /dev/null || status=$?
+  if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
+    echo "timed out after $minutes min" >> "$log"
+  fi
+
+  local took=$((SECONDS - begin))
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    printf 'PASS  %-12s %3d:%02d\n' "$name" $((took / 60)) $((took % 60))
+  else
+    failed=$((failed + 1))
+    printf 'FAIL  %-12s %3d:%02d  exit %d, log %s\n' "$name" $((took / 60)) $((took % 60)) "$status" "$log"
+    grep -v -i "warning" "$log" | tail -n 12 | sed 's/^/        /'
+  fi
+}
+
+# A sign-off run passes on its exit code and on the verdict in its report.
+signoff_run() {
+  local out=$1
+  shift
+  command -v signoff > /dev/null || { echo "signoff is not on PATH"; return 127; }
+  signoff run "$CONFIG" -j 4 --out "$out" "$@" || return
+  python3 -c '
+import json, sys
+verdict = json.load(open(sys.argv[1]))["verdict"]
+print("verdict", verdict)
+sys.exit(verdict not in ("PASS", "OPEN", "PARTIAL"))
+' "$out/report.json"
+}
+
+signoff_lock() {
+  command -v signoff > /dev/null || { echo "signoff is not on PATH"; return 127; }
+  local output status=0
+  output=$(signoff lock 2>&1) || status=$?
+  echo "$output"
+  [ "$status" -eq 0 ] && grep -q "^LOCK PASS$" <<< "$output"
+}
+
+export CONFIG
+export -f signoff_run signoff_lock
+
+bench_passed() {
+  python3 -c '
+import json, sys
+checks = json.load(open(sys.argv[1]))["checks"]
+sys.exit(checks.get("bench", {}).get("status") != "pass")
+' "$OUT/signoff-bench/report.json" 2> /dev/null
+}
+
+# SIGN-OFF
+step lock 2 signoff_lock
+step bench 15 signoff_run "$OUT/signoff-bench" --only lock,design,bench
+
+# Mutants and coverage are judged once the bench passes on the RTL.
+if bench_passed; then
+  step mutants 40 signoff_run "$OUT/signoff-mutants" --only mutants
+  step coverage 15 signoff_run "$OUT/signoff-coverage" --only coverage
+else
+  printf 'SKIP  %-12s         the bench has not passed\n' mutants coverage
+fi
+
+# PROJECT TESTS
+step model-test 5 "$MAKE" model-test
+step unit-test 10 "$MAKE" -k unit-test
+step latency 5 "$MAKE" latency
+step xcheck 10 "$MAKE" xcheck
+
+# FLOW THROUGH PLACEMENT
+step flow 45 "$MAKE" -k ci-flow
+
+# SUMMARY
+total=$(($(date +%s) - START))
+echo "total $((total / 60)) min $((total % 60)) s"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
