@@ -127,6 +127,10 @@ analog pads are derated by 10%, because their one placeholder arc is the same
 at every corner. Inputs are driven by ``sg13g2_buf_4`` and outputs carry
 10 pF. The SDCs name only ports and leaf pins, and are read again after the
 clock tree with ``clock_tree_built`` set, which makes every clock propagated.
+Before the tree the timer gives ``out_clk`` no latency while the bus data
+already pass their pads, so ``out_clk`` then takes an estimated source latency
+of 4.8 ns (the divider flop and its pad at 10 pF, slow corner). The second
+reading removes it.
 
 In ``shift`` the tester holds ``rst_n`` inactive, and the receiver's clock pin is
 held because the capture flops take their scan inputs.
@@ -161,6 +165,10 @@ Port budgets
      - ``func``
      - none
      - 8.33 ns maximum delay
+   * - ``scan_in``
+     - ``func``
+     - none
+     - 8.33 ns maximum delay, no hold check
    * - every other digital port
      - ``shift``
      - ``scan_clk`` rising
@@ -173,7 +181,8 @@ edge and sampled by the host on the next rising edge, so 13 ns before that edge
 leaves the 12 ns clock-to-output of the requirement. MOSI and CS_N get the
 host's 13 ns setup and 2 ns hold. ``pll_lock`` is a status bit that the probe
 reads without a clock. It gets a bound in place of an output delay, so that its
-pad path is still timed.
+pad path is still timed. The scan inputs reach the first flop of each chain, which
+takes its functional input in this mode, so they get a bound as well.
 
 Exceptions
 ----------
@@ -186,6 +195,10 @@ Every exception is commented in the SDC. We list here why each is true.
   return in ``u_regs/rd_hold``, which stays unchanged for the data phase. The
   bound keeps held data settled before the toggle leaves its synchroniser.
   The crossings check judges the synchronisers and the qualified data.
+* The synchronised chip reset also clears the SPI shift logic, toggles and held
+  data. SCLK is stopped while the chip is in reset and until CS_N falls after
+  it, so no SPI flop is clocked while the release settles. The core to SPI
+  bound covers this path too.
 * ``frame_clk`` and ``rst_n`` are asynchronous. Each is bounded to one core
   period, with no hold check, into its two-flop synchroniser.
 * The output bus multicycles (0 for setup, -1 for hold, counted at the launch)
@@ -208,7 +221,14 @@ Each view carries a single data offset, so the slow corner never sees the
 earliest data and the fast corner never sees the latest. A timing run of our
 own repeats ``func`` on the routed design with the offsets exchanged (slow view
 0.5 ns, fast view 1.8 ns). The views for it are written by
-``views/gen_lvds_rx_views.py --swap --out build/views/swapped``.
+``views/gen_lvds_rx_views.py --swap --out build/views/swapped``, and
+``views/swapped_timing.tcl`` times every capture flop that ``RX_DATA`` feeds
+at both corners and exits with an error on any negative slack::
+
+   DEF=build/caramel_rx/final/caramel_rx.def SWAPPED=build/views/swapped \
+   SPEF_SLOW=... SPEF_FAST=... openroad -exit views/swapped_timing.tcl
+
+The parasitics are those that sign-off extracts from the same layout.
 
 The run must show non-negative setup and hold at every falling-edge capture
 flop of ``u_rx`` at both corners. With at most 2.7 ns of insertion from
