@@ -17,24 +17,21 @@ create_clock -name core_clk -period $core_period [list [get_ports adc_dco_p] [ge
 set divider [get_pins u_resamp/u_framer/bus_clk*/CLK]
 create_generated_clock -name out_clk -source $divider -master_clock core_clk -divide_by 2 [get_ports out_clk]
 
-# Before the tree the timer gives out_clk no latency, while the bus data already pass through
-# their pads. Until then out_clk takes the slow-corner delay of the divider flop and its pad at
-# 10 pF as an estimate, so that the bus window is judged like for like.
-# The estimate is removed once the tree is built, because a second reading keeps it otherwise.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  unset_clock_latency -source [get_clocks out_clk]
-} else {
-  set_clock_latency -source 4.8 [get_clocks out_clk]
-}
-
 # SPI CLOCK
 create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
 
 # ALL CLOCKS
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# Before the tree the timer gives out_clk no latency, while the bus data already pass through
+# their pads, so out_clk takes the slow-corner delay of the divider flop and its pad at 10 pF
+# as an estimate. The estimate is removed with the tree, because a second reading keeps it.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
+  unset_clock_latency -source [get_clocks out_clk]
+} else {
+  set_clock_latency -source 4.8 [get_clocks out_clk]
 }
 
 # DERATES
@@ -111,6 +108,6 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in[*]]
 set_false_path -hold -from [get_ports scan_in[*]]
 
 # STATUS OUTPUT
-# pll_lock changes a few times a second and is read by the probe without a clock, so its pad path
-# gets a bound of one core period in place of an output delay.
+# pll_lock changes only when the loop locks or unlocks, and the probe reads it without a clock,
+# so its pad path gets a bound of one core period in place of an output delay.
 set_max_delay $core_period -ignore_clock_latency -to [get_ports pll_lock]
