@@ -48,9 +48,9 @@ connects to the macro, is a Metal2 strip at the pad's core edge. ``AVDD`` and
 join the core grid.
 
 Obstructions cover the whole outline on Metal1 to TopMetal1. They leave open
-only the Metal3 pins and a 4 um access band above them on Metal2 and Metal4,
-the Metal2 south pins, and the two supply bands on Metal5 with TopMetal1 above
-them. The core grid reaches the supply bands from TopMetal1 or TopMetal2, and
+only the Metal3 pins, a 1.5 um wide window over each of them on Metal2 and
+Metal4 that reaches 4 um in from the north edge, the Metal2 south pins, and the
+two supply bands on Metal5 with TopMetal1 above them. The core grid reaches the supply bands from TopMetal1 or TopMetal2, and
 TopMetal2 may cross the macro. ``CFG`` pins carry an assumed gate area of
 0.2 um2 and the outputs a diffusion area of 0.5 um2, so that the antenna check
 protects the macro's inputs. The analog team has not stated either value.
@@ -169,7 +169,7 @@ Port budgets
      - ``func``
      - none
      - 8.33 ns maximum delay, no hold check
-   * - every other digital port
+   * - every port that is not a clock or held
      - ``shift``
      - ``scan_clk`` rising
      - 20 ns max, 0 ns min each way
