@@ -28,15 +28,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "adc_dco_p", "period_ns": 8.33, "target_ns": 8.33},
-    {"port": "spi_sclk", "period_ns": 50, "target_ns": 50},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40}
+    {
+      "port": "adc_dco_p",
+      "period_ns": 8.33,
+      "target_ns": 8.33
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 50,
+      "target_ns": 50
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [],
   "bench": {
     "top": "caramel_rx_tb",
-    "files": ["model/caramel_model_pkg.sv", "tb/adc_lanes_pkg.sv", "tb/caramel_rx_tb.sv"],
+    "files": [
+      "model/caramel_model_pkg.sv",
+      "tb/adc_lanes_pkg.sv",
+      "tb/caramel_rx_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 20,
@@ -56,9 +76,23 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/caramel_model_pkg.sv",
-  "macros": ["lvds_rx", "RM_IHPSG13_1P_512x16_c2_bm_bist"],
+  "macros": [
+    "lvds_rx",
+    "RM_IHPSG13_1P_512x16_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_out_mbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_out_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

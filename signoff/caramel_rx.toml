@@ -96,3 +96,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after placement, and the chains leave through the functional output muxes"
+
+# SIMULATION
+# The kit's analog pad has no function from pad to padres in its Liberty, so
+# the ADC clock would never reach the receiver macro. This model drives padres
+# from pad, as the pad's resistor does.
+[sim]
+models = ["tb/analog_pad_model.sv"]
