@@ -46,3 +46,4 @@ empty :=
 space := $(empty) $(empty)
 EQUIV_FILL = sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|'$(subst $(space),'$(comma) ',$(strip $(abspath $(3))))'|" \
 	-e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' $(1) > $(2)
+PNR_HOOKS   = tools/pnr_hooks.tcl
