@@ -27,14 +27,21 @@ LEFS      := $(PLATFORM)/lef/sg13g2_tech.lef \
              $(KIT)/sg13g2_sram/lef/$(SRAM).lef \
              views/lvds_rx.lef
 RC_SETUP  := $(PLATFORM)/setRC.tcl
+RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 
-export TOP BUILD LIBS_SLOW LEFS FUNC_SDC SDC_DIR RC_SETUP
+# From the clock tree on, hold is repaired at the fast corner too.
+LIBS_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+             $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+             $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib \
+             views/lvds_rx_fast.lib
+
+export TOP BUILD LIBS_SLOW LIBS_FAST LEFS FUNC_SDC SDC_DIR RC_SETUP RCX_RULES PNR_HOOKS
 
 NETLIST := $(BUILD)/synth/$(TOP).v
-STAGES  := floorplan scan pdn gplace stitch place
+STAGES  := floorplan scan pdn gplace stitch place cts groute droute final
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place check-floorplan equiv early ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place cts route finish gds check-floorplan equiv early ci-flow clean-flow FORCE
 
 all: place
 
@@ -72,13 +79,19 @@ pdn_INPUTS       := $(BUILD)/scan/$(TOP).odb flow/pdn.tcl
 gplace_INPUTS    := $(BUILD)/pdn/$(TOP).odb flow/gplace.tcl
 stitch_INPUTS    := $(BUILD)/gplace/$(TOP).odb flow/stitch.tcl
 place_INPUTS     := $(BUILD)/stitch/$(TOP).odb flow/place.tcl
+CLOCK_COMMON     := flow/clocks.tcl $(LIBS_FAST) $(PNR_HOOKS)
+cts_INPUTS       := $(BUILD)/place/$(TOP).odb flow/cts.tcl $(CLOCK_COMMON)
+groute_INPUTS    := $(BUILD)/cts/$(TOP).odb flow/groute.tcl $(CLOCK_COMMON)
+droute_INPUTS    := $(BUILD)/groute/$(TOP).odb flow/droute.tcl $(CLOCK_COMMON)
+final_INPUTS     := $(BUILD)/droute/$(TOP).odb flow/finish.tcl $(CLOCK_COMMON)
+final_SCRIPT     := flow/finish.tcl
 
 define layout-stage
 $(BUILD)/$(1)/inputs.sha: $$($(1)_INPUTS) $(FLOW_COMMON) tools/tools.mk FORCE
 	$$(call stage-hash,$(PNR_THREADS))
 
 $(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
-	STAGE=$(1) $$(PNR_RUN) -log $(BUILD)/$(1)/$(1).log flow/$(1).tcl > /dev/null 2>&1 \
+	STAGE=$(1) $$(PNR_RUN) -log $(BUILD)/$(1)/$(1).log $$(or $$($(1)_SCRIPT),flow/$(1).tcl) > /dev/null 2>&1 \
 	  || { tail -40 $(BUILD)/$(1)/$(1).log; exit 1; }
 	@grep -h "^\(STAGE\|FLOW\)" $(BUILD)/$(1)/$(1).log || true
 endef
@@ -86,6 +99,35 @@ $(foreach stage,$(STAGES),$(eval $(call layout-stage,$(stage))))
 
 floorplan: $(BUILD)/floorplan/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
+cts: $(BUILD)/cts/$(TOP).odb
+route: $(BUILD)/droute/$(TOP).odb
+finish: $(BUILD)/final/$(TOP).odb
+
+# PICTURE AND GDS
+FINAL     := $(BUILD)/final
+CELL_GDS  := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+             $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+             $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+DIE_SIZE  := $(shell sed -n 's/^set die_size *\([0-9.]*\).*/\1/p' flow/settings.tcl)
+
+$(FINAL)/layout.png: $(FINAL)/$(TOP).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/$(TOP).def PICTURE_PNG=$@ PICTURE_SMALL=doc/layout.png \
+	  openroad -no_splash -exit flow/picture.tcl > $(FINAL)/picture.log 2>&1 || { tail -20 $(FINAL)/picture.log; exit 1; }
+
+# The seal ring comes from the kit's own script, run at build time, and the
+# fill is added after it.
+$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).odb flow/gds_merge.py flow/gds_fill.py $(CELL_GDS)
+	python3 flow/gds_merge.py --lef $(LEFS) --gds $(CELL_GDS) --map $(PLATFORM)/sg13g2.map \
+	  $(FINAL)/$(TOP).def $(TOP) $(FINAL)/merged.gds > $(FINAL)/gds.log 2>&1 || { tail $(FINAL)/gds.log; exit 1; }
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
+	  -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd input=$(FINAL)/merged.gds -rd output=$(FINAL)/sealed.gds \
+	  >> $(FINAL)/gds.log 2>&1 || { tail $(FINAL)/gds.log; exit 1; }
+	python3 flow/gds_fill.py $(FINAL)/sealed.gds $(TOP) $@.new >> $(FINAL)/gds.log 2>&1 || { tail $(FINAL)/gds.log; exit 1; }
+	mv $@.new $@
+	@grep -h "cells under\|fill shapes" $(FINAL)/gds.log
+
+gds: $(FINAL)/$(TOP).gds $(FINAL)/layout.png
 
 # CHECKS
 # The check must pass on the placed design and fail on each bad case, each

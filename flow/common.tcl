@@ -5,8 +5,21 @@ set build $::env(BUILD)
 set stage $::env(STAGE)
 file mkdir $build/$stage
 
-foreach lib $::env(LIBS_SLOW) {
-  read_liberty $lib
+# CORNERS
+# Stages from the clock tree on set two_corners before sourcing this file, and
+# then time and repair at the slow and the fast corner together.
+if {[info exists two_corners] && $two_corners} {
+  define_corners slow fast
+  foreach lib $::env(LIBS_SLOW) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(LIBS_FAST) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIBS_SLOW) {
+    read_liberty $lib
+  }
 }
 
 proc flow_fail {message} {
@@ -119,7 +132,7 @@ proc report_design_summary {} {
     set size [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $size}]
-    } elseif {[$master isCore]} {
+    } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER"} {
       incr cells
       set area [expr {$area + $size}]
     }

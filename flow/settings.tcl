@@ -35,3 +35,31 @@ set scan_chains      4
 set scan_twins       {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
 set lockup_master    sg13g2_dllrq_1
 set sync_first_stages {*/u_meta */u_stage}
+set sync_second_stage {u_meta u_sync u_stage u_release}
+
+# CLOCK TREE
+set unit_clock_cells {u_gate_ch* u_gate_fl/* u_gate_demod/* u_gate_resamp/* u_gate_framer/* u_inv_ch* u_inv_fl/*}
+set cts_cluster_size 8              ;# the kit's fanout limit
+set cts_max_skew     0.40           ;# ns, of 0.6 at sign-off
+set cts_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer  sg13g2_buf_16
+set cts_leaf_buffer  sg13g2_buf_4
+set insertion_limit  2.7            ;# ns from CLK_OUT, slow corner, derated
+set skew_limit       0.6
+
+# REPAIR
+set setup_margin     0.05
+set hold_margin      0.10           ;# ns, the SRAMs' data and address pins need it
+set hold_area_limit  8.0            ;# percent of cell area
+
+# ROUTING
+set track_layers     {Metal1 Metal2 Metal3 Metal4 Metal5}
+set track_pitch_x    0.48           ;# the site width
+set track_pitch_y    0.42           ;# a ninth of the row height
+set layer_adjustment {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_cell     sg13g2_antennanp
+set antenna_margin   30             ;# percent below the allowed ratios
+set route_threads    8
+
+# FINISH
+set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
