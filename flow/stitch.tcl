@@ -126,25 +126,43 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lappend members [lindex $record 0]
   }
 
-  # A chain must not end on a synchroniser's first stage, which would then
-  # drive the scan output beside its second stage.
-  for {set index [expr {[llength $members] - 1}]} {$index >= 0} {incr index -1} {
-    set first_stage 0
-    foreach pattern $sync_first_stages {
-      if {[string match $pattern [plain_name [lindex $members $index]]]} {
-        set first_stage 1
-      }
-    }
-    if {!$first_stage} {
-      break
-    }
-  }
-  if {$index < 0} {
-    flow_fail "chain $chain holds synchroniser first stages alone"
-  }
-  set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
   set chain_members($chain) $members
 }
+
+# SYNCHRONISERS
+# A synchroniser's first stage may feed its second stage and nothing else, so
+# each first stage moves into the chain of its second stage, right ahead of it.
+set moved 0
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  set first_stage 0
+  foreach pattern $sync_first_stages {
+    if {[string match $pattern $name]} {
+      set first_stage 1
+    }
+  }
+  if {!$first_stage} {
+    continue
+  }
+  set second [$block findInst [string map $sync_second_stage [$inst getName]]]
+  if {$second eq "NULL"} {
+    flow_fail "synchroniser stage $name has no second stage"
+  }
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set index [lsearch -exact $chain_members($chain) $inst]
+    if {$index >= 0} {
+      set chain_members($chain) [lreplace $chain_members($chain) $index $index]
+    }
+  }
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set index [lsearch -exact $chain_members($chain) $second]
+    if {$index >= 0} {
+      set chain_members($chain) [linsert $chain_members($chain) $index $inst]
+      incr moved
+    }
+  }
+}
+flow_note "$moved synchroniser first stages placed ahead of their second stages"
 
 # STITCHING
 # Where a chain passes to another clock group on the same edge, a lockup
