@@ -1,6 +1,10 @@
 include = "signoff/caramel_rx.limits.toml"
 design = "design.json"
 
+# The idle-power check runs the power group again with power_run = "test=idle".
+[vars]
+power_run = "test=workload"
+
 [files]
 synth = "build/caramel_rx/synth/caramel_rx.v"
 def = "build/caramel_rx/final/caramel_rx.def"
@@ -103,3 +107,7 @@ reason = "scan flops and chains are inserted after placement, and the chains lea
 # from pad, as the pad's resistor does.
 [sim]
 models = ["tb/analog_pad_model.sv"]
+
+# POWER
+[power]
+workload = "$power_run"
