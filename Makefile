@@ -8,6 +8,7 @@ include tools/tools.mk
 # SOURCES
 RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 SDC_DIR  := /opt/signoff
 
 # The receiver macro is a black box, given to synthesis by its Liberty view.
@@ -35,13 +36,13 @@ LIBS_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib \
              views/lvds_rx_fast.lib
 
-export TOP BUILD LIBS_SLOW LIBS_FAST LEFS FUNC_SDC SDC_DIR RC_SETUP RCX_RULES PNR_HOOKS
+export TOP BUILD LIBS_SLOW LIBS_FAST LEFS FUNC_SDC SHIFT_SDC SDC_DIR RC_SETUP RCX_RULES PNR_HOOKS
 
 NETLIST := $(BUILD)/synth/$(TOP).v
-STAGES  := floorplan scan pdn gplace stitch place cts groute droute final
+STAGES  := floorplan scan pdn gplace stitch place cts groute droute eco final
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route finish gds check-floorplan equiv early ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco finish timing gds check-floorplan equiv early ci-flow clean-flow FORCE
 
 all: place
 
@@ -79,11 +80,12 @@ pdn_INPUTS       := $(BUILD)/scan/$(TOP).odb flow/pdn.tcl
 gplace_INPUTS    := $(BUILD)/pdn/$(TOP).odb flow/gplace.tcl
 stitch_INPUTS    := $(BUILD)/gplace/$(TOP).odb flow/stitch.tcl
 place_INPUTS     := $(BUILD)/stitch/$(TOP).odb flow/place.tcl
-CLOCK_COMMON     := flow/clocks.tcl $(LIBS_FAST) $(PNR_HOOKS)
+CLOCK_COMMON     := flow/clocks.tcl $(LIBS_FAST) $(PNR_HOOKS) $(SHIFT_SDC)
 cts_INPUTS       := $(BUILD)/place/$(TOP).odb flow/cts.tcl $(CLOCK_COMMON)
 groute_INPUTS    := $(BUILD)/cts/$(TOP).odb flow/groute.tcl $(CLOCK_COMMON)
 droute_INPUTS    := $(BUILD)/groute/$(TOP).odb flow/droute.tcl $(CLOCK_COMMON)
-final_INPUTS     := $(BUILD)/droute/$(TOP).odb flow/finish.tcl $(CLOCK_COMMON)
+eco_INPUTS       := $(BUILD)/droute/$(TOP).odb flow/eco.tcl $(CLOCK_COMMON)
+final_INPUTS     := $(BUILD)/eco/$(TOP).odb flow/finish.tcl $(CLOCK_COMMON)
 final_SCRIPT     := flow/finish.tcl
 
 define layout-stage
@@ -101,7 +103,25 @@ floorplan: $(BUILD)/floorplan/$(TOP).odb
 place: $(BUILD)/place/$(TOP).odb
 cts: $(BUILD)/cts/$(TOP).odb
 route: $(BUILD)/droute/$(TOP).odb
+eco: $(BUILD)/eco/$(TOP).odb
 finish: $(BUILD)/final/$(TOP).odb
+
+# TIMING AT ONE CORNER
+# Each corner is timed in a session of its own, as sign-off times it, since
+# with both in one session the forwarded out_clk mixes their latencies.
+TIMED_STAGES := cts groute droute eco final
+
+define corner-timing
+$(BUILD)/$(1)/corner_$(2).log: $(BUILD)/$(1)/$(TOP).odb flow/corner.tcl
+	STAGE=$(1) CORNER=$(2) $$(PNR_RUN) -log $$@ flow/corner.tcl > /dev/null 2>&1 || { tail -20 $$@; exit 1; }
+	@grep -h "^STAGE" $$@
+endef
+$(foreach stage,$(TIMED_STAGES),$(foreach corner,slow fast,$(eval $(call corner-timing,$(stage),$(corner)))))
+
+timing-%: $(BUILD)/%/corner_slow.log $(BUILD)/%/corner_fast.log
+	@true
+
+timing: timing-final
 
 # PICTURE AND GDS
 FINAL     := $(BUILD)/final

@@ -143,18 +143,36 @@ proc report_clock_tree {label} {
   }
 }
 
+# SHIFT MODE
+# Hold is repaired in the shift mode too, with sign-off's own shift
+# constraints timed in scenes of their own beside the functional corners.
+# With extracted wires, each scene reads the SPEF files of its corner.
+proc add_shift_scenes {{extracted 0}} {
+  read_sdc -mode shift $::env(SHIFT_SDC)
+  foreach corner {slow fast} {
+    set wires {}
+    if {$extracted} {
+      read_spef -name ${corner}_wires $::build/$::env(STAGE)/$corner.spef
+      set wires [list -spef ${corner}_wires]
+    }
+    define_scene shift_$corner -mode shift -liberty $::env(LIBS_[string toupper $corner]) {*}$wires
+  }
+  set_scene slow
+}
+
 # TIMING
 proc report_stage_timing {{label ""}} {
   set suffix [expr {$label eq "" ? "" : "_$label"}]
   set summary $::build/$::stage/summary$suffix.rpt
   set file [open $summary w]
-  foreach corner {slow fast} {
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  foreach corner $scenes {
     set scene [sta::find_scene $corner]
     set setup [sta::worst_slack_scene $scene max]
     set setup_tns [sta::total_negative_slack_scene_cmd $scene max]
     set hold [sta::worst_slack_scene $scene min]
     set hold_tns [sta::total_negative_slack_scene_cmd $scene min]
-    set line [format "%s%s corner: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" \
+    set line [format "%s%s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %.3f ns" \
       [expr {$label eq "" ? "" : "$label, "}] $corner [sta::time_sta_ui $setup] [sta::time_sta_ui $setup_tns] \
       [sta::time_sta_ui $hold] [sta::time_sta_ui $hold_tns]]
     puts $file $line
@@ -173,7 +191,7 @@ proc report_hold_buffers {} {
   set total 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {![$master isCore] || [$master getType] eq "CORE_SPACER"} {
+    if {![$master isCore] || [$master getType] eq "CORE_SPACER" || [lsearch -exact $::fill_cells [$master getName]] >= 0} {
       continue
     }
     set size [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]

@@ -105,6 +105,31 @@ proc check_constraints {} {
   }
 }
 
+# PARASITICS
+# Extracted wires reach the timer only through a SPEF file. Each corner reads
+# its own copy, with the capacitance of the kit's nominal rules scaled as
+# sign-off scales it for that corner.
+proc read_extracted_parasitics {corners} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+  set folder $::build/$::env(STAGE)
+  write_spef $folder/nominal.spef
+  set file [open $folder/nominal.spef]
+  set text [read $file]
+  close $file
+  foreach corner $corners {
+    set scale [dict get $::capacitance_scale $corner]
+    set file [open $folder/$corner.spef w]
+    puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $file
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner $folder/$corner.spef
+    } else {
+      read_spef $folder/$corner.spef
+    }
+  }
+  file delete $folder/nominal.spef
+}
+
 # SUPPLY PINS
 # Every supply pin of every instance must sit on a net after global_connect.
 proc check_supply_pins {} {

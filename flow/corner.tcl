@@ -16,7 +16,7 @@ switch $stage {
     estimate_parasitics -global_routing
   }
   default {
-    extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+    read_extracted_parasitics $corner
   }
 }
 

@@ -9,6 +9,162 @@ set_dont_use $dont_use_cells
 run_hook repair
 set block [ord::get_db_block]
 
+# RESET NETS
+# Timing-driven placement strung the resets behind the test muxes into chains
+# of up to 27 buffers, which cost the recovery check into the falling-edge
+# capture flops 2.5 ns. Those buffers are taken out here, and repair_design
+# below builds each net again as a tree within the fanout limit.
+set reset_buffers {}
+foreach mux {u_chip_rst_mux/u_mux u_dp_rst_mux/u_mux u_shared_rst_mux/u_mux u_spi_rst_mux/u_mux} {
+  set nets [list [clock_output [find_inst $mux]]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match "sg13g2_buf_*" [[$inst getMaster] getName]]} {
+        lappend reset_buffers [plain_name $inst]
+        lappend nets [clock_output $inst]
+      }
+    }
+  }
+}
+flow_note "[llength $reset_buffers] buffers taken off the reset nets"
+if {[llength $reset_buffers] > 0} {
+  remove_buffers {*}$reset_buffers
+}
+
+# OUTPUT BUS
+# Each bus pad and the out_clk pad get one driver of the same kind straight
+# from their register, in place of what placement left between them (two
+# inverters on the divider's shared output, inverter pairs on the data). The
+# nets from register to pad are dont_touch, because repair with both corners
+# in one session mixes the corners in out_clk's latency and pads the bus
+# for hold that it does not miss.
+set bus_ports {}
+for {set bit 0} {$bit < [llength [get_ports out_data*]]} {incr bit} {
+  lappend bus_ports "out_data\[$bit\]"
+}
+lappend bus_ports out_strobe out_clk
+set bus_driver [[ord::get_db] findMaster $bus_driver_cell]
+set bus_tap [[ord::get_db] findMaster $bus_tap_cell]
+
+# The cells from a bus register forward to the given cell, found by a short
+# search back through its fan-in. The low data bits pass a test-mode mux.
+proc path_from_register {inst depth} {
+  if {[[$inst getMaster] isSequential]} {
+    return [expr {[string match $::bus_registers_pattern [plain_name $inst]] ? [list $inst] : {}}]
+  }
+  if {$depth == 0} {
+    return {}
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set source [[$iterm getNet] getFirstOutput]
+      if {$source ne "NULL"} {
+        set path [path_from_register [$source getInst] [expr {$depth - 1}]]
+        if {[llength $path] > 0} {
+          return [concat $path [list $inst]]
+        }
+      }
+    }
+  }
+  return {}
+}
+
+set bus_paths {}
+set bus_pads {}
+foreach port $bus_ports {
+  set pad_input [[find_inst u_pad_$port] findITerm c2p]
+  set net [$pad_input getNet]
+  set chain {}
+  set inversions 0
+  while {1} {
+    set source [$net getFirstOutput]
+    if {$source eq "NULL"} {
+      flow_fail "the $port pad has no driver"
+    }
+    set inst [$source getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match "sg13g2_buf_*" $master] && ![string match "sg13g2_inv_*" $master]} {
+      break
+    }
+    if {[string match "sg13g2_inv_*" $master]} {
+      incr inversions
+    }
+    lappend chain $inst
+    set net [[$inst findITerm A] getNet]
+  }
+  if {$inversions % 2 != 0} {
+    flow_fail "the $port pad is inverted behind [plain_name $inst]"
+  }
+  set path [path_from_register $inst 4]
+  if {[llength $path] == 0} {
+    flow_fail "no bus register found behind the $port pad"
+  }
+
+  set name [string map {\[ _ \] {}} $port]
+  $pad_input disconnect
+  set pad_net [odb::dbNet_create $block "bus_pad_$name"]
+  set driver [odb::dbInst_create $block $bus_driver "bus_drive_$name"]
+  [$driver findITerm A] connect $net
+  [$driver findITerm X] connect $pad_net
+  $pad_input connect $pad_net
+  foreach cell $chain {
+    set output [clock_output $cell]
+    if {[llength [$output getITerms]] == 1} {
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output
+    }
+  }
+
+  # The register keeps only the next cell of its path. Its other loads (the
+  # framer's logic on the divider, the next scan flop on the data) move
+  # behind a buffer of their own, which repair may change.
+  set register [lindex $path 0]
+  set register_net [clock_output $register]
+  set next [lindex [concat [lrange $path 1 end] [list $driver]] 0]
+  set others {}
+  foreach iterm [$register_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ne $next} {
+      lappend others $iterm
+    }
+  }
+  set cells [concat [list $driver] [lreverse $path]]
+  if {[llength $others] > 0} {
+    set tap_net [odb::dbNet_create $block "bus_tap_$name"]
+    set tap [odb::dbInst_create $block $bus_tap "bus_tap_$name"]
+    foreach iterm $others {
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+    [$tap findITerm A] connect $register_net
+    [$tap findITerm X] connect $tap_net
+    lappend cells $tap
+  }
+  foreach cell $path {
+    [clock_output $cell] setDoNotTouch 1
+  }
+  $pad_net setDoNotTouch 1
+  $driver setDoNotTouch 1
+  lappend bus_paths $cells
+  lappend bus_pads [find_inst u_pad_$port]
+}
+
+# Each register, the cells of its path and its pad driver stand in a row at
+# the core's east edge, level with the pad, so that every path to a pad
+# is as short as the out_clk path.
+set core [$block getCoreArea]
+foreach path $bus_paths pad $bus_pads {
+  lassign [[$pad findITerm c2p] getAvgXY] found pad_x pad_y
+  set x [$core xMax]
+  foreach cell $path {
+    set x [expr {$x - [[$cell getMaster] getWidth]}]
+    $cell setLocation $x $pad_y
+    $cell setPlacementStatus PLACED
+  }
+}
+flow_note "[llength $bus_paths] bus registers with their pad drivers placed level with their pads"
+
 # CLOCK CELL PLACEMENT
 # The test mux stands just north of the receiver's halo above CLK_OUT. Each
 # unit gate and each capture inverter stands at the centre of the pins that
@@ -43,6 +199,16 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
   -buf_list $cts_buffers -root_buf $cts_root_buffer -no_gate_clones
 report_cts -out_file $build/$stage/cts.rpt
+set bus_leaves {}
+foreach path $bus_paths {
+  foreach cell $path {
+    if {[[$cell getMaster] isSequential]} {
+      lappend bus_leaves [[[$cell findITerm CLK] getNet] getName]
+    }
+  }
+}
+set bus_leaves [lsort -unique $bus_leaves]
+flow_note "bus registers on [llength $bus_leaves] leaf nets: $bus_leaves"
 
 # A clock with few registers can be left without a tree, so each clock net
 # that still drives its sinks from a mux or an inverter directly gets one
@@ -66,12 +232,14 @@ report_clock_tree "after the tree"
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+report_clock_tree "after setup repair"
+add_shift_scenes
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_clock_tree "after repair"
 report_stage_timing
 report_hold_buffers
 global_connect

@@ -43,7 +43,7 @@ save_stage
 # FIGURES
 # Port nets meet their pads' pins by overlap alone, which the extractor
 # counts as open.
-extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+read_extracted_parasitics {slow fast}
 report_clock_tree "after detailed route"
 report_stage_timing
 report_hold_buffers

@@ -2,7 +2,7 @@ set two_corners 1
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] clocks.tcl]
 
-load_stage droute
+load_stage eco
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
@@ -40,7 +40,7 @@ flow_note "$violations router violations on the final database"
 flow_note "[check_antennas -report_file $build/$stage/antenna.rpt] nets break the antenna rules"
 # Port nets meet their pads' pins by overlap alone, which the extractor
 # counts as open.
-extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
+read_extracted_parasitics {slow fast}
 report_clock_tree "final"
 report_stage_timing
 report_hold_buffers

@@ -89,6 +89,9 @@ report_stage_timing before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+report_clock_tree "after setup repair"
+add_shift_scenes
+estimate_parasitics -global_routing
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 if {[catch {global_route -end_incremental -congestion_report_file $congestion} message]} {
@@ -105,7 +108,6 @@ flow_note "[check_antennas -report_file $build/$stage/antenna.rpt] nets break th
 # FIGURES
 estimate_parasitics -global_routing
 report_overflow
-report_clock_tree "after repair"
 report_stage_timing
 report_hold_buffers
 global_connect

@@ -47,6 +47,11 @@ set cts_leaf_buffer  sg13g2_buf_4
 set insertion_limit  2.7            ;# ns from CLK_OUT, slow corner, derated
 set skew_limit       0.6
 
+# OUTPUT BUS
+set bus_registers_pattern u_resamp/u_framer/bus_*
+set bus_driver_cell  sg13g2_buf_8
+set bus_tap_cell     sg13g2_buf_2   ;# other loads of a bus register
+
 # REPAIR
 set setup_margin     0.05
 set hold_margin      0.10           ;# ns, the SRAMs' data and address pins need it
@@ -60,6 +65,9 @@ set layer_adjustment {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set antenna_cell     sg13g2_antennanp
 set antenna_margin   30             ;# percent below the allowed ratios
 set route_threads    8
+
+# PARASITICS
+set capacitance_scale {slow 1.12 fast 0.88}   ;# on the kit's nominal extraction rules
 
 # FINISH
 set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
