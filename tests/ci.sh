@@ -8,34 +8,56 @@ CONFIG=signoff/caramel_rx.toml
 OUT=build/ci
 LOGS=$OUT/logs
 START=${CI_START:-$(date +%s)}
+DEADLINE=$((START + 170 * 60))     # CI stops a run at 180 minutes
 passed=0
 failed=0
 
 mkdir -p "$LOGS"
 
+# A sign-off log shows its failed checks, with their first items, and any
+# other log its last lines.
+failure_lines() {
+  local checks
+  checks=$(grep -A 2 "^FAIL  " "$1" | grep -E "^FAIL  |^ +fail ")
+  if [ -n "$checks" ]; then
+    head -n 12 <<< "$checks"
+  else
+    grep -v -i "warning" "$1" | tail -n 12
+  fi
+}
+
 # STEP RUNNER
 # $1 name, $2 time limit in minutes, then the command or function. Its output
-# goes to the step's log, and the last lines of a failed step are printed.
+# goes to the step's log. A step never runs past the deadline of the whole
+# run, and one that has no time left fails unrun.
 step() {
   local name=$1 minutes=$2
   shift 2
   local log=$LOGS/$name.log
   local begin=$SECONDS
+  local limit=$((minutes * 60))
+  local left=$((DEADLINE - $(date +%s)))
   local status=0
 
-  timeout --kill-after=30 "$((minutes * 60))" bash -c '"$@"' "$name" "$@" > "$log" 2>&1 < /dev/null || status=$?
-  if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
-    echo "timed out after $minutes min" >> "$log"
+  [ "$left" -lt "$limit" ] && limit=$left
+  if [ "$limit" -le 0 ]; then
+    echo "not run: the time of the CI run is spent" > "$log"
+    status=124
+  else
+    timeout --kill-after=30 "$limit" bash -c '"$@"' "$name" "$@" > "$log" 2>&1 < /dev/null || status=$?
+    if [ "$status" -eq 124 ] || [ "$status" -eq 137 ]; then
+      echo "timed out after $limit s" >> "$log"
+    fi
   fi
 
   local took=$((SECONDS - begin))
   if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    printf 'PASS  %-12s %3d:%02d\n' "$name" $((took / 60)) $((took % 60))
+    printf 'PASS  %-16s %3d:%02d\n' "$name" $((took / 60)) $((took % 60))
   else
     failed=$((failed + 1))
-    printf 'FAIL  %-12s %3d:%02d  exit %d, log %s\n' "$name" $((took / 60)) $((took % 60)) "$status" "$log"
-    grep -v -i "warning" "$log" | tail -n 12 | sed 's/^/        /'
+    printf 'FAIL  %-16s %3d:%02d  exit %d, log %s\n' "$name" $((took / 60)) $((took % 60)) "$status" "$log"
+    failure_lines "$log" | cut -c1-200 | sed 's/^/        /'
   fi
 }
 
@@ -81,7 +103,7 @@ if bench_passed; then
   step mutants 40 signoff_run "$OUT/signoff-mutants" --only mutants
   step coverage 15 signoff_run "$OUT/signoff-coverage" --only coverage
 else
-  printf 'SKIP  %-12s         the bench has not passed\n' mutants coverage
+  printf 'SKIP  %-16s         the bench has not passed\n' mutants coverage
 fi
 
 # PROJECT TESTS
@@ -91,7 +113,28 @@ step latency 5 "$MAKE" latency
 step xcheck 10 "$MAKE" xcheck
 
 # FLOW THROUGH PLACEMENT
-step flow 45 "$MAKE" -k ci-flow
+# Each target that ci-flow names is a step of its own, so that a slow proof
+# cannot hide the other checks.
+flow_targets=$("$MAKE" -pq ci-flow 2> /dev/null | sed -n 's/^ci-flow: *//p')
+if [ -z "$flow_targets" ]; then
+  step flow 1 bash -c 'echo "ci-flow names no targets"; exit 1'
+fi
+placed=1
+for target in $flow_targets; do
+  if [ "$target" = xcheck ]; then
+    continue
+  elif [ "$target" = place ]; then
+    failures=$failed
+    step place 30 "$MAKE" place
+    [ "$failed" -eq "$failures" ] || placed=0
+  elif [ "$placed" -eq 0 ]; then
+    step "$target" 1 bash -c 'echo "not run: placement failed"; exit 1'
+  elif [ "$target" = equiv ]; then
+    step equiv 40 "$MAKE" equiv
+  else
+    step "$target" 20 "$MAKE" "$target"
+  fi
+done
 
 # SUMMARY
 total=$(($(date +%s) - START))
