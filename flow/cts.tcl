@@ -131,7 +131,7 @@ foreach port $bus_ports {
   }
   set cells [concat [list $driver] [lreverse $path]]
   if {[llength $others] > 0} {
-    set tap_net [odb::dbNet_create $block "bus_tap_$name"]
+    set tap_net [odb::dbNet_create $block "bus_tapped_$name"]
     set tap [odb::dbInst_create $block $bus_tap "bus_tap_$name"]
     foreach iterm $others {
       $iterm disconnect

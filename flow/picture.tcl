@@ -3,10 +3,12 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Fill cells and the supply grid's upper layers hide the logic, so they are
-# left out of the picture.
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Layers/TopMetal1" visible false
-gui::set_display_controls "Layers/TopMetal2" visible false
-save_image -width 2400 $::env(PICTURE_PNG)
-save_image -width 640 $::env(PICTURE_SMALL)
+# Fill cells and the supply nets hide the logic, so they are left out of the
+# picture. The TopMetal layers hold only the supply grid and the pads' own
+# metal. Display controls take effect here only through save_image.
+set hidden {}
+foreach control {Instances/Physical/* Nets/Power Nets/Ground Layers/TopMetal1 Layers/TopMetal2 Layers/TopVia1 Layers/TopVia2} {
+  lappend hidden -display_option [list $control false]
+}
+save_image -width 2400 {*}$hidden $::env(PICTURE_PNG)
+save_image -width 640 {*}$hidden $::env(PICTURE_SMALL)
