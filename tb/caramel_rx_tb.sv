@@ -9,6 +9,9 @@ module caramel_rx_tb;
   localparam int  CANDIDATES = 8;
   localparam int  WRITE_LATE = 7;            // last cycle after the 32nd SCLK edge with the old value
   localparam int  MESSAGES = 30;
+  localparam real SCAN_HALF_NS = 20.0;
+  localparam int  CHAIN_MAX = 3000;          // longer than any chain after stitching
+  localparam int  CHAIN_PATTERN = 64;
 
   // REGISTER ADDRESSES
   localparam int REG_ID = 'h00;
@@ -53,6 +56,10 @@ module caramel_rx_tb;
   logic        mosi = 0;
   logic        frame_clk = 0;
   logic        rst_n = 0;
+  logic        test_mode = 0;
+  logic        scan_en = 0;
+  logic        scan_clk = 0;
+  logic  [3:0] scan_in = '0;
   wire  [23:0] out_data;
   wire         out_strobe;
   wire         out_clk;
@@ -87,10 +94,10 @@ module caramel_rx_tb;
     .frame_clk  (frame_clk),
     .rst_n      (rst_n),
     .pll_lock   (pll_lock),
-    .test_mode  (1'b0),
-    .scan_en    (1'b0),
-    .scan_clk   (1'b0),
-    .scan_in    (4'b0000)
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_clk   (scan_clk),
+    .scan_in    (scan_in)
   );
 
   // RUN STATE
@@ -106,6 +113,7 @@ module caramel_rx_tb;
   longint cycle0_edge = 0;                   // edge that starts cycle 0
   bit     in_chip_reset = 1;
   bit     released_once = 0;                 // outputs are judged only after the first reset has acted
+  bit     dco_stopped = 0;                   // data clock held low while scan_clk runs the core
 
   // FRAME CLOCK
   real    frame_period_ns = FRAME_NOMINAL_NS;
@@ -151,6 +159,16 @@ module caramel_rx_tb;
   longint last_tick = 0;
   int     last_seq = 0;
   bit     frames_forbidden = 0;
+
+  // ZERO SPANS
+  // A channel's streams are exactly zero from when its filter memory has
+  // emptied after a disable until three tracking windows after the next enable
+  // or soft-reset release, because its lane sends zero words until it is
+  // acquired again, and that takes at least three windows.
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  longint zero_from[8];
+  longint zero_to[8];
+  int     zero_frames = 0;
 
   // BUS DECODER
   int           collected = 0;
@@ -332,9 +350,13 @@ module caramel_rx_tb;
     skip_to.push_back(last);
   endfunction
 
+  function automatic longint track_window_cycles();
+    return longint'(1) << (4 + (shadow[REG_TRACK] & 7));
+  endfunction
+
   // Lane acquisition after an enable: five tracking windows and 24 cycles.
   function automatic longint reacquire_cycles();
-    return 5 * (longint'(1) << (4 + (shadow[REG_TRACK] & 7))) + 24;
+    return 5 * track_window_cycles() + 24;
   endfunction
 
   function automatic bit skipped(longint tick);
@@ -410,10 +432,11 @@ module caramel_rx_tb;
     adc_lanes_pkg::origin_ns = DCO_START_NS;
     forever begin
       #(edge_time(edge_count + 1) - $realtime);
-      dco = 1'b1;
+      dco = !dco_stopped;
       edge_count++;
       core_edge(edge_count);
       #(edge_time(edge_count) + period_ns / 4.0 - $realtime);
+      check_bus_changes();
       mid_cycle_checks();
       #(edge_time(edge_count) + period_ns / 2.0 - $realtime);
       dco = 1'b0;
@@ -457,7 +480,44 @@ module caramel_rx_tb;
   endfunction
 
   // OUTPUT BUS
-  always @(posedge out_clk) out_clk_rises++;
+  real    out_clk_rise_ns = -1.0;
+
+  always @(posedge out_clk) begin
+    out_clk_rises++;
+    out_clk_rise_ns = $realtime;
+  end
+
+  // BUS TIMING AT THE PINS
+  // The output constraints judge data and strobe at the core edge that raises
+  // out_clk, so they must change at no other time. Only a reset may clear them
+  // elsewhere, and it must leave the bus and out_clk low.
+  real    bus_change_ns[$];
+  int     bus_changes_checked = 0;
+  longint bus_clear_from = -1;               // cycles in which a datapath reset may clear the bus
+  longint bus_clear_to = -1;
+  bit     bus_timing_off = 0;                // test mode, where out_data[3:0] carry the scan outputs
+
+  always @(out_data or out_strobe)
+    if (!bus_timing_off) bus_change_ns.push_back($realtime);
+
+  function automatic void check_bus_changes();
+    real    edge_ns = edge_time(edge_count);
+    longint t = edge_count - cycle0_edge;
+    bit     cleared = out_data === '0 && out_strobe === 1'b0 && out_clk === 1'b0;
+    bit     resetting = in_chip_reset || (t >= bus_clear_from && t <= bus_clear_to);
+    real    when;
+
+    while (bus_change_ns.size() > 0) begin
+      when = bus_change_ns.pop_front();
+      if (!released_once) continue;
+      if (when > edge_ns - 0.001 && when < edge_ns + 0.001 && when > out_clk_rise_ns - 0.001
+          && when < out_clk_rise_ns + 0.001 && out_clk === 1'b1)
+        bus_changes_checked++;
+      else if (!(cleared && resetting))
+        fail($sformatf("out_data or out_strobe changed at %0.3f ns, %0.3f ns after core edge %0d, without a rising out_clk",
+                       when, when - edge_time(edge_at(when + 0.001)), edge_at(when + 0.001) - cycle0_edge));
+    end
+  endfunction
 
   always @(negedge out_clk) begin : decoder
     longint t;
@@ -554,6 +614,13 @@ module caramel_rx_tb;
       fail($sformatf("frame sent in cycle %0d while every channel is off", start));
     if (start >= soft_quiet_from && start <= soft_quiet_to)
       fail($sformatf("frame sent in cycle %0d while the datapath is in soft reset", start));
+    for (int channel = 0; channel < 8; channel++)
+      if (start - LATENCY_MAX >= zero_from[channel] && start <= zero_to[channel]) begin
+        zero_frames++;
+        if (bits[255 - 32 * channel -: 32] !== '0)
+          fail($sformatf("frame from cycle %0d has I %0d Q %0d on channel %0d, where no lane data can have reached it",
+                         start, $signed(bits[255 - 32 * channel -: 16]), $signed(bits[239 - 32 * channel -: 16]), channel));
+      end
 
     // sequence
     if (epoch_frames == 0 && seq != 0)
@@ -647,7 +714,11 @@ module caramel_rx_tb;
   endfunction
 
   // SPI MASTER
-  // Mode 0, MSB first; edges below 32 cut the frame short.
+  // The CS_N timing exceptions rest on mode 0, so spi_sclk must be low at every spi_cs_n edge.
+  always @(cs_n)
+    if (sclk !== 1'b0) fail($sformatf("spi_cs_n went to %b while spi_sclk was %b", cs_n, sclk));
+
+  // Mode 0, MSB first. Edges below 32 cut the frame short, and edges past 32 shift ones.
   task automatic spi_frame(input bit read, input int address, input int data, input int edges,
                            output int read_data, output longint last_edge_cycle);
     logic [31:0] word = {read, 7'(address), 8'h00, 16'(data)};
@@ -655,10 +726,10 @@ module caramel_rx_tb;
     last_edge_cycle = 0;
     cs_n = 1'b0;
     for (int i = 0; i < edges; i++) begin
-      mosi = word[31 - i];
+      mosi = (i < 32) ? word[31 - i] : 1'b1;
       #(SCLK_HALF_NS);
       sclk = 1'b1;
-      if (read && i >= 16) read_data = (read_data << 1) | int'(miso === 1'b1);
+      if (read && i >= 16 && i < 32) read_data = (read_data << 1) | int'(miso === 1'b1);
       else if (miso !== 1'b0) fail($sformatf("spi_miso high outside the data phase, edge %0d, address %h", i + 1, address));
       if (read && i >= 16 && $isunknown(miso)) fail("spi_miso unknown in the data phase");
       last_edge_cycle = cycle_now();
@@ -694,7 +765,7 @@ module caramel_rx_tb;
       wait (spi_queue.size() > 0);
       request = spi_queue[0];
       spi_frame(request.read, request.address, request.data, request.edges, spi_result, spi_result_edge);
-      if (request.edges == 32) begin
+      if (request.edges >= 32) begin
         if (request.read) spi_reads++;
         else spi_writes++;
         if (request.read && request.address == REG_STATUS && (spi_result & STATUS_OVERRUN)) overrun_reads++;
@@ -744,6 +815,12 @@ module caramel_rx_tb;
         if (value[0] != shadow[address][0]) begin
           schedule(settle, EV_SOFT, 0, value & 1);
           if (value[0]) begin
+            foreach (zero_from[channel]) begin
+              zero_from[channel] = late + 3;
+              zero_to[channel] = NEVER;
+            end
+            bus_clear_from = edge32;
+            bus_clear_to = late + 3;
             drop_from = edge32 - 2 * 11 - LATENCY_MAX;
             drop_to = late + 2;
             soft_quiet_from = late + 3;
@@ -752,13 +829,25 @@ module caramel_rx_tb;
           end else begin
             soft_quiet_to = edge32;
             lock_uncertain_until = late + 3;
+            foreach (zero_to[channel])
+              if (shadow[REG_CH_EN][channel]) zero_to[channel] = edge32 + 3 * track_window_cycles();
           end
         end
         shadow[address] = value & 1;
       end
       REG_CH_EN: begin
+        if ((value & 'hFF) == 0 && shadow[address] != 0) begin
+          bus_clear_from = edge32;
+          bus_clear_to = late + 3;
+        end
         for (int channel = 0; channel < 8; channel++)
           if (value[channel] != shadow[address][channel]) begin
+            if (!value[channel]) begin
+              zero_from[channel] = late + SETTLE_CYCLES;
+              zero_to[channel] = NEVER;
+            end else if (zero_to[channel] == NEVER && !shadow[REG_CTRL][0]) begin
+              zero_to[channel] = edge32 + 3 * track_window_cycles();
+            end
             schedule(settle, EV_CHANNEL, channel, value[channel]);
             skip_window(edge32 - 2, late + SETTLE_CYCLES);
             // An enabled channel writes zeros while its lane is acquired again, so
@@ -872,6 +961,10 @@ module caramel_rx_tb;
     new_epoch();
     lock_stable = 0;
     lock_uncertain_until = 4;
+    foreach (zero_from[channel]) begin
+      zero_from[channel] = 0;
+      zero_to[channel] = NEVER;
+    end
     in_chip_reset = 0;
     released_once = 1;
   endtask
@@ -974,6 +1067,12 @@ module caramel_rx_tb;
     fill_tones(tone_amplitude, tone_mhz, tone_phase, 3);
   endtask
 
+  // Lane edges relative to the frame lane, all within the 0.2 bit that alignment allows.
+  task automatic place_lanes(input int frame_ps, input int offsets[8]);
+    adc_lanes_pkg::skew_ps[8] = frame_ps;
+    foreach (offsets[lane]) adc_lanes_pkg::skew_ps[lane] = frame_ps + offsets[lane];
+  endtask
+
   task automatic configure(input int delays[8], input int enables);
     for (int channel = 0; channel < 8; channel++)
       if (delays[channel] != shadow[REG_DELAY0 + channel]) spi_write(REG_DELAY0 + channel, delays[channel]);
@@ -987,7 +1086,127 @@ module caramel_rx_tb;
     return top;
   endfunction
 
+  // TEST MODE
+  task automatic scan_clock_cycle();
+    #(SCAN_HALF_NS);
+    scan_clk = 1'b1;
+    #(SCAN_HALF_NS);
+    scan_clk = 1'b0;
+  endtask
+
+  // SPI frame clocked by scan_clk, with spi_sclk held low.
+  task automatic scan_spi_frame(input bit read, input int address, input int data, output int read_data);
+    logic [31:0] word = {read, 7'(address), 8'h00, 16'(data)};
+    read_data = 0;
+    cs_n = 1'b0;
+    for (int i = 0; i < 32; i++) begin
+      mosi = word[31 - i];
+      #(SCAN_HALF_NS);
+      scan_clk = 1'b1;
+      if (read && i >= 16) read_data = (read_data << 1) | int'(miso === 1'b1);
+      else if (miso !== 1'b0) fail($sformatf("spi_miso high outside the data phase in test mode, edge %0d", i + 1));
+      #(SCAN_HALF_NS);
+      scan_clk = 1'b0;
+    end
+    #(SCAN_HALF_NS);
+    cs_n = 1'b1;
+    mosi = 1'b0;
+  endtask
+
+  // Test mode from chip reset, back to chip reset. The chains are found by
+  // shifting, so that the check holds before stitching (no flops) and after.
+  task automatic test_mode_checks();
+    logic [3:0] sent[CHAIN_MAX + CHAIN_PATTERN];
+    logic [3:0] seen[CHAIN_MAX + CHAIN_PATTERN];
+    int         length[4];
+    int         rises;
+    int         value;
+    longint     last_edge;
+
+    bus_timing_off = 1;
+    scan_in = 4'hF;
+    wait_cycles(8);
+    if (out_data !== '0) fail($sformatf("out_data %h in chip reset with test_mode low and scan_in at F", out_data));
+
+    // core and SPI clocks from scan_clk, resets from the pad
+    // Here spi_cs_n does not reset the SPI bit counter, so every frame starts
+    // at the first scan_clk edge after rst_n rises.
+    dco_stopped = 1;
+    #(2.0 * period_ns);
+    test_mode = 1'b1;
+    #(SCAN_HALF_NS);
+    rst_n = 1'b1;
+    rises = out_clk_rises;
+    scan_spi_frame(1'b0, REG_CH_EN, 'h01, value);
+    repeat (2) scan_clock_cycle();
+    if (out_clk_rises != rises) fail("out_clk toggled in test mode with every channel off");
+    repeat (2) scan_clock_cycle();
+    rises = out_clk_rises;
+    repeat (16) scan_clock_cycle();
+    if (out_clk_rises - rises != 8)
+      fail($sformatf("out_clk rose %0d times in 16 scan_clk cycles after CH_EN was written over scan_clk, expected 8",
+                     out_clk_rises - rises));
+
+    rst_n = 1'b0;
+    #(SCAN_HALF_NS);
+    if (out_clk !== 1'b0 || out_data[23:4] !== '0) fail("outputs not low with rst_n low in test mode");
+    rst_n = 1'b1;
+    #(SCAN_HALF_NS);
+    spi_frame(1'b1, REG_ID, 0, 32, value, last_edge);
+    if (value != 0) fail($sformatf("ID read as %h over spi_sclk in test mode, where scan_clk clocks the SPI", value));
+    scan_spi_frame(1'b1, REG_ID, 0, value);
+    if (value != 'hCA12) fail($sformatf("ID read as %h over scan_clk in test mode", value));
+
+    // scan shift: find each chain's length
+    scan_en = 1'b1;
+    foreach (sent[i]) begin
+      sent[i] = 4'($urandom);
+      scan_in = sent[i];
+      #(SCAN_HALF_NS / 2.0);
+      scan_clk = 1'b1;
+      #(SCAN_HALF_NS / 2.0);
+      seen[i] = out_data[3:0];
+      #(SCAN_HALF_NS / 2.0);
+      scan_clk = 1'b0;
+      #(SCAN_HALF_NS / 2.0);
+    end
+    for (int chain = 0; chain < 4; chain++) begin
+      length[chain] = -1;
+      for (int shift = 0; shift <= CHAIN_MAX && length[chain] < 0; shift++) begin
+        bit same = 1;
+        for (int i = shift; i < CHAIN_MAX + CHAIN_PATTERN && same; i++)
+          if (seen[i][chain] !== sent[i - shift][chain]) same = 0;
+        if (same) length[chain] = shift;
+      end
+      if (length[chain] < 0)
+        fail($sformatf("out_data[%0d] does not repeat scan_in[%0d] at any delay up to %0d scan_clk cycles",
+                       chain, chain, CHAIN_MAX));
+    end
+    note($sformatf("test mode: scan_in reaches out_data[3:0] after %0d, %0d, %0d and %0d scan_clk cycles",
+                   length[0], length[1], length[2], length[3]));
+
+    // back to functional mode in chip reset
+    scan_en = 1'b0;
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    dco_stopped = 0;
+    wait_cycles(8);
+    if (out_data !== '0) fail($sformatf("out_data %h in chip reset after test mode, with scan_in at %h", out_data, scan_in));
+    scan_in = '0;
+    wait_cycles(2);
+    bus_timing_off = 0;
+    out_clk_rises = 0;
+  endtask
+
   // RUNS
+  task automatic run_scan();
+    standard_stimulus();
+    frames_forbidden = 1;
+    test_mode_checks();
+    bring_up();
+    note("scan: bus free of scan_in in functional mode, core and SPI on scan_clk in test mode, chains found by shifting");
+  endtask
+
   task automatic run_workload();
     int  delays[8] = '{0, 7, 19, 33, 50, 64, 90, 120};
     real window_ns;
@@ -1093,13 +1312,22 @@ module caramel_rx_tb;
     spi_write(REG_DPLL_GAIN, 'h0A01);
     spi_write(REG_TRACK, 'h0012);
 
-    // SRAM of a disabled channel
+    // SRAM of disabled channels
     sram_write(4, 'h1A5, 'h3C5A);
     sram_write(7, 0, 'hFFFF);
     sram_write(7, 511, 'h8001);
     sram_check(4, 'h1A5, 'h3C5A);
     sram_check(7, 0, 'hFFFF);
     sram_check(7, 511, 'h8001);
+    for (int channel = 0; channel < 8; channel++)
+      sram_write(channel, 'h0F0 + channel, 'h1111 * (channel + 1));
+    for (int channel = 0; channel < 8; channel++)
+      sram_check(channel, 'h0F0 + channel, 'h1111 * (channel + 1));
+
+    // SRAM_RDATA keeps the last read through a write to another channel
+    sram_write(2, 'h0F2, 'h0BAD);
+    check_register(REG_SRAM_RDATA, 'h8888, "SRAM_RDATA after a write to channel 2");
+    sram_check(2, 'h0F2, 'h0BAD);
 
     // frame clock on, every channel off
     start_frame_clock(FRAME_NOMINAL_NS);
@@ -1156,13 +1384,16 @@ module caramel_rx_tb;
     int delays[8] = '{10, 20, 30, 40, 50, 60, 70, 80};
     int value;
 
+    // Channel 3 is silent, so its lane never sees the eight transitions that settle it.
     standard_stimulus();
+    for (int index = 0; index < adc_lanes_pkg::WORDS; index++) adc_lanes_pkg::words[3][index] = '0;
     start_frame_clock(FRAME_NOMINAL_NS);
     bring_up();
     configure(delays, 'hFF);
     spi_write(REG_NCO_MULT, 5);
     lock_then_compare(largest(delays));
     wait_checked(30, 4000);
+    check_register(REG_LANE_STATUS, 'h1F7, "every lane but the silent lane 3 settled");
 
     spi_write_away_from_frame_edge(REG_CTRL, 1);
     wait_cycles(200);
@@ -1174,12 +1405,14 @@ module caramel_rx_tb;
     check_register(REG_DELAY0 + 5, 60, "DELAY5 kept through soft reset");
     check_register(REG_NCO_MULT, 5, "NCO_MULT kept through soft reset");
     check_register(REG_CTRL, 1, "CTRL.SOFT_RST");
+    check_register(REG_LANE_STATUS, 0, "LANE_STATUS in soft reset");
 
     spi_write_away_from_frame_edge(REG_CTRL, 0);
     spi_write(REG_SCRATCH, 'h00FF);
     check_register(REG_SCRATCH, 'h00FF, "first write after the soft reset");
     lock_then_compare(largest(delays));
     wait_checked(40, 5000);
+    check_register(REG_LANE_STATUS, 'h1F7, "lanes settled again after the soft reset");
     note("soft reset: bus quiet and lock low while held, registers kept, SPI at once after, data matched again");
   endtask
 
@@ -1209,15 +1442,24 @@ module caramel_rx_tb;
     check_register(REG_CH_EN, 'hFF, "CH_EN after the cut frames");
     check_register(REG_CTRL, 0, "CTRL after the cut frames");
     check_register(REG_NCO_MULT, 4, "NCO_MULT after the cut frames");
+
+    // The write is done at the 32nd edge, and spi_miso stays low after it.
+    spi_transfer(1'b0, REG_SCRATCH, 'hC3C3, 40, value, last_edge);
+    spi_transfer(1'b1, REG_SCRATCH, 0, 40, value, last_edge);
+    if (value != 'hC3C3) fail($sformatf("SCRATCH reads %h in a frame of 40 edges after a write of C3C3 in one", value));
     wait_checked(40, 5000);
     if (frames_skipped != 0) fail("frames were skipped in a run with no register change");
-    note("spi_abort: frames cut at 1, 17, 24 and 31 edges changed nothing, and the next frame worked");
+    note("spi_abort: frames cut at 1, 17, 24 and 31 edges changed nothing, frames of 40 edges acted at the 32nd");
   endtask
 
   task automatic run_delays();
     int delays[8] = '{0, 1, 480, 2, 479, 100, 300, 17};
+    int offsets[8] = '{-350, -300, -100, 0, 100, 200, 250, -200};
 
+    // Frame-lane edges in gap 2 (phase 0), lanes 0 and 1 in gap 1 (phase 3), so
+    // that their words end one bit later than the frame lane's phase suggests.
     standard_stimulus();
+    place_lanes(-583, offsets);
     start_frame_clock(FRAME_NOMINAL_NS);
     bring_up();
     configure(delays, 'hFF);
@@ -1237,14 +1479,28 @@ module caramel_rx_tb;
     wait_cycles(300);
     spi_write(REG_CH_EN, 'hFF);
     wait_checked(70, 8000);
-    note("delays: 0, 1, 2, 17, 100, 300, 479 and 480 from reset, 100 to 200, 1 to 0, 479 to 480, restarts at 0, 1 and 480");
+
+    // channel 5 restarts at delay 0, its enable a cycle later each time so that it lands once in each slot
+    spi_write(REG_DELAY0 + 5, 0);
+    for (int shift = 0; shift < 3; shift++) begin
+      spi_write(REG_CH_EN, 'hDF);
+      wait_cycles(300 + shift);
+      spi_write(REG_CH_EN, 'hFF);
+      wait_cycles(300);
+    end
+    wait_checked(30, 6000);
+    note("delays: 0, 1, 2, 17, 100, 300, 479 and 480 from reset, 100 to 200, 1 to 0, 479 to 480, restarts at 0, 1 and 480, three at 0");
   endtask
 
   task automatic run_channels();
     int delays[8] = '{4, 8, 16, 24, 32, 40, 48, 56};
+    int offsets[8] = '{300, 350, 250, 0, -100, 200, 150, 50};
     int value;
 
+    // Frame-lane edges in gap 1 (phase 3), lanes 0 to 2 in gap 2 (phase 0), so
+    // that their words end one bit earlier than the frame lane's phase suggests.
     standard_stimulus();
+    place_lanes(-883, offsets);
     start_frame_clock(FRAME_NOMINAL_NS);
     bring_up();
     configure(delays, 'hFF);
@@ -1292,15 +1548,19 @@ module caramel_rx_tb;
     lock_then_compare(largest(delays));
     wait_checked(10, 4000);
 
-    // lane 3 moves 800 ps later, from phase 2 across the slot boundary to phase 0
+    // Lane 3 moves 800 ps later, from phase 2 across the slot boundary to phase 0.
+    // Lane 6 moves 1700 ps earlier, from phase 2 back across the boundary to phase 3,
+    // and lane 7 moves 1400 ps later, past the point where an untracked lane fails.
     for (int step = 1; step <= steps; step++) begin
       adc_lanes_pkg::skew_ps[3] = start_skew + (end_skew - start_skew) * step / steps;
+      adc_lanes_pkg::skew_ps[6] = start_skew - 1700 * step / steps;
+      adc_lanes_pkg::skew_ps[7] = start_skew + 1400 * step / steps;
       wait_cycles(48);
     end
     wait_checked(20, 4000);
     check_register(REG_LANE_STATUS, 'h1FF, "lanes settled after the drift");
     check_register(REG_STATUS, STATUS_LOCK | STATUS_ALIGNED, "alignment kept through the drift");
-    note($sformatf("drift: lane 3 moved %0d ps against the frame lane over %0d cycles with data matching",
+    note($sformatf("drift: lanes 3, 6 and 7 moved %0d, -1700 and 1400 ps against the frame lane over %0d cycles with data matching",
                    end_skew - start_skew, steps * 48));
   endtask
 
@@ -1308,6 +1568,7 @@ module caramel_rx_tb;
     int delays[8] = '{0, 5, 10, 15, 20, 25, 30, 35};
     int value;
     longint seen;
+    longint last_edge;
 
     standard_stimulus();
     start_frame_clock(FRAME_NOMINAL_NS);
@@ -1320,8 +1581,15 @@ module caramel_rx_tb;
     frame_period_ns = FRAME_NOMINAL_NS / 1.08;
     drops_allowed_until = cycle_now() + 12 * 96;
     wait_cycles(30 * 96);
+
+    // Only a whole STATUS read clears OVERRUN: not one cut at 24 edges, and not a read of ID.
+    spi_transfer(1'b1, REG_STATUS, 0, 24, value, last_edge);
+    check_register(REG_ID, 'hCA12, "ID between STATUS reads");
     spi_read(REG_STATUS, value);
-    if (ticks_dropped > 0 && overrun_reads == 0) fail($sformatf("%0d ticks dropped without STATUS.OVERRUN", ticks_dropped));
+    if (ticks_dropped == 0) fail("no tick dropped after the 8% step, so OVERRUN went unchecked");
+    else if (!(value & STATUS_OVERRUN)) fail($sformatf("%0d ticks dropped, and STATUS reads %h without OVERRUN", ticks_dropped, value));
+    spi_read(REG_STATUS, value);
+    if (value & STATUS_OVERRUN) fail("OVERRUN still set in the STATUS read after the one that returned it");
     note($sformatf("8%% fast step: %0d ticks dropped while pulling in, OVERRUN read %0d times", ticks_dropped, overrun_reads));
     wait_status(STATUS_LOCK, STATUS_LOCK, 4000, "lock at 8% fast", seen);
     wait_cycles(10 * 96);
@@ -1457,6 +1725,10 @@ module caramel_rx_tb;
                    test_name, frames_seen, frames_checked, frames_skipped, frames_unchecked, frames_dropped));
     note($sformatf("run %s: %0d SPI reads, %0d SPI writes, pll_lock compared in %0d cycles, %0d out_clk cycles",
                    test_name, spi_reads, spi_writes, lock_checks, out_clk_rises));
+    note($sformatf("run %s: %0d bus changes, each with a rising out_clk; %0d channel streams checked zero before lane data",
+                   test_name, bus_changes_checked, zero_frames));
+    if (frames_seen > 0 && bus_changes_checked == 0)
+      fail("frames were sent, but no bus change was timed against out_clk");
     if (errors == 0) $display("BENCH PASS");
     else begin
       // The simulator stops at the first $error, so the verdict goes out ahead of it.
@@ -1483,6 +1755,7 @@ module caramel_rx_tb;
       "frame_clock": run_frame_clock();
       "fullscale": run_fullscale();
       "coherence": run_coherence();
+      "scan": run_scan();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
