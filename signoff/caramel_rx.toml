@@ -111,3 +111,11 @@ models = ["tb/analog_pad_model.sv"]
 # POWER
 [power]
 workload = "$power_run"
+
+# TESTBENCH
+# The test-mode run toggles scan_clk, for which the design description states no
+# bench period, so it stands beside the bench's own runs.
+[[extra_bench]]
+top = "caramel_rx_tb"
+files = ["model/caramel_model_pkg.sv", "tb/adc_lanes_pkg.sv", "tb/caramel_rx_tb.sv"]
+plusargs = ["+test=scan"]
