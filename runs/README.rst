@@ -1,0 +1,37 @@
+Runs
+====
+
+Each run has a record in this folder. Timing is at the slow and the fast
+corner, each timed alone on extracted wires. Hold counts both modes from r02
+on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS slow / fast (ns)
+     - setup TNS (ns)
+     - hold WNS slow / fast (ns)
+     - overflow
+     - router violations
+     - cell area (um2)
+     - commit
+   * - r01
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``a4f834c``
+   * - r02
+     - final
+     - 0.049 / 0.960
+     - 0
+     - 0.369 / 0.122
+     - 0
+     - 0
+     - 859,340
+     - ``862e21a``
