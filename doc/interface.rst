@@ -447,5 +447,7 @@ Test mode
 With ``test_mode`` high, ``core_clk`` and the SPI clock both come from
 ``scan_clk``, every asynchronous reset comes straight from ``rst_n``, and
 ``out_data[3:0]`` carry the outputs of scan chains 0 to 3. With ``scan_en``
-high the four chains shift from ``scan_in[3:0]``; the falling-edge capture
-flops head their chains. ``test_mode`` is held low in functional use.
+high the four chains shift from ``scan_in[3:0]``. The first flop of each
+chain takes the rising edge, and the falling-edge capture flops follow it.
+``spi_miso`` is held low while ``test_mode`` is high. ``test_mode`` is held
+low in functional use.

@@ -279,7 +279,10 @@ Test
 Four scan chains of about equal length, scan-ins on the west pads and
 scan-outs on ``out_data[3:0]`` while ``test_mode`` is high. Every flop is on a
 chain, the SPI domain's too: ``spi_sclk`` has its own test mux to
-``scan_clk``. Falling-edge capture flops head their chains. Clock gates are
+``scan_clk``. Each chain starts with one rising-edge flop, followed by the
+falling-edge capture flops and then the other rising-edge flops. The tester
+may change ``scan_in`` up to half a period after the rising edge, which a
+falling-edge first flop would take with no margin. Clock gates are
 ``sg13g2_slgcp_1`` with ``scan_en`` on the test pin. SRAM BIST pins are tied
 off and ``A_DLY`` is tied high.
 

@@ -105,7 +105,8 @@ proc serpentine {records} {
 }
 
 # CHAIN ASSIGNMENT
-# The falling-edge flops head the chains, a share in each from west to east.
+# The falling-edge flops come first in the chains, a share in each from west
+# to east.
 # The rising-edge flops are cut into bands from south to north that fill each
 # chain up to an equal length.
 set falling [lsort -integer -index 3 $falling]
@@ -121,8 +122,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   set band [lrange $rising $next_rising [expr {$next_rising + $count - 1}]]
   incr next_rising [llength $band]
+  # One rising-edge flop leads each chain. The tester drives scan_in up to
+  # half a period after the rising edge, which a falling-edge head would take
+  # with no margin; the falling-edge flops follow it, half a period later.
   set members {}
-  foreach record [concat [serpentine $heads] [serpentine $band]] {
+  set ordered [serpentine $band]
+  foreach record [concat [lrange $ordered 0 0] [serpentine $heads] [lrange $ordered 1 end]] {
     lappend members [lindex $record 0]
   }
 

@@ -500,6 +500,12 @@ module caramel_rx (
   assign out_data_core[3:0]  = test_mode_in ? scan_in_core : bus_data[3:0];
 
   // REGISTER FILE
+  // The MISO flop shifts on the falling scan clock edge while the chains
+  // shift, half a period late for the tester, so the pin is held low then.
+  logic miso_shift;
+
+  assign miso_core = miso_shift & ~test_mode_in;
+
   spi_regs u_regs (
     .clk           (core_clk),
     .rst_n         (chip_rst_n),
@@ -507,7 +513,7 @@ module caramel_rx (
     .spi_clk_n     (spi_clk_n),
     .spi_rst_n     (spi_rst_n),
     .spi_mosi      (mosi_in),
-    .spi_miso      (miso_core),
+    .spi_miso      (miso_shift),
     .soft_rst      (soft_rst),
     .ch_en         (ch_en),
     .nco_mult      (nco_mult),

@@ -303,10 +303,15 @@ def check_chains(design, masters, settings):
         lengths.append(len(flops))
         if not check(flops, f"chain {chain} is empty"):
             continue
-        head = flops[0]
-        clock_driver = driver(pins_of.get((head, "CLK")))
-        check(clock_driver is not None and components[clock_driver]["master"].startswith("sg13g2_inv"),
-              f"chain {chain} head {head} is not a falling-edge flop")
+        falling = []
+        for flop in flops:
+            clock_driver = driver(pins_of.get((flop, "CLK")))
+            falling.append(clock_driver is not None and components[clock_driver]["master"].startswith("sg13g2_inv"))
+        check(not falling[0], f"chain {chain} head {flops[0]} is not a rising-edge flop")
+        check(len(falling) > 1 and falling[1], f"chain {chain} does not take its falling-edge flops second")
+        last_falling = max((index for index, value in enumerate(falling) if value), default=0)
+        check(all(falling[1:last_falling + 1]),
+              f"chain {chain} mixes rising-edge flops among its falling-edge ones")
         tail = flops[-1]
         check(not any(re.fullmatch(p.replace("*", ".*"), tail) for p in first_stages),
               f"chain {chain} ends on the synchroniser first stage {tail}")

@@ -68,8 +68,15 @@ def main():
     seen = set()
     lengths = []
     for chain, members in chains.items():
+        # A falling-edge flop right after a rising-edge one takes its bit half a
+        # period later, in the same cycle, so each such pair costs one cycle.
         length = 0
+        previous_edge = None
         for position, instance, master, edge in members:
+            if FLOP.fullmatch(master):
+                if previous_edge == "rise" and edge == "fall":
+                    length -= 1
+                previous_edge = edge
             if cells.get(instance) != master:
                 faults.append(f"chain {chain} position {position}: {instance} ({master}) is not in the netlist")
             if instance in seen:
@@ -87,7 +94,7 @@ def main():
         sys.exit("chains: " + "\nchains: ".join(faults or ["a chain is empty"]))
 
     Path(args.out).write_text(" ".join(f"+chain{chain}={length}" for chain, length in enumerate(lengths)) + "\n")
-    print("chains: " + ", ".join(f"chain {chain} {length} flops" for chain, length in enumerate(lengths)))
+    print("chains: " + ", ".join(f"chain {chain} shifts in {length} cycles" for chain, length in enumerate(lengths)))
 
     if args.cut_chain is not None:
         victim = cut_link(args.netlist, chains[args.cut_chain], args.cut_netlist)

@@ -85,7 +85,7 @@ module scan_shift_tb;
       $display("scan-sim: FAIL, %0d of %0d chains", errors, CHAINS);
       $fatal(1);
     end
-    $display("scan-sim: PASS, %0d chains of %0d, %0d, %0d and %0d flops", CHAINS,
+    $display("scan-sim: PASS, %0d chains shifting in %0d, %0d, %0d and %0d cycles", CHAINS,
              length[0], length[1], length[2], length[3]);
     $finish;
   end
