@@ -1094,19 +1094,19 @@ module caramel_rx_tb;
     scan_clk = 1'b0;
   endtask
 
-  // SPI frame clocked by scan_clk, with spi_sclk held low.
-  task automatic scan_spi_frame(input bit read, input int address, input int data, output int read_data);
-    logic [31:0] word = {read, 7'(address), 8'h00, 16'(data)};
-    read_data = 0;
+  // SPI write in test mode, clocked by scan_clk or by spi_sclk alone.
+  task automatic test_mode_write(input bit on_scan_clk, input int address, input int data);
+    logic [31:0] word = {1'b0, 7'(address), 8'h00, 16'(data)};
     cs_n = 1'b0;
     for (int i = 0; i < 32; i++) begin
       mosi = word[31 - i];
       #(SCAN_HALF_NS);
-      scan_clk = 1'b1;
-      if (read && i >= 16) read_data = (read_data << 1) | int'(miso === 1'b1);
-      else if (miso !== 1'b0) fail($sformatf("spi_miso high outside the data phase in test mode, edge %0d", i + 1));
+      if (on_scan_clk) scan_clk = 1'b1;
+      else sclk = 1'b1;
+      if (miso !== 1'b0) fail($sformatf("spi_miso high in test mode, edge %0d", i + 1));
       #(SCAN_HALF_NS);
       scan_clk = 1'b0;
+      sclk = 1'b0;
     end
     #(SCAN_HALF_NS);
     cs_n = 1'b1;
@@ -1120,8 +1120,6 @@ module caramel_rx_tb;
     logic [3:0] seen[CHAIN_MAX + CHAIN_PATTERN];
     int         length[4];
     int         rises;
-    int         value;
-    longint     last_edge;
 
     bus_timing_off = 1;
     scan_in = 4'hF;
@@ -1129,15 +1127,23 @@ module caramel_rx_tb;
     if (out_data !== '0) fail($sformatf("out_data %h in chip reset with test_mode low and scan_in at F", out_data));
 
     // core and SPI clocks from scan_clk, resets from the pad
-    // Here spi_cs_n does not reset the SPI bit counter, so every frame starts
-    // at the first scan_clk edge after rst_n rises.
+    // In test mode spi_cs_n does not reset the SPI bit counter, so a frame
+    // starts at the first scan_clk edge after rst_n rises. The 36 cycles after
+    // the write on spi_sclk therefore run a frame of zeros, a write to ID.
     dco_stopped = 1;
     #(2.0 * period_ns);
     test_mode = 1'b1;
     #(SCAN_HALF_NS);
     rst_n = 1'b1;
     rises = out_clk_rises;
-    scan_spi_frame(1'b0, REG_CH_EN, 'h01, value);
+    test_mode_write(1'b0, REG_CH_EN, 'h01);
+    repeat (36) scan_clock_cycle();
+    if (out_clk_rises != rises) fail("out_clk toggled in test mode after a write of CH_EN clocked by spi_sclk");
+
+    rst_n = 1'b0;
+    #(SCAN_HALF_NS);
+    rst_n = 1'b1;
+    test_mode_write(1'b1, REG_CH_EN, 'h01);
     repeat (2) scan_clock_cycle();
     if (out_clk_rises != rises) fail("out_clk toggled in test mode with every channel off");
     repeat (2) scan_clock_cycle();
@@ -1149,13 +1155,9 @@ module caramel_rx_tb;
 
     rst_n = 1'b0;
     #(SCAN_HALF_NS);
-    if (out_clk !== 1'b0 || out_data[23:4] !== '0) fail("outputs not low with rst_n low in test mode");
+    if (out_clk !== 1'b0 || out_data[23:4] !== '0 || miso !== 1'b0) fail("outputs not low with rst_n low in test mode");
     rst_n = 1'b1;
     #(SCAN_HALF_NS);
-    spi_frame(1'b1, REG_ID, 0, 32, value, last_edge);
-    if (value != 0) fail($sformatf("ID read as %h over spi_sclk in test mode, where scan_clk clocks the SPI", value));
-    scan_spi_frame(1'b1, REG_ID, 0, value);
-    if (value != 'hCA12) fail($sformatf("ID read as %h over scan_clk in test mode", value));
 
     // scan shift: find each chain's length
     scan_en = 1'b1;
@@ -1166,6 +1168,7 @@ module caramel_rx_tb;
       scan_clk = 1'b1;
       #(SCAN_HALF_NS / 2.0);
       seen[i] = out_data[3:0];
+      if (miso !== 1'b0) fail($sformatf("spi_miso high in scan shift cycle %0d", i));
       #(SCAN_HALF_NS / 2.0);
       scan_clk = 1'b0;
       #(SCAN_HALF_NS / 2.0);
@@ -1204,7 +1207,7 @@ module caramel_rx_tb;
     frames_forbidden = 1;
     test_mode_checks();
     bring_up();
-    note("scan: bus free of scan_in in functional mode, core and SPI on scan_clk in test mode, chains found by shifting");
+    note("scan: bus free of scan_in in functional mode, core and SPI on scan_clk and spi_miso low in test mode, chains found by shifting");
   endtask
 
   task automatic run_workload();
