@@ -322,3 +322,54 @@ tools-check:
 
 ci:
 	MAKE="$(MAKE)" bash tests/ci.sh
+
+# SIGN-OFF
+# Checks of the plan's targets that sign-off itself does not measure. Each
+# prints its own PASS or FAIL line and must also fail on a bad input. They read
+# the final stage's files and never build them, so that a check cannot start
+# the layout again. Their timing sessions take 4 threads, which is safe only
+# because no stage is among their prerequisites.
+OWN_BUILD := build/own
+LIBS_TYP  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+             $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+             $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib \
+             views/lvds_rx_typ.lib
+
+# CLOCK TREE
+.PHONY: clock-check
+clock-check: PNR_THREADS = 4
+
+CLOCK_DIR       := $(OWN_BUILD)/clock
+CLOCK_LIBS_slow := $(LIBS_SLOW)
+CLOCK_LIBS_typ  := $(LIBS_TYP)
+CLOCK_LIBS_fast := $(LIBS_FAST)
+CLOCK_SPEF_slow := $(FINAL)/slow.spef
+CLOCK_SPEF_typ  := $(CLOCK_DIR)/typ.spef
+CLOCK_SPEF_fast := $(FINAL)/fast.spef
+
+# $(call clock-tree,CORNER,DATABASE,SPEF,LOG)
+clock-tree = CORNER=$(1) LIBS_SLOW="$(CLOCK_LIBS_$(1))" CHECK_DB=$(2) CHECK_SPEF=$(3) BUILD=$(CLOCK_DIR) STAGE=$(basename $(notdir $(4))) \
+  $(PNR_RUN) -log $(4) tests/clock_tree.tcl > /dev/null 2>&1
+
+# The flow extracts no typical corner. Its extraction is the kit's nominal
+# one with the capacitance unit scaled per corner, so the typical SPEF is the
+# slow one with the unit set back to 1 pF. The bad inputs are a copy of the
+# final database with one leaf buffer swapped for a delay cell, and the placed
+# database, which has no tree yet.
+clock-check:
+	@mkdir -p $(CLOCK_DIR)
+	@test -f $(FINAL)/slow.spef || { echo "clock-check: FAIL, $(FINAL)/slow.spef is missing"; exit 1; }
+	sed 's/^\*C_UNIT .*/*C_UNIT 1 PF/' $(FINAL)/slow.spef > $(CLOCK_SPEF_typ)
+	@failed=0; $(foreach corner,slow typ fast, \
+	  $(call clock-tree,$(corner),$(FINAL)/$(TOP).odb,$(CLOCK_SPEF_$(corner)),$(CLOCK_DIR)/$(corner).log) || failed=1; \
+	  grep "^clock-check" $(CLOCK_DIR)/$(corner).log || { tail -5 $(CLOCK_DIR)/$(corner).log; failed=1; };) \
+	test $$failed = 0
+	@mkdir -p $(CLOCK_DIR)/slow_leaf
+	SOURCE_DB=$(FINAL)/$(TOP).odb TARGET_DB=$(CLOCK_DIR)/slow_leaf/$(TOP).odb \
+	  $(PNR_RUN) -log $(CLOCK_DIR)/slow_leaf/copy.log tests/slow_clock_leaf.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(CLOCK_DIR)/slow_leaf/copy.log; exit 1; }
+	! $(call clock-tree,slow,$(CLOCK_DIR)/slow_leaf/$(TOP).odb,$(FINAL)/slow.spef,$(CLOCK_DIR)/slow_leaf.log)
+	grep "^clock-check: FAIL at the slow corner, insertion [0-9.]* ns over" $(CLOCK_DIR)/slow_leaf.log
+	! $(call clock-tree,slow,$(BUILD)/place/$(TOP).odb,$(FINAL)/slow.spef,$(CLOCK_DIR)/no_tree.log)
+	grep "^clock-check: FAIL at the slow corner, no clock tree" $(CLOCK_DIR)/no_tree.log
+	@echo "clock-check: PASS at the slow, typical and fast corners, and the copy with a slow leaf and the placed database fail"
