@@ -373,3 +373,20 @@ clock-check:
 	! $(call clock-tree,slow,$(BUILD)/place/$(TOP).odb,$(FINAL)/slow.spef,$(CLOCK_DIR)/no_tree.log)
 	grep "^clock-check: FAIL at the slow corner, no clock tree" $(CLOCK_DIR)/no_tree.log
 	@echo "clock-check: PASS at the slow, typical and fast corners, and the copy with a slow leaf and the placed database fail"
+
+# HOLD BUFFERS
+.PHONY: hold-check
+hold-check: PNR_THREADS = 4
+
+HOLD_DIR := $(OWN_BUILD)/hold
+
+# $(call hold-share,DEF,LOG)
+hold-share = CHECK_DEF=$(1) $(PNR_RUN) -log $(2) tests/hold_share.tcl > /dev/null 2>&1
+
+hold-check:
+	@mkdir -p $(HOLD_DIR)
+	$(call hold-share,$(FINAL)/$(TOP).def,$(HOLD_DIR)/final.log) || { tail -5 $(HOLD_DIR)/final.log; exit 1; }
+	grep "^hold-check" $(HOLD_DIR)/final.log
+	! $(call hold-share,tests/cases/hold_share_high.def,$(HOLD_DIR)/high.log)
+	grep "^hold-check: FAIL, hold buffers take" $(HOLD_DIR)/high.log
+	@echo "hold-check: PASS on the final database, and the case with too many hold buffers fails"
