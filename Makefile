@@ -390,3 +390,28 @@ hold-check:
 	! $(call hold-share,tests/cases/hold_share_high.def,$(HOLD_DIR)/high.log)
 	grep "^hold-check: FAIL, hold buffers take" $(HOLD_DIR)/high.log
 	@echo "hold-check: PASS on the final database, and the case with too many hold buffers fails"
+
+# SWAPPED RECEIVER VIEWS
+# The bad views carry data 4 ns later than the swapped ones, which the
+# falling-edge capture at the fast corner cannot meet.
+.PHONY: swapped-views
+swapped-views: PNR_THREADS = 4
+
+SWAPPED_DIR := $(OWN_BUILD)/swapped
+
+# $(call swapped-timing,VIEWS,LOG)
+swapped-timing = DEF=$(FINAL)/$(TOP).def SWAPPED=$(1) SPEF_SLOW=$(FINAL)/slow.spef SPEF_FAST=$(FINAL)/fast.spef \
+  $(PNR_RUN) -log $(2) views/swapped_timing.tcl > /dev/null 2>&1
+
+swapped-views:
+	@for file in $(FINAL)/$(TOP).def $(FINAL)/slow.spef $(FINAL)/fast.spef; do \
+	  test -f $$file || { echo "swapped-views: FAIL, $$file is missing"; exit 1; }; done
+	python3 views/gen_lvds_rx_views.py --swap --out $(SWAPPED_DIR)/views
+	python3 tests/late_rx_views.py --late 4 --out $(SWAPPED_DIR)/late
+	$(call swapped-timing,$(SWAPPED_DIR)/views,$(SWAPPED_DIR)/views.log) \
+	  || { grep "^receiver capture" $(SWAPPED_DIR)/views.log || tail -5 $(SWAPPED_DIR)/views.log; exit 1; }
+	grep "^receiver capture" $(SWAPPED_DIR)/views.log
+	! $(call swapped-timing,$(SWAPPED_DIR)/late,$(SWAPPED_DIR)/late.log)
+	grep "^receiver capture, .* fast corner, setup: .*worst slack -" $(SWAPPED_DIR)/late.log
+	grep -q "^receiver capture: FAIL" $(SWAPPED_DIR)/late.log
+	@echo "swapped-views: PASS on the final database with its parasitics, and the late views fail"
