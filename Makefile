@@ -391,6 +391,26 @@ hold-check:
 	grep "^hold-check: FAIL, hold buffers take" $(HOLD_DIR)/high.log
 	@echo "hold-check: PASS on the final database, and the case with too many hold buffers fails"
 
+# IDLE POWER
+# Each power run has a folder of its own, since both write the same report
+# names. The ratio is judged on their figures even when sign-off's own power
+# check fails, and a run that gives no figures fails the ratio.
+.PHONY: power-ratio
+
+POWER_DIR := $(OWN_BUILD)/power
+POWER_RUN  = signoff run signoff/$(TOP).toml -j 4 --only power
+
+power-ratio:
+	@mkdir -p $(POWER_DIR)
+	$(POWER_RUN) --out $(POWER_DIR)/workload > $(POWER_DIR)/workload.log 2>&1 || tail -12 $(POWER_DIR)/workload.log
+	$(POWER_RUN) -D power_run=test=idle --out $(POWER_DIR)/idle > $(POWER_DIR)/idle.log 2>&1 || tail -12 $(POWER_DIR)/idle.log
+	python3 tests/power_ratio.py --idle $(POWER_DIR)/idle/report.json --load $(POWER_DIR)/workload/report.json
+	! python3 tests/power_ratio.py --idle tests/cases/power_idle_high.json --load tests/cases/power_load.json > $(POWER_DIR)/high.log
+	grep "^power-ratio: FAIL, idle is" $(POWER_DIR)/high.log
+	! python3 tests/power_ratio.py --idle tests/cases/power_idle_no_pad.json --load tests/cases/power_load.json > $(POWER_DIR)/no_pad.log
+	grep "^power-ratio: FAIL, .*no figure pad_power_mw" $(POWER_DIR)/no_pad.log
+	@echo "power-ratio: PASS, and both bad cases fail"
+
 # SWAPPED RECEIVER VIEWS
 # The bad views carry data 4 ns later than the swapped ones, which the
 # falling-edge capture at the fast corner cannot meet.
