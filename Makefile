@@ -435,3 +435,31 @@ swapped-views:
 	grep "^receiver capture, .* fast corner, setup: .*worst slack -" $(SWAPPED_DIR)/late.log
 	grep -q "^receiver capture: FAIL" $(SWAPPED_DIR)/late.log
 	@echo "swapped-views: PASS on the final database with its parasitics, and the late views fail"
+
+# WHOLE CHAIN
+# From a clean checkout, every step runs even after one has failed, and the
+# count of failed steps decides.
+.PHONY: signoff signoff-run signoff-scan
+
+SIGNOFF_OUT   := build/signoff/$(TOP)
+SIGNOFF_STEPS := gds signoff-run clock-check hold-check power-ratio swapped-views signoff-scan xcheck latency
+
+signoff-run:
+	signoff run signoff/$(TOP).toml -j 8 --out $(SIGNOFF_OUT)
+
+signoff-scan:
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL)/$(TOP).v
+
+signoff:
+	@passed=0; failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "signoff: $$step PASS"; \
+	  else \
+	    failed="$$failed $$step"; echo "signoff: $$step FAIL"; \
+	  fi; \
+	done; \
+	count=$$(echo $$failed | wc -w); \
+	echo "signoff: $$passed passed, $$count failed$${failed:+ (}$$(echo $$failed)$${failed:+)}"; \
+	test $$count -eq 0
