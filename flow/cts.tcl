@@ -221,6 +221,19 @@ foreach inst {u_spi_clk_inv/u_inv} {
   }
 }
 
+# SPI TREE DELAY
+# In shift mode the SPI flops run on scan_clk beside the core flops, and the
+# registers on port paths must arrive within 3% of the scan period of their
+# mean. The SPI tree is about half as deep as the core tree, so two buffers
+# at its root bring it nearer. SPI port timing has tens of nanoseconds to
+# spare for the extra latency.
+set spi_root [clock_output [find_inst u_spi_clk_mux/u_mux]]
+foreach index {0 1} {
+  insert_buffer -buffer_cell $cts_leaf_buffer -net [$spi_root getName] \
+    -buffer_name spi_clk_delay_$index -net_name spi_clk_delay_net_$index
+}
+flow_note "two delay buffers at the root of the SPI clock tree"
+
 # PROPAGATED CLOCKS
 # The constraints are read again with the tree built, which propagates the
 # clocks and moves the port budgets to the arrival at the registers.
