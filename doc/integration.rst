@@ -205,12 +205,13 @@ Every exception is commented in the SDC. We list here why each is true.
   place both checks on the ``out_clk`` edge that the data leave with. This holds
   because ``out_framer`` writes ``bus_data`` and ``bus_strobe`` only when
   ``raise`` is set, which is when ``bus_clk`` goes from 0 to 1. The proof is this
-  structure of the RTL. A testbench assertion that the bus changes only with a
-  rising ``out_clk`` is still wanted.
+  structure of the RTL, and every testbench run asserts at the pins that
+  ``out_data`` and ``out_strobe`` change only at a core edge where ``out_clk``
+  rises.
 * The CS_N multicycles (2 for recovery, 1 for removal, at the falling-edge SPI
   flops) rest on SPI mode 0. SCLK is low while CS_N is high, so the first edge
-  after CS_N falls is a rising one. This is a rule for the host, so the testbench
-  must assert that ``spi_sclk`` is low whenever ``spi_cs_n`` changes.
+  after CS_N falls is a rising one. This is a rule for the host, and the
+  testbench asserts that ``spi_sclk`` is low whenever ``spi_cs_n`` changes.
 * The ``pad`` to ``pad`` arc of each analog pad is disabled. It is the kit's
   1000 ns placeholder on a pad that is a plain wire.
 
