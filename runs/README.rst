@@ -35,3 +35,12 @@ on.
      - 0
      - 859,340
      - ``862e21a``
+   * - r03
+     - final
+     - 0.536 / 0.928
+     - 0
+     - 0.366 / 0.121
+     - 0
+     - 0
+     - 859,496
+     - ``25478ab``
