@@ -1,14 +1,25 @@
+import multiprocessing
+import os
 import sys
+import time
 
 import klayout.db as db
 
 source, top, output = sys.argv[1:4]
+workers = int(os.environ.get("FILL_THREADS", "6"))
 
+start = time.time()
 layout = db.Layout()
 layout.read(source)
 top_cell = layout.cell(top)
 if top_cell is None:
     sys.exit(f"no top cell {top} in {source}")
+um = 1.0 / layout.dbu
+
+
+def microns(value):
+    return int(round(value * um))
+
 
 # SEAL RING
 # The kit's script places its ring as a cell of its own. Its shapes are moved
@@ -16,56 +27,160 @@ if top_cell is None:
 seal_rings = [inst for inst in top_cell.each_inst() if inst.cell.name.startswith("sealring")]
 if len(seal_rings) != 1:
     sys.exit(f"{len(seal_rings)} seal rings in {source}, not one")
-seal_box = seal_rings[0].bbox()
 seal_rings[0].flatten()
+die = top_cell.bbox()
+inside = db.Region(top_cell.shapes(layout.layer(39, 0))).holes().merged().sized(-microns(10.0))
+if inside.is_empty():
+    sys.exit("the seal ring encloses no area")
 
 # KEEP-OUTS
-# No fill goes over the receiver, which is a black box whose own layout
-# brings its metal, nor inside the seal ring's width.
-um = 1.0 / layout.dbu
-die = db.Region(seal_box.enlarged(-int(60 * um), -int(60 * um)))
-macros = db.Region()
+# Pads, corners, pad fillers, SRAMs and the receiver keep every fill layer
+# off their outlines. Standard cells take metal fill between their wires on
+# Metal2 and above, and keep Activ, GatPoly and Metal1 fill off their outlines.
+pad_prefixes = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler")
+blocks = db.Region()
 cells = db.Region()
 for inst in top_cell.each_inst():
-    if inst.cell.name == "lvds_rx":
-        macros.insert(inst.bbox())
-    if inst.cell.name.startswith("RM_IHPSG13") or inst.cell.name.startswith("sg13g2_"):
+    name = inst.cell.name
+    if name == "lvds_rx" or name.startswith("RM_IHPSG13") or name.startswith(pad_prefixes):
+        blocks.insert(inst.bbox())
+    elif name.startswith("sg13g2_"):
         cells.insert(inst.bbox())
-cells.merge()
+metal_area = inside - blocks.merged().sized(microns(2.0))
+device_area = metal_area - cells.merged().sized(microns(1.5))
+print(f"keep-outs ready after {time.time() - start:.0f} s")
+
+# FILL RULES
+# Each metal layer is filled with squares of falling size, each pass going
+# into what the one before left. Fill keeps 0.8 um from drawn metal on Metal1
+# to Metal5 (the kit's minimum is 0.42 um) and 3.2 um on the top metals (3 um).
+# Squares of 5 um at 1.2 um spacing give 65%, below the 75% window limit.
+METALS = (
+    ("Metal1", 8, 0.8, (5.0, 2.0, 1.2), 1.2),
+    ("Metal2", 10, 0.8, (5.0, 2.0, 1.2), 1.2),
+    ("Metal3", 30, 0.8, (5.0, 2.0, 1.2), 1.2),
+    ("Metal4", 50, 0.8, (5.0, 2.0, 1.2), 1.2),
+    ("Metal5", 67, 0.8, (5.0, 2.0, 1.2), 1.2),
+    ("TopMetal1", 126, 3.2, (9.0, 5.0), 3.2),
+    ("TopMetal2", 134, 3.2, (9.0, 5.0), 3.2),
+)
+
+# An Activ square and a GatPoly bar 0.6 um above it form one pattern. The two
+# never overlap, so no fill transistor is formed.
+ACTIV_SIZE = 4.4
+POLY_HEIGHT = 2.0
+FEOL_GAP = 0.6
+FEOL_SPACE = 0.6
 
 
-# Cell shapes are kept in hierarchy until the keep-out is sized, which is
-# far quicker than flattening every cell first.
-store = db.DeepShapeStore()
-store.threads = 4
+def drawn_indexes(layer):
+    return [index for index in layout.layer_indexes()
+            if layout.get_info(index).layer == layer and layout.get_info(index).datatype != 22]
 
 
-def fill_layer(name, layer, fill_datatype, size, space, clearance, extra_keepout=None):
-    drawn = layout.layer(layer, 0)
-    fill = layout.layer(layer, fill_datatype)
-    shapes = db.Region(top_cell.begin_shapes_rec(drawn), store)
-    free = die - macros - db.Region(shapes.sized(int(clearance * um)).merged())
-    if extra_keepout is not None:
-        free -= extra_keepout
-    tile = layout.create_cell(f"fill_{name}")
-    tile.shapes(fill).insert(db.Box(0, 0, int(size[0] * um), int(size[1] * um)))
-    step_x = db.Vector(int((size[0] + space) * um), 0)
-    step_y = db.Vector(0, int((size[1] + space) * um))
-    top_cell.fill_region(free, tile.cell_index(), tile.bbox(), step_x, step_y, die.bbox().p1, None)
-    placed = sum(1 for inst in top_cell.each_inst() if inst.cell_index == tile.cell_index())
-    print(f"{name}: {placed} fill shapes of {size[0]} x {size[1]} um")
+# The kit's drawing grid is 5 nm. A pattern placed per polygon may start off
+# it, so each shape is moved down onto it, which costs less than 5 nm of the
+# spacing.
+GRID = microns(0.005)
 
 
-# METAL FILL
-for name, layer in (("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)):
-    fill_layer(name, layer, 22, (5.0, 2.0), 1.2, 1.2)
-for name, layer in (("TopMetal1", 126), ("TopMetal2", 134)):
-    fill_layer(name, layer, 22, (5.0, 10.0), 3.0, 3.0)
+def snapped(box):
+    shift = db.Vector(box.left % GRID, box.bottom % GRID)
+    moved = box.moved(-shift)
+    return moved.left, moved.bottom, moved.right, moved.top
+
+
+def fill_boxes(free, boxes, pitch):
+    """Place the pattern over the free region and return its shapes per layer."""
+    pattern = layout.create_cell("fill_pattern")
+    for key, box in boxes.items():
+        pattern.shapes(layout.layer(*key)).insert(db.Box(*(microns(value) for value in box)))
+    footprint = pattern.bbox()
+    scratch = layout.create_cell("fill_scratch")
+    scratch.fill_region(free, pattern.cell_index(), footprint,
+                        db.Vector(microns(pitch[0]), 0), db.Vector(0, microns(pitch[1])), None)
+    scratch.flatten(True)
+    placed = {}
+    for key in boxes:
+        placed[key] = [snapped(shape.box) for shape in scratch.shapes(layout.layer(*key)).each()]
+    scratch.delete()
+    return placed
+
+
+# STRIPS
+# Every metal layer is worked in horizontal strips by a pool of processes.
+# A strip fills only its own band, less half the fill spacing at each edge, so
+# squares of neighbouring strips keep their spacing.
+STRIP = 250.0
+
+
+def fill_strip(job):
+    name, layer, clearance, sizes, space, bottom, top_edge = job
+    band = db.Box(die.left, microns(bottom), die.right, microns(top_edge))
+    window = band.enlarged(microns(clearance + 1.0), microns(clearance + 1.0))
+    drawn = db.Region()
+    for index in drawn_indexes(layer):
+        drawn += db.Region(top_cell.begin_shapes_rec_touching(index, window))
+    drawn = (drawn & db.Region(window)).merged()
+    filled = []
+    if sizes:
+        area = metal_area if layer != 8 else device_area
+        edge = microns(space / 2)
+        free = (area & db.Region(band.enlarged(0, -edge))) - drawn.sized(microns(clearance))
+    for side in sizes:
+        placed = fill_boxes(free, {(layer, 22): (0, 0, side, side)}, (side + space, side + space))
+        boxes = placed[(layer, 22)]
+        filled.extend(boxes)
+        free -= db.Region([db.Box(*box) for box in boxes]).sized(microns(space))
+    drawn_area = (drawn & db.Region(band)).area()
+    fill_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in filled)
+    return name, layer, filled, drawn_area, fill_area
+
+
+# The drawn Activ and GatPoly are only measured.
+jobs = []
+for name, layer, clearance, sizes, space in (("Activ", 1, 0, (), 0), ("GatPoly", 5, 0, (), 0)) + METALS:
+    bottom = die.bottom / um
+    while bottom < die.top / um:
+        top_edge = min(bottom + STRIP, die.top / um)
+        jobs.append((name, layer, clearance, sizes, space, bottom, top_edge))
+        bottom = top_edge
+
+begin = time.time()
+totals = {}
+with multiprocessing.get_context("fork").Pool(workers) as pool:
+    for name, layer, filled, drawn_area, fill_area in pool.imap_unordered(fill_strip, jobs):
+        shapes = top_cell.shapes(layout.layer(layer, 22))
+        for box in filled:
+            shapes.insert(db.Box(*box))
+        count, drawn_sum, fill_sum = totals.get(name, (0, 0, 0))
+        totals[name] = (count + len(filled), drawn_sum + drawn_area, fill_sum + fill_area)
+print(f"metal fill and drawn density: {len(jobs)} strips on {workers} processes, {time.time() - begin:.0f} s")
 
 # ACTIVE AND POLY FILL
-# Cell outlines are the keep-out, so fill never comes near a device.
-fill_layer("Activ", 1, 22, (3.4, 3.4), 1.6, 1.5, cells.sized(int(1.5 * um)))
-activ_fill = db.Region(top_cell.begin_shapes_rec(layout.layer(1, 22)))
-fill_layer("GatPoly", 5, 22, (5.0, 1.4), 3.6, 1.1, cells.sized(int(1.5 * um)) + activ_fill.sized(int(1.1 * um)))
+begin = time.time()
+feol = {(1, 22): (0, 0, ACTIV_SIZE, ACTIV_SIZE),
+        (5, 22): (0, ACTIV_SIZE + FEOL_GAP, ACTIV_SIZE, ACTIV_SIZE + FEOL_GAP + POLY_HEIGHT)}
+pitch = (ACTIV_SIZE + FEOL_SPACE, ACTIV_SIZE + FEOL_GAP + POLY_HEIGHT + FEOL_SPACE)
+for (layer, datatype), boxes in fill_boxes(device_area, feol, pitch).items():
+    shapes = top_cell.shapes(layout.layer(layer, datatype))
+    for box in boxes:
+        shapes.insert(db.Box(*box))
+for name, layer in (("Activ", 1), ("GatPoly", 5)):
+    fill = db.Region(top_cell.shapes(layout.layer(layer, 22)))
+    totals[name] = (fill.count(), totals[name][1], fill.area())
+print(f"Activ and GatPoly fill: {time.time() - begin:.0f} s")
 
-layout.write(output)
+# DENSITY
+# Global density over the die, which is the area the kit's deck takes from
+# the seal ring's boundary.
+die_area = die.area()
+for name in ("Activ", "GatPoly") + tuple(metal[0] for metal in METALS):
+    count, drawn_area, fill_area = totals[name]
+    print(f"{name}: {count} fill shapes, density {100 * drawn_area / die_area:.1f}% drawn, "
+          f"{100 * (drawn_area + fill_area) / die_area:.1f}% with fill")
+
+options = db.SaveLayoutOptions()
+options.format = "GDS2"
+layout.write(output, options)
+print(f"fill written after {time.time() - start:.0f} s")
