@@ -35,8 +35,8 @@ if inside.is_empty():
 
 # KEEP-OUTS
 # Pads, corners, pad fillers, SRAMs and the receiver keep every fill layer
-# off their outlines. Standard cells take metal fill between their wires on
-# Metal2 and above, and keep Activ, GatPoly and Metal1 fill off their outlines.
+# off their outlines. Standard cells take metal fill between their wires, and
+# keep Activ and GatPoly fill off their outlines.
 pad_prefixes = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler")
 blocks = db.Region()
 cells = db.Region()
@@ -51,18 +51,22 @@ device_area = metal_area - cells.merged().sized(microns(1.5))
 print(f"keep-outs ready after {time.time() - start:.0f} s")
 
 # FILL RULES
-# Each metal layer is filled with squares of falling size, each pass going
-# into what the one before left. Fill keeps 0.8 um from drawn metal on Metal1
-# to Metal5 (the kit's minimum is 0.42 um) and 3.2 um on the top metals (3 um).
-# Squares of 5 um at 1.2 um spacing give 65%, below the 75% window limit.
+# Each metal layer is filled with squares of falling size and spacing, each
+# pass going into what the one before left. Fill keeps 0.6 um from drawn metal
+# on Metal1 to Metal5 (the kit's minimum is 0.42 um) and 3.2 um on the top
+# metals (3 um). Squares of 5 um at 1.2 um spacing give 65% in open areas,
+# below the 75% window limit, and the small squares raise the core's windows
+# over their 25% minimum.
+LOWER_PASSES = ((5.0, 1.2), (2.0, 0.8), (1.0, 0.6))
+TOP_PASSES = ((9.0, 3.2), (5.0, 3.2))
 METALS = (
-    ("Metal1", 8, 0.8, (5.0, 2.0, 1.2), 1.2),
-    ("Metal2", 10, 0.8, (5.0, 2.0, 1.2), 1.2),
-    ("Metal3", 30, 0.8, (5.0, 2.0, 1.2), 1.2),
-    ("Metal4", 50, 0.8, (5.0, 2.0, 1.2), 1.2),
-    ("Metal5", 67, 0.8, (5.0, 2.0, 1.2), 1.2),
-    ("TopMetal1", 126, 3.2, (9.0, 5.0), 3.2),
-    ("TopMetal2", 134, 3.2, (9.0, 5.0), 3.2),
+    ("Metal1", 8, 0.6, LOWER_PASSES),
+    ("Metal2", 10, 0.6, LOWER_PASSES),
+    ("Metal3", 30, 0.6, LOWER_PASSES),
+    ("Metal4", 50, 0.6, LOWER_PASSES),
+    ("Metal5", 67, 0.6, LOWER_PASSES),
+    ("TopMetal1", 126, 3.2, TOP_PASSES),
+    ("TopMetal2", 134, 3.2, TOP_PASSES),
 )
 
 # An Activ square and a GatPoly bar 0.6 um above it form one pattern. The two
@@ -115,7 +119,7 @@ STRIP = 250.0
 
 
 def fill_strip(job):
-    name, layer, clearance, sizes, space, bottom, top_edge = job
+    name, layer, clearance, passes, bottom, top_edge = job
     band = db.Box(die.left, microns(bottom), die.right, microns(top_edge))
     window = band.enlarged(microns(clearance + 1.0), microns(clearance + 1.0))
     drawn = db.Region()
@@ -123,11 +127,10 @@ def fill_strip(job):
         drawn += db.Region(top_cell.begin_shapes_rec_touching(index, window))
     drawn = (drawn & db.Region(window)).merged()
     filled = []
-    if sizes:
-        area = metal_area if layer != 8 else device_area
-        edge = microns(space / 2)
-        free = (area & db.Region(band.enlarged(0, -edge))) - drawn.sized(microns(clearance))
-    for side in sizes:
+    if passes:
+        edge = microns(max(space for _, space in passes) / 2)
+        free = (metal_area & db.Region(band.enlarged(0, -edge))) - drawn.sized(microns(clearance))
+    for side, space in passes:
         placed = fill_boxes(free, {(layer, 22): (0, 0, side, side)}, (side + space, side + space))
         boxes = placed[(layer, 22)]
         filled.extend(boxes)
@@ -139,11 +142,11 @@ def fill_strip(job):
 
 # The drawn Activ and GatPoly are only measured.
 jobs = []
-for name, layer, clearance, sizes, space in (("Activ", 1, 0, (), 0), ("GatPoly", 5, 0, (), 0)) + METALS:
+for name, layer, clearance, passes in (("Activ", 1, 0, ()), ("GatPoly", 5, 0, ())) + METALS:
     bottom = die.bottom / um
     while bottom < die.top / um:
         top_edge = min(bottom + STRIP, die.top / um)
-        jobs.append((name, layer, clearance, sizes, space, bottom, top_edge))
+        jobs.append((name, layer, clearance, passes, bottom, top_edge))
         bottom = top_edge
 
 begin = time.time()
