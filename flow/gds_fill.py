@@ -27,7 +27,9 @@ def microns(value):
 seal_rings = [inst for inst in top_cell.each_inst() if inst.cell.name.startswith("sealring")]
 if len(seal_rings) != 1:
     sys.exit(f"{len(seal_rings)} seal rings in {source}, not one")
+seal_cell = seal_rings[0].cell
 seal_rings[0].flatten()
+seal_cell.prune_cell()
 die = top_cell.bbox()
 inside = db.Region(top_cell.shapes(layout.layer(39, 0))).holes().merged().sized(-microns(10.0))
 if inside.is_empty():
