@@ -103,7 +103,21 @@ global_connect
 connect_by_abutment
 remove_io_rows
 
-# Each port sits on the bond opening of its pad.
+# Each port sits on the bond opening of its pad. Its shape is kept on Metal5,
+# the top signal layer, where the pad pin has a shape of its own, so that no
+# signal net reaches above the routing layers.
 place_io_terminals */pad
+set pin_layer [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > [$pin_layer getRoutingLevel]} {
+        set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbBox_destroy $box
+        odb::dbBox_create $bpin $pin_layer {*}$rect
+      }
+    }
+  }
+}
 
 flow_note "$placed pads placed"
