@@ -219,8 +219,33 @@ into 10 pF do not all return through one pair): 30 sites of 80 um, two
      - one I/O pair, two core pairs
 
 That is 82 pads: 22 + 26 + 14 signals and macro sites, six core pairs
-(``VDD``/``VSS``) and four I/O pairs (``IOVDD``/``IOVSS``). The pinout with
-pad order is in ``flow/pads.tcl``, which places them.
+(``VDD``/``VSS``) and four I/O pairs (``IOVDD``/``IOVSS``). Each side has 30
+sites of 80 um, and sites left free take I/O fillers. ``flow/pads.tcl``
+places the pads in this order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - side
+     - pads in site order (south and north from west, east and west from south)
+   * - south
+     - VDD, VSS, ``adc_d_p/n[0]`` to ``adc_d_p/n[3]``, ``adc_fco_p``,
+       ``adc_fco_n``, ``rx_avdd``, ``rx_avss``, ``adc_dco_p``, ``adc_dco_n``,
+       ``adc_d_p/n[4]`` to ``adc_d_p/n[7]``, VDD, VSS
+   * - east
+     - ``out_data[0]`` to ``[5]``, IOVDD, IOVSS, ``out_data[6]`` to ``[11]``,
+       ``out_strobe``, ``out_clk``, ``out_data[12]`` to ``[17]``, IOVDD,
+       IOVSS, ``out_data[18]`` to ``[23]``
+   * - west
+     - VDD, VSS, ``scan_in[0]`` to ``[3]``, ``scan_en``, ``scan_clk``,
+       ``test_mode``, IOVDD, IOVSS, ``rst_n``, ``frame_clk``, ``pll_lock``,
+       ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, VDD, VSS
+   * - north
+     - VDD, VSS, IOVDD, IOVSS, VDD, VSS
+
+``out_strobe`` and ``out_clk`` sit in the middle of the bus, so that the
+forwarded clock is no farther than 13 sites from any data pad.
 
 The core holds about 0.78 mm2 of standard cells with scan, 0.36 mm2 of SRAM
 (eight 236.8 x 191.34 um macros) and the 0.22 mm2 receiver macro. At the
