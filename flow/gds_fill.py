@@ -62,21 +62,23 @@ print(f"keep-outs ready after {time.time() - start:.0f} s")
 LOWER_PASSES = ((5.0, 1.2), (2.0, 0.8), (1.0, 0.6))
 TOP_PASSES = ((9.0, 3.2), (5.0, 3.2))
 METALS = (
-    ("Metal1", 8, 0.6, LOWER_PASSES),
-    ("Metal2", 10, 0.6, LOWER_PASSES),
-    ("Metal3", 30, 0.6, LOWER_PASSES),
-    ("Metal4", 50, 0.6, LOWER_PASSES),
-    ("Metal5", 67, 0.6, LOWER_PASSES),
-    ("TopMetal1", 126, 3.2, TOP_PASSES),
-    ("TopMetal2", 134, 3.2, TOP_PASSES),
+    ("Metal1", 8, 0.6, 0.42, LOWER_PASSES),
+    ("Metal2", 10, 0.6, 0.42, LOWER_PASSES),
+    ("Metal3", 30, 0.6, 0.42, LOWER_PASSES),
+    ("Metal4", 50, 0.6, 0.42, LOWER_PASSES),
+    ("Metal5", 67, 0.6, 0.42, LOWER_PASSES),
+    ("TopMetal1", 126, 3.2, 3.0, TOP_PASSES),
+    ("TopMetal2", 134, 3.2, 3.0, TOP_PASSES),
 )
 
-# An Activ square and a GatPoly bar 0.6 um above it form one pattern. The two
-# never overlap, so no fill transistor is formed.
-ACTIV_SIZE = 4.4
-POLY_HEIGHT = 2.0
-FEOL_GAP = 0.6
-FEOL_SPACE = 0.6
+# An Activ square of 4.9 um and a GatPoly bar of 4.5 x 2.2 um 0.5 um above it
+# form one pattern, set on one grid over the whole die. The two never overlap,
+# so no fill transistor is formed. The pitch leaves 0.45 um between Activ
+# squares and 0.85 um between GatPoly bars (the kit's minimum fill spacing is
+# 0.42 um and 0.8 um), which gives 56% Activ and 23% GatPoly where it fills.
+ACTIV_FILL = (0, 0, 4.9, 4.9)
+POLY_FILL = (0.2, 5.4, 4.7, 7.6)
+FEOL_PITCH = (5.35, 8.1)
 
 
 def drawn_indexes(layer):
@@ -96,7 +98,7 @@ def snapped(box):
     return moved.left, moved.bottom, moved.right, moved.top
 
 
-def fill_boxes(free, boxes, pitch):
+def fill_boxes(free, boxes, pitch, origin=None):
     """Place the pattern over the free region and return its shapes per layer."""
     pattern = layout.create_cell("fill_pattern")
     for key, box in boxes.items():
@@ -104,13 +106,31 @@ def fill_boxes(free, boxes, pitch):
     footprint = pattern.bbox()
     scratch = layout.create_cell("fill_scratch")
     scratch.fill_region(free, pattern.cell_index(), footprint,
-                        db.Vector(microns(pitch[0]), 0), db.Vector(0, microns(pitch[1])), None)
+                        db.Vector(microns(pitch[0]), 0), db.Vector(0, microns(pitch[1])), origin)
     scratch.flatten(True)
     placed = {}
     for key in boxes:
         placed[key] = [snapped(shape.box) for shape in scratch.shapes(layout.layer(*key)).each()]
     scratch.delete()
     return placed
+
+
+# The fill step splits a free area into parts and sets the pattern afresh in
+# each, so squares of two parts can come closer than the pass spacing. Every
+# square within the kit's minimum fill spacing of another is dropped, and the
+# next pass fills the gap.
+def uncrowded(boxes, minimum):
+    if not boxes:
+        return boxes
+    half = microns(minimum / 2)
+    size = (boxes[0][2] - boxes[0][0] + 2 * half, boxes[0][3] - boxes[0][1] + 2 * half)
+    grown = db.Region([db.Box(*box).enlarged(half, half) for box in boxes])
+    alone = set()
+    for cluster in grown.merged().each():
+        outline = cluster.bbox()
+        if cluster.is_box() and (outline.width(), outline.height()) == size:
+            alone.add((outline.left + half, outline.bottom + half))
+    return [box for box in boxes if (box[0], box[1]) in alone]
 
 
 # STRIPS
@@ -121,7 +141,7 @@ STRIP = 250.0
 
 
 def fill_strip(job):
-    name, layer, clearance, passes, bottom, top_edge = job
+    name, layer, clearance, minimum, passes, bottom, top_edge = job
     band = db.Box(die.left, microns(bottom), die.right, microns(top_edge))
     window = band.enlarged(microns(clearance + 1.0), microns(clearance + 1.0))
     drawn = db.Region()
@@ -134,7 +154,7 @@ def fill_strip(job):
         free = (metal_area & db.Region(band.enlarged(0, -edge))) - drawn.sized(microns(clearance))
     for side, space in passes:
         placed = fill_boxes(free, {(layer, 22): (0, 0, side, side)}, (side + space, side + space))
-        boxes = placed[(layer, 22)]
+        boxes = uncrowded(placed[(layer, 22)], minimum)
         filled.extend(boxes)
         free -= db.Region([db.Box(*box) for box in boxes]).sized(microns(space))
     drawn_area = (drawn & db.Region(band)).area()
@@ -144,11 +164,11 @@ def fill_strip(job):
 
 # The drawn Activ and GatPoly are only measured.
 jobs = []
-for name, layer, clearance, passes in (("Activ", 1, 0, ()), ("GatPoly", 5, 0, ())) + METALS:
+for name, layer, clearance, minimum, passes in (("Activ", 1, 0, 0, ()), ("GatPoly", 5, 0, 0, ())) + METALS:
     bottom = die.bottom / um
     while bottom < die.top / um:
         top_edge = min(bottom + STRIP, die.top / um)
-        jobs.append((name, layer, clearance, passes, bottom, top_edge))
+        jobs.append((name, layer, clearance, minimum, passes, bottom, top_edge))
         bottom = top_edge
 
 begin = time.time()
@@ -164,10 +184,8 @@ print(f"metal fill and drawn density: {len(jobs)} strips on {workers} processes,
 
 # ACTIVE AND POLY FILL
 begin = time.time()
-feol = {(1, 22): (0, 0, ACTIV_SIZE, ACTIV_SIZE),
-        (5, 22): (0, ACTIV_SIZE + FEOL_GAP, ACTIV_SIZE, ACTIV_SIZE + FEOL_GAP + POLY_HEIGHT)}
-pitch = (ACTIV_SIZE + FEOL_SPACE, ACTIV_SIZE + FEOL_GAP + POLY_HEIGHT + FEOL_SPACE)
-for (layer, datatype), boxes in fill_boxes(device_area, feol, pitch).items():
+feol = {(1, 22): ACTIV_FILL, (5, 22): POLY_FILL}
+for (layer, datatype), boxes in fill_boxes(device_area, feol, FEOL_PITCH, die.p1).items():
     shapes = top_cell.shapes(layout.layer(layer, datatype))
     for box in boxes:
         shapes.insert(db.Box(*box))
