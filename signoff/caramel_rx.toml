@@ -119,3 +119,10 @@ workload = "$power_run"
 top = "caramel_rx_tb"
 files = ["model/caramel_model_pkg.sv", "tb/adc_lanes_pkg.sv", "tb/caramel_rx_tb.sv"]
 plusargs = ["+test=scan"]
+
+# DECKS
+# The kit's extra rules run one deck a core, and the first of them had not
+# finished after an hour on this 3 mm die. They are left out of the full run,
+# as a release of over 10,000 cells leaves them out, and run on their own.
+[decks]
+extra_rules = false
