@@ -33,6 +33,7 @@ SIM_ZERO_START = --x-initial 0
 # EQUIVALENCE
 EQUIV         = eqcheck
 EQUIV_JOB     = tools/equiv.yaml.in
+EQUIV_LAYOUT_JOB = tools/equiv_layout.yaml.in
 EQUIV_THREADS = 4
 EQUIV_WALL_S  = 3600
 EQUIV_RUN     = $(EQUIV) --config
