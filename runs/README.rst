@@ -44,3 +44,12 @@ on.
      - 0
      - 859,496
      - ``25478ab``
+   * - r04
+     - final
+     - 0.518 / 0.921
+     - 0
+     - 0.362 / 0.119
+     - 0
+     - 0
+     - 859,603
+     - ``2372239``
