@@ -163,21 +163,31 @@ check-floorplan: place
 	@echo "check-floorplan: the placed design passes and both bad cases fail"
 
 # EQUIVALENCE
-# The checker refuses linked paths and inputs in its own folder, so it runs in
-# the resolved build folder with its inputs one level below.
+# The checker refuses linked paths and inputs in its own folder, so each step
+# runs in the resolved build folder with its inputs one level below. The placed
+# netlist is proved against the RTL in two steps, through the synthesized
+# netlist: the RTL against synthesis with synthesis's hints, then synthesis
+# against placement. A direct proof of the placed netlist searched for over
+# half an hour, where the two steps take about two minutes.
 EQUIV_DIR  = $(realpath $(BUILD))/equiv
-EQUIV_LIBS = $(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(LIBS_SLOW)) $(EQUIV_DIR)/in/sg13g2_io_slow.lib
+EQUIV_LIBS = $(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(LIBS_SLOW)) $(EQUIV_DIR)/sg13g2_io_slow.lib
 
 equiv: place
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(EQUIV_PAD_VIEW) $(filter %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(LIBS_SLOW)) $(EQUIV_DIR)/in/sg13g2_io_slow.lib
-	$(call SYNTH_REF,$(EQUIV_DIR)/in/ref.v,$(EQUIV_LIBS),$(SYNTH_SOURCES)) > $(EQUIV_DIR)/ref.log 2>&1 \
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/rtl/in $(EQUIV_DIR)/layout/in
+	$(EQUIV_PAD_VIEW) $(filter %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(LIBS_SLOW)) $(EQUIV_DIR)/sg13g2_io_slow.lib
+	$(call SYNTH_REF,$(EQUIV_DIR)/rtl/in/ref.v,$(EQUIV_LIBS),$(SYNTH_SOURCES)) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -5 $(EQUIV_DIR)/ref.log; exit 1; }
-	cp $(BUILD)/place/$(TOP).v $(EQUIV_DIR)/in/net.v
-	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
-	$(call EQUIV_FILL,$(EQUIV_JOB),$(EQUIV_DIR)/job.yaml,$(EQUIV_LIBS))
-	cd $(EQUIV_DIR) && $(EQUIV_RUN) job.yaml > equiv.log 2>&1 || { tail -30 equiv.log; exit 1; }
-	tail -5 $(EQUIV_DIR)/equiv.log
+	cp $(NETLIST) $(EQUIV_DIR)/rtl/in/net.v
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/rtl/in/stages
+	$(call EQUIV_FILL,$(EQUIV_JOB),$(EQUIV_DIR)/rtl/job.yaml,$(EQUIV_LIBS))
+	cd $(EQUIV_DIR)/rtl && $(EQUIV_RUN) job.yaml > equiv.log 2>&1 || { tail -30 equiv.log; exit 1; }
+	tail -2 $(EQUIV_DIR)/rtl/equiv.log
+	cp $(NETLIST) $(EQUIV_DIR)/layout/in/synth.v
+	cp $(EQUIV_DIR)/rtl/in/ref.v.boxes $(EQUIV_DIR)/layout/in/ref.v.boxes
+	cp $(BUILD)/place/$(TOP).v $(EQUIV_DIR)/layout/in/net.v
+	$(call EQUIV_FILL,$(EQUIV_LAYOUT_JOB),$(EQUIV_DIR)/layout/job.yaml,$(EQUIV_LIBS))
+	cd $(EQUIV_DIR)/layout && $(EQUIV_RUN) job.yaml > equiv.log 2>&1 || { tail -30 equiv.log; exit 1; }
+	tail -2 $(EQUIV_DIR)/layout/equiv.log
 
 # EARLY SIGN-OFF
 early: place
