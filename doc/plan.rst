@@ -270,16 +270,22 @@ sits right above its pads.
 Power
 -----
 
-Standard-cell rails run on Metal1, with Metal5 and TopMetal1 straps and a
-TopMetal2 mesh and core ring fed from the six core supply pairs. Metal5
-stripes cross each SRAM's Metal4 supply pins. Nothing but TopMetal2 crosses
-the receiver macro, whose ``VDD``/``VSS`` pins on Metal5 along its north edge
-are reached from the core grid, and whose analog supply comes from its own
-pads alone. Signals use Metal1 to Metal5.
+Standard-cell rails run on Metal1, with TopMetal1 straps and a TopMetal2
+mesh. The supply ring (TopMetal1 and TopMetal2, 10 um) runs just inside the
+pad ring, the straps and mesh reach out to it, and each of the six core
+supply pairs has a strap of its own from its pad to the ring. Core straps on
+Metal5 would cut the via stacks of the rails beneath them, so Metal5 carries
+supply only over the SRAMs, where its stripes cross each SRAM's Metal4
+supply pins. Nothing but TopMetal2 crosses the receiver macro, whose
+``VDD``/``VSS`` pins on Metal5 along its north edge are reached from the
+mesh, and whose analog supply comes from its own pads alone. Signals use
+Metal1 to Metal5. ``VDD``, ``VSS``, ``IOVDD`` and ``IOVSS`` are chip ports
+with a pin on each of their pads, where the grid is fed.
 
 The limit is 3% static drop per rail. The chip is one flat level, so the
 whole 3% (36 mV at 1.2 V) belongs to it. At an estimated 60 mW (50 mA) fed
-from six pad pairs, each pad carries about 8 mA.
+from six pad pairs, each pad carries about 8 mA. Sign-off measured 143 mW
+with 53 mW in the standard cells and 1.8% drop on ``VDD`` (run r04).
 
 Timing budgets
 --------------
