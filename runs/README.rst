@@ -14,7 +14,7 @@ on.
      - setup TNS (ns)
      - hold WNS slow / fast (ns)
      - overflow
-     - router violations
+     - router violations / kit DRC markers
      - cell area (um2)
      - commit
    * - r01
@@ -32,7 +32,7 @@ on.
      - 0
      - 0.369 / 0.122
      - 0
-     - 0
+     - 0 / not run
      - 859,340
      - ``862e21a``
    * - r03
@@ -41,7 +41,7 @@ on.
      - 0
      - 0.366 / 0.121
      - 0
-     - 0
+     - 0 / not run
      - 859,496
      - ``25478ab``
    * - r04
@@ -50,6 +50,15 @@ on.
      - 0
      - 0.362 / 0.119
      - 0
-     - 0
+     - 0 / not run
      - 859,603
      - ``2372239``
+   * - r05 (full sign-off)
+     - final, GDS
+     - 0.533 / 0.927
+     - 0
+     - 0.364 / 0.121
+     - 0
+     - 0 / 4 density windows
+     - 859,603
+     - ``fc2ba4a``
