@@ -4,7 +4,11 @@ Caramel-RX design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding came with a failing case, and the
 plan was changed where the table says so. The last column names the bench
-run, script or sign-off check that covers the finding, and its state.
+run, script or sign-off check that covers the finding. Every one of them
+passes at commit ``fc2ba4a``: the bench runs and sign-off checks in the full
+sign-off run r05, the floorplan and scan check in ``make ci``, and the
+project's own scripts (``make clock-check``, ``swapped-views`` and
+``scan-sim`` on the routed netlist) on the layout of r05.
 
 .. list-table::
    :header-rows: 1
