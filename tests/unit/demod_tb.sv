@@ -4,6 +4,12 @@ module demod_tb;
   localparam int CYCLES    = 100000;
   localparam int MIN_LOADS = 2000;
 
+  // Steady full-scale input after the random part, one segment for each
+  // shift and polarity, checked once the slowest CIC has settled.
+  localparam int SEGMENT_CYCLES = 24 * 12;
+  localparam int SETTLE_CYCLES  = 24 * 7;
+  localparam int STEADY_CYCLES  = 64 * SEGMENT_CYCLES;
+
   // CLOCK AND TIMELINE
   logic clk = 1'b0;
 
@@ -24,6 +30,7 @@ module demod_tb;
   int           reset_left = 0;
   int           resets = 0;
   int           warmup = 0;
+  int           segment;
 
   // SINE REFERENCE
   function automatic int sine(input int p);
@@ -62,29 +69,37 @@ module demod_tb;
       phase24      <= 5'((cycle + 1) % 24);
       rst_n_before <= rst_n;
 
-      // DPLL-like phase with drifting frequency and occasional acquisitions
-      theta <= theta + frequency;
-      if ($urandom_range(0, 999) == 0) begin
-        frequency <= 32'(39146838 + $urandom_range(0, 11184810));
-      end
-      if ($urandom_range(0, 2999) == 0) begin
-        theta <= $urandom;
-      end
+      if (cycle + 1 < CYCLES) begin
+        // DPLL-like phase with drifting frequency and occasional acquisitions
+        theta <= theta + frequency;
+        if ($urandom_range(0, 999) == 0) begin
+          frequency <= 32'(39146838 + $urandom_range(0, 11184810));
+        end
+        if ($urandom_range(0, 2999) == 0) begin
+          theta <= $urandom;
+        end
 
-      if ($urandom_range(0, 499) == 0) begin
-        nco_mult <= ($urandom_range(0, 3) == 0) ? 6'd4 : 6'($urandom);
-      end
+        if ($urandom_range(0, 499) == 0) begin
+          nco_mult <= ($urandom_range(0, 3) == 0) ? 6'd4 : 6'($urandom);
+        end
 
-      // Shifts around 3N-2 for the three orders, and the full range
-      if ($urandom_range(0, 299) == 0) begin
-        case ($urandom_range(0, 6))
-          0: cic_shift <= 5'd7;
-          1: cic_shift <= 5'd10;
-          2: cic_shift <= 5'd13;
-          3: cic_shift <= 5'd0;
-          4: cic_shift <= 5'd31;
-          default: cic_shift <= 5'($urandom);
-        endcase
+        // Shifts around 3N-2 for the three orders, and the full range
+        if ($urandom_range(0, 299) == 0) begin
+          case ($urandom_range(0, 6))
+            0: cic_shift <= 5'd7;
+            1: cic_shift <= 5'd10;
+            2: cic_shift <= 5'd13;
+            3: cic_shift <= 5'd0;
+            4: cic_shift <= 5'd31;
+            default: cic_shift <= 5'($urandom);
+          endcase
+        end
+      end else begin
+        // NCO phase 0, so that I carries the full-scale sample
+        segment = (cycle + 1 - CYCLES) / SEGMENT_CYCLES;
+        theta <= '0;
+        cic_shift <= 5'(segment / 2);
+        pattern <= (segment % 2 == 0) ? 1 : 2;
       end
 
       // New samples of the instant whose window starts at the next slot 0
@@ -93,17 +108,17 @@ module demod_tb;
           samples[12*channel +: 12] <= pick_sample(pattern, channel, (cycle + 1) / 3);
         end
       end
-      if ($urandom_range(0, 1499) == 0) begin
+      if (cycle + 1 < CYCLES && $urandom_range(0, 1499) == 0) begin
         pattern <= $urandom_range(0, 5);
       end
 
-      // Soft resets of random length and alignment
+      // Soft resets of random length and alignment, none near the steady part
       if (reset_left > 0) begin
         reset_left <= reset_left - 1;
         if (reset_left == 1) begin
           rst_n <= 1'b1;
         end
-      end else if (cycle > 1000 && $urandom_range(0, 7999) == 0) begin
+      end else if (cycle > 1000 && cycle + 1000 < CYCLES && $urandom_range(0, 7999) == 0) begin
         rst_n      <= 1'b0;
         reset_left <= $urandom_range(1, 40);
         resets     <= resets + 1;
@@ -117,6 +132,11 @@ module demod_tb;
   int nonzero [3];
   int saturated [3];
   logic [31:0] shifts_seen [3];
+  int steady_checked [3][32][2];
+  int steady_errors [3];
+  int rail_high [3][32][2];               // outputs at +32767 per shift and input polarity
+  int rail_low [3][32][2];                // outputs at -32768
+  bit steady_exceeds [3][32][2];          // the I streams saturate by the formula
 
   for (genvar index = 0; index < 3; index++) begin : g_order
     localparam int ORDER = 3 + index;
@@ -157,6 +177,31 @@ module demod_tb;
         to_signed = value;
       end
     endfunction
+
+    // Settled output of a stream with every input sample x: the DC gain is 8**N.
+    function automatic longint steady_output(input longint x, input bit quadrature, input int shift);
+      longint mixed_value;
+      longint w;
+      longint bias;
+      longint scaled;
+
+      if (quadrature) begin
+        mixed_value = (x * longint'(-sine(0)) + 1024) >>> 11;
+      end else begin
+        mixed_value = (x * longint'(sine(256)) + 1024) >>> 11;
+      end
+      w = to_signed((mixed_value <<< (3 * ORDER)) & MASK);
+      bias = (shift == 0) ? 0 : (64'sd1 <<< (shift - 1));
+      scaled = (w + bias) >>> shift;
+      steady_output = scaled;
+    endfunction
+
+    initial begin
+      for (int shift = 0; shift < 32; shift++) begin
+        steady_exceeds[index][shift][0] = steady_output(2047, 1'b0, shift) > 32767;
+        steady_exceeds[index][shift][1] = steady_output(-2048, 1'b0, shift) < -32768;
+      end
+    end
 
     task automatic clear_model();
       for (int stream = 0; stream < 16; stream++) begin
@@ -260,11 +305,56 @@ module demod_tb;
             end
           end
         end
+
+        // Settled outputs of the steady part against the closed form
+        if (dec_load === 1'b1 && cycle >= CYCLES && (cycle - CYCLES) % SEGMENT_CYCLES >= SETTLE_CYCLES) begin
+          int steady_segment;
+          int shift;
+          int polarity;
+          steady_segment = (cycle - CYCLES) / SEGMENT_CYCLES;
+          shift = steady_segment / 2;
+          polarity = steady_segment % 2;
+          for (int stream = 0; stream < 16; stream++) begin
+            longint scaled;
+            logic [15:0] want;
+            scaled = steady_output((polarity == 0) ? 2047 : -2048, stream % 2 == 1, shift);
+            if (scaled > 32767) begin
+              want = 16'h7fff;
+            end else if (scaled < -32768) begin
+              want = 16'h8000;
+            end else begin
+              want = 16'(scaled);
+            end
+            steady_checked[index][shift][polarity]++;
+            if (dec_data[16*stream +: 16] === 16'h7fff) rail_high[index][shift][polarity]++;
+            if (dec_data[16*stream +: 16] === 16'h8000) rail_low[index][shift][polarity]++;
+            if (dec_data[16*stream +: 16] !== want) begin
+              steady_errors[index]++;
+              if (steady_errors[index] <= 10) begin
+                $display("N=%0d shift %0d, %s input, stream %0d: got %0d, expected %0d", ORDER, shift,
+                         (polarity == 0) ? "positive" : "negative", stream, $signed(dec_data[16*stream +: 16]),
+                         $signed(want));
+              end
+            end
+          end
+        end
       end
     end
   end
 
   // VERDICT
+  function automatic string column(input int high, input int low);
+    column = $sformatf("%0d/%0d", high, low);
+    while (column.len() < 10) column = {" ", column};
+  endfunction
+
+  function automatic int last_saturating(input int index);
+    last_saturating = -1;
+    for (int shift = 0; shift < 32; shift++) begin
+      if (steady_exceeds[index][shift][0] && steady_exceeds[index][shift][1]) last_saturating = shift;
+    end
+  endfunction
+
   initial begin
     int failed;
     for (int index = 0; index < 3; index++) begin
@@ -274,7 +364,7 @@ module demod_tb;
       saturated[index]   = 0;
       shifts_seen[index] = '0;
     end
-    wait (cycle == CYCLES);
+    wait (cycle == CYCLES + STEADY_CYCLES);
     failed = 0;
     $display("%0d cycles, %0d soft resets", cycle, resets);
     if (resets == 0) begin
@@ -288,6 +378,45 @@ module demod_tb;
         failed = 1;
       end
     end
+
+    // STEADY FULL-SCALE TABLE
+    // Each entry counts outputs at +32767 / -32768 for positive and for negative input.
+    $display("shift   N=3 +in   N=3 -in   N=4 +in   N=4 -in   N=5 +in   N=5 -in");
+    for (int shift = 0; shift < 32; shift++) begin
+      string line;
+      line = $sformatf("%5d", shift);
+      for (int index = 0; index < 3; index++) begin
+        for (int polarity = 0; polarity < 2; polarity++) begin
+          line = {line, column(rail_high[index][shift][polarity], rail_low[index][shift][polarity])};
+        end
+      end
+      $display("%s", line);
+
+      for (int index = 0; index < 3; index++) begin
+        for (int polarity = 0; polarity < 2; polarity++) begin
+          if (steady_checked[index][shift][polarity] < 64) begin
+            $display("N=%0d shift %0d: only %0d settled outputs", index + 3, shift, steady_checked[index][shift][polarity]);
+            failed = 1;
+          end
+        end
+        if (steady_exceeds[index][shift][0] && rail_high[index][shift][0] == 0) begin
+          $display("N=%0d shift %0d: positive input never reached +32767", index + 3, shift);
+          failed = 1;
+        end
+        if (steady_exceeds[index][shift][1] && rail_low[index][shift][1] == 0) begin
+          $display("N=%0d shift %0d: negative input never reached -32768", index + 3, shift);
+          failed = 1;
+        end
+      end
+    end
+    for (int index = 0; index < 3; index++) begin
+      $display("N=%0d: steady input saturates I at shifts 0 to %0d, %0d errors", index + 3,
+               last_saturating(index), steady_errors[index]);
+      if (steady_errors[index] != 0 || last_saturating(index) < 0) begin
+        failed = 1;
+      end
+    end
+
     if (failed != 0) begin
       $fatal(1, "FAIL demod_tb");
     end
