@@ -109,18 +109,32 @@ second rising edge after ``rst_n`` rises (two synchroniser stages); registers
 still hold their reset values in it and first change at edge 1. ``t`` is not
 restarted by the soft reset.
 
-* Slot ``t mod 3``: slot 0 writes the new sample of every channel into its
+The slot schedule and the decimation periods run on the grid time
+``u = t + K``. ``K`` is 0 from the chip reset. The grid is set at the frame
+lane's first word boundary after the frame lane acquires (after chip reset,
+soft reset, or a channel enabled while every channel was off): the counters
+skip 0, 1 or 2 cycles, and ``K`` grows by that skip, so that the instant that
+takes the samples of that frame word starts exactly three cycles after the
+cycle in which the word aligner first holds the whole frame word. A boundary
+found after a loss of word alignment leaves the grid alone. With the ADC's
+timing unchanged, every later setting skips 0 cycles. Because the ADC's
+frame word fixes the grid, chips on one ADC clock write every ADC sample at
+the same grid position whatever their reset times, and so mix and resample
+it at the same instant. All datapath state is zero when the grid is set, so
+the skip changes no output.
+
+* Slot ``u mod 3``: slot 0 writes the new sample of every channel into its
   skew buffer, slot 1 reads the delayed sample, slot 2 serves SPI access to
   the SRAMs.
-* Sample instant ``n = floor(t / 3)``. Each channel takes one 12-bit sample
+* Sample instant ``n = floor(u / 3)``. Each channel takes one 12-bit sample
   ``x[n]`` per instant. The aligned ADC sample ``m`` of a channel is written
   at instant ``n = m + L``, where the offset ``L`` is fixed from word
   alignment until the next reset or loss of frame alignment, and is the same
   for all channels.
-* Decimation period ``floor(t / 24)``. Decimated sample ``k`` of a stream
+* Decimation period ``floor(u / 24)``. Decimated sample ``k`` of a stream
   covers instants ``8k`` to ``8k + 7`` and is visible to the resampler from
-  cycle ``t = 24(k + 2)`` on.
-* ``s(t) = (t mod 24) + 1`` is the position of cycle ``t`` in the decimation
+  ``u = 24(k + 2)`` on.
+* ``s(u) = (u mod 24) + 1`` is the position of a cycle in the decimation
   period as seen by the resampler (1 to 24).
 
 Datapath arithmetic
@@ -147,9 +161,10 @@ Skew buffer
 
 NCO
    One phase per instant, common to all channels:
-   ``phi[n] = (M * theta(3n)) mod 2**32``, where ``theta(t)`` is the DPLL phase
-   in cycle ``t`` and ``M`` is ``NCO_MULT`` (carrier = ``M`` x frame clock,
-   5 MHz for ``M`` = 4). With ``p = phi[31:22]``:
+   ``phi[n] = (M * theta(t)) mod 2**32`` in the cycle ``t`` with ``u = 3n``,
+   where ``theta(t)`` is the DPLL phase in cycle ``t`` and ``M`` is
+   ``NCO_MULT`` (carrier = ``M`` x frame clock, 5 MHz for ``M`` = 4). With
+   ``p = phi[31:22]``:
 
    ``SIN(p) = round(8191 * sin(2*pi*(p + 0.5) / 1024))`` and
    ``COS(p) = SIN((p + 256) mod 1024)``, 14-bit signed. Rounding is to the
@@ -214,7 +229,8 @@ Output instants
    ``rem = theta(t)[29:0]`` when ``q(t) = nq`` and 0 otherwise:
 
    ``sub = min(65535, (rem * 96) >> 16)`` and
-   ``mu = min(65535, ((s(t) * 65536 - sub) * 2731) >> 16)``.
+   ``mu = min(65535, ((s(u) * 65536 - sub) * 2731) >> 16)``, with ``u`` the
+   grid time of the tick's cycle.
 
 Farrow
    For each stream, with ``x_-1, x0, x1, x2`` the four newest decimated
@@ -399,7 +415,7 @@ Where requests meet
 * SPI write to a register that the datapath is reading: the register changes
   in the cycle after the write is done, and each unit samples it where this
   note says (delays at slot 0, ``NCO_MULT`` per instant, ``CIC_SHIFT`` per
-  decimated sample in cycle ``24(k + 1)`` for ``z[k]``, ``DPLL_GAIN`` in the
+  decimated sample in the cycle with ``u = 24(k + 1)`` for ``z[k]``, ``DPLL_GAIN`` in the
   cycle a frame-clock edge is seen). The order of an SPI
   write against a datapath sample in the same cycle is therefore fixed: the
   datapath sees the old value.

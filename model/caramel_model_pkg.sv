@@ -95,7 +95,7 @@ package caramel_model_pkg;
 
   // FRAME RECORD
   typedef struct {
-    longint       tick_cycle;
+    longint       tick_cycle;                   // chip time t
     int           mu;
     bit           lock;
     logic [263:0] frame;
@@ -198,6 +198,7 @@ package caramel_model_pkg;
 
     // demodulator state
     local longint    now;
+    local longint    grid_offset;                // K, so that the grid time is u = now + K
     local int        sin_table[1024];
     local int        cos_table[1024];
     local skew_buffer skew[CHANNELS];
@@ -261,6 +262,7 @@ package caramel_model_pkg;
         sample_in[c] = 0;
       end
       now = 0;
+      grid_offset = 0;
       in_reset = 0;
       reset_state();
     endfunction
@@ -292,16 +294,32 @@ package caramel_model_pkg;
       in_reset = 1;
     endfunction
 
+    // Set K before the first cycle of an epoch. The chip sets it at the frame
+    // lane's first word boundary, while the datapath holds only zeros, so the
+    // outputs are the same.
+    function void set_grid_offset(int k);
+      if (k < 0) begin
+        $error("caramel_model: grid offset %0d is negative, using 0", k);
+        k = 0;
+      end
+      grid_offset = longint'(k);
+    endfunction
+
     // INPUTS
     function void put_sample(int c, int x);
-      if (now % 3 != 0)
-        $error("caramel_model: sample for channel %0d given in cycle %0d, which is not slot 0", c, now);
+      if (grid_time() % 3 != 0)
+        $error("caramel_model: sample for channel %0d given in cycle %0d (grid time %0d), which is not slot 0",
+               c, now, grid_time());
       sample_in[c] = x;
     endfunction
 
     // RESULTS
     function longint cycle();
       return now;
+    endfunction
+
+    function longint grid_time();
+      return now + grid_offset;
     endfunction
 
     function bit locked();
@@ -352,7 +370,7 @@ package caramel_model_pkg;
 
     // SLOT 0
     local function void run_slot0();
-      longint instant = now / 3;
+      longint instant = grid_time() / 3;
       longint nco_phase = (longint'(nco_multiplier) * phase) & (PHASE_WRAP - 1);
       int p = int'(nco_phase >>> 22);
       int slot;
@@ -384,11 +402,11 @@ package caramel_model_pkg;
       end
     endfunction
 
-    // The output shift of z[k] is the CIC_SHIFT value in cycle 24(k + 1).
+    // The output shift of z[k] is the CIC_SHIFT value at u = 24(k + 1).
     local function void scale_pending();
       int slot;
 
-      if (!pending_valid || now != 24 * (pending_index + 1)) return;
+      if (!pending_valid || grid_time() != 24 * (pending_index + 1)) return;
       slot = history_count % HISTORY;
       history_index[slot] = pending_index;
       for (int s = 0; s < STREAMS; s++)
@@ -397,7 +415,7 @@ package caramel_model_pkg;
       pending_valid = 0;
     endfunction
 
-    // Taps are the four newest decimated samples with 24(k + 2) <= t.
+    // Taps are the four newest decimated samples with 24(k + 2) <= u.
     local function void visible_taps(output int taps[STREAMS][4]);
       int found = 0;
       int slot;
@@ -405,7 +423,7 @@ package caramel_model_pkg;
       foreach (taps[s, i]) taps[s][i] = 0;
       for (int age = 0; age < HISTORY && age < history_count && found < 4; age++) begin
         slot = (history_count - 1 - age) % HISTORY;
-        if (24 * (history_index[slot] + 2) <= now) begin
+        if (24 * (history_index[slot] + 2) <= grid_time()) begin
           for (int s = 0; s < STREAMS; s++) taps[s][3 - found] = history_value[slot][s];
           found++;
         end
@@ -427,7 +445,7 @@ package caramel_model_pkg;
       if (!clocks_running) return;
 
       remainder = (ahead == 0) ? (phase & QUARTER_MASK) : 0;
-      mu = tick_mu(remainder, int'(now % 24) + 1);
+      mu = tick_mu(remainder, int'(grid_time() % 24) + 1);
       visible_taps(taps);
 
       record.tick_cycle = now;
@@ -518,7 +536,7 @@ package caramel_model_pkg;
 
       scale_pending();
 
-      if (now % 3 == 0) begin
+      if (grid_time() % 3 == 0) begin
         run_slot0();
         foreach (sample_in[c]) sample_in[c] = 0;
       end

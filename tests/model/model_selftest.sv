@@ -406,7 +406,9 @@ module model_selftest;
   endtask
 
   // VISIBILITY OF DECIMATED SAMPLES
-  task automatic test_visibility();
+  // The slots, decimation periods and mu follow the grid time u = t + offset,
+  // while the ticks keep chip time.
+  task automatic test_visibility(int offset);
     caramel_model model = new(4);
     int produced[int][16];
     longint phase_trace[6000];
@@ -424,15 +426,17 @@ module model_selftest;
     real mu;
     model_frame_t record;
 
+    model.set_grid_offset(offset);
     model.set_channel(0, 1);
     model.set_channel(5, 1);
     for (int t = 0; t < 6000; t++) begin
-      if (t % 3 == 0)
+      if ((t + offset) % 3 == 0)
         for (int c = 0; c < 8; c++) model.put_sample(c, random_range(-2048, 2047));
       model.step_cycle(t % 97 == 40);
       phase_trace[t] = longint'(model.theta());
       lock_trace[t] = model.locked();
-      if (t % 24 == 0 && t > 0) for (int s = 0; s < 16; s++) produced[t / 24 - 1][s] = model.decimated_sample(s, 0);
+      if ((t + offset) % 24 == 0 && t + offset > 0)
+        for (int s = 0; s < 16; s++) produced[(t + offset) / 24 - 1][s] = model.decimated_sample(s, 0);
     end
 
     // ticks from the phase trace, the first edge (t = 40) acquiring at t = 44
@@ -442,7 +446,7 @@ module model_selftest;
       if (quarter == expected_quarter || quarter == (expected_quarter + 1) % 4) begin
         sub = (quarter == expected_quarter) ? floor_real(real'(phase_trace[t] % (longint'(1) << 30)) * 96.0 / 65536.0) : 0.0;
         if (sub > 65535.0) sub = 65535.0;
-        mu = floor_real((real'(t % 24 + 1) * 65536.0 - sub) * 2731.0 / 65536.0);
+        mu = floor_real((real'((t + offset) % 24 + 1) * 65536.0 - sub) * 2731.0 / 65536.0);
         if (mu > 65535.0) mu = 65535.0;
         tick_cycles.push_back(longint'(t));
         tick_mus.push_back(int'(mu));
@@ -450,7 +454,8 @@ module model_selftest;
       end
     end
     check(tick_cycles.size() == model.frames.size(),
-          $sformatf("one frame per tick, %0d ticks, %0d frames", tick_cycles.size(), model.frames.size()));
+          $sformatf("grid offset %0d: one frame per tick, %0d ticks, %0d frames", offset, tick_cycles.size(),
+                    model.frames.size()));
 
     foreach (model.frames[f]) begin
       record = model.frames[f];
@@ -461,7 +466,7 @@ module model_selftest;
         tick_errors++;
       end
       if (record.frame[263:256] != {4'b0000, lock_trace[int'(record.tick_cycle)], 3'b101}) errors++;
-      newest = int'(record.tick_cycle / 24) - 2;
+      newest = int'((record.tick_cycle + offset) / 24) - 2;
       for (int s = 0; s < 16; s++) begin
         for (int i = 0; i < 4; i++)
           taps[i] = (newest - 3 + i >= 0 && produced.exists(newest - 3 + i)) ? produced[newest - 3 + i][s] : 0;
@@ -470,11 +475,86 @@ module model_selftest;
       end
       checked++;
     end
-    check(tick_errors == 0, $sformatf("tick cycles and mu follow the phase trace, %0d mismatches", tick_errors));
-    check(lock_trace[5999], "lock with a frame clock 1% slow");
+    check(tick_errors == 0,
+          $sformatf("grid offset %0d: tick cycles follow the phase trace and mu the position (u mod 24) + 1, %0d mismatches",
+                    offset, tick_errors));
+    check(lock_trace[5999], $sformatf("grid offset %0d: lock with a frame clock 1%% slow", offset));
     check(checked > 200 && errors == 0,
-          $sformatf("frames use the four samples visible from 24(k + 2), %0d frames, %0d mismatches",
-                    checked, errors));
+          $sformatf("grid offset %0d: frames use the four samples visible from u = 24(k + 2), %0d frames, %0d mismatches",
+                    offset, checked, errors));
+  endtask
+
+  // GRID OFFSET AGAINST A SHIFTED INPUT
+  // A model with a grid offset, given every sample and frame-clock edge that
+  // many cycles earlier, must send the frames of a model with offset 0 that
+  // many cycles earlier. The first instants are zero, as in the chip before
+  // the grid is set, because the shifted model never sees them. Ticks are
+  // compared from after lock, so that the free-running phase before the first
+  // edge plays no part.
+  function automatic int grid_sample(int channel, int instant);
+    if (instant < 4) return 0;
+    return int'((longint'(instant) * 613 + channel * 1931) % 4095) - 2047;
+  endfunction
+
+  task automatic test_grid_offset(int offset);
+    caramel_model reference = new(3);
+    caramel_model shifted = new(3);
+    int delays[8] = '{0, 3, 0, 17, 0, 0, 40, 0};
+    int cycles = 7000;
+    int compare_from = 1000;
+    int period = 97;
+    int first_edge = 50;
+    int matched = 0;
+    int errors = 0;
+    int nonzero = 0;
+    longint expected_tick;
+    model_frame_t seen;
+
+    shifted.set_grid_offset(offset);
+    for (int c = 0; c < 8; c++) begin
+      reference.set_channel(c, c != 5);
+      shifted.set_channel(c, c != 5);
+      reference.set_delay(c, delays[c]);
+      shifted.set_delay(c, delays[c]);
+    end
+
+    for (int t = 0; t < cycles; t++) begin
+      if (t == 4000) reference.set_cic_shift(6);
+      if (t % 3 == 0)
+        for (int c = 0; c < 8; c++) reference.put_sample(c, grid_sample(c, t / 3));
+      reference.step_cycle(t >= first_edge && (t - first_edge) % period == 0);
+    end
+    for (int t = 0; t < cycles - offset; t++) begin
+      if (t == 4000 - offset) shifted.set_cic_shift(6);
+      if ((t + offset) % 3 == 0)
+        for (int c = 0; c < 8; c++) shifted.put_sample(c, grid_sample(c, (t + offset) / 3));
+      shifted.step_cycle(t + offset >= first_edge && (t + offset - first_edge) % period == 0);
+    end
+
+    while (shifted.frames.size() > 0 && shifted.frames[0].tick_cycle + offset < compare_from)
+      void'(shifted.frames.pop_front());
+    foreach (reference.frames[f]) begin
+      if (reference.frames[f].tick_cycle < compare_from) continue;
+      expected_tick = reference.frames[f].tick_cycle - offset;
+      if (shifted.frames.size() == 0) begin
+        errors++;
+        continue;
+      end
+      seen = shifted.frames.pop_front();
+      if (seen.tick_cycle != expected_tick || seen.mu != reference.frames[f].mu
+          || seen.frame !== reference.frames[f].frame) begin
+        if (errors == 0)
+          $display("grid offset %0d: frame at %0d mu %0d, the offset-0 frame at %0d mu %0d", offset, seen.tick_cycle,
+                   seen.mu, reference.frames[f].tick_cycle, reference.frames[f].mu);
+        errors++;
+      end else begin
+        matched++;
+        if (reference.frames[f].frame[255 -: 16] != 0) nonzero++;
+      end
+    end
+    check(matched > 200 && nonzero > 100 && errors == 0 && shifted.frames.size() == 0,
+          $sformatf("grid offset %0d with input %0d cycles earlier repeats the offset-0 frames: %0d equal, %0d differ, %0d left over",
+                    offset, offset, matched, errors, shifted.frames.size()));
   endtask
 
   // DPLL
@@ -618,7 +698,8 @@ module model_selftest;
     test_skew(480);
     test_skew_reset();
     for (int order = 3; order <= 5; order++) test_constant_input(order);
-    test_visibility();
+    for (int offset = 0; offset < 3; offset++) test_visibility(offset);
+    for (int offset = 1; offset < 3; offset++) test_grid_offset(offset);
     test_dpll();
     test_missing();
 
