@@ -71,7 +71,8 @@
       "+test=drift",
       "+test=frame_clock",
       "+test=fullscale",
-      "+test=coherence"
+      "+test=coherence",
+      "+test=decimation_phase"
     ]
   },
   "spec": "doc/interface.rst",

@@ -57,8 +57,8 @@ so that the netlist keeps them by name and the constraints can find them.
 Data flow
 ---------
 
-The chip runs a fixed three-cycle slot schedule from the chip reset. One
-sample per channel arrives every three cycles. Slot 0 writes the new sample
+The chip runs a fixed three-cycle slot schedule. One sample per channel
+arrives every three cycles. Slot 0 writes the new sample
 of every channel into its SRAM, slot 1 reads the delayed one, and slot 2 is
 free for SPI access to the SRAMs. The SRAMs' clock-to-output of 6.3 ns at the
 slow corner is why each read-data register sits beside its SRAM and why the
@@ -78,11 +78,22 @@ framer sends the 264-bit frame in 11 bus words. A frame takes 11 of the 12
 ``out_clk`` cycles of a nominal output period, which leaves room for frame
 clocks up to 9% fast.
 
-Coherence between chips on one frame clock rests on two rules. The NCO phase
-is the DPLL phase times an integer, so every chip mixes with the same carrier
-phase at the same frame-clock instant, whatever its reset time. The first
-frame-clock edge after any reset loads the phase outright, so two chips agree
-from their first edge on.
+Coherence between chips on one frame clock rests on three rules. The NCO
+phase is the DPLL phase times an integer, so every chip mixes with the same
+carrier phase at the same frame-clock instant, whatever its reset time. The
+first frame-clock edge after any reset loads the phase outright, so two chips
+agree from their first edge on. The slot grid is set by the ADC's frame lane:
+at the first word boundary found after the frame lane acquires, the slot and
+decimation counters skip zero to two cycles, so that the instant that takes
+that word starts three cycles after the word is complete. A chip released from
+reset a cycle later therefore writes every sample at the same grid position
+and time. Before this rule a reset one cycle later moved the output phase by
+15 degrees at 5 MHz. The skip happens while all datapath state is still zero,
+and a boundary found after a loss of word alignment keeps the grid.
+
+The carrier is limited to whole multiples of the 1.25 MHz frame clock
+(``NCO_MULT``). A carrier in between would need the frames to be numbered
+alike in every chip, which an asynchronous frame clock and reset cannot give.
 
 Lane receiver
 -------------
@@ -122,7 +133,11 @@ is found, is brought into the range -2 to +1 by whole bits, and bits are then
 matched by count. The eight words of a frame-lane word boundary go through a
 two-entry buffer to the next slot 0 that leaves at least one cycle of margin,
 and that distance is then kept, so that later slips move the word's arrival
-by a cycle without moving its instant.
+by a cycle without moving its instant. When the boundary also sets the grid,
+that slot 0 comes three cycles after the cycle in which the aligner first
+holds the whole frame word. A boundary can be found a cycle after its word
+was complete, when the search starts in between, and the grid then allows
+for that cycle.
 
 Clocks
 ------

@@ -384,12 +384,16 @@ module caramel_rx (
   // SLOT COUNTER
   logic [1:0] slot;
   logic [4:0] phase24;
+  logic       rephase;
+  logic       rephase_late;
 
   slot_counter u_slots (
-    .clk     (core_clk),
-    .rst_n   (chip_rst_n),
-    .slot    (slot),
-    .phase24 (phase24)
+    .clk          (core_clk),
+    .rst_n        (chip_rst_n),
+    .rephase      (rephase),
+    .rephase_late (rephase_late),
+    .slot         (slot),
+    .phase24      (phase24)
   );
 
   // LANE RECEIVER
@@ -414,6 +418,8 @@ module caramel_rx (
     .words        (words),
     .word_valid   (word_valid),
     .aligned      (aligned),
+    .rephase      (rephase),
+    .rephase_late (rephase_late),
     .settled      (settled)
   );
 

@@ -13,6 +13,8 @@ module rx_front (
   output logic [95:0]  words,
   output logic         word_valid,
   output logic         aligned,
+  output logic         rephase,
+  output logic         rephase_late,
   output logic [8:0]   settled
 );
 
@@ -72,7 +74,9 @@ module rx_front (
     .acquire       (acquire),
     .words         (words),
     .word_valid    (word_valid),
-    .aligned       (aligned)
+    .aligned       (aligned),
+    .rephase       (rephase),
+    .rephase_late  (rephase_late)
   );
 
   assign settled = lane_settled & ~acquire;

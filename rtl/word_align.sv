@@ -13,7 +13,9 @@ module word_align (
   output logic [8:0]  acquire,         // lane is taking every candidate phase at once
   output logic [95:0] words,
   output logic        word_valid,
-  output logic        aligned
+  output logic        aligned,
+  output logic        rephase,         // first boundary since the frame lane acquired
+  output logic        rephase_late     // that boundary was complete a cycle earlier
 );
 
   localparam logic [11:0] FRAME_WORD = 12'hFC0;
@@ -203,6 +205,36 @@ module word_align (
     end
   end
 
+  // GRID PHASE
+  // The first boundary found after the frame lane acquires sets the slot
+  // grid, so that the words of that boundary are delivered two cycles later
+  // whatever the chip's reset time. Later boundaries leave the grid alone.
+  // A pattern found deeper than the bits of the last shift was complete a
+  // cycle earlier, when the search had not yet started.
+  logic       phased;
+  logic [2:0] frame_take;
+
+  assign rephase      = hit && !phased;
+  assign rephase_late = {1'b0, hit_depth} >= {1'b0, frame_take};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_take <= 3'd4;
+    end else begin
+      frame_take <= lane_nbits[26:24];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phased <= 1'b0;
+    end else if (acquire[8]) begin
+      phased <= 1'b0;
+    end else if (hit) begin
+      phased <= 1'b1;
+    end
+  end
+
   // DATA LANE BIT MATCHING
 
   // The newest bits of two lanes lie a phase difference apart, so a data
@@ -274,7 +306,8 @@ module word_align (
 
   // The first delivery is the slot 0 that leaves one cycle of margin after
   // the latest data lane writes the word of the found boundary; every later
-  // one follows three cycles after, whatever the lanes slip.
+  // one follows three cycles after, whatever the lanes slip. After a rephase
+  // that slot 0 comes two cycles after the boundary was complete.
   logic       delivering;
   logic [1:0] wait_cycles;
   logic       read_parity;
@@ -298,7 +331,7 @@ module word_align (
         wait_cycles <= '0;
       end else if (hit) begin
         delivering <= 1'b1;
-        wait_cycles <= (|late_end) ? 2'd1 : 2'd0;
+        wait_cycles <= (|late_end && !rephase) ? 2'd1 : 2'd0;
         read_parity <= 1'b0;
       end else begin
         if (wait_cycles != 2'd0) wait_cycles <= wait_cycles - 2'd1;

@@ -6,7 +6,9 @@ module caramel_rx_tb;
   localparam real FRAME_NOMINAL_NS = 800.0;
   localparam int  SETTLE_CYCLES = 240;       // filter memory behind an event of unknown cycle
   localparam int  LATENCY_MAX = 40;          // tick to word 0
-  localparam int  CANDIDATES = 8;
+  localparam int  OFFSETS = 8;               // offsets L tried at each grid offset K
+  localparam int  GRID_OFFSETS = 3;
+  localparam int  CANDIDATES = OFFSETS * GRID_OFFSETS;
   localparam int  WRITE_LATE = 7;            // last cycle after the 32nd SCLK edge with the old value
   localparam int  MESSAGES = 30;
   localparam real SCAN_HALF_NS = 20.0;
@@ -124,6 +126,7 @@ module caramel_rx_tb;
   // REFERENCE MODELS
   caramel_model_pkg::caramel_model candidate[CANDIDATES];
   int     candidate_offset[CANDIDATES];
+  int     candidate_grid[CANDIDATES];
   bit     candidate_alive[CANDIDATES];
   int     candidate_count = 0;
   int     chosen = -1;
@@ -277,16 +280,19 @@ module caramel_rx_tb;
     end
   endfunction
 
-  // Candidates differ only in the offset L between ADC sample and instant.
+  // Candidates differ only in the offset L between ADC sample and instant
+  // and in the grid offset K that the frame lane's first word boundary sets.
   function automatic void start_models(longint first_cycle);
     for (int i = 0; i < CANDIDATES; i++) begin
       candidate[i] = new(cic_order);
+      candidate_offset[i] = nominal_offset + i / GRID_OFFSETS - 2;
+      candidate_grid[i] = i % GRID_OFFSETS;
+      candidate[i].set_grid_offset(candidate_grid[i]);
       apply_settings(candidate[i]);
       for (longint t = 0; t < first_cycle; t++) begin
         candidate[i].datapath_reset();
         candidate[i].step_cycle(1'b0);
       end
-      candidate_offset[i] = nominal_offset + i - 2;
       candidate_alive[i] = 1;
     end
     candidate_count = CANDIDATES;
@@ -368,6 +374,7 @@ module caramel_rx_tb;
   // One core cycle of every live model, in step with the chip.
   function automatic void core_edge(longint index);
     longint t = index - cycle0_edge;
+    longint u;
     bit     pad_edge = 0;
     int     reference;
 
@@ -382,9 +389,10 @@ module caramel_rx_tb;
     for (int i = 0; i < CANDIDATES; i++) begin
       if (candidate[i] == null || !candidate_alive[i]) continue;
       if (model_soft) candidate[i].datapath_reset();
-      if (t % 3 == 0)
+      u = t + candidate_grid[i];
+      if (u % 3 == 0)
         for (int channel = 0; channel < 8; channel++)
-          candidate[i].put_sample(channel, adc_sample(channel, t / 3 - candidate_offset[i]));
+          candidate[i].put_sample(channel, adc_sample(channel, u / 3 - candidate_offset[i]));
       candidate[i].step_cycle(pad_edge);
     end
 
@@ -574,12 +582,19 @@ module caramel_rx_tb;
     return expected.frame[259:0] === seen[259:0];
   endfunction
 
+  // Pop through a handle. A pop_front made through an element of the candidate
+  // array, whose size is not a power of two, is lost in Verilator 5.
+  function automatic caramel_model_pkg::model_frame_t pop_frame(int i);
+    caramel_model_pkg::caramel_model model = candidate[i];
+    return model.frames.pop_front();
+  endfunction
+
   // Drop model frames that are too old to belong to a frame starting in cycle start.
   function automatic int trim_old(int i, longint start);
     int dropped = 0;
     while (candidate[i].frames.size() > 0 && candidate[i].frames[0].tick_cycle < start - LATENCY_MAX) begin
       if (i == chosen && !skipped(candidate[i].frames[0].tick_cycle)) dropped++;
-      void'(candidate[i].frames.pop_front());
+      void'(pop_frame(i));
     end
     return dropped;
   endfunction
@@ -642,12 +657,12 @@ module caramel_rx_tb;
         if (candidate_alive[i]) begin
           void'(trim_old(i, start));
           if (candidate[i].frames.size() > 0 && candidate[i].frames[0].tick_cycle < start)
-            void'(candidate[i].frames.pop_front());
+            void'(pop_frame(i));
         end
       return;
     end
 
-    // search for the offset L
+    // search for the offsets L and K
     if (chosen < 0) begin
       string nearest[CANDIDATES];
       hits = 0;
@@ -657,7 +672,7 @@ module caramel_rx_tb;
         if (!candidate_alive[i]) continue;
         void'(trim_old(i, start));
         while (candidate[i].frames.size() > 0 && candidate[i].frames[0].tick_cycle < start && !found) begin
-          expected = candidate[i].frames.pop_front();
+          expected = pop_frame(i);
           found = frame_equal(expected, bits);
           nearest[i] = frame_difference(expected, bits);
         end
@@ -668,9 +683,9 @@ module caramel_rx_tb;
       frames_checked++;
       epoch_checked++;
       if (hits == 0) begin
-        fail($sformatf("frame from cycle %0d (seq %0d) hits no candidate offset", start, seq));
+        fail($sformatf("frame from cycle %0d (seq %0d) hits no candidate offsets L and K", start, seq));
         for (int i = 0; i < CANDIDATES; i++)
-          note($sformatf("  offset L = %0d: %s", candidate_offset[i], nearest[i]));
+          note($sformatf("  offset L = %0d, K = %0d: %s", candidate_offset[i], candidate_grid[i], nearest[i]));
         stop_models();
         return;
       end
@@ -678,10 +693,10 @@ module caramel_rx_tb;
         for (int i = 0; i < CANDIDATES; i++)
           if (candidate_alive[i]) chosen = i;
           else candidate[i] = null;
-        note($sformatf("offset L = %0d instants (%0d from the wire timing) is the one that matches, epoch %0d",
-                       candidate_offset[chosen], candidate_offset[chosen] - nominal_offset, epoch));
+        note($sformatf("offset L = %0d instants (%0d from the wire timing) with grid offset K = %0d is the one that matches, epoch %0d",
+                       candidate_offset[chosen], candidate_offset[chosen] - nominal_offset, candidate_grid[chosen], epoch));
       end else if (search_frames >= 4)
-        fail($sformatf("%0d candidate offsets still match after %0d frames", hits, search_frames));
+        fail($sformatf("%0d candidate offsets L and K still match after %0d frames", hits, search_frames));
       return;
     end
 
@@ -700,7 +715,7 @@ module caramel_rx_tb;
       fail($sformatf("frame from cycle %0d has no tick within %0d cycles before it", start, LATENCY_MAX));
       return;
     end
-    expected = candidate[chosen].frames.pop_front();
+    expected = pop_frame(chosen);
     last_tick = expected.tick_cycle;
     if (skipped(expected.tick_cycle)) begin
       frames_skipped++;
@@ -836,9 +851,20 @@ module caramel_rx_tb;
         shadow[address] = value & 1;
       end
       REG_CH_EN: begin
+        // With every channel off the datapath and framer are held in reset, so
+        // a frame on the bus can be cut. The next enable starts them from zero
+        // with seq at 0, and frames are compared again from the next lock and
+        // alignment, while the models keep their loop and offsets.
         if ((value & 'hFF) == 0 && shadow[address] != 0) begin
           bus_clear_from = edge32;
           bus_clear_to = late + 3;
+          drop_from = edge32 - 2 * 11 - LATENCY_MAX;
+          drop_to = late + 2;
+          skip_window(drop_from - LATENCY_MAX, drop_to);
+        end
+        if ((value & 'hFF) != 0 && shadow[address] == 0) begin
+          epoch_frames = 0;
+          compare_from = -1;
         end
         for (int channel = 0; channel < 8; channel++)
           if (value[channel] != shadow[address][channel]) begin
@@ -1668,12 +1694,12 @@ module caramel_rx_tb;
 
   task automatic run_coherence();
     int  delays[8] = '{0, 0, 0, 0, 0, 0, 0, 0};
-    int  offsets[3] = '{30, 33, 51};
+    int  offsets[6] = '{30, 31, 32, 33, 51, 126};
     real amplitude[8];
     real tone[8];
     real phase[8];
-    real degrees[3];
-    real size[3];
+    real degrees[6];
+    real size[6];
     real frame_ns = 96.0 * period_ns;
     longint edge_reference;
 
@@ -1701,15 +1727,166 @@ module caramel_rx_tb;
       note($sformatf("reset %0d cycles after a frame-clock edge: channel 0 at %0.2f degrees, magnitude %0.0f",
                      offsets[r], degrees[r], size[r]));
     end
-    for (int r = 1; r < 3; r++) begin
+    if (size[0] < 1000.0) fail($sformatf("channel 0 magnitude %0.0f after the reset %0d cycles after a frame-clock edge",
+                                         size[0], offsets[0]));
+    for (int r = 1; r < $size(offsets); r++) begin
       real difference = degrees[r] - degrees[0];
       if (difference > 180.0) difference -= 360.0;
       if (difference < -180.0) difference += 360.0;
       if (difference > 1.0 || difference < -1.0 || size[r] < 1000.0)
-        fail($sformatf("output phase moved %0.2f degrees between resets %0d samples apart",
-                       difference, (offsets[r] - offsets[0]) / 3));
+        fail($sformatf("output phase moved %0.2f degrees between resets %0d cycles apart (magnitude %0.0f)",
+                       difference, offsets[r] - offsets[0], size[r]));
     end
-    note("coherence: carrier-frequency tone keeps its phase against the frame clock after resets 1 and 7 samples apart");
+    note("coherence: carrier-frequency tone keeps its phase against the frame clock for resets 1, 2, 3, 21 and 96 cycles after the first");
+  endtask
+
+  // DECIMATION PHASE
+  // Channel 0 carries a tone one frame-clock frequency above the carrier, and
+  // the frame clock is exactly 96 cycles, so the output repeats every four
+  // ticks. A restart that moved the decimation periods against the ADC
+  // samples would rotate that sequence by other than a whole tick.
+  localparam int PHASE_TICKS = 16;
+  localparam int PHASE_TOLERANCE = 8;        // LSB of I and Q
+  localparam int PHASE_SIZE_MIN = 1000;
+
+  longint first_enable = 0;
+
+  // Write so that the 32nd SCLK edge falls in the middle of cycle target.
+  task automatic spi_write_at(input int address, input int value, input longint target);
+    real start_ns = edge_time(cycle0_edge + target) + period_ns / 2.0 - (31.0 * 2.0 + 1.0) * SCLK_HALF_NS;
+    int unused;
+    longint last_edge;
+    if (start_ns < $realtime) begin
+      fail($sformatf("bench: write to %h for cycle %0d asked too late", address, target));
+      start_ns = $realtime;
+    end
+    #(start_ns - $realtime);
+    spi_transfer(1'b0, address, value, 32, unused, last_edge);
+    if (last_edge != target)
+      fail($sformatf("bench: write to %h ended in cycle %0d, not %0d", address, last_edge, target));
+  endtask
+
+  // First cycle from earliest on that lies offset cycles past a multiple of 24
+  // after the first enable, with no frame-clock edge near it.
+  function automatic longint cycle_after_enable(longint earliest, int offset);
+    longint target = earliest + ((first_enable + offset - earliest) % 24 + 24) % 24;
+    while (frame_edge_within(target - 12, target + 12)) target += 24;
+    return target;
+  endfunction
+
+  task automatic record_channel0(output int values_i[PHASE_TICKS], output int values_q[PHASE_TICKS],
+                                 output int size_min);
+    int  first;
+    real span;
+    wait_until_cycle(compare_from);
+    first = channel0_i.size();
+    while (channel0_i.size() < first + PHASE_TICKS) wait_cycles(24);
+    size_min = 1 << 30;
+    for (int i = 0; i < PHASE_TICKS; i++) begin
+      int size;
+      values_i[i] = channel0_i[first + i];
+      values_q[i] = channel0_q[first + i];
+      size = $rtoi($sqrt(real'(values_i[i]) ** 2 + real'(values_q[i]) ** 2));
+      if (size < size_min) size_min = size;
+    end
+    span = (word0_ns[first + PHASE_TICKS - 1] - word0_ns[first]) / period_ns;
+    if (span < 24.0 * (PHASE_TICKS - 1) - 2.0 || span > 24.0 * (PHASE_TICKS - 1) + 2.0)
+      fail($sformatf("decimation_phase: %0d frames span %0.1f cycles, not one tick every 24", PHASE_TICKS, span));
+  endtask
+
+  // Largest I or Q difference against the reference turned by a whole number of ticks.
+  function automatic int rotation_error(int reference_i[PHASE_TICKS], int reference_q[PHASE_TICKS],
+                                        int values_i[PHASE_TICKS], int values_q[PHASE_TICKS], int rotation);
+    int worst = 0;
+    for (int i = 0; i < PHASE_TICKS; i++) begin
+      int index = (i + rotation) % PHASE_TICKS;
+      int difference_i = values_i[i] - reference_i[index];
+      int difference_q = values_q[i] - reference_q[index];
+      if (difference_i < 0) difference_i = -difference_i;
+      if (difference_q < 0) difference_q = -difference_q;
+      if (difference_i > worst) worst = difference_i;
+      if (difference_q > worst) worst = difference_q;
+    end
+    return worst;
+  endfunction
+
+  task automatic compare_channel0(input string restart, input int reference_i[PHASE_TICKS],
+                                  input int reference_q[PHASE_TICKS]);
+    int values_i[PHASE_TICKS];
+    int values_q[PHASE_TICKS];
+    int size_min;
+    int best = 0;
+    int error;
+    int best_error = 1 << 30;
+
+    record_channel0(values_i, values_q, size_min);
+    for (int rotation = 0; rotation < 4; rotation++) begin
+      error = rotation_error(reference_i, reference_q, values_i, values_q, rotation);
+      if (error < best_error) begin
+        best_error = error;
+        best = rotation;
+      end
+    end
+    note($sformatf("%s: channel 0 within %0d LSB of the reference turned by %0d ticks, magnitude at least %0d",
+                   restart, best_error, best, size_min));
+    if (best_error > PHASE_TOLERANCE || size_min < PHASE_SIZE_MIN)
+      fail($sformatf("decimation_phase: after %s, channel 0 differs from the reference by %0d LSB at the best rotation (%0d ticks), magnitude at least %0d",
+                     restart, best_error, best, size_min));
+  endtask
+
+  task automatic run_decimation_phase();
+    int  offsets[3] = '{3, 9, 15};
+    real amplitude[8];
+    real tone[8];
+    real phase[8];
+    real frame_ns = 96.0 * period_ns;
+    int  reference_i[PHASE_TICKS];
+    int  reference_q[PHASE_TICKS];
+    int  size_min;
+    longint target;
+
+    for (int channel = 0; channel < 8; channel++) begin
+      amplitude[channel] = 1500.0;
+      tone[channel] = 5.0 * 1000.0 / frame_ns;
+      phase[channel] = 20.0 + 10.0 * channel;
+    end
+    adc_lanes_pkg::jitter_ps = 30;
+    fill_tones(amplitude, tone, phase, 0);
+    start_frame_clock(frame_ns);
+    bring_up();
+
+    // reference
+    first_enable = cycle_now() + 250;
+    while (frame_edge_within(first_enable - 12, first_enable + 12)) first_enable++;
+    spi_write_at(REG_CH_EN, 'h01, first_enable);
+    lock_then_compare(0);
+    record_channel0(reference_i, reference_q, size_min);
+    if (size_min < PHASE_SIZE_MIN || rotation_error(reference_i, reference_q, reference_i, reference_q, 4) > PHASE_TOLERANCE)
+      fail($sformatf("decimation_phase: reference does not repeat every 4 ticks within %0d LSB, magnitude at least %0d",
+                     PHASE_TOLERANCE, size_min));
+
+    // every channel off, then channel 0 on again
+    foreach (offsets[i]) begin
+      spi_write(REG_CH_EN, 'h00);
+      wait_cycles(100);
+      target = cycle_after_enable(cycle_now() + 250, offsets[i]);
+      spi_write_at(REG_CH_EN, 'h01, target);
+      lock_then_compare(0);
+      compare_channel0($sformatf("channels off, channel 0 enabled %0d cycles (mod 24) after the first enable", offsets[i]),
+                       reference_i, reference_q);
+    end
+
+    // soft reset, released on the same offsets
+    foreach (offsets[i]) begin
+      spi_write_away_from_frame_edge(REG_CTRL, 1);
+      wait_cycles(100);
+      target = cycle_after_enable(cycle_now() + 250, offsets[i]);
+      spi_write_at(REG_CTRL, 0, target);
+      lock_then_compare(0);
+      compare_channel0($sformatf("soft reset released %0d cycles (mod 24) after the first enable", offsets[i]),
+                       reference_i, reference_q);
+    end
+    note("decimation_phase: channel 0 output instants unchanged after channels off and on and after soft resets, 3, 9 and 15 cycles (mod 24) after the first enable");
   endtask
 
   // WATCHDOG
@@ -1758,6 +1935,7 @@ module caramel_rx_tb;
       "frame_clock": run_frame_clock();
       "fullscale": run_fullscale();
       "coherence": run_coherence();
+      "decimation_phase": run_decimation_phase();
       "scan": run_scan();
       default: fail($sformatf("unknown run %s", test_name));
     endcase

@@ -16,6 +16,19 @@ module rx_tb;
   localparam int OFF_CHANNEL = 5;
   localparam int OFF_START = 8000;
   localparam int OFF_CYCLES = 1500;
+  localparam int STAGES = 4;                // the main run, then one stage per lane-skew case
+  localparam int CASE_CYCLES = 3600;
+  localparam int CASE_WORDS = 1000;
+  localparam int CASE_LANE = 5;
+
+  // Lane-skew cases: frame-lane edge in units after the slot start, lane 5
+  // against the frame lane (2 units is 0.10 ns), and the phases that the
+  // lane receivers must pick for the case to mean what it says.
+  localparam int CASE_EDGE [3]        = '{19, 24, 26};
+  localparam int CASE_SKEW [3]        = '{2, 2, -2};
+  localparam int CASE_FRAME_PHASE [3] = '{3, 3, 0};
+  localparam int CASE_LANE_PHASE [3]  = '{3, 0, 3};
+  localparam int CASE_SPREAD [8]      = '{-8, -5, -2, 0, 3, 0, 6, 8};   // within 0.2 bit
 
   // CLOCK, RESET AND SLOTS
 
@@ -23,7 +36,10 @@ module rx_tb;
   logic       chip_rst_n = 1'b0;
   logic [1:0] slot;
   logic [4:0] phase24;
+  logic       rephase;
+  logic       rephase_late;
   int         cycle = 0;
+  int         stage = 0;
   int         errors = 0;
 
   always #(HALF_PERIOD) clk = !clk;
@@ -31,10 +47,12 @@ module rx_tb;
   always @(posedge clk) cycle <= cycle + 1;
 
   slot_counter u_slots (
-    .clk     (clk),
-    .rst_n   (chip_rst_n),
-    .slot    (slot),
-    .phase24 (phase24)
+    .clk          (clk),
+    .rst_n        (chip_rst_n),
+    .rephase      (rephase),
+    .rephase_late (rephase_late),
+    .slot         (slot),
+    .phase24      (phase24)
   );
 
   // Gate model: the enable is latched while the clock is low, and a
@@ -141,21 +159,24 @@ module rx_tb;
     .words        (words),
     .word_valid   (word_valid),
     .aligned      (aligned),
+    .rephase      (rephase),
+    .rephase_late (rephase_late),
     .settled      (settled)
   );
 
   // RECEIVER CHECKS
 
   int  offset = -1;                        // instant minus ADC sample index
-  int  first_valid_cycle = -1;
   int  last_valid_cycle = -1;
-  int  checked [8];
-  int  mismatches [8];
+  int  first_valid_cycle [STAGES];
+  int  latency [STAGES];                   // first words after the LSB of their frame word
+  int  checked [STAGES][8];
+  int  mismatches [STAGES][8];
   bit  resumed = 1'b1;
   int  resume_cycle = -1;
   int  slips_forward = 0;
   int  slips_back = 0;
-  int  aligned_falls = 0;
+  int  aligned_falls [STAGES];
   logic aligned_q = 1'b0;
 
   always @(negedge clk) begin
@@ -165,14 +186,68 @@ module rx_tb;
       if (drift_nbits == 3'd3) slips_forward++;
       if (drift_nbits == 3'd5) slips_back++;
     end
-    if (aligned_q && !aligned) aligned_falls++;
+    if (aligned_q && !aligned && rx_rst_n) aligned_falls[stage]++;
     aligned_q <= aligned;
   end
 
+  // GRID TIME
+  // The bench keeps its own grid time, which may skip only in the cycle after
+  // a rephase, and takes the instant of each word from it.
+  int         grid_time = -1;
+  logic [1:0] slot_before;
+  int         grid_due = -1;
+  int         grid_sets = 0;
+  int         rephases [STAGES];
+  int         grid_skip [STAGES];
+  int         rephase_cycle = -1;
+  logic [1:0] lane_phases [STAGES][9];
+
+  task automatic follow_grid();
+    int skip;
+
+    if (grid_time < 0) begin
+      if (slot != 2'd0 || phase24 != 5'd0) begin
+        $display("FAIL: slot %0d, position %0d in the first cycle after reset", slot, phase24);
+        errors++;
+      end
+      grid_time = 0;
+    end else begin
+      skip = (int'(slot) - int'(slot_before) + 2) % 3;
+      if (skip != 0 && rephase_cycle != cycle - 1) begin
+        $display("FAIL: slot %0d after slot %0d at cycle %0d with no rephase", slot, slot_before, cycle);
+        errors++;
+      end
+      if (rephase_cycle == cycle - 1) grid_skip[stage] = skip;
+      grid_time += 1 + skip;
+    end
+    slot_before = slot;
+
+    if (phase24 != 5'(grid_time % 24)) begin
+      if (errors < 20) $display("FAIL: position %0d at grid time %0d, cycle %0d", phase24, grid_time, cycle);
+      errors++;
+    end
+
+    // The instant of the frame word starts three cycles after the aligner
+    // holds the whole word, which a late boundary did a cycle before the rephase.
+    if (cycle == grid_due && slot != 2'd0) begin
+      $display("FAIL: slot %0d at cycle %0d, where the rephase put slot 0", slot, cycle);
+      errors++;
+    end
+
+    if (rephase) begin
+      rephases[stage]++;
+      grid_sets++;
+      rephase_cycle = cycle;
+      grid_due = cycle + (rephase_late ? 2 : 3);
+      for (int lane = 0; lane < 9; lane++) lane_phases[stage][lane] = u_rx.lane_phase[2*lane +: 2];
+    end
+  endtask
+
   always @(negedge clk) begin
+    if (chip_rst_n) follow_grid();
     if (word_valid) begin
       int instant;
-      instant = (cycle - 1) / 3;
+      instant = grid_time / 3;
       if (slot != 2'd0) begin
         $display("FAIL: word_valid outside slot 0 at cycle %0d", cycle);
         errors++;
@@ -182,20 +257,31 @@ module rx_tb;
         errors++;
       end
       last_valid_cycle = cycle;
-      // Channel 0 sets the offset; every channel is checked against it from the next word on.
+      // The sample that most channels carry sets the offset, and every channel
+      // is checked against it from the next word on.
       if (offset < 0) begin
-        for (int m = 0; m <= instant; m++) begin
-          if (words[11:0] == adc_sample(0, m) && offset < 0) offset = instant - m;
+        int best;
+        best = 0;
+        for (int m = instant - 16; m <= instant; m++) begin
+          int votes;
+          votes = 0;
+          for (int c = 0; c < 8; c++) begin
+            if (m >= 0 && words[12*c +: 12] == adc_sample(c, m)) votes++;
+          end
+          if (votes > best) begin
+            best = votes;
+            offset = instant - m;
+          end
         end
-        first_valid_cycle = cycle;
+        first_valid_cycle[stage] = cycle;
         if (offset < 0) begin
           $display("FAIL: first words at cycle %0d match no ADC sample", cycle);
           errors++;
           offset = 0;
         end else begin
+          latency[stage] = cycle - (lane_delay[8] + UNITS_PER_BIT * (12 * (instant - offset) + 11) + UNITS_PER_BIT / 2) / 160;
           $display("first words at cycle %0d, instant %0d, ADC sample %0d, %0d cycles after its LSB",
-                   cycle, instant, instant - offset,
-                   cycle - (lane_delay[8] + UNITS_PER_BIT * (12 * (instant - offset) + 11) + UNITS_PER_BIT / 2) / 160);
+                   cycle, instant, instant - offset, latency[stage]);
         end
       end else begin
         for (int c = 0; c < 8; c++) begin
@@ -210,10 +296,10 @@ module rx_tb;
               errors++;
             end
           end else begin
-            checked[c]++;
+            checked[stage][c]++;
             if (words[12*c +: 12] != expected) begin
-              mismatches[c]++;
-              if (mismatches[c] <= 3) begin
+              mismatches[stage][c]++;
+              if (mismatches[stage][c] <= 3) begin
                 $display("FAIL: channel %0d cycle %0d word %03h expected %03h", c, cycle, words[12*c +: 12], expected);
               end
               errors++;
@@ -249,6 +335,17 @@ module rx_tb;
   end
 
   assign skew_clk = clk & skew_en_latched;
+
+  // The reference below counts on slots in order, so the skew buffer runs
+  // only once the grid is set and stops before the receiver acquires again.
+  logic skew_done = 1'b0;
+
+  always @(negedge clk) begin
+    if (rephase && skew_rst_n) begin
+      $display("FAIL: rephase at cycle %0d while the skew buffer runs", cycle);
+      errors++;
+    end
+  end
 
   skew_buf u_skew (
     .clk        (skew_clk),
@@ -365,6 +462,7 @@ module rx_tb;
 
   initial begin : skew_sequence
     wait (chip_rst_n);
+    wait (grid_sets > 0);
     wait_cycles(5);
     skew_rst_n <= 1'b1;
     wait_cycles(4);
@@ -407,8 +505,81 @@ module rx_tb;
     sram_access(1'b0, 9'd17, '0);
     wait_cycles(300);
     skew_delay <= 9'd480;
-    wait_cycles(3 * 500);
+    wait (cycle == RUN_CYCLES);
+    #200;
+    skew_rst_n <= 1'b0;
+    skew_done <= 1'b1;
   end
+
+  // LANE-SKEW CASES
+  // Each case restarts the receiver with new lane delays, so that every lane
+  // acquires again and the frame lane sets the grid again.
+  task automatic run_case(input int number);
+    int frame_delay;
+
+    @(posedge clk);
+    #300;
+    rx_rst_n = 1'b0;
+    stage = number + 1;
+    offset = -1;
+    last_valid_cycle = -1;
+    frame_delay = 3 * UNITS_PER_BIT + CASE_EDGE[number];
+    lane_delay[8] = frame_delay;
+    for (int lane = 0; lane < 8; lane++) lane_delay[lane] = frame_delay + CASE_SPREAD[lane];
+    lane_delay[CASE_LANE] = frame_delay + CASE_SKEW[number];
+    repeat (8) @(posedge clk);
+    #300;
+    rx_rst_n = 1'b1;
+    repeat (CASE_CYCLES) @(posedge clk);
+    #100;
+  endtask
+
+  task automatic report_case(input int number);
+    int case_stage;
+    int fewest;
+    int wrong;
+    string phases;
+
+    case_stage = number + 1;
+    fewest = checked[case_stage][0];
+    wrong = 0;
+    phases = "";
+    for (int c = 0; c < 8; c++) begin
+      if (checked[case_stage][c] < fewest) fewest = checked[case_stage][c];
+      wrong += mismatches[case_stage][c];
+      phases = {phases, $sformatf(" %0d", lane_phases[case_stage][c])};
+    end
+    $display("case %0d: frame edge at unit %0d, lane %0d skew %0d units, frame lane phase %0d, lane %0d phase %0d, grid skip %0d",
+             number + 1, CASE_EDGE[number], CASE_LANE, CASE_SKEW[number], lane_phases[case_stage][8], CASE_LANE,
+             lane_phases[case_stage][CASE_LANE], grid_skip[case_stage]);
+    $display("case %0d: phases of lanes 0 to 7%s", number + 1, phases);
+    $display("case %0d: at least %0d words checked on every channel, %0d wrong, first words %0d cycles after their LSB",
+             number + 1, fewest, wrong, latency[case_stage]);
+
+    if (lane_phases[case_stage][8] != 2'(CASE_FRAME_PHASE[number]) || lane_phases[case_stage][CASE_LANE] != 2'(CASE_LANE_PHASE[number])) begin
+      $display("FAIL: case %0d wants phase %0d on the frame lane and %0d on lane %0d", number + 1,
+               CASE_FRAME_PHASE[number], CASE_LANE_PHASE[number], CASE_LANE);
+      errors++;
+    end
+    if (wrong != 0) begin
+      $display("FAIL: case %0d gave %0d wrong words", number + 1, wrong);
+      errors++;
+    end
+    if (fewest < CASE_WORDS) begin
+      $display("FAIL: case %0d checked too few words", number + 1);
+      errors++;
+    end
+    if (rephases[case_stage] != 1 || aligned_falls[case_stage] != 0) begin
+      $display("FAIL: case %0d set the grid %0d times and lost word alignment %0d times", number + 1,
+               rephases[case_stage], aligned_falls[case_stage]);
+      errors++;
+    end
+    if (latency[case_stage] != latency[0]) begin
+      $display("FAIL: case %0d delivers words %0d cycles after their LSB, the main run %0d", number + 1,
+               latency[case_stage], latency[0]);
+      errors++;
+    end
+  endtask
 
   // RECEIVER SEQUENCE
 
@@ -457,13 +628,14 @@ module rx_tb;
     wait (cycle == RUN_CYCLES);
     #100;
     for (int c = 0; c < 8; c++) begin
-      $display("channel %0d: %0d words checked, %0d wrong", c, checked[c], mismatches[c]);
-      if (checked[c] < 2000) begin
+      $display("channel %0d: %0d words checked, %0d wrong", c, checked[0][c], mismatches[0][c]);
+      if (checked[0][c] < 2000) begin
         $display("FAIL: channel %0d checked too few words", c);
         errors++;
       end
     end
-    $display("instant offset %0d, first words at cycle %0d", offset, first_valid_cycle);
+    $display("instant offset %0d, first words at cycle %0d", offset, first_valid_cycle[0]);
+    $display("grid set at cycle %0d with a skip of %0d", rephase_cycle, grid_skip[0]);
     $display("drift lane slips: %0d forward, %0d back", slips_forward, slips_back);
     $display("channel %0d resumed at cycle %0d", OFF_CHANNEL, resume_cycle);
     $display("skew buffer: %0d outputs checked, %0d nonzero, %0d held at zero by the count",
@@ -476,16 +648,27 @@ module rx_tb;
       $display("FAIL: channel %0d did not resume", OFF_CHANNEL);
       errors++;
     end
-    if (aligned_falls != 0) begin
-      $display("FAIL: word alignment lost %0d times", aligned_falls);
+    if (aligned_falls[0] != 0) begin
+      $display("FAIL: word alignment lost %0d times", aligned_falls[0]);
+      errors++;
+    end
+    if (rephases[0] != 1) begin
+      $display("FAIL: the grid was set %0d times", rephases[0]);
       errors++;
     end
     if (skew_checked < 5000 || skew_nonzero < 1000 || skew_zero_rule < 400) begin
       $display("FAIL: skew buffer coverage too low");
       errors++;
     end
+
+    wait (skew_done);
+    for (int number = 0; number < 3; number++) begin
+      run_case(number);
+      report_case(number);
+    end
+
     if (errors == 0) $display("PASS");
-    else $display("FAIL: %0d errors", errors);
+    else $fatal(1, "FAIL: %0d errors", errors);
     $finish;
   end
 

@@ -75,6 +75,8 @@ module xcheck_tb;
   // outputs above do not show until a channel runs.
   wire [1:0]  slot       = dut.u_slots.slot;
   wire [4:0]  phase24    = dut.u_slots.phase24;
+  wire        rephase    = dut.u_slots.rephase;
+  wire        late       = dut.u_slots.rephase_late;
   wire        dpll_lock  = dut.u_resamp.u_dpll.lock;
   wire [31:0] theta      = dut.theta;
   wire        chip_rst_n = dut.chip_rst_n;
@@ -210,14 +212,27 @@ module xcheck_tb;
     expect_value("DPLL lock", dpll_lock, 0, 1);
 
     // The timeline must run from cycle 0, which also shows that the reset
-    // was released and the core clock reaches the counters.
+    // was released and the core clock reaches the counters. The frame lane's
+    // first word boundary sets the grid once, to slot 1, or slot 2 for a
+    // boundary found late, with the position three apart from the slot.
     fork
-      for (int cycle = 0; cycle < RUN_CYCLES; cycle++) begin
-        expect_value("slot counter", slot, cycle % 3, 2);
-        expect_value("decimation position", phase24, cycle % 24, 5);
-        @(negedge dco);
-        check_pins(0);
-        check_state();
+      begin
+        int grid = 0;
+        int rephases = 0;
+        for (int cycle = 0; cycle < RUN_CYCLES; cycle++) begin
+          expect_value("slot counter", slot, grid % 3, 2);
+          expect_value("decimation position", phase24, grid % 24, 5);
+          if (rephase === 1'b1) begin
+            rephases++;
+            grid = grid + 1 + (5 + (late ? 2 : 1) - grid % 3) % 3;
+          end else begin
+            grid = grid + 1;
+          end
+          @(negedge dco);
+          check_pins(0);
+          check_state();
+        end
+        if (rephases != 1) fail($sformatf("the grid was set %0d times, not once", rephases));
       end
       begin
         repeat (40) @(posedge dco);
