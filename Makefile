@@ -446,13 +446,46 @@ swapped-views:
 	grep -q "^receiver capture: FAIL" $(SWAPPED_DIR)/late.log
 	@echo "swapped-views: PASS on the final database with its parasitics, and the late views fail"
 
+# OUTPUT BUS EDGES
+# The bad case is the functional constraints without the two bus multicycles,
+# whose setup check then captures on the next out_clk edge. It runs first, so
+# that the check is seen to fail whatever the layout gives. The placed database
+# is judged on the edges alone, and the final one, once it exists, on the
+# edges and the 1.5 ns window at both corners.
+.PHONY: bus-edges
+bus-edges: PNR_THREADS = 4
+ci-flow: bus-edges
+
+BUS_DIR       := $(OWN_BUILD)/bus_edges
+BUS_LIBS_slow := $(LIBS_SLOW)
+BUS_LIBS_fast := $(LIBS_FAST)
+
+# $(call bus-edges-run,NAME,CORNER,DATABASE,SPEF,SDC)
+bus-edges-run = STAGE=$(1) CORNER=$(2) LIBS_SLOW="$(BUS_LIBS_$(2))" CHECK_DB=$(3) CHECK_SPEF="$(4)" FUNC_SDC=$(5) \
+  BUILD=$(BUS_DIR) $(PNR_RUN) -log $(BUS_DIR)/$(1).log tests/bus_edges.tcl > /dev/null 2>&1
+
+bus-edges:
+	@mkdir -p $(BUS_DIR)
+	sed '/^set_multicycle_path .* -to $$bus_ports$$/d' $(FUNC_SDC) > $(BUS_DIR)/no_multicycle.sdc
+	! $(call bus-edges-run,no_multicycle,slow,$(BUILD)/place/$(TOP).odb,,$(BUS_DIR)/no_multicycle.sdc)
+	grep "^bus-edges: FAIL, .*setup launch and capture on different edges" $(BUS_DIR)/no_multicycle.log
+	$(call bus-edges-run,place,slow,$(BUILD)/place/$(TOP).odb,,$(FUNC_SDC)) \
+	  || { grep "^bus-edges" $(BUS_DIR)/place.log | grep -v "PASS$$" || tail -5 $(BUS_DIR)/place.log; exit 1; }
+	grep "^bus-edges:" $(BUS_DIR)/place.log
+	@if test -f $(FINAL)/$(TOP).odb; then failed=0; $(foreach corner,slow fast, \
+	  $(call bus-edges-run,final_$(corner),$(corner),$(FINAL)/$(TOP).odb,$(FINAL)/$(corner).spef,$(FUNC_SDC)) || failed=1; \
+	  grep "^bus-edges:" $(BUS_DIR)/final_$(corner).log || { tail -5 $(BUS_DIR)/final_$(corner).log; failed=1; };) \
+	  test $$failed = 0; \
+	else echo "bus-edges: no final database, $(FINAL)/$(TOP).odb is not checked"; fi
+	@echo "bus-edges: PASS on the placed database and any final one, and the constraints without the bus multicycles fail"
+
 # WHOLE CHAIN
 # From a clean checkout, every step runs even after one has failed, and the
 # count of failed steps decides.
 .PHONY: signoff signoff-run signoff-scan
 
 SIGNOFF_OUT   := build/signoff/$(TOP)
-SIGNOFF_STEPS := gds signoff-run clock-check hold-check power-ratio swapped-views signoff-scan xcheck latency
+SIGNOFF_STEPS := gds signoff-run clock-check hold-check power-ratio swapped-views bus-edges signoff-scan xcheck latency
 
 signoff-run:
 	signoff run signoff/$(TOP).toml -j 8 --out $(SIGNOFF_OUT)
