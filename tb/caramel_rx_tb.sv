@@ -1,4 +1,6 @@
 module caramel_rx_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
 
   // BENCH SETTINGS
   localparam real DCO_START_NS = 10.0;

@@ -1,4 +1,6 @@
 module latency_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
 
   localparam real DCO_START_NS = 10.0;
   localparam int  EDGES = 300;
