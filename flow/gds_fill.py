@@ -36,35 +36,52 @@ if inside.is_empty():
     sys.exit("the seal ring encloses no area")
 
 # KEEP-OUTS
-# Pads, corners, pad fillers, SRAMs and the receiver keep every fill layer
-# off their outlines. Standard cells take metal fill between their wires, and
-# keep Activ and GatPoly fill off their outlines.
+# SRAMs and the receiver keep every fill layer off their outlines. Pads,
+# corners and pad fillers keep every layer but Metal2 and Metal3 off theirs,
+# and take those two between their own wires, as the kit's own fill script
+# does. Their Metal2 is otherwise about 10%, which with the
+# empty receiver outline above them would leave the south windows under 25%.
+# Standard cells take metal fill between their wires, and keep Activ and
+# GatPoly fill off their outlines.
 pad_prefixes = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler")
 blocks = db.Region()
+pads = db.Region()
 cells = db.Region()
 for inst in top_cell.each_inst():
     name = inst.cell.name
-    if name == "lvds_rx" or name.startswith("RM_IHPSG13") or name.startswith(pad_prefixes):
+    if name == "lvds_rx" or name.startswith("RM_IHPSG13"):
         blocks.insert(inst.bbox())
+    elif name.startswith(pad_prefixes):
+        pads.insert(inst.bbox())
     elif name.startswith("sg13g2_"):
         cells.insert(inst.bbox())
-metal_area = inside - blocks.merged().sized(microns(2.0))
+inner_metal_area = inside - blocks.merged().sized(microns(2.0))
+metal_area = inner_metal_area - pads.merged().sized(microns(2.0))
 device_area = metal_area - cells.merged().sized(microns(1.5))
+PAD_FILL_LAYERS = ("Metal2", "Metal3")
 print(f"keep-outs ready after {time.time() - start:.0f} s")
 
 # FILL RULES
-# Each metal layer is filled with squares of falling size and spacing, each
-# pass going into what the one before left. Fill keeps 0.6 um from drawn metal
+# Each metal layer is filled with rectangles of falling size, each pass going
+# into what the one before left. Squares of 5 um at 1.2 um spacing give 65% in
+# open areas, below the 75% window limit. Fill keeps 0.6 um from drawn metal
 # on Metal1 to Metal5 (the kit's minimum is 0.42 um) and 3.2 um on the top
-# metals (3 um). Squares of 5 um at 1.2 um spacing give 65% in open areas,
-# below the 75% window limit, and the small squares raise the core's windows
-# over their 25% minimum.
-LOWER_PASSES = ((5.0, 1.2), (2.0, 0.8), (1.0, 0.6))
-TOP_PASSES = ((9.0, 3.2), (5.0, 3.2))
+# metals (3 um).
+#
+# The 800 um windows over the receiver, whose outline stays empty, need more
+# Metal2 and Metal3 around it to reach their 25% minimum. There fill keeps
+# 0.45 um from drawn metal (the grid snap below takes up to 5 nm of the
+# 0.42 um), bars 1 um wide along the routing direction take the channels
+# between wires, and shaped pieces take the rest. Metal4 and Metal5 keep the
+# plain passes, since their global density must stay under 60%.
+LOWER_PASSES = ((5.0, 5.0, 1.2), (2.0, 2.0, 0.8), (1.0, 1.0, 0.6))
+HORIZONTAL_PASSES = ((5.0, 5.0, 1.2), (2.0, 2.0, 0.8), (5.0, 1.0, 0.6))
+VERTICAL_PASSES = ((5.0, 5.0, 1.2), (2.0, 2.0, 0.8), (1.0, 5.0, 0.6))
+TOP_PASSES = ((9.0, 9.0, 3.2), (5.0, 5.0, 3.2))
 METALS = (
     ("Metal1", 8, 0.6, 0.42, LOWER_PASSES),
-    ("Metal2", 10, 0.6, 0.42, LOWER_PASSES),
-    ("Metal3", 30, 0.6, 0.42, LOWER_PASSES),
+    ("Metal2", 10, 0.45, 0.42, VERTICAL_PASSES),
+    ("Metal3", 30, 0.45, 0.42, HORIZONTAL_PASSES),
     ("Metal4", 50, 0.6, 0.42, LOWER_PASSES),
     ("Metal5", 67, 0.6, 0.42, LOWER_PASSES),
     ("TopMetal1", 126, 3.2, 3.0, TOP_PASSES),
@@ -134,6 +151,48 @@ def uncrowded(boxes, minimum):
 
 
 # STRIPS
+# SHAPED FILL
+# What the rectangles leave on Metal2 and Metal3 is filled with its own shape:
+# the free area less every part under 1 um wide, cut into pieces of at most
+# 5 um by a 0.6 um grid of gaps. A piece that comes within 0.6 um of another
+# across a removed part is dropped, and so is one with a slanted edge or a
+# corner off the 5 nm grid, which the seal ring's chamfers leave.
+SHAPED_LAYERS = ("Metal2", "Metal3")
+PIECE = 5.0
+PIECE_GAP = 0.6
+PIECE_WIDTH = 1.0
+
+
+def shaped_pieces(free, band):
+    half = microns(PIECE_WIDTH / 2)
+    pitch = microns(PIECE + PIECE_GAP)
+    gap = microns(PIECE_GAP)
+    opened = free.sized(-half).sized(half) & free
+    if opened.is_empty():
+        return []
+    outline = opened.bbox()
+    gaps = db.Region()
+    x = outline.left - outline.left % pitch - gap
+    while x < outline.right:
+        gaps.insert(db.Box(x, outline.bottom - gap, x + gap, outline.top + gap))
+        x += pitch
+    y = outline.bottom - outline.bottom % pitch - gap
+    while y < outline.top:
+        gaps.insert(db.Box(outline.left - gap, y, outline.right + gap, y + gap))
+        y += pitch
+    pieces = (opened - gaps)
+    pieces = pieces.sized(-half).sized(half) & pieces
+    crowded = pieces.space_check(gap).polygons()
+    pieces = pieces - pieces.interacting(crowded)
+    kept = []
+    for polygon in pieces.each():
+        points = [(point.x, point.y) for point in polygon.each_point_hull()]
+        if polygon.holes() == 0 and polygon.is_rectilinear() and all(x % GRID == 0 and y % GRID == 0 for x, y in points):
+            kept.append(points)
+    return kept
+
+
+# STRIPS
 # Every metal layer is worked in horizontal strips by a pool of processes.
 # A strip fills only its own band, less half the fill spacing at each edge, so
 # squares of neighbouring strips keep their spacing.
@@ -150,16 +209,19 @@ def fill_strip(job):
     drawn = (drawn & db.Region(window)).merged()
     filled = []
     if passes:
-        edge = microns(max(space for _, space in passes) / 2)
-        free = (metal_area & db.Region(band.enlarged(0, -edge))) - drawn.sized(microns(clearance))
-    for side, space in passes:
-        placed = fill_boxes(free, {(layer, 22): (0, 0, side, side)}, (side + space, side + space))
+        edge = microns(max(space for _, _, space in passes) / 2)
+        area = inner_metal_area if name in PAD_FILL_LAYERS else metal_area
+        free = (area & db.Region(band.enlarged(0, -edge))) - drawn.sized(microns(clearance))
+    for width, height, space in passes:
+        placed = fill_boxes(free, {(layer, 22): (0, 0, width, height)}, (width + space, height + space))
         boxes = uncrowded(placed[(layer, 22)], minimum)
         filled.extend(boxes)
         free -= db.Region([db.Box(*box) for box in boxes]).sized(microns(space))
+    shaped = shaped_pieces(free, band) if name in SHAPED_LAYERS else []
     drawn_area = (drawn & db.Region(band)).area()
     fill_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in filled)
-    return name, layer, filled, drawn_area, fill_area
+    fill_area += sum(db.Polygon([db.Point(*point) for point in piece]).area() for piece in shaped)
+    return name, layer, filled, shaped, drawn_area, fill_area
 
 
 # The drawn Activ and GatPoly are only measured.
@@ -174,12 +236,14 @@ for name, layer, clearance, minimum, passes in (("Activ", 1, 0, 0, ()), ("GatPol
 begin = time.time()
 totals = {}
 with multiprocessing.get_context("fork").Pool(workers) as pool:
-    for name, layer, filled, drawn_area, fill_area in pool.imap_unordered(fill_strip, jobs):
+    for name, layer, filled, shaped, drawn_area, fill_area in pool.imap_unordered(fill_strip, jobs):
         shapes = top_cell.shapes(layout.layer(layer, 22))
         for box in filled:
             shapes.insert(db.Box(*box))
+        for piece in shaped:
+            shapes.insert(db.Polygon([db.Point(*point) for point in piece]))
         count, drawn_sum, fill_sum = totals.get(name, (0, 0, 0))
-        totals[name] = (count + len(filled), drawn_sum + drawn_area, fill_sum + fill_area)
+        totals[name] = (count + len(filled) + len(shaped), drawn_sum + drawn_area, fill_sum + fill_area)
 print(f"metal fill and drawn density: {len(jobs)} strips on {workers} processes, {time.time() - begin:.0f} s")
 
 # ACTIVE AND POLY FILL
