@@ -5,10 +5,11 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding came with a failing case, and the
 plan was changed where the table says so. The last column names the bench
 run, script or sign-off check that covers the finding. Every one of them
-passes at commit ``fc2ba4a``: the bench runs and sign-off checks in the full
-sign-off run r05, the floorplan and scan check in ``make ci``, and the
-project's own scripts (``make clock-check``, ``swapped-views`` and
-``scan-sim`` on the routed netlist) on the layout of r05.
+passes at commit ``b2ddcb9``: the bench runs and sign-off checks in the full
+sign-off run r06, the unit benches, the floorplan and scan check and
+``make bus-edges`` in ``make ci``, and the project's own scripts
+(``make clock-check``, ``swapped-views``, ``bus-edges`` and ``scan-sim`` on
+the routed netlist) on the layout of r06.
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +119,27 @@ project's own scripts (``make clock-check``, ``swapped-views`` and
      - No change. The delay tables reach 15 pF, and each outside pin is
        listed as a macro pin with that reason.
      - sign-off ``electrical``
+   * - 12
+     - Two chips whose resets are released one core cycle apart write each
+       ADC sample one cycle apart on the slot grid, so at 5 MHz their outputs
+       differ by 15 degrees.
+     - high
+     - The frame lane's first word boundary after it acquires sets the slot
+       grid, so the grid follows the ADC's words rather than the reset.
+     - bench run ``coherence`` (failed at resets 1 and 2 cycles apart before
+       the fix); receiver unit bench and four-state reset check follow the
+       grid setting
+
+Finding 12 turned up while the cases of a second review of the plan were
+worked through on the design, with the bench's coherence run at reset
+offsets one and two cycles apart. The five cases of that review did not
+hold, because the plan already handled them, and each now has a test that
+shows it: a data lane locking one bit slot away from the frame
+lane (receiver unit bench, three lane placements at 0.1 ns of skew), frames
+without numbers giving chips different carrier phases (bench run
+``coherence``, resets up to one frame apart, with the carrier a whole
+multiple of the frame clock), a decimation phase restarted by gating or soft
+reset (bench run ``decimation_phase``), output data timed against the wrong
+``out_clk`` edge (``make bus-edges``, which fails without the bus
+multicycles) and a CIC output that wraps instead of saturating (demodulator
+unit bench, full-scale input of both signs at every shift).

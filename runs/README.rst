@@ -62,3 +62,16 @@ on.
      - 0 / 4 density windows
      - 859,603
      - ``fc2ba4a``
+   * - r06 (full sign-off)
+     - final, GDS
+     - 0.493 / 0.933
+     - 0
+     - 0.386 / 0.128
+     - 0
+     - 0 / 0
+     - 857,429
+     - ``b2ddcb9``
+
+``signoff.csv`` holds the main figures of r06. It is written by
+``signoff run signoff/caramel_rx.toml --record``, and later full runs are
+compared with it.
