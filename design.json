@@ -72,7 +72,7 @@
       "+test=frame_clock",
       "+test=fullscale",
       "+test=coherence",
-      "+test=decimation_phase"
+      "+test=lane_tracking"
     ]
   },
   "spec": "doc/interface.rst",

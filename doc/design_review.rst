@@ -134,12 +134,17 @@ Finding 12 turned up while the cases of a second review of the plan were
 worked through on the design, with the bench's coherence run at reset
 offsets one and two cycles apart. The five cases of that review did not
 hold, because the plan already handled them, and each now has a test that
-shows it: a data lane locking one bit slot away from the frame
-lane (receiver unit bench, three lane placements at 0.1 ns of skew), frames
-without numbers giving chips different carrier phases (bench run
-``coherence``, resets up to one frame apart, with the carrier a whole
-multiple of the frame clock), a decimation phase restarted by gating or soft
-reset (bench run ``decimation_phase``), output data timed against the wrong
-``out_clk`` edge (``make bus-edges``, which fails without the bus
-multicycles) and a CIC output that wraps instead of saturating (demodulator
-unit bench, full-scale input of both signs at every shift).
+shows it:
+
+* a data lane locking one bit slot away from the frame lane: receiver unit
+  bench, three lane placements at 0.1 ns of skew;
+* frames without numbers giving chips different carrier phases: bench run
+  ``coherence``, resets up to one frame apart, with the carrier a whole
+  multiple of the frame clock;
+* a decimation phase restarted by gating or soft reset: the second part of
+  bench run ``coherence``, restarts 3, 9 and 15 cycles off the decimation
+  period;
+* output data timed against the wrong ``out_clk`` edge: ``make bus-edges``,
+  which fails without the bus multicycles;
+* a CIC output that wraps instead of saturating: demodulator unit bench,
+  full-scale input of both signs at every shift.

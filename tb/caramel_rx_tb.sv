@@ -145,6 +145,41 @@ module caramel_rx_tb;
   bit     model_soft = 0;
   model_event_t pending[$];
 
+  typedef struct {
+    int nco;
+    int shift;
+    int kp;
+    int ki;
+    bit enable[8];
+    int delay[8];
+    bit soft_reset;
+  } model_settings_t;
+
+  // model inputs of the epoch, for rebuilding the chosen model
+  longint          history_first = 0;
+  model_settings_t history_settings;
+  model_event_t    history_events[$];
+  longint          history_pad_edges[$];
+  longint          model_cycle = -1;           // last cycle the models have stepped
+
+  // NCO_MULT WRITES COMPARED EXACTLY
+  // The chosen model takes a new NCO_MULT at one slot 0 and each copy at
+  // another, together covering every cycle in which the write may be done.
+  bit     nco_exact = 0;
+  caramel_model_pkg::caramel_model nco_copy[4];
+  longint nco_copy_switch[4];
+  longint nco_chosen_switch = -1;
+  bit     nco_copy_fits[4];
+  int     nco_copies = 0;
+  bit     nco_chosen_fits = 0;
+  int     nco_old = 0;
+  int     nco_new = 0;
+  longint nco_exact_from = -1;
+  longint nco_exact_to = -1;
+  longint nco_written = -1;
+  int     nco_exact_frames = 0;
+  int     nco_exact_writes = 0;
+
   // model lock against the pin
   bit     lock_model = 0;
   int     lock_stable = 0;
@@ -282,6 +317,39 @@ module caramel_rx_tb;
     end
   endfunction
 
+  function automatic model_settings_t current_settings();
+    model_settings_t settings;
+    settings.nco = model_nco;
+    settings.shift = model_shift;
+    settings.kp = model_kp;
+    settings.ki = model_ki;
+    settings.enable = model_enable;
+    settings.delay = model_delay;
+    settings.soft_reset = model_soft;
+    return settings;
+  endfunction
+
+  function automatic void restore_settings(model_settings_t settings);
+    model_nco = settings.nco;
+    model_shift = settings.shift;
+    model_kp = settings.kp;
+    model_ki = settings.ki;
+    model_enable = settings.enable;
+    model_delay = settings.delay;
+    model_soft = settings.soft_reset;
+  endfunction
+
+  // one cycle of a model
+  function automatic void step_model(caramel_model_pkg::caramel_model model, int offset, int grid, longint t,
+                                     bit pad_edge);
+    longint u = t + grid;
+    if (model_soft) model.datapath_reset();
+    if (u % 3 == 0)
+      for (int channel = 0; channel < 8; channel++)
+        model.put_sample(channel, adc_sample(channel, u / 3 - offset));
+    model.step_cycle(pad_edge);
+  endfunction
+
   // Candidates differ only in the offset L between ADC sample and instant
   // and in the grid offset K that the frame lane's first word boundary sets.
   function automatic void start_models(longint first_cycle);
@@ -300,6 +368,13 @@ module caramel_rx_tb;
     candidate_count = CANDIDATES;
     chosen = -1;
     search_frames = 0;
+    history_first = first_cycle;
+    history_settings = current_settings();
+    history_events.delete();
+    history_pad_edges.delete();
+    nco_copies = 0;
+    nco_exact_from = -1;
+    nco_exact_to = -1;
   endfunction
 
   function automatic void stop_models();
@@ -320,7 +395,7 @@ module caramel_rx_tb;
     collected = 0;
   endfunction
 
-  function automatic void apply_event(model_event_t change);
+  function automatic void take_setting(model_event_t change);
     case (change.kind)
       EV_NCO: model_nco = change.value;
       EV_SHIFT: model_shift = change.value;
@@ -333,6 +408,11 @@ module caramel_rx_tb;
       EV_SOFT: model_soft = change.value[0];
       default: ;
     endcase
+  endfunction
+
+  function automatic void apply_event(model_event_t change);
+    take_setting(change);
+    history_events.push_back(change);
     if (change.kind == EV_SOFT && change.value[0]) begin
       start_models(change.cycle);
       new_epoch();
@@ -340,6 +420,102 @@ module caramel_rx_tb;
     end
     for (int i = 0; i < CANDIDATES; i++)
       if (candidate[i] != null) apply_settings(candidate[i]);
+    for (int copy = 0; copy < nco_copies; copy++) apply_settings(nco_copy[copy]);
+  endfunction
+
+  // The chosen model is built again from the start of its epoch, because a model cannot be copied.
+  function automatic caramel_model_pkg::caramel_model rebuild_chosen();
+    caramel_model_pkg::caramel_model model = new(cic_order);
+    model_settings_t saved = current_settings();
+    int next_event = 0;
+    int next_edge = 0;
+    bit pad_edge;
+
+    restore_settings(history_settings);
+    model.set_grid_offset(candidate_grid[chosen]);
+    apply_settings(model);
+    for (longint t = 0; t < history_first; t++) begin
+      model.datapath_reset();
+      model.step_cycle(1'b0);
+    end
+    for (longint t = history_first; t <= model_cycle; t++) begin
+      while (next_event < history_events.size() && history_events[next_event].cycle <= t) begin
+        take_setting(history_events[next_event]);
+        apply_settings(model);
+        next_event++;
+      end
+      pad_edge = next_edge < history_pad_edges.size() && history_pad_edges[next_edge] == t;
+      if (pad_edge) next_edge++;
+      step_model(model, candidate_offset[chosen], candidate_grid[chosen], t, pad_edge);
+    end
+    restore_settings(saved);
+    while (model.frames.size() > 0 && model.frames[0].tick_cycle <= last_tick) void'(model.frames.pop_front());
+    return model;
+  endfunction
+
+  // one copy for every other slot 0 at which the write may take effect
+  function automatic void start_nco_copies(longint edge32, int old_value, int new_value);
+    int     grid = candidate_grid[chosen];
+    longint chosen_switch = edge32 + 4;
+    longint first;
+
+    while ((chosen_switch + grid) % 3 != 0) chosen_switch++;
+    nco_chosen_switch = chosen_switch;
+    nco_copies = 0;
+    for (longint change = edge32 + 1; change <= edge32 + WRITE_LATE + 1; change++) begin
+      bit known = 0;
+      first = change;
+      while ((first + grid) % 3 != 0) first++;
+      if (first == chosen_switch) continue;
+      for (int copy = 0; copy < nco_copies; copy++) if (nco_copy_switch[copy] == first) known = 1;
+      if (known) continue;
+      nco_copy[nco_copies] = rebuild_chosen();
+      nco_copy_switch[nco_copies] = first;
+      nco_copy_fits[nco_copies] = 1;
+      nco_copies++;
+    end
+    nco_chosen_fits = 1;
+    nco_old = old_value;
+    nco_new = new_value;
+    nco_written = edge32;
+    nco_exact_from = edge32 - 2;
+    nco_exact_to = edge32 + WRITE_LATE + SETTLE_CYCLES;
+    nco_exact_writes++;
+  endfunction
+
+  // Every frame of the span must match one and the same switching cycle.
+  function automatic void check_nco_frame(caramel_model_pkg::model_frame_t expected, logic [263:0] bits, longint start);
+    caramel_model_pkg::caramel_model model;
+    caramel_model_pkg::model_frame_t other;
+    bit any_fits;
+    string text;
+
+    nco_exact_frames++;
+    if (!frame_equal(expected, bits)) nco_chosen_fits = 0;
+    any_fits = nco_chosen_fits;
+    text = $sformatf("switch in cycle %0d: %s", nco_chosen_switch, frame_difference(expected, bits));
+    for (int copy = 0; copy < nco_copies; copy++) begin
+      model = nco_copy[copy];
+      while (model.frames.size() > 0 && model.frames[0].tick_cycle < expected.tick_cycle) void'(model.frames.pop_front());
+      if (model.frames.size() == 0 || model.frames[0].tick_cycle != expected.tick_cycle) begin
+        nco_copy_fits[copy] = 0;
+        continue;
+      end
+      other = model.frames.pop_front();
+      if (!frame_equal(other, bits)) begin
+        if (nco_copy_fits[copy])
+          text = $sformatf("switch in cycle %0d: %s", nco_copy_switch[copy], frame_difference(other, bits));
+        nco_copy_fits[copy] = 0;
+      end
+      any_fits |= nco_copy_fits[copy];
+    end
+    if (!any_fits) begin
+      fail($sformatf("frame from cycle %0d after NCO_MULT %0d to %0d written in cycle %0d matches no slot 0 at which the new value may take effect (%s)",
+                     start, nco_old, nco_new, nco_written, text));
+      skip_window(nco_exact_from, nco_exact_to);
+      nco_copies = 0;
+      nco_exact_to = -1;
+    end
   endfunction
 
   function automatic void schedule(longint cycle, event_kind_t kind, int index, int value);
@@ -376,7 +552,6 @@ module caramel_rx_tb;
   // One core cycle of every live model, in step with the chip.
   function automatic void core_edge(longint index);
     longint t = index - cycle0_edge;
-    longint u;
     bit     pad_edge = 0;
     int     reference;
 
@@ -387,16 +562,17 @@ module caramel_rx_tb;
     if (in_chip_reset || t < 0 || candidate_count == 0) return;
 
     while (pending.size() > 0 && pending[0].cycle <= t) apply_event(pending.pop_front());
+    if (pad_edge) history_pad_edges.push_back(t);
 
     for (int i = 0; i < CANDIDATES; i++) begin
       if (candidate[i] == null || !candidate_alive[i]) continue;
-      if (model_soft) candidate[i].datapath_reset();
-      u = t + candidate_grid[i];
-      if (u % 3 == 0)
-        for (int channel = 0; channel < 8; channel++)
-          candidate[i].put_sample(channel, adc_sample(channel, u / 3 - candidate_offset[i]));
-      candidate[i].step_cycle(pad_edge);
+      step_model(candidate[i], candidate_offset[i], candidate_grid[i], t, pad_edge);
     end
+    for (int copy = 0; copy < nco_copies; copy++) begin
+      nco_copy[copy].set_nco_mult(t >= nco_copy_switch[copy] ? nco_new : nco_old);
+      step_model(nco_copy[copy], candidate_offset[chosen], candidate_grid[chosen], t, pad_edge);
+    end
+    model_cycle = t;
 
     reference = (chosen >= 0) ? chosen : 0;
     for (int i = 0; i < CANDIDATES && chosen < 0; i++)
@@ -719,6 +895,13 @@ module caramel_rx_tb;
     end
     expected = pop_frame(chosen);
     last_tick = expected.tick_cycle;
+    if (expected.tick_cycle > nco_exact_to) nco_copies = 0;
+    if (expected.tick_cycle >= nco_exact_from && expected.tick_cycle <= nco_exact_to) begin
+      check_nco_frame(expected, bits, start);
+      frames_checked++;
+      epoch_checked++;
+      return;
+    end
     if (skipped(expected.tick_cycle)) begin
       frames_skipped++;
       return;
@@ -888,9 +1071,10 @@ module caramel_rx_tb;
         shadow[address] = value & 'hFF;
       end
       REG_NCO_MULT: begin
+        if (nco_exact && chosen >= 0) start_nco_copies(edge32, shadow[address], value & 'h3F);
+        else skip_window(edge32 - 2, late + SETTLE_CYCLES);
         shadow[address] = value & 'h3F;
         schedule(settle, EV_NCO, 0, value & 'h3F);
-        skip_window(edge32 - 2, late + SETTLE_CYCLES);
       end
       REG_CIC_SHIFT: begin
         shadow[address] = value & 'h1F;
@@ -1246,6 +1430,8 @@ module caramel_rx_tb;
     int  frames_in_window = 0;
     int  periods = 40;
     int  value;
+    int  multipliers[3] = '{7, 2, 4};
+    longint target;
 
     standard_stimulus();
     start_frame_clock(FRAME_NOMINAL_NS);
@@ -1271,6 +1457,20 @@ module caramel_rx_tb;
     note($sformatf("rate window: %0d frames in %0d frame-clock periods", frames_in_window, periods));
     if (256.0 * frames_in_window * 1000.0 / window_ns < 1280.0)
       fail("payload rate below 1280 Mb/s");
+
+    // carrier changes, each write ending one cycle later in the slot schedule than the one before
+    nco_exact = 1;
+    target = cycle_now() + 250;
+    foreach (multipliers[i]) begin
+      spi_write_at(REG_NCO_MULT, multipliers[i], target);
+      target += 301;
+    end
+    wait_checked(12, 2000);
+    nco_exact = 0;
+    note($sformatf("NCO_MULT written %0d times while running, %0d frames around the writes compared exactly",
+                   nco_exact_writes, nco_exact_frames));
+    if (nco_exact_writes != $size(multipliers) || nco_exact_frames < 24)
+      fail("NCO_MULT writes were not compared exactly");
 
     spi_read(REG_STATUS, value);
     if (value != (STATUS_LOCK | STATUS_ALIGNED))
@@ -1891,6 +2091,99 @@ module caramel_rx_tb;
     note("decimation_phase: channel 0 output instants unchanged after channels off and on and after soft resets, 3, 9 and 15 cycles (mod 24) after the first enable");
   endtask
 
+  // LANE TRACKING
+  // Lane 1 carries one burst of transitions in every tracking window, whose
+  // jitter puts GAP2_EDGES of them in gap 2 and GAP3_EDGES in gap 3. Gap 3
+  // must win that near tie.
+  localparam int BURST_FROM = 20;            // cycles into a window, clear of its uncertain start
+  localparam int BURST_TO = 44;
+  localparam int GAP2_EDGES = 8;
+  localparam int GAP3_EDGES = 10;
+
+  function automatic real phase_ps();
+    return period_ns * 1000.0 / 16.0;
+  endfunction
+
+  // Bit 4i + s is sampled in the cycle after core edge i and counted one cycle later.
+  function automatic void fill_near_tie(int lane, longint window_first);
+    bit     level = 0;
+    longint first_bit = 4 * (cycle0_edge + window_first - 2);
+    longint window = 4 * track_window_cycles();
+    longint last_bit = 64'(adc_lanes_pkg::WORDS) * 12 - 1;
+    int     early;
+    int     late;
+    int     offset;
+
+    for (longint b = 0; b <= last_bit; b++) begin
+      longint place = b - first_bit;
+      bit     toggle = 0;
+      if (place >= 0 && place % window == 0) begin
+        early = 0;
+        late = 0;
+      end
+      if (place >= 0 && place % window >= 4 * BURST_FROM && place % window < 4 * BURST_TO) begin
+        offset = adc_lanes_pkg::edge_offset_ps(lane, b);
+        if (offset <= -10 && early < GAP2_EDGES) begin
+          toggle = 1;
+          early++;
+        end else if (offset >= 10 && late < GAP3_EDGES) begin
+          toggle = 1;
+          late++;
+        end
+      end
+      level ^= toggle;
+      adc_lanes_pkg::words[lane][b / 12][11 - b % 12] = level;
+    end
+  endfunction
+
+  task automatic run_lane_tracking();
+    int     delays[8] = '{3, 6, 9, 12, 15, 18, 21, 24};
+    int     offsets[8] = '{40, 0, -30, 20, -40, 0, 30, -20};
+    int     frame_ps = 1622;
+    int     step_ps = $rtoi(phase_ps() + 0.5);
+    int     hysteresis;
+    longint enable;
+    longint window_first;
+    longint first_step;
+
+    // Lane 1's edges sit on the sampling point of phase 3, the rest in gap 2.
+    standard_stimulus();
+    place_lanes(frame_ps, offsets);
+    adc_lanes_pkg::skew_ps[1] = $rtoi(3.5 * phase_ps());
+    start_frame_clock(FRAME_NOMINAL_NS);
+    bring_up();
+    for (int channel = 0; channel < 8; channel++) spi_write(REG_DELAY0 + channel, delays[channel]);
+
+    // The lanes' windows start with their clocks, four cycles after the enable ends its SPI frame.
+    enable = cycle_now() + 250;
+    window_first = enable + 4;
+    fill_near_tie(1, window_first);
+    spi_write_at(REG_CH_EN, 'hFF, enable);
+    lock_then_compare(largest(delays));
+    wait_checked(10, 4000);
+
+    // Lane 1 moves 1.1 phases later, past the sampling point of phase 0 but short of phase 1.
+    adc_lanes_pkg::skew_ps[1] += $rtoi(1.1 * phase_ps());
+    wait_checked(16, 2000);
+
+    // Lane 5 moves a phase later early in a window, and again once that window
+    // and the next have won but before a third has.
+    hysteresis = (shadow[REG_TRACK] >> 3) & 3;
+    first_step = window_first + 8;
+    while (first_step < cycle_now() + 10) first_step += track_window_cycles();
+    for (int direction = 1; direction >= -1; direction -= 2) begin
+      wait_until_cycle(first_step - 2);
+      adc_lanes_pkg::skew_ps[5] += direction * step_ps;
+      wait_until_cycle(first_step - 2 + hysteresis * track_window_cycles() + track_window_cycles() / 2 - 8);
+      adc_lanes_pkg::skew_ps[5] += direction * step_ps;
+      wait_checked(12, 2000);
+      first_step += ((cycle_now() - first_step) / track_window_cycles() + 1) * track_window_cycles();
+    end
+    check_register(REG_LANE_STATUS, 'h1FF, "lanes settled after the steps");
+    check_register(REG_STATUS, STATUS_LOCK | STATUS_ALIGNED, "alignment kept through the steps");
+    note("lane_tracking: lane 1 on a near tie of gaps 2 and 3 then 1.1 phases later, lane 5 two phases later and back a phase at a time");
+  endtask
+
   // WATCHDOG
   initial begin
     real limit_us = 2000.0;
@@ -1936,8 +2229,11 @@ module caramel_rx_tb;
       "drift": run_drift();
       "frame_clock": run_frame_clock();
       "fullscale": run_fullscale();
-      "coherence": run_coherence();
-      "decimation_phase": run_decimation_phase();
+      "coherence": begin
+        run_coherence();
+        run_decimation_phase();
+      end
+      "lane_tracking": run_lane_tracking();
       "scan": run_scan();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
