@@ -75,3 +75,6 @@ on.
 ``signoff.csv`` holds the main figures of r06. It is written by
 ``signoff run signoff/caramel_rx.toml --record``, and later full runs are
 compared with it.
+
+r07 changed the bench alone and ran the function checks on the netlists of
+r06, so it has no row of its own in the table above.
