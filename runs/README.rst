@@ -71,6 +71,15 @@ on.
      - 0 / 0
      - 857,429
      - ``b2ddcb9``
+   * - r08 (reverted)
+     - final
+     - -0.493 / 0.953
+     - -1.896
+     - 0.378 / 0.124
+     - 0
+     - 0 / not run
+     - 870,393
+     - change to ``flow/place.tcl`` on ``cad2753``, reverted
 
 ``signoff.csv`` holds the main figures of r06. It is written by
 ``signoff run signoff/caramel_rx.toml --record``, and later full runs are
