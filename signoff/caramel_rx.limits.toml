@@ -69,3 +69,7 @@ load_ff = 10000                # 10 pF board load
 [[goal]]
 figure = "bench_out_mbps"      # FIGURE out_mbps from the workload run
 min = 1280
+
+[[goal]]
+figure = "die_area_um2"        # fixed at RTL freeze: 3.04 mm square, the pad-limited outline
+max = 9241600
