@@ -7,6 +7,7 @@
     "rtl/clk_mux.sv",
     "rtl/clk_inv.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_fall.sv",
     "rtl/lvds_rx.sv",
     "rtl/sram_512x16.sv",
     "rtl/slot_counter.sv",

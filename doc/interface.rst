@@ -457,6 +457,15 @@ accepted while the core is in chip reset, no frame is sent on the output bus
 while the datapath is in soft reset, and ADC data are ignored while the
 datapath is in reset.
 
+The receiver's capture registers leave reset through a falling-edge release
+stage a lane, so after a chip or soft reset they take their first ADC sample
+on the falling edge in cycle 1, one cycle later than the rest of the
+datapath would allow. Each lane's first tracking window therefore counts
+zeros in cycles 0 and 1. A lane whose clock is gated when the reset ends
+takes its first sample in the second cycle after its clock starts. Where the
+first window's gap counts are near a tie, acquisition can end one tracking
+window later. Port timing is unchanged once the lanes have acquired.
+
 Test mode
 ---------
 

@@ -24,31 +24,51 @@ Units
    * - unit
      - modules
      - cells (estimate)
+     - cells (synthesis, r09)
      - job
    * - lane receiver
-     - ``lane_rx`` x9, ``word_align``
+     - ``lane_rx`` x9, ``word_align``, ``reset_fall`` x9
      - 7,000
+     - 8,575
      - capture 144 bits, phase tracking, bit slip, 12-bit words
    * - skew buffers
      - ``skew_buf`` x8, ``sram_512x16``
      - 2,000
+     - 3,128
      - write every sample, read at a delay of 0 to 480
    * - demodulator
      - ``nco``, ``mixer``, ``cic``
      - 11,000
+     - 11,639
      - shared NCO, complex mixing, CIC decimation by 8, time-shared
    * - resampler
      - ``dpll``, ``farrow``
      - 7,000
+     - 10,127
      - frame-locked phase, cubic Farrow interpolation
    * - framer and registers
      - ``out_framer``, ``spi_regs``
      - 4,000
+     - 2,856
      - bus packing, SPI register port
    * - chip top
      - ``caramel_rx``, ``slot_counter``, wrappers
      - pads
+     - 434
      - pads, clock muxes and gates, reset synchroniser
+   * - total
+     -
+     - 31,000
+     - 36,759
+     -
+
+Measured counts are logic cells of the synthesized netlist per unit, without
+pads and macros, from ``flow/unit_cells.py`` in run r09. The first estimate of
+31,000 cells lies 15% under the 35,521 logic cells that sign-off counted in
+run r06, at the lowest accepted CIC order (3). The plan figure is therefore
+36,800 cells from synthesis, or about 35,500 by sign-off's count. Every unit
+but the framer and registers is over its estimate, for the reasons given in
+run r01. The design was neither padded nor cut to meet the old figure.
 
 Clock gates, clock muxes, clock inverters and synchronisers are wrapper
 modules (``clk_gate``, ``clk_mux``, ``clk_inv``, ``sync_2ff``) around kit cells,
@@ -198,15 +218,35 @@ synchroniser on ``core_clk``. The soft reset is a registered copy of
 every asynchronous reset comes from ``rst_n`` directly, so that shifting
 through a synchroniser never resets the chip.
 
-The SPI shift logic runs on ``spi_sclk`` and is reset asynchronously while
-``spi_cs_n`` is high or the core is in chip reset. It has no synchroniser of
-its own, because SCLK stops between frames; CS_N falling is timed as a
-recovery check against the first SCLK edge. Writes cross into the core by a
-toggle, synchronised in two flops, and held address and data, all reset by
-the chip reset alone. A read request crosses the same way during the
-turnaround byte, and the core returns the value in a held register that the
-SPI side loads at the start of the data phase. ``frame_clk`` crosses through a
-two-flop synchroniser into the DPLL.
+The release is timed from the synchroniser's rising-edge flop, so a flop that
+captures on the falling edge would get only half a period for its recovery.
+On a reset net of several thousand sinks that half period is lost to the
+buffer tree (the placed database of run r06 missed it by 0.625 ns through 35
+buffers). We therefore follow one rule:
+
+* A falling-edge flop never takes its reset from the datapath reset net. Each
+  lane has its own release stage (``reset_fall``), a flop on the lane's
+  inverted clock branch with its input tied high, so that it switches on the
+  falling edge of ``core_clk``. It is cleared with the datapath reset and
+  drives the reset of that lane's 16 capture flops. The frame lane's stage
+  also resets the word aligner's nine flops that sample the channel enables
+  on the falling edge. These flops then have a whole period for their
+  recovery, from a source on their own clock branch.
+* The nine release stages have a reset net of their own, driven by a
+  separate test-mode mux (``u_rx_rst_mux``, a kept ``clk_mux``) from the
+  output of the synchroniser and soft-reset gate, ahead of any buffering.
+  Only these nine flops see the half period, from ``u_rst_sync/u_release``
+  and from ``soft_rst_q``.
+* In test mode each release stage is bypassed, so that shifting through it
+  resets nothing.
+
+Assertion stays asynchronous everywhere. A capture flop now takes its first
+sample one cycle later than before, on the second falling edge after the
+release instead of the first. The first cycle that each lane's tracking
+window counts after a reset is therefore a cycle of zeros, which is part of
+the acquisition time (interface note, section Reset). A lane whose clock is
+gated when the reset is released stays in reset until the second falling
+edge after its clock starts.
 
 Floorplan
 ---------
@@ -260,7 +300,7 @@ places the pads in this order.
      - VDD, VSS, IOVDD, IOVSS, VDD, VSS
 
 ``out_strobe`` and ``out_clk`` sit in the middle of the bus, so that the
-forwarded clock is no farther than 13 sites from any data pad.
+forwarded clock is no farther than 15 sites (1.2 mm) from any data pad.
 
 The core holds about 0.78 mm2 of standard cells with scan, 0.36 mm2 of SRAM
 (eight 236.8 x 191.34 um macros) and the 0.22 mm2 receiver macro. At the
@@ -340,3 +380,22 @@ set after the first synthesis so that the chip comes nearest 31,000 cells.
 The first full synthesis gave 45,824 cells at ``N = 4`` and 41,399 at
 ``N = 3``, with every unit over its estimate, so ``N = 3`` was chosen. The
 counts per unit are in the run record of that synthesis.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``5affcac``. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, named in its commit message
+and in the run record that follows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change after the freeze
+     - reason
+     - run
+   * - falling-edge release stages for the capture flops (``reset_fall``,
+       section Resets and crossings)
+     - placed timing report of run r06, reset recovery into the falling-edge
+       capture flops at -0.625 ns
+     - r09

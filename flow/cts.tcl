@@ -15,7 +15,7 @@ set block [ord::get_db_block]
 # capture flops 2.5 ns. Those buffers are taken out here, and repair_design
 # below builds each net again as a tree within the fanout limit.
 set reset_buffers {}
-foreach mux {u_chip_rst_mux/u_mux u_dp_rst_mux/u_mux u_shared_rst_mux/u_mux u_spi_rst_mux/u_mux} {
+foreach mux {u_chip_rst_mux/u_mux u_dp_rst_mux/u_mux u_rx_rst_mux/u_mux u_shared_rst_mux/u_mux u_spi_rst_mux/u_mux} {
   set nets [list [clock_output [find_inst $mux]]]
   while {[llength $nets] > 0} {
     set nets [lassign $nets net]

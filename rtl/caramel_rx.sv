@@ -336,6 +336,17 @@ module caramel_rx (
     .y   (dp_rst_n)
   );
 
+  // The receiver's falling-edge release stages get a reset net of their own,
+  // so that the half period from the synchroniser reaches only those stages.
+  logic rx_release_rst_n;
+
+  clk_mux u_rx_rst_mux (
+    .a   (dp_rst_func_n),
+    .b   (rst_n_in),
+    .sel (test_mode_in),
+    .y   (rx_release_rst_n)
+  );
+
   // The shared datapath sits in reset while every channel is off, so that it
   // restarts from zero state when its clocks start again.
   logic any_en_q;
@@ -405,22 +416,24 @@ module caramel_rx (
   logic [8:0]  settled;
 
   rx_front u_rx (
-    .ch_clk       (ch_clk),
-    .ch_clk_n     (ch_clk_n),
-    .fl_clk       (fl_clk),
-    .fl_clk_n     (fl_clk_n),
-    .rst_n        (dp_rst_n),
-    .slot         (slot),
-    .ch_en        (ch_en),
-    .rx_data      (rx_data),
-    .track_window (track_window),
-    .track_hyst   (track_hyst),
-    .words        (words),
-    .word_valid   (word_valid),
-    .aligned      (aligned),
-    .rephase      (rephase),
-    .rephase_late (rephase_late),
-    .settled      (settled)
+    .ch_clk        (ch_clk),
+    .ch_clk_n      (ch_clk_n),
+    .fl_clk        (fl_clk),
+    .fl_clk_n      (fl_clk_n),
+    .rst_n         (dp_rst_n),
+    .release_rst_n (rx_release_rst_n),
+    .test_mode     (test_mode_in),
+    .slot          (slot),
+    .ch_en         (ch_en),
+    .rx_data       (rx_data),
+    .track_window  (track_window),
+    .track_hyst    (track_hyst),
+    .words         (words),
+    .word_valid    (word_valid),
+    .aligned       (aligned),
+    .rephase       (rephase),
+    .rephase_late  (rephase_late),
+    .settled       (settled)
   );
 
   // SKEW BUFFERS

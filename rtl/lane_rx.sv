@@ -3,6 +3,7 @@ module lane_rx (
   input  logic        clk,
   input  logic        clk_n,
   input  logic        rst_n,
+  input  logic        capture_rst_n,  // released on the falling edge
   input  logic [15:0] rx_data,
   input  logic [2:0]  track_window,
   input  logic [1:0]  track_hyst,
@@ -18,8 +19,8 @@ module lane_rx (
   logic [15:0] samples;
   logic        last_sample;           // phase 3 of slot 3 in the cycle before
 
-  always_ff @(posedge clk_n or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_n or negedge capture_rst_n) begin
+    if (!capture_rst_n) begin
       capture <= '0;
     end else begin
       capture <= rx_data;

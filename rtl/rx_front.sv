@@ -5,6 +5,8 @@ module rx_front (
   input  logic         fl_clk,
   input  logic         fl_clk_n,
   input  logic         rst_n,
+  input  logic         release_rst_n,
+  input  logic         test_mode,
   input  logic [1:0]   slot,
   input  logic [7:0]   ch_en,
   input  logic [143:0] rx_data,
@@ -34,6 +36,19 @@ module rx_front (
   // A register value of zero still asks for one win; zero on a lane means acquisition.
   assign hysteresis = (track_hyst == 2'd0) ? 2'd1 : track_hyst;
 
+  // CAPTURE RESETS
+  // The falling-edge flops leave reset through a falling-edge stage of their
+  // own lane, so that their recovery has a whole period from a local source
+  // and only these nine stages see the half period from the synchroniser.
+  logic [8:0] capture_rst_n;
+
+  reset_fall u_capture_rst [8:0] (
+    .clk_n      (lane_clk_n),
+    .rst_n      (release_rst_n),
+    .test_mode  (test_mode),
+    .rst_fall_n (capture_rst_n)
+  );
+
   // LANES
 
   logic [71:0] position;
@@ -46,16 +61,17 @@ module rx_front (
   end
 
   lane_rx u_lane [8:0] (
-    .clk          (lane_clk),
-    .clk_n        (lane_clk_n),
-    .rst_n        (rst_n),
-    .rx_data      (rx_data),
-    .track_window (track_window),
-    .track_hyst   (lane_hyst),
-    .bits         (lane_bits),
-    .nbits        (lane_nbits),
-    .position     (position),
-    .settled      (lane_settled)
+    .clk           (lane_clk),
+    .clk_n         (lane_clk_n),
+    .rst_n         (rst_n),
+    .capture_rst_n (capture_rst_n),
+    .rx_data       (rx_data),
+    .track_window  (track_window),
+    .track_hyst    (lane_hyst),
+    .bits          (lane_bits),
+    .nbits         (lane_nbits),
+    .position      (position),
+    .settled       (lane_settled)
   );
 
   // ALIGNMENT
@@ -64,6 +80,7 @@ module rx_front (
     .clk           (fl_clk),
     .clk_n         (fl_clk_n),
     .rst_n         (rst_n),
+    .capture_rst_n (capture_rst_n[8]),
     .slot          (slot),
     .ch_en         (ch_en),
     .track_window  (track_window),

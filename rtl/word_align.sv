@@ -3,6 +3,7 @@ module word_align (
   input  logic        clk,
   input  logic        clk_n,
   input  logic        rst_n,
+  input  logic        capture_rst_n,  // released on the falling edge
   input  logic [1:0]  slot,
   input  logic [7:0]  ch_en,
   input  logic [2:0]  track_window,
@@ -37,8 +38,8 @@ module word_align (
   logic [7:0] enable_seen;
   logic       any_seen;
 
-  always_ff @(posedge clk_n or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk_n or negedge capture_rst_n) begin
+    if (!capture_rst_n) begin
       enable_seen <= '0;
       any_seen <= 1'b0;
     end else begin

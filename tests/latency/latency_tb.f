@@ -10,6 +10,7 @@ rtl/clk_gate.sv
 rtl/clk_mux.sv
 rtl/clk_inv.sv
 rtl/reset_sync.sv
+rtl/reset_fall.sv
 rtl/sram_512x16.sv
 rtl/slot_counter.sv
 rtl/spi_regs.sv

@@ -146,22 +146,24 @@ module rx_tb;
   logic [8:0]  settled;
 
   rx_front u_rx (
-    .ch_clk       (ch_clk),
-    .ch_clk_n     (ch_clk_n),
-    .fl_clk       (fl_clk),
-    .fl_clk_n     (fl_clk_n),
-    .rst_n        (rx_rst_n),
-    .slot         (slot),
-    .ch_en        (ch_en),
-    .rx_data      (rx_data),
-    .track_window (3'd2),
-    .track_hyst   (2'd2),
-    .words        (words),
-    .word_valid   (word_valid),
-    .aligned      (aligned),
-    .rephase      (rephase),
-    .rephase_late (rephase_late),
-    .settled      (settled)
+    .ch_clk        (ch_clk),
+    .ch_clk_n      (ch_clk_n),
+    .fl_clk        (fl_clk),
+    .fl_clk_n      (fl_clk_n),
+    .rst_n         (rx_rst_n),
+    .release_rst_n (rx_rst_n),
+    .test_mode     (1'b0),
+    .slot          (slot),
+    .ch_en         (ch_en),
+    .rx_data       (rx_data),
+    .track_window  (3'd2),
+    .track_hyst    (2'd2),
+    .words         (words),
+    .word_valid    (word_valid),
+    .aligned       (aligned),
+    .rephase       (rephase),
+    .rephase_late  (rephase_late),
+    .settled       (settled)
   );
 
   // RECEIVER CHECKS
