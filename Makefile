@@ -354,22 +354,19 @@ CLOCK_LIBS_slow := $(LIBS_SLOW)
 CLOCK_LIBS_typ  := $(LIBS_TYP)
 CLOCK_LIBS_fast := $(LIBS_FAST)
 CLOCK_SPEF_slow := $(FINAL)/slow.spef
-CLOCK_SPEF_typ  := $(CLOCK_DIR)/typ.spef
+CLOCK_SPEF_typ  := $(FINAL)/typ.spef
 CLOCK_SPEF_fast := $(FINAL)/fast.spef
 
 # $(call clock-tree,CORNER,DATABASE,SPEF,LOG)
 clock-tree = CORNER=$(1) LIBS_SLOW="$(CLOCK_LIBS_$(1))" CHECK_DB=$(2) CHECK_SPEF=$(3) BUILD=$(CLOCK_DIR) STAGE=$(basename $(notdir $(4))) \
   $(PNR_RUN) -log $(4) tests/clock_tree.tcl > /dev/null 2>&1
 
-# The flow extracts no typical corner. Its extraction is the kit's nominal
-# one with the capacitance unit scaled per corner, so the typical SPEF is the
-# slow one with the unit set back to 1 pF. The bad inputs are a copy of the
-# final database with one leaf buffer swapped for a delay cell, and the placed
-# database, which has no tree yet.
+# Each corner reads the final stage's own extraction. The bad inputs are a
+# copy of the final database with one leaf buffer swapped for a delay cell,
+# and the placed database, which has no tree yet.
 clock-check:
 	@mkdir -p $(CLOCK_DIR)
-	@test -f $(FINAL)/slow.spef || { echo "clock-check: FAIL, $(FINAL)/slow.spef is missing"; exit 1; }
-	sed 's/^\*C_UNIT .*/*C_UNIT 1 PF/' $(FINAL)/slow.spef > $(CLOCK_SPEF_typ)
+	@for corner in slow typ fast; do test -f $(FINAL)/$$corner.spef || { echo "clock-check: FAIL, $(FINAL)/$$corner.spef is missing"; exit 1; }; done
 	@failed=0; $(foreach corner,slow typ fast, \
 	  $(call clock-tree,$(corner),$(FINAL)/$(TOP).odb,$(CLOCK_SPEF_$(corner)),$(CLOCK_DIR)/$(corner).log) || failed=1; \
 	  grep "^clock-check" $(CLOCK_DIR)/$(corner).log || { tail -5 $(CLOCK_DIR)/$(corner).log; failed=1; };) \
@@ -478,6 +475,46 @@ bus-edges:
 	  test $$failed = 0; \
 	else echo "bus-edges: no final database, $(FINAL)/$(TOP).odb is not checked"; fi
 	@echo "bus-edges: PASS on the placed database and any final one, and the constraints without the bus multicycles fail"
+
+# EXTRA DRC RULES
+# The kit's extra rules take hours on this die, so they run apart from the
+# full sign-off, on the final GDS, with the time-outs raised. The run's
+# configuration is the project's own with only the deck switch and patience
+# changed.
+.PHONY: drc-extra
+DRC_EXTRA_DIR := build/drc_extra
+
+drc-extra: gds
+	mkdir -p $(DRC_EXTRA_DIR)
+	{ echo 'patience = 8'; sed -e 's/^extra_rules = false/extra_rules = true/' signoff/$(TOP).toml; } > $(DRC_EXTRA_DIR)/$(TOP).toml
+	grep -q '^extra_rules = true' $(DRC_EXTRA_DIR)/$(TOP).toml
+	signoff run $(DRC_EXTRA_DIR)/$(TOP).toml --only drc -j 6 --out build/signoff/drc_extra
+
+# STRICT ANTENNA READING
+# The kit's antenna deck lets a driver's diode protect a gate even where only
+# a higher metal joins them. The strict copy counts a diode only from the
+# layer that connects it, and reports every gate from a ratio of 50 up, so
+# that the worst ratios show. The copies are made at run time.
+.PHONY: antenna-strict
+ANTENNA_DIR  := $(OWN_BUILD)/antenna
+ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_NETS  = python3 tests/antenna_nets.py --def $(FINAL)/$(TOP).def --top $(TOP) --macro u_lvds_rx \
+  --sram RM_IHPSG13_1P_512x16_c2_bm_bist --lef $(LEFS)
+
+antenna-strict: gds
+	@mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK)'|" $(ANTENNA_DECK)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	test $$(grep -c '"d" => diode' $(ANTENNA_DIR)/strict.drc) = 1
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["drc_rules"]["Ant_b"] = 50.0; json.dump(d, open(sys.argv[2], "w"))' \
+	  $(ANTENNA_DECK)/sg13g2_tech_default.json $(ANTENNA_DIR)/report50.json
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(FINAL)/$(TOP).gds -rd topcell=$(TOP) -rd threads=2 \
+	  -rd report=$(ANTENNA_DIR)/strict.lyrdb -rd drc_json_default=$(CURDIR)/$(ANTENNA_DIR)/report50.json > $(ANTENNA_DIR)/strict.log 2>&1 \
+	  || { tail $(ANTENNA_DIR)/strict.log; exit 1; }
+	$(ANTENNA_NETS) --lyrdb $(ANTENNA_DIR)/strict.lyrdb --write-bad $(ANTENNA_DIR)/planted.lyrdb
+	! $(ANTENNA_NETS) --lyrdb $(ANTENNA_DIR)/planted.lyrdb > $(ANTENNA_DIR)/planted.log
+	grep -q "^antenna-nets: FAIL, 1 markers over the limit on receiver configuration nets" $(ANTENNA_DIR)/planted.log
+	$(ANTENNA_NETS) --lyrdb $(ANTENNA_DIR)/strict.lyrdb > $(ANTENNA_DIR)/nets.rpt; status=$$?; cat $(ANTENNA_DIR)/nets.rpt; exit $$status
 
 # WHOLE CHAIN
 # From a clean checkout, every step runs even after one has failed, and the

@@ -109,18 +109,21 @@ proc check_constraints {} {
 # Extracted wires reach the timer only through a SPEF file. Each corner reads
 # its own copy, with the capacitance of the kit's nominal rules scaled as
 # sign-off scales it for that corner.
-proc read_extracted_parasitics {corners} {
+proc read_extracted_parasitics {corners {written {}}} {
   extract_parasitics -ext_model_file $::env(RCX_RULES) -allow_connection_faults
   set folder $::build/$::env(STAGE)
   write_spef $folder/nominal.spef
   set file [open $folder/nominal.spef]
   set text [read $file]
   close $file
-  foreach corner $corners {
+  foreach corner [concat $corners $written] {
     set scale [dict get $::capacitance_scale $corner]
     set file [open $folder/$corner.spef w]
     puts -nonewline $file [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
     close $file
+    if {$corner ni $corners} {
+      continue
+    }
     if {[llength $corners] > 1} {
       read_spef -corner $corner $folder/$corner.spef
     } else {

@@ -39,8 +39,8 @@ set violations [route_violations $build/$stage/route_drc.rpt check]
 flow_note "$violations router violations on the final database"
 flow_note "[check_antennas -report_file $build/$stage/antenna.rpt] nets break the antenna rules"
 # Port nets meet their pads' pins by overlap alone, which the extractor
-# counts as open.
-read_extracted_parasitics {slow fast}
+# counts as open. The typical corner is written for the clock check only.
+read_extracted_parasitics {slow fast} {typ}
 report_clock_tree "final"
 report_stage_timing
 report_hold_buffers

@@ -67,7 +67,7 @@ set antenna_margin   30             ;# percent below the allowed ratios
 set route_threads    8
 
 # PARASITICS
-set capacitance_scale {slow 1.12 fast 0.88}   ;# on the kit's nominal extraction rules
+set capacitance_scale {slow 1.12 typ 1.00 fast 0.88}   ;# on the kit's nominal extraction rules
 
 # FINISH
 set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
