@@ -543,3 +543,33 @@ signoff:
 	count=$$(echo $$failed | wc -w); \
 	echo "signoff: $$passed passed, $$count failed$${failed:+ (}$$(echo $$failed)$${failed:+)}"; \
 	test $$count -eq 0
+
+# PINOUT
+# The pinout is generated again from the final layout and must equal the
+# committed one. The bad inputs are the layout with two analog pads swapped, a
+# plan that counts one pad more, and a chip abstract without spi_miso. Give
+# PINOUT_OPTIONS=--require-lef to fail while the chip abstract is missing.
+.PHONY: pinout
+
+PINOUT_DIR := build/pinout
+PINOUT_DEF := $(FINAL)/$(TOP).def
+PINOUT     := python3 scripts/gen_pinout.py --lef $(filter %/sg13g2_io.lef,$(LEFS))
+
+pinout:
+	@mkdir -p $(PINOUT_DIR)
+	@test -f $(PINOUT_DEF) || { echo "pinout: FAIL, no final layout $(PINOUT_DEF)"; exit 1; }
+	$(PINOUT) --def $(PINOUT_DEF) --chip-lef build/handoff/$(TOP).lef $(PINOUT_OPTIONS) --out $(PINOUT_DIR)/pinout.rst
+	diff -u doc/pinout.rst $(PINOUT_DIR)/pinout.rst || { echo "pinout: FAIL, doc/pinout.rst differs from a fresh one"; exit 1; }
+	sed -e '/^ *- u_pad_adc_fco_n sg13g2_/{s/fco_n/dco_n/;b;}' -e '/^ *- u_pad_adc_dco_n sg13g2_/s/dco_n/fco_n/' \
+	  $(PINOUT_DEF) > $(PINOUT_DIR)/swapped.def
+	! $(PINOUT) --def $(PINOUT_DIR)/swapped.def --out $(PINOUT_DIR)/swapped.rst > $(PINOUT_DIR)/swapped.log
+	rm $(PINOUT_DIR)/swapped.def
+	grep "south side, pad 12 from the west: adc_dco_n where the plan has adc_fco_n" $(PINOUT_DIR)/swapped.log
+	grep "pair adc_fco_p and adc_fco_n on leads 27 and 32" $(PINOUT_DIR)/swapped.log
+	sed 's/That is 82 pads/That is 83 pads/' doc/plan.rst > $(PINOUT_DIR)/plan_83.rst
+	! $(PINOUT) --def $(PINOUT_DEF) --plan $(PINOUT_DIR)/plan_83.rst --out $(PINOUT_DIR)/plan_83.out > $(PINOUT_DIR)/plan_83.log
+	grep "82 pads, plan says 83" $(PINOUT_DIR)/plan_83.log
+	! $(PINOUT) --def $(PINOUT_DEF) --chip-lef tests/cases/pinout_no_spi_miso.lef --out $(PINOUT_DIR)/no_pin.rst \
+	  > $(PINOUT_DIR)/no_pin.log
+	grep "lead port spi_miso is not a pin" $(PINOUT_DIR)/no_pin.log
+	@echo "pinout: PASS, doc/pinout.rst is current and the three bad inputs fail"
