@@ -516,7 +516,7 @@ antenna-strict: gds
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["drc_rules"]["Ant_b"] = 50.0; json.dump(d, open(sys.argv[2], "w"))' \
 	  $(ANTENNA_DECK)/sg13g2_tech_default.json $(ANTENNA_DIR)/report50.json
 	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(FINAL)/$(TOP).gds -rd topcell=$(TOP) -rd threads=2 \
-	  -rd report=$(ANTENNA_DIR)/strict.lyrdb -rd drc_json_default=$(CURDIR)/$(ANTENNA_DIR)/report50.json > $(ANTENNA_DIR)/strict.log 2>&1 \
+	  -rd report=$(CURDIR)/$(ANTENNA_DIR)/strict.lyrdb -rd drc_json_default=$(CURDIR)/$(ANTENNA_DIR)/report50.json > $(ANTENNA_DIR)/strict.log 2>&1 \
 	  || { tail $(ANTENNA_DIR)/strict.log; exit 1; }
 	$(ANTENNA_NETS) --lyrdb $(ANTENNA_DIR)/strict.lyrdb --write-bad $(ANTENNA_DIR)/planted.lyrdb
 	! $(ANTENNA_NETS) --lyrdb $(ANTENNA_DIR)/planted.lyrdb > $(ANTENNA_DIR)/planted.log
@@ -529,10 +529,14 @@ antenna-strict: gds
 .PHONY: signoff signoff-run signoff-scan
 
 SIGNOFF_OUT   := build/signoff/$(TOP)
-SIGNOFF_STEPS := gds signoff-run clock-check hold-check power-ratio swapped-views bus-edges signoff-scan xcheck latency
+SIGNOFF_STEPS := gds handoff-receiver signoff-run clock-check hold-check power-ratio swapped-views bus-edges signoff-scan xcheck latency
+
+# SIGNOFF_FLAGS selects a release run or a recorded one, for example
+# make signoff SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
 
 signoff-run:
-	signoff run signoff/$(TOP).toml -j 8 --out $(SIGNOFF_OUT)
+	signoff run signoff/$(TOP).toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 signoff-scan:
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL)/$(TOP).v
@@ -580,3 +584,79 @@ pinout:
 	  > $(PINOUT_DIR)/no_pin.log
 	grep "lead port spi_miso is not a pin" $(PINOUT_DIR)/no_pin.log
 	@echo "pinout: PASS, doc/pinout.rst is current and the three bad inputs fail"
+
+# HAND-OFF
+# Views of the chip for integration and packaging, built anew in one folder
+# from the final database, its GDS and sign-off's own runs. Each corner is
+# timed in a session of its own, and no session writes the database. The SPEF
+# files and the power figures come from sign-off and the power-ratio runs, so
+# both must have read the present final DEF. The receiver's views must equal
+# what their generator writes, and each mode's SDC is written at the typical
+# corner.
+.PHONY: handoff handoff-receiver handoff-check
+handoff: PNR_THREADS = 4
+
+HANDOFF         := build/handoff
+HANDOFF_WORK    := $(HANDOFF)/work
+HANDOFF_SPEF    := $(SIGNOFF_OUT)/parasitics
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_PADS    := $(shell sed -n 's/^That is \([0-9]*\) pads.*/\1/p' doc/plan.rst)
+HANDOFF_LIBS_slow_1p08V_125C := $(LIBS_SLOW)
+HANDOFF_LIBS_typ_1p20V_25C   := $(LIBS_TYP)
+HANDOFF_LIBS_fast_1p32V_m40C := $(LIBS_FAST)
+HANDOFF_SDC_func  := $(FUNC_SDC)
+HANDOFF_SDC_shift := $(SHIFT_SDC)
+RX_HANDOFF      := $(HANDOFF)/lvds_rx
+RX_VIEWS        := lvds_rx.lef lvds_rx_slow.lib lvds_rx_typ.lib lvds_rx_fast.lib
+RX_MODELS       := rtl/lvds_rx.sv tb/lvds_rx_model.sv tb/adc_lanes_pkg.sv
+
+HANDOFF_FILES = $(addprefix $(HANDOFF)/$(TOP),.gds .lef .v .pg.v _func.sdc _shift.sdc) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib $(HANDOFF)/$(TOP)_$(corner).spef) \
+  $(addprefix $(RX_HANDOFF)/,$(RX_VIEWS) $(notdir $(RX_MODELS))) \
+  $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(foreach report,setup hold recovery removal clock ports, \
+    $(HANDOFF)/timing/$(mode)/$(report)_$(corner).rpt))) \
+  $(addprefix $(HANDOFF)/,timing_summary.txt power.rpt sources.txt)
+
+# $(call handoff-session,SCRIPT,LOG,SETTINGS)
+handoff-session = $(3) BUILD=$(HANDOFF) HANDOFF_DB=$(FINAL)/$(TOP).odb $(PNR_RUN) -log $(2) $(1) > /dev/null 2>&1 \
+  || { grep -h "^FLOW FAIL" $(2) || tail -20 $(2); exit 1; }; grep -h "^STAGE" $(2)
+
+handoff-receiver:
+	@mkdir -p $(RX_HANDOFF)
+	python3 views/gen_lvds_rx_views.py --out $(RX_HANDOFF)
+	@for view in $(RX_VIEWS); do cmp -s views/$$view $(RX_HANDOFF)/$$view \
+	  || { echo "handoff: FAIL, views/$$view differs from what its generator writes now"; exit 1; }; done
+	cp $(RX_MODELS) $(RX_HANDOFF)/
+
+handoff-check:
+	@missing=""; for file in $(HANDOFF_FILES); do test -s $$file || missing="$$missing $$file"; done; \
+	test -z "$$missing" || { echo "handoff-check: FAIL, missing or empty:$$missing"; exit 1; }
+	@echo "handoff-check: PASS, $(words $(HANDOFF_FILES)) files in $(HANDOFF), none empty"
+
+handoff:
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_WORK)
+	python3 flow/handoff_inputs.py --def $(FINAL)/$(TOP).def --gds $(FINAL)/$(TOP).gds --signoff $(SIGNOFF_OUT)/report.json \
+	  --spef $(HANDOFF_CORNERS:%=$(HANDOFF_SPEF)/%.spef) --power $(POWER_DIR)/workload $(POWER_DIR)/idle --out $(HANDOFF)/sources.txt
+	cp $(FINAL)/$(TOP).gds $(HANDOFF)/$(TOP).gds
+	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_SPEF)/$(corner).spef $(HANDOFF)/$(TOP)_$(corner).spef;)
+	$(MAKE) --no-print-directory handoff-receiver
+	@$(call handoff-session,flow/handoff_views.tcl,$(HANDOFF_WORK)/views.log,STAGE=work HANDOFF=$(HANDOFF))
+	@test -n "$(HANDOFF_PADS)" || { echo "handoff: FAIL, doc/plan.rst states no pad count"; exit 1; }
+	python3 flow/handoff_abstract.py $(HANDOFF_WORK)/$(TOP).raw.lef $(HANDOFF_WORK)/pins.tsv --top $(TOP) \
+	  --size $(DIE_SIZE) --pads $(HANDOFF_PADS) --out $(HANDOFF)/$(TOP).lef
+	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(HANDOFF_WORK)/func_model.sdc
+	@if grep -q set_driving_cell $(HANDOFF_WORK)/func_model.sdc; then \
+	  echo "handoff: FAIL, set_driving_cell is left in $(HANDOFF_WORK)/func_model.sdc"; exit 1; fi
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call handoff-session,flow/handoff_model.tcl,$(HANDOFF_WORK)/model_$(corner).log, \
+	  STAGE=work CORNER=$(corner) LIBS_SLOW="$(HANDOFF_LIBS_$(corner))" SDC=$(HANDOFF_WORK)/func_model.sdc \
+	  SPEF=$(HANDOFF)/$(TOP)_$(corner).spef MODEL=$(HANDOFF)/$(TOP)_$(corner).lib);)
+	@$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS), \
+	  $(call handoff-session,flow/handoff_timing.tcl,$(HANDOFF_WORK)/timing_$(mode)_$(corner).log, \
+	  STAGE=timing/$(mode) MODE=$(mode) CORNER=$(corner) LIBS_SLOW="$(HANDOFF_LIBS_$(corner))" SDC=$(HANDOFF_SDC_$(mode)) \
+	  SPEF=$(HANDOFF)/$(TOP)_$(corner).spef SIGNOFF_REPORT=$(SIGNOFF_OUT)/report.json \
+	  $(if $(filter typ%,$(corner)),SDC_OUT=$(HANDOFF)/$(TOP)_$(mode).sdc));))
+	cat $(foreach mode,func shift,$(HANDOFF_CORNERS:%=$(HANDOFF)/timing/$(mode)/summary_%.txt)) > $(HANDOFF)/timing_summary.txt
+	python3 flow/handoff_power.py --load $(POWER_DIR)/workload --idle $(POWER_DIR)/idle --sram $(SRAM) --macro lvds_rx \
+	  --top $(TOP) --out $(HANDOFF)/power.rpt
+	@$(MAKE) --no-print-directory handoff-check
+	@$(MAKE) --no-print-directory pinout PINOUT_OPTIONS=--require-lef

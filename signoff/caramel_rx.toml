@@ -48,6 +48,16 @@ model = ["tb/adc_lanes_pkg.sv", "tb/lvds_rx_model.sv"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
+# The receiver's views are committed, and make handoff writes them again with
+# their generator.
+[[rebuilt]]
+committed = "views/lvds_rx.lef"
+built = "build/handoff/lvds_rx/lvds_rx.lef"
+
+[[rebuilt]]
+committed = "views/lvds_rx_*.lib"
+built = "build/handoff/lvds_rx/lvds_rx_*.lib"
+
 # PORTS AND PINS
 [[timing.analog_port]]
 name = ["adc_d_p", "adc_d_n", "adc_fco_p", "adc_fco_n", "adc_dco_p", "adc_dco_n", "rx_avdd", "rx_avss"]
