@@ -168,6 +168,18 @@ foreach first $macros {
   }
 }
 
+# SRAM EDGES
+# The kit wants 0.22 um between a Metal1 wire and the SRAM's wide Metal1
+# along its edge (M1.e), which the router's spacing rules do not hold. A
+# Metal1 blockage 0.3 um wider than each SRAM keeps the wires 0.48 um away.
+set metal1 [[$db getTech] findLayer Metal1]
+set margin [ord::microns_to_dbu $sram_metal1_margin]
+foreach inst $srams {
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $metal1 [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}
+
 # HALOS AND ROWS
 # Rows under and beside the macros are cut, and the receiver's halo is also a
 # hard blockage, so that no cell comes within 30 um of it.
