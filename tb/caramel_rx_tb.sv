@@ -1207,6 +1207,10 @@ module caramel_rx_tb;
     rst_n = 1'b0;
     in_chip_reset = 1;
     wait_cycles(6);
+    // A random power-on state can raise out_clk at time 0, before the reset
+    // reaches the divider, so rises are counted from here, in chip reset.
+    if (out_clk !== 1'b0) fail("out_clk high in chip reset");
+    out_clk_rises = 0;
     release_chip_reset(edge_count + 3);
     stop_models();
     wait_until_cycle(2);
