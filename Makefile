@@ -135,24 +135,17 @@ $(FINAL)/layout.png: $(FINAL)/$(TOP).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/$(TOP).def PICTURE_PNG=$@ PICTURE_SMALL=doc/layout.png \
 	  openroad -no_splash -exit flow/picture.tcl > $(FINAL)/picture.log 2>&1 || { tail -20 $(FINAL)/picture.log; exit 1; }
 
-# The seal ring comes from the kit's own script, run at build time. The bond
-# pads are drawn in the GDS alone, flat in the top cell, in the band between
-# the pads and the seal ring, and the fill is added after both.
-BOND_GDS  := $(PLATFORM)/gds/bondpad_70x70.gds
-BOND_CELL := bondpad_70x70
-
-$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).odb flow/gds_merge.py flow/gds_bondpads.py flow/gds_fill.py $(CELL_GDS) $(BOND_GDS)
+# The seal ring comes from the kit's own script, run at build time, and the
+# fill is added after it.
+$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).odb flow/gds_merge.py flow/gds_fill.py $(CELL_GDS)
 	python3 flow/gds_merge.py --lef $(LEFS) --gds $(CELL_GDS) --map $(PLATFORM)/sg13g2.map \
 	  $(FINAL)/$(TOP).def $(TOP) $(FINAL)/merged.gds > $(FINAL)/gds.log 2>&1 || { tail $(FINAL)/gds.log; exit 1; }
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
 	  -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd input=$(FINAL)/merged.gds -rd output=$(FINAL)/sealed.gds \
 	  >> $(FINAL)/gds.log 2>&1 || { tail $(FINAL)/gds.log; exit 1; }
-	python3 flow/gds_bondpads.py $(FINAL)/sealed.gds $(FINAL)/$(TOP).def $(TOP) $(FINAL)/bonded.gds --bond-gds $(BOND_GDS) \
-	  --bond-cell $(BOND_CELL) --pad-lef $(filter %/sg13g2_io.lef,$(LEFS)) --die $(DIE_SIZE) >> $(FINAL)/gds.log 2>&1 \
-	  || { tail $(FINAL)/gds.log; exit 1; }
-	python3 flow/gds_fill.py $(FINAL)/bonded.gds $(TOP) $@.new >> $(FINAL)/gds.log 2>&1 || { tail $(FINAL)/gds.log; exit 1; }
+	python3 flow/gds_fill.py $(FINAL)/sealed.gds $(TOP) $@.new >> $(FINAL)/gds.log 2>&1 || { tail $(FINAL)/gds.log; exit 1; }
 	mv $@.new $@
-	@grep -h "cells under\|bond pads drawn\|fill shapes" $(FINAL)/gds.log
+	@grep -h "cells under\|fill shapes" $(FINAL)/gds.log
 
 gds: $(FINAL)/$(TOP).gds $(FINAL)/layout.png
 

@@ -36,22 +36,17 @@ write_verilog -remove_cells [concat $physical $supply_pads] $handoff/$top.v
 write_verilog -include_pwr_gnd -remove_cells $physical $handoff/$top.pg.v
 flow_note "netlists without [lsort $physical], the one without supply pins also without [lsort $supply_pads]"
 
-# PINS AT THE BOND PADS
+# PINS AT THE BOND EDGE
 # The database keeps the signal pins on Metal5, and the VDD and VSS pins where
-# the core grid is fed, for the router and sign-off. The bond pads are drawn
-# in the GDS alone, 70 um square, centred on each pad's outer edge and
-# reaching outward. The abstract gives each port a pin on every bond pad of
-# its own, on TopMetal2 over the passivation opening. The pad's own TopMetal2
-# strip along its outer edge names the port's net. This session never writes
-# the database back.
+# the core grid is fed, for the router and sign-off. The abstract gives each
+# port a pin on every pad of its own instead, on the TopMetal2 strip along the
+# pad's outer edge, where a bond pad meets it. The GDS has no bond pads. This
+# session never writes the database back.
 set bond_layer TopMetal2
-set bond_side [ord::microns_to_dbu 70.0]
-set die [ord::microns_to_dbu $die_size]
 set pads 0
 set bonds {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![string match sg13g2_IOPad* [$master getName]]} {
+  if {![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
     continue
   }
   incr pads
@@ -76,22 +71,7 @@ foreach inst [$block getInsts] {
   if {[llength $found] != 1} {
     flow_fail "pad [$inst getName] has [llength $found] $bond_layer shapes on a port's net at its outer edge, not one"
   }
-  lassign [lindex $found 0] bterm strip
-  set pad [$inst getBBox]
-  set x [expr {([$strip xMin] + [$strip xMax]) / 2}]
-  set y [expr {([$strip yMin] + [$strip yMax]) / 2}]
-  set gaps [dict create south [$pad yMin] north [expr {$die - [$pad yMax]}] west [$pad xMin] east [expr {$die - [$pad xMax]}]]
-  set edge [lindex [lsort -stride 2 -index 1 -integer $gaps] 0]
-  set half [expr {$bond_side / 2}]
-  switch $edge {
-    south {set box [list [expr {$x - $half}] [expr {[$pad yMin] - $bond_side}] [expr {$x + $half}] [$pad yMin]]}
-    north {set box [list [expr {$x - $half}] [$pad yMax] [expr {$x + $half}] [expr {[$pad yMax] + $bond_side}]]}
-    west {set box [list [expr {[$pad xMin] - $bond_side}] [expr {$y - $half}] [$pad xMin] [expr {$y + $half}]]}
-    east {set box [list [$pad xMax] [expr {$y - $half}] [expr {[$pad xMax] + $bond_side}] [expr {$y + $half}]]}
-  }
-  set rect [odb::Rect]
-  $rect init {*}$box
-  lappend bonds [list $bterm $rect]
+  lappend bonds {*}$found
 }
 
 foreach bterm [$block getBTerms] {
