@@ -156,7 +156,10 @@ def uncrowded(boxes, minimum):
 # the free area less every part under 1 um wide, cut into pieces of at most
 # 5 um by a 0.6 um grid of gaps. A piece that comes within 0.6 um of another
 # across a removed part is dropped, and so is one with a slanted edge or a
-# corner off the 5 nm grid, which the seal ring's chamfers leave.
+# corner off the 5 nm grid, which the seal ring's chamfers leave. The opening
+# leaves small steps on some pieces, across which the kit's fill width rule
+# (M2Fil.a1, M3Fil.a1, measured corner to corner) finds under 1 um, so a piece
+# that fails that width check is dropped too.
 SHAPED_LAYERS = ("Metal2", "Metal3")
 PIECE = 5.0
 PIECE_GAP = 0.6
@@ -184,6 +187,8 @@ def shaped_pieces(free, band):
     pieces = pieces.sized(-half).sized(half) & pieces
     crowded = pieces.space_check(gap).polygons()
     pieces = pieces - pieces.interacting(crowded)
+    narrow = pieces.width_check(microns(PIECE_WIDTH)).polygons()
+    pieces = pieces - pieces.interacting(narrow)
     kept = []
     for polygon in pieces.each():
         points = [(point.x, point.y) for point in polygon.each_point_hull()]
