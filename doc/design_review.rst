@@ -5,11 +5,12 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding came with a failing case, and the
 plan was changed where the table says so. The last column names the bench
 run, script or sign-off check that covers the finding. Every one of them
-passes at commit ``b2ddcb9``: the bench runs and sign-off checks in the full
-sign-off run r06, the unit benches, the floorplan and scan check and
+passes at commit ``1ca1ec2``: the bench runs and sign-off checks in the
+recorded closing run r14, the unit benches, the floorplan and scan check and
 ``make bus-edges`` in ``make ci``, and the project's own scripts
 (``make clock-check``, ``swapped-views``, ``bus-edges`` and ``scan-sim`` on
-the routed netlist) on the layout of r06.
+the routed netlist) on the layout of r14. Findings 14 and 15 rest on their
+own runs, r11 and r12.
 
 .. list-table::
    :header-rows: 1
@@ -129,6 +130,34 @@ the routed netlist) on the layout of r06.
      - bench run ``coherence`` (failed at resets 1 and 2 cycles apart before
        the fix); receiver unit bench and four-state reset check follow the
        grid setting
+   * - 13
+     - The reset's release from the rising-edge synchroniser reached the
+       144 falling-edge capture flops with half a period, through a tree of
+       thousands of sinks, and placement missed it by 0.625 ns.
+     - medium
+     - A falling-edge release stage in each lane, with a reset net of its
+       own, resets the capture flops, which then have a whole period
+       (Caramel-RX plan, section Resets and crossings).
+     - placed and final timing of run r09 (recovery and removal into the
+       release stages and the capture flops); four-state reset check;
+       scan shift on the routed netlist; sign-off ``slack`` and
+       ``crossings``
+   * - 14
+     - The kit's extra DRC rules had never completed on the 3 mm die, so
+       rules outside the main deck were unchecked.
+     - medium
+     - ``make drc-extra`` runs them through sign-off's ``drc`` check with
+       patience raised, on the final GDS.
+     - run r11
+   * - 15
+     - The kit's antenna deck counts a driver's diode that only a higher
+       metal joins, so a long net into the receiver's ``CFG`` inputs or an
+       SRAM input could break the rule unseen.
+     - medium
+     - ``make antenna-strict`` reads the final GDS with the stricter
+       reading and sorts the worst ratios by the nets into the SRAMs and
+       the receiver's configuration pins.
+     - run r12
 
 Finding 12 turned up while the cases of a second review of the plan were
 worked through on the design, with the bench's coherence run at reset
@@ -148,3 +177,22 @@ shows it:
   which fails without the bus multicycles;
 * a CIC output that wraps instead of saturating: demodulator unit bench,
   full-scale input of both signs at every shift.
+
+Before finding 13's fix went into the RTL, a reviewer with only the
+requirements and the changed plan tried to break it. Nothing it found
+blocked the scheme as built, and the plan and interface note were changed
+where it asked:
+
+* the word aligner's falling-edge enable flops had no named reset source;
+  they take the frame lane's release stage, now stated in the plan;
+* the nine release stages need a reset net of their own that synthesis
+  cannot merge with the datapath's; it comes from a kept mux ahead of any
+  buffering, and run r09 shows +1.99 ns of recovery on it at the slow
+  corner;
+* the first sample after a reset comes one cycle later, not half a cycle,
+  and the first tracking window counts one more cycle of zeros, which can
+  delay acquisition by a window where the first window's gap counts are
+  near a tie; the interface note states it, and no bench case builds that
+  tie (listed as open);
+* the release flops' own stuck-at faults are hidden from scan by the
+  test-mode bypass (listed as open).

@@ -238,3 +238,98 @@ flop of ``u_rx`` at both corners. With at most 2.7 ns of insertion from
 insertion at the fast corner (4.165 - 1.8 - 0.25, less the setup time). It must also show that the launch
 and capture both run through the ``CLK_OUT`` arc, so that its value cancels
 out of both checks.
+
+Hand-off
+--------
+
+The chip goes to integration and packaging as the views that ``make handoff``
+builds in ``build/handoff`` from the final database, its GDS and the sign-off
+run of the same layout. The target fails when the sign-off run or the power
+runs read another DEF than the present one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - written from
+     - corner and mode
+   * - ``caramel_rx.gds``
+     - the sign-off GDS, with seal ring and fill
+     - none
+   * - ``caramel_rx.lef``
+     - the final database, with each port's pins moved to the TopMetal2
+       strip along its pads' outer edge and cut out of the obstructions
+     - none
+   * - ``caramel_rx_<corner>.lib``
+     - the final database and sign-off's SPEF of that corner, in a session
+       with only that corner's libraries, from ``func.sdc`` without
+       ``set_driving_cell``
+     - each corner, ``func``
+   * - ``caramel_rx.v``, ``caramel_rx.pg.v``
+     - the final database, without fill, I/O fill and corners (and without
+       the supply pads in the netlist without supply pins)
+     - none
+   * - ``caramel_rx_<corner>.spef``
+     - sign-off's extraction
+     - each corner
+   * - ``caramel_rx_func.sdc``, ``caramel_rx_shift.sdc``
+     - the mode's SDC as read on the final database
+     - typical
+   * - ``lvds_rx/``
+     - ``views/gen_lvds_rx_views.py``, checked equal to the committed views
+     - each corner
+   * - ``timing/``, ``timing_summary.txt``
+     - the final database and sign-off's SPEF, one session a corner
+     - each corner, both modes
+   * - ``power.rpt``
+     - sign-off's power runs at full load and idle
+     - typical, ``func``
+
+The GDS has no bond pads. The pads end in a 70 x 3 um TopMetal2 strip at
+their outer edge, and the floorplan keeps a 70 um band between the pad ring
+and the seal ring for a 70 um bond pad on each (run r10 and r13 tried two
+ways of drawing them, and neither passed). The abstract puts each port's pin
+on that strip, and the pinout (Caramel-RX pinout) gives the lead of each pad.
+A bond pad's capacitance belongs to the package side, with the 10 pF board
+load of the outputs and the board driver of the inputs, and is not in the
+timing.
+
+What the board and the FPGA must meet:
+
+* Output bus: ``out_data`` and ``out_strobe`` change on the ``core_clk`` edge
+  that raises ``out_clk`` and are valid within 1.5 ns of that ``out_clk``
+  edge at the pins, into 10 pF. The FPGA samples them on the falling edge of
+  ``out_clk``.
+* SPI: mode 0, ``spi_sclk`` up to 20 MHz, MISO valid 12 ns after the falling
+  edge of SCLK, MOSI and CS_N set up 13 ns before and held 2 ns after the
+  rising edge.
+* ``rst_n`` and ``frame_clk`` are asynchronous. ``rst_n`` may assert at any
+  time, and its release is synchronised on chip. ``frame_clk`` passes a
+  two-flop synchroniser into the DPLL.
+* Supplies: six ``VDD``/``VSS`` pairs for the 1.2 V core and four
+  ``IOVDD``/``IOVSS`` pairs for the 3.3 V pad ring, plus ``rx_avdd`` and
+  ``rx_avss`` for the receiver alone. At full load (workload activity,
+  typical corner, run r15) the core draws 69.2 mW, about 58 mA or 9.6 mA a
+  ``VDD`` pad, of which the receiver's assumed 8 mA is part, and the pad
+  ring 78.5 mW, about 24 mA or 6 mA an ``IOVDD`` pad on average, most of it
+  in the 26 output drivers on the east side. Idle, the core draws 17.2 mW
+  and the pad ring 39.7 mW.
+
+The timing models leave out exceptions given with ``-to`` (the bus
+multicycles and the ``pll_lock`` bound), so the model is tighter than the
+chip there. The layout tool's timer, which writes the flat reports, does not
+read exactly as sign-off's on the same parasitics: 15 to 17 ps less setup
+slack at each corner in run r15, and 51 ps more at the slow corner on the
+layout of r06, mostly from one driver's slew. Every line of
+``timing_summary.txt`` therefore prints sign-off's slack beside its own, and
+sign-off's figures are the ones that count.
+
+These figures rest on views we wrote ourselves and are estimates until the
+analog team's views replace them: every timing figure through the receiver
+macro (``CLK_OUT`` insertion, the ``RX_DATA`` capture), the macro's 9.6 mW,
+and the gate area behind its ``CFG`` pins in the antenna figures. The SRAMs
+have the kit's views at all three corners.
+
+Not signed off by the hand-off: the bond pads, the inside of the kit's pads,
+SRAMs and the receiver macro (black boxes to DRC and LVS), bond-wire
+geometry, and any package or board parasitics.

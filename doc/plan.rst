@@ -318,6 +318,9 @@ sits right above its pads.
   in a row along the north edge, unrotated, pins (Metal2, bottom edge)
   facing the core logic. In the west column they stand in facing pairs that
   share a pin channel. Each read-data register sits at its SRAM's pins.
+  A Metal1 blockage 0.3 um beyond each SRAM keeps Metal1 wires 0.48 um from
+  the SRAM's edge metal, which the kit's M1.e asks and the router does not
+  hold.
 * The demodulator takes the centre, the resampler lies north-east of it, the
   framer and output registers at the east edge, and SPI and DPLL at the west
   edge near their pads.

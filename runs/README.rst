@@ -81,9 +81,57 @@ on.
      - 870,393
      - change to ``flow/place.tcl`` on ``cad2753``, reverted
 
-``signoff.csv`` holds the main figures of r06. It is written by
+   * - r09 (reset release)
+     - final
+     - 0.561 / 0.953
+     - 0
+     - 0.354 / 0.117
+     - 0
+     - 0 / not run
+     - 859,365
+     - ``ce875f9``
+   * - r10 (bond pads in the database, not kept)
+     - final
+     - -1.679 / 0.915
+     - -7.018
+     - 0.370 / 0.109
+     - 0
+     - 0 / not run
+     - 854,470
+     - scratch change on ``7d14b8e``
+   * - r13 (closing, stopped)
+     - final, GDS
+     - 0.553 / 0.950 (flow)
+     - 0
+     - 0.354 / 0.117 (flow)
+     - 0
+     - 0 / 1,166 Pad.fR (bond pads)
+     - 859,443
+     - ``1bce3e0``
+   * - r14 (closing, recorded)
+     - final, GDS
+     - 0.566 / 0.959
+     - 0
+     - 0.356 / 0.118
+     - 0
+     - 0 / 0
+     - 859,443
+     - ``1ca1ec2``
+   * - r15 (release 1.0)
+     - final, GDS
+     - 0.566 / 0.959
+     - 0
+     - 0.356 / 0.118
+     - 0
+     - 0 / 0
+     - 859,443
+     - ``9a414b8``
+
+``signoff.csv`` holds the main figures of r14. It is written by
 ``signoff run signoff/caramel_rx.toml --record``, and later full runs are
 compared with it.
 
 r07 changed the bench alone and ran the function checks on the netlists of
-r06, so it has no row of its own in the table above.
+r06, so it has no row of its own in the table above. r11 (the kit's extra
+DRC rules) and r12 (the stricter antenna reading) are checks of a GDS and
+have no timing of their own.
