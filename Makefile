@@ -294,10 +294,11 @@ model-test:
 # timing checks are off. The receiver testbench leaves its own gate model
 # and enable history without a start value, which a two-state simulator
 # sets to zero, so its registers start at zero here too.
-UNIT_BENCHES := demod rx resampler spi_regs
+UNIT_BENCHES := demod rx rx_tie resampler spi_regs
 
 demod_PASS     := ^PASS demod_tb$$
 rx_PASS        := ^PASS$$
+rx_tie_PASS    := ^PASS rx_tie_tb$$
 resampler_PASS := ^PASS resampler_tb$$
 spi_regs_PASS  := ^spi_regs_tb PASS \([0-9]+ checks\)$$
 rx_OPTIONS     := $(SIM_ZERO_START)
