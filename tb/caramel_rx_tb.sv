@@ -1579,17 +1579,53 @@ module caramel_rx_tb;
                    lock_checks));
   endtask
 
+  // DATA-LANE PATTERNS
+  logic [11:0] tone_words[adc_lanes_pkg::DATA_LANES][adc_lanes_pkg::WORDS];
+
+  // Bits first to last of every data lane (bit 4i + s in the cycle after core edge i), quiet or toggling at each bit.
+  function automatic void set_lane_bits(longint first, longint last, bit toggling);
+    longint b = first;
+    while (b <= last) begin
+      if (b % 12 == 0 && b + 11 <= last) begin
+        for (int lane = 0; lane < adc_lanes_pkg::DATA_LANES; lane++)
+          adc_lanes_pkg::words[lane][b / 12] = toggling ? 12'hAAA : 12'h000;
+        b += 12;
+      end else begin
+        for (int lane = 0; lane < adc_lanes_pkg::DATA_LANES; lane++)
+          adc_lanes_pkg::words[lane][b / 12][11 - b % 12] = toggling && b % 2 == 0;
+        b++;
+      end
+    end
+  endfunction
+
+  function automatic void restore_tones(longint first_word);
+    for (int lane = 0; lane < adc_lanes_pkg::DATA_LANES; lane++)
+      for (longint word = first_word; word < adc_lanes_pkg::WORDS; word++)
+        adc_lanes_pkg::words[lane][word] = tone_words[lane][word];
+  endfunction
+
   task automatic run_chip_reset();
     int delays[8] = '{3, 0, 45, 12, 80, 5, 30, 61};
     int value;
     longint first_edge;
+    longint first_bit;
+    longint enable;
+    longint quiet_from;
+    longint quiet_to;
 
     standard_stimulus();
+    tone_words = adc_lanes_pkg::words;
     start_frame_clock(FRAME_NOMINAL_NS);
     bring_up();
     configure(delays, 'hFF);
     lock_then_compare(largest(delays));
     wait_checked(30, 4000);
+
+    // Every data lane toggles at each bit from here, so that the capture
+    // registers hold four transitions when the reset stops their clocks.
+    first_bit = 4 * (edge_count + 40);
+    set_lane_bits(first_bit, 64'(adc_lanes_pkg::WORDS) * 12 - 1, 1'b1);
+    wait_cycles(80);
 
     // reset in the middle of a frame on the bus
     while (collected < 4) @(negedge out_clk);
@@ -1609,10 +1645,30 @@ module caramel_rx_tb;
     check_register(REG_NCO_MULT, 4, "NCO_MULT after the chip reset");
     check_register(REG_CIC_SHIFT, 3 * cic_order - 2, "CIC_SHIFT after the chip reset");
 
+    // FIRST SAMPLES AFTER THE RESET
+    // The lane clocks start four cycles after the enable, and each capture
+    // register takes its first sample, the bits of that first clock cycle, in
+    // the cycle after. The data lanes toggle up to those bits and are quiet for
+    // five windows from then on, so the first windows count four transitions,
+    // fewer than the eight that settle a lane. A capture register left out of
+    // the reset, or a lane clock that ran before the enable, counts earlier
+    // toggles as well and settles its lane.
+    for (int channel = 0; channel < 8; channel++) spi_write(REG_DELAY0 + channel, delays[channel]);
+    enable = cycle_now() + 250;
+    quiet_from = 4 * (cycle0_edge + enable + 5);
+    quiet_to = 12 * ((cycle0_edge + enable + reacquire_cycles() + 400) / 3) - 1;
+    set_lane_bits(quiet_from, quiet_to, 1'b0);
+    restore_tones((quiet_to + 1) / 12);
+    spi_write_at(REG_CH_EN, 'hFF, enable);
+    wait_until_cycle(enable + reacquire_cycles());
+    check_register(REG_LANE_STATUS, 'h100, "data lanes quiet since their first samples after the chip reset");
+    spi_write(REG_CH_EN, 'h00);
+    wait_until_cycle(quiet_to / 4 - cycle0_edge);
+
     configure(delays, 'hFF);
     lock_then_compare(largest(delays));
     wait_checked(40, 5000);
-    note("chip reset mid-frame: outputs low, first SPI frame accepted, registers reset, data matched again");
+    note("chip reset mid-frame: outputs low, first SPI frame accepted, registers reset, lanes unsettled by toggles before their first sample, data matched again");
   endtask
 
   task automatic run_soft_reset();
@@ -1731,6 +1787,7 @@ module caramel_rx_tb;
     int delays[8] = '{4, 8, 16, 24, 32, 40, 48, 56};
     int offsets[8] = '{300, 350, 250, 0, -100, 200, 150, 50};
     int value;
+    longint restart;
 
     // Frame-lane edges in gap 1 (phase 3), lanes 0 to 2 in gap 2 (phase 0), so
     // that their words end one bit earlier than the frame lane's phase suggests.
@@ -1755,6 +1812,23 @@ module caramel_rx_tb;
     spi_write(REG_CH_EN, 'hFF);
     wait_checked(60, 6000);
 
+    // ALL CHANNELS OFF AND ON
+    // The word aligner keeps its outputs while its clock is stopped. When the
+    // disable and the enable both take effect in a slot 0 cycle, three cycles
+    // after their last SCLK edges, the first slot 0 after the enable writes the
+    // held word. That instant's NCO phase was taken before the shared reset
+    // ended, so its coefficients are zero and channel 0 at delay 0 must stay
+    // zero until its lane is acquired again. The other channels stay off,
+    // because at a non-zero delay they would read that word in a later instant.
+    spi_write(REG_DELAY0, 0);
+    if (chosen < 0) fail("bench: no model chosen, so the slot schedule is unknown");
+    restart = cycle_now() + 250;
+    while (chosen >= 0 && (restart + 3 + candidate_grid[chosen]) % 3 != 0) restart++;
+    spi_write_at(REG_CH_EN, 'h00, restart);
+    spi_write_at(REG_CH_EN, 'h01, restart + 300);
+    wait_until_cycle(restart + 300 + 3 * track_window_cycles());
+    spi_write(REG_CH_EN, 'hFF);
+
     // SRAM of an enabled channel under soft reset
     spi_write_away_from_frame_edge(REG_CTRL, 1);
     sram_write(2, 'h055, 'h1234);
@@ -1765,7 +1839,7 @@ module caramel_rx_tb;
     spi_write_away_from_frame_edge(REG_CTRL, 0);
     lock_then_compare(300);
     wait_checked(30, 6000);
-    note("channels: enable and disable, SRAM with the channel off and in soft reset, channel 5 back on at delay 300");
+    note("channels: enable and disable, SRAM with the channel off and in soft reset, channel 5 back on at delay 300, every channel off and on with the held word in a zero-phase instant");
   endtask
 
   task automatic run_drift();
@@ -1773,6 +1847,7 @@ module caramel_rx_tb;
     int start_skew = 700;
     int end_skew = 1500;
     int steps = 160;
+    int return_steps = 80;
 
     for (int lane = 0; lane < 9; lane++) adc_lanes_pkg::skew_ps[lane] = start_skew;
     adc_lanes_pkg::jitter_ps = 40;
@@ -1783,11 +1858,12 @@ module caramel_rx_tb;
     lock_then_compare(largest(delays));
     wait_checked(10, 4000);
 
-    // Lane 3 moves 800 ps later, from phase 2 across the slot boundary to phase 0.
+    // Lanes 0 to 5 move 800 ps later, from phase 2 across the slot boundary to phase 0.
     // Lane 6 moves 1700 ps earlier, from phase 2 back across the boundary to phase 3,
     // and lane 7 moves 1400 ps later, past the point where an untracked lane fails.
     for (int step = 1; step <= steps; step++) begin
-      adc_lanes_pkg::skew_ps[3] = start_skew + (end_skew - start_skew) * step / steps;
+      for (int lane = 0; lane < 6; lane++)
+        adc_lanes_pkg::skew_ps[lane] = start_skew + (end_skew - start_skew) * step / steps;
       adc_lanes_pkg::skew_ps[6] = start_skew - 1700 * step / steps;
       adc_lanes_pkg::skew_ps[7] = start_skew + 1400 * step / steps;
       wait_cycles(48);
@@ -1795,7 +1871,18 @@ module caramel_rx_tb;
     wait_checked(20, 4000);
     check_register(REG_LANE_STATUS, 'h1FF, "lanes settled after the drift");
     check_register(REG_STATUS, STATUS_LOCK | STATUS_ALIGNED, "alignment kept through the drift");
-    note($sformatf("drift: lanes 3, 6 and 7 moved %0d, -1700 and 1400 ps against the frame lane over %0d cycles with data matching",
+
+    // Lane 6 comes back 2500 ps later, across both boundaries, so that it too
+    // slips a bit slot later. Windows of 16 cycles and a hysteresis of one let
+    // it follow within 640 cycles.
+    spi_write(REG_TRACK, 'h08);
+    for (int step = 1; step <= return_steps; step++) begin
+      adc_lanes_pkg::skew_ps[6] = start_skew - 1700 + 2500 * step / return_steps;
+      wait_cycles(8);
+    end
+    wait_checked(10, 2000);
+    check_register(REG_LANE_STATUS, 'h1FF, "lanes settled after lane 6 came back");
+    note($sformatf("drift: lanes 0 to 5, 6 and 7 moved %0d, -1700 and 1400 ps against the frame lane over %0d cycles, then lane 6 moved 2500 ps back, with data matching",
                    end_skew - start_skew, steps * 48));
   endtask
 
