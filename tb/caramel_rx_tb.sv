@@ -1610,8 +1610,7 @@ module caramel_rx_tb;
     longint first_edge;
     longint first_bit;
     longint enable;
-    longint quiet_from;
-    longint quiet_to;
+    longint burst;
 
     standard_stimulus();
     tone_words = adc_lanes_pkg::words;
@@ -1646,29 +1645,30 @@ module caramel_rx_tb;
     check_register(REG_CIC_SHIFT, 3 * cic_order - 2, "CIC_SHIFT after the chip reset");
 
     // FIRST SAMPLES AFTER THE RESET
-    // The lane clocks start four cycles after the enable, and each capture
-    // register takes its first sample, the bits of that first clock cycle, in
-    // the cycle after. The data lanes toggle up to those bits and are quiet for
-    // five windows from then on, so the first windows count four transitions,
-    // fewer than the eight that settle a lane. A capture register left out of
-    // the reset, or a lane clock that ran before the enable, counts earlier
-    // toggles as well and settles its lane.
+    // The data lanes go quiet eight cycles before the capture registers' first
+    // sample and carry a burst of five alternating bits 16 cycles after it, so
+    // the first window counts six transitions, two below the eight that settle
+    // a lane. This holds whether the first sample takes the bits of the fourth
+    // cycle after the enable or, with the capture registers released a cycle
+    // earlier, of the third. A capture register left out of the reset adds the
+    // four transitions that it held when the reset stopped its clock, and a
+    // lane clock that ran before the enable counts the earlier toggles, so
+    // either settles its lane.
     for (int channel = 0; channel < 8; channel++) spi_write(REG_DELAY0 + channel, delays[channel]);
     enable = cycle_now() + 250;
-    quiet_from = 4 * (cycle0_edge + enable + 5);
-    quiet_to = 12 * ((cycle0_edge + enable + reacquire_cycles() + 400) / 3) - 1;
-    set_lane_bits(quiet_from, quiet_to, 1'b0);
-    restore_tones((quiet_to + 1) / 12);
+    set_lane_bits(4 * (cycle0_edge + enable - 4), 64'(adc_lanes_pkg::WORDS) * 12 - 1, 1'b0);
+    burst = 4 * (cycle0_edge + enable + 20);
+    set_lane_bits(burst, burst + 4, 1'b1);
     spi_write_at(REG_CH_EN, 'hFF, enable);
     wait_until_cycle(enable + reacquire_cycles());
-    check_register(REG_LANE_STATUS, 'h100, "data lanes quiet since their first samples after the chip reset");
+    check_register(REG_LANE_STATUS, 'h100, "data lanes quiet but for five bits after their first samples since the chip reset");
     spi_write(REG_CH_EN, 'h00);
-    wait_until_cycle(quiet_to / 4 - cycle0_edge);
+    restore_tones(edge_count / 3 + 1);
 
     configure(delays, 'hFF);
     lock_then_compare(largest(delays));
     wait_checked(40, 5000);
-    note("chip reset mid-frame: outputs low, first SPI frame accepted, registers reset, lanes unsettled by toggles before their first sample, data matched again");
+    note("chip reset mid-frame: outputs low, first SPI frame accepted, registers reset, lanes unsettled by toggles before their first sample and five bits after it, data matched again");
   endtask
 
   task automatic run_soft_reset();
@@ -1847,7 +1847,7 @@ module caramel_rx_tb;
     int start_skew = 700;
     int end_skew = 1500;
     int steps = 160;
-    int return_steps = 80;
+    int return_steps = 40;
 
     for (int lane = 0; lane < 9; lane++) adc_lanes_pkg::skew_ps[lane] = start_skew;
     adc_lanes_pkg::jitter_ps = 40;
@@ -1874,7 +1874,7 @@ module caramel_rx_tb;
 
     // Lane 6 comes back 2500 ps later, across both boundaries, so that it too
     // slips a bit slot later. Windows of 16 cycles and a hysteresis of one let
-    // it follow within 640 cycles.
+    // it follow within 320 cycles.
     spi_write(REG_TRACK, 'h08);
     for (int step = 1; step <= return_steps; step++) begin
       adc_lanes_pkg::skew_ps[6] = start_skew - 1700 + 2500 * step / return_steps;
