@@ -158,6 +158,27 @@ own runs, r11 and r12.
        reading and sorts the worst ratios by the nets into the SRAMs and
        the receiver's configuration pins.
      - run r12
+   * - 16
+     - Release 1.0 failed its release run on the mutant score: 25 of 30
+       caught, and no run showed a lane slipping a bit slot, a capture
+       register left out of the reset, a lane clock running while its
+       channel is off, or an NCO phase valid one cycle early.
+     - high
+     - Runs ``drift`` (every data lane slips a bit slot), ``chip_reset``
+       (toggles before the first samples after a reset, then a short
+       burst) and ``channels`` (every channel off and on at a slot 0)
+       gained the checks. 29 of 30 are caught; 24 behaves as the design.
+     - run r16 (``--only mutants`` and the release run)
+   * - 17
+     - With the falling-edge release stages each lane's first tracking
+       window counts zeros in two cycles, which could tip a near tie and
+       delay acquisition past the bound of the interface note.
+     - medium
+     - None needed: the receiver takes every window's candidate during
+       acquisition, so the next window overrides a tipped first one.
+       Acquisition takes 268 to 270 cycles against 344 with the tie on
+       either side, after a chip reset and after a receiver reset.
+     - receiver unit bench ``rx_tie``, run r16
 
 Finding 12 turned up while the cases of a second review of the plan were
 worked through on the design, with the bench's coherence run at reset
@@ -192,7 +213,8 @@ where it asked:
 * the first sample after a reset comes one cycle later, not half a cycle,
   and the first tracking window counts one more cycle of zeros, which can
   delay acquisition by a window where the first window's gap counts are
-  near a tie; the interface note states it, and no bench case builds that
-  tie (listed as open);
+  near a tie; the interface note states it, and finding 17 shows that the
+  tie costs no window in this design;
 * the release flops' own stuck-at faults are hidden from scan by the
-  test-mode bypass (listed as open).
+  test-mode bypass (listed as open). A release flop left out of the reset
+  is seen by run ``chip_reset`` (finding 16), but only in functional mode.

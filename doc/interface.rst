@@ -463,8 +463,10 @@ on the falling edge in cycle 1, one cycle later than the rest of the
 datapath would allow. Each lane's first tracking window therefore counts
 zeros in cycles 0 and 1. A lane whose clock is gated when the reset ends
 takes its first sample in the second cycle after its clock starts. Where the
-first window's gap counts are near a tie, acquisition can end one tracking
-window later. Port timing is unchanged once the lanes have acquired.
+first window's gap counts are near a tie, those zeros can tip the first
+window to the other phase. The next window's candidate replaces it during
+acquisition, so acquisition still ends within the bound given for the skew
+buffer. Port timing is unchanged once the lanes have acquired.
 
 Test mode
 ---------

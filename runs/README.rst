@@ -126,6 +126,15 @@ on.
      - 0 / 0
      - 859,443
      - ``9a414b8``
+   * - r16 (release 1.0, passed)
+     - final, GDS
+     - 0.566 / 0.959
+     - 0
+     - 0.356 / 0.118
+     - 0
+     - 0 / 0
+     - 859,443
+     - ``0add8cd``
 
 ``signoff.csv`` holds the main figures of r14. It is written by
 ``signoff run signoff/caramel_rx.toml --record``, and later full runs are
