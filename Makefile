@@ -22,11 +22,14 @@ LIBS_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 # Layout reads the technology, cell and pad abstracts that sign-off reads.
 # The kit's own copies name other via rules, which sign-off cannot read back.
 PLATFORM  := $(FLOW_HOME)/platforms/ihp-sg13g2
+BOND_LEF  := $(PLATFORM)/lef/bondpad_70x70.lef
+BOND_GDS  := $(PLATFORM)/gds/bondpad_70x70.gds
 LEFS      := $(PLATFORM)/lef/sg13g2_tech.lef \
              $(PLATFORM)/lef/sg13g2_stdcell.lef \
              $(PLATFORM)/lef/sg13g2_io.lef \
              $(KIT)/sg13g2_sram/lef/$(SRAM).lef \
-             views/lvds_rx.lef
+             views/lvds_rx.lef \
+             $(BOND_LEF)
 RC_SETUP  := $(PLATFORM)/setRC.tcl
 RCX_RULES := $(PLATFORM)/rcx_patterns.rules
 
@@ -42,7 +45,7 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 STAGES  := floorplan scan pdn gplace stitch place cts groute droute eco final
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco finish timing gds check-floorplan equiv early ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco finish timing gds check-floorplan bond-pad-load equiv early ci-flow clean-flow FORCE
 
 all: place
 
@@ -56,13 +59,16 @@ define stage-hash
 endef
 
 # SYNTHESIS
-$(BUILD)/synth/inputs.sha: $(SYNTH_SOURCES) $(FUNC_SDC) $(LIBS_SLOW) $(LEFS) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+# The bond pads are laid out only, so synthesis reads no view of them.
+SYNTH_LEFS = $(filter-out $(BOND_LEF),$(LEFS))
+
+$(BUILD)/synth/inputs.sha: $(SYNTH_SOURCES) $(FUNC_SDC) $(LIBS_SLOW) $(SYNTH_LEFS) $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	$(call stage-hash,$(SYNTH_SOURCES) $(SYNTH_THREADS))
 
 $(NETLIST): $(BUILD)/synth/inputs.sha
 	rm -rf $(@D)/stages
 	TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_RTL="$(SYNTH_SOURCES)" \
-	SYNTH_LIBS="$(LIBS_SLOW)" SYNTH_LEFS="$(LEFS)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=$(SDC_DIR) \
+	SYNTH_LIBS="$(LIBS_SLOW)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=$(SDC_DIR) \
 	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	python3 flow/unit_cells.py $@ > $(@D)/units.rpt
 	cat $(@D)/units.rpt
@@ -127,7 +133,8 @@ timing: timing-final
 FINAL     := $(BUILD)/final
 CELL_GDS  := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
              $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
-             $(KIT)/sg13g2_sram/gds/$(SRAM).gds
+             $(KIT)/sg13g2_sram/gds/$(SRAM).gds \
+             $(BOND_GDS)
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 DIE_SIZE  := $(shell sed -n 's/^set die_size *\([0-9.]*\).*/\1/p' flow/settings.tcl)
 
@@ -161,6 +168,21 @@ check-floorplan: place
 	! $(CHECK_FLOORPLAN) --settings flow/settings.tcl --def tests/cases/cell_in_halo.def > $(BUILD)/check_bad_def.log 2>&1
 	grep -q "1 cells inside the receiver halo" $(BUILD)/check_bad_def.log
 	@echo "check-floorplan: the placed design passes and both bad cases fail"
+
+# BOND PAD LOAD
+# The constraints must carry at least the bond pad's capacitance, worked from
+# its GDS and the kit's extraction rules at their maximum corner, because
+# extraction leaves the port nets out. The bad case takes 0.05 pF.
+BOND_PAD_LOAD  = python3 tests/bond_pad_load.py --gds $(BOND_GDS) \
+                 --tech $(PDK_ROOT)/ihp-sg13g2/libs.tech/magic/ihp-sg13g2-extract.tech
+
+bond-pad-load:
+	@mkdir -p $(BUILD)
+	$(BOND_PAD_LOAD) $(FUNC_SDC) $(SHIFT_SDC)
+	sed 's/^set bond_pad_load .*/set bond_pad_load 0.05/' $(FUNC_SDC) > $(BUILD)/bond_pad_low.sdc
+	! $(BOND_PAD_LOAD) $(BUILD)/bond_pad_low.sdc > $(BUILD)/bond_pad_low.log
+	grep -q "takes 0.05 pF, under the worked" $(BUILD)/bond_pad_low.log
+	@echo "bond-pad-load: the constraints pass and the bad case fails"
 
 # EQUIVALENCE
 # The checker refuses linked paths and inputs in its own folder, so each step
@@ -551,13 +573,14 @@ signoff:
 # PINOUT
 # The pinout is generated again from the final layout and must equal the
 # committed one. The bad inputs are the layout with two analog pads swapped, a
-# plan that counts one pad more, and a chip abstract without spi_miso. Give
+# plan that counts one pad more, a chip abstract without spi_miso, and the
+# layout with the frame clock's bond pad moved off its pad. Give
 # PINOUT_OPTIONS=--require-lef to fail while the chip abstract is missing.
 .PHONY: pinout
 
 PINOUT_DIR := build/pinout
 PINOUT_DEF := $(FINAL)/$(TOP).def
-PINOUT     := python3 scripts/gen_pinout.py --lef $(filter %/sg13g2_io.lef,$(LEFS))
+PINOUT     := python3 scripts/gen_pinout.py $(addprefix --lef ,$(filter %/sg13g2_io.lef,$(LEFS)) $(BOND_LEF))
 
 pinout:
 	@mkdir -p $(PINOUT_DIR)
@@ -576,7 +599,12 @@ pinout:
 	! $(PINOUT) --def $(PINOUT_DEF) --chip-lef tests/cases/pinout_no_spi_miso.lef --out $(PINOUT_DIR)/no_pin.rst \
 	  > $(PINOUT_DIR)/no_pin.log
 	grep "lead port spi_miso is not a pin" $(PINOUT_DIR)/no_pin.log
-	@echo "pinout: PASS, doc/pinout.rst is current and the three bad inputs fail"
+	sed -e 's/^\( *- IO_BOND_u_pad_frame_clk bondpad_70x70 + FIXED ( \)\([0-9]*\) \([0-9]*\)/\1\2 \3000/' \
+	  $(PINOUT_DEF) > $(PINOUT_DIR)/moved.def
+	! $(PINOUT) --def $(PINOUT_DIR)/moved.def --out $(PINOUT_DIR)/moved.rst > $(PINOUT_DIR)/moved.log
+	rm $(PINOUT_DIR)/moved.def
+	grep "pad u_pad_frame_clk has 0 bond pads at its outer edge" $(PINOUT_DIR)/moved.log
+	@echo "pinout: PASS, doc/pinout.rst is current and the four bad inputs fail"
 
 # HAND-OFF
 # Views of the chip for integration and packaging, built anew in one folder

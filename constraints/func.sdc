@@ -44,7 +44,12 @@ set_timing_derate -late 1.05 -net_delay
 set digital_inputs [get_ports {spi_sclk spi_cs_n spi_mosi frame_clk rst_n test_mode scan_en scan_clk scan_in[*]}]
 set digital_outputs [get_ports {out_data[*] out_strobe out_clk spi_miso pll_lock}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X $digital_inputs
-set_load 10.0 $digital_outputs
+# Every port net also carries its 70 um bond pad, which extraction leaves
+# out. Its lowest plate and the edges of those above make about 0.15 pF at
+# the maximum corner (make bond-pad-load), taken here as 0.2 pF.
+set bond_pad_load 0.2
+set_load [expr {10.0 + $bond_pad_load}] $digital_outputs
+set_load $bond_pad_load $digital_inputs
 
 # ANALOG PADS
 # The kit's analog pad model loops its pad pin onto itself through a 1000 ns placeholder arc.

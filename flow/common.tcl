@@ -51,7 +51,7 @@ proc load_stage {previous} {
 proc save_stage {} {
   write_db $::build/$::stage/$::top.odb
   write_def $::build/$::stage/$::top.def
-  write_verilog $::build/$::stage/$::top.v
+  write_verilog -remove_cells [list $::bond_master] $::build/$::stage/$::top.v
 }
 
 # CONSTRAINTS
@@ -106,6 +106,25 @@ proc check_constraints {} {
 }
 
 # PARASITICS
+# The extractor counts the pin shapes of a pad and of its bond pad on every
+# layer as plates over the substrate, about 1.6 pF a port net, where the bond
+# pad's lowest plate makes about 0.15 pF. Those nets have no wires, and
+# sign-off's extraction leaves them unannotated, so their entries are dropped
+# here too and the constraints carry the bond pad's load.
+proc drop_bond_pad_nets {text} {
+  set kept {}
+  set dropped 0
+  foreach part [split [string map [list "\n*D_NET " "\x01*D_NET "] $text] "\x01"] {
+    if {[string match {\*D_NET *} $part] && [string first "*D $::bond_master" $part] >= 0} {
+      incr dropped
+      continue
+    }
+    lappend kept $part
+  }
+  flow_note "$dropped port nets left without parasitics"
+  return [join $kept "\n"]
+}
+
 # Extracted wires reach the timer only through a SPEF file. Each corner reads
 # its own copy, with the capacitance of the kit's nominal rules scaled as
 # sign-off scales it for that corner.
@@ -116,6 +135,7 @@ proc read_extracted_parasitics {corners {written {}}} {
   set file [open $folder/nominal.spef]
   set text [read $file]
   close $file
+  set text [drop_bond_pad_nets $text]
   foreach corner [concat $corners $written] {
     set scale [dict get $::capacitance_scale $corner]
     set file [open $folder/$corner.spef w]

@@ -88,6 +88,18 @@ if {$placed != $pads} {
   flow_fail "$placed pads in the pad order, $pads in the netlist"
 }
 
+# BOND PADS
+# Each pad gets the platform's 70 um bond pad in the band that the pad offset
+# keeps free between the pad and the seal ring, centred on the pad's 80 um and
+# abutting its outer edge.
+set bonded {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    lappend bonded $inst
+  }
+}
+place_bondpad -bond $bond_master -offset {5.0 -70.0} $bonded
+
 # Ring supplies are named before the pads are joined by abutment, so that
 # the ring takes the chip's supply nets and not nets of its own.
 add_global_connection -net VDD -pin_pattern {^vdd$} -power
@@ -103,10 +115,47 @@ global_connect
 connect_by_abutment
 remove_io_rows
 
-# Each port sits on the bond opening of its pad. Its shape is kept on Metal5,
-# the top signal layer, where the pad pin has a shape of its own, so that no
-# signal net reaches above the routing layers.
-place_io_terminals */pad
+# A supply pad's bond pad lies on the pad's supply metal, so its pin joins
+# that supply, which global connection leaves to power pins.
+set bond_supply {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS sg13g2_IOPadIOVdd IOVDD sg13g2_IOPadIOVss IOVSS}
+set bond_count 0
+foreach inst $bonded {
+  set bond [$block findInst IO_BOND_[$inst getName]]
+  if {$bond eq "NULL"} {
+    flow_fail "no bond pad on [$inst getName]"
+  }
+  incr bond_count
+  set master [[$inst getMaster] getName]
+  if {[dict exists $bond_supply $master]} {
+    [$bond findITerm pad] connect [$block findNet [dict get $bond_supply $master]]
+  }
+}
+
+# Each port sits on its pad's pin where the bond pad joins it. Its shape is
+# kept on Metal5, the top signal layer, where the pad pin has a shape of its
+# own, so that no signal net reaches above the routing layers. The terminal
+# placer also puts a pin on each bond pad, which is taken off again, so that
+# every port has one pin.
+place_io_terminals u_pad_*/pad
+set bond_boxes {}
+foreach inst $bonded {
+  set box [[$block findInst IO_BOND_[$inst getName]] getBBox]
+  lappend bond_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    set pin [$bpin getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    foreach bond $bond_boxes {
+      lassign $bond x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+        odb::dbBPin_destroy $bpin
+        break
+      }
+    }
+  }
+}
 set pin_layer [[ord::get_db_tech] findLayer Metal5]
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -120,4 +169,10 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-flow_note "$placed pads placed"
+foreach bterm [$block getBTerms] {
+  if {[llength [$bterm getBPins]] != 1} {
+    flow_fail "port [$bterm getName] has [llength [$bterm getBPins]] pins, not one"
+  }
+}
+
+flow_note "$placed pads placed, $bond_count bond pads"

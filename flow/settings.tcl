@@ -4,6 +4,7 @@ set pad_offset       140.0          ;# bond pad and seal ring
 set pad_depth        180.0
 set pad_pitch        80.0
 set corner_master    sg13g2_Corner
+set bond_master      bondpad_70x70
 set io_fillers       {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 
 # CORE

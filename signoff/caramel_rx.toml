@@ -11,9 +11,9 @@ def = "build/caramel_rx/final/caramel_rx.def"
 gds = "build/caramel_rx/final/caramel_rx.gds"
 
 # LAYOUT VIEWS
-# The flow lays out with the platform's abstracts, pads included, so sign-off reads the same.
+# The flow lays out with the platform's abstracts, pads and bond pads included, so sign-off reads the same.
 [platform]
-lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
 # CORNERS
 # The kit's corners, with the pad library of each beside the cells.
