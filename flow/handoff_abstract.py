@@ -114,7 +114,7 @@ def main():
     if missing:
         faults.append(f"{len(missing)} pad pins not in the abstract, such as {missing[0][0]}")
     if extra:
-        faults.append(f"{len(extra)} pin shapes on no pad's bond edge, such as {extra[0][0]} on {extra[0][1]}")
+        faults.append(f"{len(extra)} pin shapes on no bond pad's opening, such as {extra[0][0]} on {extra[0][1]}")
 
     # OBSTRUCTIONS
     # The layout tool covers the pad metal, pins included, so each pin is cut

@@ -36,13 +36,14 @@ write_verilog -remove_cells [concat $physical $supply_pads] $handoff/$top.v
 write_verilog -include_pwr_gnd -remove_cells $physical $handoff/$top.pg.v
 flow_note "netlists without [lsort $physical], the one without supply pins also without [lsort $supply_pads]"
 
-# PINS AT THE BOND EDGE
+# PINS ON THE BOND PADS
 # The database keeps the signal pins on Metal5, and the VDD and VSS pins where
 # the core grid is fed, for the router and sign-off. The abstract gives each
-# port a pin on every pad of its own instead, on the TopMetal2 strip along the
-# pad's outer edge, where a bond pad meets it. The GDS has no bond pads. This
-# session never writes the database back.
+# port a pin on every bond pad of its own instead, over the bond pad's
+# passivation opening, which lies 2.135 um inside its edge in the cell's GDS.
+# This session never writes the database back.
 set bond_layer TopMetal2
+set opening_inset [ord::microns_to_dbu 2.135]
 set pads 0
 set bonds {}
 foreach inst [$block getInsts] {
@@ -50,28 +51,19 @@ foreach inst [$block getInsts] {
     continue
   }
   incr pads
-  set found {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
-      continue
-    }
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box yMin] != 0 || [[$box getTechLayer] getName] ne $bond_layer} {
-          continue
-        }
-        set rect [odb::Rect]
-        $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        [$inst getTransform] apply $rect
-        lappend found [list [lindex [$net getBTerms] 0] $rect]
-      }
-    }
+  set bond [$block findInst IO_BOND_[$inst getName]]
+  if {$bond eq "NULL"} {
+    flow_fail "pad [$inst getName] has no bond pad"
   }
-  if {[llength $found] != 1} {
-    flow_fail "pad [$inst getName] has [llength $found] $bond_layer shapes on a port's net at its outer edge, not one"
+  set net [[$bond findITerm pad] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
+    flow_fail "bond pad [$bond getName] is on no port's net"
   }
-  lappend bonds {*}$found
+  set box [$bond getBBox]
+  set rect [odb::Rect]
+  $rect init [expr {[$box xMin] + $opening_inset}] [expr {[$box yMin] + $opening_inset}] \
+    [expr {[$box xMax] - $opening_inset}] [expr {[$box yMax] - $opening_inset}]
+  lappend bonds [list [lindex [$net getBTerms] 0] $rect]
 }
 
 foreach bterm [$block getBTerms] {

@@ -168,8 +168,14 @@ def pad_ring(design, masters):
 
     pads = []
     corners = []
+    bonds = {}
     for name, component in design["components"].items():
         master = masters.get(component["master"])
+        if master and master["class"] == "COVER" and component["master"].startswith("bondpad"):
+            if not component["place"]:
+                raise PinoutError(f"bond pad {name} is not placed")
+            bonds[name] = footprint(component, masters, units)
+            continue
         if not master or not master["class"].startswith("PAD"):
             continue
         if not component["place"]:
@@ -186,6 +192,7 @@ def pad_ring(design, masters):
     ring_start = max(box[2] for box in corners if box[0] < side_length / 2 and box[1] < side_length / 2)
     ring_end = min(box[0] for box in corners if box[0] > side_length / 2 and box[1] > side_length / 2)
 
+    taken_bonds = set()
     for pad in pads:
         x1, y1, x2, y2 = pad["box"]
         centre = ((x1 + x2) // 2, (y1 + y2) // 2)
@@ -198,11 +205,27 @@ def pad_ring(design, masters):
             raise PinoutError(f"pad {pad['instance']} is off the site grid")
         pad["site"] = (start - ring_start) // pitch + 1
         pad["pitch"] = pitch
-        pad["along"] = (start + end) // 2
+
+        # The bond pad abuts the pad's outer edge within the pad's width
+        outer = {"west": lambda b: b[2] == x1, "south": lambda b: b[3] == y1,
+                 "east": lambda b: b[0] == x2, "north": lambda b: b[1] == y2}[pad["side"]]
+        along = (lambda b: (b[0], b[2])) if pad["side"] in ("south", "north") else (lambda b: (b[1], b[3]))
+        found = [name for name, box in bonds.items()
+                 if outer(box) and along(box)[0] >= start and along(box)[1] <= end]
+        if len(found) != 1:
+            raise PinoutError(f"pad {pad['instance']} has {len(found)} bond pads at its outer edge, not 1")
+        box = bonds[found[0]]
+        taken_bonds.add(found[0])
+        pad["bond"] = ((box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
+        pad["along"] = sum(along(box)) // 2
         # Ring position counter-clockwise from the north-west corner, in DEF units
         index = SIDES.index(pad["side"])
         offset = pad["along"] if pad["side"] in ("south", "east") else side_length - pad["along"]
         pad["ring"] = index * side_length + offset
+
+    stray = sorted(set(bonds) - taken_bonds)
+    if stray:
+        raise PinoutError(f"{len(stray)} bond pads on no pad, such as {stray[0]}")
 
     pitches = {pad["pitch"] for pad in pads}
     if len(pitches) != 1:
@@ -314,6 +337,15 @@ def check_pairs(pads):
         elif abs(other - lead) != 1 or lead_side(other) != lead_side(lead):
             failures.append(f"pair {port} and {partner} on leads {lead} and {other}, not adjacent on one side")
     return failures
+
+
+def check_order(pads):
+    """Leads must rise with the bond pads' ring order, so that no two wires cross."""
+    ordered = sorted(pads, key=lambda pad: pad["ring"])
+    steps = sum(1 for one, other in zip(ordered, ordered[1:] + ordered[:1]) if other["lead"] < one["lead"])
+    if steps != 1:
+        return [f"leads fall {steps} times round the ring of bond pads, so bond wires cross"]
+    return []
 
 
 def plan_items(text):
@@ -466,13 +498,15 @@ def render(rows, pads, ring, leads):
 
     lines += ["Bonding", "-------", ""]
     lines += paragraph("""
-        Pads are bonded to leads in ring order, so that no two bond wires cross.
-        Going counter-clockwise round the die and the package, the pads meet rising
-        lead numbers, and the unused leads form one block. Each wire is judged by its
-        offset, the distance in lead pitches from its lead to the point of the lead
-        row that lies straight out from its pad as seen from the die centre. With the
-        die centred in a square package, that point lies at the same fraction of the
-        same side as the pad. Offsets are positive counter-clockwise. Of every start
+        Every pad has a 70 um bond pad in the band between the pad ring and the seal
+        ring, centred on the pad and abutting its outer edge, and the wire starts at
+        the bond pad's centre. Pads are bonded to leads in ring order, so that no two
+        bond wires cross. Going counter-clockwise round the die and the package, the
+        bond pads meet rising lead numbers, and the unused leads form one block. Each
+        wire is judged by its offset, the distance in lead pitches from its lead to
+        the point of the lead row that lies straight out from its bond pad as seen
+        from the die centre. With the die centred in a square package, that point
+        lies at the same fraction of the same side as the bond pad. Offsets are positive counter-clockwise. Of every start
         lead and every place of the unused block, we take the assignment with the
         smallest largest offset, and among those the smallest sum of offsets.""")
     lines += paragraph(f"""
@@ -495,20 +529,23 @@ def render(rows, pads, ring, leads):
     lines += ["Leads", "-----", ""]
     lines += paragraph(f"""
         Pad sites are numbered from 1 to {ring['sites']}, from the west on the south and
-        north sides and from the south on the east and west sides. An unused lead is
-        not bonded and is marked NC.""")
+        north sides and from the south on the east and west sides. Bond pad centres
+        count from the die's south-west corner. An unused lead is not bonded and is
+        marked NC.""")
     table = []
     for row in rows:
         if "port" not in row:
-            table.append([str(row["lead"]), lead_side(row["lead"]), "NC", "", "", "", "", "", ""])
+            table.append([str(row["lead"]), lead_side(row["lead"]), "NC", "", "", "", "", "", "", ""])
             continue
         table.append([
             str(row["lead"]), lead_side(row["lead"]), literal(row["port"]), literal(row["instance"]),
-            f"{row['side']} {row['site']}", literal(row["master"]), row["direction"], row["domain"],
-            f"{row['offset']:+.1f}",
+            f"{row['side']} {row['site']}", literal(row["master"]),
+            f"{row['bond'][0] / ring['units']:.1f}, {row['bond'][1] / ring['units']:.1f}",
+            row["direction"], row["domain"], f"{row['offset']:+.1f}",
         ])
     lines += list_table(["lead", "lead side", "signal or supply", "pad instance", "pad site", "pad cell",
-                         "dir", "domain", "offset"], table, [6, 8, 16, 20, 9, 18, 7, 7, 7])
+                         "bond pad centre (um)", "dir", "domain", "offset"], table,
+                        [6, 8, 16, 20, 9, 18, 12, 7, 7, 7])
 
     lines += ["Not checked", "-----------", ""]
     lines += paragraph("There is no package drawing yet, so the following are not checked:")
@@ -530,13 +567,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", default=f"build/{TOP}/final/{TOP}.def")
     parser.add_argument("--lef", action="append",
-                        help="pad cell abstracts (default: the platform's sg13g2_io.lef)")
+                        help="pad and bond pad abstracts (default: the platform's)")
     parser.add_argument("--plan", default="doc/plan.rst")
     parser.add_argument("--chip-lef", default=f"build/handoff/{TOP}.lef")
     parser.add_argument("--require-lef", action="store_true")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
-    lefs = arguments.lef or [f"{flow_home}/platforms/ihp-sg13g2/lef/sg13g2_io.lef"]
+    lefs = arguments.lef or [f"{flow_home}/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+                             f"{flow_home}/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
     try:
         masters = read_masters(lefs)
@@ -550,7 +588,7 @@ def main():
         print(f"pinout: FAIL, {error}")
         return 1
 
-    failures = check_pairs(pads) + check_plan(pads, ring, plan)
+    failures = check_order(pads) + check_pairs(pads) + check_plan(pads, ring, plan)
     lef_note = ""
     if Path(arguments.chip_lef).is_file():
         try:
