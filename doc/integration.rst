@@ -257,8 +257,8 @@ runs read another DEF than the present one.
      - the sign-off GDS, with seal ring and fill
      - none
    * - ``caramel_rx.lef``
-     - the final database, with each port's pins moved to the TopMetal2
-       strip along its pads' outer edge and cut out of the obstructions
+     - the final database, with each port's pins moved to the passivation
+       openings of its bond pads on TopMetal2 and cut out of the obstructions
      - none
    * - ``caramel_rx_<corner>.lib``
      - the final database and sign-off's SPEF of that corner, in a session
@@ -285,14 +285,23 @@ runs read another DEF than the present one.
      - sign-off's power runs at full load and idle
      - typical, ``func``
 
-The GDS has no bond pads. The pads end in a 70 x 3 um TopMetal2 strip at
-their outer edge, and the floorplan keeps a 70 um band between the pad ring
-and the seal ring for a 70 um bond pad on each (run r10 and r13 tried two
-ways of drawing them, and neither passed). The abstract puts each port's pin
-on that strip, and the pinout (Caramel-RX pinout) gives the lead of each pad.
-A bond pad's capacitance belongs to the package side, with the 10 pF board
-load of the outputs and the board driver of the inputs, and is not in the
-timing.
+Each of the 82 pads has the platform's 70 um bond pad (``bondpad_70x70``) in
+the 70 um band between the pad ring and the seal ring, centred on the pad and
+abutting its outer edge, with its pin on the pad's net. The abstract puts each
+port's pin over the passivation opening of its bond pads (65.7 um square), and
+the pinout (Caramel-RX pinout) gives the lead and the bond pad centre of each
+pad.
+
+A bond pad is on its port's net in silicon, so its capacitance is part of the
+port's load. Neither extraction counts it right (run r16). The layout tool's
+extraction counts the pin shapes of the pad and the bond pad on every layer as
+plates over the substrate, 1.64 pF a port net, and the flow drops those port
+nets from its parasitics. Sign-off's extraction writes no parasitics for
+these nets, since they have no wires. The bond pad's Metal2 plate over the
+substrate and the edges of the five plates above it make 0.154 pF at the
+kit's maximum capacitance corner (``make bond-pad-load``), so both modes add
+0.2 pF to every digital port: 10.2 pF on the outputs, and 0.2 pF after the
+board driver on the inputs.
 
 What the board and the FPGA must meet:
 

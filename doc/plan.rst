@@ -276,7 +276,9 @@ into 10 pF do not all return through one pair): 30 sites of 80 um, two
 That is 82 pads: 22 + 26 + 14 signals and macro sites, six core pairs
 (``VDD``/``VSS``) and four I/O pairs (``IOVDD``/``IOVSS``). Each side has 30
 sites of 80 um, and sites left free take I/O fillers. ``flow/pads.tcl``
-places the pads in this order.
+places the pads in this order, and gives each pad the platform's 70 um bond
+pad in the band between the pad and the seal ring, centred on its 80 um site
+and on the pad's own net.
 
 .. list-table::
    :header-rows: 1
