@@ -199,6 +199,7 @@ module caramel_rx_tb;
   longint last_tick = 0;
   int     last_seq = 0;
   bit     frames_forbidden = 0;
+  bit     enables_exact = 0;                 // enables over quiet lane data are compared at once
 
   // ZERO SPANS
   // A channel's streams are exactly zero from when its filter memory has
@@ -1049,7 +1050,7 @@ module caramel_rx_tb;
         end
         if ((value & 'hFF) != 0 && shadow[address] == 0) begin
           epoch_frames = 0;
-          compare_from = -1;
+          if (!enables_exact) compare_from = -1;
         end
         for (int channel = 0; channel < 8; channel++)
           if (value[channel] != shadow[address][channel]) begin
@@ -1059,7 +1060,9 @@ module caramel_rx_tb;
             end else if (zero_to[channel] == NEVER && !shadow[REG_CTRL][0]) begin
               zero_to[channel] = edge32 + 3 * track_window_cycles();
             end
-            schedule(settle, EV_CHANNEL, channel, value[channel]);
+            // A write placed in mid-cycle changes the register three cycles after its last SCLK edge.
+            schedule(enables_exact ? edge32 + 3 : settle, EV_CHANNEL, channel, value[channel]);
+            if (value[channel] && enables_exact) continue;
             skip_window(edge32 - 2, late + SETTLE_CYCLES);
             // An enabled channel writes zeros while its lane is acquired again, so
             // its output differs from the model until those have left the delay line.
@@ -1787,11 +1790,12 @@ module caramel_rx_tb;
     int delays[8] = '{4, 8, 16, 24, 32, 40, 48, 56};
     int offsets[8] = '{300, 350, 250, 0, -100, 200, 150, 50};
     int value;
-    longint restart;
+    longint all_off;
 
     // Frame-lane edges in gap 1 (phase 3), lanes 0 to 2 in gap 2 (phase 0), so
     // that their words end one bit earlier than the frame lane's phase suggests.
     standard_stimulus();
+    tone_words = adc_lanes_pkg::words;
     place_lanes(-883, offsets);
     start_frame_clock(FRAME_NOMINAL_NS);
     bring_up();
@@ -1813,21 +1817,38 @@ module caramel_rx_tb;
     wait_checked(60, 6000);
 
     // ALL CHANNELS OFF AND ON
-    // The word aligner keeps its outputs while its clock is stopped. When the
-    // disable and the enable both take effect in a slot 0 cycle, three cycles
-    // after their last SCLK edges, the first slot 0 after the enable writes the
-    // held word. That instant's NCO phase was taken before the shared reset
-    // ended, so its coefficients are zero and channel 0 at delay 0 must stay
-    // zero until its lane is acquired again. The other channels stay off,
-    // because at a non-zero delay they would read that word in a later instant.
+    // The word aligner's clock stops with the last enable, and its first edges
+    // after the next enable must not deliver a word it held from before. Every
+    // channel goes off and on again, both writes taking effect in slot 0, then
+    // slot 1, then slot 2. The data lanes are quiet from the disable until the
+    // lanes are surely acquired again, so the model's samples equal the zero
+    // samples written meanwhile and every frame is compared, whatever the delay.
     spi_write(REG_DELAY0, 0);
+    spi_write(REG_DELAY0 + 5, 40);
     if (chosen < 0) fail("bench: no model chosen, so the slot schedule is unknown");
-    restart = cycle_now() + 250;
-    while (chosen >= 0 && (restart + 3 + candidate_grid[chosen]) % 3 != 0) restart++;
-    spi_write_at(REG_CH_EN, 'h00, restart);
-    spi_write_at(REG_CH_EN, 'h01, restart + 300);
-    wait_until_cycle(restart + 300 + 3 * track_window_cycles());
-    spi_write(REG_CH_EN, 'hFF);
+    enables_exact = 1;
+    all_off = cycle_now() + 250;
+    for (int target_slot = 0; target_slot < 3; target_slot++) begin
+      longint enable;
+      longint quiet_to;
+      int checked;
+
+      while (chosen >= 0 && (all_off + 3 + candidate_grid[chosen]) % 3 != target_slot) all_off++;
+      enable = all_off + 240;
+      quiet_to = 12 * ((cycle0_edge + enable + reacquire_cycles() + 30) / 3) - 1;
+      set_lane_bits(4 * (cycle0_edge + all_off + 12), quiet_to, 1'b0);
+      restore_tones((quiet_to + 1) / 12);
+      spi_write_at(REG_CH_EN, 'h00, all_off);
+      spi_write_at(REG_CH_EN, 'hFF, enable);
+      checked = frames_checked;
+      all_off = enable + reacquire_cycles() + 90;
+      wait_until_cycle(all_off - 200);
+      if (frames_checked - checked < 6)
+        fail($sformatf("only %0d frames compared after every channel went off and on in slot %0d",
+                       frames_checked - checked, target_slot));
+    end
+    enables_exact = 0;
+    wait_until_cycle(all_off);
 
     // SRAM of an enabled channel under soft reset
     spi_write_away_from_frame_edge(REG_CTRL, 1);
@@ -1839,7 +1860,7 @@ module caramel_rx_tb;
     spi_write_away_from_frame_edge(REG_CTRL, 0);
     lock_then_compare(300);
     wait_checked(30, 6000);
-    note("channels: enable and disable, SRAM with the channel off and in soft reset, channel 5 back on at delay 300, every channel off and on with the held word in a zero-phase instant");
+    note("channels: enable and disable, SRAM with the channel off and in soft reset, channel 5 back on at delay 300, every channel off and on in each slot with every frame compared");
   endtask
 
   task automatic run_drift();
