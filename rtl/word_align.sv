@@ -310,6 +310,7 @@ module word_align (
   // one follows three cycles after, whatever the lanes slip. After a rephase
   // that slot 0 comes two cycles after the boundary was complete.
   logic       delivering;
+  logic       word_ready;
   logic [1:0] wait_cycles;
   logic       read_parity;
   logic       deliver;
@@ -317,17 +318,20 @@ module word_align (
 
   assign deliver = delivering && (wait_cycles == 2'd0) && (slot == 2'd2);
 
+  // These flops hold their values while every channel is off and the clock
+  // is stopped. The first edge after an enable still sees any_seen low, and
+  // it drops the delivery, so the next word comes from a fresh boundary.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       delivering <= 1'b0;
       wait_cycles <= '0;
       read_parity <= 1'b0;
       delivered <= 1'b0;
-      word_valid <= 1'b0;
+      word_ready <= 1'b0;
     end else begin
       delivered <= deliver;
-      word_valid <= deliver && aligned && !restart;
-      if (restart || (searching && !hit)) begin
+      word_ready <= deliver && aligned && !restart && any_seen;
+      if (restart || !any_seen || (searching && !hit)) begin
         delivering <= 1'b0;
         wait_cycles <= '0;
       end else if (hit) begin
@@ -340,6 +344,11 @@ module word_align (
       end
     end
   end
+
+  // The clock can stop with a word valid in a slot 0 cycle, so the flag is
+  // masked until the falling edge sees a channel on again. That is a
+  // half-cycle path to the skew buffers.
+  assign word_valid = word_ready && any_seen;
 
   // The words are read straight from the buffer in the slot 0 cycle.
   always_comb begin
