@@ -404,3 +404,8 @@ and in the run record that follows it.
      - placed timing report of run r06, reset recovery into the falling-edge
        capture flops at -0.625 ns
      - r09
+   * - the word aligner drops a held delivery, and masks ``word_valid``,
+       until its falling-edge enable flop sees a channel on again
+     - bench run ``channels``: after every channel was off, the held word
+       was written as a channel's first sample (55 wrong samples)
+     - r16, r19
