@@ -79,7 +79,7 @@ scan_INPUTS      := $(BUILD)/floorplan/$(TOP).odb flow/scan.tcl
 pdn_INPUTS       := $(BUILD)/scan/$(TOP).odb flow/pdn.tcl
 gplace_INPUTS    := $(BUILD)/pdn/$(TOP).odb flow/gplace.tcl
 stitch_INPUTS    := $(BUILD)/gplace/$(TOP).odb flow/stitch.tcl
-place_INPUTS     := $(BUILD)/stitch/$(TOP).odb flow/place.tcl
+place_INPUTS     := $(BUILD)/stitch/$(TOP).odb flow/place.tcl flow/spares.tcl
 CLOCK_COMMON     := flow/clocks.tcl $(LIBS_FAST) $(PNR_HOOKS) $(SHIFT_SDC)
 cts_INPUTS       := $(BUILD)/place/$(TOP).odb flow/cts.tcl $(CLOCK_COMMON)
 groute_INPUTS    := $(BUILD)/cts/$(TOP).odb flow/groute.tcl $(CLOCK_COMMON)
@@ -135,6 +135,11 @@ $(FINAL)/layout.png: $(FINAL)/$(TOP).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/$(TOP).def PICTURE_PNG=$@ PICTURE_SMALL=doc/layout.png \
 	  openroad -no_splash -exit flow/picture.tcl > $(FINAL)/picture.log 2>&1 || { tail -20 $(FINAL)/picture.log; exit 1; }
 
+# Spare sets over the core and macros, shaded by their reach.
+$(FINAL)/spares.png: $(FINAL)/$(TOP).odb flow/spares_picture.py flow/settings.tcl
+	python3 flow/spares_picture.py --def $(FINAL)/$(TOP).def --lefs $(LEFS) --settings flow/settings.tcl \
+	  --out $@ --small doc/spares.png
+
 # The seal ring comes from the kit's own script, run at build time, and the
 # fill is added after it.
 $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).odb flow/gds_merge.py flow/gds_fill.py $(CELL_GDS)
@@ -147,7 +152,7 @@ $(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).odb flow/gds_merge.py flow/gds_fill.py $(CE
 	mv $@.new $@
 	@grep -h "cells under\|fill shapes" $(FINAL)/gds.log
 
-gds: $(FINAL)/$(TOP).gds $(FINAL)/layout.png
+gds: $(FINAL)/$(TOP).gds $(FINAL)/layout.png $(FINAL)/spares.png
 
 # CHECKS
 # The check must pass on the placed design and fail on each bad case, each

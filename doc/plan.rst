@@ -325,6 +325,88 @@ sits right above its pads.
   framer and output registers at the east edge, and SPI and DPLL at the west
   edge near their pads.
 
+Spare cells
+~~~~~~~~~~~
+
+We spread sets of spare gates over the core, so that a later fix can be
+made in metal alone. Each set holds eight gates and a tie pair. Every gate
+input is tied, the NOR inputs high and all others low, so that the series
+stack of each gate is off, and every output is left open. The cells and
+their tie nets are dont_touch, so that no repair removes or resizes them. A
+fix finds them by name: ``spare_<set>_<kind>_<copy>`` for the gates,
+``spare_<set>_tielow`` and ``spare_<set>_tiehigh`` for the ties, and
+``spare_<set>_low`` and ``spare_<set>_high`` for the tie nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per set
+     - inputs tied
+   * - ``sg13g2_inv_2``
+     - 2
+     - low
+   * - ``sg13g2_buf_4``
+     - 1
+     - low
+   * - ``sg13g2_nand2_1``
+     - 1
+     - low
+   * - ``sg13g2_nor2_1``
+     - 1
+     - high
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - low
+   * - ``sg13g2_xor2_1``
+     - 1
+     - low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - low
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - none
+
+The sets hold no flip-flop. A spare flop would have its clock pin tied low,
+and the flow's clock reports expect a clock on every register clock pin.
+
+The sets go in after global placement and are legalised with the other
+cells. They stand on a checkerboard that starts and ends on the core's
+edges. The core is cut into 9 x 9 fields of 179.8 x 179.3 um, and a set
+stands on every other corner. No point is then farther from a set than
+179.8 um, in Manhattan distance. A set that falls on a macro or its
+halo moves to the nearest free spot, at least 12 um from the blocked area.
+Wherever free core is then still farther than 188 um from every set (the
+200 um limit less 12 um for legalisation), a set is added where it reaches
+most of that core. This put four sets beside the west SRAM column and the
+receiver's halo. The placement stage fails if a set is incomplete or not
+tied as built, or if any free core point lies over 200 um from a set's
+centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final layout
+   * - sets
+     - 53 (49 on the checkerboard, 4 added)
+   * - cells
+     - 530 (424 gates, 106 ties), 1.1% of 47,089 cells
+   * - area
+     - 5,289 um2 (99.8 um2 a set), 0.6% of the cell area
+   * - worst distance from free core to a set's centre
+     - 191 um, against 200 um
+   * - spread of a set
+     - every cell within 25 um of its set's centre
+
+.. image:: spares.png
+   :width: 400
+
+The picture shows the sets (red frames) over the macros (dark grey) and
+their halos (light grey). Free core within 100 um of a set's centre is
+shaded darker green, and the rest lies within 200 um.
+
 Power
 -----
 

@@ -6,12 +6,17 @@ check_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# SPARE CELLS
+source [file join [file dirname [info script]] spares.tcl]
+insert_spare_cells
+
 # REPAIR AND LEGALISATION
 # The scan enable and other wide nets get their buffer trees here.
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement -verbose
+check_spare_cells
 
 # TIMING AT THE SLOW CORNER
 estimate_parasitics -placement

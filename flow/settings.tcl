@@ -31,6 +31,11 @@ set supply_top_layer TopMetal2
 set place_density    0.60
 set dont_use_cells   {sg13g2_IOPad* sg13g2_sdf* sg13g2_dllr* sg13g2_dlhr* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dlygate*}
 
+# SPARE CELLS
+set spare_prefix     spare
+set spare_mix        {inv sg13g2_inv_2 2 buf sg13g2_buf_4 1 nand2 sg13g2_nand2_1 1 nor2 sg13g2_nor2_1 1 a21oi sg13g2_a21oi_1 1 xor2 sg13g2_xor2_1 1 mux2 sg13g2_mux2_1 1}
+set spare_reach      200.0          ;# um, Manhattan, from free core to a set's centre
+
 # SCAN
 set scan_chains      4
 set scan_twins       {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2 sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2}
