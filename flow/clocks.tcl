@@ -107,7 +107,7 @@ proc clock_pin_arrivals {} {
       continue
     }
     set clocks [get_property $pin clocks]
-    if {[lsearch [get_property $clocks name] core_clk] < 0} {
+    if {[llength $clocks] == 0 || [lsearch [get_property $clocks name] core_clk] < 0} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]

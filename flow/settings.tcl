@@ -34,7 +34,7 @@ set dont_use_cells   {sg13g2_IOPad* sg13g2_sdf* sg13g2_dllr* sg13g2_dlhr* sg13g2
 
 # SPARE CELLS
 set spare_prefix     spare
-set spare_mix        {inv sg13g2_inv_2 2 buf sg13g2_buf_4 1 nand2 sg13g2_nand2_1 1 nor2 sg13g2_nor2_1 1 a21oi sg13g2_a21oi_1 1 xor2 sg13g2_xor2_1 1 mux2 sg13g2_mux2_1 1}
+set spare_mix        {inv sg13g2_inv_2 2 buf sg13g2_buf_4 1 nand2 sg13g2_nand2_1 1 nor2 sg13g2_nor2_1 1 a21oi sg13g2_a21oi_1 1 xor2 sg13g2_xor2_1 1 mux2 sg13g2_mux2_1 1 dff sg13g2_dfrbpq_1 1}
 set spare_reach      200.0          ;# um, Manhattan, from free core to a set's centre
 
 # SCAN
