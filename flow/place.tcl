@@ -14,6 +14,7 @@ insert_spare_cells
 # The scan enable and other wide nets get their buffer trees here.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 check_spare_cells
