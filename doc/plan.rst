@@ -331,9 +331,11 @@ Spare cells
 ~~~~~~~~~~~
 
 We spread sets of spare gates over the core, so that a later fix can be
-made in metal alone. Each set holds eight gates and a tie pair. Every gate
-input is tied, the NOR inputs high and all others low, so that the series
-stack of each gate is off, and every output is left open. The cells and
+made in metal alone. Each set holds eight gates, a flop and a tie pair.
+Every gate input is tied, the NOR inputs high and all others low, so that
+the series stack of each gate is off, and every output is left open. The
+flop's data, clock and reset are tied low, so it sits in reset outside the
+clock tree and the scan chains. The cells and
 their tie nets are dont_touch, so that no repair removes or resizes them. A
 fix finds them by name: ``spare_<set>_<kind>_<copy>`` for the gates,
 ``spare_<set>_tielow`` and ``spare_<set>_tiehigh`` for the ties, and
@@ -366,12 +368,12 @@ fix finds them by name: ``spare_<set>_<kind>_<copy>`` for the gates,
    * - ``sg13g2_mux2_1``
      - 1
      - low
+   * - ``sg13g2_dfrbpq_1``
+     - 1
+     - low
    * - ``sg13g2_tielo``, ``sg13g2_tiehi``
      - 1 each
      - none
-
-The sets hold no flip-flop. A spare flop would have its clock pin tied low,
-and the flow's clock reports expect a clock on every register clock pin.
 
 The sets go in after global placement and are legalised with the other
 cells. They stand on a checkerboard that starts and ends on the core's
@@ -390,17 +392,17 @@ centre.
    :header-rows: 1
 
    * - figure
-     - final layout
+     - final layout (run r19)
    * - sets
      - 53 (49 on the checkerboard, 4 added)
    * - cells
-     - 530 (424 gates, 106 ties), 1.1% of 47,089 cells
+     - 583 (424 gates, 53 flops, 106 ties), 1.2% of 47,207 cells
    * - area
-     - 5,289 um2 (99.8 um2 a set), 0.6% of the cell area
+     - 7,885 um2 (148.8 um2 a set), 0.9% of the cell area
    * - worst distance from free core to a set's centre
      - 191 um, against 200 um
    * - spread of a set
-     - every cell within 25 um of its set's centre
+     - every cell within 23 um of its set's centre
 
 .. image:: spares.png
    :width: 400
