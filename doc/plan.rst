@@ -276,7 +276,9 @@ into 10 pF do not all return through one pair): 30 sites of 80 um, two
 That is 82 pads: 22 + 26 + 14 signals and macro sites, six core pairs
 (``VDD``/``VSS``) and four I/O pairs (``IOVDD``/``IOVSS``). Each side has 30
 sites of 80 um, and sites left free take I/O fillers. ``flow/pads.tcl``
-places the pads in this order.
+places the pads in this order, and gives each pad the platform's 70 um bond
+pad in the band between the pad and the seal ring, centred on its 80 um site
+and on the pad's own net.
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +326,90 @@ sits right above its pads.
 * The demodulator takes the centre, the resampler lies north-east of it, the
   framer and output registers at the east edge, and SPI and DPLL at the west
   edge near their pads.
+
+Spare cells
+~~~~~~~~~~~
+
+We spread sets of spare gates over the core, so that a later fix can be
+made in metal alone. Each set holds eight gates, a flop and a tie pair.
+Every gate input is tied, the NOR inputs high and all others low, so that
+the series stack of each gate is off, and every output is left open. The
+flop's data, clock and reset are tied low, so it sits in reset outside the
+clock tree and the scan chains. The cells and
+their tie nets are dont_touch, so that no repair removes or resizes them. A
+fix finds them by name: ``spare_<set>_<kind>_<copy>`` for the gates,
+``spare_<set>_tielow`` and ``spare_<set>_tiehigh`` for the ties, and
+``spare_<set>_low`` and ``spare_<set>_high`` for the tie nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per set
+     - inputs tied
+   * - ``sg13g2_inv_2``
+     - 2
+     - low
+   * - ``sg13g2_buf_4``
+     - 1
+     - low
+   * - ``sg13g2_nand2_1``
+     - 1
+     - low
+   * - ``sg13g2_nor2_1``
+     - 1
+     - high
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - low
+   * - ``sg13g2_xor2_1``
+     - 1
+     - low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - low
+   * - ``sg13g2_dfrbpq_1``
+     - 1
+     - low
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 1 each
+     - none
+
+The sets go in after global placement and are legalised with the other
+cells. They stand on a checkerboard that starts and ends on the core's
+edges. The core is cut into 9 x 9 fields of 179.8 x 179.3 um, and a set
+stands on every other corner. No point is then farther from a set than
+179.8 um, in Manhattan distance. A set that falls on a macro or its
+halo moves to the nearest free spot, at least 12 um from the blocked area.
+Wherever free core is then still farther than 188 um from every set (the
+200 um limit less 12 um for legalisation), a set is added where it reaches
+most of that core. This put four sets beside the west SRAM column and the
+receiver's halo. The placement stage fails if a set is incomplete or not
+tied as built, or if any free core point lies over 200 um from a set's
+centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - final layout (run r19)
+   * - sets
+     - 53 (49 on the checkerboard, 4 added)
+   * - cells
+     - 583 (424 gates, 53 flops, 106 ties), 1.2% of 47,207 cells
+   * - area
+     - 7,885 um2 (148.8 um2 a set), 0.9% of the cell area
+   * - worst distance from free core to a set's centre
+     - 191 um, against 200 um
+   * - spread of a set
+     - every cell within 23 um of its set's centre
+
+.. image:: spares.png
+   :width: 400
+
+The picture shows the sets (red frames) over the macros (dark grey) and
+their halos (light grey). Free core within 100 um of a set's centre is
+shaded darker green, and the rest lies within 200 um.
 
 Power
 -----
@@ -402,3 +488,8 @@ and in the run record that follows it.
      - placed timing report of run r06, reset recovery into the falling-edge
        capture flops at -0.625 ns
      - r09
+   * - the word aligner drops a held delivery, and masks ``word_valid``,
+       until its falling-edge enable flop sees a channel on again
+     - bench run ``channels``: after every channel was off, the held word
+       was written as a channel's first sample (55 wrong samples)
+     - r16, r19

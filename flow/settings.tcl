@@ -4,6 +4,7 @@ set pad_offset       140.0          ;# bond pad and seal ring
 set pad_depth        180.0
 set pad_pitch        80.0
 set corner_master    sg13g2_Corner
+set bond_master      bondpad_70x70
 set io_fillers       {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
 
 # CORE
@@ -30,6 +31,11 @@ set supply_top_layer TopMetal2
 # PLACEMENT
 set place_density    0.60
 set dont_use_cells   {sg13g2_IOPad* sg13g2_sdf* sg13g2_dllr* sg13g2_dlhr* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_dlygate*}
+
+# SPARE CELLS
+set spare_prefix     spare
+set spare_mix        {inv sg13g2_inv_2 2 buf sg13g2_buf_4 1 nand2 sg13g2_nand2_1 1 nor2 sg13g2_nor2_1 1 a21oi sg13g2_a21oi_1 1 xor2 sg13g2_xor2_1 1 mux2 sg13g2_mux2_1 1 dff sg13g2_dfrbpq_1 1}
+set spare_reach      200.0          ;# um, Manhattan, from free core to a set's centre
 
 # SCAN
 set scan_chains      4
