@@ -256,11 +256,13 @@ SCAN_NETLIST ?= $(BUILD)/place/$(TOP).v
 SCAN_REPORT  ?= $(BUILD)/stitch/chains.tsv
 SCAN_DIR     := $(DFT_BUILD)/scan
 
+# The spare flops are added after stitching with their clock tied low, so
+# they are the only flops allowed off the chains.
 $(SCAN_DIR)/chains.args: FORCE
 	@test -f $(SCAN_NETLIST) || { echo "scan-sim: netlist $(SCAN_NETLIST) is missing"; exit 1; }
 	@mkdir -p $(@D)
 	python3 tests/scan/chains.py --report $(SCAN_REPORT) --netlist $(SCAN_NETLIST) --out $@ \
-	  --cut-chain 2 --cut-netlist $(@D)/cut.v
+	  --spares 'spare_*' --cut-chain 2 --cut-netlist $(@D)/cut.v
 
 # $(call scan-shift,NETLIST,LOG)
 scan-shift = $(call SIM_RUN,scan_shift_tb,$(1) $(BENCH_MODELS) tests/scan/scan_shift_tb.sv,$(KIT_MODELS)) \

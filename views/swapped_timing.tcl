@@ -4,7 +4,7 @@ set sram RM_IHPSG13_1P_512x16_c2_bm_bist
 
 # LAYOUT
 foreach lef [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef $platform/lef/sg13g2_io.lef \
-               $kit/sg13g2_sram/lef/$sram.lef views/lvds_rx.lef] {
+               $kit/sg13g2_sram/lef/$sram.lef views/lvds_rx.lef $platform/lef/bondpad_70x70.lef] {
   read_lef $lef
 }
 read_def $::env(DEF)

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -55,6 +56,7 @@ def main():
     parser.add_argument("--out", required=True, help="plusargs of the bench")
     parser.add_argument("--cut-chain", type=int)
     parser.add_argument("--cut-netlist")
+    parser.add_argument("--spares", help="name pattern of the spare flops, which stand off the chains")
     args = parser.parse_args()
 
     for path in (args.report, args.netlist):
@@ -87,7 +89,12 @@ def main():
             elif edge != "low":
                 faults.append(f"chain {chain} position {position}: {master} is neither flop nor lockup latch")
         lengths.append(length)
-    off_chain = sorted(name for name, master in cells.items() if FLOP.fullmatch(master) and name not in seen)
+    spares = sorted(name for name in cells if args.spares and fnmatch.fnmatchcase(name, args.spares))
+    for name in spares:
+        if name in seen:
+            faults.append(f"spare {name} is on a chain")
+    off_chain = sorted(name for name, master in cells.items()
+                       if FLOP.fullmatch(master) and name not in seen and name not in spares)
     if off_chain:
         faults.append(f"{len(off_chain)} flops on no chain, such as {', '.join(off_chain[:3])}")
     if faults or 0 in lengths:
@@ -95,6 +102,8 @@ def main():
 
     Path(args.out).write_text(" ".join(f"+chain{chain}={length}" for chain, length in enumerate(lengths)) + "\n")
     print("chains: " + ", ".join(f"chain {chain} shifts in {length} cycles" for chain, length in enumerate(lengths)))
+    spare_flops = sum(1 for name in spares if FLOP.fullmatch(cells[name]))
+    print(f"chains: {spare_flops} spare flops off the chains")
 
     if args.cut_chain is not None:
         victim = cut_link(args.netlist, chains[args.cut_chain], args.cut_netlist)
