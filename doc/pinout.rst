@@ -45,15 +45,18 @@ analog supply from ``rx_avdd`` and ``rx_avss`` alone.
 Bonding
 -------
 
-Pads are bonded to leads in ring order, so that no two bond wires cross. Going
-counter-clockwise round the die and the package, the pads meet rising lead
-numbers, and the unused leads form one block. Each wire is judged by its
-offset, the distance in lead pitches from its lead to the point of the lead row
-that lies straight out from its pad as seen from the die centre. With the die
-centred in a square package, that point lies at the same fraction of the same
-side as the pad. Offsets are positive counter-clockwise. Of every start lead
-and every place of the unused block, we take the assignment with the smallest
-largest offset, and among those the smallest sum of offsets.
+Every pad has a 70 um bond pad in the band between the pad ring and the seal
+ring, centred on the pad and abutting its outer edge, and the wire starts at
+the bond pad's centre. Pads are bonded to leads in ring order, so that no two
+bond wires cross. Going counter-clockwise round the die and the package, the
+bond pads meet rising lead numbers, and the unused leads form one block. Each
+wire is judged by its offset, the distance in lead pitches from its lead to the
+point of the lead row that lies straight out from its bond pad as seen from the
+die centre. With the die centred in a square package, that point lies at the
+same fraction of the same side as the bond pad. Offsets are positive
+counter-clockwise. Of every start lead and every place of the unused block, we
+take the assignment with the smallest largest offset, and among those the
+smallest sum of offsets.
 
 The largest offset is 8.4 lead pitches, at ``adc_d_p[0]`` (lead 19). The unused
 leads are 77 to 82 on the north side. The table below counts the 18 pads that
@@ -110,12 +113,12 @@ Leads
 -----
 
 Pad sites are numbered from 1 to 30, from the west on the south and north sides
-and from the south on the east and west sides. An unused lead is not bonded and
-is marked NC.
+and from the south on the east and west sides. Bond pad centres count from the
+die's south-west corner. An unused lead is not bonded and is marked NC.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 8 16 20 9 18 7 7 7
+   :widths: 6 8 16 20 9 18 12 7 7 7
 
    * - lead
      - lead side
@@ -123,6 +126,7 @@ is marked NC.
      - pad instance
      - pad site
      - pad cell
+     - bond pad centre (um)
      - dir
      - domain
      - offset
@@ -132,6 +136,7 @@ is marked NC.
      - ``u_pad_spi_cs_n``
      - west 22
      - ``sg13g2_IOPadIn``
+     - 105.0, 2040.0
      - in
      - I/O
      - -6.7
@@ -141,6 +146,7 @@ is marked NC.
      - ``u_pad_spi_sclk``
      - west 21
      - ``sg13g2_IOPadIn``
+     - 105.0, 1960.0
      - in
      - I/O
      - -6.3
@@ -150,6 +156,7 @@ is marked NC.
      - ``u_pad_pll_lock``
      - west 20
      - ``sg13g2_IOPadOut16mA``
+     - 105.0, 1880.0
      - out
      - I/O
      - -5.9
@@ -159,6 +166,7 @@ is marked NC.
      - ``u_pad_frame_clk``
      - west 19
      - ``sg13g2_IOPadIn``
+     - 105.0, 1800.0
      - in
      - I/O
      - -5.5
@@ -168,6 +176,7 @@ is marked NC.
      - ``u_pad_rst_n``
      - west 18
      - ``sg13g2_IOPadIn``
+     - 105.0, 1720.0
      - in
      - I/O
      - -5.1
@@ -177,6 +186,7 @@ is marked NC.
      - ``u_iovss_w0``
      - west 16
      - ``sg13g2_IOPadIOVss``
+     - 105.0, 1560.0
      - ground
      - I/O
      - -5.2
@@ -186,6 +196,7 @@ is marked NC.
      - ``u_iovdd_w0``
      - west 14
      - ``sg13g2_IOPadIOVdd``
+     - 105.0, 1400.0
      - power
      - I/O
      - -5.4
@@ -195,6 +206,7 @@ is marked NC.
      - ``u_pad_test_mode``
      - west 12
      - ``sg13g2_IOPadIn``
+     - 105.0, 1240.0
      - in
      - I/O
      - -5.5
@@ -204,6 +216,7 @@ is marked NC.
      - ``u_pad_scan_clk``
      - west 11
      - ``sg13g2_IOPadIn``
+     - 105.0, 1160.0
      - in
      - I/O
      - -5.1
@@ -213,6 +226,7 @@ is marked NC.
      - ``u_pad_scan_en``
      - west 10
      - ``sg13g2_IOPadIn``
+     - 105.0, 1080.0
      - in
      - I/O
      - -4.7
@@ -222,6 +236,7 @@ is marked NC.
      - ``u_pad_scan_in[3]``
      - west 9
      - ``sg13g2_IOPadIn``
+     - 105.0, 1000.0
      - in
      - I/O
      - -4.3
@@ -231,6 +246,7 @@ is marked NC.
      - ``u_pad_scan_in[2]``
      - west 8
      - ``sg13g2_IOPadIn``
+     - 105.0, 920.0
      - in
      - I/O
      - -3.8
@@ -240,6 +256,7 @@ is marked NC.
      - ``u_pad_scan_in[1]``
      - west 7
      - ``sg13g2_IOPadIn``
+     - 105.0, 840.0
      - in
      - I/O
      - -3.4
@@ -249,6 +266,7 @@ is marked NC.
      - ``u_pad_scan_in[0]``
      - west 6
      - ``sg13g2_IOPadIn``
+     - 105.0, 760.0
      - in
      - I/O
      - -3.0
@@ -258,6 +276,7 @@ is marked NC.
      - ``u_vss_w0``
      - west 4
      - ``sg13g2_IOPadVss``
+     - 105.0, 600.0
      - ground
      - core
      - -3.2
@@ -267,6 +286,7 @@ is marked NC.
      - ``u_vdd_w0``
      - west 2
      - ``sg13g2_IOPadVdd``
+     - 105.0, 440.0
      - power
      - core
      - -3.3
@@ -276,6 +296,7 @@ is marked NC.
      - ``u_vdd_s0``
      - south 1
      - ``sg13g2_IOPadVdd``
+     - 360.0, 105.0
      - power
      - core
      - -8.1
@@ -285,6 +306,7 @@ is marked NC.
      - ``u_vss_s0``
      - south 3
      - ``sg13g2_IOPadVss``
+     - 520.0, 105.0
      - ground
      - core
      - -8.3
@@ -294,6 +316,7 @@ is marked NC.
      - ``u_pad_adc_d_p[0]``
      - south 5
      - ``sg13g2_IOPadAnalog``
+     - 680.0, 105.0
      - inout
      - I/O
      - -8.4
@@ -303,6 +326,7 @@ is marked NC.
      - ``u_pad_adc_d_n[0]``
      - south 6
      - ``sg13g2_IOPadAnalog``
+     - 760.0, 105.0
      - inout
      - I/O
      - -8.0
@@ -312,6 +336,7 @@ is marked NC.
      - ``u_pad_adc_d_p[1]``
      - south 7
      - ``sg13g2_IOPadAnalog``
+     - 840.0, 105.0
      - inout
      - I/O
      - -7.6
@@ -321,6 +346,7 @@ is marked NC.
      - ``u_pad_adc_d_n[1]``
      - south 8
      - ``sg13g2_IOPadAnalog``
+     - 920.0, 105.0
      - inout
      - I/O
      - -7.2
@@ -330,6 +356,7 @@ is marked NC.
      - ``u_pad_adc_d_p[2]``
      - south 9
      - ``sg13g2_IOPadAnalog``
+     - 1000.0, 105.0
      - inout
      - I/O
      - -6.7
@@ -339,6 +366,7 @@ is marked NC.
      - ``u_pad_adc_d_n[2]``
      - south 10
      - ``sg13g2_IOPadAnalog``
+     - 1080.0, 105.0
      - inout
      - I/O
      - -6.3
@@ -348,6 +376,7 @@ is marked NC.
      - ``u_pad_adc_d_p[3]``
      - south 11
      - ``sg13g2_IOPadAnalog``
+     - 1160.0, 105.0
      - inout
      - I/O
      - -5.9
@@ -357,6 +386,7 @@ is marked NC.
      - ``u_pad_adc_d_n[3]``
      - south 12
      - ``sg13g2_IOPadAnalog``
+     - 1240.0, 105.0
      - inout
      - I/O
      - -5.5
@@ -366,6 +396,7 @@ is marked NC.
      - ``u_pad_adc_fco_p``
      - south 13
      - ``sg13g2_IOPadAnalog``
+     - 1320.0, 105.0
      - inout
      - I/O
      - -5.1
@@ -375,6 +406,7 @@ is marked NC.
      - ``u_pad_adc_fco_n``
      - south 14
      - ``sg13g2_IOPadAnalog``
+     - 1400.0, 105.0
      - inout
      - I/O
      - -4.6
@@ -384,6 +416,7 @@ is marked NC.
      - ``u_pad_rx_avdd``
      - south 15
      - ``sg13g2_IOPadAnalog``
+     - 1480.0, 105.0
      - inout
      - I/O
      - -4.2
@@ -393,6 +426,7 @@ is marked NC.
      - ``u_pad_rx_avss``
      - south 16
      - ``sg13g2_IOPadAnalog``
+     - 1560.0, 105.0
      - inout
      - I/O
      - -3.8
@@ -402,6 +436,7 @@ is marked NC.
      - ``u_pad_adc_dco_p``
      - south 17
      - ``sg13g2_IOPadAnalog``
+     - 1640.0, 105.0
      - inout
      - I/O
      - -3.4
@@ -411,6 +446,7 @@ is marked NC.
      - ``u_pad_adc_dco_n``
      - south 18
      - ``sg13g2_IOPadAnalog``
+     - 1720.0, 105.0
      - inout
      - I/O
      - -2.9
@@ -420,6 +456,7 @@ is marked NC.
      - ``u_pad_adc_d_p[4]``
      - south 19
      - ``sg13g2_IOPadAnalog``
+     - 1800.0, 105.0
      - inout
      - I/O
      - -2.5
@@ -429,6 +466,7 @@ is marked NC.
      - ``u_pad_adc_d_n[4]``
      - south 20
      - ``sg13g2_IOPadAnalog``
+     - 1880.0, 105.0
      - inout
      - I/O
      - -2.1
@@ -438,6 +476,7 @@ is marked NC.
      - ``u_pad_adc_d_p[5]``
      - south 21
      - ``sg13g2_IOPadAnalog``
+     - 1960.0, 105.0
      - inout
      - I/O
      - -1.7
@@ -447,6 +486,7 @@ is marked NC.
      - ``u_pad_adc_d_n[5]``
      - south 22
      - ``sg13g2_IOPadAnalog``
+     - 2040.0, 105.0
      - inout
      - I/O
      - -1.3
@@ -456,6 +496,7 @@ is marked NC.
      - ``u_pad_adc_d_p[6]``
      - south 23
      - ``sg13g2_IOPadAnalog``
+     - 2120.0, 105.0
      - inout
      - I/O
      - -0.8
@@ -465,6 +506,7 @@ is marked NC.
      - ``u_pad_adc_d_n[6]``
      - south 24
      - ``sg13g2_IOPadAnalog``
+     - 2200.0, 105.0
      - inout
      - I/O
      - -0.4
@@ -474,6 +516,7 @@ is marked NC.
      - ``u_pad_adc_d_p[7]``
      - south 25
      - ``sg13g2_IOPadAnalog``
+     - 2280.0, 105.0
      - inout
      - I/O
      - +0.0
@@ -483,6 +526,7 @@ is marked NC.
      - ``u_pad_adc_d_n[7]``
      - south 26
      - ``sg13g2_IOPadAnalog``
+     - 2360.0, 105.0
      - inout
      - I/O
      - +0.4
@@ -492,6 +536,7 @@ is marked NC.
      - ``u_vdd_s1``
      - south 28
      - ``sg13g2_IOPadVdd``
+     - 2520.0, 105.0
      - power
      - core
      - +0.3
@@ -501,6 +546,7 @@ is marked NC.
      - ``u_vss_s1``
      - south 30
      - ``sg13g2_IOPadVss``
+     - 2680.0, 105.0
      - ground
      - core
      - +0.1
@@ -510,6 +556,7 @@ is marked NC.
      - ``u_pad_out_data[0]``
      - east 1
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 360.0
      - out
      - I/O
      - -4.1
@@ -519,6 +566,7 @@ is marked NC.
      - ``u_pad_out_data[1]``
      - east 2
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 440.0
      - out
      - I/O
      - -3.7
@@ -528,6 +576,7 @@ is marked NC.
      - ``u_pad_out_data[2]``
      - east 3
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 520.0
      - out
      - I/O
      - -3.3
@@ -537,6 +586,7 @@ is marked NC.
      - ``u_pad_out_data[3]``
      - east 4
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 600.0
      - out
      - I/O
      - -2.8
@@ -546,6 +596,7 @@ is marked NC.
      - ``u_pad_out_data[4]``
      - east 5
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 680.0
      - out
      - I/O
      - -2.4
@@ -555,6 +606,7 @@ is marked NC.
      - ``u_pad_out_data[5]``
      - east 6
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 760.0
      - out
      - I/O
      - -2.0
@@ -564,6 +616,7 @@ is marked NC.
      - ``u_iovdd_e0``
      - east 7
      - ``sg13g2_IOPadIOVdd``
+     - 2935.0, 840.0
      - power
      - I/O
      - -1.6
@@ -573,6 +626,7 @@ is marked NC.
      - ``u_iovss_e0``
      - east 8
      - ``sg13g2_IOPadIOVss``
+     - 2935.0, 920.0
      - ground
      - I/O
      - -1.2
@@ -582,6 +636,7 @@ is marked NC.
      - ``u_pad_out_data[6]``
      - east 9
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 1000.0
      - out
      - I/O
      - -0.7
@@ -591,6 +646,7 @@ is marked NC.
      - ``u_pad_out_data[7]``
      - east 10
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 1080.0
      - out
      - I/O
      - -0.3
@@ -600,6 +656,7 @@ is marked NC.
      - ``u_pad_out_data[8]``
      - east 11
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 1160.0
      - out
      - I/O
      - +0.1
@@ -609,6 +666,7 @@ is marked NC.
      - ``u_pad_out_data[9]``
      - east 12
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 1240.0
      - out
      - I/O
      - +0.5
@@ -618,6 +676,7 @@ is marked NC.
      - ``u_pad_out_data[10]``
      - east 13
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 1320.0
      - out
      - I/O
      - +0.9
@@ -627,6 +686,7 @@ is marked NC.
      - ``u_pad_out_data[11]``
      - east 14
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 1400.0
      - out
      - I/O
      - +1.4
@@ -636,6 +696,7 @@ is marked NC.
      - ``u_pad_out_strobe``
      - east 15
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 1480.0
      - out
      - I/O
      - +1.8
@@ -645,6 +706,7 @@ is marked NC.
      - ``u_pad_out_clk``
      - east 16
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 1560.0
      - out
      - I/O
      - +2.2
@@ -654,6 +716,7 @@ is marked NC.
      - ``u_pad_out_data[12]``
      - east 17
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 1640.0
      - out
      - I/O
      - +2.6
@@ -663,6 +726,7 @@ is marked NC.
      - ``u_pad_out_data[13]``
      - east 18
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 1720.0
      - out
      - I/O
      - +3.1
@@ -672,6 +736,7 @@ is marked NC.
      - ``u_pad_out_data[14]``
      - east 19
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 1800.0
      - out
      - I/O
      - +3.5
@@ -681,6 +746,7 @@ is marked NC.
      - ``u_pad_out_data[15]``
      - east 20
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 1880.0
      - out
      - I/O
      - +3.9
@@ -690,6 +756,7 @@ is marked NC.
      - ``u_pad_out_data[16]``
      - east 21
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 1960.0
      - out
      - I/O
      - +4.3
@@ -699,6 +766,7 @@ is marked NC.
      - ``u_pad_out_data[17]``
      - east 22
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 2040.0
      - out
      - I/O
      - +4.7
@@ -708,6 +776,7 @@ is marked NC.
      - ``u_iovdd_e1``
      - east 23
      - ``sg13g2_IOPadIOVdd``
+     - 2935.0, 2120.0
      - power
      - I/O
      - +5.2
@@ -717,6 +786,7 @@ is marked NC.
      - ``u_iovss_e1``
      - east 24
      - ``sg13g2_IOPadIOVss``
+     - 2935.0, 2200.0
      - ground
      - I/O
      - +5.6
@@ -726,6 +796,7 @@ is marked NC.
      - ``u_pad_out_data[18]``
      - east 25
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 2280.0
      - out
      - I/O
      - +6.0
@@ -735,6 +806,7 @@ is marked NC.
      - ``u_pad_out_data[19]``
      - east 26
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 2360.0
      - out
      - I/O
      - +6.4
@@ -744,6 +816,7 @@ is marked NC.
      - ``u_pad_out_data[20]``
      - east 27
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 2440.0
      - out
      - I/O
      - +6.8
@@ -753,6 +826,7 @@ is marked NC.
      - ``u_pad_out_data[21]``
      - east 28
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 2520.0
      - out
      - I/O
      - +7.3
@@ -762,6 +836,7 @@ is marked NC.
      - ``u_pad_out_data[22]``
      - east 29
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 2600.0
      - out
      - I/O
      - +7.7
@@ -771,6 +846,7 @@ is marked NC.
      - ``u_pad_out_data[23]``
      - east 30
      - ``sg13g2_IOPadOut16mA``
+     - 2935.0, 2680.0
      - out
      - I/O
      - +8.1
@@ -780,6 +856,7 @@ is marked NC.
      - ``u_vss_n1``
      - north 25
      - ``sg13g2_IOPadVss``
+     - 2280.0, 2935.0
      - ground
      - core
      - +1.0
@@ -789,6 +866,7 @@ is marked NC.
      - ``u_vdd_n1``
      - north 23
      - ``sg13g2_IOPadVdd``
+     - 2120.0, 2935.0
      - power
      - core
      - +0.8
@@ -798,6 +876,7 @@ is marked NC.
      - ``u_iovss_n0``
      - north 17
      - ``sg13g2_IOPadIOVss``
+     - 1640.0, 2935.0
      - ground
      - I/O
      - -1.6
@@ -807,12 +886,14 @@ is marked NC.
      - ``u_iovdd_n0``
      - north 15
      - ``sg13g2_IOPadIOVdd``
+     - 1480.0, 2935.0
      - power
      - I/O
      - -1.8
    * - 77
      - north
      - NC
+     -
      -
      -
      -
@@ -828,9 +909,11 @@ is marked NC.
      -
      -
      -
+     -
    * - 79
      - north
      - NC
+     -
      -
      -
      -
@@ -846,9 +929,11 @@ is marked NC.
      -
      -
      -
+     -
    * - 81
      - north
      - NC
+     -
      -
      -
      -
@@ -864,12 +949,14 @@ is marked NC.
      -
      -
      -
+     -
    * - 83
      - north
      - ``VSS``
      - ``u_vss_n0``
      - north 8
      - ``sg13g2_IOPadVss``
+     - 920.0, 2935.0
      - ground
      - core
      - +1.2
@@ -879,6 +966,7 @@ is marked NC.
      - ``u_vdd_n0``
      - north 6
      - ``sg13g2_IOPadVdd``
+     - 760.0, 2935.0
      - power
      - core
      - +1.0
@@ -888,6 +976,7 @@ is marked NC.
      - ``u_vss_w1``
      - west 28
      - ``sg13g2_IOPadVss``
+     - 105.0, 2520.0
      - ground
      - core
      - -7.3
@@ -897,6 +986,7 @@ is marked NC.
      - ``u_vdd_w1``
      - west 26
      - ``sg13g2_IOPadVdd``
+     - 105.0, 2360.0
      - power
      - core
      - -7.4
@@ -906,6 +996,7 @@ is marked NC.
      - ``u_pad_spi_miso``
      - west 24
      - ``sg13g2_IOPadOut16mA``
+     - 105.0, 2200.0
      - out
      - I/O
      - -7.6
@@ -915,6 +1006,7 @@ is marked NC.
      - ``u_pad_spi_mosi``
      - west 23
      - ``sg13g2_IOPadIn``
+     - 105.0, 2120.0
      - in
      - I/O
      - -7.2
