@@ -5,12 +5,12 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. Each finding came with a failing case, and the
 plan was changed where the table says so. The last column names the bench
 run, script or sign-off check that covers the finding. Every one of them
-passes at commit ``1ca1ec2``: the bench runs and sign-off checks in the
-recorded closing run r14, the unit benches, the floorplan and scan check and
-``make bus-edges`` in ``make ci``, and the project's own scripts
-(``make clock-check``, ``swapped-views``, ``bus-edges`` and ``scan-sim`` on
-the routed netlist) on the layout of r14. Findings 14 and 15 rest on their
-own runs, r11 and r12.
+passes at release 1.1: the bench runs and sign-off checks in its release run
+r19, the unit benches, the floorplan and scan check and ``make bus-edges`` in
+``make ci``, and the project's own scripts (``make clock-check``,
+``swapped-views``, ``bus-edges`` and ``scan-sim`` on the routed netlist) on
+the layout of r19. Findings 14 and 15 rest on the extra DRC and antenna runs
+of that layout (r19), as they did on release 1.0's (r11, r12).
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +179,38 @@ own runs, r11 and r12.
        Acquisition takes 268 to 270 cycles against 344 with the tie on
        either side, after a chip reset and after a receiver reset.
      - receiver unit bench ``rx_tie``, run r16
+   * - 18
+     - After every channel had been off, the word aligner's held word could
+       be written as a channel's first sample, where the interface note says
+       zero samples are written (55 wrong samples in bench run
+       ``channels``).
+     - medium
+     - The aligner drops a held delivery, and masks ``word_valid``, until its
+       falling-edge enable flop sees a channel on again (Caramel-RX plan,
+       section RTL freeze).
+     - bench run ``channels``, every channel off and on at each slot phase,
+       every frame compared; run r19
+   * - 19
+     - Release 1.0 has no bond pads, so the die cannot be bonded, and the
+       flow's extraction counted 1.6 pF into every port net once bond pads
+       were in the database.
+     - high
+     - The platform's bond pad on every pad, on the pad's net. The flow
+       drops the wireless port nets from its parasitics, as sign-off's
+       extraction does, and the constraints carry the bond pad's 0.2 pF,
+       which ``make bond-pad-load`` checks against a figure worked from the
+       kit's rules.
+     - runs r17 and r19 (sign-off, extra DRC rules), ``make bond-pad-load``,
+       ``make pinout``
+   * - 20
+     - Release 1.0 has no spare cells, so a fix after tape-out needs every
+       mask.
+     - medium
+     - 53 sets of eight gates, a flop and a tie pair, on a grid that
+       leaves no free core over 200 um from a set (Caramel-RX plan, section
+       Floorplan).
+     - the placement stage's own check, sign-off ``structure`` and
+       ``equiv``; runs r18 and r19
 
 Finding 12 turned up while the cases of a second review of the plan were
 worked through on the design, with the bench's coherence run at reset

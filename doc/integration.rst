@@ -318,18 +318,18 @@ What the board and the FPGA must meet:
 * Supplies: six ``VDD``/``VSS`` pairs for the 1.2 V core and four
   ``IOVDD``/``IOVSS`` pairs for the 3.3 V pad ring, plus ``rx_avdd`` and
   ``rx_avss`` for the receiver alone. At full load (workload activity,
-  typical corner, run r15) the core draws 69.2 mW, about 58 mA or 9.6 mA a
+  typical corner, run r19) the core draws 69.4 mW, about 58 mA or 9.6 mA a
   ``VDD`` pad, of which the receiver's assumed 8 mA is part, and the pad
-  ring 78.5 mW, about 24 mA or 6 mA an ``IOVDD`` pad on average, most of it
-  in the 26 output drivers on the east side. Idle, the core draws 17.2 mW
+  ring 79.2 mW, about 24 mA or 6 mA an ``IOVDD`` pad on average, most of it
+  in the 26 output drivers on the east side. Idle, the core draws 17.1 mW
   and the pad ring 39.7 mW.
 
 The timing models leave out exceptions given with ``-to`` (the bus
 multicycles and the ``pll_lock`` bound), so the model is tighter than the
 chip there. The layout tool's timer, which writes the flat reports, does not
-read exactly as sign-off's on the same parasitics: 15 to 17 ps less setup
-slack at each corner in run r15, and 51 ps more at the slow corner on the
-layout of r06, mostly from one driver's slew. Every line of
+read exactly as sign-off's on the same parasitics: in run r19 it reads 9 to
+60 ps more setup slack (the most at the slow corner) and 7 to 13 ps less hold
+slack, where run r15 read 15 to 17 ps less setup slack. Every line of
 ``timing_summary.txt`` therefore prints sign-off's slack beside its own, and
 sign-off's figures are the ones that count.
 
@@ -339,6 +339,6 @@ macro (``CLK_OUT`` insertion, the ``RX_DATA`` capture), the macro's 9.6 mW,
 and the gate area behind its ``CFG`` pins in the antenna figures. The SRAMs
 have the kit's views at all three corners.
 
-Not signed off by the hand-off: the bond pads, the inside of the kit's pads,
+Not signed off by the hand-off: the inside of the kit's pads, bond pads,
 SRAMs and the receiver macro (black boxes to DRC and LVS), bond-wire
-geometry, and any package or board parasitics.
+geometry, and any package or board parasitics beyond the bond pad's load.
