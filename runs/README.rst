@@ -135,8 +135,36 @@ on.
      - 0 / 0
      - 859,443
      - ``0add8cd``
+   * - r17 (bond pads)
+     - final, GDS
+     - 0.598 / 0.957 (flow)
+     - 0
+     - 0.380 / 0.127 (flow)
+     - 0
+     - 0 / 0, Pad.fR inside the bond pads not counted
+     - 859,440
+     - ``fe8064e``
+   * - r18 (spare cells)
+     - final, GDS
+     - 0.573 / 0.956 (flow)
+     - 0
+     - 0.380 / 0.125 (flow)
+     - 0
+     - 0 / not run
+     - 867,978
+     - ``476379b``
+   * - r19 (release 1.1)
+     - final, GDS
+     - 0.509 / 0.944
+     - 0
+     - 0.390 / 0.132
+     - 0
+     - 0 / 0, Pad.fR inside the bond pads not counted
+     - 867,978
+     - ``06e2847``
 
-``signoff.csv`` holds the main figures of r14. It is written by
+``signoff.csv`` holds the main figures of the release 1.1 layout, recorded in
+r19 (release 1.0's, from r14, stay in its commit). It is written by
 ``signoff run signoff/caramel_rx.toml --record``, and later full runs are
 compared with it.
 
