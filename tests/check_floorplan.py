@@ -247,18 +247,23 @@ def check_chains(design, masters, settings):
                 return pins_of.get((inst, pin))
         return None
 
-    # Loads of a net, also behind the buffers that repair put on it
+    # Loads of a net, also behind the buffers and inverters that repair put
+    # on it, each with the number of inversions on the way
     def loads(net):
         found = []
-        todo = [net]
+        todo = [(net, 0)]
         while todo:
-            for inst, pin in nets.get(todo.pop(), []):
+            here, inversions = todo.pop()
+            for inst, pin in nets.get(here, []):
                 if inst not in components:
                     continue
-                if components[inst]["master"].startswith("sg13g2_buf_") and pin == "A":
-                    todo.append(pins_of.get((inst, "X")))
+                master = components[inst]["master"]
+                if master.startswith("sg13g2_buf_") and pin == "A":
+                    todo.append((pins_of.get((inst, "X")), inversions))
+                elif master.startswith("sg13g2_inv_") and pin == "A":
+                    todo.append((pins_of.get((inst, "Y")), inversions + 1))
                 else:
-                    found.append((inst, pin))
+                    found.append((inst, pin, inversions))
         return found
 
     # The scan output passes the test mux and the pad buffers, gates alone
@@ -287,14 +292,16 @@ def check_chains(design, masters, settings):
             continue
         flops = []
         while True:
-            step = [(inst, pin) for inst, pin in loads(net)
+            step = [(inst, pin, inversions) for inst, pin, inversions in loads(net)
                     if (pin == "SCD" and components[inst]["master"].startswith("sg13g2_sdf")) or
                     (pin == "D" and components[inst]["master"] == settings["lockup_master"])]
             if not step:
                 break
             if not check(len(step) == 1, f"chain {chain} forks at net {net}"):
                 break
-            inst, pin = step[0]
+            inst, pin, inversions = step[0]
+            if not check(inversions % 2 == 0, f"chain {chain} inverts between net {net} and {inst}"):
+                break
             if pin == "SCD":
                 if not check(inst not in flops, f"chain {chain} loops at {inst}"):
                     break
