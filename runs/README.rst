@@ -161,7 +161,7 @@ on.
      - 0
      - 0 / 0, Pad.fR inside the bond pads not counted
      - 867,978
-     - ``06e2847``
+     - ``041d588``
 
 ``signoff.csv`` holds the main figures of the release 1.1 layout, recorded in
 r19 (release 1.0's, from r14, stay in its commit). It is written by

@@ -134,7 +134,56 @@ faults`` with the project's own eleven checks passing (33.2 min), and the
 hand-off views were built (``handoff-check: PASS, 58 files``), but
 ``make handoff`` failed at its last step: ``doc/pinout.rst`` had not been
 generated again since the bond pads came in. Commit ``06e2847`` adds the
-generated pinout and changes nothing else, and the release run was repeated
-on a clean clone of it.
+generated pinout and changes nothing else. CI on the commits after it then
+failed the floorplan check: the setup repair at placement puts inverter
+pairs on some scan links, and the check's chain tracer followed buffers
+only, so it lost chain 2 after 229 flops while the scan shift simulation of
+the same netlist passed. Commit ``041d588`` makes the tracer follow
+inverters, fails where a link inverts (seen on a copy of the placed DEF with
+one such inverter made a buffer), and changes nothing of the layout. The
+release run of ``06e2847`` was stopped, and the release run was repeated on
+a clean clone of ``041d588``.
 
-@RELEASE2@
+On the clean clone of ``041d588`` with an empty build folder,
+``make signoff SIGNOFF_FLAGS=--release`` took 35.8 min and ``make handoff``
+1.0 min::
+
+   SIGNOFF PASS caramel_rx: 30 passed; not applicable: lock, frozen, levels, faults
+   signoff: 11 passed, 0 failed
+   handoff-check: PASS, 58 files in build/handoff, none empty
+   pinout: PASS, doc/pinout.rst is current and the four bad inputs fail
+
+Every sign-off figure and own-check figure equals those of the recorded
+run and of the first release run (the table above), and the GDS holds the
+same 253 cells as the one that the extra rules read. At the release bars
+only the chip bench's own runs count: mutants 93.3% (28 of 30, survivors 4
+and 24) and 90.0% in control logic (18 of 20, survivors 92 and 98), lines
+98.9% and branches 98.4%; gatesim 24 of 24, LVS 23 of 23, DRC with no
+marker outside the kit's cells, record 17 of 17.
+
+The hand-off folder (352 MB) holds every view that the README lists. The
+abstract has 66 ports with 82 pin shapes, one over the opening of each bond
+pad. From ``timing_summary.txt``::
+
+   func slow_1p08V_125C: setup WNS 0.569 TNS 0.000, hold WNS 0.377 TNS 0.000, recovery WNS 1.911 TNS 0.000,
+     removal WNS 0.698 TNS 0.000 ns (sign-off setup 0.509 hold 0.390); CLK_OUT insertion 2.292 skew 0.127 ns;
+     bus margin 0.727 early 0.819 late ns
+   func fast_1p32V_m40C: setup WNS 0.953 TNS 0.000, hold WNS 0.125 TNS 0.000, recovery WNS 3.163 TNS 0.000,
+     removal WNS 0.244 TNS 0.000 ns (sign-off setup 0.944 hold 0.132)
+
+From ``power.rpt`` (typical corner, ``func``, sign-off's power runs)::
+
+   group                    instances  full load mW   idle mW  idle/load
+   standard cells              144267        54.992     7.333      13.3%
+   SRAMs                            8         4.740     0.090       1.9%
+   pad ring                       170        79.154    39.730      50.2%
+   receiver macro (estimate)         1         9.668     9.668     100.0%
+   total                                    148.554    56.821      38.2%
+
+CI (``.ci/run`` with an empty HOME) on a clean clone of ``041d588``: 15
+passed, 0 failed, in 16 minutes 8 seconds.
+
+Not covered: the inside of the kit's pads, bond pads and SRAMs and of the
+receiver macro (black boxes to DRC and LVS), bond-wire geometry, for want of
+a package drawing, and the receiver's timing and power views, which are our
+assumptions.
