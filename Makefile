@@ -6,13 +6,14 @@ SRAM  := RM_IHPSG13_1P_512x16_c2_bm_bist
 include tools/tools.mk
 
 # SOURCES
-RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN   ?= design.json
+RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SDC_DIR  := /opt/signoff
 
 # The receiver macro is a black box, given to synthesis by its Liberty view.
-SYNTH_SOURCES = $(filter-out rtl/lvds_rx.sv,$(RTL))
+SYNTH_SOURCES = $(filter-out %rtl/lvds_rx.sv,$(RTL))
 
 # KIT AND MACRO VIEWS
 LIBS_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -241,7 +242,7 @@ KIT_MODELS   := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 BENCH_MODELS := tb/adc_lanes_pkg.sv tb/lvds_rx_model.sv tb/analog_pad_model.sv
 
 # The reset check runs the RTL from an unknown state.
-XCHECK_RTL ?= $(filter-out rtl/lvds_rx.sv,$(RTL))
+XCHECK_RTL ?= $(filter-out %rtl/lvds_rx.sv,$(RTL))
 XCHECK_LOG ?= $(DFT_BUILD)/xcheck/xcheck.log
 
 xcheck:
@@ -307,7 +308,7 @@ scan-sim-liberty: $(SCAN_DIR)/chains.args
 # Each test passes only on its exit code and its own pass line.
 TEST_BUILD  := build/ci
 MODEL_PKG   := model/caramel_model_pkg.sv
-UNIT_RTL    := $(filter-out rtl/lvds_rx.sv rtl/caramel_rx.sv,$(RTL))
+UNIT_RTL    := $(filter-out %rtl/lvds_rx.sv %rtl/caramel_rx.sv,$(RTL))
 UNIT_MODELS := tests/unit/cell_models.sv $(KIT)/sg13g2_sram/verilog/$(SRAM).v \
                $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
@@ -689,3 +690,6 @@ handoff:
 	  --top $(TOP) --out $(HANDOFF)/power.rpt
 	@$(MAKE) --no-print-directory handoff-check
 	@$(MAKE) --no-print-directory pinout PINOUT_OPTIONS=--require-lef
+
+# METAL-ONLY REVISION
+include eco/eco.mk
