@@ -41,7 +41,8 @@ Ports
    * - ``out_strobe``
      - out
      - east
-     - high during the first word of each output frame
+     - high during the first word of each output frame, or during all its
+       words when ``CTRL.FRAME_STROBE`` is set (revision 2)
    * - ``out_clk``
      - out
      - east
@@ -256,7 +257,9 @@ bits ``263 - 24w`` down to ``240 - 24w``.
   datapath left reset (modulo 16), ``lock`` is ``pll_lock`` at the tick.
 * Words change on the ``core_clk`` edge that raises ``out_clk``; the receiver
   samples on the falling edge of ``out_clk``. ``out_strobe`` is high with
-  word 0 only. Between frames ``out_data`` and ``out_strobe`` are low.
+  word 0 only, or with words 0 to 10 while ``CTRL.FRAME_STROBE`` is set
+  (revision 2), so that a receiver can take it as frame-valid. Between
+  frames ``out_data`` and ``out_strobe`` are low.
 * Word 0 of a tick's frame appears within 40 cycles of the tick. A tick that
   comes while the previous frame is still waiting for the bus is dropped and
   sets ``STATUS.OVERRUN``. At any steady frame clock up to 8% fast none is
@@ -319,13 +322,15 @@ bits read as zero.
    * - 0x01
      - INFO
      - R
-     - 0x0183
-     - [3:0] CIC_ORDER, [7:4] channels (8), [15:8] revision (1)
+     - 0x0183 (rev. 1), 0x0283 (rev. 2)
+     - [3:0] CIC_ORDER, [7:4] channels (8), [15:8] revision (1 or 2)
    * - 0x02
      - CTRL
      - RW
      - 0x0000
-     - [0] SOFT_RST: holds the datapath in reset while set
+     - [0] SOFT_RST: holds the datapath in reset while set;
+       [1] FRAME_STROBE (rev. 2; reserved in rev. 1): ``out_strobe`` with
+       every word of a frame
    * - 0x03
      - CH_EN
      - RW
@@ -428,6 +433,41 @@ Where requests meet
 * Frame-clock edge during a phase update: an edge is processed in full before
   the next is seen; a tick in the cycle of an update uses the phase before it.
 * A second ``SRAM_CMD`` while busy is ignored.
+
+Revision 2
+----------
+
+Revision 2 (release 1.2) is a metal-only change of revision 1. It differs in
+two registers and nowhere else. Ports, the other registers, ``out_data``,
+``out_clk`` and frame timing are the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - revision 1
+     - revision 2
+   * - INFO
+     - reads 0x0183
+     - reads 0x0283 (revision field 2)
+   * - CTRL
+     - [1] reserved, reads 0
+     - [1] FRAME_STROBE, RW, reset 0
+
+FRAME_STROBE behaves as SOFT_RST does towards resets. The chip reset clears
+it, and a soft reset leaves it as it is, because the soft reset holds the
+datapath but not the registers. A write to CTRL sets both bits, so 0x0002
+selects the frame-wide strobe without a soft reset.
+
+The framer loads a new bus word every second core cycle and takes that
+word's strobe from FRAME_STROBE as it stands at the load. A write of the bit
+during a frame therefore shows from the first word loaded after the write is
+done in the core domain (within six core cycles of the 32nd SCLK rising
+edge, as for every write), and the words loaded before keep the old setting.
+That frame switches at one word boundary, for example strobe on word 0 and
+then on words k to 10 after setting the bit, and every later frame is wholly
+in the new setting. A receiver that takes the strobe as frame-valid should
+change the bit between frames, or drop the frame in which it changed.
 
 Resets
 ------
