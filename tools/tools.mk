@@ -48,9 +48,3 @@ space := $(empty) $(empty)
 EQUIV_FILL = sed -e 's|@TOP@|$(TOP)|g' -e "s|@LIBS@|'$(subst $(space),'$(comma) ',$(strip $(abspath $(3))))'|" \
 	-e 's|@THREADS@|$(EQUIV_THREADS)|' -e 's|@WALL@|$(EQUIV_WALL_S)|' $(1) > $(2)
 PNR_HOOKS   = tools/pnr_hooks.tcl
-
-# SPARE-CELL MAPPING
-# Logic of a metal-only change onto the spare types: $(call ECO_MAP,TOP,RTL,LIB,CELLS,OUT)
-ECO_MAP_SCRIPT = tools/eco_map.tcl
-ECO_MAP = ECO_MAP_TOP=$(1) ECO_MAP_RTL="$(2)" ECO_MAP_LIB=$(3) ECO_MAP_CELLS="$(4)" ECO_MAP_OUT=$(5) \
-	$(SYNTH) $(ECO_MAP_SCRIPT)
