@@ -15,6 +15,34 @@ SDC_DIR  := /opt/signoff
 # The receiver macro is a black box, given to synthesis by its Liberty view.
 SYNTH_SOURCES = $(filter-out %rtl/lvds_rx.sv,$(RTL))
 
+# CHECKED CONFIGURATION
+# Sign-off, the own checks and the hand-off judge the layout and design that a
+# sign-off configuration names, release 1.1's unless CONFIG names another (for
+# example CONFIG=caramel_rx_eco1). The layout is built elsewhere, so only what
+# it reads follows CONFIG, never what builds it.
+CONFIG       ?= $(TOP)
+CONFIG_FILE  := signoff/$(CONFIG).toml
+CONFIG_READ  := $(shell python3 -c 'import sys, tomllib; c = tomllib.load(open(sys.argv[1], "rb")); \
+                  print(c["files"]["def"].rsplit("/", 1)[0], c["design"])' $(CONFIG_FILE))
+FINAL        ?= $(word 1,$(CONFIG_READ))
+CHECK_DESIGN ?= $(word 2,$(CONFIG_READ))
+CHECK_RTL    := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_DESIGN))
+SIGNOFF_OUT  := build/signoff/$(CONFIG)
+$(if $(CHECK_DESIGN),,$(error $(CONFIG_FILE) names no final DEF and design file))
+ifeq ($(CONFIG),$(TOP))
+OWN_BUILD    ?= build/own
+else
+OWN_BUILD    ?= build/own_$(CONFIG)
+endif
+
+# Revision 2 takes one spare flop into the design as its FRAME_STROBE
+# register. The checks must find it on the core clock and off the chains.
+FUNCTIONAL_FLOP_caramel_rx_eco1        := spare_24_dff_0
+FUNCTIONAL_FLOP_REASON_caramel_rx_eco1 := revision 2 holds CTRL[1] (FRAME_STROBE) in it. A spare flop has no scan input, \
+                                          and a metal-only change cannot stitch it into a chain
+FUNCTIONAL_FLOP        := $(FUNCTIONAL_FLOP_$(CONFIG))
+FUNCTIONAL_FLOP_REASON := $(FUNCTIONAL_FLOP_REASON_$(CONFIG))
+
 # KIT AND MACRO VIEWS
 LIBS_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
@@ -131,7 +159,7 @@ timing-%: $(BUILD)/%/corner_slow.log $(BUILD)/%/corner_fast.log
 timing: timing-final
 
 # PICTURE AND GDS
-FINAL     := $(BUILD)/final
+BUILD_FINAL := $(BUILD)/final
 CELL_GDS  := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
              $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
              $(KIT)/sg13g2_sram/gds/$(SRAM).gds \
@@ -139,28 +167,28 @@ CELL_GDS  := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 DIE_SIZE  := $(shell sed -n 's/^set die_size *\([0-9.]*\).*/\1/p' flow/settings.tcl)
 
-$(FINAL)/layout.png: $(FINAL)/$(TOP).odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/$(TOP).def PICTURE_PNG=$@ PICTURE_SMALL=doc/layout.png \
-	  openroad -no_splash -exit flow/picture.tcl > $(FINAL)/picture.log 2>&1 || { tail -20 $(FINAL)/picture.log; exit 1; }
+$(BUILD_FINAL)/layout.png: $(BUILD_FINAL)/$(TOP).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_FINAL)/$(TOP).def PICTURE_PNG=$@ PICTURE_SMALL=doc/layout.png \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD_FINAL)/picture.log 2>&1 || { tail -20 $(BUILD_FINAL)/picture.log; exit 1; }
 
 # Spare sets over the core and macros, shaded by their reach.
-$(FINAL)/spares.png: $(FINAL)/$(TOP).odb flow/spares_picture.py flow/settings.tcl
-	python3 flow/spares_picture.py --def $(FINAL)/$(TOP).def --lefs $(LEFS) --settings flow/settings.tcl \
+$(BUILD_FINAL)/spares.png: $(BUILD_FINAL)/$(TOP).odb flow/spares_picture.py flow/settings.tcl
+	python3 flow/spares_picture.py --def $(BUILD_FINAL)/$(TOP).def --lefs $(LEFS) --settings flow/settings.tcl \
 	  --out $@ --small doc/spares.png
 
 # The seal ring comes from the kit's own script, run at build time, and the
 # fill is added after it.
-$(FINAL)/$(TOP).gds: $(FINAL)/$(TOP).odb flow/gds_merge.py flow/gds_fill.py $(CELL_GDS)
+$(BUILD_FINAL)/$(TOP).gds: $(BUILD_FINAL)/$(TOP).odb flow/gds_merge.py flow/gds_fill.py $(CELL_GDS)
 	python3 flow/gds_merge.py --lef $(LEFS) --gds $(CELL_GDS) --map $(PLATFORM)/sg13g2.map \
-	  $(FINAL)/$(TOP).def $(TOP) $(FINAL)/merged.gds > $(FINAL)/gds.log 2>&1 || { tail $(FINAL)/gds.log; exit 1; }
+	  $(BUILD_FINAL)/$(TOP).def $(TOP) $(BUILD_FINAL)/merged.gds > $(BUILD_FINAL)/gds.log 2>&1 || { tail $(BUILD_FINAL)/gds.log; exit 1; }
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
-	  -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd input=$(FINAL)/merged.gds -rd output=$(FINAL)/sealed.gds \
-	  >> $(FINAL)/gds.log 2>&1 || { tail $(FINAL)/gds.log; exit 1; }
-	python3 flow/gds_fill.py $(FINAL)/sealed.gds $(TOP) $@.new >> $(FINAL)/gds.log 2>&1 || { tail $(FINAL)/gds.log; exit 1; }
+	  -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd input=$(BUILD_FINAL)/merged.gds -rd output=$(BUILD_FINAL)/sealed.gds \
+	  >> $(BUILD_FINAL)/gds.log 2>&1 || { tail $(BUILD_FINAL)/gds.log; exit 1; }
+	python3 flow/gds_fill.py $(BUILD_FINAL)/sealed.gds $(TOP) $@.new >> $(BUILD_FINAL)/gds.log 2>&1 || { tail $(BUILD_FINAL)/gds.log; exit 1; }
 	mv $@.new $@
-	@grep -h "cells under\|fill shapes" $(FINAL)/gds.log
+	@grep -h "cells under\|fill shapes" $(BUILD_FINAL)/gds.log
 
-gds: $(FINAL)/$(TOP).gds $(FINAL)/layout.png $(FINAL)/spares.png
+gds: $(BUILD_FINAL)/$(TOP).gds $(BUILD_FINAL)/layout.png $(BUILD_FINAL)/spares.png
 
 # CHECKS
 # The check must pass on the placed design and fail on each bad case, each
@@ -182,12 +210,14 @@ check-floorplan: place
 BOND_PAD_LOAD  = python3 tests/bond_pad_load.py --gds $(BOND_GDS) \
                  --tech $(PDK_ROOT)/ihp-sg13g2/libs.tech/magic/ihp-sg13g2-extract.tech
 
+BOND_PAD_DIR   = $(OWN_BUILD)/bond_pad
+
 bond-pad-load:
-	@mkdir -p $(BUILD)
+	@mkdir -p $(BOND_PAD_DIR)
 	$(BOND_PAD_LOAD) $(FUNC_SDC) $(SHIFT_SDC)
-	sed 's/^set bond_pad_load .*/set bond_pad_load 0.05/' $(FUNC_SDC) > $(BUILD)/bond_pad_low.sdc
-	! $(BOND_PAD_LOAD) $(BUILD)/bond_pad_low.sdc > $(BUILD)/bond_pad_low.log
-	grep -q "takes 0.05 pF, under the worked" $(BUILD)/bond_pad_low.log
+	sed 's/^set bond_pad_load .*/set bond_pad_load 0.05/' $(FUNC_SDC) > $(BOND_PAD_DIR)/bond_pad_low.sdc
+	! $(BOND_PAD_LOAD) $(BOND_PAD_DIR)/bond_pad_low.sdc > $(BOND_PAD_DIR)/bond_pad_low.log
+	grep -q "takes 0.05 pF, under the worked" $(BOND_PAD_DIR)/bond_pad_low.log
 	@echo "bond-pad-load: the constraints pass and the bad case fails"
 
 # EQUIVALENCE
@@ -227,7 +257,11 @@ clean-flow:
 	rm -rf $(addprefix $(BUILD)/,synth $(STAGES) equiv)
 
 # RESET AND SCAN CHECKS
-DFT_BUILD := build/dft
+ifeq ($(CONFIG),$(TOP))
+DFT_BUILD ?= build/dft
+else
+DFT_BUILD ?= $(OWN_BUILD)/dft
+endif
 
 .PHONY: xcheck scan-sim scan-sim-liberty
 ci-flow: xcheck scan-sim scan-sim-liberty
@@ -241,15 +275,34 @@ KIT_MODELS   := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                 $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 BENCH_MODELS := tb/adc_lanes_pkg.sv tb/lvds_rx_model.sv tb/analog_pad_model.sv
 
-# The reset check runs the RTL from an unknown state.
-XCHECK_RTL ?= $(filter-out %rtl/lvds_rx.sv,$(RTL))
-XCHECK_LOG ?= $(DFT_BUILD)/xcheck/xcheck.log
+# The reset check runs the RTL of the checked design from an unknown state.
+# Revision 2's bench also watches the FRAME_STROBE register inside the chip.
+# The bad case is a copy of the register file whose newest CTRL bit has lost
+# its reset.
+XCHECK_RTL   ?= $(filter-out %rtl/lvds_rx.sv,$(CHECK_RTL))
+XCHECK_LOG   ?= $(DFT_BUILD)/xcheck/xcheck.log
+XCHECK_BENCH  = $(XCHECK_TAPS_$(CONFIG)) tests/xcheck/xcheck_tb.sv
+XCHECK_BAD    = $(dir $(XCHECK_LOG))unreset
+XCHECK_TAPS_caramel_rx_eco1 := tests/xcheck/frame_strobe.svh
+
+XCHECK_UNRESET       = $(or $(XCHECK_UNRESET_$(CONFIG)),soft_rst)
+XCHECK_UNRESET_LABEL = $(or $(XCHECK_UNRESET_LABEL_$(CONFIG)),soft reset)
+XCHECK_UNRESET_caramel_rx_eco1       := frame_strobe
+XCHECK_UNRESET_LABEL_caramel_rx_eco1 := CTRL.FRAME_STROBE
+
+# $(call xcheck-run,RTL,LOG)
+xcheck-run = $(call SIM_RUN,xcheck_tb,$(1) $(BENCH_MODELS) $(XCHECK_BENCH),$(KIT_MODELS)) > $(2) 2>&1
 
 xcheck:
-	@mkdir -p $(dir $(XCHECK_LOG))
-	$(call SIM_RUN,xcheck_tb,$(XCHECK_RTL) $(BENCH_MODELS) tests/xcheck/xcheck_tb.sv,$(KIT_MODELS)) \
-	  > $(XCHECK_LOG) 2>&1 || { grep -v warning $(XCHECK_LOG) | tail -30; exit 1; }
+	@mkdir -p $(XCHECK_BAD)
+	$(call xcheck-run,$(XCHECK_RTL),$(XCHECK_LOG)) || { grep -v warning $(XCHECK_LOG) | tail -30; exit 1; }
 	grep "^xcheck: PASS" $(XCHECK_LOG)
+	sed '/^ *$(XCHECK_UNRESET) *<= 1.b0;/d' $(filter %/spi_regs.sv,$(XCHECK_RTL)) > $(XCHECK_BAD)/spi_regs.sv
+	! cmp -s $(filter %/spi_regs.sv,$(XCHECK_RTL)) $(XCHECK_BAD)/spi_regs.sv
+	! $(call xcheck-run,$(patsubst %/spi_regs.sv,$(XCHECK_BAD)/spi_regs.sv,$(XCHECK_RTL)),$(XCHECK_BAD)/xcheck.log)
+	grep -q "ERROR $(XCHECK_UNRESET_LABEL) is x" $(XCHECK_BAD)/xcheck.log
+	grep "xcheck: [0-9]* of [0-9]* checks failed" $(XCHECK_BAD)/xcheck.log
+	@echo "xcheck: PASS on $(CHECK_DESIGN), and the copy without the reset of $(XCHECK_UNRESET) fails"
 
 # The shift check runs the placed netlist and a copy of it with one link of
 # chain 2 cut, which must fail on that chain alone.
@@ -258,12 +311,23 @@ SCAN_REPORT  ?= $(BUILD)/stitch/chains.tsv
 SCAN_DIR     := $(DFT_BUILD)/scan
 
 # The spare flops are added after stitching with their clock tied low, so
-# they are the only flops allowed off the chains.
+# they are the only flops allowed off the chains, together with any spare flop
+# that a metal-only revision has taken into the design on a clock of its own.
+# The bad cases are the chain table without its last flop, and a taken spare
+# flop that is not named.
+CHAINS = python3 tests/scan/chains.py --netlist $(SCAN_NETLIST) --spares 'spare_*'
+
 $(SCAN_DIR)/chains.args: FORCE
 	@test -f $(SCAN_NETLIST) || { echo "scan-sim: netlist $(SCAN_NETLIST) is missing"; exit 1; }
 	@mkdir -p $(@D)
-	python3 tests/scan/chains.py --report $(SCAN_REPORT) --netlist $(SCAN_NETLIST) --out $@ \
-	  --spares 'spare_*' --cut-chain 2 --cut-netlist $(@D)/cut.v
+	$(CHAINS) $(if $(FUNCTIONAL_FLOP),--functional '$(FUNCTIONAL_FLOP)=$(FUNCTIONAL_FLOP_REASON)') \
+	  --report $(SCAN_REPORT) --out $@ --cut-chain 2 --cut-netlist $(@D)/cut.v
+	sed '$$d' $(SCAN_REPORT) > $(@D)/short.tsv
+	! $(CHAINS) $(if $(FUNCTIONAL_FLOP),--functional '$(FUNCTIONAL_FLOP)=$(FUNCTIONAL_FLOP_REASON)') \
+	  --report $(@D)/short.tsv --out $(@D)/short.args > $(@D)/short.log 2>&1
+	grep "^chains: 1 flops on no chain, such as $$(tail -1 $(SCAN_REPORT) | cut -f 3 | sed 's/[][$$]/\\&/g')$$" $(@D)/short.log
+	$(if $(FUNCTIONAL_FLOP),! $(CHAINS) --report $(SCAN_REPORT) --out $(@D)/unnamed.args > $(@D)/unnamed.log 2>&1)
+	$(if $(FUNCTIONAL_FLOP),grep "^chains: spare flop $(FUNCTIONAL_FLOP) is clocked by .* not tied low" $(@D)/unnamed.log)
 
 # $(call scan-shift,NETLIST,LOG)
 scan-shift = $(call SIM_RUN,scan_shift_tb,$(1) $(BENCH_MODELS) tests/scan/scan_shift_tb.sv,$(KIT_MODELS)) \
@@ -346,11 +410,29 @@ $(foreach bench,$(UNIT_BENCHES),$(eval $(call unit-bench,$(bench))))
 
 unit-test: $(addprefix unit-,$(UNIT_BENCHES))
 
+# The latency bench runs the RTL of the checked design, with the models that
+# its file list names. The bad case takes the frame clock through eight
+# synchroniser stages instead of two, six cycles more than the design.
+ifeq ($(CONFIG),$(TOP))
+LATENCY_DIR ?= $(TEST_BUILD)/latency
+else
+LATENCY_DIR ?= $(OWN_BUILD)/latency
+endif
+LATENCY_RTL := $(filter-out %rtl/lvds_rx.sv,$(CHECK_RTL))
+
+# $(call latency-run,RTL,LOG)
+latency-run = $(call SIM_RUN,latency_tb,$(SIM_FILE_LIST) tests/latency/latency_tb.f $(1) tests/latency/latency_tb.sv) > $(2) 2>&1
+
 latency:
-	@mkdir -p $(TEST_BUILD)/latency
-	$(call SIM_RUN,latency_tb,$(SIM_FILE_LIST) tests/latency/latency_tb.f) > $(TEST_BUILD)/latency/latency.log 2>&1 \
-	  || { grep -v warning $(TEST_BUILD)/latency/latency.log | tail -20; exit 1; }
-	grep "^LATENCY PASS$$" $(TEST_BUILD)/latency/latency.log
+	@mkdir -p $(LATENCY_DIR)
+	@for file in $(LATENCY_RTL); do test -f $$file || { echo "latency: $$file is missing"; exit 1; }; done
+	$(call latency-run,$(LATENCY_RTL),$(LATENCY_DIR)/latency.log) || { grep -v warning $(LATENCY_DIR)/latency.log | tail -20; exit 1; }
+	grep "^LATENCY PASS$$" $(LATENCY_DIR)/latency.log
+	grep "^worst pad edge" $(LATENCY_DIR)/latency.log
+	! $(call latency-run,$(patsubst %/sync_2ff.sv,tests/cases/sync_2ff_slow.sv,$(LATENCY_RTL)),$(LATENCY_DIR)/slow_sync.log)
+	grep "^LATENCY FAIL$$" $(LATENCY_DIR)/slow_sync.log
+	grep "^worst pad edge" $(LATENCY_DIR)/slow_sync.log
+	@echo "latency: PASS on $(CHECK_DESIGN), and the slow synchroniser fails"
 
 # CONTINUOUS INTEGRATION
 CI_COMMANDS := signoff $(TOOL_COMMANDS) verilator yosys openroad klayout python3
@@ -370,7 +452,6 @@ ci:
 # the final stage's files and never build them, so that a check cannot start
 # the layout again. Their timing sessions take 4 threads, which is safe only
 # because no stage is among their prerequisites.
-OWN_BUILD := build/own
 LIBS_TYP  := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
              $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
              $(KIT)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib \
@@ -390,11 +471,13 @@ CLOCK_SPEF_fast := $(FINAL)/fast.spef
 
 # $(call clock-tree,CORNER,DATABASE,SPEF,LOG)
 clock-tree = CORNER=$(1) LIBS_SLOW="$(CLOCK_LIBS_$(1))" CHECK_DB=$(2) CHECK_SPEF=$(3) BUILD=$(CLOCK_DIR) STAGE=$(basename $(notdir $(4))) \
-  $(PNR_RUN) -log $(4) tests/clock_tree.tcl > /dev/null 2>&1
+  CLOCK_SINKS="$(FUNCTIONAL_FLOP)" $(PNR_RUN) -log $(4) tests/clock_tree.tcl > /dev/null 2>&1
 
-# Each corner reads the final stage's own extraction. The bad inputs are a
-# copy of the final database with one leaf buffer swapped for a delay cell,
-# and the placed database, which has no tree yet.
+# Each corner reads the final stage's own extraction, and a spare flop taken
+# into the design must be among the sinks. The bad inputs are a copy of the
+# final database with one leaf buffer swapped for a delay cell, the placed
+# database, which has no tree yet, and for a revision that takes a spare flop,
+# release 1.1's final database, where that flop's clock is tied low.
 clock-check:
 	@mkdir -p $(CLOCK_DIR)
 	@for corner in slow typ fast; do test -f $(FINAL)/$$corner.spef || { echo "clock-check: FAIL, $(FINAL)/$$corner.spef is missing"; exit 1; }; done
@@ -410,7 +493,9 @@ clock-check:
 	grep "^clock-check: FAIL at the slow corner, insertion [0-9.]* ns over" $(CLOCK_DIR)/slow_leaf.log
 	! $(call clock-tree,slow,$(BUILD)/place/$(TOP).odb,$(FINAL)/slow.spef,$(CLOCK_DIR)/no_tree.log)
 	grep "^clock-check: FAIL at the slow corner, no clock tree" $(CLOCK_DIR)/no_tree.log
-	@echo "clock-check: PASS at the slow, typical and fast corners, and the copy with a slow leaf and the placed database fail"
+	$(if $(FUNCTIONAL_FLOP),! $(call clock-tree,slow,$(BUILD_FINAL)/$(TOP).odb,$(BUILD_FINAL)/slow.spef,$(CLOCK_DIR)/no_sink.log))
+	$(if $(FUNCTIONAL_FLOP),grep "^clock-check: FAIL at the slow corner.* $(FUNCTIONAL_FLOP)/CLK is no timed register clock pin" $(CLOCK_DIR)/no_sink.log)
+	@echo "clock-check: PASS at the slow, typical and fast corners$(if $(FUNCTIONAL_FLOP), with $(FUNCTIONAL_FLOP) among the sinks), and the bad cases fail"
 
 # HOLD BUFFERS
 .PHONY: hold-check
@@ -436,7 +521,7 @@ hold-check:
 .PHONY: power-ratio
 
 POWER_DIR := $(OWN_BUILD)/power
-POWER_RUN  = signoff run signoff/$(TOP).toml -j 4 --only power
+POWER_RUN  = signoff run $(CONFIG_FILE) -j 4 --only power
 
 power-ratio:
 	@mkdir -p $(POWER_DIR)
@@ -479,7 +564,10 @@ swapped-views:
 # whose setup check then captures on the next out_clk edge. It runs first, so
 # that the check is seen to fail whatever the layout gives. The placed database
 # is judged on the edges alone, and the final one, once it exists, on the
-# edges and the 1.5 ns window at both corners.
+# edges and the 1.5 ns window at both corners. Where a spare flop taken into
+# the design sets what the strobe marks (revision 2's CTRL[1]), the final
+# database is timed with that flop's output held at 0 and at 1 in turn, and
+# the bad case runs on it too, at 1.
 .PHONY: bus-edges
 bus-edges: PNR_THREADS = 4
 ci-flow: bus-edges
@@ -487,25 +575,30 @@ ci-flow: bus-edges
 BUS_DIR       := $(OWN_BUILD)/bus_edges
 BUS_LIBS_slow := $(LIBS_SLOW)
 BUS_LIBS_fast := $(LIBS_FAST)
+BUS_SETTINGS   = $(if $(FUNCTIONAL_FLOP),0 1,none)
 
-# $(call bus-edges-run,NAME,CORNER,DATABASE,SPEF,SDC)
+# $(call bus-edges-run,NAME,CORNER,DATABASE,SPEF,SDC[,SETTING])
 bus-edges-run = STAGE=$(1) CORNER=$(2) LIBS_SLOW="$(BUS_LIBS_$(2))" CHECK_DB=$(3) CHECK_SPEF="$(4)" FUNC_SDC=$(5) \
-  BUILD=$(BUS_DIR) $(PNR_RUN) -log $(BUS_DIR)/$(1).log tests/bus_edges.tcl > /dev/null 2>&1
+  BUS_CASE="$(if $(filter 0 1,$(6)),$(FUNCTIONAL_FLOP)/Q $(6))" BUILD=$(BUS_DIR) \
+  $(PNR_RUN) -log $(BUS_DIR)/$(1).log tests/bus_edges.tcl > /dev/null 2>&1
 
 bus-edges:
 	@mkdir -p $(BUS_DIR)
 	sed '/^set_multicycle_path .* -to $$bus_ports$$/d' $(FUNC_SDC) > $(BUS_DIR)/no_multicycle.sdc
 	! $(call bus-edges-run,no_multicycle,slow,$(BUILD)/place/$(TOP).odb,,$(BUS_DIR)/no_multicycle.sdc)
 	grep "^bus-edges: FAIL, .*setup launch and capture on different edges" $(BUS_DIR)/no_multicycle.log
+	$(if $(FUNCTIONAL_FLOP),! $(call bus-edges-run,no_multicycle_final,slow,$(FINAL)/$(TOP).odb,$(FINAL)/slow.spef,$(BUS_DIR)/no_multicycle.sdc,1))
+	$(if $(FUNCTIONAL_FLOP),grep "^bus-edges: FAIL$(comma) .*$(FUNCTIONAL_FLOP)/Q at 1.*setup launch and capture on different edges" $(BUS_DIR)/no_multicycle_final.log)
 	$(call bus-edges-run,place,slow,$(BUILD)/place/$(TOP).odb,,$(FUNC_SDC)) \
 	  || { grep "^bus-edges" $(BUS_DIR)/place.log | grep -v "PASS$$" || tail -5 $(BUS_DIR)/place.log; exit 1; }
 	grep "^bus-edges:" $(BUS_DIR)/place.log
-	@if test -f $(FINAL)/$(TOP).odb; then failed=0; $(foreach corner,slow fast, \
-	  $(call bus-edges-run,final_$(corner),$(corner),$(FINAL)/$(TOP).odb,$(FINAL)/$(corner).spef,$(FUNC_SDC)) || failed=1; \
-	  grep "^bus-edges:" $(BUS_DIR)/final_$(corner).log || { tail -5 $(BUS_DIR)/final_$(corner).log; failed=1; };) \
+	@if test -f $(FINAL)/$(TOP).odb; then failed=0; $(foreach corner,slow fast,$(foreach setting,$(BUS_SETTINGS), \
+	  $(call bus-edges-run,final_$(corner)$(filter-out _none,_$(setting)),$(corner),$(FINAL)/$(TOP).odb,$(FINAL)/$(corner).spef,$(FUNC_SDC),$(setting)) \
+	  || failed=1; grep "^bus-edges:" $(BUS_DIR)/final_$(corner)$(filter-out _none,_$(setting)).log || { tail -5 $(BUS_DIR)/final_$(corner)$(filter-out _none,_$(setting)).log; failed=1; };)) \
 	  test $$failed = 0; \
-	else echo "bus-edges: no final database, $(FINAL)/$(TOP).odb is not checked"; fi
-	@echo "bus-edges: PASS on the placed database and any final one, and the constraints without the bus multicycles fail"
+	elif test "$(CONFIG)" = "$(TOP)"; then echo "bus-edges: no final database, $(FINAL)/$(TOP).odb is not checked"; \
+	else echo "bus-edges: FAIL, no final database $(FINAL)/$(TOP).odb"; exit 1; fi
+	@echo "bus-edges: PASS on the placed database and any final one$(if $(FUNCTIONAL_FLOP), with $(FUNCTIONAL_FLOP)/Q at 0 and at 1), and the constraints without the bus multicycles fail"
 
 # EXTRA DRC RULES
 # The kit's extra rules take hours on this die, so they run apart from the
@@ -549,27 +642,33 @@ antenna-strict: gds
 
 # WHOLE CHAIN
 # From a clean checkout, every step runs even after one has failed, and the
-# count of failed steps decides.
+# count of failed steps decides. Release 1.1 is built and signed off first, as
+# it was released, and then revision 2 is built from its layout and signed off
+# with its own configuration. A step written CONFIG:TARGET runs with that
+# configuration.
 .PHONY: signoff signoff-run signoff-scan
 
-SIGNOFF_OUT   := build/signoff/$(TOP)
-SIGNOFF_STEPS := gds handoff-receiver signoff-run clock-check hold-check power-ratio swapped-views bus-edges signoff-scan xcheck latency
+SIGNOFF_STEPS     := gds handoff-receiver signoff-run clock-check hold-check power-ratio swapped-views bus-edges signoff-scan xcheck latency
+ECO_SIGNOFF_STEPS := signoff-run clock-check hold-check power-ratio swapped-views bus-edges signoff-scan xcheck latency \
+                     bond-pad-load pinout
+ALL_SIGNOFF_STEPS  = $(SIGNOFF_STEPS) eco-sources eco-gds $(addprefix $(ECO_NAME):,$(ECO_SIGNOFF_STEPS))
 
 # SIGNOFF_FLAGS selects a release run or a recorded one, for example
-# make signoff SIGNOFF_FLAGS="--release --record".
+# make signoff SIGNOFF_FLAGS="--release --record". Both configurations take it.
 SIGNOFF_FLAGS ?=
 
 signoff-run:
-	signoff run signoff/$(TOP).toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+	signoff run $(CONFIG_FILE) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 signoff-scan:
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL)/$(TOP).v
 
 signoff:
 	@passed=0; failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(ALL_SIGNOFF_STEPS); do \
+	  case $$step in *:*) config="CONFIG=$${step%%:*}";; *) config="";; esac; \
 	  echo "signoff: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if $(MAKE) --no-print-directory $${step#*:} $$config; then \
 	    passed=$$((passed + 1)); echo "signoff: $$step PASS"; \
 	  else \
 	    failed="$$failed $$step"; echo "signoff: $$step FAIL"; \
@@ -587,14 +686,18 @@ signoff:
 # PINOUT_OPTIONS=--require-lef to fail while the chip abstract is missing.
 .PHONY: pinout
 
-PINOUT_DIR := build/pinout
+ifeq ($(CONFIG),$(TOP))
+PINOUT_DIR ?= build/pinout
+else
+PINOUT_DIR ?= $(OWN_BUILD)/pinout
+endif
 PINOUT_DEF := $(FINAL)/$(TOP).def
 PINOUT     := python3 scripts/gen_pinout.py $(addprefix --lef ,$(filter %/sg13g2_io.lef,$(LEFS)) $(BOND_LEF))
 
 pinout:
 	@mkdir -p $(PINOUT_DIR)
 	@test -f $(PINOUT_DEF) || { echo "pinout: FAIL, no final layout $(PINOUT_DEF)"; exit 1; }
-	$(PINOUT) --def $(PINOUT_DEF) --chip-lef build/handoff/$(TOP).lef $(PINOUT_OPTIONS) --out $(PINOUT_DIR)/pinout.rst
+	$(PINOUT) --def $(PINOUT_DEF) --chip-lef $(HANDOFF)/$(TOP).lef $(PINOUT_OPTIONS) --out $(PINOUT_DIR)/pinout.rst
 	diff -u doc/pinout.rst $(PINOUT_DIR)/pinout.rst || { echo "pinout: FAIL, doc/pinout.rst differs from a fresh one"; exit 1; }
 	sed -e '/^ *- u_pad_adc_fco_n sg13g2_/{s/fco_n/dco_n/;b;}' -e '/^ *- u_pad_adc_dco_n sg13g2_/s/dco_n/fco_n/' \
 	  $(PINOUT_DEF) > $(PINOUT_DIR)/swapped.def
@@ -622,9 +725,13 @@ pinout:
 # files and the power figures come from sign-off and the power-ratio runs, so
 # both must have read the present final DEF. The receiver's views must equal
 # what their generator writes, and each mode's SDC is written at the typical
-# corner.
-.PHONY: handoff handoff-receiver handoff-check
-handoff: PNR_THREADS = 4
+# corner. The views are release 1.2's, of revision 2's layout, together with
+# the list of masks that differ from release 1.1's GDS. Release 1.1's views
+# are made with HANDOFF_CONFIG=caramel_rx.
+.PHONY: handoff handoff-views handoff-receiver handoff-check
+handoff-views: PNR_THREADS = 4
+
+HANDOFF_CONFIG   = $(ECO_NAME)
 
 HANDOFF         := build/handoff
 HANDOFF_WORK    := $(HANDOFF)/work
@@ -664,8 +771,13 @@ handoff-check:
 	@echo "handoff-check: PASS, $(words $(HANDOFF_FILES)) files in $(HANDOFF), none empty"
 
 handoff:
+	$(MAKE) --no-print-directory handoff-views CONFIG=$(HANDOFF_CONFIG)
+	$(if $(filter-out $(TOP),$(HANDOFF_CONFIG)),$(MAKE) --no-print-directory mask-diff)
+
+handoff-views:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_WORK)
-	python3 flow/handoff_inputs.py --def $(FINAL)/$(TOP).def --gds $(FINAL)/$(TOP).gds --signoff $(SIGNOFF_OUT)/report.json \
+	python3 flow/handoff_inputs.py --config $(CONFIG_FILE) --def $(FINAL)/$(TOP).def --gds $(FINAL)/$(TOP).gds \
+	  --signoff $(SIGNOFF_OUT)/report.json \
 	  --spef $(HANDOFF_CORNERS:%=$(HANDOFF_SPEF)/%.spef) --power $(POWER_DIR)/workload $(POWER_DIR)/idle --out $(HANDOFF)/sources.txt
 	cp $(FINAL)/$(TOP).gds $(HANDOFF)/$(TOP).gds
 	$(foreach corner,$(HANDOFF_CORNERS),cp $(HANDOFF_SPEF)/$(corner).spef $(HANDOFF)/$(TOP)_$(corner).spef;)

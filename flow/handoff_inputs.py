@@ -32,6 +32,7 @@ def read_report(path, layout, digest, remedy):
 def main():
     parser = argparse.ArgumentParser(
         description="Check that sign-off and the power runs read the present layout, and list the sources.")
+    parser.add_argument("--config", required=True, help="sign-off configuration of the layout")
     parser.add_argument("--def", dest="layout", required=True, help="final DEF, as sign-off names it")
     parser.add_argument("--gds", required=True)
     parser.add_argument("--signoff", required=True, help="report.json of the full sign-off run")
@@ -48,6 +49,7 @@ def main():
         if os.path.getmtime(args.gds) < os.path.getmtime(args.layout):
             raise ValueError(f"{args.gds} is older than {args.layout}; run make gds")
         digest = sha256(args.layout)
+        lines.append(f"configuration: {args.config}")
         lines.append(f"final layout: {args.layout}, sha256 {digest}")
 
         signoff = read_report(args.signoff, args.layout, digest, "run make signoff-run on the present layout")

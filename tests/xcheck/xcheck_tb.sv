@@ -14,8 +14,11 @@ module xcheck_tb;
   localparam int  ADC_WORDS     = 2048;        // a ramp on every lane, longer than the run
 
   localparam logic [6:0]  REG_ID    = 7'h00;
+  localparam logic [6:0]  REG_INFO  = 7'h01;
+  localparam logic [6:0]  REG_CTRL  = 7'h02;
   localparam logic [6:0]  REG_CH_EN = 7'h03;
   localparam logic [15:0] ID_VALUE  = 16'hCA12;
+  localparam logic [15:0] FRAME_STROBE = 16'h0002;   // CTRL[1] from revision 2 on
 
   // PINS
   logic        dco = 1'b0;
@@ -94,6 +97,9 @@ module xcheck_tb;
   wire        missing    = dut.frame_missing;
   wire        overrun    = dut.overrun;
   wire        aligned    = dut.aligned;
+`ifdef XCHECK_FRAME_STROBE
+  wire        frame_strobe = dut.u_regs.frame_strobe;
+`endif
 
   int errors = 0;
   int checks = 0;
@@ -164,6 +170,9 @@ module xcheck_tb;
     expect_known("STATUS.FRAME_MISSING", missing, 1);
     expect_known("STATUS.OVERRUN", overrun, 1);
     expect_known("STATUS.WORD_ALIGNED", aligned, 1);
+`ifdef XCHECK_FRAME_STROBE
+    expect_known("CTRL.FRAME_STROBE", frame_strobe, 1);
+`endif
   endfunction
 
   // SPI FRAMES
@@ -188,6 +197,8 @@ module xcheck_tb;
 
   // SEQUENCE
   logic [15:0] id;
+  logic [15:0] info;
+  logic [15:0] ctrl;
   logic [15:0] unused;
 
   initial begin
@@ -245,6 +256,17 @@ module xcheck_tb;
         quiet = 1'b0;
         strobes = 0;
         spi_frame({1'b0, REG_CH_EN, 8'h00, 16'h00FF}, unused);
+
+        // CTRL still holds its reset value. From revision 2 on, its bit 1
+        // makes the strobe mark every word of a frame, and earlier revisions
+        // ignore the bit and read it as 0.
+        spi_frame({1'b1, REG_INFO, 24'h000000}, info);
+        expect_known("INFO read", info, 16);
+        spi_frame({1'b1, REG_CTRL, 24'h000000}, ctrl);
+        expect_value("CTRL read after reset", ctrl, 16'h0000, 16);
+        spi_frame({1'b0, REG_CTRL, 8'h00, FRAME_STROBE}, unused);
+        spi_frame({1'b1, REG_CTRL, 24'h000000}, ctrl);
+        expect_value("CTRL read after the FRAME_STROBE write", ctrl, info[15:8] >= 8'd2 ? FRAME_STROBE : 16'h0000, 16);
       end
     join
 

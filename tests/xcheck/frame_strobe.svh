@@ -1,0 +1,1 @@
+`define XCHECK_FRAME_STROBE
