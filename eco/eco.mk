@@ -30,3 +30,72 @@ eco-sources: $(ECO_SRC)/sources.sha
 # of the gate-level patch.
 eco-synth: eco-sources
 	$(MAKE) --no-print-directory synth DESIGN=$(ECO_DESIGN) BUILD=$(ECO_BUILD)
+
+include tools/eco.mk
+
+# GATE-LEVEL PATCH
+# The change is written as logic over nets of release 1.1's final netlist,
+# mapped onto the spare cell types alone and assigned to the nearest free
+# spares of release 1.1's layout. Release 1.1's files are named by their full
+# paths, which no rule builds, so that these targets never lay it out again.
+BASE_FINAL   := $(abspath build/$(TOP)/final)
+ECO_PATCH    := $(ECO_BUILD)/patch
+ECO_LOGIC    := eco/revision2.sv
+ECO_BINDINGS := eco/revision2.tsv
+SPARE_CELLS  := sg13g2_inv_2 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a21oi_1 sg13g2_xor2_1 \
+                sg13g2_mux2_1 sg13g2_dfrbpq_1 sg13g2_tielo sg13g2_tiehi
+STDCELL_LIB  := $(firstword $(LIBS_SLOW))
+STDCELL_LEF  := $(filter %sg13g2_stdcell.lef,$(LEFS))
+
+.PHONY: eco-patch eco-layout eco-gds mask-diff
+
+$(ECO_PATCH)/revision2.v: $(ECO_LOGIC) $(ECO_MAP_SCRIPT) tools/eco.mk
+	@mkdir -p $(@D)
+	$(call ECO_MAP,revision2,$(ECO_LOGIC),$(STDCELL_LIB),$(SPARE_CELLS),$@) > $(@D)/map.log 2>&1 \
+	  || { tail -20 $(@D)/map.log; exit 1; }
+	cat $(@D)/revision2.cells.rpt
+
+$(ECO_PATCH)/connections.tsv: $(ECO_PATCH)/revision2.v $(ECO_BINDINGS) scripts/eco_patch.py $(BASE_FINAL)/$(TOP).def
+	python3 scripts/eco_patch.py patch --mapped $< --bindings $(ECO_BINDINGS) --netlist $(BASE_FINAL)/$(TOP).v \
+	  --def $(BASE_FINAL)/$(TOP).def --lef $(STDCELL_LEF) --out $(@D)
+
+eco-patch: $(ECO_PATCH)/connections.tsv
+
+# LAYOUT
+# Release 1.1's final database takes the patch, and only the changed nets are
+# routed, on the layers that the change may alter.
+ECO_FINAL  := $(ECO_BUILD)/final
+ECO_LAYERS := Metal1-Metal3
+
+$(ECO_FINAL)/inputs.sha: $(BASE_FINAL)/$(TOP).odb $(ECO_PATCH)/connections.tsv flow/eco_metal.tcl \
+  $(FLOW_COMMON) $(CLOCK_COMMON) $(ECO_HOOKS) tools/tools.mk tools/eco.mk FORCE
+	$(call stage-hash,$(PNR_THREADS) $(ECO_LAYERS))
+
+$(ECO_FINAL)/$(TOP).odb: $(ECO_FINAL)/inputs.sha
+	BUILD=$(ECO_BUILD) STAGE=final PNR_HOOKS=$(ECO_HOOKS) ECO_BASE_DB=$(BASE_FINAL)/$(TOP).odb ECO_CONNECTIONS=$(ECO_PATCH)/connections.tsv \
+	  ECO_LAYERS=$(ECO_LAYERS) $(PNR_RUN) -log $(ECO_FINAL)/eco_metal.log flow/eco_metal.tcl > /dev/null 2>&1 \
+	  || { grep -h "^\(STAGE\|FLOW\)" $(ECO_FINAL)/eco_metal.log; tail -20 $(ECO_FINAL)/eco_metal.log; exit 1; }
+	@grep -h "^\(STAGE\|FLOW\)" $(ECO_FINAL)/eco_metal.log || true
+
+$(ECO_PATCH)/spares_routed.tsv: $(ECO_FINAL)/$(TOP).odb scripts/eco_patch.py
+	python3 scripts/eco_patch.py routed --table $(ECO_PATCH)/spares.tsv --gates $(ECO_PATCH)/gates.tsv \
+	  --wires $(ECO_FINAL)/eco_wires.tsv --out $@
+
+# TIMING BEFORE AND AFTER
+# One session for each corner, with both modes, on release 1.1's final
+# database and on the revision's.
+ECO_TIMING := $(ECO_BUILD)/timing
+ECO_TIMED_NETS = $(shell awk 'NR > 1 && $$3 != "" {print $$3}' $(ECO_PATCH)/connections.tsv | sort -u)
+
+define eco-timing
+$(ECO_TIMING)/$(1)_$(2).log: $(3)/$(TOP).odb flow/eco_corner.tcl
+	@mkdir -p $(ECO_TIMING)
+	BUILD=$(ECO_BUILD) STAGE=timing CORNER=$(2) TIMING_LABEL=$(1) TIMING_DB=$(3)/$(TOP).odb TIMING_SPEF=$(3)/$(2).spef \
+	  TIMING_NETS="$(if $(filter after,$(1)),$$(ECO_TIMED_NETS))" $(PNR) -threads 4 -no_splash -exit -log $$@ flow/eco_corner.tcl \
+	  > /dev/null 2>&1 || { tail -20 $$@; exit 1; }
+	@grep -h "^STAGE" $$@
+endef
+$(foreach corner,slow fast,$(eval $(call eco-timing,before,$(corner),$(BASE_FINAL))))
+$(foreach corner,slow fast,$(eval $(call eco-timing,after,$(corner),$(ECO_FINAL))))
+
+eco-layout: $(ECO_PATCH)/spares_routed.tsv $(foreach label,before after,$(foreach corner,slow fast,$(ECO_TIMING)/$(label)_$(corner).log))
