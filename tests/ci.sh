@@ -5,6 +5,7 @@ cd "$(dirname "$0")/.."
 
 MAKE=${MAKE:-make}
 CONFIG=signoff/caramel_rx.toml
+ECO_CONFIG=signoff/caramel_rx_eco1.toml
 OUT=build/ci
 LOGS=$OUT/logs
 START=${CI_START:-$(date +%s)}
@@ -62,11 +63,12 @@ step() {
 }
 
 # A sign-off run passes on its exit code and on the verdict in its report.
+# $1 configuration, $2 output folder, then the run's options.
 signoff_run() {
-  local out=$1
-  shift
+  local config=$1 out=$2
+  shift 2
   command -v signoff > /dev/null || { echo "signoff is not on PATH"; return 127; }
-  signoff run "$CONFIG" -j 4 --out "$out" "$@" || return
+  signoff run "$config" -j 4 --out "$out" "$@" || return
   python3 -c '
 import json, sys
 verdict = json.load(open(sys.argv[1]))["verdict"]
@@ -83,7 +85,6 @@ signoff_lock() {
   [ "$status" -eq 0 ] && grep -q "^LOCK PASS$" <<< "$output"
 }
 
-export CONFIG
 export -f signoff_run signoff_lock
 
 bench_passed() {
@@ -96,15 +97,23 @@ sys.exit(checks.get("bench", {}).get("status") != "pass")
 
 # SIGN-OFF
 step lock 2 signoff_lock
-step bench 15 signoff_run "$OUT/signoff-bench" --only lock,design,bench
+step bench 15 signoff_run "$CONFIG" "$OUT/signoff-bench" --only lock,design,bench
 
 # Mutants and coverage are judged once the bench passes on the RTL.
 if bench_passed; then
-  step mutants 40 signoff_run "$OUT/signoff-mutants" --only mutants
-  step coverage 15 signoff_run "$OUT/signoff-coverage" --only coverage
+  step mutants 40 signoff_run "$CONFIG" "$OUT/signoff-mutants" --only mutants
+  step coverage 15 signoff_run "$CONFIG" "$OUT/signoff-coverage" --only coverage
 else
   printf 'SKIP  %-16s         the bench has not passed\n' mutants coverage
 fi
+
+# REVISION 2
+# Its configuration reads the patched copy of the sources, which is made
+# first.
+step eco-sources 2 "$MAKE" eco-sources
+step eco-bench 15 signoff_run "$ECO_CONFIG" "$OUT/signoff-eco-bench" --only lock,design,bench
+step eco-latency 5 "$MAKE" latency CONFIG=caramel_rx_eco1
+step eco-xcheck 10 "$MAKE" xcheck CONFIG=caramel_rx_eco1
 
 # PROJECT TESTS
 step model-test 5 "$MAKE" model-test
