@@ -36,7 +36,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
    // TOTALS
    int     frames_seen = 0;
    int     frames_checked = 0;
-@@ -706,38 +727,96 @@
+@@ -706,38 +727,97 @@
      end
    endfunction
  
@@ -124,7 +124,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
 -        collected = 0;
 -        take_frame(frame_start, frame_start_ns, frame_bits);
 +      fits = strobe_fits(t, collected, out_strobe);
-+      if (out_strobe && !fits) begin
++      if (out_strobe && !fits && out_data[18:16] === 3'b101) begin
 +        if (!tolerated && !(frame_start >= drop_from && frame_start <= drop_to))
 +          fail($sformatf("frame from cycle %0d cut short after %0d words", frame_start, collected));
 +        frame_bits[263 -: 24] = out_data;
@@ -133,8 +133,9 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
 +        collected = 1;
 +      end else begin
 +        if (!fits && !tolerated)
-+          fail($sformatf("out_strobe low on word %0d of the frame from cycle %0d, with FRAME_STROBE set",
-+                         collected, frame_start));
++          fail($sformatf("out_strobe %b on word %0d of the frame from cycle %0d, loaded in cycle %0d, against FRAME_STROBE %b",
++                         out_strobe, collected, frame_start, t,
++                         (strobe_window_from >= 0 && t >= strobe_window_from) ? strobe_next : strobe_setting));
 +        if (fits && out_strobe) strobe_words_high++;
 +        if (fits && !out_strobe) strobe_words_low++;
 +        frame_bits[263 - 24 * collected -: 24] = out_data;
@@ -146,7 +147,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
        end
      end
    end
-@@ -1034,7 +1113,8 @@
+@@ -1034,7 +1114,8 @@
                if (shadow[REG_CH_EN][channel]) zero_to[channel] = edge32 + 3 * track_window_cycles();
            end
          end
@@ -156,7 +157,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
        end
        REG_CH_EN: begin
          // With every channel off the datapath and framer are held in reset, so
-@@ -1132,7 +1212,7 @@
+@@ -1132,7 +1213,7 @@
    function automatic void reset_shadow();
      foreach (shadow[i]) shadow[i] = 0;
      shadow[REG_ID] = 'hCA12;
@@ -165,7 +166,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      shadow[REG_NCO_MULT] = 4;
      shadow[REG_CIC_SHIFT] = 3 * cic_order - 2;
      shadow[REG_DPLL_GAIN] = 'h0A01;
-@@ -1144,6 +1224,7 @@
+@@ -1144,6 +1225,7 @@
      model_soft = 0;
      foreach (model_enable[i]) model_enable[i] = 0;
      foreach (model_delay[i]) model_delay[i] = 0;
@@ -173,7 +174,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
    endfunction
  
    // CHIP RESET
-@@ -1160,6 +1241,7 @@
+@@ -1160,6 +1242,7 @@
      soft_quiet_from = -1;
      soft_quiet_to = -1;
      collected = 0;
@@ -181,16 +182,19 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      #1.0;
      if (out_data !== '0 || out_strobe !== 1'b0 || out_clk !== 1'b0 || pll_lock !== 1'b0)
        fail("outputs not low 1 ns after rst_n fell");
-@@ -1218,7 +1300,7 @@
+@@ -1218,9 +1301,9 @@
      stop_models();
      wait_until_cycle(2);
      spi_read(REG_INFO, value);
 -    if (value[3:0] < 3 || value[3:0] > 5 || value[15:4] != 'h018)
++    if (value[3:0] >= 3 && value[3:0] <= 5) cic_order = value[3:0];
 +    if (value[3:0] < 3 || value[3:0] > 5 || value[15:4] != ((REVISION << 4) | 'h8))
        fail($sformatf("INFO reads %h: CIC order outside 3 to 5 or wrong channels and revision", value));
-     else cic_order = value[3:0];
+-    else cic_order = value[3:0];
      check_register(REG_ID, 'hCA12, "ID");
-@@ -1497,7 +1579,7 @@
+     note($sformatf("INFO %h, CIC order %0d", value, cic_order));
+     chip_reset(4);
+@@ -1497,7 +1580,7 @@
      bring_up();
  
      // register map with the frame clock stopped
@@ -199,7 +203,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      check_register(REG_CIC_SHIFT, 3 * cic_order - 2, "CIC_SHIFT reset");
      check_register(REG_NCO_MULT, 4, "NCO_MULT reset");
      check_register(REG_DPLL_GAIN, 'h0A01, "DPLL_GAIN reset");
-@@ -1532,7 +1614,11 @@
+@@ -1532,7 +1615,11 @@
        check_register(REG_DELAY0 + channel, channel * 60 + 1, "delay");
      end
      spi_write(REG_CTRL, 'hFFFF);
@@ -212,7 +216,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      spi_write(REG_CTRL, 0);
      foreach (patterns[p]) begin
        spi_write(REG_ID, patterns[p]);
-@@ -1545,7 +1631,7 @@
+@@ -1545,7 +1632,7 @@
        check_register(address, 0, "unlisted address");
      end
      check_register(REG_ID, 'hCA12, "ID after writes");
@@ -221,7 +225,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      check_register(REG_LANE_STATUS, 0, "LANE_STATUS after writes");
      spi_write(REG_DPLL_GAIN, 'h0A01);
      spi_write(REG_TRACK, 'h0012);
-@@ -1607,6 +1693,78 @@
+@@ -1607,6 +1694,81 @@
          adc_lanes_pkg::words[lane][word] = tone_words[lane][word];
    endfunction
  
@@ -246,15 +250,17 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
 +                     strobe_words_high - high, strobe_words_low - low, every_word ? "all strobed" : "none"));
 +  endtask
 +
-+  // Write CTRL so that the load that may see either setting is word `word` of a
-+  // frame. Frames follow the ticks, a quarter frame-clock period apart.
-+  task automatic write_ctrl_in_frame(input int value, input int word);
++  // Write CTRL so that word `word` of a frame loads `after` cycles after the
++  // last SCLK edge, 3 or 4, inside the window where either setting may show.
++  // Loads come every second cycle, so both are needed to pin the window's ends.
++  // Frames follow the ticks, a quarter frame-clock period apart.
++  task automatic write_ctrl_in_frame(input int value, input int word, input int after);
 +    real    word0 = word0_ns[word0_ns.size() - 1];
 +    longint target;
 +    int     switches = strobe_switches;
 +
 +    while (word0 < $realtime + 300.0 * period_ns) word0 += frame_period_ns / 4.0;
-+    target = cycle_at(word0) - 1 + 2 * word - 4;
++    target = cycle_at(word0) - 1 + 2 * word - after;
 +    spi_write_at(REG_CTRL, value, target);
 +    wait_until_cycle(target + 2 * (11 - word) + 30);
 +    if (strobe_switches != switches + 1)
@@ -271,6 +277,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
 +  task automatic run_frame_strobe();
 +    int delays[8] = '{2, 5, 11, 17, 23, 29, 37, 43};
 +    int words[4] = '{3, 8, 9, 5};
++    int after[4] = '{4, 3, 3, 4};
 +    int value = 0;
 +    int checked;
 +
@@ -286,7 +293,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
 +    foreach (words[i]) begin
 +      value ^= CTRL_FRAME_STROBE;
 +      checked = epoch_checked;
-+      write_ctrl_in_frame(value, words[i]);
++      write_ctrl_in_frame(value, words[i], after[i]);
 +      check_register(REG_CTRL, value, "CTRL read back after a FRAME_STROBE write");
 +      wait_checked(8, 2000);
 +      if (epoch_checked - checked < 12)
@@ -300,7 +307,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
    task automatic run_chip_reset();
      int delays[8] = '{3, 0, 45, 12, 80, 5, 30, 61};
      int value;
-@@ -1621,7 +1779,9 @@
+@@ -1621,7 +1783,9 @@
      bring_up();
      configure(delays, 'hFF);
      lock_then_compare(largest(delays));
@@ -311,7 +318,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
  
      // Every data lane toggles at each bit from here, so that the capture
      // registers hold four transitions when the reset stops their clocks.
-@@ -1643,6 +1803,7 @@
+@@ -1643,6 +1807,7 @@
      spi_write(REG_SCRATCH, 'hA50F);
      check_register(REG_SCRATCH, 'hA50F, "second write after the chip reset");
      check_register(REG_CH_EN, 0, "CH_EN after the chip reset");
@@ -319,7 +326,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      check_register(REG_DELAY0 + 2, 0, "DELAY2 after the chip reset");
      check_register(REG_NCO_MULT, 4, "NCO_MULT after the chip reset");
      check_register(REG_CIC_SHIFT, 3 * cic_order - 2, "CIC_SHIFT after the chip reset");
-@@ -1663,6 +1824,7 @@
+@@ -1663,6 +1828,7 @@
      burst = 4 * (cycle0_edge + enable + 20);
      set_lane_bits(burst, burst + 4, 1'b1);
      spi_write_at(REG_CH_EN, 'hFF, enable);
@@ -327,7 +334,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      wait_until_cycle(enable + reacquire_cycles());
      check_register(REG_LANE_STATUS, 'h100, "data lanes quiet but for five bits after their first samples since the chip reset");
      spi_write(REG_CH_EN, 'h00);
-@@ -1672,6 +1834,7 @@
+@@ -1672,6 +1838,7 @@
      lock_then_compare(largest(delays));
      wait_checked(40, 5000);
      note("chip reset mid-frame: outputs low, first SPI frame accepted, registers reset, lanes unsettled by toggles before their first sample and five bits after it, data matched again");
@@ -335,7 +342,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
    endtask
  
    task automatic run_soft_reset();
-@@ -1689,7 +1852,10 @@
+@@ -1689,7 +1856,10 @@
      wait_checked(30, 4000);
      check_register(REG_LANE_STATUS, 'h1F7, "every lane but the silent lane 3 settled");
  
@@ -347,7 +354,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      wait_cycles(200);
      if (pll_lock !== 1'b0) fail("pll_lock high in soft reset");
      spi_read(REG_STATUS, value);
-@@ -1698,16 +1864,19 @@
+@@ -1698,16 +1868,19 @@
      check_register(REG_CH_EN, 'hFF, "CH_EN kept through soft reset");
      check_register(REG_DELAY0 + 5, 60, "DELAY5 kept through soft reset");
      check_register(REG_NCO_MULT, 5, "NCO_MULT kept through soft reset");
@@ -369,7 +376,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
    endtask
  
    task automatic run_spi_abort();
-@@ -1732,7 +1901,7 @@
+@@ -1732,7 +1905,7 @@
      spi_write(REG_SCRATCH, 'h1234);
      check_register(REG_SCRATCH, 'h1234, "write in the frame after a read cut at 24 edges");
      spi_transfer(1'b0, REG_NCO_MULT, 9, 1, value, last_edge);
@@ -378,7 +385,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      check_register(REG_CH_EN, 'hFF, "CH_EN after the cut frames");
      check_register(REG_CTRL, 0, "CTRL after the cut frames");
      check_register(REG_NCO_MULT, 4, "NCO_MULT after the cut frames");
-@@ -2314,6 +2483,8 @@
+@@ -2314,6 +2487,8 @@
                     test_name, spi_reads, spi_writes, lock_checks, out_clk_rises));
      note($sformatf("run %s: %0d bus changes, each with a rising out_clk; %0d channel streams checked zero before lane data",
                     test_name, bus_changes_checked, zero_frames));
@@ -387,7 +394,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      if (frames_seen > 0 && bus_changes_checked == 0)
        fail("frames were sent, but no bus change was timed against out_clk");
      if (errors == 0) $display("BENCH PASS");
-@@ -2335,6 +2506,11 @@
+@@ -2335,6 +2510,11 @@
        "idle": run_idle();
        "chip_reset": run_chip_reset();
        "soft_reset": run_soft_reset();
