@@ -731,7 +731,7 @@ pinout:
 .PHONY: handoff handoff-views handoff-receiver handoff-check
 handoff-views: PNR_THREADS = 4
 
-HANDOFF_CONFIG   = $(ECO_NAME)
+HANDOFF_CONFIG  ?= caramel_rx_eco1
 
 HANDOFF         := build/handoff
 HANDOFF_WORK    := $(HANDOFF)/work
@@ -772,7 +772,11 @@ handoff-check:
 
 handoff:
 	$(MAKE) --no-print-directory handoff-views CONFIG=$(HANDOFF_CONFIG)
-	$(if $(filter-out $(TOP),$(HANDOFF_CONFIG)),$(MAKE) --no-print-directory mask-diff)
+ifneq ($(HANDOFF_CONFIG),$(TOP))
+	$(MAKE) --no-print-directory mask-diff
+	cp $(ECO_FINAL)/mask_diff.rpt $(HANDOFF)/masks.rpt
+	@test -s $(HANDOFF)/masks.rpt || { echo "handoff: FAIL, the mask list $(HANDOFF)/masks.rpt is empty"; exit 1; }
+endif
 
 handoff-views:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_WORK)
