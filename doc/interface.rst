@@ -259,7 +259,9 @@ bits ``263 - 24w`` down to ``240 - 24w``.
   samples on the falling edge of ``out_clk``. ``out_strobe`` is high with
   word 0 only, or with words 0 to 10 while ``CTRL.FRAME_STROBE`` is set
   (revision 2), so that a receiver can take it as frame-valid. Between
-  frames ``out_data`` and ``out_strobe`` are low.
+  frames ``out_data`` and ``out_strobe`` are low. Note that a frame can
+  follow word 10 of the one before with no idle word, which happens often
+  whenever the frame clock runs faster than nominal.
 * Word 0 of a tick's frame appears within 40 cycles of the tick. A tick that
   comes while the previous frame is still waiting for the bus is dropped and
   sets ``STATUS.OVERRUN``. At any steady frame clock up to 8% fast none is
@@ -457,7 +459,14 @@ two registers and nowhere else. Ports, the other registers, ``out_data``,
 FRAME_STROBE behaves as SOFT_RST does towards resets. The chip reset clears
 it, and a soft reset leaves it as it is, because the soft reset holds the
 datapath but not the registers. A write to CTRL sets both bits, so 0x0002
-selects the frame-wide strobe without a soft reset.
+selects the frame-wide strobe without a soft reset, and a soft reset
+written as 0x0001 clears FRAME_STROBE. To keep the bit through a soft
+reset, write 0x0003 and then 0x0002.
+
+Because frames can follow one another with no idle word, the strobe can
+stay high across many frames while FRAME_STROBE is set. A receiver must
+therefore count 11 words from the first strobed word after an idle word,
+and can check the header's ``3'b101`` in each word 0.
 
 The framer loads a new bus word every second core cycle and takes that
 word's strobe from FRAME_STROBE as it stands at the load. A write of the bit
@@ -466,8 +475,10 @@ done in the core domain (within six core cycles of the 32nd SCLK rising
 edge, as for every write), and the words loaded before keep the old setting.
 That frame switches at one word boundary, for example strobe on word 0 and
 then on words k to 10 after setting the bit, and every later frame is wholly
-in the new setting. A receiver that takes the strobe as frame-valid should
-change the bit between frames, or drop the frame in which it changed.
+in the new setting. Since the write cannot be timed against the bus, the bit
+should be changed while the framer is held in reset, either with every
+channel disabled or by writing 0x0003 and then 0x0002. The first frame
+after that is wholly in the new setting.
 
 Resets
 ------
@@ -518,3 +529,8 @@ high the four chains shift from ``scan_in[3:0]``. The first flop of each
 chain takes the rising edge, and the falling-edge capture flops follow it.
 ``spi_miso`` is held low while ``test_mode`` is high. ``test_mode`` is held
 low in functional use.
+
+In revision 2, ``CTRL.FRAME_STROBE`` is held in a flop off the scan chains.
+It is clocked by ``scan_clk`` in test mode and can take shifted data as its
+input, so its value after a scan test is undefined. A chip reset must
+follow test mode before functional use.
