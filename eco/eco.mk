@@ -99,3 +99,41 @@ $(foreach corner,slow fast,$(eval $(call eco-timing,before,$(corner),$(BASE_FINA
 $(foreach corner,slow fast,$(eval $(call eco-timing,after,$(corner),$(ECO_FINAL))))
 
 eco-layout: $(ECO_PATCH)/spares_routed.tsv $(foreach label,before after,$(foreach corner,slow fast,$(ECO_TIMING)/$(label)_$(corner).log))
+
+# GDS AND PICTURE
+# Merge, seal ring and fill as for release 1.1. Fill on a layer follows only
+# that layer's drawn shapes and the cells' outlines, so the layers that the
+# change leaves alone get exactly the fill they had.
+ECO_FILL_THREADS := 4
+
+$(ECO_FINAL)/$(TOP).gds: $(ECO_FINAL)/$(TOP).odb flow/gds_merge.py flow/gds_fill.py $(CELL_GDS)
+	python3 flow/gds_merge.py --lef $(LEFS) --gds $(CELL_GDS) --map $(PLATFORM)/sg13g2.map \
+	  $(ECO_FINAL)/$(TOP).def $(TOP) $(ECO_FINAL)/merged.gds > $(ECO_FINAL)/gds.log 2>&1 || { tail $(ECO_FINAL)/gds.log; exit 1; }
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
+	  -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd input=$(ECO_FINAL)/merged.gds -rd output=$(ECO_FINAL)/sealed.gds \
+	  >> $(ECO_FINAL)/gds.log 2>&1 || { tail $(ECO_FINAL)/gds.log; exit 1; }
+	FILL_THREADS=$(ECO_FILL_THREADS) python3 flow/gds_fill.py $(ECO_FINAL)/sealed.gds $(TOP) $@.new \
+	  >> $(ECO_FINAL)/gds.log 2>&1 || { tail $(ECO_FINAL)/gds.log; exit 1; }
+	mv $@.new $@
+	@grep -h "cells under\|fill shapes" $(ECO_FINAL)/gds.log
+
+$(ECO_FINAL)/layout.png: $(ECO_FINAL)/$(TOP).odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL)/$(TOP).def PICTURE_PNG=$@ PICTURE_SMALL=$(ECO_FINAL)/layout_small.png \
+	  openroad -no_splash -exit flow/picture.tcl > $(ECO_FINAL)/picture.log 2>&1 || { tail -20 $(ECO_FINAL)/picture.log; exit 1; }
+
+eco-gds: $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/layout.png
+
+# MASKS
+# Every layer that the change may not alter must be equal in both GDS files,
+# and a copy of the revision's GDS with one Metal5 shape moved must fail.
+ECO_HELD_LAYERS := Activ GatPoly Cont Metal4 Via3 Metal5 Via4 TopMetal1 TopVia1 TopMetal2 TopVia2
+MASK_DIFF = python3 scripts/mask_diff.py --lyp $(KLAYOUT_TECH)/tech/sg13g2.lyp --threads 4
+
+mask-diff: $(ECO_FINAL)/$(TOP).gds
+	$(MASK_DIFF) $(BASE_FINAL)/$(TOP).gds $< --held $(ECO_HELD_LAYERS) > $(ECO_FINAL)/mask_diff.rpt \
+	  || { cat $(ECO_FINAL)/mask_diff.rpt; exit 1; }
+	cat $(ECO_FINAL)/mask_diff.rpt
+	python3 tests/cases/gds_moved_shape.py $< $(TOP) 67/0 $(ECO_FINAL)/moved_shape.gds
+	! $(MASK_DIFF) $(BASE_FINAL)/$(TOP).gds $(ECO_FINAL)/moved_shape.gds --held $(ECO_HELD_LAYERS) > $(ECO_FINAL)/mask_diff_bad.rpt
+	grep -q "held layers differ: Metal5" $(ECO_FINAL)/mask_diff_bad.rpt
+	@echo "mask-diff: the revision's masks pass and the copy with a moved Metal5 shape fails"

@@ -12,13 +12,13 @@ module revision2 (
   input  logic read_bit1,       // read value, bit 1
   input  logic read_bit8_n,     // INFO term of read value bit 8, low when taken
   input  logic read_bit9,       // read value, bit 9
-  input  logic word_launch,     // framer launches word 0
-  input  logic word_load,       // framer loads any word
+  input  logic strobe_next,     // next state of bus_strobe in release 1.1
+  input  logic word_load,       // framer loads a word at this edge
   output logic frame_strobe,
   output logic read_bit1_new,
   output logic read_bit8_new_n,
   output logic read_bit9_new,
-  output logic word_strobe      // strobe of the loaded word
+  output logic strobe_next_new
 );
 
   logic read_info;
@@ -42,6 +42,8 @@ module revision2 (
   assign read_bit9_new   = read_bit9 | read_info;
 
   // FRAMER
-  assign word_strobe = frame_strobe ? word_load : word_launch;
+  // Release 1.1 strobes word 0 alone; with FRAME_STROBE set every loaded
+  // word is strobed too.
+  assign strobe_next_new = strobe_next | (frame_strobe & word_load);
 
 endmodule

@@ -21,13 +21,13 @@ addr_info_half    net   u_regs/_0192_
 read_bit1         net   u_regs/_0282_
 read_bit8_n       net   u_regs/_0364_
 read_bit9         net   u_regs/_0378_
-word_launch       net   u_resamp/u_framer/_0012_
-word_load         net   u_resamp/u_framer/_0019_
+strobe_next       net   u_resamp/u_framer/_1073_
+word_load         net   u_resamp/u_framer/_0023_
 frame_strobe      name  u_regs/frame_strobe
 read_bit1_new     pin   u_regs/_1445_/A              u_regs/_0282_
 read_bit8_new_n   pin   u_regs/_1529_/A              u_regs/_0364_
 read_bit9_new     pin   u_regs/_1541_/A1             u_regs/_0378_
-word_strobe       pin   u_resamp/u_framer/_1502_/A   u_resamp/u_framer/_0012_
+strobe_next_new   pin   u_resamp/u_framer/bus_strobe$_DFFE_PN0P_/D  u_resamp/u_framer/_1073_
 
 # The register's input mux stands in set 28, about 200 um from the register,
 # so that the CTRL write strobe meets hold in the shift mode, where it is
