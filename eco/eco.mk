@@ -88,10 +88,11 @@ ECO_TIMING := $(ECO_BUILD)/timing
 ECO_TIMED_NETS = $(shell awk 'NR > 1 && $$3 != "" {print $$3}' $(ECO_PATCH)/connections.tsv | sort -u)
 
 define eco-timing
+$(ECO_TIMING)/$(1)_$(2).log: private PNR_THREADS = 4
 $(ECO_TIMING)/$(1)_$(2).log: $(3)/$(TOP).odb flow/eco_corner.tcl
 	@mkdir -p $(ECO_TIMING)
 	BUILD=$(ECO_BUILD) STAGE=timing CORNER=$(2) TIMING_LABEL=$(1) TIMING_DB=$(3)/$(TOP).odb TIMING_SPEF=$(3)/$(2).spef \
-	  TIMING_NETS="$(if $(filter after,$(1)),$$(ECO_TIMED_NETS))" $(PNR) -threads 4 -no_splash -exit -log $$@ flow/eco_corner.tcl \
+	  TIMING_NETS="$(if $(filter after,$(1)),$$(ECO_TIMED_NETS))" $$(PNR_RUN) -log $$@ flow/eco_corner.tcl \
 	  > /dev/null 2>&1 || { tail -20 $$@; exit 1; }
 	@grep -h "^STAGE" $$@
 endef
