@@ -16,9 +16,9 @@ gds = "build/caramel_rx_eco1/final/caramel_rx.gds"
 [frozen]
 start = "build/caramel_rx/final/caramel_rx.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-except = ["spare_*"]
-reason = "the spare flop that holds CTRL[1] joins the core clock tree as a new sink"
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+except = ["spare_24_dff_0"]
+reason = "the spare flop that holds CTRL[1] joins a leaf of the ungated core clock as a new sink"
 
 [[goal]]
 figure = "cells_added"
