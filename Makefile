@@ -606,13 +606,19 @@ bus-edges:
 # configuration is the project's own with only the deck switch and patience
 # changed.
 .PHONY: drc-extra
+ifeq ($(CONFIG),$(TOP))
 DRC_EXTRA_DIR := build/drc_extra
+FINAL_GDS     := gds
+else
+DRC_EXTRA_DIR := build/drc_extra_$(CONFIG)
+FINAL_GDS     := eco-gds
+endif
 
-drc-extra: gds
+drc-extra: $(FINAL_GDS)
 	mkdir -p $(DRC_EXTRA_DIR)
-	{ echo 'patience = 8'; sed -e 's/^extra_rules = false/extra_rules = true/' signoff/$(TOP).toml; } > $(DRC_EXTRA_DIR)/$(TOP).toml
-	grep -q '^extra_rules = true' $(DRC_EXTRA_DIR)/$(TOP).toml
-	signoff run $(DRC_EXTRA_DIR)/$(TOP).toml --only drc -j 6 --out build/signoff/drc_extra
+	{ echo 'patience = 8'; sed -e 's/^extra_rules = false/extra_rules = true/' $(CONFIG_FILE); } > $(DRC_EXTRA_DIR)/$(CONFIG).toml
+	grep -q '^extra_rules = true' $(DRC_EXTRA_DIR)/$(CONFIG).toml
+	signoff run $(DRC_EXTRA_DIR)/$(CONFIG).toml --only drc -j 6 --out build/signoff/$(notdir $(DRC_EXTRA_DIR))
 
 # STRICT ANTENNA READING
 # The kit's antenna deck lets a driver's diode protect a gate even where only
@@ -625,7 +631,7 @@ ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_NETS  = python3 tests/antenna_nets.py --def $(FINAL)/$(TOP).def --top $(TOP) --macro u_lvds_rx \
   --sram RM_IHPSG13_1P_512x16_c2_bm_bist --lef $(LEFS)
 
-antenna-strict: gds
+antenna-strict: $(FINAL_GDS)
 	@mkdir -p $(ANTENNA_DIR)
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
 	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK)'|" $(ANTENNA_DECK)/antenna.drc > $(ANTENNA_DIR)/strict.drc
@@ -649,8 +655,8 @@ antenna-strict: gds
 .PHONY: signoff signoff-run signoff-scan
 
 SIGNOFF_STEPS     := gds handoff-receiver signoff-run clock-check hold-check power-ratio swapped-views bus-edges signoff-scan xcheck latency
-ECO_SIGNOFF_STEPS := signoff-run clock-check hold-check power-ratio swapped-views bus-edges signoff-scan xcheck latency \
-                     bond-pad-load pinout
+ECO_SIGNOFF_STEPS := signoff-run mask-diff clock-check hold-check power-ratio swapped-views bus-edges signoff-scan xcheck \
+                     latency bond-pad-load pinout
 ALL_SIGNOFF_STEPS  = $(SIGNOFF_STEPS) eco-sources eco-gds $(addprefix $(ECO_NAME):,$(ECO_SIGNOFF_STEPS))
 
 # SIGNOFF_FLAGS selects a release run or a recorded one, for example
