@@ -36,16 +36,31 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
    // TOTALS
    int     frames_seen = 0;
    int     frames_checked = 0;
-@@ -706,38 +727,97 @@
+@@ -704,40 +725,112 @@
+         fail($sformatf("out_data or out_strobe changed at %0.3f ns, %0.3f ns after core edge %0d, without a rising out_clk",
+                        when, when - edge_time(edge_at(when + 0.001)), edge_at(when + 0.001) - cycle0_edge));
      end
-   endfunction
- 
++
++    // A datapath reset stops out_clk, and the frame that it cuts is never completed.
++    if (!in_chip_reset && collected > 0 && out_clk_rise_ns >= 0.0 && edge_ns - out_clk_rise_ns > 3.0 * period_ns) begin
++      if (!frame_cut())
++        fail($sformatf("out_clk stopped after %0d words of the frame from cycle %0d", collected, frame_start));
++      frames_dropped++;
++      collected = 0;
++    end
++  endfunction
++
++  // A frame that a reset may cut is dropped, and so are the words that complete it.
++  function automatic bit frame_cut();
++    return frame_start >= drop_from && frame_start <= drop_to;
++  endfunction
++
 +  // A word loaded after the window is in the new setting.
 +  function automatic void settle_strobe(longint t);
 +    if (strobe_window_from < 0 || t <= strobe_window_to) return;
 +    if (!strobe_switched) begin
-+      strobe_switch_word = collected;
-+      strobe_switch_frame = (collected > 0) ? frame_start : t;
++      strobe_switch_word = (collected > 0 && !frame_cut()) ? collected : 0;
++      strobe_switch_frame = (strobe_switch_word > 0) ? frame_start : t;
 +      strobe_switches++;
 +    end
 +    strobe_setting = strobe_next;
@@ -84,8 +99,8 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
 +      strobe_switches++;
 +    end
 +    return 1;
-+  endfunction
-+
+   endfunction
+ 
    always @(negedge out_clk) begin : decoder
      longint t;
      bit     tolerated;
@@ -125,14 +140,14 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
 -        take_frame(frame_start, frame_start_ns, frame_bits);
 +      fits = strobe_fits(t, collected, out_strobe);
 +      if (out_strobe && !fits && out_data[18:16] === 3'b101) begin
-+        if (!tolerated && !(frame_start >= drop_from && frame_start <= drop_to))
++        if (!tolerated && !frame_cut())
 +          fail($sformatf("frame from cycle %0d cut short after %0d words", frame_start, collected));
 +        frame_bits[263 -: 24] = out_data;
 +        frame_start = t;
 +        frame_start_ns = $realtime;
 +        collected = 1;
 +      end else begin
-+        if (!fits && !tolerated)
++        if (!fits && !tolerated && !frame_cut())
 +          fail($sformatf("out_strobe %b on word %0d of the frame from cycle %0d, loaded in cycle %0d, against FRAME_STROBE %b",
 +                         out_strobe, collected, frame_start, t,
 +                         (strobe_window_from >= 0 && t >= strobe_window_from) ? strobe_next : strobe_setting));
@@ -147,7 +162,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
        end
      end
    end
-@@ -1034,7 +1114,8 @@
+@@ -1034,7 +1127,8 @@
                if (shadow[REG_CH_EN][channel]) zero_to[channel] = edge32 + 3 * track_window_cycles();
            end
          end
@@ -157,7 +172,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
        end
        REG_CH_EN: begin
          // With every channel off the datapath and framer are held in reset, so
-@@ -1132,7 +1213,7 @@
+@@ -1132,7 +1226,7 @@
    function automatic void reset_shadow();
      foreach (shadow[i]) shadow[i] = 0;
      shadow[REG_ID] = 'hCA12;
@@ -166,7 +181,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      shadow[REG_NCO_MULT] = 4;
      shadow[REG_CIC_SHIFT] = 3 * cic_order - 2;
      shadow[REG_DPLL_GAIN] = 'h0A01;
-@@ -1144,6 +1225,7 @@
+@@ -1144,6 +1238,7 @@
      model_soft = 0;
      foreach (model_enable[i]) model_enable[i] = 0;
      foreach (model_delay[i]) model_delay[i] = 0;
@@ -174,7 +189,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
    endfunction
  
    // CHIP RESET
-@@ -1160,6 +1242,7 @@
+@@ -1160,6 +1255,7 @@
      soft_quiet_from = -1;
      soft_quiet_to = -1;
      collected = 0;
@@ -182,7 +197,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      #1.0;
      if (out_data !== '0 || out_strobe !== 1'b0 || out_clk !== 1'b0 || pll_lock !== 1'b0)
        fail("outputs not low 1 ns after rst_n fell");
-@@ -1218,9 +1301,9 @@
+@@ -1218,9 +1314,9 @@
      stop_models();
      wait_until_cycle(2);
      spi_read(REG_INFO, value);
@@ -194,7 +209,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      check_register(REG_ID, 'hCA12, "ID");
      note($sformatf("INFO %h, CIC order %0d", value, cic_order));
      chip_reset(4);
-@@ -1497,7 +1580,7 @@
+@@ -1497,7 +1593,7 @@
      bring_up();
  
      // register map with the frame clock stopped
@@ -203,7 +218,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      check_register(REG_CIC_SHIFT, 3 * cic_order - 2, "CIC_SHIFT reset");
      check_register(REG_NCO_MULT, 4, "NCO_MULT reset");
      check_register(REG_DPLL_GAIN, 'h0A01, "DPLL_GAIN reset");
-@@ -1532,7 +1615,11 @@
+@@ -1532,7 +1628,11 @@
        check_register(REG_DELAY0 + channel, channel * 60 + 1, "delay");
      end
      spi_write(REG_CTRL, 'hFFFF);
@@ -216,7 +231,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      spi_write(REG_CTRL, 0);
      foreach (patterns[p]) begin
        spi_write(REG_ID, patterns[p]);
-@@ -1545,7 +1632,7 @@
+@@ -1545,7 +1645,7 @@
        check_register(address, 0, "unlisted address");
      end
      check_register(REG_ID, 'hCA12, "ID after writes");
@@ -225,7 +240,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      check_register(REG_LANE_STATUS, 0, "LANE_STATUS after writes");
      spi_write(REG_DPLL_GAIN, 'h0A01);
      spi_write(REG_TRACK, 'h0012);
-@@ -1607,6 +1694,81 @@
+@@ -1607,6 +1707,89 @@
          adc_lanes_pkg::words[lane][word] = tone_words[lane][word];
    endfunction
  
@@ -301,13 +316,21 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
 +    end
 +
 +    if (strobe_switches != $size(words)) fail($sformatf("%0d strobe switches, expected %0d", strobe_switches, $size(words)));
-+    note("frame_strobe: every word strobed with FRAME_STROBE set, word 0 alone with it clear, frames compared in both, switched mid-frame in both directions");
++
++    // set while every channel is off, so the framer is held in reset
++    spi_write(REG_CH_EN, 'h00);
++    spi_write(REG_CTRL, CTRL_FRAME_STROBE);
++    spi_write(REG_CH_EN, 'hFF);
++    frames_after_reset("first frames after FRAME_STROBE was set with every channel off", 1'b1);
++    if (strobe_switch_word != 0)
++      fail($sformatf("FRAME_STROBE set with every channel off switched at word %0d of a frame", strobe_switch_word));
++    note("frame_strobe: every word strobed with FRAME_STROBE set, word 0 alone with it clear, frames compared in both, switched mid-frame in both directions and between frames with the framer in reset");
 +  endtask
 +
    task automatic run_chip_reset();
      int delays[8] = '{3, 0, 45, 12, 80, 5, 30, 61};
      int value;
-@@ -1621,7 +1783,9 @@
+@@ -1621,7 +1804,9 @@
      bring_up();
      configure(delays, 'hFF);
      lock_then_compare(largest(delays));
@@ -318,7 +341,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
  
      // Every data lane toggles at each bit from here, so that the capture
      // registers hold four transitions when the reset stops their clocks.
-@@ -1643,6 +1807,7 @@
+@@ -1643,6 +1828,7 @@
      spi_write(REG_SCRATCH, 'hA50F);
      check_register(REG_SCRATCH, 'hA50F, "second write after the chip reset");
      check_register(REG_CH_EN, 0, "CH_EN after the chip reset");
@@ -326,7 +349,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      check_register(REG_DELAY0 + 2, 0, "DELAY2 after the chip reset");
      check_register(REG_NCO_MULT, 4, "NCO_MULT after the chip reset");
      check_register(REG_CIC_SHIFT, 3 * cic_order - 2, "CIC_SHIFT after the chip reset");
-@@ -1663,6 +1828,7 @@
+@@ -1663,6 +1849,7 @@
      burst = 4 * (cycle0_edge + enable + 20);
      set_lane_bits(burst, burst + 4, 1'b1);
      spi_write_at(REG_CH_EN, 'hFF, enable);
@@ -334,7 +357,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      wait_until_cycle(enable + reacquire_cycles());
      check_register(REG_LANE_STATUS, 'h100, "data lanes quiet but for five bits after their first samples since the chip reset");
      spi_write(REG_CH_EN, 'h00);
-@@ -1672,6 +1838,7 @@
+@@ -1672,6 +1859,7 @@
      lock_then_compare(largest(delays));
      wait_checked(40, 5000);
      note("chip reset mid-frame: outputs low, first SPI frame accepted, registers reset, lanes unsettled by toggles before their first sample and five bits after it, data matched again");
@@ -342,7 +365,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
    endtask
  
    task automatic run_soft_reset();
-@@ -1689,7 +1856,10 @@
+@@ -1689,7 +1877,10 @@
      wait_checked(30, 4000);
      check_register(REG_LANE_STATUS, 'h1F7, "every lane but the silent lane 3 settled");
  
@@ -354,7 +377,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      wait_cycles(200);
      if (pll_lock !== 1'b0) fail("pll_lock high in soft reset");
      spi_read(REG_STATUS, value);
-@@ -1698,16 +1868,19 @@
+@@ -1698,16 +1889,19 @@
      check_register(REG_CH_EN, 'hFF, "CH_EN kept through soft reset");
      check_register(REG_DELAY0 + 5, 60, "DELAY5 kept through soft reset");
      check_register(REG_NCO_MULT, 5, "NCO_MULT kept through soft reset");
@@ -376,7 +399,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
    endtask
  
    task automatic run_spi_abort();
-@@ -1732,7 +1905,7 @@
+@@ -1732,7 +1926,7 @@
      spi_write(REG_SCRATCH, 'h1234);
      check_register(REG_SCRATCH, 'h1234, "write in the frame after a read cut at 24 edges");
      spi_transfer(1'b0, REG_NCO_MULT, 9, 1, value, last_edge);
@@ -385,7 +408,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      check_register(REG_CH_EN, 'hFF, "CH_EN after the cut frames");
      check_register(REG_CTRL, 0, "CTRL after the cut frames");
      check_register(REG_NCO_MULT, 4, "NCO_MULT after the cut frames");
-@@ -2314,6 +2487,8 @@
+@@ -2314,6 +2508,8 @@
                     test_name, spi_reads, spi_writes, lock_checks, out_clk_rises));
      note($sformatf("run %s: %0d bus changes, each with a rising out_clk; %0d channel streams checked zero before lane data",
                     test_name, bus_changes_checked, zero_frames));
@@ -394,7 +417,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      if (frames_seen > 0 && bus_changes_checked == 0)
        fail("frames were sent, but no bus change was timed against out_clk");
      if (errors == 0) $display("BENCH PASS");
-@@ -2335,6 +2510,11 @@
+@@ -2335,6 +2531,11 @@
        "idle": run_idle();
        "chip_reset": run_chip_reset();
        "soft_reset": run_soft_reset();
