@@ -471,8 +471,12 @@ and can check the header's ``3'b101`` in each word 0.
 The framer loads a new bus word every second core cycle and takes that
 word's strobe from FRAME_STROBE as it stands at the load. A write of the bit
 during a frame therefore shows from the first word loaded after the write is
-done in the core domain (within six core cycles of the 32nd SCLK rising
-edge, as for every write), and the words loaded before keep the old setting.
+done in the core domain, and the words loaded before keep the old setting.
+Every write is done within six core cycles of the 32nd SCLK rising edge. The
+write crosses through a two-flop synchroniser and is done on the third or
+fourth core clock edge after that SCLK edge, so a word loaded within two
+cycles of the edge keeps the old setting and one loaded five or more cycles
+after it shows the new one.
 That frame switches at one word boundary, for example strobe on word 0 and
 then on words k to 10 after setting the bit, and every later frame is wholly
 in the new setting. Since the write cannot be timed against the bus, the bit
