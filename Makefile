@@ -305,8 +305,13 @@ xcheck:
 	@echo "xcheck: PASS on $(CHECK_DESIGN), and the copy without the reset of $(XCHECK_UNRESET) fails"
 
 # The shift check runs the placed netlist and a copy of it with one link of
-# chain 2 cut, which must fail on that chain alone.
+# chain 2 cut, which must fail on that chain alone. A revision that has no
+# placement of its own runs its final netlist.
+ifeq ($(CONFIG),$(TOP))
 SCAN_NETLIST ?= $(BUILD)/place/$(TOP).v
+else
+SCAN_NETLIST ?= $(FINAL)/$(TOP).v
+endif
 SCAN_REPORT  ?= $(BUILD)/stitch/chains.tsv
 SCAN_DIR     := $(DFT_BUILD)/scan
 

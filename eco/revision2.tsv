@@ -5,8 +5,9 @@
 #
 # Some nets stand in for others of the same function that have Metal4 wire:
 # the clock leaf has 7 sinks, under the fanout limit of 8 (soft_rst's leaf
-# has 8), the reset net comes from the same reset buffer as soft_rst's, and
-# wr_data[1] and rd_addr[6:4] == 0 are taken from their hold buffer chains.
+# has 8), the reset net comes from the same reset mux as soft_rst's through
+# another buffer branch, and wr_data[1] and rd_addr[6:4] == 0 are taken
+# from their hold buffer chains.
 #
 # port            kind  final netlist                was
 clk               net   clknet_leaf_39__1156_
