@@ -211,6 +211,95 @@ of that layout (r19), as they did on release 1.0's (r11, r12).
        Floorplan).
      - the placement stage's own check, sign-off ``structure`` and
        ``equiv``; runs r18 and r19
+   * - 21
+     - Revision 2: with FRAME_STROBE set, a frame that starts right after
+       word 10 of the one before keeps ``out_strobe`` high across the
+       boundary. At 8% fast, 205 of 551 frames followed with no idle word,
+       and the strobe stayed high for 374 words.
+     - medium
+     - The interface note states that frames can follow with no idle word
+       and that a receiver counts 11 words from the first strobed word. The
+       testbench decodes frames by counting words.
+     - bench run ``frame_clock`` with FRAME_STROBE set, back-to-back frames
+       counted; run r21
+   * - 22
+     - Revision 2: the advice to change FRAME_STROBE between frames cannot
+       be followed, since a write cannot be timed against the bus and the
+       gap between frames is one word or none.
+     - low
+     - The interface note gives the safe route: change the bit with the
+       framer in reset, with every channel off or by writing 0x0003 and
+       then 0x0002. The window in which a write during a frame lands is
+       stated.
+     - bench runs ``frame_strobe`` (every channel off, four writes during
+       frames at both ends of the window) and ``resets`` (0x0003 then
+       0x0002); run r21
+   * - 23
+     - Revision 2: a soft reset written as 0x0001, then 0x0000, clears
+       FRAME_STROBE, which the note's "a soft reset leaves it" hid.
+     - low
+     - The interface note says that every CTRL write sets both bits.
+     - bench run ``idle`` (CTRL after writes of 0xFFFF, 0xFFFE and 0x0001);
+       run r21
+   * - 24
+     - Revision 2: the patch that had passed ``equiv`` and ``frozen`` was
+       built from files not yet committed, so a clean clone would have built
+       another.
+     - high
+     - Committed. The release run builds the patch from a clean clone.
+     - run r21 (clean clone, ``equiv``, ``frozen``, ``make mask-diff``)
+   * - 25
+     - Revision 2: the frozen configuration excepted every spare cell and
+       did not hold Via3.
+     - medium
+     - Only ``spare_24_dff_0`` is excepted, as a new clock sink, and every
+       layer from Via3 up is held. ``make mask-diff`` compares the GDS
+       layer by layer, fill included.
+     - sign-off ``frozen`` and ``make mask-diff`` in the sign-off chain;
+       run r21
+   * - 26
+     - Revision 2: the FRAME_STROBE flop is off the scan chains and takes
+       shifted data in test mode, so after a scan test it holds any value,
+       and the strobe can be high on every word.
+     - medium
+     - The interface note requires a chip reset after test mode. Pattern
+       generation must treat the flop as a non-scan cell (open).
+     - bench run ``scan``, chip reset and CTRL read after shifting; run r21
+   * - 27
+     - Revision 2: the chain check read release 1.1's placed netlist, where
+       the new flop still has its clock tied, and failed.
+     - low
+     - A revision without a placement of its own runs its final netlist.
+     - ``make scan-sim CONFIG=caramel_rx_eco1`` in the sign-off chain; run
+       r21
+   * - 28
+     - Revision 2: hold from ``wr_addr[3]`` into the new flop is the chip's
+       thinnest, +0.090 ns in shift mode at the fast corner, and the 1.4 mm
+       ``u_regs/frame_strobe`` net is driven by the smallest flop.
+     - low
+     - The register's input mux stands in a set 200 um from the flop, which
+       turned an 18 ps hold miss into +0.090 ns. Slew and load meet their
+       limits. No repeater was taken from the spares (open).
+     - sign-off ``slack`` and ``electrical``; run r21
+   * - 29
+     - Revision 2: the binding table's comment named the wrong reset buffer.
+     - low
+     - Corrected. Both reset nets come from the same reset mux.
+     - reading of the netlist
+   * - 30
+     - Revision 2: reports of an earlier trial stood beside the current ones
+       in the revision's timing folder.
+     - low
+     - The release run starts from an empty build folder.
+     - run r21
+
+Findings 21 to 30 come from a review of revision 2, read before its
+release route: the interface note's revision 2 section, the gate-level
+patch with its bindings and spare table, and the frozen configuration. The
+reviewer traced every tapped net in release 1.1's final netlist and
+compared the next state of the changed registers, all 16 read-back bits
+at all 128 addresses, with the patched RTL. Those comparisons found no
+fault in the patch.
 
 Finding 12 turned up while the cases of a second review of the plan were
 worked through on the design, with the bench's coherence run at reset
