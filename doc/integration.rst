@@ -342,3 +342,31 @@ have the kit's views at all three corners.
 Not signed off by the hand-off: the inside of the kit's pads, bond pads,
 SRAMs and the receiver macro (black boxes to DRC and LVS), bond-wire
 geometry, and any package or board parasitics beyond the bond pad's load.
+
+Revision 2
+----------
+
+Release 1.2 is revision 2 of the chip, made from release 1.1 by a change of
+metal alone. Software and board designs for release 1.1 work unchanged on
+it, with two differences at the registers (Caramel-RX interface
+specification, section Revision 2):
+
+* ``INFO`` reads 0x0283, where revision 1 reads 0x0183. Software tells the
+  revisions apart by ``INFO[15:8]``.
+* ``CTRL[1]`` (FRAME_STROBE, reset 0) strobes every word of a frame instead
+  of word 0 alone. An FPGA that takes ``out_strobe`` as frame-valid must
+  still count 11 words, since frames can follow one another with no idle
+  word, and the bit should be changed with the framer in reset (every
+  channel off, or 0x0003 and then 0x0002 to CTRL). Every CTRL write sets
+  both bits.
+
+The bus timing, pins, package and supplies are those of release 1.1. The
+one flop added to the design's function sits off the scan chains, so a chip
+reset must follow any scan test.
+
+Only five masks differ from release 1.1's: Metal1, Via1, Metal2, Via2 and
+Metal3. Every other layer of the GDS, its fill included, is equal to
+release 1.1's, layer by layer (``make mask-diff``). No cell was added,
+removed, moved or resized. ``make handoff`` builds release 1.2's views, with
+``masks.rpt`` listing the layers that differ, and ``make handoff
+HANDOFF_CONFIG=caramel_rx`` builds release 1.1's from the same commit.
