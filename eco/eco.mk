@@ -122,7 +122,16 @@ $(ECO_FINAL)/layout.png: $(ECO_FINAL)/$(TOP).odb flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL)/$(TOP).def PICTURE_PNG=$@ PICTURE_SMALL=$(ECO_FINAL)/layout_small.png \
 	  openroad -no_splash -exit flow/picture.tcl > $(ECO_FINAL)/picture.log 2>&1 || { tail -20 $(ECO_FINAL)/picture.log; exit 1; }
 
-eco-gds: $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/layout.png
+# Changed nets by layer over the core, with the spares and taps they join.
+# Wire or a via on a layer outside ECO_LAYERS is drawn in magenta and fails
+# the target, as does a pin on which the DEF and the connections disagree.
+$(ECO_FINAL)/eco_wires.png: $(ECO_FINAL)/$(TOP).odb $(ECO_PATCH)/spares_routed.tsv $(BASE_FINAL)/$(TOP).def scripts/eco_picture.py
+	python3 scripts/eco_picture.py --def $(ECO_FINAL)/$(TOP).def --base $(BASE_FINAL)/$(TOP).def --lefs $(LEFS) \
+	  --connections $(ECO_PATCH)/connections.tsv --spares $(ECO_PATCH)/spares_routed.tsv --layers $(ECO_LAYERS) \
+	  --out $@ --small doc/eco_wires.png > $(ECO_FINAL)/eco_wires.rpt 2>&1 || { cat $(ECO_FINAL)/eco_wires.rpt; exit 1; }
+	cat $(ECO_FINAL)/eco_wires.rpt
+
+eco-gds: $(ECO_FINAL)/$(TOP).gds $(ECO_FINAL)/layout.png $(ECO_FINAL)/eco_wires.png
 
 # MASKS
 # Every layer that the change may not alter must be equal in both GDS files,
