@@ -12,7 +12,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
    // MODEL EVENTS
    typedef enum int {EV_NCO, EV_SHIFT, EV_GAIN, EV_CHANNEL, EV_DELAY, EV_SOFT} event_kind_t;
  
-@@ -221,6 +225,23 @@
+@@ -221,6 +225,25 @@
    int           channel0_q[$];
    int           out_clk_rises = 0;
  
@@ -32,11 +32,13 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
 +  int     strobe_switches = 0;
 +  int     strobe_words_high = 0;             // words 1 to 10 checked
 +  int     strobe_words_low = 0;
++  longint strobe_closed_at = -1;            // cycle of the last word 10 taken with out_strobe high
++  int     strobe_joined = 0;                 // frames whose word 0 follows such a word 10 with no idle word
 +
    // TOTALS
    int     frames_seen = 0;
    int     frames_checked = 0;
-@@ -704,40 +725,112 @@
+@@ -704,40 +727,114 @@
          fail($sformatf("out_data or out_strobe changed at %0.3f ns, %0.3f ns after core edge %0d, without a rising out_clk",
                         when, when - edge_time(edge_at(when + 0.001)), edge_at(when + 0.001) - cycle0_edge));
      end
@@ -119,6 +121,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
 +      if (out_strobe && out_data[18:16] !== 3'b101 && !tolerated)
 +        fail($sformatf("out_strobe high between frames in cycle %0d, with %h on the bus", t, out_data));
 +      else if (out_strobe) begin
++        if (t == strobe_closed_at + 2) strobe_joined++;
          frame_bits[263 -: 24] = out_data;
          frame_start = t;
          frame_start_ns = $realtime;
@@ -157,12 +160,13 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
 +        collected++;
 +        if (collected == 11) begin
 +          collected = 0;
++          strobe_closed_at = out_strobe ? t : -1;
 +          take_frame(frame_start, frame_start_ns, frame_bits);
 +        end
        end
      end
    end
-@@ -1034,7 +1127,8 @@
+@@ -1034,7 +1131,8 @@
                if (shadow[REG_CH_EN][channel]) zero_to[channel] = edge32 + 3 * track_window_cycles();
            end
          end
@@ -172,7 +176,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
        end
        REG_CH_EN: begin
          // With every channel off the datapath and framer are held in reset, so
-@@ -1132,7 +1226,7 @@
+@@ -1132,7 +1230,7 @@
    function automatic void reset_shadow();
      foreach (shadow[i]) shadow[i] = 0;
      shadow[REG_ID] = 'hCA12;
@@ -181,7 +185,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      shadow[REG_NCO_MULT] = 4;
      shadow[REG_CIC_SHIFT] = 3 * cic_order - 2;
      shadow[REG_DPLL_GAIN] = 'h0A01;
-@@ -1144,6 +1238,7 @@
+@@ -1144,6 +1242,7 @@
      model_soft = 0;
      foreach (model_enable[i]) model_enable[i] = 0;
      foreach (model_delay[i]) model_delay[i] = 0;
@@ -189,7 +193,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
    endfunction
  
    // CHIP RESET
-@@ -1160,6 +1255,7 @@
+@@ -1160,6 +1259,7 @@
      soft_quiet_from = -1;
      soft_quiet_to = -1;
      collected = 0;
@@ -197,7 +201,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      #1.0;
      if (out_data !== '0 || out_strobe !== 1'b0 || out_clk !== 1'b0 || pll_lock !== 1'b0)
        fail("outputs not low 1 ns after rst_n fell");
-@@ -1218,9 +1314,9 @@
+@@ -1218,9 +1318,9 @@
      stop_models();
      wait_until_cycle(2);
      spi_read(REG_INFO, value);
@@ -209,7 +213,35 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      check_register(REG_ID, 'hCA12, "ID");
      note($sformatf("INFO %h, CIC order %0d", value, cic_order));
      chip_reset(4);
-@@ -1497,7 +1593,7 @@
+@@ -1378,6 +1478,9 @@
+     rst_n = 1'b1;
+     #(SCAN_HALF_NS);
+ 
++    // FRAME_STROBE set over scan_clk and kept through the shift, as shifted data may leave it
++    test_mode_write(1'b1, REG_CTRL, CTRL_FRAME_STROBE);
++
+     // scan shift: find each chain's length
+     scan_en = 1'b1;
+     foreach (sent[i]) begin
+@@ -1425,8 +1528,17 @@
+     standard_stimulus();
+     frames_forbidden = 1;
+     test_mode_checks();
++    start_frame_clock(FRAME_NOMINAL_NS);
+     bring_up();
++
++    // the chip reset after test mode clears FRAME_STROBE
++    check_register(REG_CTRL, 0, "CTRL after test mode and a chip reset");
++    check_register(REG_INFO, (REVISION << 8) | 'h80 | cic_order, "INFO after test mode and a chip reset");
++    frames_forbidden = 0;
++    spi_write(REG_CH_EN, 'hFF);
++    frames_after_reset("first frames after test mode and a chip reset", 1'b0);
+     note("scan: bus free of scan_in in functional mode, core and SPI on scan_clk and spi_miso low in test mode, chains found by shifting");
++    note("scan: FRAME_STROBE set in test mode, cleared by the chip reset after it, first frames strobed on word 0 alone");
+   endtask
+ 
+   task automatic run_workload();
+@@ -1497,7 +1609,7 @@
      bring_up();
  
      // register map with the frame clock stopped
@@ -218,7 +250,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      check_register(REG_CIC_SHIFT, 3 * cic_order - 2, "CIC_SHIFT reset");
      check_register(REG_NCO_MULT, 4, "NCO_MULT reset");
      check_register(REG_DPLL_GAIN, 'h0A01, "DPLL_GAIN reset");
-@@ -1532,7 +1628,11 @@
+@@ -1532,7 +1644,11 @@
        check_register(REG_DELAY0 + channel, channel * 60 + 1, "delay");
      end
      spi_write(REG_CTRL, 'hFFFF);
@@ -231,7 +263,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      spi_write(REG_CTRL, 0);
      foreach (patterns[p]) begin
        spi_write(REG_ID, patterns[p]);
-@@ -1545,7 +1645,7 @@
+@@ -1545,7 +1661,7 @@
        check_register(address, 0, "unlisted address");
      end
      check_register(REG_ID, 'hCA12, "ID after writes");
@@ -240,7 +272,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      check_register(REG_LANE_STATUS, 0, "LANE_STATUS after writes");
      spi_write(REG_DPLL_GAIN, 'h0A01);
      spi_write(REG_TRACK, 'h0012);
-@@ -1607,6 +1707,89 @@
+@@ -1607,6 +1723,89 @@
          adc_lanes_pkg::words[lane][word] = tone_words[lane][word];
    endfunction
  
@@ -330,7 +362,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
    task automatic run_chip_reset();
      int delays[8] = '{3, 0, 45, 12, 80, 5, 30, 61};
      int value;
-@@ -1621,7 +1804,9 @@
+@@ -1621,7 +1820,9 @@
      bring_up();
      configure(delays, 'hFF);
      lock_then_compare(largest(delays));
@@ -341,7 +373,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
  
      // Every data lane toggles at each bit from here, so that the capture
      // registers hold four transitions when the reset stops their clocks.
-@@ -1643,6 +1828,7 @@
+@@ -1643,6 +1844,7 @@
      spi_write(REG_SCRATCH, 'hA50F);
      check_register(REG_SCRATCH, 'hA50F, "second write after the chip reset");
      check_register(REG_CH_EN, 0, "CH_EN after the chip reset");
@@ -349,7 +381,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      check_register(REG_DELAY0 + 2, 0, "DELAY2 after the chip reset");
      check_register(REG_NCO_MULT, 4, "NCO_MULT after the chip reset");
      check_register(REG_CIC_SHIFT, 3 * cic_order - 2, "CIC_SHIFT after the chip reset");
-@@ -1663,6 +1849,7 @@
+@@ -1663,6 +1865,7 @@
      burst = 4 * (cycle0_edge + enable + 20);
      set_lane_bits(burst, burst + 4, 1'b1);
      spi_write_at(REG_CH_EN, 'hFF, enable);
@@ -357,7 +389,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      wait_until_cycle(enable + reacquire_cycles());
      check_register(REG_LANE_STATUS, 'h100, "data lanes quiet but for five bits after their first samples since the chip reset");
      spi_write(REG_CH_EN, 'h00);
-@@ -1672,6 +1859,7 @@
+@@ -1672,6 +1875,7 @@
      lock_then_compare(largest(delays));
      wait_checked(40, 5000);
      note("chip reset mid-frame: outputs low, first SPI frame accepted, registers reset, lanes unsettled by toggles before their first sample and five bits after it, data matched again");
@@ -365,7 +397,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
    endtask
  
    task automatic run_soft_reset();
-@@ -1689,7 +1877,10 @@
+@@ -1689,7 +1893,10 @@
      wait_checked(30, 4000);
      check_register(REG_LANE_STATUS, 'h1F7, "every lane but the silent lane 3 settled");
  
@@ -377,7 +409,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      wait_cycles(200);
      if (pll_lock !== 1'b0) fail("pll_lock high in soft reset");
      spi_read(REG_STATUS, value);
-@@ -1698,16 +1889,19 @@
+@@ -1698,16 +1905,19 @@
      check_register(REG_CH_EN, 'hFF, "CH_EN kept through soft reset");
      check_register(REG_DELAY0 + 5, 60, "DELAY5 kept through soft reset");
      check_register(REG_NCO_MULT, 5, "NCO_MULT kept through soft reset");
@@ -399,7 +431,7 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
    endtask
  
    task automatic run_spi_abort();
-@@ -1732,7 +1926,7 @@
+@@ -1732,7 +1942,7 @@
      spi_write(REG_SCRATCH, 'h1234);
      check_register(REG_SCRATCH, 'h1234, "write in the frame after a read cut at 24 edges");
      spi_transfer(1'b0, REG_NCO_MULT, 9, 1, value, last_edge);
@@ -408,16 +440,43 @@ diff -ru a/tb/caramel_rx_tb.sv b/tb/caramel_rx_tb.sv
      check_register(REG_CH_EN, 'hFF, "CH_EN after the cut frames");
      check_register(REG_CTRL, 0, "CTRL after the cut frames");
      check_register(REG_NCO_MULT, 4, "NCO_MULT after the cut frames");
-@@ -2314,6 +2508,8 @@
+@@ -1916,6 +2126,8 @@
+     standard_stimulus();
+     start_frame_clock(FRAME_NOMINAL_NS);
+     bring_up();
++    spi_write(REG_CTRL, CTRL_FRAME_STROBE);
++    check_register(REG_CTRL, CTRL_FRAME_STROBE, "CTRL with FRAME_STROBE set before the channels");
+     configure(delays, 'hFF);
+     lock_then_compare(largest(delays));
+     wait_checked(10, 4000);
+@@ -1962,6 +2174,17 @@
+     spi_read(REG_STATUS, value);
+     if (value & STATUS_OVERRUN) fail("frames dropped in the frame-clock run");
+     if (epoch_checked < 150) fail($sformatf("frame_clock compared %0d frames, fewer than 150", epoch_checked));
++
++    // every word strobed, and frames back to back with the strobe high across them
++    if (strobe_joined == 0)
++      fail("no frame started right after word 10 of the one before with out_strobe high, so back-to-back frames went unchecked");
++    if (strobe_words_low != 0 || strobe_words_high < 10 * frames_seen)
++      fail($sformatf("%0d words after word 0 strobed and %0d not, over %0d frames with FRAME_STROBE set",
++                     strobe_words_high, strobe_words_low, frames_seen));
++    if (frames_checked + frames_unchecked != frames_seen)
++      fail($sformatf("%0d frames seen, but %0d compared and %0d before comparison", frames_seen, frames_checked, frames_unchecked));
++    note($sformatf("frame_clock: FRAME_STROBE set throughout, %0d of %0d frames back to back with out_strobe high across the boundary",
++                   strobe_joined, frames_seen));
+     note("frame_clock: 8% fast and slow tracked, lock lost on a missing frame clock and regained");
+   endtask
+ 
+@@ -2314,6 +2537,8 @@
                     test_name, spi_reads, spi_writes, lock_checks, out_clk_rises));
      note($sformatf("run %s: %0d bus changes, each with a rising out_clk; %0d channel streams checked zero before lane data",
                     test_name, bus_changes_checked, zero_frames));
-+    note($sformatf("run %s: out_strobe high on %0d words after word 0 and low on %0d, %0d FRAME_STROBE switches",
-+                   test_name, strobe_words_high, strobe_words_low, strobe_switches));
++    note($sformatf("run %s: out_strobe high on %0d words after word 0 and low on %0d, %0d FRAME_STROBE switches, %0d frames back to back with out_strobe high",
++                   test_name, strobe_words_high, strobe_words_low, strobe_switches, strobe_joined));
      if (frames_seen > 0 && bus_changes_checked == 0)
        fail("frames were sent, but no bus change was timed against out_clk");
      if (errors == 0) $display("BENCH PASS");
-@@ -2335,6 +2531,11 @@
+@@ -2335,6 +2560,11 @@
        "idle": run_idle();
        "chip_reset": run_chip_reset();
        "soft_reset": run_soft_reset();
