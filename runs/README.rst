@@ -162,11 +162,21 @@ on.
      - 0 / 0, Pad.fR inside the bond pads not counted
      - 867,978
      - ``041d588``
+   * - r20 (revision 2, metal-only)
+     - final, GDS
+     - 0.509 / 0.944
+     - 0
+     - 0.390 / 0.090 (shift)
+     - 0
+     - 0 / 0, Pad.fR inside the bond pads not counted
+     - 867,978
+     - ``39335b2``
 
 ``signoff.csv`` holds the main figures of the release 1.1 layout, recorded in
-r19 (release 1.0's, from r14, stay in its commit). It is written by
-``signoff run signoff/caramel_rx.toml --record``, and later full runs are
-compared with it.
+r19 (release 1.0's, from r14, stay in its commit), and those of revision 2
+under the name ``caramel_rx_eco1``, recorded in r20. It is written by
+``signoff run signoff/<configuration>.toml --record``, and later full runs
+are compared with it.
 
 r07 changed the bench alone and ran the function checks on the netlists of
 r06, so it has no row of its own in the table above. r11 (the kit's extra
