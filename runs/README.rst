@@ -170,7 +170,7 @@ on.
      - 0
      - 0 / 0, Pad.fR inside the bond pads not counted
      - 867,978
-     - ``39335b2``
+     - ``168bd4c``
 
 ``signoff.csv`` holds the main figures of the release 1.1 layout, recorded in
 r19 (release 1.0's, from r14, stay in its commit), and those of revision 2

@@ -224,8 +224,8 @@ branches.
 Sign-off
 --------
 
-The revision's configuration was run with ``--record`` on this layout
-(commit ``39335b2`` holds its figures)::
+The revision's configuration was run with ``--record`` on this layout, at
+commit ``168bd4c`` (commit ``48dd963`` holds its figures)::
 
    PASS  frozen       16 of 16 items passed
    PASS  equiv         6 of 6 items passed
