@@ -662,7 +662,7 @@ antenna-strict: $(FINAL_GDS)
 SIGNOFF_STEPS     := gds handoff-receiver signoff-run clock-check hold-check power-ratio swapped-views bus-edges signoff-scan xcheck latency
 ECO_SIGNOFF_STEPS := signoff-run mask-diff clock-check hold-check power-ratio swapped-views bus-edges signoff-scan xcheck \
                      latency bond-pad-load pinout
-ALL_SIGNOFF_STEPS  = $(SIGNOFF_STEPS) eco-sources eco-gds $(addprefix $(ECO_NAME):,$(ECO_SIGNOFF_STEPS))
+ALL_SIGNOFF_STEPS  = $(SIGNOFF_STEPS) eco-sources eco-synth eco-gds $(addprefix $(ECO_NAME):,$(ECO_SIGNOFF_STEPS))
 
 # SIGNOFF_FLAGS selects a release run or a recorded one, for example
 # make signoff SIGNOFF_FLAGS="--release --record". Both configurations take it.
