@@ -411,6 +411,9 @@ The picture shows the sets (red frames) over the macros (dark grey) and
 their halos (light grey). Free core within 100 um of a set's centre is
 shaded darker green, and the rest lies within 200 um.
 
+Revision 2 takes 12 of these cells, in sets 24, 28 and 31 (section
+Metal-only revision), and leaves 571 free.
+
 Power
 -----
 
