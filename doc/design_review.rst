@@ -11,6 +11,9 @@ r19, the unit benches, the floorplan and scan check and ``make bus-edges`` in
 ``swapped-views``, ``bus-edges`` and ``scan-sim`` on the routed netlist) on
 the layout of r19. Findings 14 and 15 rest on the extra DRC and antenna runs
 of that layout (r19), as they did on release 1.0's (r11, r12).
+Findings 21 to 30 concern revision 2, whose release run r21 passes every
+bench run and sign-off check named in them, with the project's own checks
+on its layout.
 
 .. list-table::
    :header-rows: 1

@@ -171,6 +171,15 @@ on.
      - 0 / 0, Pad.fR inside the bond pads not counted
      - 867,978
      - ``168bd4c``
+   * - r21 (release 1.2)
+     - final, GDS, both configurations
+     - 0.509 / 0.944
+     - 0
+     - 0.390 / 0.090 (shift)
+     - 0
+     - 0 / 0, Pad.fR inside the bond pads not counted
+     - 867,978
+     - ``afaf85c``
 
 ``signoff.csv`` holds the main figures of the release 1.1 layout, recorded in
 r19 (release 1.0's, from r14, stay in its commit), and those of revision 2

@@ -208,8 +208,8 @@ On release 1.1's RTL no run passes::
 On the patched RTL, its synthesized netlist and the revision's final
 netlist, every run passes (sign-off ``bench`` and ``gatesim``, 24 of 24 on
 both netlists from four start states). The twelve runs took 33.1 s
-together in the recorded run, against 40 s, and up to 39.0 s on a loaded
-machine.
+together in the recorded run, against 40 s, but 39.0 s on a loaded machine
+and 46 s in the release run r21.
 
 Mutants of the patched design: 29 of 30 caught in the draw over all
 modules (96.7%, bar 85%) and 18 of 20 in control logic (90.0%, bar 70%).
@@ -264,5 +264,5 @@ Open
 * Hold into the new flop in shift mode is +0.090 ns at the fast corner,
   the chip's thinnest, and its 1.3 mm output net is driven by the spare
   flop itself.
-* The bench's twelve runs take up to 39 s on a loaded machine, near the
-  40 s budget.
+* The bench's twelve runs take 33 to 46 s, over the 40 s budget at times
+  (run r21).
