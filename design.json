@@ -64,8 +64,8 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=chip_reset",
-      "+test=soft_reset",
+      "+test=resets",
+      "+test=frame_strobe",
       "+test=spi_abort",
       "+test=delays",
       "+test=channels",

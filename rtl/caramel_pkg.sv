@@ -10,7 +10,7 @@ package caramel_pkg;
 
   // IDENTIFICATION
   localparam logic [15:0] CHIP_ID  = 16'hCA12;
-  localparam logic [7:0]  REVISION = 8'd1;
+  localparam logic [7:0]  REVISION = 8'd2;
   localparam logic [3:0]  CHANNELS = 4'd8;
 
   // REGISTER ADDRESSES

@@ -300,6 +300,7 @@ module caramel_rx (
   logic rst_sync_n;
   logic chip_rst_n;
   logic soft_rst;
+  logic frame_strobe;
   logic soft_rst_q;
   logic dp_rst_func_n;
   logic dp_rst_n;
@@ -501,6 +502,7 @@ module caramel_rx (
     .frame_clk     (frame_clk_in),
     .kp            (kp),
     .ki            (ki),
+    .frame_strobe  (frame_strobe),
     .dec_data      (dec_data),
     .dec_load      (dec_load),
     .theta         (theta),
@@ -534,6 +536,7 @@ module caramel_rx (
     .spi_mosi      (mosi_in),
     .spi_miso      (miso_shift),
     .soft_rst      (soft_rst),
+    .frame_strobe  (frame_strobe),
     .ch_en         (ch_en),
     .nco_mult      (nco_mult),
     .cic_shift     (cic_shift),

@@ -7,6 +7,7 @@ module out_framer (
   input  logic [15:0] y,
   input  logic        y_valid,
   input  logic        y_first,
+  input  logic        frame_strobe,   // strobe every word of a frame
   output logic        start,
   output logic        overrun,
   output logic [23:0] bus_data,
@@ -85,7 +86,7 @@ module out_framer (
       if (raise) begin
         if (advance | launch) begin
           bus_data   <= word_data;
-          bus_strobe <= launch;
+          bus_strobe <= launch | frame_strobe;
           word       <= word_next;
           sending    <= 1'b1;
         end else begin

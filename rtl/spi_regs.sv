@@ -12,6 +12,7 @@ module spi_regs
   output logic         spi_miso,
 
   output logic         soft_rst,
+  output logic         frame_strobe,
   output logic [7:0]   ch_en,
   output logic [5:0]   nco_mult,
   output logic [4:0]   cic_shift,
@@ -194,6 +195,7 @@ module spi_regs
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       soft_rst     <= 1'b0;
+      frame_strobe <= 1'b0;
       ch_en        <= 8'd0;
       nco_mult     <= NCO_MULT_RESET;
       cic_shift    <= CIC_SHIFT_RESET;
@@ -211,7 +213,8 @@ module spi_regs
     end else if (write_pulse) begin
       case (wr_addr)
         REG_CTRL: begin
-          soft_rst <= wr_data[0];
+          soft_rst     <= wr_data[0];
+          frame_strobe <= wr_data[1];
         end
         REG_CH_EN: begin
           ch_en <= wr_data[7:0];
@@ -337,7 +340,7 @@ module spi_regs
     case (rd_addr)
       REG_ID:          read_value = CHIP_ID;
       REG_INFO:        read_value = INFO_VALUE;
-      REG_CTRL:        read_value = {15'd0, soft_rst};
+      REG_CTRL:        read_value = {14'd0, frame_strobe, soft_rst};
       REG_CH_EN:       read_value = {8'd0, ch_en};
       REG_STATUS:      read_value = {11'd0, overrun_flag, sram_busy, aligned, frame_missing, lock};
       REG_LANE_STATUS: read_value = {7'd0, settled};

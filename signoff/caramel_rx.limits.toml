@@ -55,10 +55,15 @@ input_ns = [2.0, 37.0]         # 2 ns hold, 13 ns setup at the pin
 against = "pin"
 
 [[timing.port]]
-name = ["*"]
+name = ["scan_in*"]
 modes = ["shift"]
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
+input_pct = [0.0, 50.0]        # the tester times only the scan-ins and scan-outs while shifting
+against = "pin"
+
+[[timing.port]]
+name = ["out_data*"]
+modes = ["shift"]
+output_pct = [0.0, 50.0]       # scan-outs share the output bus
 against = "pin"
 
 [[timing.port]]
