@@ -17,9 +17,8 @@ SYNTH_SOURCES = $(filter-out %rtl/lvds_rx.sv,$(RTL))
 
 # CHECKED CONFIGURATION
 # Sign-off, the own checks and the hand-off judge the layout and design that a
-# sign-off configuration names, release 1.1's unless CONFIG names another (for
-# example CONFIG=caramel_rx_eco1). The layout is built elsewhere, so only what
-# it reads follows CONFIG, never what builds it.
+# sign-off configuration names, signoff/caramel_rx.toml unless CONFIG names
+# another. Only what reads the layout follows CONFIG, never what builds it.
 CONFIG       ?= $(TOP)
 CONFIG_FILE  := signoff/$(CONFIG).toml
 CONFIG_READ  := $(shell python3 -c 'import sys, tomllib; c = tomllib.load(open(sys.argv[1], "rb")); \
@@ -34,14 +33,6 @@ OWN_BUILD    ?= build/own
 else
 OWN_BUILD    ?= build/own_$(CONFIG)
 endif
-
-# Revision 2 takes one spare flop into the design as its FRAME_STROBE
-# register. The checks must find it on the core clock and off the chains.
-FUNCTIONAL_FLOP_caramel_rx_eco1        := spare_24_dff_0
-FUNCTIONAL_FLOP_REASON_caramel_rx_eco1 := revision 2 holds CTRL[1] (FRAME_STROBE) in it. A spare flop has no scan input, \
-                                          and a metal-only change cannot stitch it into a chain
-FUNCTIONAL_FLOP        := $(FUNCTIONAL_FLOP_$(CONFIG))
-FUNCTIONAL_FLOP_REASON := $(FUNCTIONAL_FLOP_REASON_$(CONFIG))
 
 # KIT AND MACRO VIEWS
 LIBS_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -276,19 +267,15 @@ KIT_MODELS   := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 BENCH_MODELS := tb/adc_lanes_pkg.sv tb/lvds_rx_model.sv tb/analog_pad_model.sv
 
 # The reset check runs the RTL of the checked design from an unknown state.
-# Revision 2's bench also watches the FRAME_STROBE register inside the chip.
-# The bad case is a copy of the register file whose newest CTRL bit has lost
-# its reset.
+# The bad case is a copy of the register file whose soft reset has lost its
+# own reset.
 XCHECK_RTL   ?= $(filter-out %rtl/lvds_rx.sv,$(CHECK_RTL))
 XCHECK_LOG   ?= $(DFT_BUILD)/xcheck/xcheck.log
-XCHECK_BENCH  = $(XCHECK_TAPS_$(CONFIG)) tests/xcheck/xcheck_tb.sv
+XCHECK_BENCH  = tests/xcheck/xcheck_tb.sv
 XCHECK_BAD    = $(dir $(XCHECK_LOG))unreset
-XCHECK_TAPS_caramel_rx_eco1 := tests/xcheck/frame_strobe.svh
 
-XCHECK_UNRESET       = $(or $(XCHECK_UNRESET_$(CONFIG)),soft_rst)
-XCHECK_UNRESET_LABEL = $(or $(XCHECK_UNRESET_LABEL_$(CONFIG)),soft reset)
-XCHECK_UNRESET_caramel_rx_eco1       := frame_strobe
-XCHECK_UNRESET_LABEL_caramel_rx_eco1 := CTRL.FRAME_STROBE
+XCHECK_UNRESET       = soft_rst
+XCHECK_UNRESET_LABEL = soft reset
 
 # $(call xcheck-run,RTL,LOG)
 xcheck-run = $(call SIM_RUN,xcheck_tb,$(1) $(BENCH_MODELS) $(XCHECK_BENCH),$(KIT_MODELS)) > $(2) 2>&1
@@ -316,23 +303,17 @@ SCAN_REPORT  ?= $(BUILD)/stitch/chains.tsv
 SCAN_DIR     := $(DFT_BUILD)/scan
 
 # The spare flops are added after stitching with their clock tied low, so
-# they are the only flops allowed off the chains, together with any spare flop
-# that a metal-only revision has taken into the design on a clock of its own.
-# The bad cases are the chain table without its last flop, and a taken spare
-# flop that is not named.
+# they are the only flops allowed off the chains. The bad case is the chain
+# table without its last flop.
 CHAINS = python3 tests/scan/chains.py --netlist $(SCAN_NETLIST) --spares 'spare_*'
 
 $(SCAN_DIR)/chains.args: FORCE
 	@test -f $(SCAN_NETLIST) || { echo "scan-sim: netlist $(SCAN_NETLIST) is missing"; exit 1; }
 	@mkdir -p $(@D)
-	$(CHAINS) $(if $(FUNCTIONAL_FLOP),--functional '$(FUNCTIONAL_FLOP)=$(FUNCTIONAL_FLOP_REASON)') \
-	  --report $(SCAN_REPORT) --out $@ --cut-chain 2 --cut-netlist $(@D)/cut.v
+	$(CHAINS) --report $(SCAN_REPORT) --out $@ --cut-chain 2 --cut-netlist $(@D)/cut.v
 	sed '$$d' $(SCAN_REPORT) > $(@D)/short.tsv
-	! $(CHAINS) $(if $(FUNCTIONAL_FLOP),--functional '$(FUNCTIONAL_FLOP)=$(FUNCTIONAL_FLOP_REASON)') \
-	  --report $(@D)/short.tsv --out $(@D)/short.args > $(@D)/short.log 2>&1
+	! $(CHAINS) --report $(@D)/short.tsv --out $(@D)/short.args > $(@D)/short.log 2>&1
 	grep "^chains: 1 flops on no chain, such as $$(tail -1 $(SCAN_REPORT) | cut -f 3 | sed 's/[][$$]/\\&/g')$$" $(@D)/short.log
-	$(if $(FUNCTIONAL_FLOP),! $(CHAINS) --report $(SCAN_REPORT) --out $(@D)/unnamed.args > $(@D)/unnamed.log 2>&1)
-	$(if $(FUNCTIONAL_FLOP),grep "^chains: spare flop $(FUNCTIONAL_FLOP) is clocked by .* not tied low" $(@D)/unnamed.log)
 
 # $(call scan-shift,NETLIST,LOG)
 scan-shift = $(call SIM_RUN,scan_shift_tb,$(1) $(BENCH_MODELS) tests/scan/scan_shift_tb.sv,$(KIT_MODELS)) \
@@ -476,7 +457,7 @@ CLOCK_SPEF_fast := $(FINAL)/fast.spef
 
 # $(call clock-tree,CORNER,DATABASE,SPEF,LOG)
 clock-tree = CORNER=$(1) LIBS_SLOW="$(CLOCK_LIBS_$(1))" CHECK_DB=$(2) CHECK_SPEF=$(3) BUILD=$(CLOCK_DIR) STAGE=$(basename $(notdir $(4))) \
-  CLOCK_SINKS="$(FUNCTIONAL_FLOP)" $(PNR_RUN) -log $(4) tests/clock_tree.tcl > /dev/null 2>&1
+  $(PNR_RUN) -log $(4) tests/clock_tree.tcl > /dev/null 2>&1
 
 # Each corner reads the final stage's own extraction, and a spare flop taken
 # into the design must be among the sinks. The bad inputs are a copy of the
@@ -498,9 +479,7 @@ clock-check:
 	grep "^clock-check: FAIL at the slow corner, insertion [0-9.]* ns over" $(CLOCK_DIR)/slow_leaf.log
 	! $(call clock-tree,slow,$(BUILD)/place/$(TOP).odb,$(FINAL)/slow.spef,$(CLOCK_DIR)/no_tree.log)
 	grep "^clock-check: FAIL at the slow corner, no clock tree" $(CLOCK_DIR)/no_tree.log
-	$(if $(FUNCTIONAL_FLOP),! $(call clock-tree,slow,$(BUILD_FINAL)/$(TOP).odb,$(BUILD_FINAL)/slow.spef,$(CLOCK_DIR)/no_sink.log))
-	$(if $(FUNCTIONAL_FLOP),grep "^clock-check: FAIL at the slow corner.* $(FUNCTIONAL_FLOP)/CLK is no timed register clock pin" $(CLOCK_DIR)/no_sink.log)
-	@echo "clock-check: PASS at the slow, typical and fast corners$(if $(FUNCTIONAL_FLOP), with $(FUNCTIONAL_FLOP) among the sinks), and the bad cases fail"
+	@echo "clock-check: PASS at the slow, typical and fast corners, and the bad cases fail"
 
 # HOLD BUFFERS
 .PHONY: hold-check
@@ -569,10 +548,7 @@ swapped-views:
 # whose setup check then captures on the next out_clk edge. It runs first, so
 # that the check is seen to fail whatever the layout gives. The placed database
 # is judged on the edges alone, and the final one, once it exists, on the
-# edges and the 1.5 ns window at both corners. Where a spare flop taken into
-# the design sets what the strobe marks (revision 2's CTRL[1]), the final
-# database is timed with that flop's output held at 0 and at 1 in turn, and
-# the bad case runs on it too, at 1.
+# edges and the 1.5 ns window at both corners.
 .PHONY: bus-edges
 bus-edges: PNR_THREADS = 4
 ci-flow: bus-edges
@@ -580,11 +556,10 @@ ci-flow: bus-edges
 BUS_DIR       := $(OWN_BUILD)/bus_edges
 BUS_LIBS_slow := $(LIBS_SLOW)
 BUS_LIBS_fast := $(LIBS_FAST)
-BUS_SETTINGS   = $(if $(FUNCTIONAL_FLOP),0 1,none)
 
-# $(call bus-edges-run,NAME,CORNER,DATABASE,SPEF,SDC[,SETTING])
+# $(call bus-edges-run,NAME,CORNER,DATABASE,SPEF,SDC)
 bus-edges-run = STAGE=$(1) CORNER=$(2) LIBS_SLOW="$(BUS_LIBS_$(2))" CHECK_DB=$(3) CHECK_SPEF="$(4)" FUNC_SDC=$(5) \
-  BUS_CASE="$(if $(filter 0 1,$(6)),$(FUNCTIONAL_FLOP)/Q $(6))" BUILD=$(BUS_DIR) \
+  BUILD=$(BUS_DIR) \
   $(PNR_RUN) -log $(BUS_DIR)/$(1).log tests/bus_edges.tcl > /dev/null 2>&1
 
 bus-edges:
@@ -592,18 +567,16 @@ bus-edges:
 	sed '/^set_multicycle_path .* -to $$bus_ports$$/d' $(FUNC_SDC) > $(BUS_DIR)/no_multicycle.sdc
 	! $(call bus-edges-run,no_multicycle,slow,$(BUILD)/place/$(TOP).odb,,$(BUS_DIR)/no_multicycle.sdc)
 	grep "^bus-edges: FAIL, .*setup launch and capture on different edges" $(BUS_DIR)/no_multicycle.log
-	$(if $(FUNCTIONAL_FLOP),! $(call bus-edges-run,no_multicycle_final,slow,$(FINAL)/$(TOP).odb,$(FINAL)/slow.spef,$(BUS_DIR)/no_multicycle.sdc,1))
-	$(if $(FUNCTIONAL_FLOP),grep "^bus-edges: FAIL$(comma) .*$(FUNCTIONAL_FLOP)/Q at 1.*setup launch and capture on different edges" $(BUS_DIR)/no_multicycle_final.log)
 	$(call bus-edges-run,place,slow,$(BUILD)/place/$(TOP).odb,,$(FUNC_SDC)) \
 	  || { grep "^bus-edges" $(BUS_DIR)/place.log | grep -v "PASS$$" || tail -5 $(BUS_DIR)/place.log; exit 1; }
 	grep "^bus-edges:" $(BUS_DIR)/place.log
-	@if test -f $(FINAL)/$(TOP).odb; then failed=0; $(foreach corner,slow fast,$(foreach setting,$(BUS_SETTINGS), \
-	  $(call bus-edges-run,final_$(corner)$(filter-out _none,_$(setting)),$(corner),$(FINAL)/$(TOP).odb,$(FINAL)/$(corner).spef,$(FUNC_SDC),$(setting)) \
-	  || failed=1; grep "^bus-edges:" $(BUS_DIR)/final_$(corner)$(filter-out _none,_$(setting)).log || { tail -5 $(BUS_DIR)/final_$(corner)$(filter-out _none,_$(setting)).log; failed=1; };)) \
+	@if test -f $(FINAL)/$(TOP).odb; then failed=0; $(foreach corner,slow fast, \
+	  $(call bus-edges-run,final_$(corner),$(corner),$(FINAL)/$(TOP).odb,$(FINAL)/$(corner).spef,$(FUNC_SDC)) \
+	  || failed=1; grep "^bus-edges:" $(BUS_DIR)/final_$(corner).log || { tail -5 $(BUS_DIR)/final_$(corner).log; failed=1; };) \
 	  test $$failed = 0; \
 	elif test "$(CONFIG)" = "$(TOP)"; then echo "bus-edges: no final database, $(FINAL)/$(TOP).odb is not checked"; \
 	else echo "bus-edges: FAIL, no final database $(FINAL)/$(TOP).odb"; exit 1; fi
-	@echo "bus-edges: PASS on the placed database and any final one$(if $(FUNCTIONAL_FLOP), with $(FUNCTIONAL_FLOP)/Q at 0 and at 1), and the constraints without the bus multicycles fail"
+	@echo "bus-edges: PASS on the placed database and any final one, and the constraints without the bus multicycles fail"
 
 # EXTRA DRC RULES
 # The kit's extra rules take hours on this die, so they run apart from the
@@ -611,13 +584,8 @@ bus-edges:
 # configuration is the project's own with only the deck switch and patience
 # changed.
 .PHONY: drc-extra
-ifeq ($(CONFIG),$(TOP))
 DRC_EXTRA_DIR := build/drc_extra
 FINAL_GDS     := gds
-else
-DRC_EXTRA_DIR := build/drc_extra_$(CONFIG)
-FINAL_GDS     := eco-gds
-endif
 
 drc-extra: $(FINAL_GDS)
 	mkdir -p $(DRC_EXTRA_DIR)
@@ -653,19 +621,14 @@ antenna-strict: $(FINAL_GDS)
 
 # WHOLE CHAIN
 # From a clean checkout, every step runs even after one has failed, and the
-# count of failed steps decides. Release 1.1 is built and signed off first, as
-# it was released, and then revision 2 is built from its layout and signed off
-# with its own configuration. A step written CONFIG:TARGET runs with that
-# configuration.
+# count of failed steps decides.
 .PHONY: signoff signoff-run signoff-scan
 
-SIGNOFF_STEPS     := gds handoff-receiver signoff-run clock-check hold-check power-ratio swapped-views bus-edges signoff-scan xcheck latency
-ECO_SIGNOFF_STEPS := signoff-run mask-diff clock-check hold-check power-ratio swapped-views bus-edges signoff-scan xcheck \
-                     latency bond-pad-load pinout
-ALL_SIGNOFF_STEPS  = $(SIGNOFF_STEPS) eco-sources eco-synth eco-gds $(addprefix $(ECO_NAME):,$(ECO_SIGNOFF_STEPS))
+SIGNOFF_STEPS := gds handoff-receiver signoff-run clock-check hold-check power-ratio swapped-views bus-edges signoff-scan xcheck \
+                 latency bond-pad-load pinout
 
 # SIGNOFF_FLAGS selects a release run or a recorded one, for example
-# make signoff SIGNOFF_FLAGS="--release --record". Both configurations take it.
+# make signoff SIGNOFF_FLAGS="--release --record".
 SIGNOFF_FLAGS ?=
 
 signoff-run:
@@ -676,10 +639,9 @@ signoff-scan:
 
 signoff:
 	@passed=0; failed=""; \
-	for step in $(ALL_SIGNOFF_STEPS); do \
-	  case $$step in *:*) config="CONFIG=$${step%%:*}";; *) config="";; esac; \
+	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
-	  if $(MAKE) --no-print-directory $${step#*:} $$config; then \
+	  if $(MAKE) --no-print-directory $$step; then \
 	    passed=$$((passed + 1)); echo "signoff: $$step PASS"; \
 	  else \
 	    failed="$$failed $$step"; echo "signoff: $$step FAIL"; \
@@ -736,13 +698,11 @@ pinout:
 # files and the power figures come from sign-off and the power-ratio runs, so
 # both must have read the present final DEF. The receiver's views must equal
 # what their generator writes, and each mode's SDC is written at the typical
-# corner. The views are release 1.2's, of revision 2's layout, together with
-# the list of masks that differ from release 1.1's GDS. Release 1.1's views
-# are made with HANDOFF_CONFIG=caramel_rx.
+# corner.
 .PHONY: handoff handoff-views handoff-receiver handoff-check
 handoff-views: PNR_THREADS = 4
 
-HANDOFF_CONFIG  ?= caramel_rx_eco1
+HANDOFF_CONFIG  ?= $(TOP)
 
 HANDOFF         := build/handoff
 HANDOFF_WORK    := $(HANDOFF)/work
@@ -783,11 +743,6 @@ handoff-check:
 
 handoff:
 	$(MAKE) --no-print-directory handoff-views CONFIG=$(HANDOFF_CONFIG)
-ifneq ($(HANDOFF_CONFIG),$(TOP))
-	$(MAKE) --no-print-directory mask-diff
-	cp $(ECO_FINAL)/mask_diff.rpt $(HANDOFF)/masks.rpt
-	@test -s $(HANDOFF)/masks.rpt || { echo "handoff: FAIL, the mask list $(HANDOFF)/masks.rpt is empty"; exit 1; }
-endif
 
 handoff-views:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_WORK)
@@ -817,6 +772,3 @@ handoff-views:
 	  --top $(TOP) --out $(HANDOFF)/power.rpt
 	@$(MAKE) --no-print-directory handoff-check
 	@$(MAKE) --no-print-directory pinout PINOUT_OPTIONS=--require-lef
-
-# METAL-ONLY REVISION
-include eco/eco.mk

@@ -4,11 +4,6 @@ set parasitics $::env(CHECK_SPEF)
 source [file join [file dirname [info script]] .. flow common.tcl]
 
 set run "[file tail [file dirname $database]] database at the $corner corner"
-set case {}
-if {[info exists ::env(BUS_CASE)] && $::env(BUS_CASE) ne ""} {
-  set case $::env(BUS_CASE)
-  append run ", [lindex $case 0] at [lindex $case 1]"
-}
 set window 1.5                      ;# ns either side of the out_clk edge at its port
 
 proc flow_fail {message} {
@@ -31,18 +26,6 @@ if {$::clock_tree_built} {
   read_spef $parasitics
 } else {
   estimate_parasitics -placement
-}
-
-# SETTING OF A CONTROL REGISTER
-# A register that selects what the bus carries is held at one value, so that
-# the bus is timed as it runs in that setting.
-if {[llength $case] > 0} {
-  lassign $case pin value
-  set case_pin [get_pins -quiet $pin]
-  if {[llength $case_pin] != 1} {
-    flow_fail "no pin $pin to hold at $value"
-  }
-  set_case_analysis $value $case_pin
 }
 
 # WORST PATHS
@@ -69,14 +52,10 @@ proc worst_path {port delay} {
     flow_fail "the $delay report of $name is not the worst path"
   }
 
-  if {![regexp -line {^Startpoint: (\S+)} $text - start]} {
-    flow_fail "the $delay report of $name names no startpoint"
-  }
-
   # The out_clk edge at the port is the capture clock's arrival with the
   # pessimism of the shared clock path given back and no uncertainty.
   set edge [expr {[$end target_clk_arrival] + [$end check_crpr]}]
-  return [list $launch $capture [expr {1e9 * ([$end data_arrival_time] - $edge)}] $start]
+  return [list $launch $capture [expr {1e9 * ([$end data_arrival_time] - $edge)}]]
 }
 
 set report [open $build/$stage/bus_paths.rpt w]
@@ -89,8 +68,8 @@ set early_margin INF
 set late_margin INF
 foreach port $ports {
   set name [get_full_name $port]
-  lassign [worst_path $port max] setup_launch setup_capture late setup_start
-  lassign [worst_path $port min] hold_launch hold_capture early hold_start
+  lassign [worst_path $port max] setup_launch setup_capture late
+  lassign [worst_path $port min] hold_launch hold_capture early
 
   # LAUNCHING EDGE
   set verdict PASS
@@ -100,11 +79,8 @@ foreach port $ports {
       set verdict FAIL
     }
   }
-  puts [format "bus-edges %s edges: setup launch %.3f capture %.3f ns from %s, hold launch %.3f capture %.3f ns from %s, %s" \
-    $name $setup_launch $setup_capture $setup_start $hold_launch $hold_capture $hold_start $verdict]
-  if {$name eq "out_strobe"} {
-    set strobe_register $setup_start
-  }
+  puts [format "bus-edges %s edges: setup launch %.3f capture %.3f ns, hold launch %.3f capture %.3f ns, %s" \
+    $name $setup_launch $setup_capture $hold_launch $hold_capture $verdict]
 
   # WINDOW AT THE PORT
   # Before the tree the bus registers drive their pads unbuffered and out_clk
@@ -124,41 +100,12 @@ foreach port $ports {
 }
 close $report
 
-# STROBE REGISTER INPUT
-# With the setting held, the logic in front of the strobe register must still
-# be timed from its launching registers, at setup and at hold.
-if {[llength $case] > 0} {
-  set data_pin [get_pins -quiet "$strobe_register/D"]
-  if {[llength $data_pin] != 1} {
-    flow_fail "the strobe register $strobe_register has no data pin D"
-  }
-  set input_line "bus-edges strobe register input [get_full_name $data_pin]:"
-  foreach delay {max min} {
-    set end [lindex [find_timing_paths -to $data_pin -path_delay $delay] 0]
-    if {$end eq "" || [$end slack] eq "INF"} {
-      lappend faults(input) "[get_full_name $data_pin] has no $delay path"
-      append input_line " no $delay path,"
-      continue
-    }
-    with_output_to_variable text {
-      report_checks -to $data_pin -path_delay $delay -digits 3
-    }
-    regexp -line {^Startpoint: (\S+)} $text - start
-    append input_line [format " %s slack %.3f ns from %s," [expr {$delay eq "max" ? "setup" : "hold"}] \
-      [expr {1e9 * [$end slack]}] $start]
-  }
-  puts [string trimright $input_line ,]
-}
-
 set summary {}
 foreach {kind text} [list setup "setup launch and capture on different edges" hold "hold launch and capture on different edges" \
                           window "data outside $window ns of the out_clk edge"] {
   if {[info exists faults($kind)]} {
     lappend summary "$text at [llength $faults($kind)] of [llength $ports] ports ([lindex $faults($kind) 0])"
   }
-}
-if {[info exists faults(input)]} {
-  lappend summary "strobe register input untimed ([join $faults(input) {, }])"
 }
 if {[llength $summary] > 0} {
   flow_fail [join $summary ", "]

@@ -5,7 +5,6 @@ cd "$(dirname "$0")/.."
 
 MAKE=${MAKE:-make}
 CONFIG=signoff/caramel_rx.toml
-ECO_CONFIG=signoff/caramel_rx_eco1.toml
 OUT=build/ci
 LOGS=$OUT/logs
 START=${CI_START:-$(date +%s)}
@@ -106,14 +105,6 @@ if bench_passed; then
 else
   printf 'SKIP  %-16s         the bench has not passed\n' mutants coverage
 fi
-
-# REVISION 2
-# Its configuration reads the patched copy of the sources, which is made
-# first.
-step eco-sources 2 "$MAKE" eco-sources
-step eco-bench 15 signoff_run "$ECO_CONFIG" "$OUT/signoff-eco-bench" --only lock,design,bench
-step eco-latency 5 "$MAKE" latency CONFIG=caramel_rx_eco1
-step eco-xcheck 10 "$MAKE" xcheck CONFIG=caramel_rx_eco1
 
 # PROJECT TESTS
 step model-test 5 "$MAKE" model-test

@@ -46,23 +46,7 @@ read_constraints
 read_spef $parasitics
 report_clock_tree "at the $corner corner"
 
-# SINKS ADDED BY A METAL-ONLY REVISION
-# Each named flop must be a timed sink of core_clk, within the same limits.
 set faults {}
-set sinks {}
-if {[info exists ::env(CLOCK_SINKS)]} {
-  set sinks $::env(CLOCK_SINKS)
-}
-set arrivals [clock_pin_arrivals]
-foreach sink $sinks {
-  set found [lsearch -exact -index 0 -inline $arrivals $sink/CLK]
-  if {$found eq ""} {
-    lappend faults "$sink/CLK is no timed register clock pin of core_clk"
-  } else {
-    flow_note [format "sink %s: insertion %.3f ns from CLK_OUT" [lindex $found 0] [lindex $found 1]]
-  }
-}
-
 if {$::tree_insertion > $insertion_limit} {
   lappend faults [format "insertion %.3f ns over %.2f ns" $::tree_insertion $insertion_limit]
 }
@@ -72,6 +56,5 @@ if {$::tree_skew > $skew_limit} {
 if {[llength $faults] > 0} {
   flow_fail [join $faults ", "]
 }
-puts [format "clock-check: PASS at the %s corner, insertion %.3f ns (limit %.2f), skew %.3f ns (limit %.2f), %d tree buffers%s" \
-  $corner $::tree_insertion $insertion_limit $::tree_skew $skew_limit $buffers \
-  [expr {[llength $sinks] > 0 ? ", with [join $sinks {, }] among the sinks" : ""}]]
+puts [format "clock-check: PASS at the %s corner, insertion %.3f ns (limit %.2f), skew %.3f ns (limit %.2f), %d tree buffers" \
+  $corner $::tree_insertion $insertion_limit $::tree_skew $skew_limit $buffers]

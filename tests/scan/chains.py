@@ -72,16 +72,7 @@ def main():
     parser.add_argument("--cut-chain", type=int)
     parser.add_argument("--cut-netlist")
     parser.add_argument("--spares", help="name pattern of the unused spare flops, off the chains with their clock tied low")
-    parser.add_argument("--functional", action="append", default=[], metavar="INSTANCE=REASON",
-                        help="a spare flop taken into the design after stitching, off the chains on its own clock")
     args = parser.parse_args()
-
-    functional = {}
-    for entry in args.functional:
-        name, _, reason = entry.partition("=")
-        if not name or not reason.strip():
-            sys.exit(f"chains: --functional {entry} gives no instance and reason")
-        functional[name] = reason.strip()
 
     for path in (args.report, args.netlist):
         if not Path(path).is_file():
@@ -114,26 +105,16 @@ def main():
             elif edge != "low":
                 faults.append(f"chain {chain} position {position}: {master} is neither flop nor lockup latch")
         lengths.append(length)
-    # An unused spare flop is clocked by its set's tie-low cell. A spare flop
-    # that a metal-only revision has taken into the design runs on a clock and
-    # must be named with its reason.
-    spares = sorted(name for name in cells if args.spares and fnmatch.fnmatchcase(name, args.spares)
-                    and name not in functional)
+    # An unused spare flop is clocked by its set's tie-low cell. One that runs
+    # on a clock is a functional flop off the chains.
+    spares = sorted(name for name in cells if args.spares and fnmatch.fnmatchcase(name, args.spares))
     for name in spares:
         if name in seen:
             faults.append(f"spare {name} is on a chain")
         elif FLOP.fullmatch(cells[name]) and pins[name].get("CLK") not in tied:
-            faults.append(f"spare flop {name} is clocked by {pins[name].get('CLK') or 'nothing'}, not tied low, "
-                          f"and is named as no functional flop")
-    for name in functional:
-        if name not in cells or not FLOP.fullmatch(cells[name]):
-            faults.append(f"functional flop {name} is no flop of the netlist")
-        elif name in seen:
-            faults.append(f"functional flop {name} is on a chain")
-        elif pins[name].get("CLK") in tied or not pins[name].get("CLK"):
-            faults.append(f"functional flop {name} has no clock, its clock pin is on {pins[name].get('CLK') or 'nothing'}")
+            faults.append(f"spare flop {name} is clocked by {pins[name].get('CLK') or 'nothing'}, not tied low")
     off_chain = sorted(name for name, master in cells.items()
-                       if FLOP.fullmatch(master) and name not in seen and name not in spares and name not in functional)
+                       if FLOP.fullmatch(master) and name not in seen and name not in spares)
     if off_chain:
         faults.append(f"{len(off_chain)} flops on no chain, such as {', '.join(off_chain[:3])}")
     if faults or 0 in lengths:
@@ -143,8 +124,6 @@ def main():
     print("chains: " + ", ".join(f"chain {chain} shifts in {length} cycles" for chain, length in enumerate(lengths)))
     spare_flops = sum(1 for name in spares if FLOP.fullmatch(cells[name]))
     print(f"chains: {spare_flops} spare flops off the chains, each clock tied low")
-    for name, reason in functional.items():
-        print(f"chains: functional flop {name} off the chains, clocked by {pins[name]['CLK']}: {reason}")
 
     if args.cut_chain is not None:
         victim = cut_link(args.netlist, chains[args.cut_chain], args.cut_netlist)

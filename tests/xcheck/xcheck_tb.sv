@@ -97,9 +97,7 @@ module xcheck_tb;
   wire        missing    = dut.frame_missing;
   wire        overrun    = dut.overrun;
   wire        aligned    = dut.aligned;
-`ifdef XCHECK_FRAME_STROBE
   wire        frame_strobe = dut.u_regs.frame_strobe;
-`endif
 
   int errors = 0;
   int checks = 0;
@@ -170,9 +168,7 @@ module xcheck_tb;
     expect_known("STATUS.FRAME_MISSING", missing, 1);
     expect_known("STATUS.OVERRUN", overrun, 1);
     expect_known("STATUS.WORD_ALIGNED", aligned, 1);
-`ifdef XCHECK_FRAME_STROBE
     expect_known("CTRL.FRAME_STROBE", frame_strobe, 1);
-`endif
   endfunction
 
   // SPI FRAMES

@@ -1,75 +1,0 @@
-kind = "block"
-kit = "ihp-sg13g2"
-cells = 62000                  # ceiling: twice the 31,000-cell estimate
-
-[limits]
-ir_drop_pct = 3
-
-[routing]
-top_layer = "Metal5"
-top_supply_layer = "TopMetal2"
-
-[decks]
-density = true
-
-[[timing.clock]]
-name = ["core_clk"]
-modes = ["func"]
-period_ns = 8.33
-
-[[timing.clock]]
-name = ["out_clk"]
-modes = ["func"]
-period_ns = 16.66
-
-[[timing.clock]]
-name = ["spi_sclk"]
-modes = ["func"]
-period_ns = 50.0
-
-[[timing.clock]]
-name = ["scan_clk"]
-modes = ["shift"]
-period_ns = 40.0
-
-[[timing.clock]]
-name = ["*"]
-uncertainty_ns = [0.05, 0.25]
-
-[[timing.port]]
-name = ["out_data*", "out_strobe"]
-modes = ["func"]
-output_ns = [1.5, -1.5]         # within 1.5 ns of the forwarded out_clk edge
-against = "pin"
-
-[[timing.port]]
-name = ["spi_miso"]
-modes = ["func"]
-output_ns = [0.0, 13.0]        # launched on the falling edge: 12 ns clock-to-out
-against = "pin"
-
-[[timing.port]]
-name = ["spi_mosi", "spi_cs_n"]
-modes = ["func"]
-input_ns = [2.0, 37.0]         # 2 ns hold, 13 ns setup at the pin
-against = "pin"
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_pct = [0.0, 50.0]
-output_pct = [0.0, 50.0]
-against = "pin"
-
-[[timing.port]]
-name = ["*"]
-driver = "sg13g2_buf_4"
-load_ff = 10000                # 10 pF board load
-
-[[goal]]
-figure = "bench_out_mbps"      # FIGURE out_mbps from the workload run
-min = 1280
-
-[[goal]]
-figure = "die_area_um2"        # fixed at RTL freeze: 3.04 mm square, the pad-limited outline
-max = 9241600

@@ -1,1 +1,0 @@
-`define XCHECK_FRAME_STROBE
