@@ -201,7 +201,7 @@ module spi_regs_tb;
   // RESET VALUES
   task automatic check_reset_values();
     check_read(REG_ID,          16'hCA12, "ID");
-    check_read(REG_INFO,        16'h0183, "INFO");
+    check_read(REG_INFO,        16'h0283, "INFO");
     check_read(REG_CTRL,        16'h0000, "CTRL");
     check_read(REG_CH_EN,       16'h0000, "CH_EN");
     check_read(REG_STATUS,      16'h0000, "STATUS");
@@ -260,7 +260,7 @@ module spi_regs_tb;
 
     check_reset_values();
 
-    check_rw(REG_CTRL,      16'h0001, "CTRL");
+    check_rw(REG_CTRL,      16'h0003, "CTRL");
     check_rw(REG_CH_EN,     16'h00FF, "CH_EN");
     check_rw(REG_NCO_MULT,  16'h003F, "NCO_MULT");
     check_rw(REG_CIC_SHIFT, 16'h001F, "CIC_SHIFT");
@@ -315,7 +315,7 @@ module spi_regs_tb;
     reg_write(REG_ID, 16'h0000);
     check_read(REG_ID, 16'hCA12, "ID after write");
     reg_write(REG_INFO, 16'h0000);
-    check_read(REG_INFO, 16'h0183, "INFO after write");
+    check_read(REG_INFO, 16'h0283, "INFO after write");
     reg_write(REG_LANE_STATUS, 16'hFFFF);
     check_read(REG_LANE_STATUS, 16'h0000, "LANE_STATUS after write");
     reg_write(REG_SRAM_RDATA, 16'hFFFF);
