@@ -47,22 +47,9 @@ set_timing_derate -early 0.90 -cell_delay $analog_pads
 set_timing_derate -late 1.10 -cell_delay $analog_pads
 
 # TESTER PORTS
-# The tester drives the scan inputs and strobes the scan outputs, which share out_data, at half
-# the scan period from the scan_clk edge.
-set_input_delay -clock scan_clk -max [expr {$scan_period / 2}] [get_ports scan_in[*]]
-set_input_delay -clock scan_clk -min 0.0 [get_ports scan_in[*]]
-set_output_delay -clock scan_clk -max [expr {$scan_period / 2}] [get_ports out_data[*]]
-set_output_delay -clock scan_clk -min 0.0 [get_ports out_data[*]]
-
-# The tester holds the SPI inputs still while the chains shift, so they are bounded to one scan
-# period without a hold check. It strobes no output but the scan outputs.
-set_max_delay $scan_period -ignore_clock_latency -from [get_ports {spi_cs_n spi_mosi}]
-set_false_path -hold -from [get_ports {spi_cs_n spi_mosi}]
-set_false_path -to [get_ports {out_strobe out_clk spi_miso pll_lock}]
-
-# ASYNCHRONOUS INPUTS
-# frame_clk keeps the bound that it has in func, one core period into its synchroniser and no
-# hold check. The tester holds it still too, so the tester's half-period hold budget, which took
-# about 50 hold buffers into that path, does not apply.
-set_max_delay 8.33 -ignore_clock_latency -from [get_ports frame_clk]
-set_false_path -hold -from [get_ports frame_clk]
+# The tester drives and samples every port at half the scan period from the scan_clk edge.
+set tester_inputs [get_ports {spi_sclk spi_cs_n spi_mosi frame_clk scan_in[*]}]
+set_input_delay -clock scan_clk -max [expr {$scan_period / 2}] $tester_inputs
+set_input_delay -clock scan_clk -min 0.0 $tester_inputs
+set_output_delay -clock scan_clk -max [expr {$scan_period / 2}] $digital_outputs
+set_output_delay -clock scan_clk -min 0.0 $digital_outputs
