@@ -498,6 +498,19 @@ hold-check:
 	grep "^hold-check: FAIL, hold buffers take" $(HOLD_DIR)/high.log
 	@echo "hold-check: PASS on the final database, and the case with too many hold buffers fails"
 
+# FRAME CLOCK INPUT PATH
+# The buffers between the frame clock's pad and its synchroniser, and the
+# path's delay at the slow corner, on the final database. Release 1.2's shift
+# constraints gave this path a tester hold budget and about 30 hold buffers.
+.PHONY: frame-clk-path
+frame-clk-path: PNR_THREADS = 4
+frame-clk-path:
+	@mkdir -p $(OWN_BUILD)/frame_clk
+	CHECK_DEF=$(FINAL)/$(TOP).def CHECK_SDC=$(FUNC_SDC) LIBS="$(LIBS_SLOW)" \
+	  $(PNR_RUN) -log $(OWN_BUILD)/frame_clk/path.log scripts/frame_clk_path.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(OWN_BUILD)/frame_clk/path.log; exit 1; }
+	grep "^frame-clk-path" $(OWN_BUILD)/frame_clk/path.log
+
 # IDLE POWER
 # Each power run has a folder of its own, since both write the same report
 # names. The ratio is judged on their figures even when sign-off's own power

@@ -47,9 +47,27 @@ set_timing_derate -early 0.90 -cell_delay $analog_pads
 set_timing_derate -late 1.10 -cell_delay $analog_pads
 
 # TESTER PORTS
-# The tester drives and samples every port at half the scan period from the scan_clk edge.
-set tester_inputs [get_ports {spi_sclk spi_cs_n spi_mosi frame_clk scan_in[*]}]
-set_input_delay -clock scan_clk -max [expr {$scan_period / 2}] $tester_inputs
-set_input_delay -clock scan_clk -min 0.0 $tester_inputs
-set_output_delay -clock scan_clk -max [expr {$scan_period / 2}] $digital_outputs
-set_output_delay -clock scan_clk -min 0.0 $digital_outputs
+# The tester drives the scan inputs and strobes the scan outputs, which leave on out_data, at half
+# the scan period from the scan_clk edge. It holds every other input still while the chains shift
+# and strobes no other output, so those ports carry no budget here.
+set_input_delay -clock scan_clk -max [expr {$scan_period / 2}] [get_ports scan_in[*]]
+set_input_delay -clock scan_clk -min 0.0 [get_ports scan_in[*]]
+set_output_delay -clock scan_clk -max [expr {$scan_period / 2}] [get_ports out_data[*]]
+set_output_delay -clock scan_clk -min 0.0 [get_ports out_data[*]]
+
+# ASYNCHRONOUS PORTS
+# frame_clk enters the DPLL through its two-flop synchroniser and pll_lock is read without a
+# clock, so each keeps the bound of one core period that it has in func, and frame_clk has no hold
+# check.
+set core_period 8.33
+set_max_delay $core_period -ignore_clock_latency -from [get_ports frame_clk]
+set_false_path -hold -from [get_ports frame_clk]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports pll_lock]
+
+# HELD PORTS
+# MOSI still reaches its shift register's functional input while the chains shift, and out_clk and
+# out_strobe still follow the core. The tester holds MOSI and samples neither output, so each path
+# is bounded to one scan period, and MOSI has no hold check.
+set_max_delay $scan_period -ignore_clock_latency -from [get_ports spi_mosi]
+set_false_path -hold -from [get_ports spi_mosi]
+set_max_delay $scan_period -ignore_clock_latency -to [get_ports {out_clk out_strobe}]
