@@ -411,8 +411,9 @@ The picture shows the sets (red frames) over the macros (dark grey) and
 their halos (light grey). Free core within 100 um of a set's centre is
 shaded darker green, and the rest lies within 200 um.
 
-Revision 2 takes 12 of these cells, in sets 24, 28 and 31 (section
-Metal-only revision), and leaves 571 free.
+Release 1.2's metal-only revision 2 took 12 of these cells, in sets 24, 28
+and 31 (section Revision 2). Release 2.0 carries revision 2 in its RTL, so
+all 583 are free again.
 
 Power
 -----
@@ -497,71 +498,16 @@ and in the run record that follows it.
        was written as a channel's first sample (55 wrong samples)
      - r16, r19
 
-Metal-only revision
--------------------
+Revision 2
+----------
 
-Revision 2 (release 1.2) adds ``CTRL.FRAME_STROBE`` and reads revision 2 in
-``INFO`` (Caramel-RX interface specification, section Revision 2). It is
-built on release 1.1's layout with the same cells in the same places, from
-spare cells and new wiring, so that only metal and via masks change.
+Revision 2 adds ``CTRL.FRAME_STROBE`` and reads revision 2 in ``INFO``
+(Caramel-RX interface specification, section Revision 2). Release 1.2 built
+it as a metal-only revision of release 1.1, from 12 spare cells and new
+wiring on Metal1 to Metal3, with its own configuration and a layer-by-layer
+mask comparison (run r20). Release 1.2 still builds that way from its own
+commit.
 
-* The RTL change is a patch (``eco/rtl.patch``), applied with the model and
-  testbench patches to a copy of the sources under the build folder.
-  ``rtl/`` stays at release 1.1, which still builds and signs off from the
-  same commit. The patched RTL is synthesized with the base's settings, and
-  that netlist is the reference of the revision's equivalence proof.
-* The gate-level change is written as logic over release 1.1's final nets
-  (``eco/revision2.sv``), with a table that binds its ports to those nets
-  and to the pins it takes over (``eco/revision2.tsv``). Synthesis maps it
-  onto the spare types alone, and ``scripts/eco_patch.py`` gives each gate
-  the nearest free spare by estimated wire.
-* The metal stage (``flow/eco_metal.tcl``) reconnects the spares on release
-  1.1's final database and routes only the changed nets, on Metal1 to
-  Metal3. Every other signal net is held during the route and gets its own
-  wire back afterwards, because the router otherwise moves neighbouring
-  wires, on Metal4 and Metal5 too. The stage fails if any cell is added,
-  removed, moved or resized.
-* Each net that the patch touches must be one that release 1.1 wires below
-  Metal4, since rerouting a net removes its old wire. Where the obvious net
-  has Metal4 wire, the patch takes an equal one: a clock leaf of ``u_regs``
-  with seven sinks, the chip reset from the same reset buffer as
-  ``soft_rst``'s, and ``wr_data[1]`` and the read-address decode from
-  their hold-buffer chains.
-
-The patch takes 12 spares from three sets near the register file and the
-framer.
-
-.. list-table::
-   :header-rows: 1
-
-   * - function
-     - spares (set)
-   * - ``frame_strobe`` register, its Q net named ``u_regs/frame_strobe``
-     - ``sg13g2_dfrbpq_1`` (24)
-   * - register input, CTRL write or hold
-     - ``sg13g2_mux2_1`` (28)
-   * - read address equal to CTRL
-     - two ``sg13g2_nand2_1`` (28, 24), ``sg13g2_nor2_1`` (28)
-   * - read value bit 1, CTRL reads FRAME_STROBE
-     - ``sg13g2_mux2_1`` (24)
-   * - read value bit 8, INFO term removed
-     - ``sg13g2_a21oi_1`` and ``sg13g2_inv_2`` (28)
-   * - read value bit 9, INFO term added
-     - ``sg13g2_a21oi_1`` and ``sg13g2_inv_2`` (24)
-   * - ``bus_strobe`` next state, every loaded word while FRAME_STROBE is set
-     - ``sg13g2_a21oi_1`` and ``sg13g2_inv_2`` (31)
-
-The register's input mux was first given set 24, beside the flop, where
-the CTRL write strobe missed hold by 18 ps in shift mode at the fast
-corner. It stands in set 28, about 200 um away, which gives the wire that
-hold needs without a cell.
-
-Sign-off's ``frozen`` check compares the revision with release 1.1's final
-layout as make builds it again. It keeps ports, pins, pin order, outline,
-placement, base layers and the clock tree, with every layer from Via3 up
-held. The one exception is the spare flop, which joins the core clock as a
-new sink. The configuration's own goals hold cells added, removed, moved and
-resized at 0. ``make mask-diff`` compares the two GDS files layer by layer,
-fill included, and fails if a held layer differs. Only Metal1, Via1,
-Metal2, Via2 and Metal3 differ, because the fill of a layer follows that
-layer's own shapes alone.
+Release 2.0 is a full-mask revision, so the change lives in the RTL. The
+FRAME_STROBE register is an ordinary register on a scan chain, and the
+spare sets stay as release 1.2 placed them.
