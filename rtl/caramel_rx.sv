@@ -474,6 +474,7 @@ module caramel_rx (
   demod u_demod (
     .clk       (demod_clk),
     .rst_n     (shared_rst_n),
+    .scan_en   (scan_en_in),
     .slot      (slot),
     .phase24   (phase24),
     .theta     (theta),

@@ -4,6 +4,7 @@ module cic #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [4:0]        phase24,
   input  logic [4:0]        cic_shift,
   input  logic [5:0][13:0]  mixed,
@@ -13,18 +14,19 @@ module cic #(
 
   localparam int WIDTH   = 14 + 3*ORDER;
   localparam int PATHS   = 6;
-  localparam int QUEUE   = 14;
-  localparam int HISTORY = 24*(ORDER - 1) - 1;
+  localparam int STREAMS = 16;
+  localparam int DEPTH   = ORDER - 1;
+  localparam int STEPS   = STREAMS + 2;
 
-  // Path p (lane p/2, I or Q) sends its three decimated values into the
-  // queue at entry POSITION[p] - 1; path 0 feeds the comb directly.
+  // Path p (lane p/2, I or Q) takes comb positions POSITION[p] onwards, one
+  // for each channel of its lane. Path 0 feeds the comb directly.
   localparam int POSITION [PATHS] = '{0, 3, 6, 9, 12, 14};
 
-  function automatic int queue_writer(input int entry);
-    queue_writer = -1;
+  function automatic int position_path(input int position);
+    position_path = 0;
     for (int path = 1; path < PATHS; path++) begin
-      if (POSITION[path] - 1 == entry) begin
-        queue_writer = path;
+      if (POSITION[path] <= position) begin
+        position_path = path;
       end
     end
   endfunction
@@ -47,19 +49,21 @@ module cic #(
   // Each flag is decoded one cycle ahead and is high in the cycle named.
   logic               clear;      // phase24 = N+3..N+5, ahead of a period's first instant
   logic               dump;       // phase24 = N+1..N+3, last instant of a period
-  logic               dump_two;   // phase24 = N+1..N+2, lane 2 carries two channels
+  logic [STEPS-1:0]   step;       // step k: phase24 = N+k
   logic [4:0]         shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       clear    <= 1'b0;
       dump     <= 1'b0;
-      dump_two <= 1'b0;
+      step     <= '0;
       dec_load <= 1'b0;
     end else begin
       clear    <= (phase24 >= 5'(ORDER + 2)) && (phase24 <= 5'(ORDER + 4));
       dump     <= (phase24 >= 5'(ORDER)) && (phase24 <= 5'(ORDER + 2));
-      dump_two <= (phase24 >= 5'(ORDER)) && (phase24 <= 5'(ORDER + 1));
+      for (int k = 0; k < STEPS; k++) begin
+        step[k] <= (phase24 == 5'(ORDER + k - 1));
+      end
       dec_load <= (phase24 == 5'd22);
     end
   end
@@ -73,123 +77,181 @@ module cic #(
     end
   end
 
+  // STEP CLOCKS
+  // Comb position k-1 enters in step k, which loads its history row, its
+  // queue entry and the output word of position k-2.
+  logic [STEPS-1:1] step_clk;
+
+  for (genvar k = 1; k < STEPS; k++) begin : g_step_gate
+    clk_gate u_gate (
+      .clk     (clk),
+      .en      (step[k]),
+      .test_en (scan_en),
+      .gclk    (step_clk[k])
+    );
+  end
+
   // INTEGRATORS
-  // Each level keeps the state of a path's three channels in a ring of three
-  // registers. Level j runs j-1 cycles behind level 1, so it adds the value
-  // that level j-1 has just taken. The last level restarts from zero with
-  // every period, so at the period's end it holds the first comb output. Its
-  // state is zeroed on the way into the last place of the ring to keep the
-  // gate out of the adder's path.
-  logic [WIDTH-1:0] integrator [PATHS][ORDER][3];
+  // The three channels of a path take turns, one a cycle. Each keeps its
+  // state in its own place, which loads only in its turn, and level j adds
+  // the value that level j-1 loaded in the cycle before. The last level
+  // restarts from zero with every period, so at the period's end it holds
+  // the first comb output.
+  logic [2:0] turn;
+  logic [2:0] keep;               // turn, with the last level's state in use
+  logic [2:0] turn_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      turn <= 3'b001;
+      keep <= 3'b001;
+    end else begin
+      turn <= {turn[1:0], turn[2]};
+      keep <= {turn[1:0], turn[2]} & {3{~clear}};
+    end
+  end
+
+  for (genvar place = 0; place < 3; place++) begin : g_turn_gate
+    clk_gate u_gate (
+      .clk     (clk),
+      .en      (turn[place]),
+      .test_en (scan_en),
+      .gclk    (turn_clk[place])
+    );
+  end
+
+  logic [WIDTH-1:0] integrator [3][PATHS][ORDER];
+  logic [WIDTH-1:0] own [PATHS][ORDER];         // state of the channel in turn
+  logic [WIDTH-1:0] latest [PATHS][ORDER];      // loaded in the cycle before
+  logic [WIDTH-1:0] integrator_next [PATHS][ORDER];
   logic [WIDTH-1:0] path_sum [PATHS];
 
+  // The clear of the last level rides on its select, off the adder's path.
+  always_comb begin
+    for (int path = 0; path < PATHS; path++) begin
+      for (int level = 0; level < ORDER; level++) begin
+        own[path][level]    = '0;
+        latest[path][level] = '0;
+        for (int place = 0; place < 3; place++) begin
+          if (level == ORDER - 1) begin
+            own[path][level] = own[path][level] | ({WIDTH{keep[place]}} & integrator[place][path][level]);
+          end else begin
+            own[path][level] = own[path][level] | ({WIDTH{turn[place]}} & integrator[place][path][level]);
+          end
+          latest[path][level] = latest[path][level] | ({WIDTH{turn[(place + 1) % 3]}} & integrator[place][path][level]);
+        end
+      end
+    end
+  end
+
   for (genvar path = 0; path < PATHS; path++) begin : g_path
+    assign path_sum[path] = own[path][ORDER-1] + latest[path][ORDER-2];
 
-    assign path_sum[path] = integrator[path][ORDER-1][2] + integrator[path][ORDER-2][0];
+    assign integrator_next[path][0] = own[path][0] + {{(WIDTH-14){mixed[path][13]}}, mixed[path]};
+    for (genvar level = 1; level < ORDER - 1; level++) begin : g_level
+      assign integrator_next[path][level] = own[path][level] + latest[path][level-1];
+    end
+    assign integrator_next[path][ORDER-1] = path_sum[path];
+  end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+  for (genvar place = 0; place < 3; place++) begin : g_place
+    always_ff @(posedge turn_clk[place] or negedge rst_n) begin
       if (!rst_n) begin
-        for (int level = 0; level < ORDER; level++) begin
-          for (int stage = 0; stage < 3; stage++) begin
-            integrator[path][level][stage] <= '0;
+        for (int path = 0; path < PATHS; path++) begin
+          for (int level = 0; level < ORDER; level++) begin
+            integrator[place][path][level] <= '0;
           end
         end
       end else begin
-        integrator[path][0][0] <= integrator[path][0][2] + {{(WIDTH-14){mixed[path][13]}}, mixed[path]};
-        for (int level = 1; level < ORDER - 1; level++) begin
-          integrator[path][level][0] <= integrator[path][level][2] + integrator[path][level-1][0];
+        for (int path = 0; path < PATHS; path++) begin
+          for (int level = 0; level < ORDER; level++) begin
+            integrator[place][path][level] <= integrator_next[path][level];
+          end
         end
-        integrator[path][ORDER-1][0] <= path_sum[path];
-        for (int level = 0; level < ORDER; level++) begin
-          integrator[path][level][1] <= integrator[path][level][0];
-        end
-        for (int level = 0; level < ORDER - 1; level++) begin
-          integrator[path][level][2] <= integrator[path][level][1];
-        end
-        integrator[path][ORDER-1][2] <= clear ? '0 : integrator[path][ORDER-1][1];
       end
     end
-
   end
 
   // QUEUE
-  // Entries move one step a cycle toward the comb. A path writes its entry
-  // only in its dump cycles, when the value passing there is unused.
-  logic [WIDTH-1:0] queue [QUEUE];
-  logic [PATHS-1:0] path_write;
+  // Every first comb output but path 0's waits in the entry of its comb
+  // position. A path loads its entries in the steps of its dump.
+  logic [WIDTH-1:0] queue [STREAMS];
+  logic [WIDTH-1:0] queue_head;
 
-  for (genvar path = 0; path < PATHS; path++) begin : g_write
-    assign path_write[path] = (path < 4) ? dump : dump_two;
+  for (genvar position = POSITION[1]; position < STREAMS; position++) begin : g_queue
+    localparam int WRITER = position_path(position);
+    localparam int LOAD   = position - POSITION[WRITER] + 1;
+
+    always_ff @(posedge step_clk[LOAD] or negedge rst_n) begin
+      if (!rst_n) begin
+        queue[position] <= '0;
+      end else begin
+        queue[position] <= path_sum[WRITER];
+      end
+    end
   end
 
-  for (genvar entry = 0; entry < QUEUE; entry++) begin : g_queue
-    localparam int WRITER = queue_writer(entry);
-
-    logic [WIDTH-1:0] upstream;
-    logic [WIDTH-1:0] entry_next;
-
-    if (entry == QUEUE - 1) begin : g_top
-      assign upstream = '0;
-    end else begin : g_inner
-      assign upstream = queue[entry+1];
-    end
-
-    if (WRITER < 0) begin : g_pass
-      assign entry_next = upstream;
-    end else begin : g_tap
-      assign entry_next = path_write[WRITER] ? path_sum[WRITER] : upstream;
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        queue[entry] <= '0;
-      end else begin
-        queue[entry] <= entry_next;
-      end
+  always_comb begin
+    queue_head = '0;
+    for (int position = POSITION[1]; position < STREAMS; position++) begin
+      queue_head = queue_head | ({WIDTH{step[position + 1]}} & queue[position]);
     end
   end
 
   // COMBS
   // The N-1 combs after the first reduce to w[k] = C1[k] - S, where S is a
-  // binomial sum over the C1 values of the stream's last N-1 periods. S is
-  // formed from a history line one cycle ahead, so the comb adds a single
-  // subtraction to the latency.
+  // binomial sum over the C1 values of the stream's last N-1 periods. Each
+  // comb position keeps these in its own history row, which is read a step
+  // ahead, so the comb adds a single subtraction to the latency.
   logic [WIDTH-1:0] head_base;
   logic [WIDTH-1:0] head_addend;
   logic [WIDTH-1:0] first_comb;
-  logic [WIDTH-1:0] history [HISTORY];
+  logic [WIDTH-1:0] history [STREAMS][DEPTH];
+  logic [WIDTH-1:0] past [DEPTH];
   logic [WIDTH-1:0] history_sum;
   logic [WIDTH-1:0] history_term;
   logic [WIDTH-1:0] comb_out;
 
   // Path 0 enters as two operands rather than its sum to keep one carry chain.
-  assign head_base   = dump ? integrator[0][ORDER-1][2] : queue[0];
-  assign head_addend = dump ? integrator[0][ORDER-2][0] : '0;
-  assign first_comb  = dump ? path_sum[0] : queue[0];
+  assign head_base   = dump ? own[0][ORDER-1] : queue_head;
+  assign head_addend = dump ? latest[0][ORDER-2] : '0;
+  assign first_comb  = dump ? path_sum[0] : queue_head;
+
+  for (genvar position = 0; position < STREAMS; position++) begin : g_history
+    always_ff @(posedge step_clk[position + 1] or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int back = 0; back < DEPTH; back++) begin
+          history[position][back] <= '0;
+        end
+      end else begin
+        history[position][0] <= first_comb;
+        for (int back = 1; back < DEPTH; back++) begin
+          history[position][back] <= history[position][back-1];
+        end
+      end
+    end
+  end
 
   always_comb begin
     history_sum = '0;
-    for (int back = 0; back < ORDER - 1; back++) begin
+    for (int back = 0; back < DEPTH; back++) begin
+      past[back] = '0;
+      for (int position = 0; position < STREAMS; position++) begin
+        past[back] = past[back] | ({WIDTH{step[position]}} & history[position][back]);
+      end
       if (back % 2 == 0) begin
-        history_sum = history_sum + WIDTH'(history[22 + 24*back] * WIDTH'(binomial(ORDER - 1, back + 1)));
+        history_sum = history_sum + WIDTH'(past[back] * WIDTH'(binomial(ORDER - 1, back + 1)));
       end else begin
-        history_sum = history_sum - WIDTH'(history[22 + 24*back] * WIDTH'(binomial(ORDER - 1, back + 1)));
+        history_sum = history_sum - WIDTH'(past[back] * WIDTH'(binomial(ORDER - 1, back + 1)));
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int tap = 0; tap < HISTORY; tap++) begin
-        history[tap] <= '0;
-      end
       history_term <= '0;
       comb_out     <= '0;
     end else begin
-      history[0] <= first_comb;
-      for (int tap = 1; tap < HISTORY; tap++) begin
-        history[tap] <= history[tap-1];
-      end
       history_term <= history_sum;
       comb_out     <= head_base + head_addend - history_term;
     end
@@ -217,42 +279,23 @@ module cic #(
     end
   end
 
-  // OUTPUT LINE
-  // The line shifts every cycle, and the words of the streams reach their
-  // places in the cycle of dec_load. Below order 5 the rounded words wait a
-  // few cycles first, so that the last one still arrives on the edge before
-  // dec_load. dec_data is valid in that cycle alone.
-  localparam int WAIT = 5 - ORDER;
+  // OUTPUT WORDS
+  // The word of comb position k is rounded in step k+2 and loads its own
+  // place there, so every place holds its word from then until the same step
+  // of the next period. dec_data is read in the cycle of dec_load alone.
+  logic [15:0] line [STREAMS];
 
-  logic [15:0] waiting [WAIT + 1];
-  logic [15:0] line [16];
-
-  assign waiting[0] = rounded;
-
-  for (genvar stage = 1; stage <= WAIT; stage++) begin : g_wait
-    always_ff @(posedge clk or negedge rst_n) begin
+  for (genvar position = 0; position < STREAMS; position++) begin : g_line
+    always_ff @(posedge step_clk[position + 2] or negedge rst_n) begin
       if (!rst_n) begin
-        waiting[stage] <= '0;
+        line[position] <= '0;
       end else begin
-        waiting[stage] <= waiting[stage-1];
+        line[position] <= rounded;
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int place = 0; place < 16; place++) begin
-        line[place] <= '0;
-      end
-    end else begin
-      for (int place = 0; place < 15; place++) begin
-        line[place] <= line[place+1];
-      end
-      line[15] <= waiting[WAIT];
-    end
-  end
-
-  for (genvar stream = 0; stream < 16; stream++) begin : g_stream
+  for (genvar stream = 0; stream < STREAMS; stream++) begin : g_stream
     assign dec_data[16*stream +: 16] = line[stream_slot(stream)];
   end
 

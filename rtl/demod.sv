@@ -4,6 +4,7 @@ module demod #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [1:0]   slot,
   input  logic [4:0]   phase24,
   input  logic [31:0]  theta,
@@ -43,6 +44,7 @@ module demod #(
   ) u_cic (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .phase24   (phase24),
     .cic_shift (cic_shift),
     .mixed     (mixed),

@@ -151,6 +151,7 @@ module demod_tb;
     ) u_dut (
       .clk       (clk),
       .rst_n     (rst_n),
+      .scan_en   (1'b0),
       .slot      (slot),
       .phase24   (phase24),
       .theta     (theta),
