@@ -374,9 +374,11 @@ model-test:
 # timing checks are off. The receiver testbench leaves its own gate model
 # and enable history without a start value, which a two-state simulator
 # sets to zero, so its registers start at zero here too.
-UNIT_BENCHES := demod rx rx_tie resampler spi_regs
+UNIT_BENCHES := demod cic rx rx_tie resampler spi_regs
 
 demod_PASS     := ^PASS demod_tb$$
+cic_PASS       := ^PASS cic_tb \([0-9]+ comparisons\)$$
+cic_SOURCES    := tests/unit/cic_reference.sv
 rx_PASS        := ^PASS$$
 rx_tie_PASS    := ^PASS rx_tie_tb$$
 resampler_PASS := ^PASS resampler_tb$$
@@ -387,7 +389,7 @@ define unit-bench
 .PHONY: unit-$(1)
 unit-$(1):
 	@mkdir -p $(TEST_BUILD)/unit
-	$$(call SIM_RUN,$(1)_tb,$(SIM_NO_SPECIFY) $$($(1)_OPTIONS) $(MODEL_PKG) $(UNIT_RTL) tests/unit/$(1)_tb.sv,$(UNIT_MODELS)) \
+	$$(call SIM_RUN,$(1)_tb,$(SIM_NO_SPECIFY) $$($(1)_OPTIONS) $(MODEL_PKG) $(UNIT_RTL) $$($(1)_SOURCES) tests/unit/$(1)_tb.sv,$(UNIT_MODELS)) \
 	  > $(TEST_BUILD)/unit/$(1).log 2>&1 || { grep -v warning $(TEST_BUILD)/unit/$(1).log | tail -20; exit 1; }
 	@grep -E "$$($(1)_PASS)" $(TEST_BUILD)/unit/$(1).log \
 	  || { grep -v warning $(TEST_BUILD)/unit/$(1).log | tail -20; echo "unit-$(1): no pass line"; exit 1; }
