@@ -396,7 +396,21 @@ unit-$(1):
 endef
 $(foreach bench,$(UNIT_BENCHES),$(eval $(call unit-bench,$(bench))))
 
-unit-test: $(addprefix unit-,$(UNIT_BENCHES))
+# The CIC bench must fail on a copy of the CIC whose history rows load a step
+# late, with an output word that differs in a cycle of dec_load.
+CIC_BAD_RTL := $(patsubst rtl/cic.sv,tests/cases/cic_late_history.sv,$(UNIT_RTL))
+
+.PHONY: unit-cic-bad
+unit-cic-bad:
+	@mkdir -p $(TEST_BUILD)/unit
+	test -n "$(filter tests/cases/cic_late_history.sv,$(CIC_BAD_RTL))"
+	! $(call SIM_RUN,cic_tb,$(SIM_NO_SPECIFY) $(MODEL_PKG) $(CIC_BAD_RTL) $(cic_SOURCES) tests/unit/cic_tb.sv,$(UNIT_MODELS)) \
+	  > $(TEST_BUILD)/unit/cic_bad.log 2>&1
+	grep -m 3 "cic_tb: order 3 cycle [0-9]* phase24 [0-9]* dec_load 1: stream [0-9]* is .*, reference" $(TEST_BUILD)/unit/cic_bad.log
+	! grep -q "^PASS cic_tb" $(TEST_BUILD)/unit/cic_bad.log
+	@echo "unit-cic-bad: the CIC bench fails on the late history rows"
+
+unit-test: $(addprefix unit-,$(UNIT_BENCHES)) unit-cic-bad
 
 # The latency bench runs the RTL of the checked design, with the models that
 # its file list names. The bad case takes the frame clock through eight
