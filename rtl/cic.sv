@@ -92,24 +92,22 @@ module cic #(
   end
 
   // INTEGRATORS
-  // The channels of a path take turns with the slot, one a cycle. Each keeps
-  // its state in its own place, which loads only in its turn, and level j
-  // adds the value that level j-1 loaded in the cycle before. The last level
-  // restarts from zero with every period, so at the period's end it holds the
-  // first comb output.
-  logic [2:0] turn;               // place of phase24 mod 3
+  // The three channels of a path take turns, one a cycle. Each keeps its
+  // state in its own place, which loads only in its turn, and level j adds
+  // the value that level j-1 loaded in the cycle before. The last level
+  // restarts from zero with every period, so at the period's end it holds
+  // the first comb output.
+  logic [2:0] turn;
   logic [2:0] keep;               // turn, with the last level's state in use
   logic [2:0] turn_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      turn <= '0;
-      keep <= '0;
+      turn <= 3'b001;
+      keep <= 3'b001;
     end else begin
-      for (int place = 0; place < 3; place++) begin
-        turn[place] <= (phase24 % 5'd3 == 5'((place + 2) % 3));
-        keep[place] <= (phase24 % 5'd3 == 5'((place + 2) % 3)) && !clear;
-      end
+      turn <= {turn[1:0], turn[2]};
+      keep <= {turn[1:0], turn[2]} & {3{~clear}};
     end
   end
 
@@ -121,12 +119,6 @@ module cic #(
       .gclk    (turn_clk[place])
     );
   end
-
-  // Lane 2 mixes zero in slot 2, so paths 4 and 5 keep no state for that
-  // channel. It reaches level j in place (j+1) mod 3.
-  function automatic bit place_used(input int path, input int level, input int place);
-    place_used = (path / 2 != 2) || (place != (level + 1) % 3);
-  endfunction
 
   logic [WIDTH-1:0] integrator [3][PATHS][ORDER];
   logic [WIDTH-1:0] own [PATHS][ORDER];         // state of the channel in turn
@@ -160,19 +152,21 @@ module cic #(
       assign integrator_next[path][level] = own[path][level] + latest[path][level-1];
     end
     assign integrator_next[path][ORDER-1] = path_sum[path];
+  end
 
-    for (genvar level = 0; level < ORDER; level++) begin : g_state
-      for (genvar place = 0; place < 3; place++) begin : g_place
-        if (place_used(path, level, place)) begin : g_kept
-          always_ff @(posedge turn_clk[place] or negedge rst_n) begin
-            if (!rst_n) begin
-              integrator[place][path][level] <= '0;
-            end else begin
-              integrator[place][path][level] <= integrator_next[path][level];
-            end
+  for (genvar place = 0; place < 3; place++) begin : g_place
+    always_ff @(posedge turn_clk[place] or negedge rst_n) begin
+      if (!rst_n) begin
+        for (int path = 0; path < PATHS; path++) begin
+          for (int level = 0; level < ORDER; level++) begin
+            integrator[place][path][level] <= '0;
           end
-        end else begin : g_zero
-          assign integrator[place][path][level] = '0;
+        end
+      end else begin
+        for (int path = 0; path < PATHS; path++) begin
+          for (int level = 0; level < ORDER; level++) begin
+            integrator[place][path][level] <= integrator_next[path][level];
+          end
         end
       end
     end

@@ -185,7 +185,9 @@ module cic_tb;
 
   // DEVICES
   // Each order's pair is compared at the falling edge, when every output has
-  // settled. dec_data counts in every cycle, not only with dec_load.
+  // settled. dec_load counts in every cycle, and dec_data in the cycles of
+  // dec_load, the only ones in which the Farrow takes it. Between loads
+  // release 1.2 shifts its words into place and this CIC holds them.
   int comparisons [3];
   int loads [3];
   int data_errors [3];
@@ -257,7 +259,7 @@ module cic_tb;
           end
         end
 
-        if (dec_data !== reference_data) begin
+        if (reference_load === 1'b1 && dec_data !== reference_data) begin
           data_errors[index]++;
           if (reference_load === 1'b1) begin
             load_data_errors[index]++;
