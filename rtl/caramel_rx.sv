@@ -424,6 +424,7 @@ module caramel_rx (
     .rst_n         (dp_rst_n),
     .release_rst_n (rx_release_rst_n),
     .test_mode     (test_mode_in),
+    .scan_en       (scan_en_in),
     .slot          (slot),
     .ch_en         (ch_en),
     .rx_data       (rx_data),
@@ -450,6 +451,7 @@ module caramel_rx (
     .clk        (ch_clk),
     .rst_n      (dp_rst_n),
     .acc_rst_n  (chip_rst_n),
+    .scan_en    (scan_en_in),
     .slot       (slot),
     .enable     (ch_en),
     .delay      (delay),
@@ -531,6 +533,7 @@ module caramel_rx (
   spi_regs u_regs (
     .clk           (core_clk),
     .rst_n         (chip_rst_n),
+    .scan_en       (scan_en_in),
     .spi_clk       (spi_clk),
     .spi_clk_n     (spi_clk_n),
     .spi_rst_n     (spi_rst_n),

@@ -4,13 +4,15 @@ module lane_rx (
   input  logic        clk_n,
   input  logic        rst_n,
   input  logic        capture_rst_n,  // released on the falling edge
+  input  logic        scan_en,
   input  logic [15:0] rx_data,
   input  logic [2:0]  track_window,
   input  logic [1:0]  track_hyst,
   output logic [4:0]  bits,           // newest bit in bit 0, oldest in bit nbits-1
   output logic [2:0]  nbits,
   output logic [7:0]  position,       // phase plus four times the net slip count
-  output logic        settled
+  output logic        settled,
+  output logic        window_end
 );
 
   // CAPTURE
@@ -57,7 +59,6 @@ module lane_rx (
 
   logic [10:0] window_count;
   logic [10:0] window_mask;
-  logic        window_end;
 
   assign window_mask = 11'((12'd16 << track_window) - 12'd1);
   assign window_end = (window_count & window_mask) == window_mask;
@@ -73,24 +74,43 @@ module lane_rx (
   end
 
   // ACCUMULATE
+  // A gap total takes a clock only at the window end or when its gap saw a
+  // transition, which for a settled lane leaves most totals still.
 
   logic [13:0] total [4];
   logic [4:0]  cycle_sum;
   logic [5:0]  busy_sum;
   logic [3:0]  busy;                 // transitions in the window, held at 8
+  logic [3:0]  total_clk;
 
   assign cycle_sum = 5'(gap_count[0]) + 5'(gap_count[1]) + 5'(gap_count[2]) + 5'(gap_count[3]);
   assign busy_sum = 6'(busy) + 6'(cycle_sum);
 
+  for (genvar g = 0; g < 4; g++) begin : g_total
+    clk_gate u_total_gate (
+      .clk     (clk),
+      .en      (window_end || gap_count[g] != 3'd0),
+      .test_en (scan_en),
+      .gclk    (total_clk[g])
+    );
+
+    always_ff @(posedge total_clk[g] or negedge rst_n) begin
+      if (!rst_n) begin
+        total[g] <= '0;
+      end else if (window_end) begin
+        total[g] <= 14'(gap_count[g]);
+      end else begin
+        total[g] <= total[g] + 14'(gap_count[g]);
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int g = 0; g < 4; g++) total[g] <= '0;
       busy <= '0;
     end else if (window_end) begin
-      for (int g = 0; g < 4; g++) total[g] <= 14'(gap_count[g]);
       busy <= (cycle_sum >= 5'd8) ? 4'd8 : cycle_sum[3:0];
     end else begin
-      for (int g = 0; g < 4; g++) total[g] <= total[g] + 14'(gap_count[g]);
       busy <= (busy_sum >= 6'd8) ? 4'd8 : busy_sum[3:0];
     end
   end
@@ -115,10 +135,8 @@ module lane_rx (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
-      candidate <= '0;
     end else begin
       candidate_valid <= window_end && busy[3];
-      if (window_end) candidate <= busiest + 2'd2;
     end
   end
 
@@ -139,17 +157,25 @@ module lane_rx (
   assign acquire = !settled || (track_hyst == 2'd0);
   assign run_next = (run != 2'd0 && candidate == run_candidate) ? run + 2'd1 : 2'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The tracking state changes only at a window end and in the cycle after.
+  logic track_clk;
+
+  clk_gate u_track_gate (
+    .clk     (clk),
+    .en      (window_end || candidate_valid),
+    .test_en (scan_en),
+    .gclk    (track_clk)
+  );
+
+  always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
+      candidate <= '0;
       unwrapped <= '0;
       settled <= 1'b0;
       run <= '0;
       run_candidate <= '0;
-      step_forward <= 1'b0;
-      step_back <= 1'b0;
     end else begin
-      step_forward <= 1'b0;
-      step_back <= 1'b0;
+      if (window_end) candidate <= busiest + 2'd2;
       if (candidate_valid) begin
         if (acquire) begin
           unwrapped <= {unwrapped[7:2], candidate};
@@ -164,16 +190,26 @@ module lane_rx (
           run <= '0;
           if (distance == 2'd3) begin
             unwrapped <= unwrapped - 8'd1;
-            step_back <= (phase == 2'd0);
           end else begin
             unwrapped <= unwrapped + 8'd1;
-            step_forward <= (phase == 2'd3);
           end
         end
       end else if (window_end && !busy[3]) begin
         // A quiet window breaks a run of wins.
         run <= '0;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_forward <= 1'b0;
+      step_back <= 1'b0;
+    end else begin
+      step_forward <= candidate_valid && !acquire && distance != 2'd0 && run_next >= track_hyst
+                      && distance != 2'd3 && phase == 2'd3;
+      step_back <= candidate_valid && !acquire && distance != 2'd0 && run_next >= track_hyst
+                   && distance == 2'd3 && phase == 2'd0;
     end
   end
 

@@ -7,6 +7,7 @@ module rx_front (
   input  logic         rst_n,
   input  logic         release_rst_n,
   input  logic         test_mode,
+  input  logic         scan_en,
   input  logic [1:0]   slot,
   input  logic [7:0]   ch_en,
   input  logic [143:0] rx_data,
@@ -26,6 +27,7 @@ module rx_front (
   logic [26:0] lane_nbits;
   logic [17:0] lane_phase;
   logic [8:0]  lane_settled;
+  logic [8:0]  window_end;
   logic [8:0]  acquire;
   logic [1:0]  hysteresis;
   logic [53:0] unused_slips;
@@ -65,13 +67,15 @@ module rx_front (
     .clk_n         (lane_clk_n),
     .rst_n         (rst_n),
     .capture_rst_n (capture_rst_n),
+    .scan_en       (scan_en),
     .rx_data       (rx_data),
     .track_window  (track_window),
     .track_hyst    (lane_hyst),
     .bits          (lane_bits),
     .nbits         (lane_nbits),
     .position      (position),
-    .settled       (lane_settled)
+    .settled       (lane_settled),
+    .window_end    (window_end)
   );
 
   // ALIGNMENT
@@ -81,9 +85,10 @@ module rx_front (
     .clk_n         (fl_clk_n),
     .rst_n         (rst_n),
     .capture_rst_n (capture_rst_n[8]),
+    .scan_en       (scan_en),
     .slot          (slot),
     .ch_en         (ch_en),
-    .track_window  (track_window),
+    .frame_tick    (window_end[8]),
     .lane_bits     (lane_bits),
     .lane_nbits    (lane_nbits),
     .lane_phase    (lane_phase),

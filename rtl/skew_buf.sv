@@ -3,6 +3,7 @@ module skew_buf (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        acc_rst_n,
+  input  logic        scan_en,
   input  logic [1:0]  slot,
   input  logic        enable,
   input  logic [8:0]  delay,
@@ -32,7 +33,26 @@ module skew_buf (
 
   assign restart = !was_enabled || (delay != delay_used);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // CLOCK GATES
+  logic pointer_clk;
+  logic output_clk;
+  logic access_clk;
+
+  clk_gate u_pointer_gate (
+    .clk     (clk),
+    .en      (slot == 2'd0),
+    .test_en (scan_en),
+    .gclk    (pointer_clk)
+  );
+
+  clk_gate u_output_gate (
+    .clk     (clk),
+    .en      (slot == 2'd2),
+    .test_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       address <= '0;
       read_address <= '0;
@@ -41,7 +61,7 @@ module skew_buf (
       was_enabled <= 1'b0;
       reading <= 1'b0;
       read_ok <= 1'b0;
-    end else if (slot == 2'd0) begin
+    end else begin
       was_enabled <= enable;
       delay_used <= delay;
       reading <= enable;
@@ -144,18 +164,25 @@ module skew_buf (
 
   // Both registers sit beside the macro because its output settles 6.3 ns
   // after the clock at the slow corner.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       y <= '0;
-    end else if (slot == 2'd2) begin
+    end else begin
       y <= read_ok ? ram_rdata[11:0] : 12'd0;
     end
   end
 
-  always_ff @(posedge clk or negedge acc_rst_n) begin
+  clk_gate u_access_gate (
+    .clk     (clk),
+    .en      (access_state == ACCESS_DATA && access_read),
+    .test_en (scan_en),
+    .gclk    (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge acc_rst_n) begin
     if (!acc_rst_n) begin
       acc_rdata <= '0;
-    end else if (access_state == ACCESS_DATA && access_read) begin
+    end else begin
       acc_rdata <= ram_rdata;
     end
   end

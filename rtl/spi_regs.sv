@@ -4,6 +4,7 @@ module spi_regs
 (
   input  logic         clk,            // ungated core clock
   input  logic         rst_n,          // chip reset
+  input  logic         scan_en,
 
   input  logic         spi_clk,
   input  logic         spi_clk_n,
@@ -181,6 +182,8 @@ module spi_regs
   assign done_pulse  = done_sync ^ done_seen;
 
   // CONFIGURATION REGISTERS
+  // Each register group takes a clock only when a write addresses it. The
+  // short control registers share one gate.
   logic [8:0]       delay_value;
   logic [7:0][8:0]  delay_q;
   logic [15:0]      rx_cfg_lo;
@@ -189,10 +192,33 @@ module spi_regs
   logic [2:0]       sram_chan;
   logic [15:0]      sram_wdata;
   logic [15:0]      scratch;
+  logic             control_write;
+  logic             control_clk;
+  logic             rx_cfg_clk;
+  logic             sram_addr_clk;
+  logic             sram_wdata_clk;
+  logic             scratch_clk;
+  logic [7:0]       delay_clk;
 
   assign delay_value = (wr_data[8:0] > DELAY_MAX) ? DELAY_MAX : wr_data[8:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    case (wr_addr)
+      REG_CTRL, REG_CH_EN, REG_NCO_MULT, REG_CIC_SHIFT, REG_DPLL_GAIN, REG_TRACK, REG_RX_CFG_HI:
+        control_write = write_pulse;
+      default:
+        control_write = 1'b0;
+    endcase
+  end
+
+  clk_gate u_control_gate (
+    .clk     (clk),
+    .en      (control_write),
+    .test_en (scan_en),
+    .gclk    (control_clk)
+  );
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       soft_rst     <= 1'b0;
       frame_strobe <= 1'b0;
@@ -203,14 +229,8 @@ module spi_regs
       ki           <= KI_RESET;
       track_window <= TRACK_WIN_RESET;
       track_hyst   <= TRACK_HYST_RESET;
-      rx_cfg_lo    <= 16'd0;
       rx_cfg_hi    <= 4'd0;
-      sram_addr    <= 9'd0;
-      sram_chan    <= 3'd0;
-      sram_wdata   <= 16'd0;
-      scratch      <= 16'd0;
-      delay_q      <= '0;
-    end else if (write_pulse) begin
+    end else begin
       case (wr_addr)
         REG_CTRL: begin
           soft_rst     <= wr_data[0];
@@ -233,28 +253,89 @@ module spi_regs
           track_window <= wr_data[2:0];
           track_hyst   <= wr_data[4:3];
         end
-        REG_RX_CFG_LO: begin
-          rx_cfg_lo <= wr_data;
-        end
-        REG_RX_CFG_HI: begin
+        default: begin
           rx_cfg_hi <= wr_data[3:0];
         end
-        REG_SRAM_ADDR: begin
-          sram_addr <= wr_data[8:0];
-          sram_chan <= wr_data[14:12];
-        end
-        REG_SRAM_WDATA: begin
-          sram_wdata <= wr_data;
-        end
-        REG_SCRATCH: begin
-          scratch <= wr_data;
-        end
-        default: begin
-          if (wr_addr[6:3] == REG_DELAY0[6:3]) begin
-            delay_q[wr_addr[2:0]] <= delay_value;
-          end
-        end
       endcase
+    end
+  end
+
+  clk_gate u_rx_cfg_gate (
+    .clk     (clk),
+    .en      (write_pulse && wr_addr == REG_RX_CFG_LO),
+    .test_en (scan_en),
+    .gclk    (rx_cfg_clk)
+  );
+
+  always_ff @(posedge rx_cfg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_cfg_lo <= 16'd0;
+    end else begin
+      rx_cfg_lo <= wr_data;
+    end
+  end
+
+  clk_gate u_sram_addr_gate (
+    .clk     (clk),
+    .en      (write_pulse && wr_addr == REG_SRAM_ADDR),
+    .test_en (scan_en),
+    .gclk    (sram_addr_clk)
+  );
+
+  always_ff @(posedge sram_addr_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_addr <= 9'd0;
+      sram_chan <= 3'd0;
+    end else begin
+      sram_addr <= wr_data[8:0];
+      sram_chan <= wr_data[14:12];
+    end
+  end
+
+  clk_gate u_sram_wdata_gate (
+    .clk     (clk),
+    .en      (write_pulse && wr_addr == REG_SRAM_WDATA),
+    .test_en (scan_en),
+    .gclk    (sram_wdata_clk)
+  );
+
+  always_ff @(posedge sram_wdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_wdata <= 16'd0;
+    end else begin
+      sram_wdata <= wr_data;
+    end
+  end
+
+  clk_gate u_scratch_gate (
+    .clk     (clk),
+    .en      (write_pulse && wr_addr == REG_SCRATCH),
+    .test_en (scan_en),
+    .gclk    (scratch_clk)
+  );
+
+  always_ff @(posedge scratch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scratch <= 16'd0;
+    end else begin
+      scratch <= wr_data;
+    end
+  end
+
+  for (genvar channel = 0; channel < 8; channel++) begin : g_delay
+    clk_gate u_delay_gate (
+      .clk     (clk),
+      .en      (write_pulse && wr_addr == REG_DELAY0 + 7'(channel)),
+      .test_en (scan_en),
+      .gclk    (delay_clk[channel])
+    );
+
+    always_ff @(posedge delay_clk[channel] or negedge rst_n) begin
+      if (!rst_n) begin
+        delay_q[channel] <= '0;
+      end else begin
+        delay_q[channel] <= delay_value;
+      end
     end
   end
 
@@ -267,33 +348,63 @@ module spi_regs
   logic        sram_done;
   logic [2:0]  acc_chan;
   logic [15:0] sram_rdata;
+  logic        request_clk;
+  logic        command_clk;
+  logic        sram_rdata_clk;
 
   assign sram_busy  = |acc_req;
   assign sram_done  = |(acc_ack & acc_req);
   assign sram_start = write_pulse && (wr_addr == REG_SRAM_CMD) && !sram_busy && (wr_data[1:0] == 2'd1 || wr_data[1:0] == 2'd2);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_request_gate (
+    .clk     (clk),
+    .en      (sram_start || sram_done),
+    .test_en (scan_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_req   <= 8'd0;
+      acc_req <= 8'd0;
+    end else if (sram_start) begin
+      acc_req <= 8'd1 << sram_chan;
+    end else begin
+      acc_req <= 8'd0;
+    end
+  end
+
+  clk_gate u_command_gate (
+    .clk     (clk),
+    .en      (sram_start),
+    .test_en (scan_en),
+    .gclk    (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
+    if (!rst_n) begin
       acc_we    <= 1'b0;
       acc_addr  <= 9'd0;
       acc_wdata <= 16'd0;
       acc_chan  <= 3'd0;
-    end else if (sram_start) begin
-      acc_req   <= 8'd1 << sram_chan;
+    end else begin
       acc_we    <= wr_data[1];
       acc_addr  <= sram_addr;
       acc_wdata <= sram_wdata;
       acc_chan  <= sram_chan;
-    end else if (sram_done) begin
-      acc_req   <= 8'd0;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_sram_rdata_gate (
+    .clk     (clk),
+    .en      (sram_done && !acc_we),
+    .test_en (scan_en),
+    .gclk    (sram_rdata_clk)
+  );
+
+  always_ff @(posedge sram_rdata_clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_rdata <= 16'd0;
-    end else if (sram_done && !acc_we) begin
+    end else begin
       sram_rdata <= acc_rdata[16*acc_chan +: 16];
     end
   end
@@ -334,6 +445,7 @@ module spi_regs
 
   // READ CAPTURE
   logic [15:0] read_value;
+  logic        hold_clk;
 
   always_comb begin
     read_value = 16'd0;
@@ -363,10 +475,17 @@ module spi_regs
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clk_gate u_hold_gate (
+    .clk     (clk),
+    .en      (read_pulse),
+    .test_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_hold <= 16'd0;
-    end else if (read_pulse) begin
+    end else begin
       rd_hold <= read_value;
     end
   end

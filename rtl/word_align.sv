@@ -4,9 +4,10 @@ module word_align (
   input  logic        clk_n,
   input  logic        rst_n,
   input  logic        capture_rst_n,  // released on the falling edge
+  input  logic        scan_en,
   input  logic [1:0]  slot,
   input  logic [7:0]  ch_en,
-  input  logic [2:0]  track_window,
+  input  logic        frame_tick,      // window end of the frame lane
   input  logic [44:0] lane_bits,       // lane L at [5L +: 5], lane 8 is the frame lane
   input  logic [26:0] lane_nbits,      // lane L at [3L +: 3]
   input  logic [17:0] lane_phase,      // lane L at [2L +: 2]
@@ -49,30 +50,32 @@ module word_align (
   end
 
   // ACQUISITION TIMER
+  // The frame lane's window counter runs on this clock from the same reset,
+  // so its window end serves as the timer tick.
 
-  logic [10:0] timer;
-  logic [10:0] timer_mask;
-  logic        tick;
-  logic [1:0]  acquire_ticks [9];
-  logic [8:0]  lane_off;
+  logic       tick;
+  logic [1:0] acquire_ticks [9];
+  logic [8:0] lane_off;
+  logic [8:0] lane_idle;               // off and already in acquisition
+  logic       acquire_clk;
 
-  assign timer_mask = 11'((12'd16 << track_window) - 12'd1);
-  assign tick = (timer & timer_mask) == timer_mask;
+  assign tick = frame_tick;
   assign lane_off = {!any_seen, ~enable_seen | {8{!any_seen}}};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      timer <= '0;
-    end else if (tick) begin
-      timer <= '0;
-    end else begin
-      timer <= timer + 11'd1;
-    end
+  for (genvar lane = 0; lane < 9; lane++) begin : g_idle
+    assign lane_idle[lane] = acquire[lane] && acquire_ticks[lane] == 2'd0;
   end
+
+  clk_gate u_acquire_gate (
+    .clk     (clk),
+    .en      (tick || |(lane_off & ~lane_idle)),
+    .test_en (scan_en),
+    .gclk    (acquire_clk)
+  );
 
   // A lane leaves acquisition three to four windows after its channel is on,
   // so that one whole tracking window lies inside.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge acquire_clk or negedge rst_n) begin
     if (!rst_n) begin
       acquire <= '1;
       for (int lane = 0; lane < 9; lane++) acquire_ticks[lane] <= '0;
@@ -105,7 +108,6 @@ module word_align (
       for (int lane = 0; lane < 9; lane++) begin
         shift[lane] <= '0;
         count[lane] <= '0;
-        phase[lane] <= '0;
       end
       done <= '0;
     end else begin
@@ -128,8 +130,33 @@ module word_align (
 
         done[lane] <= sum >= 5'd12;
         count[lane] <= (sum >= 5'd12) ? 4'(sum - 5'd12) : sum[3:0];
-        phase[lane] <= lane_phase[2*lane +: 2];
       end
+    end
+  end
+
+  // Lane phases move seldom, so their copies take a clock only on a change.
+  logic phase_clk;
+  logic phase_moved;
+
+  always_comb begin
+    phase_moved = 1'b0;
+    for (int lane = 0; lane < 9; lane++) begin
+      phase_moved |= phase[lane] != lane_phase[2*lane +: 2];
+    end
+  end
+
+  clk_gate u_phase_gate (
+    .clk     (clk),
+    .en      (phase_moved),
+    .test_en (scan_en),
+    .gclk    (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int lane = 0; lane < 9; lane++) phase[lane] <= '0;
+    end else begin
+      for (int lane = 0; lane < 9; lane++) phase[lane] <= lane_phase[2*lane +: 2];
     end
   end
 
@@ -273,16 +300,33 @@ module word_align (
 
   logic [11:0] entry [8][2];
   logic [1:0]  filled [8];              // entry written since the lane was matched
+  logic [1:0]  entry_clk [8];
+
+  // Each entry is written once in six cycles, so it has a gate of its own.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_entry
+    for (genvar side = 0; side < 2; side++) begin : g_side
+      clk_gate u_entry_gate (
+        .clk     (clk),
+        .en      (done[lane] && !renorm[lane] && lane_parity[lane] == 1'(side)),
+        .test_en (scan_en),
+        .gclk    (entry_clk[lane][side])
+      );
+
+      always_ff @(posedge entry_clk[lane][side] or negedge rst_n) begin
+        if (!rst_n) begin
+          entry[lane][side] <= '0;
+        end else begin
+          entry[lane][side] <= word_at(shift[lane], count[lane]);
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '1;
       lane_parity <= '0;
-      for (int lane = 0; lane < 8; lane++) begin
-        entry[lane][0] <= '0;
-        entry[lane][1] <= '0;
-        filled[lane] <= '0;
-      end
+      for (int lane = 0; lane < 8; lane++) filled[lane] <= '0;
     end else begin
       for (int lane = 0; lane < 8; lane++) begin
         if (acquire[lane] || !ch_en[lane]) begin
@@ -295,7 +339,6 @@ module word_align (
           lane_parity[lane] <= late_end[lane] ? event_parity : !event_parity;
           filled[lane] <= '0;
         end else if (done[lane]) begin
-          entry[lane][lane_parity[lane]] <= word_at(shift[lane], count[lane]);
           filled[lane][lane_parity[lane]] <= 1'b1;
           lane_parity[lane] <= !lane_parity[lane];
         end

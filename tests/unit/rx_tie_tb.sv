@@ -147,6 +147,7 @@ module rx_tie_tb;
     .rst_n         (rx_rst_n),
     .release_rst_n (rx_rst_n),
     .test_mode     (1'b0),
+    .scan_en       (1'b0),
     .slot          (slot),
     .ch_en         (ch_en),
     .rx_data       (rx_data),

@@ -9,7 +9,7 @@ module spi_regs_tb;
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic spi_sclk = 1'b0;
   logic spi_cs_n = 1'b1;
   logic spi_mosi = 1'b0;
@@ -17,6 +17,10 @@ module spi_regs_tb;
   logic spi_rst_n;
 
   always #(CORE_HALF) clk = ~clk;
+
+  // The reset falls after time 0, because registers behind clock gates see no
+  // clock edge in reset and take their reset values from its falling edge.
+  initial #1ns rst_n = 1'b0;
 
   assign spi_rst_n = rst_n & ~spi_cs_n;
 
@@ -46,6 +50,7 @@ module spi_regs_tb;
   spi_regs dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .spi_clk       (spi_sclk),
     .spi_clk_n     (~spi_sclk),
     .spi_rst_n     (spi_rst_n),
