@@ -63,13 +63,38 @@ module lane_rx (
   assign window_mask = 11'((12'd16 << track_window) - 12'd1);
   assign window_end = (window_count & window_mask) == window_mask;
 
+  // The upper bits change only on a carry out of the lowest three, and every
+  // window end falls on such a carry, so they take a clock only then.
+  logic [2:0] window_low;
+  logic [7:0] window_high;
+  logic       window_high_clk;
+
+  assign window_count = {window_high, window_low};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_count <= '0;
+      window_low <= '0;
     end else if (window_end) begin
-      window_count <= '0;
+      window_low <= '0;
     end else begin
-      window_count <= window_count + 11'd1;
+      window_low <= window_low + 3'd1;
+    end
+  end
+
+  clk_gate u_window_gate (
+    .clk     (clk),
+    .en      (&window_low),
+    .test_en (scan_en),
+    .gclk    (window_high_clk)
+  );
+
+  always_ff @(posedge window_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_high <= '0;
+    end else if (window_end) begin
+      window_high <= '0;
+    end else begin
+      window_high <= window_high + 8'd1;
     end
   end
 
@@ -87,6 +112,10 @@ module lane_rx (
   assign busy_sum = 6'(busy) + 6'(cycle_sum);
 
   for (genvar g = 0; g < 4; g++) begin : g_total
+    logic [13:0] sum;
+
+    assign total[g] = sum;
+
     clk_gate u_total_gate (
       .clk     (clk),
       .en      (window_end || gap_count[g] != 3'd0),
@@ -96,11 +125,11 @@ module lane_rx (
 
     always_ff @(posedge total_clk[g] or negedge rst_n) begin
       if (!rst_n) begin
-        total[g] <= '0;
+        sum <= '0;
       end else if (window_end) begin
-        total[g] <= 14'(gap_count[g]);
+        sum <= 14'(gap_count[g]);
       end else begin
-        total[g] <= total[g] + 14'(gap_count[g]);
+        sum <= sum + 14'(gap_count[g]);
       end
     end
   end

@@ -34,15 +34,28 @@ module skew_buf (
   assign restart = !was_enabled || (delay != delay_used);
 
   // CLOCK GATES
+  // The fill count and the delay copy stand still once the buffer is full
+  // under an unchanged delay, so they have a gate apart from the pointers.
   logic pointer_clk;
+  logic history_clk;
+  logic history_still;
   logic output_clk;
   logic access_clk;
+
+  assign history_still = (delay == delay_used) && (enable ? was_enabled && written == WRITTEN_MAX : written == 9'd0);
 
   clk_gate u_pointer_gate (
     .clk     (clk),
     .en      (slot == 2'd0),
     .test_en (scan_en),
     .gclk    (pointer_clk)
+  );
+
+  clk_gate u_history_gate (
+    .clk     (clk),
+    .en      (slot == 2'd0 && !history_still),
+    .test_en (scan_en),
+    .gclk    (history_clk)
   );
 
   clk_gate u_output_gate (
@@ -56,28 +69,34 @@ module skew_buf (
     if (!rst_n) begin
       address <= '0;
       read_address <= '0;
-      delay_used <= '0;
-      written <= '0;
       was_enabled <= 1'b0;
       reading <= 1'b0;
       read_ok <= 1'b0;
     end else begin
       was_enabled <= enable;
-      delay_used <= delay;
       reading <= enable;
       if (enable) begin
         address <= address + 9'd1;
         read_address <= address - delay;
-        if (restart) begin
-          written <= 9'd1;
-          read_ok <= (delay == 9'd0);
-        end else begin
-          written <= (written == WRITTEN_MAX) ? WRITTEN_MAX : written + 9'd1;
-          read_ok <= (written >= delay);
-        end
+        read_ok <= restart ? (delay == 9'd0) : (written >= delay);
       end else begin
-        written <= '0;
         read_ok <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_used <= '0;
+      written <= '0;
+    end else begin
+      delay_used <= delay;
+      if (!enable) begin
+        written <= '0;
+      end else if (restart) begin
+        written <= 9'd1;
+      end else if (written != WRITTEN_MAX) begin
+        written <= written + 9'd1;
       end
     end
   end

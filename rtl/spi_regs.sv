@@ -323,6 +323,10 @@ module spi_regs
   end
 
   for (genvar channel = 0; channel < 8; channel++) begin : g_delay
+    logic [8:0] value;
+
+    assign delay_q[channel] = value;
+
     clk_gate u_delay_gate (
       .clk     (clk),
       .en      (write_pulse && wr_addr == REG_DELAY0 + 7'(channel)),
@@ -332,9 +336,9 @@ module spi_regs
 
     always_ff @(posedge delay_clk[channel] or negedge rst_n) begin
       if (!rst_n) begin
-        delay_q[channel] <= '0;
+        value <= '0;
       end else begin
-        delay_q[channel] <= delay_value;
+        value <= delay_value;
       end
     end
   end

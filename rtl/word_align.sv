@@ -305,6 +305,10 @@ module word_align (
   // Each entry is written once in six cycles, so it has a gate of its own.
   for (genvar lane = 0; lane < 8; lane++) begin : g_entry
     for (genvar side = 0; side < 2; side++) begin : g_side
+      logic [11:0] word;
+
+      assign entry[lane][side] = word;
+
       clk_gate u_entry_gate (
         .clk     (clk),
         .en      (done[lane] && !renorm[lane] && lane_parity[lane] == 1'(side)),
@@ -314,9 +318,9 @@ module word_align (
 
       always_ff @(posedge entry_clk[lane][side] or negedge rst_n) begin
         if (!rst_n) begin
-          entry[lane][side] <= '0;
+          word <= '0;
         end else begin
-          entry[lane][side] <= word_at(shift[lane], count[lane]);
+          word <= word_at(shift[lane], count[lane]);
         end
       end
     end
