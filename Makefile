@@ -547,6 +547,31 @@ power-ratio:
 	grep "^power-ratio: FAIL, .*no figure pad_power_mw" $(POWER_DIR)/no_pad.log
 	@echo "power-ratio: PASS, and both bad cases fail"
 
+# POWER BREAKDOWN
+# Reads the power runs that power-ratio left, and never builds the layout.
+# POWER_DIR may name another build's runs, which are only read.
+.PHONY: power-breakdown
+
+BREAKDOWN_DIR := $(OWN_BUILD)/power_breakdown
+
+power-breakdown:
+	@mkdir -p $(BREAKDOWN_DIR)
+	for run in workload idle; do \
+	  POWER_DIR=$(POWER_DIR)/$$run/power CLASSES_OUT=$(BREAKDOWN_DIR)/$$run.tsv \
+	    openroad -no_splash -exit scripts/power_classes.tcl > $(BREAKDOWN_DIR)/$$run.log 2>&1 \
+	    || { tail -5 $(BREAKDOWN_DIR)/$$run.log; exit 1; }; \
+	  tail -1 $(BREAKDOWN_DIR)/$$run.log; \
+	done
+	python3 scripts/power_breakdown.py $(POWER_DIR) --classes $(BREAKDOWN_DIR) > $(BREAKDOWN_DIR)/breakdown.rpt \
+	  || { cat $(BREAKDOWN_DIR)/breakdown.rpt; exit 1; }
+	cat $(BREAKDOWN_DIR)/breakdown.rpt
+	python3 scripts/power_breakdown.py tests/cases/power_breakdown_good > $(BREAKDOWN_DIR)/good.log
+	! python3 scripts/power_breakdown.py tests/cases/power_breakdown_no_pads > $(BREAKDOWN_DIR)/no_pads.log
+	grep "^power-breakdown: FAIL, .*instances.tsv: no pad instance" $(BREAKDOWN_DIR)/no_pads.log
+	! python3 scripts/power_breakdown.py tests/cases/power_breakdown_no_leakage > $(BREAKDOWN_DIR)/no_leakage.log
+	grep "^power-breakdown: FAIL, .*(no column leakage_w)" $(BREAKDOWN_DIR)/no_leakage.log
+	@echo "power-breakdown: PASS, the small case passes and both bad cases fail"
+
 # SWAPPED RECEIVER VIEWS
 # The bad views carry data 4 ns later than the swapped ones, which the
 # falling-edge capture at the fast corner cannot meet.
