@@ -180,6 +180,15 @@ on.
      - 0 / 0, Pad.fR inside the bond pads not counted
      - 867,978
      - ``afaf85c``
+   * - r22 (release 1.2 rebuilt, power breakdown)
+     - final, GDS, power runs
+     - 0.573 / 0.956 (flow)
+     - 0
+     - 0.380 / 0.125 (flow)
+     - 0
+     - 0 / not run
+     - 867,978
+     - ``997e082``, breakdown at ``7dcfe10``
 
 ``signoff.csv`` holds the main figures of the release 1.1 layout, recorded in
 r19 (release 1.0's, from r14, stay in its commit), and those of revision 2
@@ -190,4 +199,5 @@ are compared with it.
 r07 changed the bench alone and ran the function checks on the netlists of
 r06, so it has no row of its own in the table above. r11 (the kit's extra
 DRC rules) and r12 (the stricter antenna reading) are checks of a GDS and
-have no timing of their own.
+have no timing of their own. r22 rebuilt release 1.2's layout for its two
+power runs and splits their power by unit and class; it signs off nothing.
