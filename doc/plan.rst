@@ -435,6 +435,60 @@ whole 3% (36 mV at 1.2 V) belongs to it. At an estimated 60 mW (50 mA) fed
 from six pad pairs, each pad carries about 8 mA. Sign-off measured 143 mW
 with 53 mW in the standard cells and 1.8% drop on ``VDD`` (run r04).
 
+Standard-cell power
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 must draw at most 44.0 mW in its standard cells at full load,
+20% under release 1.2's 55.0 mW, with idle power at most 15% of full load.
+Both are read from sign-off's power run at the typical corner in ``func``,
+with the workload run's activity for full load and the idle run's (every
+channel off, the DPLL tracking) for idle. The breakdown of release 1.2
+(run r22) shows where the power goes:
+
+* The clock takes 34.4 of the 55.0 mW: 27.1 mW at the clock pins of the
+  8,035 registers and 7.2 mW in the tree's buffers, gates and wires.
+  Most registers load one cycle in three or less and hold through a
+  feedback mux the rest of the time, so their clock pins switch for
+  nothing.
+* The CIC alone draws 18.6 mW. Its integrator rings, comb history and
+  output line shift every cycle to bring each value to a fixed adder,
+  although each value changes once in three or once in 24 cycles.
+* Idle draws 7.3 mW: the DPLL 2.4 mW, the clock tree 1.6 mW and the
+  register file 1.2 mW, which have no gates of their own, and 1.4 mW in
+  repair buffers and other cells.
+
+Each saving keeps the chip cycle-exact at its ports. Gates are the kit's
+integrated clock gate behind ``clk_gate``, with ``scan_en`` on the test pin,
+and each drives a group of eight flops or more, so that the gate costs less
+than it saves. Enables come from flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - estimate, full load
+     - estimate, idle
+   * - CIC: integrators, queue, comb history and output words held in place,
+       each loaded by a gate opened in its slot or step
+     - -11 mW
+     - none, the CIC is held in reset
+   * - receive side: lane gap totals and tracking state, word buffer
+       entries, skew buffer pointers and outputs; register file groups,
+       loaded on their own writes
+     - -5 mW
+     - -1.2 mW, the register file
+   * - resampler side: framer payload words, Farrow stages and history,
+       DPLL groups
+     - -3 mW
+     - -1 mW, the DPLL
+   * - total
+     - 55.0 to about 36 mW
+     - 7.3 to about 5.1 mW
+
+The idle limit binds as full-load power falls, so savings that also cut
+idle power come first. Each change is measured on a layout of its own, and
+then all together, with the figures in the run records.
+
 Timing budgets
 --------------
 
