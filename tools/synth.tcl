@@ -2,41 +2,11 @@ set top     $::env(TOP)
 set out     $::env(SYNTH_OUT)
 set threads $::env(SYNTH_THREADS)
 
-# The analog pad's view holds a pad-to-pad arc of 1000 ns that stops the
-# mapper (MAP-001), so synthesis reads a copy of the pad library without it.
-proc strip_analog_arc {source target} {
-  set file [open $source]
-  set text [read $file]
-  close $file
-  set start [string first "cell (sg13g2_IOPadAnalog)" $text]
-  if {$start < 0} {
-    return $source
-  }
-  set first [string first "timing ()" $text $start]
-  set depth 0
-  for {set index [string first "\{" $text $first]} {$index < [string length $text]} {incr index} {
-    set char [string index $text $index]
-    if {$char eq "\{"} {
-      incr depth
-    } elseif {$char eq "\}"} {
-      incr depth -1
-      if {$depth == 0} {
-        break
-      }
-    }
-  }
-  set file [open $target w]
-  puts -nonewline $file [string replace $text $first $index ""]
-  close $file
-  return $target
-}
-
 # LIBRARIES
-# Cells come first, so that their units hold, and the macro views last.
+# Cells come first, so that their units hold, and the macro views last. The
+# pad library is the copy of pad_view.py, whose analog pad has no inout pin,
+# since such a pin stops the stage sums that guide the equivalence checker.
 foreach lib $::env(SYNTH_LIBS) {
-  if {[string match "*sg13g2_io_*" [file tail $lib]]} {
-    set lib [strip_analog_arc $lib $out/[file tail $lib]]
-  }
   read_liberty $lib
 }
 foreach lef $::env(SYNTH_LEFS) {

@@ -7,6 +7,17 @@ SYNTH_SCRIPT  = tools/synth.tcl
 SYNTH_THREADS = 4
 SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
 
+# Pad views: $(SYNTH_PAD_VIEW) SOURCE TARGET for synthesis, and
+# $(EQUIV_PAD_VIEW) SOURCE TARGET for the reference writer and the checker
+PAD_VIEW_SCRIPT = tools/pad_view.py
+SYNTH_PAD_VIEW  = python3 $(PAD_VIEW_SCRIPT) --keep-marks
+EQUIV_PAD_VIEW  = python3 $(PAD_VIEW_SCRIPT)
+
+# Fails, with the reason from the log, where synthesis left no stages to guide
+# the checker: $(call SYNTH_GUIDES_CHECK,SYNTH_DIR)
+SYNTH_GUIDES_CHECK = test -s $(1)/stages/hints.lec \
+	|| { grep -h "FLOW-008" $(1)/synth.log; echo "$(1)/stages holds no guides"; exit 1; }
+
 # Reference of the RTL for the equivalence checker: $(call SYNTH_REF,OUT,LIBS,SOURCES)
 SYNTH_REF = $(SYNTH) ref --top $(TOP) --three-state --threads $(SYNTH_THREADS) \
 	$(addprefix --lib ,$(2)) --findings $(1).findings -o $(1) $(3)
@@ -35,11 +46,11 @@ EQUIV         = eqcheck
 EQUIV_JOB     = tools/equiv.yaml.in
 EQUIV_LAYOUT_JOB = tools/equiv_layout.yaml.in
 EQUIV_THREADS = 4
-EQUIV_WALL_S  = 3600
+EQUIV_WALL_S  = 900
 EQUIV_RUN     = $(EQUIV) --config
 
-# Pad views that the reference writer and the checker take: $(EQUIV_PAD_VIEW) SOURCE TARGET
-EQUIV_PAD_VIEW = python3 tools/pad_view.py
+# Exit status of a proof that found a difference
+EQUIV_DIFFERS = 1
 
 # Fills the job template: $(call EQUIV_FILL,TEMPLATE,OUT,LIBS)
 comma := ,
