@@ -65,7 +65,7 @@ NETLIST := $(BUILD)/synth/$(TOP).v
 STAGES  := floorplan scan pdn gplace stitch place cts groute droute eco final
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts route eco finish timing gds check-floorplan bond-pad-load equiv early ci-flow clean-flow FORCE
+.PHONY: all synth floorplan place cts route eco finish timing gds check-floorplan bond-pad-load equiv-rtl equiv-bad equiv early ci-flow clean-flow FORCE
 
 all: place
 
@@ -79,16 +79,22 @@ define stage-hash
 endef
 
 # SYNTHESIS
-# The bond pads are laid out only, so synthesis reads no view of them.
+# The bond pads are laid out only, so synthesis reads no view of them. It reads
+# a copy of the pad library whose analog pad has an input and an output in
+# place of two inout pins, because such a pin keeps synthesis from writing the
+# stages that guide the equivalence checker.
 SYNTH_LEFS = $(filter-out $(BOND_LEF),$(LEFS))
+IO_SLOW    = $(filter %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(LIBS_SLOW))
+SYNTH_LIBS = $(patsubst $(IO_SLOW),$(BUILD)/synth/sg13g2_io_slow.lib,$(LIBS_SLOW))
 
-$(BUILD)/synth/inputs.sha: $(SYNTH_SOURCES) $(FUNC_SDC) $(LIBS_SLOW) $(SYNTH_LEFS) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+$(BUILD)/synth/inputs.sha: $(SYNTH_SOURCES) $(FUNC_SDC) $(LIBS_SLOW) $(SYNTH_LEFS) $(SYNTH_SCRIPT) $(PAD_VIEW_SCRIPT) tools/tools.mk FORCE
 	$(call stage-hash,$(SYNTH_SOURCES) $(SYNTH_THREADS))
 
 $(NETLIST): $(BUILD)/synth/inputs.sha
 	rm -rf $(@D)/stages
+	$(SYNTH_PAD_VIEW) $(IO_SLOW) $(@D)/sg13g2_io_slow.lib
 	TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_RTL="$(SYNTH_SOURCES)" \
-	SYNTH_LIBS="$(LIBS_SLOW)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=$(SDC_DIR) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=$(SDC_DIR) \
 	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	python3 flow/unit_cells.py $@ > $(@D)/units.rpt
 	cat $(@D)/units.rpt
@@ -215,15 +221,19 @@ bond-pad-load:
 # The checker refuses linked paths and inputs in its own folder, so each step
 # runs in the resolved build folder with its inputs one level below. The placed
 # netlist is proved against the RTL in two steps, through the synthesized
-# netlist: the RTL against synthesis with synthesis's hints, then synthesis
-# against placement. A direct proof of the placed netlist searched for over
-# half an hour, where the two steps take about two minutes.
+# netlist: the RTL against synthesis with the stages of synthesis as hints,
+# then synthesis against placement. Without the hints the first step searched
+# the multiplier datapaths for over 40 minutes, so it refuses to start without
+# them. The bad case turns one gate of the Farrow filter from NAND into NOR and
+# must end as a difference, not as no answer.
 EQUIV_DIR  = $(realpath $(BUILD))/equiv
-EQUIV_LIBS = $(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(LIBS_SLOW)) $(EQUIV_DIR)/sg13g2_io_slow.lib
+EQUIV_LIBS = $(filter-out $(IO_SLOW),$(LIBS_SLOW)) $(EQUIV_DIR)/sg13g2_io_slow.lib
+EQUIV_BAD  = tests/cases/equiv_nor_gate.sed
 
-equiv: place
-	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/rtl/in $(EQUIV_DIR)/layout/in
-	$(EQUIV_PAD_VIEW) $(filter %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(LIBS_SLOW)) $(EQUIV_DIR)/sg13g2_io_slow.lib
+equiv-rtl: $(NETLIST)
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/rtl/in
+	$(call SYNTH_GUIDES_CHECK,$(BUILD)/synth)
+	$(EQUIV_PAD_VIEW) $(IO_SLOW) $(EQUIV_DIR)/sg13g2_io_slow.lib
 	$(call SYNTH_REF,$(EQUIV_DIR)/rtl/in/ref.v,$(EQUIV_LIBS),$(SYNTH_SOURCES)) > $(EQUIV_DIR)/ref.log 2>&1 \
 	  || { tail -5 $(EQUIV_DIR)/ref.log; exit 1; }
 	cp $(NETLIST) $(EQUIV_DIR)/rtl/in/net.v
@@ -231,6 +241,17 @@ equiv: place
 	$(call EQUIV_FILL,$(EQUIV_JOB),$(EQUIV_DIR)/rtl/job.yaml,$(EQUIV_LIBS))
 	cd $(EQUIV_DIR)/rtl && $(EQUIV_RUN) job.yaml > equiv.log 2>&1 || { tail -30 equiv.log; exit 1; }
 	tail -2 $(EQUIV_DIR)/rtl/equiv.log
+
+equiv-bad: equiv-rtl
+	rm -rf $(EQUIV_DIR)/bad && cp -r $(EQUIV_DIR)/rtl $(EQUIV_DIR)/bad
+	sed -f $(EQUIV_BAD) $(NETLIST) > $(EQUIV_DIR)/bad/in/net.v
+	! cmp -s $(NETLIST) $(EQUIV_DIR)/bad/in/net.v
+	cd $(EQUIV_DIR)/bad && { $(EQUIV_RUN) job.yaml > equiv.log 2>&1; test $$? -eq $(EQUIV_DIFFERS); } \
+	  || { tail -30 equiv.log; exit 1; }
+	@echo "equiv-bad: the netlist with one gate changed differs from the RTL"
+
+equiv: place equiv-rtl equiv-bad
+	rm -rf $(EQUIV_DIR)/layout && mkdir -p $(EQUIV_DIR)/layout/in
 	cp $(NETLIST) $(EQUIV_DIR)/layout/in/synth.v
 	cp $(EQUIV_DIR)/rtl/in/ref.v.boxes $(EQUIV_DIR)/layout/in/ref.v.boxes
 	cp $(BUILD)/place/$(TOP).v $(EQUIV_DIR)/layout/in/net.v
