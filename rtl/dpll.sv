@@ -4,6 +4,7 @@ module dpll
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [4:0]  phase24,
   input  logic        frame_clk,
   input  logic [4:0]  kp,
@@ -95,20 +96,31 @@ module dpll
   logic signed [31:0] error_ki;
   logic [4:0]         kp_a;
   logic               acquire;
+  logic               error_clk;
+
+  clk_gate u_error_gate (
+    .clk     (clk),
+    .en      (take),
+    .test_en (scan_en),
+    .gclk    (error_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      valid_a <= 1'b0;
+    else
+      valid_a <= take;
+  end
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_a  <= 1'b0;
       error    <= 32'd0;
       error_ki <= 32'sd0;
       kp_a     <= 5'd0;
     end else begin
-      valid_a <= take;
-      if (take) begin
-        error    <= theta;
-        error_ki <= signed'(theta) >>> ki;
-        kp_a     <= kp;
-      end
+      error    <= theta;
+      error_ki <= signed'(theta) >>> ki;
+      kp_a     <= kp;
     end
   end
 
@@ -139,25 +151,53 @@ module dpll
   logic [32:0] freq_next;
   logic        good_b;
   logic        bad_b;
+  logic        step_clk;
+  logic        adjust_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_b     <= 1'b0;
       valid_b_acq <= 1'b0;
-      adjust      <= 32'd0;
-      freq_next   <= 33'd0;
-      good_b      <= 1'b0;
-      bad_b       <= 1'b0;
     end else begin
       valid_b     <= valid_a;
       valid_b_acq <= valid_a & acquire_a;
-      adjust      <= valid_a ? phase_step : 32'd0;
-      if (valid_a) begin
-        freq_next <= freq_sub;
-        good_b    <= ~acquire_a & error_small;
-        bad_b     <= error_large;
-      end
     end
+  end
+
+  clk_gate u_step_gate (
+    .clk     (clk),
+    .en      (valid_a),
+    .test_en (scan_en),
+    .gclk    (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freq_next <= 33'd0;
+      good_b    <= 1'b0;
+      bad_b     <= 1'b0;
+    end else begin
+      freq_next <= freq_sub;
+      good_b    <= ~acquire_a & error_small;
+      bad_b     <= error_large;
+    end
+  end
+
+  // The phase step is applied for exactly one cycle, so the register also
+  // loads in the cycle after valid_a to return to zero. Edges are taken at
+  // least three cycles apart, so valid_a is low in that cycle.
+  clk_gate u_adjust_gate (
+    .clk     (clk),
+    .en      (valid_a | valid_b),
+    .test_en (scan_en),
+    .gclk    (adjust_clk)
+  );
+
+  always_ff @(posedge adjust_clk or negedge rst_n) begin
+    if (!rst_n)
+      adjust <= 32'd0;
+    else
+      adjust <= valid_a ? phase_step : 32'd0;
   end
 
   // PHASE AND FREQUENCY
@@ -177,15 +217,30 @@ module dpll
       freq_clamped = freq_next[31:0];
   end
 
+  logic freq_load;
+  logic freq_clk;
+
+  assign freq_load = valid_b & ~valid_b_acq;
+
+  clk_gate u_freq_gate (
+    .clk     (clk),
+    .en      (freq_load),
+    .test_en (scan_en),
+    .gclk    (freq_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+    if (!rst_n)
       theta <= 32'd0;
-      freq  <= DPLL_F0;
-    end else begin
+    else
       theta <= theta_next;
-      if (valid_b & ~valid_b_acq)
-        freq <= freq_clamped;
-    end
+  end
+
+  always_ff @(posedge freq_clk or negedge rst_n) begin
+    if (!rst_n)
+      freq <= DPLL_F0;
+    else
+      freq <= freq_clamped;
   end
 
   // ACQUISITION AND LOCK
@@ -246,24 +301,41 @@ module dpll
   assign ahead    = quarter - next_quarter;
   assign tick_now = ~ahead[1] & ~quarter_reload;
 
+  logic instant_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       next_quarter <= 2'd1;
       tick         <= 1'b0;
       tick_lock    <= 1'b0;
-      remainder    <= 30'd0;
-      position     <= 5'd0;
     end else begin
       if (tick_now | quarter_reload)
         next_quarter <= quarter + 2'd1;
       tick      <= tick_now;
       tick_lock <= lock;
+    end
+  end
+
+  // FRACTIONAL PHASE
+  // Each stage loads only in the cycle that carries an instant, and mu is
+  // read only from that pipeline slot.
+  clk_gate u_instant_gate (
+    .clk     (clk),
+    .en      (tick_now),
+    .test_en (scan_en),
+    .gclk    (instant_clk)
+  );
+
+  always_ff @(posedge instant_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder <= 30'd0;
+      position  <= 5'd0;
+    end else begin
       remainder <= (ahead == 2'd0) ? theta[29:0] : 30'd0;
       position  <= phase24 + 5'd1;
     end
   end
 
-  // FRACTIONAL PHASE
   logic        valid_1;
   logic        valid_2;
   logic        valid_3;
@@ -272,30 +344,82 @@ module dpll
   logic [15:0] sub;
   logic [20:0] span;
   logic [16:0] scaled;
+  logic        triple_clk;
+  logic        span_clk;
+  logic        scaled_clk;
+  logic        mu_clk;
 
   assign sub = (triple[20:16] != 5'd0) ? 16'hFFFF : triple[15:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid_1    <= 1'b0;
-      valid_2    <= 1'b0;
-      valid_3    <= 1'b0;
+      valid_1 <= 1'b0;
+      valid_2 <= 1'b0;
+      valid_3 <= 1'b0;
+    end else begin
+      valid_1 <= tick;
+      valid_2 <= valid_1;
+      valid_3 <= valid_2;
+    end
+  end
+
+  clk_gate u_triple_gate (
+    .clk     (clk),
+    .en      (tick),
+    .test_en (scan_en),
+    .gclk    (triple_clk)
+  );
+
+  always_ff @(posedge triple_clk or negedge rst_n) begin
+    if (!rst_n) begin
       triple     <= 21'd0;
       position_1 <= 5'd0;
-      span       <= 21'd0;
-      scaled     <= 17'd0;
-      mu         <= 16'd0;
     end else begin
-      valid_1    <= tick;
-      valid_2    <= valid_1;
-      valid_3    <= valid_2;
       triple     <= 21'(({2'b00, remainder} + {1'b0, remainder, 1'b0}) >> 11);
       position_1 <= position;
-      span       <= {position_1, 16'd0} - {5'd0, sub};
-      scaled     <= 17'((33'(span) * 33'd2731) >> 16);
-      if (valid_3)
-        mu <= scaled[16] ? 16'hFFFF : scaled[15:0];
     end
+  end
+
+  clk_gate u_span_gate (
+    .clk     (clk),
+    .en      (valid_1),
+    .test_en (scan_en),
+    .gclk    (span_clk)
+  );
+
+  always_ff @(posedge span_clk or negedge rst_n) begin
+    if (!rst_n)
+      span <= 21'd0;
+    else
+      span <= {position_1, 16'd0} - {5'd0, sub};
+  end
+
+  clk_gate u_scaled_gate (
+    .clk     (clk),
+    .en      (valid_2),
+    .test_en (scan_en),
+    .gclk    (scaled_clk)
+  );
+
+  always_ff @(posedge scaled_clk or negedge rst_n) begin
+    if (!rst_n)
+      scaled <= 17'd0;
+    else
+      scaled <= 17'((33'(span) * 33'd2731) >> 16);
+  end
+
+  clk_gate u_mu_gate (
+    .clk     (clk),
+    .en      (valid_3),
+    .test_en (scan_en),
+    .gclk    (mu_clk)
+  );
+
+  always_ff @(posedge mu_clk or negedge rst_n) begin
+    if (!rst_n)
+      mu <= 16'd0;
+    else
+      mu <= scaled[16] ? 16'hFFFF : scaled[15:0];
   end
 
 endmodule

@@ -37,6 +37,7 @@ module resampler (
   dpll u_dpll (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .phase24       (phase24),
     .frame_clk     (frame_clk),
     .kp            (kp),
@@ -65,6 +66,7 @@ module resampler (
   out_framer u_framer (
     .clk        (framer_clk),
     .rst_n      (datapath_rst_n),
+    .scan_en    (scan_en),
     .tick       (tick),
     .tick_lock  (tick_lock),
     .y          (y),
