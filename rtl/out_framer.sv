@@ -2,6 +2,7 @@
 module out_framer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        tick,
   input  logic        tick_lock,
   input  logic [15:0] y,
@@ -26,6 +27,8 @@ module out_framer (
   assign start = tick & ~pending;
 
   // PAYLOAD
+  // Every sample word has a clock gate of its own, opened only in the cycle
+  // that writes it.
   logic [15:0][15:0] payload;
   logic [3:0]        slot;
   logic [3:0]        slot_write;
@@ -33,13 +36,34 @@ module out_framer (
   assign slot_write = y_first ? 4'd0 : slot;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      payload <= '0;
-      slot    <= 4'd0;
-    end else if (y_valid) begin
-      payload[4'd15 - slot_write] <= y;
-      slot                        <= slot_write + 4'd1;
+    if (!rst_n)
+      slot <= 4'd0;
+    else if (y_valid)
+      slot <= slot_write + 4'd1;
+  end
+
+  for (genvar index = 0; index < 16; index++) begin : g_payload
+    logic        write;
+    logic        word_clk;
+    logic [15:0] sample;
+
+    assign write = y_valid & (slot_write == 4'(15 - index));
+
+    clk_gate u_word_gate (
+      .clk     (clk),
+      .en      (write),
+      .test_en (scan_en),
+      .gclk    (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n)
+        sample <= '0;
+      else
+        sample <= y;
     end
+
+    assign payload[index] = sample;
   end
 
   // WORD SELECTION
