@@ -123,18 +123,35 @@ module farrow (
   logic signed [15:0] c0_s;
   logic               valid_s;
   logic               first_s;
+  logic               sums_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_s <= 1'b0;
       first_s <= 1'b0;
+    end else begin
+      valid_s <= reading;
+      first_s <= reading & (stream == 4'd0);
+    end
+  end
+
+  // PIPELINE GATES
+  // The datapath stages load only while their stream carries a valid sample,
+  // and mu only with stream 0.
+  clk_gate u_sums_gate (
+    .clk     (clk),
+    .en      (reading),
+    .test_en (scan_en),
+    .gclk    (sums_clk)
+  );
+
+  always_ff @(posedge sums_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cubic_s <= '0;
       diff_s  <= '0;
       c2_s    <= '0;
       c0_s    <= '0;
     end else begin
-      valid_s <= reading;
-      first_s <= reading & (stream == 4'd0);
       cubic_s <= tap_2 - tap_m1 + 19'sd3 * (tap_0 - tap_1);
       diff_s  <= 17'(tap_1 - tap_m1);
       c2_s    <= 17'((tap_m1 - 19'sd2 * tap_0 + tap_1 + 19'sd1) >>> 1);
@@ -150,26 +167,52 @@ module farrow (
   logic               valid_p;
   logic               first_p;
   logic [15:0]        mu_1;
+  logic               product_clk;
+  logic               mu_1_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_p <= 1'b0;
       first_p <= 1'b0;
+    end else begin
+      valid_p <= valid_s;
+      first_p <= first_s;
+    end
+  end
+
+  clk_gate u_product_gate (
+    .clk     (clk),
+    .en      (valid_s),
+    .test_en (scan_en),
+    .gclk    (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cubic_p <= '0;
       diff_p  <= '0;
       c2_p    <= '0;
       c0_p    <= '0;
-      mu_1    <= 16'd0;
     end else begin
-      valid_p <= valid_s;
-      first_p <= first_s;
       cubic_p <= 33'(cubic_s) * 33'sd10923 + 33'sd32768;
       diff_p  <= diff_s;
       c2_p    <= c2_s;
       c0_p    <= c0_s;
-      if (first_s)
-        mu_1 <= mu;
     end
+  end
+
+  clk_gate u_mu_1_gate (
+    .clk     (clk),
+    .en      (first_s),
+    .test_en (scan_en),
+    .gclk    (mu_1_clk)
+  );
+
+  always_ff @(posedge mu_1_clk or negedge rst_n) begin
+    if (!rst_n)
+      mu_1 <= 16'd0;
+    else
+      mu_1 <= mu;
   end
 
   // HORNER STEP 1
@@ -189,24 +232,50 @@ module farrow (
   logic               valid_h;
   logic               first_h;
   logic [15:0]        mu_2;
+  logic               step_1_clk;
+  logic               mu_2_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_h <= 1'b0;
       first_h <= 1'b0;
-      h2      <= '0;
-      c1_h    <= '0;
-      c0_h    <= '0;
-      mu_2    <= 16'd0;
     end else begin
       valid_h <= valid_p;
       first_h <= first_p;
-      h2      <= h2_high;
-      c1_h    <= c1;
-      c0_h    <= c0_p;
-      if (first_p)
-        mu_2 <= mu_1;
     end
+  end
+
+  clk_gate u_step_1_gate (
+    .clk     (clk),
+    .en      (valid_p),
+    .test_en (scan_en),
+    .gclk    (step_1_clk)
+  );
+
+  always_ff @(posedge step_1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      h2   <= '0;
+      c1_h <= '0;
+      c0_h <= '0;
+    end else begin
+      h2   <= h2_high;
+      c1_h <= c1;
+      c0_h <= c0_p;
+    end
+  end
+
+  clk_gate u_mu_2_gate (
+    .clk     (clk),
+    .en      (first_p),
+    .test_en (scan_en),
+    .gclk    (mu_2_clk)
+  );
+
+  always_ff @(posedge mu_2_clk or negedge rst_n) begin
+    if (!rst_n)
+      mu_2 <= 16'd0;
+    else
+      mu_2 <= mu_1;
   end
 
   // HORNER STEP 2
@@ -222,26 +291,53 @@ module farrow (
   logic               valid_g;
   logic               first_g;
   logic [15:0]        mu_3;
+  logic               step_2_clk;
+  logic               mu_3_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_g <= 1'b0;
       first_g <= 1'b0;
-      h1      <= '0;
-      c0_g    <= '0;
-      mu_3    <= 16'd0;
     end else begin
       valid_g <= valid_h;
       first_g <= first_h;
-      h1      <= h1_sat;
-      c0_g    <= c0_h;
-      if (first_h)
-        mu_3 <= mu_2;
     end
+  end
+
+  clk_gate u_step_2_gate (
+    .clk     (clk),
+    .en      (valid_h),
+    .test_en (scan_en),
+    .gclk    (step_2_clk)
+  );
+
+  always_ff @(posedge step_2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      h1   <= '0;
+      c0_g <= '0;
+    end else begin
+      h1   <= h1_sat;
+      c0_g <= c0_h;
+    end
+  end
+
+  clk_gate u_mu_3_gate (
+    .clk     (clk),
+    .en      (first_h),
+    .test_en (scan_en),
+    .gclk    (mu_3_clk)
+  );
+
+  always_ff @(posedge mu_3_clk or negedge rst_n) begin
+    if (!rst_n)
+      mu_3 <= 16'd0;
+    else
+      mu_3 <= mu_2;
   end
 
   // HORNER STEP 3
   logic signed [18:0] y_high;
+  logic               output_clk;
 
   assign y_high = 19'((35'(h1) * 35'(signed'({1'b0, mu_3})) + (35'(c0_g) <<< 16)) >>> 16);
 
@@ -249,13 +345,25 @@ module farrow (
     if (!rst_n) begin
       y_valid <= 1'b0;
       y_first <= 1'b0;
-      y       <= 16'd0;
     end else begin
       y_valid <= valid_g;
       y_first <= first_g;
-      y       <= (y_high > 19'sd32767) ? 16'h7FFF :
-                 (y_high < -19'sd32768) ? 16'h8000 : y_high[15:0];
     end
+  end
+
+  clk_gate u_output_gate (
+    .clk     (clk),
+    .en      (valid_g),
+    .test_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n)
+      y <= 16'd0;
+    else
+      y <= (y_high > 19'sd32767) ? 16'h7FFF :
+           (y_high < -19'sd32768) ? 16'h8000 : y_high[15:0];
   end
 
 endmodule
