@@ -1,6 +1,7 @@
 // Output framer: packs each accepted instant into 11 bus words beside the out_clk divider.
 module out_framer (
   input  logic        clk,
+  input  logic        payload_clk,    // ungated core clock for the payload gates
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        tick,
@@ -28,7 +29,10 @@ module out_framer (
 
   // PAYLOAD
   // Every sample word has a clock gate of its own, opened only in the cycle
-  // that writes it.
+  // that writes it. The gates take the ungated core clock to keep the payload
+  // flops one gate deep, level with the rest of the tree. y_valid can be high
+  // on the one edge where the framer clock has already stopped for a channel
+  // disable, and the shared reset clears that write right after it.
   logic [15:0][15:0] payload;
   logic [3:0]        slot;
   logic [3:0]        slot_write;
@@ -50,7 +54,7 @@ module out_framer (
     assign write = y_valid & (slot_write == 4'(15 - index));
 
     clk_gate u_word_gate (
-      .clk     (clk),
+      .clk     (payload_clk),
       .en      (write),
       .test_en (scan_en),
       .gclk    (word_clk)

@@ -64,20 +64,21 @@ module resampler (
   );
 
   out_framer u_framer (
-    .clk        (framer_clk),
-    .rst_n      (datapath_rst_n),
-    .scan_en    (scan_en),
-    .tick       (tick),
-    .tick_lock  (tick_lock),
-    .y          (y),
-    .y_valid    (y_valid),
-    .y_first    (y_first),
+    .clk          (framer_clk),
+    .payload_clk  (clk),
+    .rst_n        (datapath_rst_n),
+    .scan_en      (scan_en),
+    .tick         (tick),
+    .tick_lock    (tick_lock),
+    .y            (y),
+    .y_valid      (y_valid),
+    .y_first      (y_first),
     .frame_strobe (frame_strobe),
-    .start      (start),
-    .overrun    (overrun),
-    .bus_data   (bus_data),
-    .bus_strobe (bus_strobe),
-    .bus_clk    (bus_clk)
+    .start        (start),
+    .overrun      (overrun),
+    .bus_data     (bus_data),
+    .bus_strobe   (bus_strobe),
+    .bus_clk      (bus_clk)
   );
 
 endmodule
