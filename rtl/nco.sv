@@ -42,6 +42,10 @@ module nco (
 
   // QUARTER-WAVE LOOKUP
   // One table serves both terms: the sine in slot 2, the cosine in slot 0.
+  // Until a phase is taken the address stays on the cosine side, so that the
+  // table does not follow the slot count while the demodulator is held in
+  // reset. The sine read then is never used, because the coefficients stay
+  // zero until phase_valid.
   logic        mirror;
   logic [7:0]  rom_address;
   logic [12:0] magnitude;
@@ -49,7 +53,7 @@ module nco (
   logic        sine_negative;
   logic        cosine_negative;
 
-  assign mirror          = (slot == 2'd2) ? phase[8] : ~phase[8];
+  assign mirror          = (slot == 2'd2 && theta_valid) ? phase[8] : ~phase[8];
   assign rom_address     = mirror ? ~phase[7:0] : phase[7:0];
   assign sine_negative   = phase[9];
   assign cosine_negative = phase[9] ^ phase[8];
