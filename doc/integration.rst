@@ -370,3 +370,45 @@ release 1.1's, layer by layer (``make mask-diff``). No cell was added,
 removed, moved or resized. ``make handoff`` builds release 1.2's views, with
 ``masks.rpt`` listing the layers that differ, and ``make handoff
 HANDOFF_CONFIG=caramel_rx`` builds release 1.1's from the same commit.
+
+Release 2.0
+-----------
+
+Release 2.0 is a full-mask revision of release 1.2 that draws less power.
+Its ports, pinout, package, bond pads, supplies, bus timing and register map
+are release 1.2's, and so is its behaviour at every port, cycle for cycle,
+so software and board designs for release 1.2 work on it unchanged.
+
+* ``INFO`` still reads 0x0283, so software cannot tell the two releases
+  apart. A production tester can: release 2.0 has fewer flops, so its four
+  scan chains are shorter (section Test of the Caramel-RX plan gives the
+  lengths), and the part's marking names the mask set.
+* The FRAME_STROBE register is on a scan chain, so a scan test no longer
+  needs a chip reset after it for that bit, although it still resets every
+  other register as before.
+* Every mask is new. The layout keeps release 1.2's die, pad ring, bond pads
+  and spare-cell scheme, and its standard cells are placed and routed anew.
+
+Power at the typical corner, from sign-off's power run (run r23):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 2.0
+   * - standard cells, full load
+     - 55.0 mW
+     - @FULL@ mW
+   * - standard cells, idle (every channel off, DPLL tracking)
+     - 7.33 mW
+     - @IDLE@ mW
+   * - chip, full load
+     - 148.6 mW
+     - @CHIP@ mW
+
+The pads and macros draw what they drew in release 1.2. Most of the saving
+is in the clock: registers that load seldom are held by clock gates instead
+of feedback muxes, so the core supply current at full load falls by about
+@AMPS@ mA at 1.2 V.
+

@@ -191,11 +191,19 @@ The core tree starts at ``CLK_OUT`` with the test mux (``scan_clk`` while
 first cell of its subtree, placed at the unit's end of the trunk: one gate a
 channel (its lane receiver and skew buffer), and one each for the frame lane
 with word alignment, the demodulator, the resampler datapath and the framer.
-The DPLL, the slot counter and the register file stay ungated. A channel's
-gate is open while the channel is enabled or an SRAM access to it is pending;
-the shared gates are open while any channel is enabled. Idle power (every
-channel off, the DPLL tracking) is then the trunk, the DPLL, the register file
-and leakage.
+A channel's gate is open while the channel is enabled or an SRAM access to
+it is pending; the shared gates are open while any channel is enabled.
+
+Below these unit gates, release 2.0 adds local gates on registers that load
+seldom (section Standard-cell power): the CIC's integrator places, queue,
+comb history and output words; each lane's gap totals and tracking state;
+the word aligner's buffer entries; the skew buffers' pointers and outputs;
+the register file's groups, loaded on their own writes; the DPLL's error,
+correction, frequency and phase stages; the Farrow stages; and the framer's
+payload words. The framer's payload gates take the ungated core clock, so
+that those flops sit one gate deep. Only the slot counter and a few narrow
+registers stay ungated, and idle power (every channel off, the DPLL
+tracking) is then the trunk, the DPLL's phase accumulator and leakage.
 
 Insertion from ``CLK_OUT`` must stay under 2.7 ns at the slow corner with the
 5% late derate, so the underated tree must stay under 2.7 / 1.05 = 2.57 ns.
@@ -519,6 +527,11 @@ falling-edge first flop would take with no margin. Clock gates are
 ``sg13g2_slgcp_1`` with ``scan_en`` on the test pin. SRAM BIST pins are tied
 off and ``A_DLY`` is tied high.
 
+The chains are stitched by placement, so their lengths follow the netlist.
+Release 2.0's four chains hold 2,011, 1,988, 1,915 and 1,918 flops, where
+release 1.2's hold 2,000, 2,000, 1,992 and 1,990, so a tester tells the two
+releases apart by shifting a marker through chain 0.
+
 CIC order
 ---------
 
@@ -551,6 +564,21 @@ and in the run record that follows it.
      - bench run ``channels``: after every channel was off, the held word
        was written as a channel's first sample (55 wrong samples)
      - r16, r19
+
+Release 2.0 froze its RTL at commit ``e5f78ee``, once every power change
+was in and its placed timing met (+0.401 ns before the tree at the slow
+corner, and sign-off's slack check passing on the routed layout). The same
+rule holds: a later change to ``rtl/`` names its reason and run here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release 2.0 change after the freeze
+     - reason
+     - run
+   * - none so far
+     -
+     -
 
 Revision 2
 ----------
