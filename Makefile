@@ -433,6 +433,54 @@ unit-cic-bad:
 
 unit-test: $(addprefix unit-,$(UNIT_BENCHES)) unit-cic-bad
 
+# PORTS AGAINST THE REFERENCE RTL
+# The two-chip bench runs the present RTL beside the RTL of the last commit
+# before the power changes, with every module renamed, on the same pins,
+# and compares every output port in every cycle. The bad case holds the
+# DPLL's phase step for more than one cycle. The scan_en case fails on the
+# present RTL (design review, finding 31) and is not part of ports-test.
+PORTS_REF   := 88c22ad
+PORTS_DIR   := $(TEST_BUILD)/ports
+PORTS_RTL   := $(filter-out %rtl/lvds_rx.sv,$(RTL))
+PORTS_SEEDS := 1 2 3 4
+PORTS_BAD   := tests/cases/dpll_adjust_held.sed
+
+# $(call ports-run,RTL,PLUSARGS,LOG)
+ports-run = $(call SIM_RUN,ports_tb,$(1) $(PORTS_DIR)/reference.sv $(BENCH_MODELS) tests/ports/ports_tb.sv,$(KIT_MODELS)) $(2) > $(3) 2>&1
+
+.PHONY: ports-reference ports-random ports-test-mode ports-bad ports-scan-en ports-test
+ports-reference:
+	@mkdir -p $(PORTS_DIR)
+	python3 tests/ports/reference_rtl.py --commit $(PORTS_REF) --prefix r12_ --out $(PORTS_DIR)/reference.sv
+
+ports-random: ports-reference
+	@for seed in $(PORTS_SEEDS); do \
+	  $(call ports-run,$(PORTS_RTL),+case=random +seed=$$seed +operations=300,$(PORTS_DIR)/random_$$seed.log) \
+	    || { grep -v -i warning $(PORTS_DIR)/random_$$seed.log | tail -20; exit 1; }; \
+	  grep "^ports_tb: case" $(PORTS_DIR)/random_$$seed.log; \
+	  grep -q "^PASS ports_tb" $(PORTS_DIR)/random_$$seed.log || exit 1; \
+	done
+
+ports-test-mode: ports-reference
+	$(call ports-run,$(PORTS_RTL),+case=test_mode,$(PORTS_DIR)/test_mode.log) \
+	  || { grep -v -i warning $(PORTS_DIR)/test_mode.log | tail -20; exit 1; }
+	grep "^PASS ports_tb" $(PORTS_DIR)/test_mode.log
+
+ports-bad: ports-reference
+	sed -f $(PORTS_BAD) rtl/dpll.sv > $(PORTS_DIR)/dpll_bad.sv
+	! cmp -s rtl/dpll.sv $(PORTS_DIR)/dpll_bad.sv
+	! $(call ports-run,$(patsubst rtl/dpll.sv,$(PORTS_DIR)/dpll_bad.sv,$(PORTS_RTL)),+case=random +seed=1 +operations=20,$(PORTS_DIR)/bad.log)
+	grep -m 1 "^ports_tb: MISMATCH" $(PORTS_DIR)/bad.log
+	! grep -q "^PASS ports_tb" $(PORTS_DIR)/bad.log
+	@echo "ports-bad: the two-chip bench fails on a phase step held past its cycle"
+
+ports-scan-en: ports-reference
+	$(call ports-run,$(PORTS_RTL),+case=scan_en_functional +scan_en_cycles=1,$(PORTS_DIR)/scan_en.log) \
+	  || { grep -m 5 "^ports_tb: MISMATCH" $(PORTS_DIR)/scan_en.log; grep "^ports_tb: case" $(PORTS_DIR)/scan_en.log; exit 1; }
+	grep "^PASS ports_tb" $(PORTS_DIR)/scan_en.log
+
+ports-test: ports-random ports-test-mode ports-bad
+
 # The latency bench runs the RTL of the checked design, with the models that
 # its file list names. The bad case takes the frame clock through eight
 # synchroniser stages instead of two, six cycles more than the design.
