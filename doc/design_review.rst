@@ -295,6 +295,76 @@ on its layout.
      - low
      - The release run starts from an empty build folder.
      - run r21
+   * - 31
+     - Release 2.0: with ``test_mode`` low, one cycle of ``scan_en`` high
+       opens every gate that took the place of an enable mux, because their
+       test pin is ``scan_en``. The eight delay registers, both RX_CFG
+       registers, SRAM_ADDR, SRAM_WDATA and SCRATCH then all load the last
+       written data word (``u_regs`` ``wr_data``), and the framer's payload
+       words, the skew buffer pointers and the CIC places load out of turn.
+       After a write of 0x000A to SCRATCH, a one-cycle pulse set every delay
+       to 10 and restarted the skew buffers, so ``out_data`` read 000000 from
+       cycle 4124 where release 1.2 sends 00103b. 2222 of 8775 port
+       comparisons differ, and the delays stay wrong until they are written
+       again. Release 1.2 has gates at unit level only and shows no change.
+     - medium
+     - Take the test pin of the gates inside the units from ``scan_en`` and
+       ``test_mode`` together (one kept AND at the top), and leave the unit
+       gates on ``scan_en`` as in release 1.2. Shift is unchanged. The
+       alternative is a rule in the interface note (Test mode) that
+       ``scan_en`` is low whenever ``test_mode`` is low.
+     - ``make ports-scan-en``, two-chip bench against the RTL before the
+       power changes (fails on the present RTL)
+   * - 32
+     - Release 2.0: the plan (Standard-cell power) says that gate enables
+       come from flops, but many are decoded. Examples are the lane gap
+       totals (``window_end`` or a transition in the sample XOR tree), the
+       aligner's acquisition gate (from the falling-edge ``enable_seen``
+       flops, so half a period to the gate's latch), its phase gate (nine
+       lane phases compared across channel clock branches), the word buffer
+       entries (``renorm`` with the frame pattern match), the skew buffer
+       fill count (delay compare), the register file groups (``write_pulse``
+       with the address decode), the DPLL instant gate and the framer's
+       payload words. The latch in each gate hides the glitches, so no port
+       differs in simulation.
+     - low
+     - Either state in the plan which enables are decoded and why, or move
+       them into flops. Sign-off must show the clock-gating setup of these
+       enables at the slow corner, the half-period one from ``enable_seen``
+       first.
+     - reading of the RTL; sign-off ``slack`` (clock-gating checks), not
+       run in this review
+
+Findings 31 and 32 come from a review of release 2.0's power changes
+against the RTL of release 1.2 with revision 2. A two-chip bench runs both
+RTL versions on the same pins and compares every output port in every core
+cycle and MISO after every SCLK edge (``make ports-test``). It fails on a
+copy of the DPLL whose phase step is held past its cycle. These cases did
+not fail:
+
+* random register traffic, 24 runs of 300 or 400 operations (4.6 million
+  cycles, ``make ports-random`` and 20 more seeds): channel masks including
+  every channel off and on again, SOFT_RST held for about 200 cycles with
+  SRAM accesses inside it, chip resets of one to six cycles at offsets
+  within the cycle, TRACK, delay, NCO, CIC shift and DPLL gain writes,
+  SRAM reads and writes on enabled and disabled channels, cut SPI frames,
+  lane skews moved by up to half a bit (phase steps), and a frame clock
+  stopped or moved up to 8% off;
+* scan capture cycles with ``test_mode`` high and ``scan_en`` low, then
+  shifting, a chip reset and functional use (``make ports-test-mode``);
+* the locked testbench's twelve runs and the unit benches (the CIC bench
+  at orders 3 to 5 against release 1.2's CIC);
+* clock insertion on a new layout at the slow corner, 2.240 to 2.544 ns
+  underated with 0.305 ns of skew (``make clock-check``), which keeps
+  26 ps of the 2.57 ns budget although some flops now sit behind two gates.
+
+Reading found no fault in the NCO's held address (a sine magnitude taken
+before ``theta_valid`` is never used, because slot 0 follows only slot 2
+and ``phase_valid`` lags ``theta_valid``), the DPLL's phase step gate
+(``valid_b`` reopens it to return the step to zero), the skew buffer's
+fill count gate, the frame lane's window tick (same clock, reset and mask
+as the timer it replaces) or the payload write on the edge after the
+framer gate closes (the shared reset clears it).
 
 Findings 21 to 30 come from a review of revision 2, read before its
 release route: the interface note's revision 2 section, the gate-level
