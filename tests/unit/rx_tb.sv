@@ -10,6 +10,7 @@ module rx_tb;
   localparam int UNITS_PER_BIT = 40;        // one unit is T/160
   localparam int RUN_CYCLES = 14000;
   localparam int DRIFT_LANE = 3;
+  localparam int BACK_LANE = 6;             // drifts early while lane 3 drifts late
   localparam int DRIFT_START = 3000;
   localparam int DRIFT_STEP_CYCLES = 40;
   localparam int DRIFT_UNITS = 64;
@@ -179,15 +180,23 @@ module rx_tb;
   int  resume_cycle = -1;
   int  slips_forward = 0;
   int  slips_back = 0;
+  int  back_lane_forward = 0;
+  int  back_lane_back = 0;
   int  aligned_falls [STAGES];
   logic aligned_q = 1'b0;
 
   always @(negedge clk) begin
     logic [2:0] drift_nbits;
+    logic [2:0] back_nbits;
     drift_nbits = u_rx.lane_nbits[3*DRIFT_LANE +: 3];
+    back_nbits = u_rx.lane_nbits[3*BACK_LANE +: 3];
     if (cycle > DRIFT_START && ch_en[DRIFT_LANE]) begin
       if (drift_nbits == 3'd3) slips_forward++;
       if (drift_nbits == 3'd5) slips_back++;
+    end
+    if (cycle > DRIFT_START && ch_en[BACK_LANE]) begin
+      if (back_nbits == 3'd3) back_lane_forward++;
+      if (back_nbits == 3'd5) back_lane_back++;
     end
     if (aligned_q && !aligned && rx_rst_n) aligned_falls[stage]++;
     aligned_q <= aligned;
@@ -619,6 +628,7 @@ module rx_tb;
     for (int step = 0; step < DRIFT_UNITS; step++) begin
       repeat (DRIFT_STEP_CYCLES) @(posedge clk);
       lane_delay[DRIFT_LANE]++;
+      lane_delay[BACK_LANE]--;
     end
 
     wait (cycle == OFF_START);
@@ -641,11 +651,16 @@ module rx_tb;
     $display("instant offset %0d, first words at cycle %0d", offset, first_valid_cycle[0]);
     $display("grid set at cycle %0d with a skip of %0d", rephase_cycle, grid_skip[0]);
     $display("drift lane slips: %0d forward, %0d back", slips_forward, slips_back);
+    $display("lane %0d slips: %0d forward, %0d back", BACK_LANE, back_lane_forward, back_lane_back);
     $display("channel %0d resumed at cycle %0d", OFF_CHANNEL, resume_cycle);
     $display("skew buffer: %0d outputs checked, %0d nonzero, %0d held at zero by the count",
              skew_checked, skew_nonzero, skew_zero_rule);
     if (slips_forward == 0) begin
       $display("FAIL: the drifting lane never crossed a slot boundary");
+      errors++;
+    end
+    if (back_lane_back == 0) begin
+      $display("FAIL: lane %0d never stepped back across a slot boundary", BACK_LANE);
       errors++;
     end
     if (!resumed) begin

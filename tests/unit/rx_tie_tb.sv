@@ -16,6 +16,7 @@ module rx_tie_tb;
   localparam int LATE_UNITS = 10;
   localparam int WINDOW_CYCLES = 64;        // reset TRACK, window 2 and hysteresis 2
   localparam int BOUND_CYCLES = 5 * WINDOW_CYCLES + 24;
+  localparam int EARLIEST_CYCLES = 3 * WINDOW_CYCLES;   // acquisition spans three to four windows
   localparam int ENABLE_WAIT = 20;
   localparam int CASE_CYCLES = 1400;
   localparam int CASE_WINDOWS = CASE_CYCLES / WINDOW_CYCLES + 2;
@@ -482,10 +483,15 @@ module rx_tie_tb;
       errors++;
     end
 
-    // Acquisition within the bound
+    // Acquisition within the bounds
     if (settled_cycle < 0 || settle_time > BOUND_CYCLES || settled_falls != 0 || settled != 9'h1FF) begin
       $display("FAIL: case %0d, lane %0d settled %0d cycles after the start and fell %0d times, bound %0d, lane status %03h",
                number + 1, TIE_LANE, settle_time, settled_falls, BOUND_CYCLES, settled);
+      errors++;
+    end
+    if (settled_cycle >= 0 && settle_time < EARLIEST_CYCLES) begin
+      $display("FAIL: case %0d, lane %0d settled %0d cycles after the start, before three windows of %0d cycles",
+               number + 1, TIE_LANE, settle_time, WINDOW_CYCLES);
       errors++;
     end
     for (int c = 0; c < 8; c++) begin
