@@ -431,7 +431,51 @@ unit-cic-bad:
 	! grep -q "^PASS cic_tb" $(TEST_BUILD)/unit/cic_bad.log
 	@echo "unit-cic-bad: the CIC bench fails on the late history rows"
 
-unit-test: $(addprefix unit-,$(UNIT_BENCHES)) unit-cic-bad
+# SURVIVING MUTANTS
+# Each copy under tests/cases/ holds one mutant that the chip testbench lets
+# through. Its unit testbench must fail on it with the line given here.
+BAD_UNITS := step_back window_bit nco_phase stale_word delay_held
+
+step_back_RTL   := rtl/lane_rx.sv
+step_back_CASE  := tests/cases/lane_rx_no_step_back.sv
+step_back_BENCH := rx
+step_back_LINE  := ^FAIL: channel 6 cycle [0-9]+ word [0-9a-f]+ expected [0-9a-f]+$$
+
+window_bit_RTL   := rtl/lane_rx.sv
+window_bit_CASE  := tests/cases/lane_rx_window_bit.sv
+window_bit_BENCH := rx_tie
+window_bit_LINE  := ^FAIL: case [1-4], lane 2 settled [0-9]+ cycles after the start, before three windows
+
+nco_phase_RTL   := rtl/nco.sv
+nco_phase_CASE  := tests/cases/nco_early_phase.sv
+nco_phase_BENCH := demod
+nco_phase_LINE  := ^N=[345] cycle [0-9]+ stream [0-9]+: got -?[0-9]+, expected -?[0-9]+$$
+
+stale_word_RTL   := rtl/word_align.sv
+stale_word_CASE  := tests/cases/word_align_stale_word.sv
+stale_word_BENCH := rx
+stale_word_LINE  := ^FAIL: channel 5 gave [0-9a-f]+ while off or re-acquiring
+
+delay_held_RTL   := rtl/skew_buf.sv
+delay_held_CASE  := tests/cases/skew_buf_delay_held.sv
+delay_held_BENCH := rx
+delay_held_LINE  := ^FAIL: skew y 000 expected [0-9a-f]+ at cycle
+
+define unit-bad
+.PHONY: unit-$(1)-bad
+unit-$(1)-bad:
+	@mkdir -p $(TEST_BUILD)/unit
+	test -n "$$(filter $$($(1)_CASE),$$(patsubst $$($(1)_RTL),$$($(1)_CASE),$(UNIT_RTL)))"
+	! $$(call SIM_RUN,$$($(1)_BENCH)_tb,$(SIM_NO_SPECIFY) $$($$($(1)_BENCH)_OPTIONS) $(MODEL_PKG) \
+	  $$(patsubst $$($(1)_RTL),$$($(1)_CASE),$(UNIT_RTL)) $$($$($(1)_BENCH)_SOURCES) tests/unit/$$($(1)_BENCH)_tb.sv,$(UNIT_MODELS)) \
+	  > $(TEST_BUILD)/unit/$(1)_bad.log 2>&1
+	grep -m 3 -E "$$($(1)_LINE)" $(TEST_BUILD)/unit/$(1)_bad.log
+	! grep -q -E "$$($$($(1)_BENCH)_PASS)" $(TEST_BUILD)/unit/$(1)_bad.log
+	@echo "unit-$(1)-bad: the $$($(1)_BENCH) bench fails on $$($(1)_CASE)"
+endef
+$(foreach case,$(BAD_UNITS),$(eval $(call unit-bad,$(case))))
+
+unit-test: $(addprefix unit-,$(UNIT_BENCHES)) unit-cic-bad $(foreach case,$(BAD_UNITS),unit-$(case)-bad)
 
 # PORTS AGAINST THE REFERENCE RTL
 # The two-chip bench runs the present RTL beside the RTL of the last commit

@@ -1,0 +1,209 @@
+// Skew buffer whose full history holds still through a delay change, a bad case for the receiver unit testbench.
+module skew_buf (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        acc_rst_n,
+  input  logic        scan_en,
+  input  logic [1:0]  slot,
+  input  logic        enable,
+  input  logic [8:0]  delay,
+  input  logic        word_valid,
+  input  logic [11:0] word,
+  output logic [11:0] y,
+  input  logic        acc_req,
+  input  logic        acc_we,
+  input  logic [8:0]  acc_addr,
+  input  logic [15:0] acc_wdata,
+  output logic        acc_ack,
+  output logic [15:0] acc_rdata
+);
+
+  localparam logic [8:0] WRITTEN_MAX = 9'd481;
+
+  // WRITE AND READ POINTERS
+
+  logic [8:0] address;                 // A(n) of the next write
+  logic [8:0] read_address;
+  logic [8:0] delay_used;
+  logic [8:0] written;
+  logic       was_enabled;
+  logic       reading;
+  logic       read_ok;
+  logic       restart;
+
+  assign restart = !was_enabled || (delay != delay_used);
+
+  // CLOCK GATES
+  // The fill count and the delay copy stand still once the buffer is full
+  // under an unchanged delay, so they have a gate apart from the pointers.
+  logic pointer_clk;
+  logic history_clk;
+  logic history_still;
+  logic output_clk;
+  logic access_clk;
+
+  assign history_still = (enable ? was_enabled && written == WRITTEN_MAX : written == 9'd0);
+
+  clk_gate u_pointer_gate (
+    .clk     (clk),
+    .en      (slot == 2'd0),
+    .test_en (scan_en),
+    .gclk    (pointer_clk)
+  );
+
+  clk_gate u_history_gate (
+    .clk     (clk),
+    .en      (slot == 2'd0 && !history_still),
+    .test_en (scan_en),
+    .gclk    (history_clk)
+  );
+
+  clk_gate u_output_gate (
+    .clk     (clk),
+    .en      (slot == 2'd2),
+    .test_en (scan_en),
+    .gclk    (output_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address <= '0;
+      read_address <= '0;
+      was_enabled <= 1'b0;
+      reading <= 1'b0;
+      read_ok <= 1'b0;
+    end else begin
+      was_enabled <= enable;
+      reading <= enable;
+      if (enable) begin
+        address <= address + 9'd1;
+        read_address <= address - delay;
+        read_ok <= restart ? (delay == 9'd0) : (written >= delay);
+      end else begin
+        read_ok <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge history_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      delay_used <= '0;
+      written <= '0;
+    end else begin
+      delay_used <= delay;
+      if (!enable) begin
+        written <= '0;
+      end else if (restart) begin
+        written <= 9'd1;
+      end else if (written != WRITTEN_MAX) begin
+        written <= written + 9'd1;
+      end
+    end
+  end
+
+  // SPI ACCESS
+
+  typedef enum logic [2:0] {
+    ACCESS_IDLE,
+    ACCESS_WAIT,
+    ACCESS_READY,
+    ACCESS_DATA,
+    ACCESS_ACK
+  } access_state_t;
+
+  access_state_t access_state;
+  logic          access_now;
+  logic          access_read;
+
+  assign access_now = (access_state == ACCESS_READY) && (slot == 2'd2);
+  assign acc_ack = (access_state == ACCESS_ACK);
+
+  // The request has fallen by the cycle after the acknowledge, so the
+  // acknowledge returns to idle without waiting to see it low.
+  always_ff @(posedge clk or negedge acc_rst_n) begin
+    if (!acc_rst_n) begin
+      access_state <= ACCESS_IDLE;
+      access_read <= 1'b0;
+    end else begin
+      case (access_state)
+        ACCESS_IDLE:  if (acc_req) access_state <= ACCESS_WAIT;
+        ACCESS_WAIT:  access_state <= ACCESS_READY;
+        ACCESS_READY: if (access_now) access_state <= ACCESS_DATA;
+        ACCESS_DATA:  access_state <= ACCESS_ACK;
+        default:      access_state <= ACCESS_IDLE;
+      endcase
+      if (access_now) access_read <= !acc_we;
+    end
+  end
+
+  // SRAM
+
+  logic        ram_en;
+  logic        ram_we;
+  logic [8:0]  ram_addr;
+  logic [15:0] ram_wdata;
+  logic [15:0] ram_rdata;
+  logic [11:0] sample;
+
+  assign sample = word_valid ? word : 12'd0;
+
+  always_comb begin
+    case (slot)
+      2'd0: begin
+        ram_en = enable;
+        ram_we = 1'b1;
+        ram_addr = address;
+        ram_wdata = {{4{sample[11]}}, sample};
+      end
+      2'd1: begin
+        ram_en = reading;
+        ram_we = 1'b0;
+        ram_addr = read_address;
+        ram_wdata = '0;
+      end
+      default: begin
+        ram_en = access_now;
+        ram_we = acc_we;
+        ram_addr = acc_addr;
+        ram_wdata = acc_wdata;
+      end
+    endcase
+  end
+
+  sram_512x16 u_sram (
+    .clk   (clk),
+    .en    (ram_en),
+    .we    (ram_we),
+    .addr  (ram_addr),
+    .wdata (ram_wdata),
+    .rdata (ram_rdata)
+  );
+
+  // READ DATA REGISTERS
+
+  // Both registers sit beside the macro because its output settles 6.3 ns
+  // after the clock at the slow corner.
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y <= '0;
+    end else begin
+      y <= read_ok ? ram_rdata[11:0] : 12'd0;
+    end
+  end
+
+  clk_gate u_access_gate (
+    .clk     (clk),
+    .en      (access_state == ACCESS_DATA && access_read),
+    .test_en (scan_en),
+    .gclk    (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge acc_rst_n) begin
+    if (!acc_rst_n) begin
+      acc_rdata <= '0;
+    end else begin
+      acc_rdata <= ram_rdata;
+    end
+  end
+
+endmodule
