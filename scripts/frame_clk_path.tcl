@@ -1,5 +1,6 @@
 # Cells on the frame clock's input path, from its pad to the first register,
-# and how many of them the hold repair added.
+# and how many of them the hold repair added. Antenna diodes on the way are
+# not counted.
 set layout $::env(CHECK_DEF)
 if {![file exists $layout]} {
   puts "frame-clk-path: FAIL, $layout is missing"
@@ -26,11 +27,11 @@ while {1} {
   set next ""
   set loads 0
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [string match "sg13g2_antenna*" [[$inst getMaster] getName]]} {
       continue
     }
     incr loads
-    set inst [$iterm getInst]
     if {[string match "sg13g2_buf_*" [[$inst getMaster] getName]] || [string match "sg13g2_dly*" [[$inst getMaster] getName]]} {
       set next $inst
     } else {
