@@ -307,14 +307,18 @@ on its layout.
        cycle 4124 where release 1.2 sends 00103b. 2222 of 8775 port
        comparisons differ, and the delays stay wrong until they are written
        again. Release 1.2 has gates at unit level only and shows no change.
-     - medium
-     - Take the test pin of the gates inside the units from ``scan_en`` and
-       ``test_mode`` together (one kept AND at the top), and leave the unit
-       gates on ``scan_en`` as in release 1.2. Shift is unchanged. The
-       alternative is a rule in the interface note (Test mode) that
-       ``scan_en`` is low whenever ``test_mode`` is low.
-     - ``make ports-scan-en``, two-chip bench against the RTL before the
-       power changes (fails on the present RTL)
+     - low
+     - No RTL change. The difference exists in the RTL alone: every scan
+       flop takes its ``SCE`` from the ``scan_en`` pad with no
+       ``test_mode`` term (plan, section Test), so in either release one
+       cycle of ``scan_en`` in functional use loads every flop from its
+       chain neighbour, which is worse than what the new gates load. An AND
+       with ``test_mode`` on the gates would protect nothing. The interface
+       specification (sections Ports and Test mode) now states that
+       ``scan_en`` is held low in functional use, as ``test_mode`` is.
+     - ``make ports-scan-en`` shows the RTL difference and fails, as it
+       should, so it stays out of ``make ports-test``; ``make scan-sim``
+       shows every chain shifting from ``scan_en`` on the routed netlist
    * - 32
      - Release 2.0: the plan (Standard-cell power) says that gate enables
        come from flops, but many are decoded. Examples are the lane gap
@@ -328,14 +332,25 @@ on its layout.
        payload words. The latch in each gate hides the glitches, so no port
        differs in simulation.
      - low
-     - Either state in the plan which enables are decoded and why, or move
-       them into flops. Sign-off must show the clock-gating setup of these
-       enables at the slow corner, the half-period one from ``enable_seen``
-       first.
-     - reading of the RTL; sign-off ``slack`` (clock-gating checks), not
-       run in this review
+     - The plan now says that an enable comes from flops or from logic of
+       flops in the same cycle, which the gate's latch holds while the
+       clock is high, and that sign-off times every gate's enable. The
+       half-period enable from ``enable_seen`` is among those timed.
+     - sign-off ``slack`` (clock-gating setup and hold at every corner, run
+       r23)
+   * - 33
+     - Release 2.0: a CIC whose integrator places follow the slot (``phase24``
+       mod 3), which let lane 2's idle channel keep no state, gave other
+       words than release 1.2's CIC after a grid skip in the zero window
+       after a reset: at order 3, cycle 4276, two saturated streams were
+       swapped (8000 against 7fff). The chip bench did not see it.
+     - medium
+     - The CIC keeps its first release 2.0 form, whose places follow the
+       cycle as release 1.2's rings did, and the 0.34 mW is not taken.
+     - CIC unit bench (``make unit-cic``, against release 1.2's CIC, orders
+       3 to 5), with its bad case ``make unit-cic-bad``
 
-Findings 31 and 32 come from a review of release 2.0's power changes
+Finding 33 came from the CIC's unit bench before the review. Findings 31 and 32 come from a review of release 2.0's power changes
 against the RTL of release 1.2 with revision 2. A two-chip bench runs both
 RTL versions on the same pins and compares every output port in every core
 cycle and MISO after every SCLK edge (``make ports-test``). It fails on a

@@ -70,7 +70,7 @@ Ports
    * - ``test_mode``, ``scan_en``, ``scan_clk``
      - in
      - west
-     - scan controls; ``test_mode`` is low in functional use
+     - scan controls; ``test_mode`` and ``scan_en`` are low in functional use
    * - ``scan_in[3:0]``
      - in
      - west
@@ -531,10 +531,11 @@ With ``test_mode`` high, ``core_clk`` and the SPI clock both come from
 ``out_data[3:0]`` carry the outputs of scan chains 0 to 3. With ``scan_en``
 high the four chains shift from ``scan_in[3:0]``. The first flop of each
 chain takes the rising edge, and the falling-edge capture flops follow it.
-``spi_miso`` is held low while ``test_mode`` is high. ``test_mode`` is held
-low in functional use.
+``spi_miso`` is held low while ``test_mode`` is high. ``test_mode`` and
+``scan_en`` are held low in functional use: every scan flop takes its scan
+input whenever ``scan_en`` is high, in either mode.
 
-In revision 2, ``CTRL.FRAME_STROBE`` is held in a flop off the scan chains.
-It is clocked by ``scan_clk`` in test mode and can take shifted data as its
-input, so its value after a scan test is undefined. A chip reset must
-follow test mode before functional use.
+In release 1.2, ``CTRL.FRAME_STROBE`` is held in a flop off the scan chains;
+in release 2.0 it is on a chain like every other register. Either way its
+value after a scan test is undefined, and a chip reset must follow test
+mode before functional use.

@@ -468,7 +468,10 @@ channel off, the DPLL tracking) for idle. The breakdown of release 1.2
 Each saving keeps the chip cycle-exact at its ports. Gates are the kit's
 integrated clock gate behind ``clk_gate``, with ``scan_en`` on the test pin,
 and each drives a group of eight flops or more, so that the gate costs less
-than it saves. Enables come from flops.
+than it saves. An enable comes from flops, or from logic of flops in the
+same cycle, which the gate's latch holds while the clock is high.
+Sign-off times every gate's enable at every corner, among them the
+aligner's, which comes from falling-edge flops and has half a period.
 
 .. list-table::
    :header-rows: 1
