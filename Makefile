@@ -791,7 +791,7 @@ antenna-strict: $(FINAL_GDS)
 # count of failed steps decides.
 .PHONY: signoff signoff-run signoff-scan
 
-SIGNOFF_STEPS := gds handoff-receiver signoff-run clock-check hold-check frame-clk-path power-ratio swapped-views bus-edges signoff-scan xcheck \
+SIGNOFF_STEPS := gds handoff-receiver signoff-run clock-check hold-check frame-clk-path power-ratio power-breakdown ports-test swapped-views bus-edges signoff-scan xcheck \
                  latency bond-pad-load pinout
 
 # SIGNOFF_FLAGS selects a release run or a recorded one, for example
