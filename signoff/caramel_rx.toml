@@ -136,3 +136,10 @@ plusargs = ["+test=scan"]
 # as a release of over 10,000 cells leaves them out, and run on their own.
 [decks]
 extra_rules = false
+
+# GOALS
+# Release 2.0 draws at least 20% less standard-cell power than release 1.2,
+# which brings the chip from 148.6 mW to at most 137.6 mW.
+[[goal]]
+figure = "power_mw"
+max = 137.6
