@@ -69,14 +69,17 @@ print(f"keep-outs ready after {time.time() - start:.0f} s")
 # metals (3 um).
 #
 # The 800 um windows over the receiver, whose outline stays empty, need more
-# Metal2 and Metal3 around it to reach their 25% minimum. There fill keeps
+# Metal2 and Metal3 around it to reach their 25% minimum. Metal2's squares
+# stand 0.9 um apart (72% in open areas, under the 75% window limit), since
+# with release 2.0's sparser routing the window west of the receiver read
+# 24.8% at 1.2 um. Global Metal2 is then about 58%, under its 60%. There fill keeps
 # 0.45 um from drawn metal (the grid snap below takes up to 5 nm of the
 # 0.42 um), bars 1 um wide along the routing direction take the channels
 # between wires, and shaped pieces take the rest. Metal4 and Metal5 keep the
 # plain passes, since their global density must stay under 60%.
 LOWER_PASSES = ((5.0, 5.0, 1.2), (2.0, 2.0, 0.8), (1.0, 1.0, 0.6))
 HORIZONTAL_PASSES = ((5.0, 5.0, 1.2), (2.0, 2.0, 0.8), (5.0, 1.0, 0.6))
-VERTICAL_PASSES = ((5.0, 5.0, 1.2), (2.0, 2.0, 0.8), (1.0, 5.0, 0.6))
+VERTICAL_PASSES = ((5.0, 5.0, 0.9), (2.0, 2.0, 0.8), (1.0, 5.0, 0.6))
 TOP_PASSES = ((9.0, 9.0, 3.2), (5.0, 5.0, 3.2))
 METALS = (
     ("Metal1", 8, 0.6, 0.42, LOWER_PASSES),
