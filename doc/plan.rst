@@ -531,9 +531,10 @@ falling-edge first flop would take with no margin. Clock gates are
 off and ``A_DLY`` is tied high.
 
 The chains are stitched by placement, so their lengths follow the netlist.
-Release 2.0's four chains hold 2,011, 1,988, 1,915 and 1,918 flops, where
-release 1.2's hold 2,000, 2,000, 1,992 and 1,990, so a tester tells the two
-releases apart by shifting a marker through chain 0.
+Release 2.0's four chains shift through in 1,886, 1,886, 1,886 and 1,884
+cycles, where release 1.2's take 1,983, 1,983, 1,983 and 1,980
+(``make scan-sim``), so a tester tells the two releases apart by shifting a
+marker through chain 0.
 
 CIC order
 ---------
