@@ -13,7 +13,9 @@ the layout of r19. Findings 14 and 15 rest on the extra DRC and antenna runs
 of that layout (r19), as they did on release 1.0's (r11, r12).
 Findings 21 to 30 concern revision 2, whose release run r21 passes every
 bench run and sign-off check named in them, with the project's own checks
-on its layout.
+on its layout. Findings 31 to 33 concern release 2.0's power changes; the
+runs named for them pass in its release run r23, and ``make ports-scan-en``
+fails on the same commit (2,222 of 8,775 comparisons) as finding 31 says.
 
 .. list-table::
    :header-rows: 1

@@ -380,12 +380,12 @@ are release 1.2's, and so is its behaviour at every port, cycle for cycle,
 so software and board designs for release 1.2 work on it unchanged.
 
 * ``INFO`` still reads 0x0283, so software cannot tell the two releases
-  apart. A production tester can: release 2.0 has fewer flops, so its four
-  scan chains are shorter (section Test of the Caramel-RX plan gives the
-  lengths), and the part's marking names the mask set.
-* The FRAME_STROBE register is on a scan chain, so a scan test no longer
-  needs a chip reset after it for that bit, although it still resets every
-  other register as before.
+  apart. A tester can: release 2.0 has fewer flops, so its scan chains
+  shift through in fewer cycles (Caramel-RX plan, section Test).
+* The FRAME_STROBE register is on a scan chain. As in every release, a chip
+  reset must follow a scan test, and ``scan_en`` must be held low in
+  functional use, as ``test_mode`` is (Caramel-RX interface specification,
+  section Test mode).
 * Every mask is new. The layout keeps release 1.2's die, pad ring, bond pads
   and spare-cell scheme, and its standard cells are placed and routed anew.
 
@@ -399,16 +399,16 @@ Power at the typical corner, from sign-off's power run (run r23):
      - release 2.0
    * - standard cells, full load
      - 55.0 mW
-     - @FULL@ mW
+     - 32.9 mW
    * - standard cells, idle (every channel off, DPLL tracking)
      - 7.33 mW
-     - @IDLE@ mW
+     - 3.40 mW
    * - chip, full load
      - 148.6 mW
-     - @CHIP@ mW
+     - 126.5 mW
 
 The pads and macros draw what they drew in release 1.2. Most of the saving
 is in the clock: registers that load seldom are held by clock gates instead
 of feedback muxes, so the core supply current at full load falls by about
-@AMPS@ mA at 1.2 V.
+18 mA at 1.2 V.
 

@@ -580,7 +580,7 @@ rule holds: a later change to ``rtl/`` names its reason and run here.
    * - release 2.0 change after the freeze
      - reason
      - run
-   * - none so far
+   * - none
      -
      -
 

@@ -189,10 +189,19 @@ on.
      - 0 / not run
      - 867,978
      - ``997e082``, breakdown at ``7dcfe10``
+   * - r23 (release 2.0)
+     - final, GDS
+     - 0.633 / 0.955
+     - 0
+     - 0.355 / 0.117
+     - 0
+     - 0 / 0
+     - 890,391
+     - ``9c63320``
 
-``signoff.csv`` holds the main figures of the release 1.1 layout, recorded in
-r19 (release 1.0's, from r14, stay in its commit), and those of revision 2
-under the name ``caramel_rx_eco1``, recorded in r20. It is written by
+``signoff.csv`` holds the main figures of release 2.0's layout, recorded
+before its release run r23 (earlier releases' stay in their commits). It is
+written by
 ``signoff run signoff/<configuration>.toml --record``, and later full runs
 are compared with it.
 
