@@ -163,9 +163,12 @@ scan ports and keeps the frame clock's func bound (``9c28b0b``)::
 Not run or not checked
 ----------------------
 
-* The kit's extra DRC rules and the stricter antenna reading ran apart
-  on a GDS built from the same commit (section below the table in the
-  README's targets).
+* The kit's extra DRC rules (``make drc-extra``, ``PASS drc 3 of 3 items
+  passed, 2131 s``) and the stricter antenna reading (``make
+  antenna-strict``: worst 151.4 into the SRAMs, no marker on the
+  receiver's ``CFG`` nets, 200.0 elsewhere and none over) ran apart, on the
+  GDS of the recording run's build at the same commit, whose DEF is equal
+  to the release run's.
 * The scan-enable case of finding 31 is shown at RTL only; in silicon every
   scan flop takes its scan input while ``scan_en`` is high, in either
   release, and that is not simulated at gate level with ``test_mode`` low.
