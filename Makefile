@@ -12,6 +12,11 @@ FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SDC_DIR  := /opt/signoff
 
+# SPEED GRADE
+# Both modes' constraints take the core period from CORE_PERIOD_NS, and keep
+# the 120 MHz grade's 8.33 ns where it is empty. Sign-off judges that default.
+CORE_PERIOD_NS ?=
+
 # The receiver macro is a black box, given to synthesis by its Liberty view.
 SYNTH_SOURCES = $(filter-out %rtl/lvds_rx.sv,$(RTL))
 
@@ -59,7 +64,7 @@ LIBS_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib \
              views/lvds_rx_fast.lib
 
-export TOP BUILD LIBS_SLOW LIBS_FAST LEFS FUNC_SDC SHIFT_SDC SDC_DIR RC_SETUP RCX_RULES PNR_HOOKS
+export CORE_PERIOD_NS TOP BUILD LIBS_SLOW LIBS_FAST LEFS FUNC_SDC SHIFT_SDC SDC_DIR RC_SETUP RCX_RULES PNR_HOOKS
 
 NETLIST := $(BUILD)/synth/$(TOP).v
 STAGES  := floorplan scan pdn gplace stitch place cts groute droute eco final
@@ -88,7 +93,7 @@ IO_SLOW    = $(filter %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(LIBS_SLOW))
 SYNTH_LIBS = $(patsubst $(IO_SLOW),$(BUILD)/synth/sg13g2_io_slow.lib,$(LIBS_SLOW))
 
 $(BUILD)/synth/inputs.sha: $(SYNTH_SOURCES) $(FUNC_SDC) $(LIBS_SLOW) $(SYNTH_LEFS) $(SYNTH_SCRIPT) $(PAD_VIEW_SCRIPT) tools/tools.mk FORCE
-	$(call stage-hash,$(SYNTH_SOURCES) $(SYNTH_THREADS))
+	$(call stage-hash,$(SYNTH_SOURCES) $(SYNTH_THREADS) $(CORE_PERIOD_NS))
 
 $(NETLIST): $(BUILD)/synth/inputs.sha
 	rm -rf $(@D)/stages
@@ -122,7 +127,7 @@ final_SCRIPT     := flow/finish.tcl
 
 define layout-stage
 $(BUILD)/$(1)/inputs.sha: $$($(1)_INPUTS) $(FLOW_COMMON) tools/tools.mk FORCE
-	$$(call stage-hash,$(PNR_THREADS))
+	$$(call stage-hash,$(PNR_THREADS) $(CORE_PERIOD_NS))
 
 $(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
 	STAGE=$(1) $$(PNR_RUN) -log $(BUILD)/$(1)/$(1).log $$(or $$($(1)_SCRIPT),flow/$(1).tcl) > /dev/null 2>&1 \

@@ -8,7 +8,12 @@ set_case_analysis 0 [get_ports scan_en]
 # The analog pad has no timing arc from pad to padres, so the clock is also defined on the macro
 # pin that padres feeds. Both sources carry the same edge, and the tree is then rooted at CLK_OUT
 # through the macro's DCO_P to CLK_OUT arc.
+# The period is the 120 MHz grade's unless CORE_PERIOD_NS names another grade's, such as 6.66 ns
+# for 50 MS/s ADCs. Every bound below that follows the core clock takes it from here.
 set core_period 8.33
+if {[info exists ::env(CORE_PERIOD_NS)] && $::env(CORE_PERIOD_NS) ne ""} {
+  set core_period $::env(CORE_PERIOD_NS)
+}
 create_clock -name core_clk -period $core_period [list [get_ports adc_dco_p] [get_pins u_lvds_rx/DCO_P]]
 
 # OUTPUT BUS CLOCK

@@ -60,6 +60,9 @@ set_output_delay -clock scan_clk -min 0.0 [get_ports out_data[*]]
 # clock, so each keeps the bound of one core period that it has in func, and frame_clk has no hold
 # check.
 set core_period 8.33
+if {[info exists ::env(CORE_PERIOD_NS)] && $::env(CORE_PERIOD_NS) ne ""} {
+  set core_period $::env(CORE_PERIOD_NS)
+}
 set_max_delay $core_period -ignore_clock_latency -from [get_ports frame_clk]
 set_false_path -hold -from [get_ports frame_clk]
 set_max_delay $core_period -ignore_clock_latency -to [get_ports pll_lock]
