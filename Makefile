@@ -750,6 +750,55 @@ bus-edges:
 	else echo "bus-edges: FAIL, no final database $(FINAL)/$(TOP).odb"; exit 1; fi
 	@echo "bus-edges: PASS on the placed database and any final one, and the constraints without the bus multicycles fail"
 
+# STAGE PATHS
+# Times one stage's database of BUILD in a session for each mode and corner,
+# placement with ideal clocks, and groups the worst setup paths by unit and
+# class. It reads the database and never builds it, so that another build's
+# stages can be read in place, and it writes only under PATHS_DIR.
+.PHONY: stage-paths
+stage-paths: PNR_THREADS = 4
+
+PATHS_STAGE  := $(or $(STAGE),cts)
+PATHS_PERIOD := $(or $(CORE_PERIOD_NS),8.33)
+PATHS_DIR    ?= build/paths/$(PATHS_STAGE)_$(PATHS_PERIOD)
+PATHS_DB     := $(BUILD)/$(PATHS_STAGE)/$(TOP).odb
+
+# Endpoints under this slack are listed too. It is the step from 8.33 to
+# 6.66 ns, so that at 8.33 ns they are the ones that the faster grade
+# would put at risk first.
+PATHS_SLACK  ?= 1.67
+PATHS_ARGS   = STAGE=$(PATHS_STAGE)$(if $(CORE_PERIOD_NS), CORE_PERIOD_NS=$(CORE_PERIOD_NS))$(if \
+  $(filter-out build/$(TOP),$(BUILD)), BUILD=$(BUILD))$(if $(filter command line,$(origin PATHS_DIR)), PATHS_DIR=$(PATHS_DIR))
+
+# $(call stage-paths-run,MODE,CORNER)
+stage-paths-run = TIMED_STAGE=$(PATHS_STAGE) MODE=$(1) CORNER=$(2) CHECK_DB=$(PATHS_DB) PATHS_SLACK=$(PATHS_SLACK) \
+  BUILD=$(patsubst %/,%,$(dir $(PATHS_DIR))) STAGE=$(notdir $(PATHS_DIR)) \
+  $(PNR_RUN) -log $(PATHS_DIR)/$(1)_$(2).log scripts/stage_paths.tcl > /dev/null 2>&1 \
+  || { grep -h "^stage-paths" $(PATHS_DIR)/$(1)_$(2).log || tail -20 $(PATHS_DIR)/$(1)_$(2).log; exit 1; }
+
+stage-paths:
+	@test -f $(PATHS_DB) || { echo "stage-paths: FAIL, $(PATHS_DB) is missing"; exit 1; }
+	@mkdir -p $(PATHS_DIR)
+	@$(foreach mode,func shift,$(foreach corner,slow fast,$(call stage-paths-run,$(mode),$(corner));))
+	python3 scripts/stage_paths.py $(PATHS_DIR) --stage $(PATHS_STAGE) --period $(PATHS_PERIOD) \
+	  --database $(PATHS_DB) --slack-limit $(PATHS_SLACK) --command "make stage-paths $(PATHS_ARGS)" --out $(PATHS_DIR)/paths.rst
+
+# CLOCK TREE SPLIT
+# The buffers under CLK_OUT in one stage's database, each counted in the
+# branch of the nearest gate, inverter or mux above it, against what the
+# fanout limit alone needs there. Like stage-paths, it only reads BUILD.
+.PHONY: tree-split
+tree-split: PNR_THREADS = 4
+
+tree-split:
+	@test -f $(PATHS_DB) || { echo "tree-split: FAIL, $(PATHS_DB) is missing"; exit 1; }
+	@mkdir -p $(PATHS_DIR)
+	CHECK_DB=$(PATHS_DB) SPLIT_OUT=$(PATHS_DIR)/tree.tsv BUILD=$(patsubst %/,%,$(dir $(PATHS_DIR))) STAGE=$(notdir $(PATHS_DIR)) \
+	  $(PNR_RUN) -log $(PATHS_DIR)/tree.log scripts/clock_tree_split.tcl > /dev/null 2>&1 \
+	  || { grep -h "^tree-split" $(PATHS_DIR)/tree.log || tail -20 $(PATHS_DIR)/tree.log; exit 1; }
+	python3 scripts/tree_split.py $(PATHS_DIR)/tree.tsv --database $(PATHS_DB) \
+	  --command "make tree-split $(PATHS_ARGS)" --out $(PATHS_DIR)/tree.rst
+
 # EXTRA DRC RULES
 # The kit's extra rules take hours on this die, so they run apart from the
 # full sign-off, on the final GDS, with the time-outs raised. The run's
