@@ -198,12 +198,25 @@ on.
      - 0 / 0
      - 890,391
      - ``9c63320``
+   * - r24 (150 MHz trial, 6.66 ns, func)
+     - final, no GDS
+     - -4.218 / +0.946 (flow's extraction)
+     - -266.062
+     - +0.351 / +0.114
+     - 0
+     - 0 / not run
+     - 901,788
+     - layout at ``374eff1``, analysis at ``bc2e7ff``
 
 ``signoff.csv`` holds the main figures of release 2.0's layout, recorded
 before its release run r23 (earlier releases' stay in their commits). It is
 written by
 ``signoff run signoff/<configuration>.toml --record``, and later full runs
 are compared with it.
+
+r24 lays release 2.0's RTL out at the 150 MHz grade's 6.66 ns and signs
+off nothing. Its figures are func mode's at that period, and its record
+sorts the failing paths by unit and class.
 
 r07 changed the bench alone and ran the function checks on the netlists of
 r06, so it has no row of its own in the table above. r11 (the kit's extra
