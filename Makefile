@@ -768,7 +768,8 @@ PATHS_DB     := $(BUILD)/$(PATHS_STAGE)/$(TOP).odb
 # would put at risk first.
 PATHS_SLACK  ?= 1.67
 PATHS_ARGS   = STAGE=$(PATHS_STAGE)$(if $(CORE_PERIOD_NS), CORE_PERIOD_NS=$(CORE_PERIOD_NS))$(if \
-  $(filter-out build/$(TOP),$(BUILD)), BUILD=$(BUILD))$(if $(filter command line,$(origin PATHS_DIR)), PATHS_DIR=$(PATHS_DIR))
+  $(filter-out build/$(TOP),$(BUILD)), BUILD=$(BUILD))$(if $(filter command line,$(origin PATHS_DIR)), PATHS_DIR=$(PATHS_DIR))$(if \
+  $(filter command line,$(origin PATHS_SLACK)), PATHS_SLACK=$(PATHS_SLACK))
 
 # $(call stage-paths-run,MODE,CORNER)
 stage-paths-run = TIMED_STAGE=$(PATHS_STAGE) MODE=$(1) CORNER=$(2) CHECK_DB=$(PATHS_DB) PATHS_SLACK=$(PATHS_SLACK) \

@@ -597,3 +597,253 @@ commit.
 Release 2.0 is a full-mask revision, so the change lives in the RTL. The
 FRAME_STROBE register is an ordinary register on a scan chain, and the
 spare sets stay as release 1.2 placed them.
+
+150 MHz grade
+-------------
+
+The 150 MHz grade is the same die for 50 MS/s ADCs. The core clock comes
+from the ADC and every schedule counts core cycles (three a sample, 96 a
+frame, ``out_clk`` at half the core clock), so each ADC-related rate is 1.25
+times release 2.0's. One layout closed at 6.66 ns serves both grades, with
+the die, pinout, pad ring, bond pads and spare sets unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 120 MHz grade (release 2.0)
+     - 150 MHz grade
+   * - ADC
+     - 40 MS/s, 480 Mb/s a lane
+     - 50 MS/s, 600 Mb/s a lane
+   * - ``core_clk``
+     - 8.33 ns
+     - 6.66 ns
+   * - frame clock, 96 core cycles
+     - 800 ns (1.25 MHz)
+     - 639.6 ns (1.5625 MHz)
+   * - ``out_clk``
+     - 16.66 ns (60 MHz)
+     - 13.32 ns (75 MHz)
+   * - payload
+     - 8 x 5 MS/s complex, 1,280 Mb/s
+     - 8 x 6.25 MS/s complex, 1,600 Mb/s
+   * - SPI, scan shift
+     - 20 MHz, 25 MHz
+     - unchanged
+
+Each output instant carries 8 channels of 16-bit I and Q, 256 bits, every
+24 core cycles, so the payload is 256 / (24 x 6.66 ns) = 1,601.6 Mb/s at
+exactly 6.66 ns and 1,600 Mb/s at 150 MHz. A frame still takes 11 of the 12
+``out_clk`` cycles of an output period. Every other target holds as at
+120 MHz, and the power bounds scale with the clock: standard cells at most
+55.0 mW at full load (1.25 x 44.0) and the chip at most 172.0 mW
+(1.25 x 137.6).
+
+Where release 2.0 stands
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run r24 laid release 2.0's RTL out at 6.66 ns with the same flow. Sign-off's
+timer on its routed layout reads -4.053 ns of setup at the slow corner and
++0.118 ns of hold at the fast one. Insertion is 2.730 ns against 2.7 ns.
+The misses fall into five classes, each with a fix below. None of the
+fixes moves a port behaviour by a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (run r24, final, slow)
+     - cause
+     - fix
+     - estimated gain
+   * - SPI crossing, 92 endpoints, -4.218 ns
+     - up to 69 hold buffers of shift mode's repair on paths that func
+       bounds to one core period
+     - flow: func scenes keep their own constraints once shift scenes are
+       added, so hold repair sees func's setup; the SPI tree's shift-mode
+       latency matched to the core tree's
+     - release 2.0's worst crossing keeps +1.34 ns with 39 hold buffers at
+       8.33 ns; without most of them the paths need 1 to 2 ns of 6.66 ns
+   * - scan input, 4 chain heads, -3.341 ns
+     - the same padding, for the tester's hold window, on a path that func
+       bounds to one core period
+     - the same flow fix; func bounds ``scan_in`` to one scan period, since
+       the chain heads take it only while ``scan_en`` is high
+     - over 30 ns
+   * - SRAM read, 224 endpoints, -0.616 ns
+     - the macro's 6.61 ns clock-to-output at the slow corner
+     - useful skew: each SRAM clocked from its channel gate's output ahead
+       of the leaf buffers, and its address, data and write enable
+       registered beside it
+     - about 0.9 ns on the read, against 0.62 ns needed
+   * - adder or accumulator, 12 endpoints, -0.712 ns
+     - the CIC's history sum and the Farrow's first sum, 26 to 32 cells, and
+       0.78 ns added by extraction with no setup repair after global route
+     - flow: setup repair at global route; retiming of both sums
+     - 0.8 to 1.5 ns
+   * - multiplier and control, 2 endpoints, -0.040 and -0.071 ns
+     - mixer product (32 cells) and a lane's phase choice (35 cells)
+     - flow: setup repair at global route, retiming where that falls short
+     - 0.1 to 0.3 ns
+   * - insertion, 2.730 ns
+     - 1,218 balancing buffers under the 176 local gates
+     - tree rebuilt as in Clock tree below
+     - 0.3 ns
+
+The flow fix comes first, because its reports also hide the misses. Once
+the shift scenes are added after the tree, the flow's func scenes time
+shift's constraints (r24, section Timing by stage), so every repair from the
+tree on works without func's bounds. It is a flow change alone and is
+judged on release 2.0's RTL at 8.33 ns before any RTL change.
+
+A two-cycle read of the SRAM was considered and dropped. The SRAM is
+clocked in each of the three slots (write, read and SPI access) and shows
+written data at its output, so its output cannot be held for a second cycle
+without taking slot 2 from SPI, which would move ``SRAM_BUSY`` at the port.
+A read register a cycle later would shift the datapath by a third of a
+sample against the model. The useful skew keeps both.
+
+SRAM timing at 6.66 ns
+~~~~~~~~~~~~~~~~~~~~~~
+
+The read-data registers sit beside their SRAM, and the leaf tree reaches
+them 2.4 to 2.7 ns after ``CLK_OUT``. Hung on its channel gate's output with
+one buffer, an SRAM's clock arrives at about 1.6 ns: mux 0.4 ns, trunk
+0.7 ns, gate 0.3 ns and buffer 0.2 ns, some 0.9 ns ahead of its registers.
+In r24 the read needs 7.28 ns (the macro's 6.61 ns clock-to-output, 0.32 ns
+of setup and 0.25 ns of uncertainty, derated), so 0.9 ns of skew leaves
+about +0.28 ns. The skew must reach at least 0.62 ns, and the flow reports
+it for each SRAM. The SRAM's inputs lose the same 0.9 ns. Registered beside
+the SRAM, with only the slot mux between each register and its pin, an
+input path takes about 1 ns plus the pin's setup (up to 0.85 ns), well
+inside the 5.8 ns left. The address is computed a
+cycle ahead from the slot counter, which already knows the next slot, and
+the SPI address and data are held in their registers from the command on,
+so no access moves by a cycle. Hold into the SRAM's pins gains the 0.9 ns,
+and its hold buffers go.
+
+Clock tree
+~~~~~~~~~~
+
+Release 2.0's 176 local gates cut the registers into 199 branches, and the
+tree builder gives each gated net its own leaves and then delays the
+shallow branches to the deepest. The doubling from release 1.2's 1,447
+buffers to 2,948 is all balancing: 1,747 balancing buffers against 298 for
+the same fanout need of about 1,200 (r24, section Clock tree). The grade's
+tree aims at:
+
+* insertion at most 2.45 ns at the slow corner, derated, which leaves
+  0.25 ns of the 2.7 ns limit, and skew at most 0.4 ns of 0.6 ns;
+* about 1,500 buffers: the 1,201 that the fanout limit needs and some 300
+  for balance.
+
+Unit gates stay the first cell of their subtree at the unit's end of the
+trunk. Each local gate is placed at the centre of its registers and driven
+from the unit gate's net at the leaf level, so that a local branch of 9 to
+16 loads is the gate and two leaf buffers, where release 2.0's 88 such
+branches took 567 buffers. The SRAMs hang on their channel gate's net as
+above. The flow reports fanout and balancing buffers at the tree stage
+(``make tree-split``), and a run that needs more than 1,800 is read before
+it routes.
+
+Ports and interfaces at 6.66 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Receiver capture. Data change 0.5 to 1.8 ns after ``CLK_OUT`` and are
+  taken on the falling edge, now 3.33 ns after the rising one, behind the
+  capture branch's insertion. On r24's routed layout the capture flops keep
+  +2.852 ns of setup at the slow corner, and their hold is part of the
+  +0.118 ns fast-corner figure. We assume that the receiver macro runs at
+  600 Mb/s a lane with the data window of its present views. The
+  integration notes will state that assumption for the grade.
+* Output bus at 75 MHz. Data and strobe are judged against the same
+  ``out_clk`` edge, so the period does not enter. r24 keeps +0.569 ns
+  against the 1.5 ns window at 10 pF, and the receiver's valid window is
+  13.32 - 2 x 1.5 = 10.3 ns.
+* SPI. MISO (12 ns from the falling edge) and MOSI (2 ns hold, 13 ns setup)
+  are unchanged. Writes and reads cross in one core period, 6.66 ns, which
+  the flow fix above leaves to the crossing logic.
+* Frame clock. The pad path to the synchroniser is bounded to 6.66 ns in
+  both modes, against an arrival of 2.59 ns on release 2.0's layout (shift
+  mode keeps +4.31 ns at 6.66 ns in r24). The phase register updates five
+  cycles after the pad edge, 33.3 ns, against the nine allowed.
+* ``pll_lock`` has one core period to its pad, +0.719 ns in shift mode at
+  the slow corner in r24, and passes in func.
+* Reset recovery keeps +0.674 ns at the slow corner (r24), the falling-edge
+  release stages' half period included.
+
+No port behaviour moves in cycles. In time, every ADC-related figure scales
+with the period, and the chip bench runs the grade with its frame clock,
+lanes and windows scaled from ``+period_ns`` (``make bench-150``).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Release 2.0's standard-cell power is almost all switching (leakage
+0.01 mW at the typical corner), so it scales with the clock. From run r23
+by unit, at full load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit or class
+     - r23, 120 MHz
+     - estimate, 150 MHz
+   * - lane receivers and frame lane
+     - 3.69 mW
+     - 4.61 mW
+   * - word aligner
+     - 2.36 mW
+     - 2.95 mW
+   * - skew buffers
+     - 1.23 mW
+     - 1.54 mW
+   * - NCO and mixer
+     - 2.91 mW
+     - 3.64 mW
+   * - CIC
+     - 7.68 mW
+     - 9.60 mW
+   * - DPLL, Farrow, framer and register file
+     - 4.59 mW
+     - 5.74 mW
+   * - clock tree
+     - 6.79 mW
+     - 8.49 mW
+   * - rest
+     - 3.67 mW
+     - 4.59 mW
+   * - standard cells
+     - 32.92 mW
+     - 41.2 mW, bound 55.0 mW
+   * - idle standard cells
+     - 3.40 mW (10.3%)
+     - 4.25 mW (10.3%), bound 15%
+   * - pad ring
+     - 79.2 mW
+     - 99.0 mW
+   * - SRAMs and the rest of ``power_mw``
+     - 14.4 mW
+     - 18.0 mW
+   * - ``power_mw``
+     - 126.5 mW
+     - 158 mW, bound 172.0 mW
+
+The fixes add about 300 flops beside the SRAMs and remove some 1,400 tree
+buffers, which we take as even. Static drop follows the core's current, so
+r23's 1.65% on ``VDD`` and 1.50% on ``VSS`` become about 2.1% and 1.9%
+against 3%.
+
+Order of work
+~~~~~~~~~~~~~
+
+1. The chip bench follows ``+period_ns`` and runs the grade
+   (``make bench-150``). It is locked again, with its pending list, before
+   the RTL changes.
+2. The flow fix for func scenes, judged on release 2.0's RTL at 8.33 ns and
+   at 6.66 ns.
+3. The tree as above, judged at the tree stage.
+4. The RTL changes: SRAM input registers, the CIC and Farrow sums, and any
+   retiming left, each with its reason in section RTL freeze.
+5. The layout at 6.66 ns, signed off at that period, and again at 8.33 ns
+   from the same layout.
