@@ -430,11 +430,34 @@ Cause and fix by class
   clocks, and pass once the tree is built. The output bus passes at every
   stage.
 
+Sign-off's timer and the wider table
+------------------------------------
+
+Sign-off's slack check ran on the trial's final DEF with the constraints at
+6.66 ns (``CORE_PERIOD_NS=6.66 signoff run signoff/caramel_rx.toml --only
+slack -j 4``, at ``84a9014``). Its extraction and timer agree with the
+flow's to within 0.17 ns::
+
+   setup/func/slow_1p08V_125C fail -4.053 ns (at least 0), u_regs/wr_data[1]$_DFFE_PN0P_/Q to u_regs/g_delay[5].value[3]$_DFF_PN0_/D; 324 of 15784 endpoints miss, by 247.5 ns in all
+   setup/func/typ_1p20V_25C pass 0.095533 ns (at least 0), u_regs/wr_data[1]$_DFFE_PN0P_/Q to u_regs/g_delay[5].value[3]$_DFF_PN0_/D
+   hold/func/fast_1p32V_m40C pass 0.11807 ns (at least 0), u_demod/u_cic/line[13][15]$_DFF_PN0_/Q to scan_lockup_3_269/D
+   recovery/func/slow_1p08V_125C pass 0.80468 ns (at least 0), u_rst_sync/u_release/Q to u_rx/u_capture_rst[5]/u_release/RESET_B
+   output_setup/func/slow_1p08V_125C pass 0.57235 ns (at least 0), u_resamp/u_framer/bus_data[21]$_DFFE_PN0P_/Q to out_data[21]
+   output_setup/shift/slow_1p08V_125C pass 0.71873 ns (at least 0), u_resamp/u_dpll/lock$_DFFE_PN0P_/Q to pll_lock
+   setup/shift/slow_1p08V_125C pass 4.3108 ns (at least 0), frame_clk to u_resamp/u_dpll/u_sync/u_meta/D
+
+Every other check of that run was left out, and its verdict was FAIL on
+slack alone. The same final database timed with every endpoint under
+3.5 ns listed (``runs/r24/paths_final_6.66_wide.rst``) gives the classes
+that pass, with their margins at 6.66 ns: receiver capture +2.852 ns
+(144 endpoints), reset recovery +0.674 ns and the output bus +0.569 ns.
+
 Not run or not checked
 ----------------------
 
-* No sign-off run, GDS, DRC, LVS, power run or hand-off at 6.66 ns, and no
-  testbench run at the 150 MHz grade's clocks. The receiver's views are
+* No whole sign-off run, GDS, DRC, LVS, power run or hand-off at 6.66 ns
+  (sign-off's slack check alone ran), and no testbench run at the 150 MHz
+  grade's clocks. The receiver's views are
   our own assumptions, as in every run.
 * The typical corner was not timed. Hold figures are func mode's, and
   shift mode's hold passes as well (+0.114 ns at the fast corner, final).
