@@ -452,6 +452,99 @@ slack alone. The same final database timed with every endpoint under
 that pass, with their margins at 6.66 ns: receiver capture +2.852 ns
 (144 endpoints), reset recovery +0.674 ns and the output bus +0.569 ns.
 
+The flow fix, tried
+------------------
+
+The flow's func scenes lose their constraints because the flow reads the
+func constraints into the timer's default mode, and the first mode named
+afterwards (``shift``) takes the default mode's place and drops what it
+held. With both modes loaded at the tree stage, the func scenes read
+-4.468 ns before the shift constraints are read and +0.184 ns after. Named
+as a mode of its own, func keeps its constraints: the same session reads
+-4.468 ns before and after. The change is one line of ``flow/common.tcl``::
+
+   -    read_sdc $::env(FUNC_SDC)
+   +    read_sdc -mode func $::env(FUNC_SDC)
+
+We built both periods from ``200bcf1`` with this line changed, in build
+folders of their own, and timed them as above (``make stage-paths
+STAGE=final``, tables ``runs/r24/paths_final_6.66_flow_fix.rst`` and
+``paths_final_8.33_flow_fix.rst``, which their headers mark as made with
+local changes) and with sign-off's slack check. It is not on main, whose
+flow still builds release 2.0's layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - final layout
+     - sign-off setup, slow
+     - sign-off hold, fast
+     - hold buffers
+     - insertion, skew (slow)
+   * - release 2.0, 8.33 ns (r23)
+     - +0.633 ns
+     - +0.117 ns
+     - 2,937 (2.64%)
+     - 2.544, 0.305 ns
+   * - flow fix, 8.33 ns
+     - +0.648 ns
+     - +0.117 ns
+     - 2,733 (2.49%)
+     - 2.529, 0.275 ns
+   * - trial, 6.66 ns
+     - -4.053 ns
+     - +0.118 ns
+     - 4,305 (3.95%)
+     - 2.730, 0.403 ns
+   * - flow fix, 6.66 ns
+     - -0.592 ns
+     - +0.118 ns
+     - 4,384 (3.69%)
+     - 2.711, 0.380 ns
+
+At 6.66 ns with the fix, the failing endpoints by class (flow timing, slow
+corner, final):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - trial
+     - flow fix
+     - hold buffers on the worst path, flow fix
+   * - SRAM read
+     - -0.616 ns, 224
+     - -0.611 ns, 224
+     - 0
+   * - SPI crossing
+     - -4.218 ns, 92
+     - -0.356 ns, 10
+     - 43
+   * - adder or accumulator
+     - -0.712 ns, 12
+     - -0.349 ns, 14 (CIC and Farrow)
+     - 0
+   * - multiplier
+     - -0.040 ns, 1
+     - -0.200 ns, 5
+     - 0
+   * - scan input
+     - -3.341 ns, 4
+     - -0.189 ns, 3
+     - 43
+   * - control
+     - -0.071 ns, 1
+     - -0.038 ns, 1
+     - 20
+
+The fix removes most of the padding, and the flow's later setup repair now
+works on func: the adders gain 0.36 ns. It leaves 43 hold buffers on the
+SPI crossings and scan inputs, because shift mode still needs them for
+hold, so those two classes also need the SPI tree's latency in shift
+matched to the core tree's, and the scan inputs a func bound of their own.
+The SRAM reads do not move. At 8.33 ns the fix changes release 2.0's
+layout but not its margins.
+
 Not run or not checked
 ----------------------
 
