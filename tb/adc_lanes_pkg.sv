@@ -5,8 +5,11 @@ package adc_lanes_pkg;
   localparam int WORDS = 65536;
 
   // STIMULUS
+  // Skew and jitter are given in picoseconds at a data clock of 8.33 ns and
+  // stretch with the period, so that every speed grade sees the same eye.
   real         period_ns = 8.33;                  // data clock, four bits a cycle
   real         origin_ns = 0.0;                   // start of bit 11 of word 0
+  real         time_scale = 1.0;                  // period_ns / 8.33
   int          skew_ps[LANES] = '{default: 0};    // positive is later
   int          jitter_ps = 0;                     // largest edge offset either way
   logic [11:0] words[DATA_LANES][WORDS];
@@ -32,12 +35,12 @@ package adc_lanes_pkg;
   endfunction
 
   function automatic real bit_start_ns(int lane, longint bit_index);
-    return origin_ns + skew_ps[lane] / 1000.0 + bit_index * (period_ns / 4.0)
-           + edge_offset_ps(lane, bit_index) / 1000.0;
+    return origin_ns + skew_ps[lane] * time_scale / 1000.0 + bit_index * (period_ns / 4.0)
+           + edge_offset_ps(lane, bit_index) * time_scale / 1000.0;
   endfunction
 
   function automatic bit level(int lane, real at_ns);
-    longint bit_index = longint'($floor((at_ns - origin_ns - skew_ps[lane] / 1000.0) / (period_ns / 4.0)));
+    longint bit_index = longint'($floor((at_ns - origin_ns - skew_ps[lane] * time_scale / 1000.0) / (period_ns / 4.0)));
     longint word_index;
     int position;
 

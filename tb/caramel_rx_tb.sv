@@ -3,9 +3,13 @@ module caramel_rx_tb;
   timeprecision 1ps;
 
   // BENCH SETTINGS
+  // Times that follow the ADC are given for the 8.33 ns core clock and scale
+  // with +period_ns, because the chip counts core cycles. SPI and scan clocks
+  // keep their own periods.
   localparam real DCO_START_NS = 10.0;
   localparam real SCLK_HALF_NS = 25.0;
-  localparam real FRAME_NOMINAL_NS = 800.0;
+  localparam real GRADE_PERIOD_NS = 8.33;
+  localparam real FRAME_NOMINAL_NS = 800.0;  // 1.25 MHz at GRADE_PERIOD_NS
   localparam int  SETTLE_CYCLES = 240;       // filter memory behind an event of unknown cycle
   localparam int  LATENCY_MAX = 40;          // tick to word 0
   localparam int  OFFSETS = 8;               // offsets L tried at each grid offset K
@@ -110,7 +114,9 @@ module caramel_rx_tb;
 
   // RUN STATE
   string  test_name = "workload";
-  real    period_ns = 8.33;
+  real    period_ns = GRADE_PERIOD_NS;
+  real    time_scale = 1.0;                  // period_ns / GRADE_PERIOD_NS
+  real    frame_nominal_ns = FRAME_NOMINAL_NS;
   int     cic_order = 4;
   int     errors = 0;
   bit     finished = 0;
@@ -273,6 +279,14 @@ module caramel_rx_tb;
   endfunction
 
   // TIME AND CYCLES
+  function automatic void take_period();
+    void'($value$plusargs("period_ns=%f", period_ns));
+    time_scale = period_ns / GRADE_PERIOD_NS;
+    frame_nominal_ns = FRAME_NOMINAL_NS * time_scale;
+    adc_lanes_pkg::period_ns = period_ns;
+    adc_lanes_pkg::time_scale = time_scale;
+  endfunction
+
   function automatic real edge_time(longint index);
     return DCO_START_NS + index * period_ns;
   endfunction
@@ -314,9 +328,10 @@ module caramel_rx_tb;
     return int'(h % longint'(2 * span + 1)) - span;
   endfunction
 
-  // Tones are given in MHz at the wire, with samples 3 core cycles apart.
+  // Tones are given in MHz for samples 3 cycles of 8.33 ns apart, so that every
+  // core period gets the same samples.
   task automatic fill_tones(real amplitude[8], real tone_mhz[8], real phase_deg[8], int noise);
-    real sample_ns = 3.0 * period_ns;
+    real sample_ns = 3.0 * GRADE_PERIOD_NS;
     real value;
     int  level;
     for (int channel = 0; channel < 8; channel++)
@@ -637,8 +652,7 @@ module caramel_rx_tb;
 
   // CORE CLOCK
   initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    adc_lanes_pkg::period_ns = period_ns;
+    take_period();
     adc_lanes_pkg::origin_ns = DCO_START_NS;
     forever begin
       #(edge_time(edge_count + 1) - $realtime);
@@ -1528,7 +1542,7 @@ module caramel_rx_tb;
     standard_stimulus();
     frames_forbidden = 1;
     test_mode_checks();
-    start_frame_clock(FRAME_NOMINAL_NS);
+    start_frame_clock(frame_nominal_ns);
     bring_up();
 
     // the chip reset after test mode clears FRAME_STROBE
@@ -1553,7 +1567,7 @@ module caramel_rx_tb;
     longint target;
 
     standard_stimulus();
-    start_frame_clock(FRAME_NOMINAL_NS);
+    start_frame_clock(frame_nominal_ns);
     bring_up();
     configure(delays, 'hFF);
     lock_then_compare(largest(delays));
@@ -1562,20 +1576,21 @@ module caramel_rx_tb;
     // payload rate over whole frame-clock periods
     // The window opens half a tick spacing ahead of a word 0, so no word 0 sits near either end.
     window_start = next_frame_ns;
-    window_ns = periods * FRAME_NOMINAL_NS;
+    window_ns = periods * frame_nominal_ns;
     #(window_start + 100.0 * period_ns - $realtime);
     first_word0 = window_start + 100.0 * period_ns;
     foreach (word0_ns[i])
       if (word0_ns[i] >= window_start && word0_ns[i] < first_word0) first_word0 = word0_ns[i];
     window_start = first_word0 - 12.0 * period_ns;
-    #(window_start + window_ns + 200.0 - $realtime);
+    #(window_start + window_ns + 200.0 * time_scale - $realtime);
     foreach (word0_ns[i])
       if (word0_ns[i] >= window_start && word0_ns[i] < window_start + window_ns) frames_in_window++;
     if (pll_lock !== 1'b1) fail("lock lost during the rate window");
     $display("FIGURE out_mbps %0.1f", 256.0 * frames_in_window * 1000.0 / window_ns);
     note($sformatf("rate window: %0d frames in %0d frame-clock periods", frames_in_window, periods));
-    if (256.0 * frames_in_window * 1000.0 / window_ns < 1280.0)
-      fail("payload rate below 1280 Mb/s");
+    if (frames_in_window < 4 * periods)
+      fail($sformatf("%0d frames in %0d frame-clock periods, fewer than four a period (%0.1f Mb/s)",
+                     frames_in_window, periods, 1280.0 / time_scale));
 
     // carrier changes, each write ending one cycle later in the slot schedule than the one before
     nco_exact = 1;
@@ -1684,7 +1699,7 @@ module caramel_rx_tb;
     sram_check(2, 'h0F2, 'h0BAD);
 
     // frame clock on, every channel off
-    start_frame_clock(FRAME_NOMINAL_NS);
+    start_frame_clock(frame_nominal_ns);
     wait_status(STATUS_LOCK | STATUS_MISSING, STATUS_LOCK, 4000, "lock with every channel off", seen);
     wait_cycles(20 * 96);
     if (pll_lock !== 1'b1) fail("pll_lock low with the frame clock running");
@@ -1776,7 +1791,7 @@ module caramel_rx_tb;
     int checked;
 
     standard_stimulus();
-    start_frame_clock(FRAME_NOMINAL_NS);
+    start_frame_clock(frame_nominal_ns);
     bring_up();
     check_register(REG_CTRL, 0, "CTRL after the chip reset");
     configure(delays, 'hFF);
@@ -1816,7 +1831,7 @@ module caramel_rx_tb;
 
     standard_stimulus();
     tone_words = adc_lanes_pkg::words;
-    start_frame_clock(FRAME_NOMINAL_NS);
+    start_frame_clock(frame_nominal_ns);
     bring_up();
     configure(delays, 'hFF);
     lock_then_compare(largest(delays));
@@ -1885,7 +1900,7 @@ module caramel_rx_tb;
     // Channel 3 is silent, so its lane never sees the eight transitions that settle it.
     standard_stimulus();
     for (int index = 0; index < adc_lanes_pkg::WORDS; index++) adc_lanes_pkg::words[3][index] = '0;
-    start_frame_clock(FRAME_NOMINAL_NS);
+    start_frame_clock(frame_nominal_ns);
     bring_up();
     configure(delays, 'hFF);
     spi_write(REG_NCO_MULT, 5);
@@ -1926,7 +1941,7 @@ module caramel_rx_tb;
     longint last_edge;
 
     standard_stimulus();
-    start_frame_clock(FRAME_NOMINAL_NS);
+    start_frame_clock(frame_nominal_ns);
     bring_up();
     configure(delays, 'hFF);
     lock_then_compare(largest(delays));
@@ -1964,7 +1979,7 @@ module caramel_rx_tb;
     // that their words end one bit later than the frame lane's phase suggests.
     standard_stimulus();
     place_lanes(-583, offsets);
-    start_frame_clock(FRAME_NOMINAL_NS);
+    start_frame_clock(frame_nominal_ns);
     bring_up();
     configure(delays, 'hFF);
     lock_then_compare(480);
@@ -2001,13 +2016,14 @@ module caramel_rx_tb;
     int offsets[8] = '{300, 350, 250, 0, -100, 200, 150, 50};
     int value;
     longint all_off;
+    longint lead;
 
     // Frame-lane edges in gap 1 (phase 3), lanes 0 to 2 in gap 2 (phase 0), so
     // that their words end one bit earlier than the frame lane's phase suggests.
     standard_stimulus();
     tone_words = adc_lanes_pkg::words;
     place_lanes(-883, offsets);
-    start_frame_clock(FRAME_NOMINAL_NS);
+    start_frame_clock(frame_nominal_ns);
     bring_up();
     configure(delays, 'hFF);
     lock_then_compare(largest(delays));
@@ -2037,6 +2053,8 @@ module caramel_rx_tb;
     spi_write(REG_DELAY0 + 5, 40);
     if (chosen < 0) fail("bench: no model chosen, so the slot schedule is unknown");
     enables_exact = 1;
+    // Frames are counted until the SPI frame of the next disable starts.
+    lead = write_lead();
     all_off = cycle_now() + 250;
     for (int target_slot = 0; target_slot < 3; target_slot++) begin
       longint enable;
@@ -2045,14 +2063,15 @@ module caramel_rx_tb;
 
       while (chosen >= 0 && (all_off + 3 + candidate_grid[chosen]) % 3 != target_slot) all_off++;
       enable = all_off + 240;
+      while (enable - all_off < lead + $ceil(4.0 * SCLK_HALF_NS / period_ns)) enable += 3;
       quiet_to = 12 * ((cycle0_edge + enable + reacquire_cycles() + 30) / 3) - 1;
       set_lane_bits(4 * (cycle0_edge + all_off + 12), quiet_to, 1'b0);
       restore_tones((quiet_to + 1) / 12);
       spi_write_at(REG_CH_EN, 'h00, all_off);
       spi_write_at(REG_CH_EN, 'hFF, enable);
       checked = frames_checked;
-      all_off = enable + reacquire_cycles() + 90;
-      wait_until_cycle(all_off - 200);
+      all_off = enable + reacquire_cycles() + lead - 110;
+      wait_until_cycle(all_off - lead);
       if (frames_checked - checked < 6)
         fail($sformatf("only %0d frames compared after every channel went off and on in slot %0d",
                        frames_checked - checked, target_slot));
@@ -2083,7 +2102,7 @@ module caramel_rx_tb;
     for (int lane = 0; lane < 9; lane++) adc_lanes_pkg::skew_ps[lane] = start_skew;
     adc_lanes_pkg::jitter_ps = 40;
     fill_tones(tone_amplitude, tone_mhz, tone_phase, 3);
-    start_frame_clock(FRAME_NOMINAL_NS);
+    start_frame_clock(frame_nominal_ns);
     bring_up();
     configure(delays, 'hFF);
     lock_then_compare(largest(delays));
@@ -2124,7 +2143,7 @@ module caramel_rx_tb;
     longint last_edge;
 
     standard_stimulus();
-    start_frame_clock(FRAME_NOMINAL_NS);
+    start_frame_clock(frame_nominal_ns);
     bring_up();
     spi_write(REG_CTRL, CTRL_FRAME_STROBE);
     check_register(REG_CTRL, CTRL_FRAME_STROBE, "CTRL with FRAME_STROBE set before the channels");
@@ -2133,7 +2152,7 @@ module caramel_rx_tb;
     wait_checked(10, 4000);
 
     // A step of the frame clock may drop ticks while the loop pulls in, each one flagged by OVERRUN.
-    frame_period_ns = FRAME_NOMINAL_NS / 1.08;
+    frame_period_ns = frame_nominal_ns / 1.08;
     drops_allowed_until = cycle_now() + 12 * 96;
     wait_cycles(30 * 96);
 
@@ -2152,7 +2171,7 @@ module caramel_rx_tb;
     if (value & STATUS_OVERRUN) fail("frames dropped at 8% fast");
     note($sformatf("8%% fast: locked by cycle %0d, %0d frames compared so far", seen, epoch_checked));
 
-    frame_period_ns = FRAME_NOMINAL_NS / 0.92;
+    frame_period_ns = frame_nominal_ns / 0.92;
     wait_cycles(30 * 96);
     spi_read(REG_STATUS, value);
     if (value & STATUS_OVERRUN) fail("frames dropped at 8% slow");
@@ -2161,14 +2180,14 @@ module caramel_rx_tb;
     note($sformatf("8%% slow: locked by cycle %0d, %0d frames compared so far", seen, epoch_checked));
 
     // missing, then back
-    frame_period_ns = FRAME_NOMINAL_NS;
+    frame_period_ns = frame_nominal_ns;
     frame_running = 0;
     wait_cycles(400);
     if (pll_lock !== 1'b0) fail("pll_lock still high 400 cycles into a missing frame clock");
     spi_read(REG_STATUS, value);
     if ((value & (STATUS_LOCK | STATUS_MISSING)) != STATUS_MISSING)
       fail($sformatf("STATUS %h with the frame clock missing, expected FRAME_MISSING without LOCK", value));
-    start_frame_clock(FRAME_NOMINAL_NS);
+    start_frame_clock(frame_nominal_ns);
     wait_status(STATUS_LOCK | STATUS_MISSING, STATUS_LOCK, 4000, "lock after the frame clock came back", seen);
     wait_cycles(4 * 96);
     spi_read(REG_STATUS, value);
@@ -2203,7 +2222,7 @@ module caramel_rx_tb;
     fill_tones(amplitude, tone, phase, 0);
 
     // 1% slow, so that the ticks walk through every mu in 24 frame-clock periods
-    start_frame_clock(FRAME_NOMINAL_NS * 1.01);
+    start_frame_clock(frame_nominal_ns * 1.01);
     bring_up();
     spi_write(REG_CIC_SHIFT, 3 * cic_order - 4);
     configure(delays, 'hFF);
@@ -2243,7 +2262,7 @@ module caramel_rx_tb;
     // a tone on the carrier, with the frame clock exactly 96 cycles
     for (int channel = 0; channel < 8; channel++) begin
       amplitude[channel] = 1500.0;
-      tone[channel] = 1000.0 / (24.0 * period_ns);
+      tone[channel] = 1000.0 / (24.0 * GRADE_PERIOD_NS);
       phase[channel] = 30.0 + 10.0 * channel;
     end
     adc_lanes_pkg::jitter_ps = 30;
@@ -2287,6 +2306,13 @@ module caramel_rx_tb;
   localparam int PHASE_SIZE_MIN = 1000;
 
   longint first_enable = 0;
+
+  // Cycles from the start of a write's SPI frame to its 32nd SCLK edge, which
+  // is 63 half periods of SCLK, and a margin. The frame ends 4 half periods
+  // after that edge.
+  function automatic longint write_lead();
+    return longint'($ceil(63.0 * SCLK_HALF_NS / period_ns)) + 10;
+  endfunction
 
   // Write so that the 32nd SCLK edge falls in the middle of cycle target.
   task automatic spi_write_at(input int address, input int value, input longint target);
@@ -2384,7 +2410,7 @@ module caramel_rx_tb;
 
     for (int channel = 0; channel < 8; channel++) begin
       amplitude[channel] = 1500.0;
-      tone[channel] = 5.0 * 1000.0 / frame_ns;
+      tone[channel] = 5.0 * 1000.0 / (96.0 * GRADE_PERIOD_NS);
       phase[channel] = 20.0 + 10.0 * channel;
     end
     adc_lanes_pkg::jitter_ps = 30;
@@ -2436,7 +2462,7 @@ module caramel_rx_tb;
   localparam int GAP3_EDGES = 10;
 
   function automatic real phase_ps();
-    return period_ns * 1000.0 / 16.0;
+    return GRADE_PERIOD_NS * 1000.0 / 16.0;
   endfunction
 
   // Bit 4i + s is sampled in the cycle after core edge i and counted one cycle later.
@@ -2485,7 +2511,7 @@ module caramel_rx_tb;
     standard_stimulus();
     place_lanes(frame_ps, offsets);
     adc_lanes_pkg::skew_ps[1] = $rtoi(3.5 * phase_ps());
-    start_frame_clock(FRAME_NOMINAL_NS);
+    start_frame_clock(frame_nominal_ns);
     bring_up();
     for (int channel = 0; channel < 8; channel++) spi_write(REG_DELAY0 + channel, delays[channel]);
 
@@ -2552,6 +2578,7 @@ module caramel_rx_tb;
 
   // MAIN
   initial begin
+    take_period();
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
     foreach (shadow[i]) shadow[i] = 0;
