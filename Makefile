@@ -554,6 +554,89 @@ latency:
 	grep "^worst pad edge" $(LATENCY_DIR)/slow_sync.log
 	@echo "latency: PASS on $(CHECK_DESIGN), and the slow synchroniser fails"
 
+# TESTBENCH AT THE 150 MHZ GRADE
+# The chip testbench's twelve runs and its test-mode run at a core period of
+# 6.66 ns, in Verilator as sign-off builds and runs it, four at a time. A run
+# passes on its exit code, BENCH PASS as its last line and no error. The
+# workload must give 1280 Mb/s times 8.33 / 6.66, which is 1601.0 Mb/s,
+# within half a frame of its 40-period window (4 x 8.33 / 6.66 = 5.0 Mb/s).
+# The bad cases are the testbench with its frame clock held at the 800 ns of
+# the 8.33 ns grade, whose workload must fail, and the workload run at 8.33 ns,
+# whose 1280 Mb/s the rate check must refuse.
+GRADE_PERIOD := 6.66
+GRADE_DIR    := $(TEST_BUILD)/bench_150
+GRADE_BAD    := tests/cases/bench_frame_800ns.sed
+# A plusargs entry other than +test=NAME becomes a run that the testbench
+# does not know, and fails.
+GRADE_RUNS   := $(shell python3 -c 'import json, re, sys; runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+                  print(" ".join(run[6:] if re.fullmatch(r"\+test=\w+", run) else "unknown" for run in runs))' $(DESIGN)) scan
+BENCH_RTL    := $(filter-out %rtl/lvds_rx.sv,$(RTL))
+BENCH_TB     := $(shell cat tb/caramel_rx_tb.f)
+BENCH_CELLS  := tb/pad_models.sv tb/analog_pad_model.sv $(UNIT_MODELS)
+VERILATE_TB  := verilator --binary --timing --timescale 1ns/1ps -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+                -DFUNCTIONAL --x-initial unique --x-assign unique -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
+                --top-module caramel_rx_tb
+
+# $(call verilate-tb,DIR,TESTBENCH FILES) builds DIR/Vcaramel_rx_tb
+verilate-tb = mkdir -p $(1) && $(VERILATE_TB) -Mdir $(1) $(BENCH_RTL) $(BENCH_CELLS) $(2) > $(1)/build.log 2>&1 \
+  || { grep -v -i warning $(1)/build.log | tail -20; exit 1; }
+
+# $(call tb-runs,BINARY,LOG DIR,PERIOD,RUNS), each run's log and exit code into LOG DIR
+tb-runs = mkdir -p $(2) && rm -f $(2)/*.log $(2)/*.status && \
+  printf '%s\n' $(4) | xargs -P 4 -I RUN sh -c \
+    '$(1) +verilator+seed+1 +test=RUN +period_ns=$(3) > $(2)/RUN.log 2>&1; echo $$? > $(2)/RUN.status'
+
+# $(call tb-verdict,LOG DIR,PERIOD,RUNS) prints one line a run and the verdict
+define tb-verdict
+failed=""; \
+for run in $(3); do \
+  last=$$(grep -v '^- ' $(1)/$$run.log | tail -n 1); \
+  if [ "$$(cat $(1)/$$run.status)" = 0 ] && [ "$$last" = "BENCH PASS" ] \
+     && ! grep -q -E 'BENCH FAIL|^%Error|Assertion failed' $(1)/$$run.log; then \
+    echo "run $$run: PASS"; \
+  else \
+    echo "run $$run: FAIL, exit $$(cat $(1)/$$run.status), $$(grep -m 1 ERROR $(1)/$$run.log | cut -c1-160)"; \
+    failed="$$failed $$run"; \
+  fi; \
+done; \
+rate=$$(sed -n 's/^FIGURE out_mbps //p' $(1)/workload.log); \
+awk -v rate="$$rate" -v period=$(2) 'BEGIN { \
+  expected = 1280 * 8.33 / period; margin = 4 * 8.33 / period; \
+  verdict = (rate != "" && rate >= expected - margin && rate <= expected + margin) ? "PASS" : "FAIL"; \
+  printf "out_mbps %s at %s ns: %s, expected %.1f to %.1f\n", rate == "" ? "missing" : rate, period, verdict, \
+    expected - margin, expected + margin; \
+  exit verdict != "PASS" }' || failed="$$failed out_mbps"; \
+if [ -n "$$failed" ]; then echo "bench at $(2) ns: FAIL:$$failed"; exit 1; fi; \
+echo "bench at $(2) ns: PASS, $(words $(3)) runs"
+endef
+
+$(GRADE_DIR)/good/Vcaramel_rx_tb: $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB) tb/caramel_rx_tb.f
+	$(call verilate-tb,$(@D),$(BENCH_TB))
+
+$(GRADE_DIR)/frame_800ns/Vcaramel_rx_tb: $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB) tb/caramel_rx_tb.f $(GRADE_BAD)
+	mkdir -p $(@D)
+	sed -f $(GRADE_BAD) tb/caramel_rx_tb.sv > $(@D)/caramel_rx_tb.sv
+	! cmp -s tb/caramel_rx_tb.sv $(@D)/caramel_rx_tb.sv
+	$(call verilate-tb,$(@D),$(patsubst tb/caramel_rx_tb.sv,$(@D)/caramel_rx_tb.sv,$(BENCH_TB)))
+
+.PHONY: bench-150 bench-150-bad bench-150-test
+bench-150: $(GRADE_DIR)/good/Vcaramel_rx_tb
+	$(call tb-runs,$<,$(GRADE_DIR)/runs,$(GRADE_PERIOD),$(GRADE_RUNS))
+	@$(call tb-verdict,$(GRADE_DIR)/runs,$(GRADE_PERIOD),$(GRADE_RUNS))
+
+bench-150-bad: $(GRADE_DIR)/good/Vcaramel_rx_tb $(GRADE_DIR)/frame_800ns/Vcaramel_rx_tb
+	$(call tb-runs,$(GRADE_DIR)/frame_800ns/Vcaramel_rx_tb,$(GRADE_DIR)/frame_800ns/runs,$(GRADE_PERIOD),workload)
+	! ( $(call tb-verdict,$(GRADE_DIR)/frame_800ns/runs,$(GRADE_PERIOD),workload) ) > $(GRADE_DIR)/frame_800ns/verdict.log
+	grep -x "bench at $(GRADE_PERIOD) ns: FAIL: workload" $(GRADE_DIR)/frame_800ns/verdict.log
+	$(call tb-runs,$<,$(GRADE_DIR)/slow_rate,8.33,workload)
+	grep -x "BENCH PASS" $(GRADE_DIR)/slow_rate/workload.log
+	! ( $(call tb-verdict,$(GRADE_DIR)/slow_rate,$(GRADE_PERIOD),workload) ) > $(GRADE_DIR)/slow_rate/verdict.log
+	grep "^out_mbps 1280.0 at $(GRADE_PERIOD) ns: FAIL" $(GRADE_DIR)/slow_rate/verdict.log
+	grep -x "bench at $(GRADE_PERIOD) ns: FAIL: out_mbps" $(GRADE_DIR)/slow_rate/verdict.log
+	@echo "bench-150-bad: the frame clock held at 800 ns fails the workload, and 1280 Mb/s fails the rate check"
+
+bench-150-test: bench-150 bench-150-bad
+
 # CONTINUOUS INTEGRATION
 CI_COMMANDS := signoff $(TOOL_COMMANDS) verilator yosys openroad klayout python3
 

@@ -110,6 +110,7 @@ fi
 step model-test 5 "$MAKE" model-test
 step unit-test 10 "$MAKE" -k unit-test
 step latency 5 "$MAKE" latency
+step bench-150 10 "$MAKE" bench-150-test
 step xcheck 10 "$MAKE" xcheck
 
 # FLOW THROUGH PLACEMENT
