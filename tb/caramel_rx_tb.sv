@@ -1097,7 +1097,10 @@ module caramel_rx_tb;
     request.edges = edges;
     spi_issued++;
     spi_queue.push_back(request);
-    wait (spi_done > ticket);
+    // A wait on an expression of the local ticket becomes one more trigger for
+    // every call that the simulator inlines, each tested at every event, so
+    // the loop waits on spi_done alone.
+    while (spi_done <= ticket) @(spi_done);
     value = spi_result;
     last_edge = spi_result_edge;
   endtask
