@@ -39,26 +39,43 @@ package adc_lanes_pkg;
            + edge_offset_ps(lane, bit_index) * time_scale / 1000.0;
   endfunction
 
-  function automatic bit level(int lane, real at_ns);
-    longint bit_index = longint'($floor((at_ns - origin_ns - skew_ps[lane] * time_scale / 1000.0) / (period_ns / 4.0)));
-    longint word_index;
-    int position;
+  // Bit index on the grid without jitter.
+  function automatic longint grid_bit(int lane, real at_ns);
+    return longint'($floor((at_ns - origin_ns - skew_ps[lane] * time_scale / 1000.0) / (period_ns / 4.0)));
+  endfunction
 
-    if (at_ns < bit_start_ns(lane, bit_index)) bit_index--;
-    else if (at_ns >= bit_start_ns(lane, bit_index + 1)) bit_index++;
-
-    word_index = (bit_index >= 0) ? bit_index / 12 : -((11 - bit_index) / 12);
-    position = int'(bit_index - 12 * word_index);
+  function automatic bit bit_level(int lane, longint bit_index);
+    longint word_index = (bit_index >= 0) ? bit_index / 12 : -((11 - bit_index) / 12);
+    int position = int'(bit_index - 12 * word_index);
     if (lane == DATA_LANES) return position < 6;
     return word_of(lane, word_index)[11 - position];
   endfunction
 
   // Lane L, slot s, phase p at (4s + p + 0.5) / 16 of the cycle that starts at start_ns.
+  // Each lane walks its bits through the cycle and works out each edge once,
+  // because the jitter hash of every sample took most of a run's time. The
+  // walk needs the edges in order, so the jitter must stay under half a bit.
   function automatic logic [143:0] capture(real start_ns, real cycle_ns);
     logic [143:0] data;
-    for (int lane = 0; lane < LANES; lane++)
-      for (int sample = 0; sample < 16; sample++)
-        data[16 * lane + sample] = level(lane, start_ns + (sample + 0.5) * cycle_ns / 16.0);
+    longint       bit_index;
+    real          next_start_ns;
+    real          at_ns;
+    bit           value;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      bit_index = grid_bit(lane, start_ns) - 1;
+      value = bit_level(lane, bit_index);
+      next_start_ns = bit_start_ns(lane, bit_index + 1);
+      for (int sample = 0; sample < 16; sample++) begin
+        at_ns = start_ns + (sample + 0.5) * cycle_ns / 16.0;
+        while (at_ns >= next_start_ns) begin
+          bit_index++;
+          value = bit_level(lane, bit_index);
+          next_start_ns = bit_start_ns(lane, bit_index + 1);
+        end
+        data[16 * lane + sample] = value;
+      end
+    end
     return data;
   endfunction
 
