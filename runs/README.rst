@@ -198,6 +198,15 @@ on.
      - 0 / 0
      - 890,391
      - ``9c63320``
+   * - r25 (testbench time base and bench time)
+     - RTL bench, mutants and coverage
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``df5a738``
 
 ``signoff.csv`` holds the main figures of release 2.0's layout, recorded
 before its release run r23 (earlier releases' stay in their commits). It is
@@ -210,3 +219,5 @@ r06, so it has no row of its own in the table above. r11 (the kit's extra
 DRC rules) and r12 (the stricter antenna reading) are checks of a GDS and
 have no timing of their own. r22 rebuilt release 1.2's layout for its two
 power runs and splits their power by unit and class; it signs off nothing.
+r25 changed the testbench alone and ran the function checks on the RTL, so
+its row has no layout figures.
