@@ -36,6 +36,10 @@ SIM_THREADS = 4
 SIM_RUN = $(SIM) --top $(1) --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
 	$(2) $(addprefix -v ,$(3))
 
+# Two-state build of a testbench with Verilator's options, as the sign-off
+# bench is built: $(SIM_VERILATE) OPTIONS FILES
+SIM_VERILATE = poppy verilate
+
 # Options for testbenches passed among the sources of SIM_RUN
 SIM_FILE_LIST  = -f
 SIM_NO_SPECIFY = -nospecify
