@@ -556,7 +556,7 @@ latency:
 
 # TESTBENCH AT THE 150 MHZ GRADE
 # The chip testbench's twelve runs and its test-mode run at a core period of
-# 6.66 ns, in Verilator as sign-off builds and runs it, four at a time. A run
+# 6.66 ns, built with Verilator's options as sign-off builds it, four at a time. A run
 # passes on its exit code, BENCH PASS as its last line and no error. The
 # workload must give 1280 Mb/s times 8.33 / 6.66, which is 1601.0 Mb/s,
 # within half a frame of its 40-period window (4 x 8.33 / 6.66 = 5.0 Mb/s).
@@ -573,7 +573,7 @@ GRADE_RUNS   := $(shell python3 -c 'import json, re, sys; runs = json.load(open(
 BENCH_RTL    := $(filter-out %rtl/lvds_rx.sv,$(RTL))
 BENCH_TB     := $(shell cat tb/caramel_rx_tb.f)
 BENCH_CELLS  := tb/pad_models.sv tb/analog_pad_model.sv $(UNIT_MODELS)
-VERILATE_TB  := verilator --binary --timing --timescale 1ns/1ps -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
+VERILATE_TB  := $(SIM_VERILATE) --binary --timing --timescale 1ns/1ps -j 4 --build-jobs 4 -Wno-fatal -Wno-lint -Wno-style \
                 -DFUNCTIONAL --x-initial unique --x-assign unique -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
                 --top-module caramel_rx_tb
 
