@@ -174,9 +174,14 @@ so the check takes 1596.0 to 1606.0 Mb/s, which is exactly 160 frames.
      out_mbps 1280.0 at 6.66 ns: FAIL, expected 1596.0 to 1606.0
      bench at 6.66 ns: FAIL: out_mbps
 
-CI runs both as the step ``bench-150`` (``make bench-150-test``). It builds
-the testbench twice, about 80 s each on four cores, and the runs take about
-15 s more.
+CI runs both as the step ``bench-150`` (``make bench-150-test``). At
+``df5a738`` it built the testbench twice in Verilator, about 80 s each on
+four cores, and the runs took about 15 s more. From ``62e660c`` the target
+builds it in the simulator's Verilator-compatible mode with the same
+options. That build's thirteen runs print the same lines as the Verilator
+build's (the workload's log compared line by line, the simulator's closing
+report aside), both bad cases fail as above, and ``make bench-150-test``
+takes 5 s.
 
 At ``df5a738`` all thirteen runs pass at 6.66 ns. The frames and times
 below are from the same build run one at a time; every run compares as many
