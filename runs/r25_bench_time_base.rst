@@ -179,7 +179,7 @@ CI runs both as the step ``bench-150`` (``make bench-150-test``). At
 four cores, and the runs took about 15 s more. From ``62e660c`` the target
 builds it in the simulator's Verilator-compatible mode with the same
 options. That build's thirteen runs print the same lines as the Verilator
-build's (the workload's log compared line by line, the simulator's closing
+build's (all thirteen logs compared line by line, the simulator's closing
 report aside), both bad cases fail as above, and ``make bench-150-test``
 takes 5 s.
 
