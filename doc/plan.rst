@@ -662,14 +662,16 @@ fixes moves a port behaviour by a cycle.
      - flow: func scenes keep their own constraints once shift scenes are
        added, so hold repair sees func's setup; the SPI tree's shift-mode
        latency matched to the core tree's
-     - release 2.0's worst crossing keeps +1.34 ns with 39 hold buffers at
-       8.33 ns; without most of them the paths need 1 to 2 ns of 6.66 ns
+     - the flow fix alone, tried in r24: -0.356 ns, 10 endpoints, with 43
+       hold buffers left for shift's hold; the matched SPI tree takes those
+       out, and the paths then need 1 to 2 ns of 6.66 ns
    * - scan input, 4 chain heads, -3.341 ns
      - the same padding, for the tester's hold window, on a path that func
        bounds to one core period
      - the same flow fix; func bounds ``scan_in`` to one scan period, since
        the chain heads take it only while ``scan_en`` is high
-     - over 30 ns
+     - the flow fix alone: -0.189 ns, 3 endpoints; with the scan period's
+       bound, over 30 ns
    * - SRAM read, 224 endpoints, -0.616 ns
      - the macro's 6.61 ns clock-to-output at the slow corner
      - useful skew: each SRAM clocked from its channel gate's output ahead
@@ -680,11 +682,13 @@ fixes moves a port behaviour by a cycle.
      - the CIC's history sum and the Farrow's first sum, 26 to 32 cells, and
        0.78 ns added by extraction with no setup repair after global route
      - flow: setup repair at global route; retiming of both sums
-     - 0.8 to 1.5 ns
+     - the flow fix alone: -0.349 ns, 14 endpoints; retiming 0.5 to 1 ns
+       more
    * - multiplier and control, 2 endpoints, -0.040 and -0.071 ns
      - mixer product (32 cells) and a lane's phase choice (35 cells)
      - flow: setup repair at global route, retiming where that falls short
-     - 0.1 to 0.3 ns
+     - with the flow fix -0.200 ns (mixer, 5 endpoints) and -0.038 ns;
+       0.3 ns is needed
    * - insertion, 2.730 ns
      - 1,218 balancing buffers under the 176 local gates
      - tree rebuilt as in Clock tree below
@@ -693,8 +697,11 @@ fixes moves a port behaviour by a cycle.
 The flow fix comes first, because its reports also hide the misses. Once
 the shift scenes are added after the tree, the flow's func scenes time
 shift's constraints (r24, section Timing by stage), so every repair from the
-tree on works without func's bounds. It is a flow change alone and is
-judged on release 2.0's RTL at 8.33 ns before any RTL change.
+tree on works without func's bounds. It is one line of the flow. Tried in
+r24, it took sign-off's setup slack at 6.66 ns from -4.053 to -0.592 ns,
+with the SRAM reads the worst class, and left release 2.0 at 8.33 ns at
++0.648 ns with 204 fewer hold buffers. It is not on main, whose flow still
+builds release 2.0's layout.
 
 A two-cycle read of the SRAM was considered and dropped. The SRAM is
 clocked in each of the three slots (write, read and SPI access) and shows
