@@ -688,7 +688,7 @@ fixes moves a port behaviour by a cycle.
      - mixer product (32 cells) and a lane's phase choice (35 cells)
      - flow: setup repair at global route, retiming where that falls short
      - with the flow fix -0.200 ns (mixer, 5 endpoints) and -0.038 ns;
-       0.3 ns is needed
+       retiming must add 0.2 ns and a margin
    * - insertion, 2.730 ns
      - 1,218 balancing buffers under the 176 local gates
      - tree rebuilt as in Clock tree below
