@@ -100,6 +100,12 @@ signals, jitter and duty cycle of ``CLK_OUT``, and any analog current. ``CFG``
 is static, so it has capacitance and no timing check. What the receiver does
 while ``CFG`` changes is for the analog team to state.
 
+The 150 MHz grade (Caramel-RX plan, section 150 MHz grade) is planned with
+these views unchanged. We assume that the macro samples 600 Mb/s a lane with
+``CLK_OUT`` at 6.66 ns, the same data offsets and the same 8 mA, until the
+analog team's views for that rate replace them. On them the falling-edge
+capture keeps +2.852 ns of setup at 6.66 ns (run r24).
+
 Modes and clocks
 ----------------
 
