@@ -64,8 +64,8 @@ Two checks had to change for 6.66 ns:
 Every other bound in core cycles (status polls, lock timeouts, writes aimed
 250 cycles ahead) passed unchanged.
 
-Release 2.0 against this branch at 8.33 ns
-------------------------------------------
+Release 2.0's bench against the new one at 8.33 ns
+--------------------------------------------------
 
 Sign-off's bench check ran on a clean checkout of ``374eff1`` and on
 ``df5a738``, back to back. Every run printed the same lines, not only
