@@ -16,6 +16,8 @@ bench run and sign-off check named in them, with the project's own checks
 on its layout. Findings 31 to 33 concern release 2.0's power changes; the
 runs named for them pass in its release run r23, and ``make ports-scan-en``
 fails on the same commit (2,222 of 8,775 comparisons) as finding 31 says.
+Findings 34 to 39 concern the plan of the 150 MHz grade. The runs named for
+them are still to come, and none of them has been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -351,6 +353,187 @@ fails on the same commit (2,222 of 8,775 comparisons) as finding 31 says.
        cycle as release 1.2's rings did, and the 0.34 mW is not taken.
      - CIC unit bench (``make unit-cic``, against release 1.2's CIC, orders
        3 to 5), with its bad case ``make unit-cic-bad``
+   * - 34
+     - 150 MHz grade: the SRAM read's useful skew was worked from late
+       arrivals. In run r24 at 6.66 ns the reads miss by 0.43 to 0.62 ns.
+       The channel gates' outputs arrive 1.41 to 1.70 ns after ``CLK_OUT``,
+       0.5 to 1.1 mm from their SRAMs, and the setup check takes the
+       read-data registers' clock early and the SRAM's late, each derated
+       by 5% below the common point. From r24's arrivals, an SRAM pin on the
+       first buffer after its channel gate, with 0.03 ns of wire, gains 0.36
+       to 0.68 ns rather than 0.9 ns, and five reads still fail (``u_skew[2]``
+       by 0.11 ns). With the plan's buffer of 0.2 ns all eight fail. The
+       tree builder had also padded each SRAM's branch to its registers
+       (``u_skew[7]``, six single-load buffers, 0.73 ns), and the tree's
+       lower insertion aim moves the registers earlier, which costs the read
+       about 0.09 ns for every 0.1 ns.
+     - high
+     - Plan corrected (section SRAM timing at 6.66 ns). Each SRAM takes its
+       clock from the trunk net that drives its channel gate, through one
+       buffer beside the SRAM (0.2 ns with its wire), which r24's arrivals
+       put at +0.12 to +0.35 ns. Its enables are low while its channel is off, so idle power
+       gains that net's switching and the clock pin's 0.53 pJ in slot 0,
+       about 0.4 mW for the eight against 6.2 mW, 15% of the estimated full
+       load.
+       A flow step places the buffer before the tree, keeps the tree
+       builder from balancing it and gives the SRAM clock pins their
+       latency at placement. The read-data
+       registers keep their depth, and the tree stage fails where a read
+       keeps less than +0.1 ns.
+     - ``make stage-paths STAGE=cts CORE_PERIOD_NS=6.66`` on the grade's
+       first tree, with the per-SRAM check and its bad case (an SRAM left
+       on a balanced branch), in a run record to come; sign-off ``slack``
+       at 6.66 ns
+   * - 35
+     - 150 MHz grade: the plan registers the SRAM's inputs a cycle ahead,
+       but not the slot 0 write data's valid flag. In r24 the tightest SRAM
+       input is ``A_DIN``, through ``word_valid`` (``word_ready`` and
+       ``any_seen``) from the falling-edge ``any_seen`` flop, a half-cycle
+       path that keeps +0.29 to +0.56 ns. Address, enables and write enable
+       keep +1.08 to +2.47 ns. With the clock of finding 34, ``A_DIN`` fails
+       on every SRAM, by 0.06 to 0.48 ns. A register beside the SRAM would
+       take ``any_seen`` from the falling edge in slot 2, not the one in the
+       slot 0 cycle that finding 18's mask needs. The aligner's words are
+       final by slot 2 (seven runs of the receiver unit bench with lanes 0
+       to 3 drifting by up to 2.5 bits, none of 7,902 deliveries a run
+       changed from slot 2 to slot 0). The next slot must also include the
+       rephase skip, since an SPI access can be pending at a rephase.
+     - medium
+     - Plan change, then an RTL change. The registered write takes its
+       valid flag from a source that is final in slot 2 and still holds
+       finding 18's case, for example the skew buffer's own
+       ``was_enabled``, which is low at the first slot 0 after an enable,
+       while the channel's words are still zero. The slot 0 enable and the
+       pointer update are taken in the same cycle, and the next slot comes
+       from the slot counter's own next state.
+     - bench run ``channels`` (every channel off and on at each slot
+       phase), ``make unit-stale_word-bad``, and ``make ports-test``
+       against release 2.0 with a ``CH_EN`` write and a pending SRAM access
+       at each slot phase and across a rephase (cases to be written)
+   * - 36
+     - 150 MHz grade: the tree's estimated 0.3 ns rests on fewer balancing
+       buffers, which cannot lower the deepest branch, since the tree
+       builder delays the others to it. In r24 the latest pin,
+       ``u_regs/rd_hold[13]`` at 2.730 ns, sits behind a register-file gate
+       (``u_regs/u_hold_gate``) with no unit gate above it, reached through
+       1.59 ns of trunk after the mux (seven buffers) against the 0.7 ns
+       budget. The plan places local gates under unit gates only. For
+       2.45 ns, 6,935 of the 7,482 pins must lose up to 0.28 ns, and the
+       only structural saving seen is each local branch's first buffer
+       (0.15 to 0.18 ns).
+     - low
+     - Plan change: the register file's and DPLL's local gates get a trunk
+       branch of their own at the west edge, each local gate drives its
+       leaf buffers itself, and the insertion aim is set together with
+       finding 34, whose read-data registers must not move earlier.
+     - ``make tree-split`` and ``make stage-paths STAGE=cts`` (insertion and
+       skew) on the grade's first tree, ``make clock-check`` on its final
+       layout, in a run record to come
+   * - 37
+     - 150 MHz grade: the plan dropped a two-cycle SRAM read because the
+       SRAM shows written data at its output. It does not. The wrapper
+       drives ``A_REN`` as ``en & ~we``, and the kit's model loads
+       ``A_DOUT`` on a write only while ``A_REN`` is high, so only reads
+       change the output. A read held for a second cycle clashes with SPI
+       reads in slot 2 alone.
+     - low
+     - Plan corrected (section Where release 2.0 stands). The choice
+       stands, because moving SPI reads out of slot 2 would move
+       ``SRAM_BUSY``.
+     - reading of the wrapper and the kit's model; ``make unit-rx`` runs
+       the wrapper on that model (existing)
+   * - 38
+     - 150 MHz grade: the interface specification gives the ADC side in
+       120 MHz figures (a 120 MHz ``adc_dco_p``, 480 Mb/s, ``T`` = 8.33 ns
+       in the sampling times, a 1.25 MHz frame clock, 5 MHz for
+       ``NCO_MULT`` = 4, 1280 Mb/s). At 6.66 ns the DPLL's clamp admits
+       frame periods of 85.3 to 109.7 cycles (568 to 731 ns). A probe that
+       keeps its 1.25 MHz frame clock gives 120.1 cycles, which needs
+       ``F`` = 35,755,603 against the clamp's 39,146,838, so the loop never
+       locks. Carriers then step by 1.564 MHz, and 5 MHz (3.2 steps) cannot
+       be set. A lane's skew tolerance of 0.2 bit falls from 0.42 to
+       0.33 ns. The plan's 639.6 ns for 96 cycles is neither 639.36 ns
+       (6.66 ns) nor 640 ns (150 MHz).
+     - medium
+     - Plan corrected for the frame period. Interface change to come: the
+       grade's figures beside the 120 MHz ones. The integration notes state
+       the grade's frame-clock range, its carrier steps and the lane skew
+       in ns.
+     - ``make bench-150`` at a 639.36 ns frame clock, with a bad case at
+       800 ns that must end without lock (to be written)
+   * - 39
+     - 150 MHz grade: the plan signs the grade off at 6.66 ns, but the only
+       sign-off configuration holds the 120 MHz goals. Run at
+       ``CORE_PERIOD_NS=6.66`` it would fail ``power_mw`` (158 mW estimated
+       against 137.6 mW) and pass ``bench_out_mbps`` at 1,280 Mb/s, which
+       the goal would still pass with one frame in five missing, where
+       1,601.6 Mb/s is due. Its clock entries give only longest periods
+       (8.33 and 16.66 ns), so a run whose SDC fell back to 8.33 ns would
+       pass as well. The chip bench fixes its frame clock at 800 ns and its
+       rate bar at 1,280 Mb/s.
+     - medium
+     - Plan change (section Order of work): the grade gets a configuration
+       and limits of its own, locked as the 120 MHz grade's are, with
+       ``core_clk`` at 6.66 ns, ``out_clk`` at 13.32 ns,
+       ``bench_out_mbps`` at least 1,600 and the grade's power goal. The
+       bench takes its frame clock and rate bar from ``+period_ns``.
+     - ``make bench-150`` and ``make signoff`` with the grade's
+       configuration (both to be written)
+
+Findings 34 to 39 come from a review of the plan's 150 MHz grade
+(Caramel-RX plan, section 150 MHz grade) against the requirements, the
+interface specification, the RTL, the constraints and run r24, before any
+RTL change. The figures come from r24's tables, from r24's final database at
+6.66 ns timed in each mode at the slow and fast corners with its own
+extraction, from the kit's Liberty and SRAM model, and from a monitor of the
+word aligner's deliveries in the receiver unit bench, which was run for the
+review and not kept. Nothing was laid out or signed off. These cases did not
+fail:
+
+* SPI crossings in one core period. Held write data stay put until the next
+  frame's 32nd edge, at least 32 SCLK periods (1.6 us) later, and a write is
+  done within six core cycles (40 ns). A read request has eight SCLK periods
+  (400 ns) before its data are shifted out, and the core needs about four
+  cycles. Without shift's hold buffers the worst crossing keeps the 8 logic
+  cells of its 77. MISO keeps +3.221 ns of setup and MOSI +1.578 ns of
+  hold at the slow corner.
+* The scan inputs keep +1.414 ns of shift hold at the fast corner with r24's
+  padding, so that padding exceeds what shift needs, and a func bound of one
+  scan period leaves over 30 ns.
+* Frame clock and DPLL. The pad path keeps +4.461 ns in both modes, and the
+  phase register updates in five cycles (33.3 ns) of the nine (59.9 ns).
+  The DPLL counts cycles and frames, so its gains, lock thresholds and
+  missing-clock time (256 cycles, 2.67 frame periods) act per frame as at
+  120 MHz. Its range in MHz is finding 38.
+* ``pll_lock`` keeps +0.684 ns in both modes, which the plan now gives in
+  place of +0.719 ns.
+* Reset recovery. The nine falling-edge release stages keep +0.707 ns of
+  their half period of 3.33 ns, and the other resets +0.674 ns.
+* Receiver capture. The capture flops keep +2.852 ns of setup and +2.553 ns
+  of hold at the slow corner. With the views' extremes swapped, hold keeps
+  about 0.5 + 3.33 - 2.7 = 1.13 ns and setup about 3.33 - 1.8 - 0.25 =
+  1.28 ns plus the fast insertion. The macro's window at 600 Mb/s remains an
+  assumption of our views.
+* Output bus at 75 MHz. The pins keep +0.569 ns, and the FPGA's falling edge
+  lies 5.16 ns from either end of the 1.5 ns window.
+* The SRAM's own hold and shift mode with its clock moved. Its fast
+  clock-to-output of 2.26 ns lies far above the skew at the fast corner,
+  hold into its pins gains, and in shift it is on no chain while its inputs
+  change at 40 ns.
+* Retiming of the sums. The CIC's history rows load in step k+1 and are
+  read in step k, so the row mux can take its select a step earlier and be
+  registered without moving a cycle. The mux and its select take 1.58 ns of
+  the ``history_term`` path. The Farrow's history shifts only outside the
+  cycles from ``start`` to the last read, so its stream mux can move a cycle
+  ahead as well (2.0 ns of the ``cubic_s`` path). Across a grid skip the
+  early select reads only zero state, which the CIC unit bench checks at
+  orders 3 to 5. The mixer's product runs between two registers in one
+  cycle, so only its operand's recoding can move ahead of the operand
+  register, whose inputs from the skew buffers keep over 1.05 ns.
+* Power and IR drop. Standard cells at 41.2 mW against 55.0 mW and idle at
+  10.3% hold. The macros' row is high by 2.4 mW, because the receiver's
+  9.6 mW bias does not scale, and the core current grows 1.20 times rather
+  than 1.25, so static drop comes to about 2.0% and 1.8%.
 
 Finding 33 came from the CIC's unit bench before the review. Findings 31 and 32 come from a review of release 2.0's power changes
 against the RTL of release 1.2 with revision 2. A two-chip bench runs both

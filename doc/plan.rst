@@ -621,7 +621,7 @@ the die, pinout, pad ring, bond pads and spare sets unchanged.
      - 6.66 ns
    * - frame clock, 96 core cycles
      - 800 ns (1.25 MHz)
-     - 639.6 ns (1.5625 MHz)
+     - 639.36 ns at 6.66 ns (640 ns, 1.5625 MHz, at 150 MHz)
    * - ``out_clk``
      - 16.66 ns (60 MHz)
      - 13.32 ns (75 MHz)
@@ -672,10 +672,10 @@ fixes moves a port behaviour by a cycle.
      - over 30 ns
    * - SRAM read, 224 endpoints, -0.616 ns
      - the macro's 6.61 ns clock-to-output at the slow corner
-     - useful skew: each SRAM clocked from its channel gate's output ahead
-       of the leaf buffers, and its address, data and write enable
-       registered beside it
-     - about 0.9 ns on the read, against 0.62 ns needed
+     - useful skew: each SRAM clocked ahead of the leaf buffers, and its
+       address, data and write enable registered beside it
+     - 0.36 to 0.68 ns hung on the channel gate, 0.59 to 0.89 ns from the
+       trunk ahead of it, against 0.43 to 0.62 ns needed
    * - adder or accumulator, 12 endpoints, -0.712 ns
      - the CIC's history sum and the Farrow's first sum, 26 to 32 cells, and
        0.78 ns added by extraction with no setup repair after global route
@@ -696,10 +696,11 @@ shift's constraints (r24, section Timing by stage), so every repair from the
 tree on works without func's bounds. It is a flow change alone and is
 judged on release 2.0's RTL at 8.33 ns before any RTL change.
 
-A two-cycle read of the SRAM was considered and dropped. The SRAM is
-clocked in each of the three slots (write, read and SPI access) and shows
-written data at its output, so its output cannot be held for a second cycle
-without taking slot 2 from SPI, which would move ``SRAM_BUSY`` at the port.
+A two-cycle read of the SRAM was considered and dropped. The SRAM's output
+changes on every read, the datapath's in slot 1 and an SPI read in slot 2.
+A write leaves it as it was, because the wrapper holds ``A_REN`` low while
+writing. A read held for a second cycle therefore cannot share slot 2 with
+SPI reads, and moving them would move ``SRAM_BUSY`` at the port.
 A read register a cycle later would shift the datapath by a third of a
 sample against the model. The useful skew keeps both.
 
@@ -707,20 +708,27 @@ SRAM timing at 6.66 ns
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The read-data registers sit beside their SRAM, and the leaf tree reaches
-them 2.4 to 2.7 ns after ``CLK_OUT``. Hung on its channel gate's output with
-one buffer, an SRAM's clock arrives at about 1.6 ns: mux 0.4 ns, trunk
-0.7 ns, gate 0.3 ns and buffer 0.2 ns, some 0.9 ns ahead of its registers.
-In r24 the read needs 7.28 ns (the macro's 6.61 ns clock-to-output, 0.32 ns
-of setup and 0.25 ns of uncertainty, derated), so 0.9 ns of skew leaves
-about +0.28 ns. The skew must reach at least 0.62 ns, and the flow reports
-it for each SRAM. The SRAM's inputs lose the same 0.9 ns. Registered beside
-the SRAM, with only the slot mux between each register and its pin, an
-input path takes about 1 ns plus the pin's setup (up to 0.85 ns), well
-inside the 5.8 ns left. The address is computed a
+them 2.47 to 2.64 ns after ``CLK_OUT`` in r24 (late arrivals, derated). The
+reads miss by 0.43 to 0.62 ns. The channel gates' outputs arrive 1.41 to
+1.70 ns after ``CLK_OUT``, 0.5 to 1.1 mm from their SRAMs. The setup check
+takes the registers' clock early and the SRAM's late, each derated by 5%
+below their common point, so an SRAM pin on the first buffer after its
+channel gate, with 0.03 ns of wire, gains only 0.36 to 0.68 ns, and five of
+the eight reads still fail, by up to 0.11 ns. Taken from the trunk net that
+drives the channel gate, through one buffer beside the SRAM (0.2 ns with its
+wire), the clock gains 0.59 to 0.89 ns, and the reads keep +0.12 to +0.35 ns
+(Caramel-RX design review, finding 34). Every 0.1 ns taken off the read-data
+registers' insertion costs the read about 0.09 ns. The flow reports each
+read's own setup slack at the tree stage. The SRAM's inputs lose the same
+skew. Registered beside the SRAM, with only the slot mux between each
+register and its pin, an input path takes about 1 ns plus the pin's setup
+(up to 0.85 ns), well inside the 5.7 ns left. The address is computed a
 cycle ahead from the slot counter, which already knows the next slot, and
-the SPI address and data are held in their registers from the command on,
-so no access moves by a cycle. Hold into the SRAM's pins gains the 0.9 ns,
-and its hold buffers go.
+the SPI address and data are held in their registers from the command on, so
+no access moves by a cycle. The write data's valid flag is the exception,
+since it comes from a falling-edge flop in the slot 0 cycle itself
+(Caramel-RX design review, finding 35). Hold into the SRAM's pins gains the
+skew, and its hold buffers go.
 
 Clock tree
 ~~~~~~~~~~
@@ -741,10 +749,10 @@ Unit gates stay the first cell of their subtree at the unit's end of the
 trunk. Each local gate is placed at the centre of its registers and driven
 from the unit gate's net at the leaf level, so that a local branch of 9 to
 16 loads is the gate and two leaf buffers, where release 2.0's 88 such
-branches took 567 buffers. The SRAMs hang on their channel gate's net as
-above. The flow reports fanout and balancing buffers at the tree stage
-(``make tree-split``), and a run that needs more than 1,800 is read before
-it routes.
+branches took 567 buffers. The SRAMs take their clock as above, where the
+tree builder does not balance it. The flow reports fanout and balancing
+buffers at the tree stage (``make tree-split``), and a run that needs more
+than 1,800 is read before it routes.
 
 Ports and interfaces at 6.66 ns
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -767,8 +775,9 @@ Ports and interfaces at 6.66 ns
   both modes, against an arrival of 2.59 ns on release 2.0's layout (shift
   mode keeps +4.31 ns at 6.66 ns in r24). The phase register updates five
   cycles after the pad edge, 33.3 ns, against the nine allowed.
-* ``pll_lock`` has one core period to its pad, +0.719 ns in shift mode at
-  the slow corner in r24, and passes in func.
+* ``pll_lock`` has one core period to its pad. Its path takes 5.98 ns at
+  the slow corner in r24, 4.57 ns of it in the pad at 10.2 pF, and keeps
+  +0.684 ns in both modes (+0.184 ns at the tree stage).
 * Reset recovery keeps +0.674 ns at the slow corner (r24), the falling-edge
   release stages' half period included.
 
