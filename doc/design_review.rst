@@ -16,8 +16,9 @@ bench run and sign-off check named in them, with the project's own checks
 on its layout. Findings 31 to 33 concern release 2.0's power changes; the
 runs named for them pass in its release run r23, and ``make ports-scan-en``
 fails on the same commit (2,222 of 8,775 comparisons) as finding 31 says.
-Findings 34 to 39 concern the plan of the 150 MHz grade. The runs named for
-them are still to come, and none of them has been run yet.
+Findings 34 to 39 concern the plan of the 150 MHz grade. Of the runs named
+for them, only ``make bench-150`` (run r25) and ``make unit-rx`` exist, and
+both pass. The others are still to come.
 
 .. list-table::
    :header-rows: 1
@@ -459,8 +460,10 @@ them are still to come, and none of them has been run yet.
        grade's figures beside the 120 MHz ones. The integration notes state
        the grade's frame-clock range, its carrier steps and the lane skew
        in ns.
-     - ``make bench-150`` at a 639.36 ns frame clock, with a bad case at
-       800 ns that must end without lock (to be written)
+     - ``make bench-150`` (run r25), whose frame clock is 800 ns times
+       6.66 / 8.33 (639.6 ns, 96.04 cycles as 800 ns is at 8.33 ns), with
+       its bad case at 800 ns, which ends without lock; the interface's
+       figures for the grade (to be written)
    * - 39
      - 150 MHz grade: the plan signs the grade off at 6.66 ns, but the only
        sign-off configuration holds the 120 MHz goals. Run at
@@ -469,16 +472,17 @@ them are still to come, and none of them has been run yet.
        the goal would still pass with one frame in five missing, where
        1,601.6 Mb/s is due. Its clock entries give only longest periods
        (8.33 and 16.66 ns), so a run whose SDC fell back to 8.33 ns would
-       pass as well. The chip bench fixes its frame clock at 800 ns and its
-       rate bar at 1,280 Mb/s.
+       pass as well. Until run r25 the chip bench held its frame clock at
+       800 ns and its rate bar at 1,280 Mb/s.
      - medium
      - Plan change (section Order of work): the grade gets a configuration
        and limits of its own, locked as the 120 MHz grade's are, with
        ``core_clk`` at 6.66 ns, ``out_clk`` at 13.32 ns,
        ``bench_out_mbps`` at least 1,600 and the grade's power goal. The
-       bench takes its frame clock and rate bar from ``+period_ns``.
-     - ``make bench-150`` and ``make signoff`` with the grade's
-       configuration (both to be written)
+       bench takes its frame clock and rate bar from ``+period_ns`` (run
+       r25).
+     - ``make bench-150`` (run r25), and ``make signoff`` with the grade's
+       configuration (to be written)
 
 Findings 34 to 39 come from a review of the plan's 150 MHz grade
 (Caramel-RX plan, section 150 MHz grade) against the requirements, the

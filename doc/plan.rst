@@ -690,9 +690,10 @@ fixes moves a port behaviour by a cycle.
      - with the flow fix -0.200 ns (mixer, 5 endpoints) and -0.038 ns;
        retiming must add 0.2 ns and a margin
    * - insertion, 2.730 ns
-     - 1,218 balancing buffers under the 176 local gates
+     - the register file's gate at the end of 1.59 ns of trunk, and
+       balancing to that deepest branch
      - tree rebuilt as in Clock tree below
-     - 0.3 ns
+     - 0.15 to 0.18 ns a local branch, and the register file's trunk
 
 The flow fix comes first, because its reports also hide the misses. Once
 the shift scenes are added after the tree, the flow's func scenes time
@@ -734,8 +735,11 @@ cycle ahead from the slot counter, which already knows the next slot, and
 the SPI address and data are held in their registers from the command on, so
 no access moves by a cycle. The write data's valid flag is the exception,
 since it comes from a falling-edge flop in the slot 0 cycle itself
-(Caramel-RX design review, finding 35). Hold into the SRAM's pins gains the
-skew, and its hold buffers go.
+(Caramel-RX design review, finding 35). The registered write takes its flag
+from a source that is final in slot 2 and still holds finding 18's case,
+such as the skew buffer's own record of the channel's enable, and the next
+slot comes from the slot counter's own next state, rephase skips included.
+Hold into the SRAM's pins gains the skew, and its hold buffers go.
 
 Clock tree
 ~~~~~~~~~~
@@ -744,13 +748,22 @@ Release 2.0's 176 local gates cut the registers into 199 branches, and the
 tree builder gives each gated net its own leaves and then delays the
 shallow branches to the deepest. The doubling from release 1.2's 1,447
 buffers to 2,948 is all balancing: 1,747 balancing buffers against 298 for
-the same fanout need of about 1,200 (r24, section Clock tree). The grade's
-tree aims at:
+the same fanout need of about 1,200 (r24, section Clock tree). Fewer
+balancing buffers do not lower insertion, which the deepest branch sets. In
+r24 that is the register file's read hold register behind its own gate,
+with no unit gate above it, at the end of 1.59 ns of trunk against the
+0.7 ns budget (Caramel-RX design review, finding 36). The grade's tree aims
+at:
 
-* insertion at most 2.45 ns at the slow corner, derated, which leaves
-  0.25 ns of the 2.7 ns limit, and skew at most 0.4 ns of 0.6 ns;
+* insertion at most 2.55 ns at the slow corner, derated, which leaves
+  0.15 ns of the 2.7 ns limit, and skew at most 0.4 ns of 0.6 ns. The
+  read-data registers of the SRAMs keep their depth (section SRAM timing at
+  6.66 ns), so the aim is set by the deepest branch and not by them;
 * about 1,500 buffers: the 1,201 that the fanout limit needs and some 300
   for balance.
+
+The register file's and the DPLL's local gates get a trunk branch of their
+own at the west edge, where their registers sit.
 
 Unit gates stay the first cell of their subtree at the unit's end of the
 trunk. Each local gate is placed at the centre of its registers and driven
@@ -769,8 +782,8 @@ Ports and interfaces at 6.66 ns
   capture branch's insertion. On r24's routed layout the capture flops keep
   +2.852 ns of setup at the slow corner, and their hold is part of the
   +0.118 ns fast-corner figure. We assume that the receiver macro runs at
-  600 Mb/s a lane with the data window of its present views. The
-  integration notes will state that assumption for the grade.
+  600 Mb/s a lane with the data window of its present views, as the
+  integration notes state for the grade.
 * Output bus at 75 MHz. Data and strobe are judged against the same
   ``out_clk`` edge, so the period does not enter. r24 keeps +0.569 ns
   against the 1.5 ns window at 10 pF, and the receiver's valid window is
@@ -788,9 +801,19 @@ Ports and interfaces at 6.66 ns
 * Reset recovery keeps +0.674 ns at the slow corner (r24), the falling-edge
   release stages' half period included.
 
+* ADC side. The DPLL's clamp admits frame periods of 85.3 to 109.7 core
+  cycles, 568 to 731 ns at 6.66 ns, so the probe must run its frame clock at
+  the grade's 1.5625 MHz: at 1.25 MHz (120.1 cycles) the loop never locks.
+  Carriers step by the frame rate, 1.5625 MHz, so 5 MHz cannot be set, and a
+  lane's skew tolerance of 0.2 bit is 0.33 ns at 600 Mb/s against 0.42 ns
+  (Caramel-RX design review, finding 38). The interface specification will
+  give the grade's figures beside the 120 MHz ones.
+
 No port behaviour moves in cycles. In time, every ADC-related figure scales
 with the period, and the chip bench runs the grade with its frame clock,
-lanes and windows scaled from ``+period_ns`` (``make bench-150``).
+lanes and windows scaled from ``+period_ns`` (``make bench-150``). Its
+frame clock is 800 ns times 6.66 / 8.33, 639.6 ns, which is 96.04 core
+cycles, as 800 ns is at 8.33 ns.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -834,28 +857,33 @@ by unit, at full load:
      - 41.2 mW, bound 55.0 mW
    * - idle standard cells
      - 3.40 mW (10.3%)
-     - 4.25 mW (10.3%), bound 15%
+     - 4.7 mW (11.3%) with the SRAM clocks of finding 34, bound 15%
    * - pad ring
      - 79.2 mW
      - 99.0 mW
-   * - SRAMs and the rest of ``power_mw``
-     - 14.4 mW
-     - 18.0 mW
+   * - receiver bias (assumed view, does not scale) and SRAMs
+     - 9.7 and 4.7 mW
+     - 9.7 and 5.9 mW
    * - ``power_mw``
      - 126.5 mW
-     - 158 mW, bound 172.0 mW
+     - 156 mW, bound 172.0 mW
 
 The fixes add about 300 flops beside the SRAMs and remove some 1,400 tree
-buffers, which we take as even. Static drop follows the core's current, so
-r23's 1.65% on ``VDD`` and 1.50% on ``VSS`` become about 2.1% and 1.9%
-against 3%.
+buffers, which we take as even. Static drop follows the core's current,
+which grows 1.20 times because the receiver's bias does not scale, so r23's
+1.65% on ``VDD`` and 1.50% on ``VSS`` become about 2.0% and 1.8% against
+3%.
 
 Order of work
 ~~~~~~~~~~~~~
 
 1. The chip bench follows ``+period_ns`` and runs the grade
-   (``make bench-150``). It is locked again, with its pending list, before
-   the RTL changes.
+   (``make bench-150``, run r25). It is locked again, with its pending
+   list, before the RTL changes. The grade gets a sign-off configuration
+   and limits of its own, locked as the 120 MHz grade's are, with
+   ``core_clk`` at 6.66 ns, ``out_clk`` at 13.32 ns, ``bench_out_mbps`` at
+   least 1,600 and the grade's power goal (finding 39), and the interface
+   specification gets the grade's figures (finding 38).
 2. The flow fix for func scenes, judged on release 2.0's RTL at 8.33 ns and
    at 6.66 ns.
 3. The tree as above, judged at the tree stage.
