@@ -646,7 +646,7 @@ Where release 2.0 stands
 Run r24 laid release 2.0's RTL out at 6.66 ns with the same flow. Sign-off's
 timer on its routed layout reads -4.053 ns of setup at the slow corner and
 +0.118 ns of hold at the fast one. Insertion is 2.730 ns against 2.7 ns.
-The misses fall into five classes, each with a fix below. None of the
+The misses fall into the classes below, each with its fix. None of the
 fixes moves a port behaviour by a cycle.
 
 .. list-table::
