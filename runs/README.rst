@@ -216,6 +216,15 @@ on.
      -
      -
      - ``df5a738``
+   * - r26 (main after release 2.0)
+     - final, GDS
+     - 0.633 / 0.955
+     - 0
+     - 0.355 / 0.117
+     - 0
+     - 0 / 0
+     - 890,391
+     - ``67d3374``
 
 ``signoff.csv`` holds the main figures of release 2.0's layout, recorded
 before its release run r23 (earlier releases' stay in their commits). It is
@@ -234,3 +243,5 @@ have no timing of their own. r22 rebuilt release 1.2's layout for its two
 power runs and splits their power by unit and class; it signs off nothing.
 r25 changed the testbench alone and ran the function checks on the RTL, so
 its row has no layout figures.
+r26 is a release run of main after release 2.0, with release 2.0's layout
+(the same DEF) and no new release.
