@@ -56,10 +56,12 @@ proc save_stage {} {
 
 # CONSTRAINTS
 # A constraint that matches nothing, and an endpoint that no constraint
-# times, stop the flow.
+# times, stop the flow. The constraints form the func mode, so that naming
+# the shift mode after the tree adds it beside func and does not take the
+# place of the timer's default mode.
 proc read_constraints {} {
   fail_on_output "constraint matches nothing" {not found|does nothing|matches nothing|no .* match} {
-    read_sdc $::env(FUNC_SDC)
+    read_sdc -mode func $::env(FUNC_SDC)
   }
   source $::env(RC_SETUP)
 }
