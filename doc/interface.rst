@@ -29,7 +29,7 @@ Ports
    * - ``adc_dco_p``, ``adc_dco_n``
      - inout
      - south
-     - ADC data clock, 120 MHz; carries ``core_clk``
+     - ADC data clock, 120 or 150 MHz by grade; carries ``core_clk``
    * - ``rx_avdd``, ``rx_avss``
      - inout
      - south
@@ -58,7 +58,7 @@ Ports
    * - ``frame_clk``
      - in
      - west
-     - probe frame clock, 1.25 MHz nominal, asynchronous
+     - probe frame clock, 1.25 or 1.5625 MHz nominal by grade, asynchronous
    * - ``rst_n``
      - in
      - west
@@ -76,18 +76,76 @@ Ports
      - west
      - scan chain inputs
 
+Speed grades
+------------
+
+The chip is sold in two speed grades from one layout (Caramel-RX plan,
+section 150 MHz grade). ``core_clk`` is the ADC's data clock, and every
+schedule counts core cycles: four bits a lane, three cycles a sample, 96 a
+nominal frame period and two an ``out_clk`` period. Ports, registers and
+cycle timing are therefore the same in both grades, and every ADC-related
+rate of the 150 MHz grade is 1.25 times that of the 120 MHz grade. Where
+this note gives a time or a rate in the text, it is the 120 MHz grade's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 120 MHz grade
+     - 150 MHz grade
+   * - ADC
+     - 40 MS/s, 480 Mb/s a lane
+     - 50 MS/s, 600 Mb/s a lane
+   * - ``adc_dco_p``, ``core_clk`` (period ``T``)
+     - 120 MHz, 8.33 ns
+     - 150 MHz, 6.66 ns
+   * - receiver samples at ``(4*s + p + 0.5) * T/16``
+     - 0.26 to 8.07 ns, 0.52 ns apart
+     - 0.21 to 6.45 ns, 0.42 ns apart
+   * - lane skew tolerance, 0.2 bit
+     - 0.42 ns
+     - 0.33 ns
+   * - ``frame_clk``, nominal (96 core cycles)
+     - 1.25 MHz, 800 ns (799.68 ns at 8.33 ns)
+     - 1.5625 MHz, 640 ns (639.36 ns at 6.66 ns)
+   * - ``frame_clk`` inside the DPLL's clamp (85.3 to 109.7 core cycles)
+     - 711 to 914 ns (1.09 to 1.41 MHz)
+     - 568 to 731 ns (1.37 to 1.76 MHz)
+   * - carrier step, nominal frame clock
+     - 1.25 MHz (5 MHz at ``NCO_MULT`` = 4)
+     - 1.5625 MHz (4.6875 MHz at 3, 6.25 MHz at 4)
+   * - ``out_clk``
+     - 60 MHz, 16.66 ns
+     - 75 MHz, 13.32 ns
+   * - payload, nominal frame clock
+     - 8 x 5 MS/s complex, 1,280 Mb/s
+     - 8 x 6.25 MS/s complex, 1,600 Mb/s (1,601.6 Mb/s at 639.36 ns)
+   * - ``spi_sclk``, ``scan_clk``
+     - up to 20 MHz, 25 MHz
+     - unchanged
+
+The probe must run the grade's own frame clock. At 6.66 ns a 1.25 MHz frame
+clock is 120.1 core cycles and needs ``F`` = 35,755,603, below the clamp's
+39,146,838, so the DPLL never locks (Caramel-RX design review, finding 38).
+A 1.5625 MHz frame clock at 8.33 ns is 76.8 cycles and needs 55,901,684,
+above the clamp's 50,331,648, so it never locks either. Carriers are whole
+multiples of the frame clock, which is why the 150 MHz grade cannot set
+5 MHz (3.2 steps). The SPI port and the scan clock do not run from
+``core_clk`` and keep their rates in both grades.
+
 ADC input
 ---------
 
-Each lane carries 12-bit two's complement samples, MSB first, at 480 Mb/s,
-four bits per ``core_clk`` cycle. The frame lane is high for the first six bits
+Each lane carries 12-bit two's complement samples, MSB first, at four bits
+per ``core_clk`` cycle. The frame lane is high for the first six bits
 of every word (bit 11 to bit 6) and low for the last six. The receiver macro
 samples every lane at four phases per bit and presents, on each rising edge of
 ``CLK_OUT``, the 16 samples of each lane taken during the cycle before:
 
 ``RX_DATA[16*L + 4*s + p]`` is lane ``L`` (0 to 7 data, 8 frame), bit slot
 ``s`` (0 earliest), phase ``p`` (0 earliest), taken at
-``(4*s + p + 0.5) * T/16`` after the start of the cycle (``T`` = 8.33 ns).
+``(4*s + p + 0.5) * T/16`` after the start of the cycle, with ``T`` the core
+period.
 
 Per-lane tracking (``lane_rx``) picks one phase per lane and emits four bits a
 cycle, three or five when the chosen phase wraps across a slot boundary, so
@@ -164,7 +222,8 @@ NCO
    One phase per instant, common to all channels:
    ``phi[n] = (M * theta(t)) mod 2**32`` in the cycle ``t`` with ``u = 3n``,
    where ``theta(t)`` is the DPLL phase in cycle ``t`` and ``M`` is
-   ``NCO_MULT`` (carrier = ``M`` x frame clock, 5 MHz for ``M`` = 4). With
+   ``NCO_MULT`` (carrier = ``M`` x frame clock, 5 MHz for ``M`` = 4 in the
+   120 MHz grade). With
    ``p = phi[31:22]``:
 
    ``SIN(p) = round(8191 * sin(2*pi*(p + 0.5) / 1024))`` and
@@ -272,8 +331,8 @@ bits ``263 - 24w`` down to ``240 - 24w``.
   ``out_clk`` stays low. They start again from zero state, with ``seq`` at 0,
   when a channel is enabled. The DPLL keeps tracking throughout.
 
-Payload rate at the nominal frame clock: 4 frames of 256 payload bits every
-800 ns, 1280 Mb/s.
+At the 120 MHz grade's nominal frame clock the bus carries 4 frames of 256
+payload bits every 800 ns, 1,280 Mb/s.
 
 SPI register port
 -----------------
