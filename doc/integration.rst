@@ -418,3 +418,42 @@ is in the clock: registers that load seldom are held by clock gates instead
 of feedback muxes, so the core supply current at full load falls by about
 18 mA at 1.2 V.
 
+150 MHz grade
+-------------
+
+The 150 MHz grade is the same chip run from 50 MS/s ADCs (Caramel-RX plan,
+section 150 MHz grade). One layout, closed at 6.66 ns, serves both grades
+with release 2.0's die, pinout, package, bond pads, supplies and register
+map. The receiver macro is assumed to take 600 Mb/s a lane on its present
+views (section Receiver timing views).
+
+Each grade has its own sign-off configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - configuration
+     - ``core_clk``
+     - ``out_clk``
+   * - 120 MHz
+     - ``signoff/caramel_rx.toml``
+     - 8.33 ns
+     - 16.66 ns
+   * - 150 MHz
+     - ``signoff/caramel_rx_150.toml``
+     - 6.66 ns
+     - 13.32 ns
+
+The two configurations judge the same layout, and a die that passes at
+6.66 ns is sold at either grade. The constraints of both modes take the
+core period from ``CORE_PERIOD_NS``, so at 6.66 ns the one-period bounds on
+``frame_clk``, ``rst_n``, ``pll_lock``, ``scan_in`` and the SPI crossings
+shrink to 6.66 ns as well, while ``spi_sclk`` (50 ns) and ``scan_clk``
+(40 ns) stay as they are.
+
+The board must drive ``frame_clk`` at the grade's own rate, 1.5625 MHz
+nominal, because the DPLL never locks to a 1.25 MHz frame clock at 6.66 ns.
+The grade's frame-clock range, carrier steps and lane skew tolerance in ns
+are in the interface specification (Caramel-RX interface specification,
+section Speed grades).
