@@ -12,10 +12,14 @@ FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SDC_DIR  := /opt/signoff
 
-# SPEED GRADE
-# Both modes' constraints take the core period from CORE_PERIOD_NS, and keep
-# the 120 MHz grade's 8.33 ns where it is empty. Sign-off judges that default.
-CORE_PERIOD_NS ?=
+# SPEED GRADES
+# One layout serves both grades. Synthesis and layout time it at the 150 MHz
+# grade's 6.66 ns (LAYOUT_PERIOD_NS), and each grade's sign-off configuration
+# judges it at its own period, which the configuration's modes give as
+# CORE_PERIOD_NS (signoff/caramel_rx.toml 8.33 ns, signoff/caramel_rx_150.toml
+# 6.66 ns). Both modes' constraints take the core period from CORE_PERIOD_NS.
+LAYOUT_PERIOD_NS ?= 6.66
+GRADES           := caramel_rx_150 caramel_rx
 
 # The receiver macro is a black box, given to synthesis by its Liberty view.
 SYNTH_SOURCES = $(filter-out %rtl/lvds_rx.sv,$(RTL))
@@ -26,13 +30,19 @@ SYNTH_SOURCES = $(filter-out %rtl/lvds_rx.sv,$(RTL))
 # another. Only what reads the layout follows CONFIG, never what builds it.
 CONFIG       ?= $(TOP)
 CONFIG_FILE  := signoff/$(CONFIG).toml
-CONFIG_READ  := $(shell python3 -c 'import sys, tomllib; c = tomllib.load(open(sys.argv[1], "rb")); \
-                  print(c["files"]["def"].rsplit("/", 1)[0], c["design"])' $(CONFIG_FILE))
+CONFIG_READ  := $(shell python3 scripts/config_files.py $(CONFIG_FILE))
 FINAL        ?= $(word 1,$(CONFIG_READ))
 CHECK_DESIGN ?= $(word 2,$(CONFIG_READ))
+CHECK_PERIOD := $(word 3,$(CONFIG_READ))
 CHECK_RTL    := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_DESIGN))
 SIGNOFF_OUT  := build/signoff/$(CONFIG)
-$(if $(CHECK_DESIGN),,$(error $(CONFIG_FILE) names no final DEF and design file))
+$(if $(CHECK_PERIOD),,$(error $(CONFIG_FILE) names no final DEF, design file and func period))
+
+# The checks that time the layout take the period of the configuration that
+# they judge, unless the command line gives another.
+ifneq ($(origin CORE_PERIOD_NS),command line)
+CORE_PERIOD_NS := $(CHECK_PERIOD)
+endif
 ifeq ($(CONFIG),$(TOP))
 OWN_BUILD    ?= build/own
 else
@@ -93,12 +103,12 @@ IO_SLOW    = $(filter %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(LIBS_SLOW))
 SYNTH_LIBS = $(patsubst $(IO_SLOW),$(BUILD)/synth/sg13g2_io_slow.lib,$(LIBS_SLOW))
 
 $(BUILD)/synth/inputs.sha: $(SYNTH_SOURCES) $(FUNC_SDC) $(LIBS_SLOW) $(SYNTH_LEFS) $(SYNTH_SCRIPT) $(PAD_VIEW_SCRIPT) tools/tools.mk FORCE
-	$(call stage-hash,$(SYNTH_SOURCES) $(SYNTH_THREADS) $(CORE_PERIOD_NS))
+	$(call stage-hash,$(SYNTH_SOURCES) $(SYNTH_THREADS) $(LAYOUT_PERIOD_NS))
 
 $(NETLIST): $(BUILD)/synth/inputs.sha
 	rm -rf $(@D)/stages
 	$(SYNTH_PAD_VIEW) $(IO_SLOW) $(@D)/sg13g2_io_slow.lib
-	TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_RTL="$(SYNTH_SOURCES)" \
+	CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_RTL="$(SYNTH_SOURCES)" \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=$(SDC_DIR) \
 	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	python3 flow/unit_cells.py $@ > $(@D)/units.rpt
@@ -127,10 +137,10 @@ final_SCRIPT     := flow/finish.tcl
 
 define layout-stage
 $(BUILD)/$(1)/inputs.sha: $$($(1)_INPUTS) $(FLOW_COMMON) tools/tools.mk FORCE
-	$$(call stage-hash,$(PNR_THREADS) $(CORE_PERIOD_NS))
+	$$(call stage-hash,$(PNR_THREADS) $(LAYOUT_PERIOD_NS))
 
 $(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
-	STAGE=$(1) $$(PNR_RUN) -log $(BUILD)/$(1)/$(1).log $$(or $$($(1)_SCRIPT),flow/$(1).tcl) > /dev/null 2>&1 \
+	STAGE=$(1) CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) $$(PNR_RUN) -log $(BUILD)/$(1)/$(1).log $$(or $$($(1)_SCRIPT),flow/$(1).tcl) > /dev/null 2>&1 \
 	  || { tail -40 $(BUILD)/$(1)/$(1).log; exit 1; }
 	@grep -h "^\(STAGE\|FLOW\)" $(BUILD)/$(1)/$(1).log || true
 endef
@@ -265,8 +275,30 @@ equiv: place equiv-rtl equiv-bad
 	tail -2 $(EQUIV_DIR)/layout/equiv.log
 
 # EARLY SIGN-OFF
+# Each grade's constraints and taps on the placed layout.
 early: place
-	signoff run signoff/$(TOP).toml -j 4 --early $(BUILD)/place/$(TOP).def --out build/signoff-early
+	$(foreach grade,$(GRADES),signoff run signoff/$(grade).toml -j 4 --early $(BUILD)/place/$(TOP).def \
+	  --out build/signoff-early/$(grade) &&) true
+
+# GRADE DESIGN DESCRIPTIONS
+# The 150 MHz grade's design description is written from design.json with the
+# first clock at 6.66 ns (make grade-design), and must stay equal to what that
+# gives. The bad case is design.json with one more RTL file.
+.PHONY: grade-design grade-design-check
+GRADE_DESIGN := python3 scripts/grade_design.py --period 6.66
+
+grade-design:
+	$(GRADE_DESIGN) --out design_150.json
+
+grade-design-check:
+	$(GRADE_DESIGN) --out design_150.json --check
+	@mkdir -p build/grade_design
+	python3 -c 'import json, sys; d = json.load(open("design.json")); d["files"].append("rtl/extra.sv"); \
+	  json.dump(d, open(sys.argv[1], "w"), indent=2)' build/grade_design/design_extra.json
+	! $(GRADE_DESIGN) --design build/grade_design/design_extra.json --out design_150.json --check \
+	  > build/grade_design/extra.log 2>&1
+	grep "^grade-design: FAIL, design_150.json differs" build/grade_design/extra.log
+	@echo "grade-design-check: PASS, and a design.json with one more file fails"
 
 ci-flow: place check-floorplan equiv early
 
@@ -837,12 +869,13 @@ bus-edges:
 # Times one stage's database of BUILD in a session for each mode and corner,
 # placement with ideal clocks, and groups the worst setup paths by unit and
 # class. It reads the database and never builds it, so that another build's
-# stages can be read in place, and it writes only under PATHS_DIR.
+# stages can be read in place, and it writes only under PATHS_DIR. It times
+# at the layout's period unless CORE_PERIOD_NS is given.
 .PHONY: stage-paths
 stage-paths: PNR_THREADS = 4
 
 PATHS_STAGE  := $(or $(STAGE),cts)
-PATHS_PERIOD := $(or $(CORE_PERIOD_NS),8.33)
+PATHS_PERIOD := $(if $(filter command line,$(origin CORE_PERIOD_NS)),$(CORE_PERIOD_NS),$(LAYOUT_PERIOD_NS))
 PATHS_DIR    ?= build/paths/$(PATHS_STAGE)_$(PATHS_PERIOD)
 PATHS_DB     := $(BUILD)/$(PATHS_STAGE)/$(TOP).odb
 
@@ -850,12 +883,12 @@ PATHS_DB     := $(BUILD)/$(PATHS_STAGE)/$(TOP).odb
 # 6.66 ns, so that at 8.33 ns they are the ones that the faster grade
 # would put at risk first.
 PATHS_SLACK  ?= 1.67
-PATHS_ARGS   = STAGE=$(PATHS_STAGE)$(if $(CORE_PERIOD_NS), CORE_PERIOD_NS=$(CORE_PERIOD_NS))$(if \
+PATHS_ARGS   = STAGE=$(PATHS_STAGE) CORE_PERIOD_NS=$(PATHS_PERIOD)$(if \
   $(filter-out build/$(TOP),$(BUILD)), BUILD=$(BUILD))$(if $(filter command line,$(origin PATHS_DIR)), PATHS_DIR=$(PATHS_DIR))$(if \
   $(filter command line,$(origin PATHS_SLACK)), PATHS_SLACK=$(PATHS_SLACK))
 
 # $(call stage-paths-run,MODE,CORNER)
-stage-paths-run = TIMED_STAGE=$(PATHS_STAGE) MODE=$(1) CORNER=$(2) CHECK_DB=$(PATHS_DB) PATHS_SLACK=$(PATHS_SLACK) \
+stage-paths-run = CORE_PERIOD_NS=$(PATHS_PERIOD) TIMED_STAGE=$(PATHS_STAGE) MODE=$(1) CORNER=$(2) CHECK_DB=$(PATHS_DB) PATHS_SLACK=$(PATHS_SLACK) \
   BUILD=$(patsubst %/,%,$(dir $(PATHS_DIR))) STAGE=$(notdir $(PATHS_DIR)) \
   $(PNR_RUN) -log $(PATHS_DIR)/$(1)_$(2).log scripts/stage_paths.tcl > /dev/null 2>&1 \
   || { grep -h "^stage-paths" $(PATHS_DIR)/$(1)_$(2).log || tail -20 $(PATHS_DIR)/$(1)_$(2).log; exit 1; }
@@ -926,11 +959,14 @@ antenna-strict: $(FINAL_GDS)
 
 # WHOLE CHAIN
 # From a clean checkout, every step runs even after one has failed, and the
-# count of failed steps decides.
+# count of failed steps decides. The layout is built once. The steps that
+# time the layout or measure its power run once for each grade in GRADES,
+# with that grade's configuration and period; the others judge what both
+# grades share.
 .PHONY: signoff signoff-run signoff-scan
 
-SIGNOFF_STEPS := gds handoff-receiver signoff-run clock-check hold-check frame-clk-path power-ratio power-breakdown ports-test swapped-views bus-edges signoff-scan xcheck \
-                 latency bond-pad-load pinout
+SIGNOFF_STEPS := gds handoff-receiver clock-check hold-check ports-test signoff-scan xcheck latency bond-pad-load pinout
+GRADE_STEPS   := signoff-run frame-clk-path power-ratio power-breakdown swapped-views bus-edges
 
 # SIGNOFF_FLAGS selects a release run or a recorded one, for example
 # make signoff SIGNOFF_FLAGS="--release --record".
@@ -944,9 +980,11 @@ signoff-scan:
 
 signoff:
 	@passed=0; failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
+	for step in $(firstword $(SIGNOFF_STEPS)) $(foreach grade,$(GRADES),$(GRADE_STEPS:%=%@$(grade))) \
+	    $(wordlist 2,$(words $(SIGNOFF_STEPS)),$(SIGNOFF_STEPS)); do \
+	  config=; case $$step in *@*) config=CONFIG=$${step#*@};; esac; \
 	  echo "signoff: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if $(MAKE) --no-print-directory $${step%@*} $$config; then \
 	    passed=$$((passed + 1)); echo "signoff: $$step PASS"; \
 	  else \
 	    failed="$$failed $$step"; echo "signoff: $$step FAIL"; \

@@ -4,7 +4,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 MAKE=${MAKE:-make}
-CONFIG=signoff/caramel_rx.toml
+# The 150 MHz grade's configuration first: mutants and coverage are judged on
+# its bench. Both grades share the RTL.
+GRADES=(caramel_rx_150 caramel_rx)
 OUT=build/ci
 LOGS=$OUT/logs
 START=${CI_START:-$(date +%s)}
@@ -86,27 +88,33 @@ signoff_lock() {
 
 export -f signoff_run signoff_lock
 
+# $1 grade
 bench_passed() {
   python3 -c '
 import json, sys
 checks = json.load(open(sys.argv[1]))["checks"]
 sys.exit(checks.get("bench", {}).get("status") != "pass")
-' "$OUT/signoff-bench/report.json" 2> /dev/null
+' "$OUT/signoff-bench-$1/report.json" 2> /dev/null
 }
 
 # SIGN-OFF
 step lock 2 signoff_lock
-step bench 15 signoff_run "$CONFIG" "$OUT/signoff-bench" --only lock,design,bench
+for grade in "${GRADES[@]}"; do
+  step "bench-$grade" 15 signoff_run "signoff/$grade.toml" "$OUT/signoff-bench-$grade" --only lock,design,bench
+done
 
-# Mutants and coverage are judged once the bench passes on the RTL.
-if bench_passed; then
-  step mutants 40 signoff_run "$CONFIG" "$OUT/signoff-mutants" --only mutants
-  step coverage 15 signoff_run "$CONFIG" "$OUT/signoff-coverage" --only coverage
+# Mutants and coverage are judged once the bench passes on the RTL, with the
+# 150 MHz grade's bench.
+grade=${GRADES[0]}
+if bench_passed "$grade"; then
+  step mutants 40 signoff_run "signoff/$grade.toml" "$OUT/signoff-mutants" --only mutants
+  step coverage 15 signoff_run "signoff/$grade.toml" "$OUT/signoff-coverage" --only coverage
 else
   printf 'SKIP  %-16s         the bench has not passed\n' mutants coverage
 fi
 
 # PROJECT TESTS
+step grade-design 1 "$MAKE" grade-design-check
 step model-test 5 "$MAKE" model-test
 step unit-test 10 "$MAKE" -k unit-test
 step latency 5 "$MAKE" latency
