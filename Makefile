@@ -562,6 +562,42 @@ ports-scan-en: ports-reference
 
 ports-test: ports-random ports-test-mode ports-bad
 
+# SRAM ACCESSES AGAINST RELEASE 2.0
+# The same bench, with release 2.0 as the reference, also compares every SRAM
+# access by its cycle, address and write data, so that an access made while
+# release 2.0's channel clock was stopped is a difference. The bad case reads
+# in every slot 1, also while the channel is off.
+SRAM_REF     := 9c63320
+SRAM_DIR     := $(TEST_BUILD)/ports_sram
+SRAM_CHECK   := tests/ports/sram_access_check.sv
+SRAM_BAD     := tests/cases/skew_buf_read_always.sed
+SRAM_PASS    := ^PASS sram_access_check$$
+
+# $(call sram-run,RTL,PLUSARGS,LOG)
+sram-run = $(call SIM_RUN,ports_tb,$(1) $(SRAM_DIR)/reference.sv $(BENCH_MODELS) tests/ports/ports_tb.sv $(SRAM_CHECK),$(KIT_MODELS)) $(2) > $(3) 2>&1
+
+.PHONY: sram-reference sram-access sram-access-bad
+sram-reference:
+	@mkdir -p $(SRAM_DIR)
+	python3 tests/ports/reference_rtl.py --commit $(SRAM_REF) --prefix r12_ --out $(SRAM_DIR)/reference.sv
+
+sram-access: sram-reference
+	@for run in "random +seed=1 +operations=300" "random +seed=2 +operations=300" "test_mode"; do \
+	  log=$(SRAM_DIR)/$$(echo $$run | tr -c 'a-z0-9\n' _).log; \
+	  $(call sram-run,$(PORTS_RTL),$$(echo +case=$$run),$$log) || { grep -v -i warning $$log | tail -20; exit 1; }; \
+	  grep "^sram_access_check: [0-9]" $$log; \
+	  grep -q "^PASS ports_tb" $$log && grep -q -E "$(SRAM_PASS)" $$log || { grep -m 5 DIFFERENCE $$log; exit 1; }; \
+	done
+
+sram-access-bad: sram-reference
+	sed -f $(SRAM_BAD) rtl/skew_buf.sv > $(SRAM_DIR)/skew_buf_bad.sv
+	! cmp -s rtl/skew_buf.sv $(SRAM_DIR)/skew_buf_bad.sv
+	$(call sram-run,$(patsubst rtl/skew_buf.sv,$(SRAM_DIR)/skew_buf_bad.sv,$(PORTS_RTL)),+case=random +seed=1 +operations=20,$(SRAM_DIR)/bad.log) \
+	  || { grep -v -i warning $(SRAM_DIR)/bad.log | tail -20; exit 1; }
+	grep -m 3 "^sram_access_check: DIFFERENCE channel [0-7] .*: read .*, none in the reference" $(SRAM_DIR)/bad.log
+	! grep -q -E "$(SRAM_PASS)" $(SRAM_DIR)/bad.log
+	@echo "sram-access-bad: the access check fails on a skew buffer that reads while its channel is off"
+
 # The latency bench runs the RTL of the checked design, with the models that
 # its file list names. The bad case takes the frame clock through eight
 # synchroniser stages instead of two, six cycles more than the design.

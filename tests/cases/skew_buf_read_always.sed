@@ -1,0 +1,1 @@
+s/^\(        ram_en = \)reading;/\11'b1;/
