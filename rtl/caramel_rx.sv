@@ -449,6 +449,7 @@ module caramel_rx (
 
   skew_buf u_skew [7:0] (
     .clk        (ch_clk),
+    .ram_clk    (core_clk),
     .rst_n      (dp_rst_n),
     .acc_rst_n  (chip_rst_n),
     .scan_en    (scan_en_in),

@@ -1,6 +1,7 @@
 // Per-channel sample delay line in one SRAM, with SPI access in slot 2.
 module skew_buf (
   input  logic        clk,
+  input  logic        ram_clk,          // core clock ahead of the channel gate
   input  logic        rst_n,
   input  logic        acc_rst_n,
   input  logic        scan_en,
@@ -171,7 +172,7 @@ module skew_buf (
   end
 
   sram_512x16 u_sram (
-    .clk   (clk),
+    .clk   (ram_clk),
     .en    (ram_en),
     .we    (ram_we),
     .addr  (ram_addr),
