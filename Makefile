@@ -936,6 +936,36 @@ stage-paths:
 	python3 scripts/stage_paths.py $(PATHS_DIR) --stage $(PATHS_STAGE) --period $(PATHS_PERIOD) \
 	  --database $(PATHS_DB) --slack-limit $(PATHS_SLACK) --command "make stage-paths $(PATHS_ARGS)" --out $(PATHS_DIR)/paths.rst
 
+# SRAM READS
+# Each SRAM's read keeps +0.1 ns at the slow corner at the layout's period,
+# on the tree stage's database unless STAGE names a later one, which is then
+# timed with its own extraction. The bad case is a copy of the database with
+# the first SRAM clocked from the leaf net of one of its read-data registers.
+# Like stage-paths, it only reads BUILD.
+.PHONY: sram-reads
+sram-reads: PNR_THREADS = 4
+
+SRAM_STAGE := $(or $(STAGE),cts)
+SRAM_DIR   := build/sram_reads/$(SRAM_STAGE)
+SRAM_DB    := $(BUILD)/$(SRAM_STAGE)/$(TOP).odb
+SRAM_SPEF  := $(if $(filter place cts groute,$(SRAM_STAGE)),,$(BUILD)/$(SRAM_STAGE)/slow.spef)
+
+# $(call sram-reads-run,DATABASE,NAME)
+sram-reads-run = CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) CHECK_DB=$(1) CHECK_SPEF=$(SRAM_SPEF) BUILD=$(SRAM_DIR) STAGE=$(2) \
+  $(PNR_RUN) -log $(SRAM_DIR)/$(2).log tests/sram_reads.tcl > /dev/null 2>&1
+
+sram-reads:
+	@test -f $(SRAM_DB) || { echo "sram-reads: FAIL, $(SRAM_DB) is missing"; exit 1; }
+	@mkdir -p $(SRAM_DIR)/balanced
+	SOURCE_DB=$(SRAM_DB) TARGET_DB=$(SRAM_DIR)/balanced/$(TOP).odb \
+	  $(PNR_RUN) -log $(SRAM_DIR)/balanced/copy.log tests/sram_balanced.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(SRAM_DIR)/balanced/copy.log; exit 1; }
+	! $(call sram-reads-run,$(SRAM_DIR)/balanced/$(TOP).odb,balanced)
+	grep "^sram-reads: FAIL, reads under +0.1 ns: u_skew\[0\]/u_sram/u_macro keeps" $(SRAM_DIR)/balanced.log
+	$(call sram-reads-run,$(SRAM_DB),check) || { grep -h "^sram-reads" $(SRAM_DIR)/check.log || tail -5 $(SRAM_DIR)/check.log; exit 1; }
+	grep "^sram-reads" $(SRAM_DIR)/check.log
+	@echo "sram-reads: PASS on $(SRAM_DB), and the SRAM on its read registers' leaf fails"
+
 # CLOCK TREE SPLIT
 # The buffers under CLK_OUT in one stage's database, each counted in the
 # branch of the nearest gate, inverter or mux above it, against what the

@@ -31,12 +31,16 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Before the tree the timer gives out_clk no latency, while the bus data already pass through
 # their pads, so out_clk takes the slow-corner delay of the divider flop and its pad at 10 pF
-# as an estimate. The estimate is removed with the tree, because a second reading keeps it.
+# as an estimate. The estimates are removed with the tree, because a second reading keeps them.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
   unset_clock_latency -source [get_clocks out_clk]
+  unset_clock_latency [get_pins {u_skew\[*\]/u_sram/u_macro/A_CLK}]
 } else {
   set_clock_latency -source 4.8 [get_clocks out_clk]
+  # Each SRAM is clocked from the trunk ahead of its channel gate, about 0.8 ns before the
+  # registers at the leaves, and placement times its pins so.
+  set_clock_latency -0.8 [get_pins {u_skew\[*\]/u_sram/u_macro/A_CLK}]
 }
 
 # DERATES

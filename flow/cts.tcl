@@ -181,6 +181,42 @@ foreach pattern $unit_clock_cells {
     }
   }
 }
+
+# SRAM CLOCKS
+# Each SRAM is clocked from the trunk net that drives its channel gate,
+# through one buffer beside its clock pin, so that it runs ahead of its
+# read-data registers (plan, section SRAM timing at 6.66 ns). The pins leave
+# the core clock here, so that the tree builder neither sees nor balances
+# them, and each buffer joins its channel gate's trunk net once the tree is
+# built.
+set sram_clock_buffers {}
+foreach inst [lsort -command {apply {{a b} {string compare [plain_name $a] [plain_name $b]}}} [$block getInsts]] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set name [plain_name $inst]
+  if {![regexp {^u_skew\[([0-7])\]/} $name found channel]} {
+    flow_fail "SRAM $name belongs to no channel"
+  }
+  set pin [$inst findITerm A_CLK]
+  $pin disconnect
+  set net [odb::dbNet_create $block sram_clk_$channel]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clk_buf_$channel]
+  [$buffer findITerm X] connect $net
+  $pin connect $net
+  # The buffer stands just outside the halo, level with the pin.
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set box [$inst getBBox]
+  set gap [ord::microns_to_dbu [expr {$sram_halo + 1.0}]]
+  set y [expr {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax]) ? [$box yMin] - $gap - [[$buffer getMaster] getHeight] : [$box yMax] + $gap}]
+  $buffer setLocation $pin_x $y
+  $buffer setPlacementStatus PLACED
+  lappend sram_clock_buffers [list $channel $buffer $net]
+}
+if {[llength $sram_clock_buffers] != 8} {
+  flow_fail "[llength $sram_clock_buffers] SRAM clock buffers placed, 8 expected"
+}
 detailed_placement
 
 # CLOCK TREES
@@ -220,6 +256,16 @@ foreach inst {u_spi_clk_inv/u_inv} {
       -buffer_name spi_clk_n_buf -net_name spi_clk_n_leaf
   }
 }
+
+# The SRAM clock buffers join their channel gates' trunk nets.
+foreach item $sram_clock_buffers {
+  lassign $item channel buffer net
+  set trunk [[[find_inst "u_gate_ch\[$channel\]/u_icg"] findITerm CLK] getNet]
+  [$buffer findITerm A] connect $trunk
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
+}
+flow_note "8 SRAMs clocked from their channel gates' trunk nets"
 
 # SPI TREE DELAY
 # In shift mode the SPI flops run on scan_clk beside the core flops, and the
