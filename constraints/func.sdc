@@ -117,8 +117,9 @@ set_false_path -hold -from [get_ports {frame_clk rst_n}]
 
 # SCAN INPUTS
 # The first flop of each chain takes scan_in only while scan_en is high, which this mode holds
-# low, so the pad path gets a bound of one core period and no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in[*]]
+# low, so the pad path gets a bound of one scan period, the 40 ns of the shift mode, and no hold
+# check. Shift mode times it against scan_clk with the tester's window.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports scan_in[*]]
 set_false_path -hold -from [get_ports scan_in[*]]
 
 # STATUS OUTPUT

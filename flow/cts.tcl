@@ -257,28 +257,23 @@ foreach inst {u_spi_clk_inv/u_inv} {
   }
 }
 
-# The SRAM clock buffers join their channel gates' trunk nets.
+# The SRAM clock buffers join their channel gates' trunk nets. The wire to
+# the SRAM is longer than the tree builder sized the net's driver for, so a
+# buffer that drives it is swapped for the largest one, which keeps the
+# channel gate's branch at the arrival that the tree was balanced to.
+set trunk_driver [[ord::get_db] findMaster $cts_root_buffer]
 foreach item $sram_clock_buffers {
   lassign $item channel buffer net
   set trunk [[[find_inst "u_gate_ch\[$channel\]/u_icg"] findITerm CLK] getNet]
   [$buffer findITerm A] connect $trunk
   $buffer setDoNotTouch 1
   $net setDoNotTouch 1
+  set driver [[$trunk getFirstOutput] getInst]
+  if {[string match "sg13g2_buf_*" [[$driver getMaster] getName]]} {
+    $driver swapMaster $trunk_driver
+  }
 }
 flow_note "8 SRAMs clocked from their channel gates' trunk nets"
-
-# SPI TREE DELAY
-# In shift mode the SPI flops run on scan_clk beside the core flops, and the
-# registers on port paths must arrive within 3% of the scan period of their
-# mean. The SPI tree is about half as deep as the core tree, so two buffers
-# at its root bring it nearer. SPI port timing has tens of nanoseconds to
-# spare for the extra latency.
-set spi_root [clock_output [find_inst u_spi_clk_mux/u_mux]]
-foreach index {0 1} {
-  insert_buffer -buffer_cell $cts_leaf_buffer -net [$spi_root getName] \
-    -buffer_name spi_clk_delay_$index -net_name spi_clk_delay_net_$index
-}
-flow_note "two delay buffers at the root of the SPI clock tree"
 
 # PROPAGATED CLOCKS
 # The constraints are read again with the tree built, which propagates the
@@ -287,6 +282,58 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 report_clock_tree "after the tree"
+
+# SPI TREE DELAY
+# In shift mode the SPI flops run on scan_clk beside the core flops, and
+# the SPI tree is far shallower than the core tree. Shift mode's hold repair
+# then pads every path between the two, which func bounds to one core period
+# (plan, section Where release 2.0 stands). Delay
+# buffers at the SPI tree's root bring its mean latency below its mux to
+# within 0.1 ns of the core tree's below its mux. SPI port timing has tens
+# of nanoseconds to spare for the latency.
+proc tree_latency {mux} {
+  set root [clock_output [find_inst $mux]]
+  set nets [list $root]
+  set sinks {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend sinks "[plain_name $inst]/CLK"
+      } elseif {[string match "sg13g2_buf_*" $master] || ([string match "sg13g2_*lgcp_*" $master] &&
+                [[$iterm getMTerm] getName] eq "CLK")} {
+        lappend nets [clock_output $inst]
+      }
+    }
+  }
+  set start [get_property [get_pins $mux/X] arrival_max_rise]
+  set sum 0.0
+  foreach sink $sinks {
+    set sum [expr {$sum + [get_property [get_pins [string map {[ \\[ ] \\]} $sink]] arrival_max_rise] - $start}]
+  }
+  return [expr {$sum / [llength $sinks]}]
+}
+
+set core_latency [tree_latency u_core_clk_mux/u_mux]
+set spi_root [clock_output [find_inst u_spi_clk_mux/u_mux]]
+set spi_delays 0
+while {[set spi_latency [tree_latency u_spi_clk_mux/u_mux]] < $core_latency - 0.1} {
+  if {$spi_delays == $spi_delay_limit} {
+    flow_fail [format "SPI tree %.3f ns against the core tree's %.3f ns after %d delay buffers" \
+      $spi_latency $core_latency $spi_delays]
+  }
+  insert_buffer -buffer_cell $spi_delay_buffer -net [$spi_root getName] \
+    -buffer_name spi_clk_delay_$spi_delays -net_name spi_clk_delay_net_$spi_delays
+  incr spi_delays
+  estimate_parasitics -placement
+}
+flow_note [format "SPI tree %.3f ns below its mux with %d delay buffers at its root, core tree %.3f ns" \
+  $spi_latency $spi_delays $core_latency]
 
 # REPAIR
 repair_design

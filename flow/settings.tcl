@@ -52,6 +52,8 @@ set cts_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer  sg13g2_buf_16
 set cts_leaf_buffer  sg13g2_buf_4
 set sram_clock_buffer sg13g2_buf_4  ;# one beside each SRAM clock pin
+set spi_delay_buffer sg13g2_buf_4   ;# at the root of the SPI tree
+set spi_delay_limit  16
 set insertion_limit  2.7            ;# ns from CLK_OUT, slow corner, derated
 set skew_limit       0.6
 
