@@ -77,6 +77,15 @@ proc find_inst {name} {
   return $::inst_by_name($name)
 }
 
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc place_clock_cell {name x y} {
   set inst [find_inst $name]
   $inst setLocation $x $y

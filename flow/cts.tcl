@@ -182,6 +182,56 @@ foreach pattern $unit_clock_cells {
   }
 }
 
+# LOCAL GATES
+# Every other clock gate stands at the centre of the registers that it
+# drives too, so that its branch is the gate and its leaf buffers
+# (plan, section Clock tree).
+set local_gates 0
+foreach inst [$block getInsts] {
+  set name [plain_name $inst]
+  if {![string match $clock_gate_masters [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![matches_any $name $unit_clock_cells]} {
+    lassign [load_centre [clock_output $inst]] x y
+    place_clock_cell $name $x $y
+    incr local_gates
+  }
+}
+flow_note "$local_gates local clock gates placed at the centre of their registers"
+
+# WEST BRANCH
+# The register file's and the DPLL's local gates hang on the core clock
+# directly, with no unit gate above them, and their registers sit at the
+# west edge. They get a trunk branch of their own there: one buffer at the
+# centre of those gates, which the tree builder reaches like a unit gate
+# (plan, section Clock tree; design review, finding 36).
+set core_net [clock_output [find_inst u_core_clk_mux/u_mux]]
+set west_pins {}
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isInputSignal] && [string match $clock_gate_masters [[$inst getMaster] getName]] &&
+      [matches_any [plain_name $inst] $west_branch_units]} {
+    lappend west_pins $iterm
+  }
+}
+if {[llength $west_pins] == 0} {
+  flow_fail "no clock gate of the register file or the DPLL on the core clock"
+}
+set west_net [odb::dbNet_create $block clk_west]
+$west_net setSigType CLOCK
+set west_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] clk_west_buf]
+foreach iterm $west_pins {
+  $iterm disconnect
+  $iterm connect $west_net
+}
+[$west_buffer findITerm A] connect $core_net
+[$west_buffer findITerm X] connect $west_net
+lassign [load_centre $west_net] x y
+$west_buffer setLocation $x $y
+$west_buffer setPlacementStatus PLACED
+flow_note "[llength $west_pins] clock gates of the register file and the DPLL on a trunk branch of their own"
+
 # SRAM CLOCKS
 # Each SRAM is clocked from the trunk net that drives its channel gate,
 # through one buffer beside its clock pin, so that it runs ahead of its

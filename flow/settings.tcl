@@ -46,6 +46,8 @@ set sync_second_stage {u_meta u_sync u_stage u_release}
 
 # CLOCK TREE
 set unit_clock_cells {u_gate_ch* u_gate_fl/* u_gate_demod/* u_gate_resamp/* u_gate_framer/* u_inv_ch* u_inv_fl/*}
+set clock_gate_masters sg13g2_*lgcp_*
+set west_branch_units {u_regs/* u_resamp/u_dpll/*}  ;# local gates on the trunk branch at the west edge
 set cts_cluster_size 8              ;# the kit's fanout limit
 set cts_max_skew     0.40           ;# ns, of 0.6 at sign-off
 set cts_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
