@@ -512,7 +512,23 @@ unit-$(1)-bad:
 endef
 $(foreach case,$(BAD_UNITS),$(eval $(call unit-bad,$(case))))
 
-unit-test: $(addprefix unit-,$(UNIT_BENCHES)) unit-cic-bad $(foreach case,$(BAD_UNITS),unit-$(case)-bad)
+# The rx bench must also fail on a skew buffer that reads in every slot 1,
+# whose SRAM then sees accesses at edges that the channel gate stops.
+READ_ALWAYS_RTL := $(TEST_BUILD)/unit/skew_buf_read_always.sv
+
+.PHONY: unit-read_always-bad
+unit-read_always-bad:
+	@mkdir -p $(TEST_BUILD)/unit
+	sed -f tests/cases/skew_buf_read_always.sed rtl/skew_buf.sv > $(READ_ALWAYS_RTL)
+	! cmp -s rtl/skew_buf.sv $(READ_ALWAYS_RTL)
+	! $(call SIM_RUN,rx_tb,$(SIM_NO_SPECIFY) $(rx_OPTIONS) $(MODEL_PKG) \
+	  $(patsubst rtl/skew_buf.sv,$(READ_ALWAYS_RTL),$(UNIT_RTL)) tests/unit/rx_tb.sv,$(UNIT_MODELS)) \
+	  > $(TEST_BUILD)/unit/read_always_bad.log 2>&1
+	grep -m 3 -E "^FAIL: SRAM enabled at cycle [0-9]+ while the channel clock is stopped$$" $(TEST_BUILD)/unit/read_always_bad.log
+	! grep -q -E "$(rx_PASS)" $(TEST_BUILD)/unit/read_always_bad.log
+	@echo "unit-read_always-bad: the rx bench fails on a skew buffer that reads while its channel clock is stopped"
+
+unit-test: $(addprefix unit-,$(UNIT_BENCHES)) unit-cic-bad $(foreach case,$(BAD_UNITS),unit-$(case)-bad) unit-read_always-bad
 
 # PORTS AGAINST THE REFERENCE RTL
 # The two-chip bench runs the present RTL beside the RTL of the last commit

@@ -215,6 +215,7 @@ module caramel_rx (
 
   // UNIT CLOCK GATES
   logic [7:0] ch_en;
+  logic [7:0] ch_en_next;
   logic [7:0] acc_req;
   logic [7:0] ch_clk_en;
   logic       any_en;
@@ -395,6 +396,7 @@ module caramel_rx (
 
   // SLOT COUNTER
   logic [1:0] slot;
+  logic [1:0] slot_next;
   logic [4:0] phase24;
   logic       rephase;
   logic       rephase_late;
@@ -405,6 +407,7 @@ module caramel_rx (
     .rephase      (rephase),
     .rephase_late (rephase_late),
     .slot         (slot),
+    .slot_next    (slot_next),
     .phase24      (phase24)
   );
 
@@ -412,7 +415,7 @@ module caramel_rx (
   logic [2:0]  track_window;
   logic [1:0]  track_hyst;
   logic [95:0] words;
-  logic        word_valid;
+  logic        word_due;
   logic        aligned;
   logic [8:0]  settled;
 
@@ -431,7 +434,8 @@ module caramel_rx (
     .track_window  (track_window),
     .track_hyst    (track_hyst),
     .words         (words),
-    .word_valid    (word_valid),
+    .word_valid    (),
+    .word_due      (word_due),
     .aligned       (aligned),
     .rephase       (rephase),
     .rephase_late  (rephase_late),
@@ -439,6 +443,9 @@ module caramel_rx (
   );
 
   // SKEW BUFFERS
+  // Their SRAM inputs are registered a cycle ahead, so they also take the
+  // datapath reset of the next cycle, which a soft reset gives.
+  logic         dp_clear_next;
   logic [71:0]  delay;
   logic [95:0]  samples;
   logic         acc_we;
@@ -447,24 +454,29 @@ module caramel_rx (
   logic [7:0]   acc_ack;
   logic [127:0] acc_rdata;
 
+  assign dp_clear_next = ~test_mode_in & (soft_rst | soft_rst_q);
+
   skew_buf u_skew [7:0] (
-    .clk        (ch_clk),
-    .ram_clk    (core_clk),
-    .rst_n      (dp_rst_n),
-    .acc_rst_n  (chip_rst_n),
-    .scan_en    (scan_en_in),
-    .slot       (slot),
-    .enable     (ch_en),
-    .delay      (delay),
-    .word_valid (word_valid),
-    .word       (words),
-    .y          (samples),
-    .acc_req    (acc_req),
-    .acc_we     (acc_we),
-    .acc_addr   (acc_addr),
-    .acc_wdata  (acc_wdata),
-    .acc_ack    (acc_ack),
-    .acc_rdata  (acc_rdata)
+    .clk         (ch_clk),
+    .ram_clk     (core_clk),
+    .rst_n       (dp_rst_n),
+    .acc_rst_n   (chip_rst_n),
+    .scan_en     (scan_en_in),
+    .slot        (slot),
+    .slot_next   (slot_next),
+    .enable      (ch_en),
+    .enable_next (ch_en_next),
+    .clear_next  (dp_clear_next),
+    .delay       (delay),
+    .word_due    (word_due),
+    .word        (words),
+    .y           (samples),
+    .acc_req     (acc_req),
+    .acc_we      (acc_we),
+    .acc_addr    (acc_addr),
+    .acc_wdata   (acc_wdata),
+    .acc_ack     (acc_ack),
+    .acc_rdata   (acc_rdata)
   );
 
   // DEMODULATOR
@@ -543,6 +555,7 @@ module caramel_rx (
     .soft_rst      (soft_rst),
     .frame_strobe  (frame_strobe),
     .ch_en         (ch_en),
+    .ch_en_next    (ch_en_next),
     .nco_mult      (nco_mult),
     .cic_shift     (cic_shift),
     .kp            (kp),

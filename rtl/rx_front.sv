@@ -15,6 +15,7 @@ module rx_front (
   input  logic [1:0]   track_hyst,
   output logic [95:0]  words,
   output logic         word_valid,
+  output logic         word_due,
   output logic         aligned,
   output logic         rephase,
   output logic         rephase_late,
@@ -96,6 +97,7 @@ module rx_front (
     .acquire       (acquire),
     .words         (words),
     .word_valid    (word_valid),
+    .word_due      (word_due),
     .aligned       (aligned),
     .rephase       (rephase),
     .rephase_late  (rephase_late)

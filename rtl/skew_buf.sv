@@ -6,9 +6,12 @@ module skew_buf (
   input  logic        acc_rst_n,
   input  logic        scan_en,
   input  logic [1:0]  slot,
+  input  logic [1:0]  slot_next,
   input  logic        enable,
+  input  logic        enable_next,
+  input  logic        clear_next,       // rst_n holds the pointers at zero in the next cycle
   input  logic [8:0]  delay,
-  input  logic        word_valid,
+  input  logic        word_due,         // the aligner delivers words at the next slot 0
   input  logic [11:0] word,
   output logic [11:0] y,
   input  logic        acc_req,
@@ -137,38 +140,80 @@ module skew_buf (
     end
   end
 
-  // SRAM
+  // SRAM INPUTS OF THE NEXT CYCLE
+  // Each value is what the slot of the next cycle would take from the pointers
+  // and the access state after this edge.
+  logic        next_en;
+  logic        next_we;
+  logic [8:0]  next_addr;
+  logic [15:0] next_wdata;
+  logic [11:0] next_sample;
+  logic        next_reading;
+  logic [8:0]  next_read_address;
+  logic        next_ready;
 
+  // The slot 0 write takes its word and valid flag in slot 2. The channel's
+  // enable at the previous slot 0 stands in for the aligner's falling-edge
+  // mask, since it is low at the first slot 0 after an enable, while the
+  // channel's words are still zero.
+  assign next_sample       = (was_enabled && word_due && !clear_next) ? word : 12'd0;
+  assign next_reading      = (slot == 2'd0 ? enable : reading) && !clear_next;
+  assign next_read_address = (slot == 2'd0 && enable) ? address - delay : read_address;
+  assign next_ready        = (access_state == ACCESS_WAIT) || (access_state == ACCESS_READY && !access_now);
+
+  always_comb begin
+    case (slot_next)
+      2'd0: begin
+        next_en = enable_next;
+        next_we = 1'b1;
+        next_addr = clear_next ? 9'd0 : address;
+        next_wdata = {{4{next_sample[11]}}, next_sample};
+      end
+      2'd1: begin
+        next_en = next_reading;
+        next_we = 1'b0;
+        next_addr = next_read_address;
+        next_wdata = '0;
+      end
+      default: begin
+        next_en = next_ready;
+        next_we = acc_we;
+        next_addr = acc_addr;
+        next_wdata = acc_wdata;
+      end
+    endcase
+  end
+
+  // SRAM INPUT REGISTERS
+  // These sit beside the macro on its own early clock, which runs while the
+  // channel clock is still stopped, so the first write after an enable is
+  // loaded in time.
+  logic        input_clk;
   logic        ram_en;
   logic        ram_we;
   logic [8:0]  ram_addr;
   logic [15:0] ram_wdata;
   logic [15:0] ram_rdata;
-  logic [11:0] sample;
 
-  assign sample = word_valid ? word : 12'd0;
+  clk_gate u_input_gate (
+    .clk     (ram_clk),
+    .en      (next_en || ram_en),
+    .test_en (scan_en),
+    .gclk    (input_clk)
+  );
 
-  always_comb begin
-    case (slot)
-      2'd0: begin
-        ram_en = enable;
-        ram_we = 1'b1;
-        ram_addr = address;
-        ram_wdata = {{4{sample[11]}}, sample};
-      end
-      2'd1: begin
-        ram_en = reading;
-        ram_we = 1'b0;
-        ram_addr = read_address;
-        ram_wdata = '0;
-      end
-      default: begin
-        ram_en = access_now;
-        ram_we = acc_we;
-        ram_addr = acc_addr;
-        ram_wdata = acc_wdata;
-      end
-    endcase
+  always_ff @(posedge input_clk or negedge acc_rst_n) begin
+    if (!acc_rst_n) begin
+      ram_en <= 1'b0;
+      ram_we <= 1'b0;
+      ram_addr <= '0;
+      ram_wdata <= '0;
+    end else begin
+      ram_en <= next_en;
+      ram_we <= next_we;
+      ram_addr <= next_addr;
+      ram_wdata <= next_wdata;
+    end
   end
 
   sram_512x16 u_sram (

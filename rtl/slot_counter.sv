@@ -5,6 +5,7 @@ module slot_counter (
   input  logic       rephase,          // frame-lane word boundary that sets the grid
   input  logic       rephase_late,     // that boundary was complete a cycle earlier
   output logic [1:0] slot,
+  output logic [1:0] slot_next,        // slot of the next cycle
   output logic [4:0] phase24
 );
 
@@ -26,15 +27,21 @@ module slot_counter (
   assign position_sum  = 6'(phase24) + 6'd1 + 6'(skip);
   assign position_next = (position_sum >= 6'd24) ? 5'(position_sum - 6'd24) : position_sum[4:0];
 
+  always_comb begin
+    if (rephase) begin
+      slot_next = target;
+    end else if (slot == 2'd2) begin
+      slot_next = 2'd0;
+    end else begin
+      slot_next = slot + 2'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot <= 2'd0;
-    end else if (rephase) begin
-      slot <= target;
-    end else if (slot == 2'd2) begin
-      slot <= 2'd0;
     end else begin
-      slot <= slot + 2'd1;
+      slot <= slot_next;
     end
   end
 

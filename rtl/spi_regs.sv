@@ -15,6 +15,7 @@ module spi_regs
   output logic         soft_rst,
   output logic         frame_strobe,
   output logic [7:0]   ch_en,
+  output logic [7:0]   ch_en_next,     // ch_en of the next cycle
   output logic [5:0]   nco_mult,
   output logic [4:0]   cic_shift,
   output logic [4:0]   kp,
@@ -259,6 +260,9 @@ module spi_regs
       endcase
     end
   end
+
+  // The skew buffers load their SRAM enables a cycle ahead of the access.
+  assign ch_en_next = ((write_pulse || scan_en) && wr_addr == REG_CH_EN) ? wr_data[7:0] : ch_en;
 
   clk_gate u_rx_cfg_gate (
     .clk     (clk),

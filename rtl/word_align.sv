@@ -15,6 +15,7 @@ module word_align (
   output logic [8:0]  acquire,         // lane is taking every candidate phase at once
   output logic [95:0] words,
   output logic        word_valid,
+  output logic        word_due,        // the next slot 0 delivers words
   output logic        aligned,
   output logic        rephase,         // first boundary since the frame lane acquired
   output logic        rephase_late     // that boundary was complete a cycle earlier
@@ -364,6 +365,7 @@ module word_align (
   logic       delivered;
 
   assign deliver = delivering && (wait_cycles == 2'd0) && (slot == 2'd2);
+  assign word_due = deliver && aligned && !restart;
 
   // These flops hold their values while every channel is off and the clock
   // is stopped. The first edge after an enable still sees any_seen low, and
@@ -377,7 +379,7 @@ module word_align (
       word_ready <= 1'b0;
     end else begin
       delivered <= deliver;
-      word_ready <= deliver && aligned && !restart && any_seen;
+      word_ready <= word_due && any_seen;
       if (restart || !any_seen || (searching && !hit)) begin
         delivering <= 1'b0;
         wait_cycles <= '0;

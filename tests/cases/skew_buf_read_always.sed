@@ -1,1 +1,1 @@
-s/^\(        ram_en = \)reading;/\11'b1;/
+s/^\(        next_en = \)next_reading;/\11'b1;/

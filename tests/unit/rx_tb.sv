@@ -47,12 +47,15 @@ module rx_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  logic [1:0] slot_next;
+
   slot_counter u_slots (
     .clk          (clk),
     .rst_n        (chip_rst_n),
     .rephase      (rephase),
     .rephase_late (rephase_late),
     .slot         (slot),
+    .slot_next    (slot_next),
     .phase24      (phase24)
   );
 
@@ -324,10 +327,13 @@ module rx_tb;
 
   // SKEW BUFFER UNDER TEST
 
-  logic        skew_rst_n = 1'b0;
+  logic        skew_soft = 1'b1;
+  logic        skew_soft_q = 1'b1;
+  logic        skew_rst_n;
+  logic        skew_enable_next = 1'b0;
   logic        skew_enable = 1'b0;
   logic [8:0]  skew_delay = '0;
-  logic        skew_word_valid = 1'b0;
+  logic        skew_word_due = 1'b0;
   logic [11:0] skew_word = '0;
   logic [11:0] skew_y;
   logic        acc_req = 1'b0;
@@ -339,6 +345,14 @@ module rx_tb;
   logic [4:0]  skew_hist = '0;
   logic        skew_en_latched = 1'b0;
   logic        skew_clk;
+
+  // Enable and soft reset come from registers, as in the register file.
+  always @(posedge clk) begin
+    skew_enable <= skew_enable_next;
+    skew_soft_q <= skew_soft;
+  end
+
+  assign skew_rst_n = !skew_soft_q;
 
   always @(posedge clk) skew_hist <= {skew_hist[3:0], skew_enable};
 
@@ -360,30 +374,43 @@ module rx_tb;
   end
 
   skew_buf u_skew (
-    .clk        (skew_clk),
-    .ram_clk    (clk),
-    .rst_n      (skew_rst_n),
-    .acc_rst_n  (chip_rst_n),
-    .scan_en    (1'b0),
-    .slot       (slot),
-    .enable     (skew_enable),
-    .delay      (skew_delay),
-    .word_valid (skew_word_valid),
-    .word       (skew_word),
-    .y          (skew_y),
-    .acc_req    (acc_req),
-    .acc_we     (acc_we),
-    .acc_addr   (acc_addr),
-    .acc_wdata  (acc_wdata),
-    .acc_ack    (acc_ack),
-    .acc_rdata  (acc_rdata)
+    .clk         (skew_clk),
+    .ram_clk     (clk),
+    .rst_n       (skew_rst_n),
+    .acc_rst_n   (chip_rst_n),
+    .scan_en     (1'b0),
+    .slot        (slot),
+    .slot_next   (slot_next),
+    .enable      (skew_enable),
+    .enable_next (skew_enable_next),
+    .clear_next  (skew_soft || skew_soft_q),
+    .delay       (skew_delay),
+    .word_due    (skew_word_due),
+    .word        (skew_word),
+    .y           (skew_y),
+    .acc_req     (acc_req),
+    .acc_we      (acc_we),
+    .acc_addr    (acc_addr),
+    .acc_wdata   (acc_wdata),
+    .acc_ack     (acc_ack),
+    .acc_rdata   (acc_rdata)
   );
 
-  // Words change after every edge, valid in slot 0 only.
+  // The SRAM runs on the ungated clock, so it must see no access at an edge
+  // that the channel's gate would have stopped.
+  always @(posedge clk) begin
+    if (chip_rst_n && u_skew.u_sram.u_macro.A_MEN !== 1'b0 && !skew_en_latched) begin
+      if (errors < 20) $display("FAIL: SRAM enabled at cycle %0d while the channel clock is stopped", cycle);
+      errors++;
+    end
+  end
+
+  // Words change after every edge but the one into slot 0, and the delivery
+  // flag is up in some slot 2 cycles, as the aligner gives them.
   always @(posedge clk) begin
     #500;
-    skew_word <= 12'($urandom);
-    skew_word_valid <= ($urandom % 8) != 0;
+    if (slot != 2'd0) skew_word <= 12'($urandom);
+    skew_word_due <= slot == 2'd2 && ($urandom % 8) != 0;
   end
 
   // SKEW BUFFER REFERENCE
@@ -393,15 +420,20 @@ module rx_tb;
   int         skew_checked = 0;
   int         skew_nonzero = 0;
   int         skew_zero_rule = 0;
+  int         skew_planned = 0;            // sample that the next slot 0 writes
+  logic       skew_was_on = 1'b0;          // enable at the previous slot 0
 
   always @(negedge clk) begin
     if (chip_rst_n) begin
+      // A word is written only when the channel was on at the slot 0 before.
       if (!skew_rst_n) begin
         reference.clear();
+        skew_was_on = 1'b0;
+      end else if (slot == 2'd2) begin
+        skew_planned = (skew_word_due && skew_was_on) ? int'(skew_word) : 0;
       end else if (slot == 2'd0) begin
-        int x;
-        x = skew_word_valid ? int'(skew_word) : 0;
-        expected_y[cycle + 3] = reference.slot0(skew_enable, int'(skew_delay), x);
+        expected_y[cycle + 3] = reference.slot0(skew_enable, int'(skew_delay), skew_planned);
+        skew_was_on = skew_enable;
         expected_y[cycle + 4] = expected_y[cycle + 3];
         expected_y[cycle + 5] = expected_y[cycle + 3];
       end
@@ -478,10 +510,10 @@ module rx_tb;
     wait (chip_rst_n);
     wait (grid_sets > 0);
     wait_cycles(5);
-    skew_rst_n <= 1'b1;
+    skew_soft <= 1'b0;
     wait_cycles(4);
 
-    skew_enable <= 1'b1;
+    skew_enable_next <= 1'b1;
     skew_delay <= 9'd0;
     wait_cycles(90);
     skew_delay <= 9'd1;
@@ -503,25 +535,25 @@ module rx_tb;
     sram_access(1'b1, 9'(u_skew.address + 9'd2 - 9'd6), 16'h0123);
     wait_cycles(30);
 
-    skew_enable <= 1'b0;
+    skew_enable_next <= 1'b0;
     wait_cycles(60);
     sram_access(1'b0, 9'(u_skew.address - 9'd1), '0);
     sram_access(1'b1, 9'd17, 16'hF00D);
     sram_access(1'b0, 9'd17, '0);
     wait_cycles(40);
-    skew_enable <= 1'b1;
+    skew_enable_next <= 1'b1;
     wait_cycles(200);
 
     // Soft reset keeps the access path and the SRAM contents.
-    skew_rst_n <= 1'b0;
+    skew_soft <= 1'b1;
     wait_cycles(7);
-    skew_rst_n <= 1'b1;
+    skew_soft <= 1'b0;
     sram_access(1'b0, 9'd17, '0);
     wait_cycles(300);
     skew_delay <= 9'd480;
     wait (cycle == RUN_CYCLES);
     #200;
-    skew_rst_n <= 1'b0;
+    skew_soft <= 1'b1;
     skew_done <= 1'b1;
   end
 
