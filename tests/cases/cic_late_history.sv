@@ -50,6 +50,8 @@ module cic #(
   logic               clear;      // phase24 = N+3..N+5, ahead of a period's first instant
   logic               dump;       // phase24 = N+1..N+3, last instant of a period
   logic [STEPS-1:0]   step;       // step k: phase24 = N+k
+  logic               lead;       // phase24 = N-1, the step before step 0
+  logic               early;      // phase24 = N-1..N+14, history rows read a step ahead
   logic [4:0]         shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -57,6 +59,8 @@ module cic #(
       clear    <= 1'b0;
       dump     <= 1'b0;
       step     <= '0;
+      lead     <= 1'b0;
+      early    <= 1'b0;
       dec_load <= 1'b0;
     end else begin
       clear    <= (phase24 >= 5'(ORDER + 2)) && (phase24 <= 5'(ORDER + 4));
@@ -64,6 +68,8 @@ module cic #(
       for (int k = 0; k < STEPS; k++) begin
         step[k] <= (phase24 == 5'(ORDER + k - 1));
       end
+      lead     <= (phase24 == 5'(ORDER - 2));
+      early    <= (phase24 >= 5'(ORDER - 2)) && (phase24 <= 5'(ORDER + STREAMS - 3));
       dec_load <= (phase24 == 5'd22);
     end
   end
@@ -201,14 +207,14 @@ module cic #(
   // COMBS
   // The N-1 combs after the first reduce to w[k] = C1[k] - S, where S is a
   // binomial sum over the C1 values of the stream's last N-1 periods. Each
-  // comb position keeps these in its own history row, which is read a step
-  // ahead, so the comb adds a single subtraction to the latency.
+  // comb position keeps these in its own history row, which loads in the
+  // step after the position's comb and holds for the rest of the period.
+  // S is therefore formed over two steps ahead of the comb, which adds a
+  // single subtraction to the latency.
   logic [WIDTH-1:0] head_base;
   logic [WIDTH-1:0] head_addend;
   logic [WIDTH-1:0] first_comb;
   logic [WIDTH-1:0] history [STREAMS][DEPTH];
-  logic [WIDTH-1:0] past [DEPTH];
-  logic [WIDTH-1:0] history_sum;
   logic [WIDTH-1:0] history_term;
   logic [WIDTH-1:0] comb_out;
 
@@ -232,27 +238,118 @@ module cic #(
     end
   end
 
+  // HISTORY SUM
+  // S is formed in the step before step k and in step k. The first reads
+  // row k, reduces its terms to a pair of words without carries and adds the
+  // pair's low halves. The second adds the high halves and that carry.
+  localparam int LOW   = WIDTH / 2;
+  localparam int HIGH  = WIDTH - LOW;
+  localparam int SCALE = $clog2(binomial(ORDER - 1, (ORDER - 1) / 2) + 1);
+  localparam int ROWS  = term_row(DEPTH, 0) + 1;
+
+  // Terms enter as one row for every set bit of their coefficient, the
+  // subtracted ones inverted, and a last row adds a one for each inversion.
+  function automatic int set_bits(input int value, input int below);
+    set_bits = 0;
+    for (int index = 0; index < below; index++) begin
+      set_bits += (value >> index) % 2;
+    end
+  endfunction
+
+  function automatic int term_row(input int term, input int scale);
+    term_row = set_bits(binomial(ORDER - 1, term + 1), scale);
+    for (int back = 0; back < term; back++) begin
+      term_row += set_bits(binomial(ORDER - 1, back + 1), SCALE);
+    end
+  endfunction
+
+  function automatic int inversions();
+    inversions = 0;
+    for (int back = 1; back < DEPTH; back += 2) begin
+      inversions += set_bits(binomial(ORDER - 1, back + 1), SCALE);
+    end
+  endfunction
+
+  logic [STREAMS-1:0] ahead;                   // row k is read while ahead[k]
+  logic [WIDTH-1:0]   ahead_row [DEPTH];
+  logic [WIDTH-1:0]   rows [ROWS];
+  logic [WIDTH-1:0]   pair_sum;
+  logic [WIDTH-1:0]   pair_carry;
+  logic [WIDTH-1:0]   majority;
+  logic [LOW:0]       low_add;
+  logic [LOW-1:0]     history_low;
+  logic               history_carry;
+  logic [HIGH-1:0]    history_sum_high;
+  logic [HIGH-1:0]    history_carry_high;
+  logic [HIGH-1:0]    high_add;
+  logic               early_clk;
+
+  assign ahead = {step[STREAMS-2:0], lead};
+
   always_comb begin
-    history_sum = '0;
     for (int back = 0; back < DEPTH; back++) begin
-      past[back] = '0;
+      ahead_row[back] = '0;
       for (int position = 0; position < STREAMS; position++) begin
-        past[back] = past[back] | ({WIDTH{step[position]}} & history[position][back]);
-      end
-      if (back % 2 == 0) begin
-        history_sum = history_sum + WIDTH'(past[back] * WIDTH'(binomial(ORDER - 1, back + 1)));
-      end else begin
-        history_sum = history_sum - WIDTH'(past[back] * WIDTH'(binomial(ORDER - 1, back + 1)));
+        ahead_row[back] = ahead_row[back] | ({WIDTH{ahead[position]}} & history[position][back]);
       end
     end
   end
+
+  for (genvar back = 0; back < DEPTH; back++) begin : g_term
+    for (genvar index = 0; index < SCALE; index++) begin : g_scale
+      if ((binomial(ORDER - 1, back + 1) >> index) % 2 == 1) begin : g_row
+        if (back % 2 == 0) begin : g_add
+          assign rows[term_row(back, index)] = ahead_row[back] << index;
+        end else begin : g_subtract
+          assign rows[term_row(back, index)] = ~(ahead_row[back] << index);
+        end
+      end
+    end
+  end
+
+  assign rows[ROWS-1] = WIDTH'(inversions());
+
+  always_comb begin
+    pair_sum   = rows[0];
+    pair_carry = rows[1];
+    for (int row = 2; row < ROWS; row++) begin
+      majority   = (pair_sum & pair_carry) | (pair_sum & rows[row]) | (pair_carry & rows[row]);
+      pair_sum   = pair_sum ^ pair_carry ^ rows[row];
+      pair_carry = majority << 1;
+    end
+  end
+
+  assign low_add = {1'b0, pair_sum[LOW-1:0]} + {1'b0, pair_carry[LOW-1:0]};
+
+  clk_gate u_early_gate (
+    .clk     (clk),
+    .en      (early),
+    .test_en (scan_en),
+    .gclk    (early_clk)
+  );
+
+  always_ff @(posedge early_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history_low        <= '0;
+      history_carry      <= 1'b0;
+      history_sum_high   <= '0;
+      history_carry_high <= '0;
+    end else begin
+      history_low        <= low_add[LOW-1:0];
+      history_carry      <= low_add[LOW];
+      history_sum_high   <= pair_sum[WIDTH-1:LOW];
+      history_carry_high <= pair_carry[WIDTH-1:LOW];
+    end
+  end
+
+  assign high_add = history_sum_high + history_carry_high + HIGH'(history_carry);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       history_term <= '0;
       comb_out     <= '0;
     end else begin
-      history_term <= history_sum;
+      history_term <= {high_add, history_low};
       comb_out     <= head_base + head_addend - history_term;
     end
   end
