@@ -102,28 +102,123 @@ module farrow (
     end
   end
 
-  // TAP SUMS
-  // The two cubic sums share one product by 10923: with d = x1 - x_-1 the
-  // c1 sum is 3d minus the c3 sum, and 3 * 10923 = 32769.
+  // FETCH
+  // The history holds from start to the last read, so each stream is also
+  // fetched two cycles before its read. The fetch takes the cubic sum of its
+  // taps as far as two rows without a carry, the next cycle adds their low
+  // bits, and the read adds the high bits.
+  logic [3:0]         fetch;       // stream read two cycles later
+  logic               fetching;
+  logic               fetch_clk;
+  logic [63:0]        ahead;
+  logic signed [18:0] rows [6];
+  logic signed [18:0] partial [4];
+  logic [18:0]        first_majority [2];
+  logic [18:0]        middle_majority;
+  logic [18:0]        last_majority;
+  logic signed [18:0] middle_sum;
+  logic signed [18:0] middle_carry;
+  logic signed [18:0] cubic_sum;
+  logic signed [18:0] cubic_carry;
+
+  assign fetching = (|lead) | (reading & (stream < 4'd14));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      fetch <= 4'd0;
+    else if (start)
+      fetch <= 4'd0;
+    else if (fetching)
+      fetch <= fetch + 4'd1;
+  end
+
+  // tap_2 - tap_m1 + 3 (tap_0 - tap_1), each negation an inversion and a
+  // carry-in of 1: two go into the free low bits of the carries, the third
+  // into the low sum.
+  assign ahead   = history[fetch];
+  assign rows[0] = 19'(signed'(ahead[15:0]));
+  assign rows[1] = ~19'(signed'(ahead[63:48]));
+  assign rows[2] = 19'(signed'(ahead[47:32])) <<< 1;
+  assign rows[3] = 19'(signed'(ahead[47:32]));
+  assign rows[4] = ~(19'(signed'(ahead[31:16])) <<< 1);
+  assign rows[5] = ~19'(signed'(ahead[31:16]));
+
+  for (genvar half = 0; half < 2; half++) begin : g_first
+    assign partial[2*half]      = rows[3*half] ^ rows[3*half+1] ^ rows[3*half+2];
+    assign first_majority[half] = (rows[3*half] & rows[3*half+1]) | (rows[3*half] & rows[3*half+2]) |
+                                  (rows[3*half+1] & rows[3*half+2]);
+    assign partial[2*half+1]    = {first_majority[half][17:0], 1'b1};
+  end
+
+  assign middle_sum      = partial[0] ^ partial[1] ^ partial[2];
+  assign middle_majority = (partial[0] & partial[1]) | (partial[0] & partial[2]) | (partial[1] & partial[2]);
+  assign middle_carry    = {middle_majority[17:0], 1'b0};
+  assign last_majority   = (middle_sum & middle_carry) | (middle_sum & partial[3]) | (middle_carry & partial[3]);
+
+  clk_gate u_fetch_gate (
+    .clk     (clk),
+    .en      (fetching),
+    .test_en (scan_en),
+    .gclk    (fetch_clk)
+  );
+
+  always_ff @(posedge fetch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cubic_sum   <= '0;
+      cubic_carry <= '0;
+    end else begin
+      cubic_sum   <= middle_sum ^ middle_carry ^ partial[3];
+      cubic_carry <= {last_majority[17:0], 1'b0};
+    end
+  end
+
+  // LOW SUM
+  // The +1 of the third negation enters the low bits.
+  logic        adding;
+  logic        adding_clk;
+  logic [10:0] low_add;
+  logic [9:0]  cubic_low;
+  logic        cubic_low_carry;
+  logic [8:0]  cubic_sum_high;
+  logic [8:0]  cubic_carry_high;
+
+  assign adding  = lead[1] | (reading & ~last_read);
+  assign low_add = {1'b0, cubic_sum[9:0]} + {1'b0, cubic_carry[9:0]} + 11'd1;
+
+  clk_gate u_adding_gate (
+    .clk     (clk),
+    .en      (adding),
+    .test_en (scan_en),
+    .gclk    (adding_clk)
+  );
+
+  always_ff @(posedge adding_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cubic_low        <= '0;
+      cubic_low_carry  <= 1'b0;
+      cubic_sum_high   <= '0;
+      cubic_carry_high <= '0;
+    end else begin
+      cubic_low        <= low_add[9:0];
+      cubic_low_carry  <= low_add[10];
+      cubic_sum_high   <= cubic_sum[18:10];
+      cubic_carry_high <= cubic_carry[18:10];
+    end
+  end
+
+  // TAPS
+  // The read keeps the three taps that the other sums need, and those sums
+  // are formed a stage later, in the cycle of the cubic product.
   logic [63:0]        window;
-  logic signed [18:0] tap_m1;
-  logic signed [18:0] tap_0;
-  logic signed [18:0] tap_1;
-  logic signed [18:0] tap_2;
-
-  assign window = history[stream];
-  assign tap_m1 = 19'(signed'(window[63:48]));
-  assign tap_0  = 19'(signed'(window[47:32]));
-  assign tap_1  = 19'(signed'(window[31:16]));
-  assign tap_2  = 19'(signed'(window[15:0]));
-
   logic signed [18:0] cubic_s;
-  logic signed [16:0] diff_s;
-  logic signed [16:0] c2_s;
-  logic signed [15:0] c0_s;
+  logic signed [15:0] tap_m1_s;
+  logic signed [15:0] tap_0_s;
+  logic signed [15:0] tap_1_s;
   logic               valid_s;
   logic               first_s;
   logic               sums_clk;
+
+  assign window = history[stream];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -147,19 +242,21 @@ module farrow (
 
   always_ff @(posedge sums_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cubic_s <= '0;
-      diff_s  <= '0;
-      c2_s    <= '0;
-      c0_s    <= '0;
+      cubic_s  <= '0;
+      tap_m1_s <= '0;
+      tap_0_s  <= '0;
+      tap_1_s  <= '0;
     end else begin
-      cubic_s <= tap_2 - tap_m1 + 19'sd3 * (tap_0 - tap_1);
-      diff_s  <= 17'(tap_1 - tap_m1);
-      c2_s    <= 17'((tap_m1 - 19'sd2 * tap_0 + tap_1 + 19'sd1) >>> 1);
-      c0_s    <= signed'(window[47:32]);
+      cubic_s  <= signed'({cubic_sum_high + cubic_carry_high + 9'(cubic_low_carry), cubic_low});
+      tap_m1_s <= signed'(window[63:48]);
+      tap_0_s  <= signed'(window[47:32]);
+      tap_1_s  <= signed'(window[31:16]);
     end
   end
 
   // CUBIC PRODUCT
+  // The two cubic sums share one product by 10923: with d = x1 - x_-1 the
+  // c1 sum is 3d minus the c3 sum, and 3 * 10923 = 32769.
   logic signed [32:0] cubic_p;
   logic signed [16:0] diff_p;
   logic signed [16:0] c2_p;
@@ -195,9 +292,9 @@ module farrow (
       c0_p    <= '0;
     end else begin
       cubic_p <= 33'(cubic_s) * 33'sd10923 + 33'sd32768;
-      diff_p  <= diff_s;
-      c2_p    <= c2_s;
-      c0_p    <= c0_s;
+      diff_p  <= 17'(19'(tap_1_s) - 19'(tap_m1_s));
+      c2_p    <= 17'((19'(tap_m1_s) - 19'sd2 * 19'(tap_0_s) + 19'(tap_1_s) + 19'sd1) >>> 1);
+      c0_p    <= tap_0_s;
     end
   end
 
