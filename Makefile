@@ -531,12 +531,15 @@ unit-read_always-bad:
 unit-test: $(addprefix unit-,$(UNIT_BENCHES)) unit-cic-bad $(foreach case,$(BAD_UNITS),unit-$(case)-bad) unit-read_always-bad
 
 # PORTS AGAINST THE REFERENCE RTL
-# The two-chip bench runs the present RTL beside the RTL of the last commit
-# before the power changes, with every module renamed, on the same pins,
-# and compares every output port in every cycle. The bad case holds the
-# DPLL's phase step for more than one cycle. The scan_en case fails on the
-# present RTL (design review, finding 31) and is not part of ports-test.
-PORTS_REF   := 88c22ad
+# The two-chip bench runs the present RTL beside release 2.0's, with every
+# module renamed, on the same pins, and compares every output port in every
+# cycle. The bad case holds the DPLL's phase step for more than one cycle.
+# The scan_en case failed against release 1.2 (design review, finding 31).
+# Against release 2.0 it passes, because both take scan_en into the same
+# clock gates, but it stays out of ports-test, since the interface holds
+# scan_en low in functional use and a retimed design may load other
+# registers while it is high.
+PORTS_REF   := 9c63320
 PORTS_DIR   := $(TEST_BUILD)/ports
 PORTS_RTL   := $(filter-out %rtl/lvds_rx.sv,$(RTL))
 PORTS_SEEDS := 1 2 3 4
@@ -548,7 +551,7 @@ ports-run = $(call SIM_RUN,ports_tb,$(1) $(PORTS_DIR)/reference.sv $(BENCH_MODEL
 .PHONY: ports-reference ports-random ports-test-mode ports-bad ports-scan-en ports-test
 ports-reference:
 	@mkdir -p $(PORTS_DIR)
-	python3 tests/ports/reference_rtl.py --commit $(PORTS_REF) --prefix r12_ --out $(PORTS_DIR)/reference.sv
+	python3 tests/ports/reference_rtl.py --commit $(PORTS_REF) --prefix r20_ --out $(PORTS_DIR)/reference.sv
 
 ports-random: ports-reference
 	@for seed in $(PORTS_SEEDS); do \

@@ -62,7 +62,7 @@ module ports_tb;
     .test_mode (test_mode), .scan_en (scan_en), .scan_clk (scan_clk), .scan_in (scan_in)
   );
 
-  r12_caramel_rx reference (
+  r20_caramel_rx reference (
     .adc_d_p (lane_p), .adc_d_n (lane_n), .adc_fco_p (fco_p), .adc_fco_n (fco_n),
     .adc_dco_p (dco_p), .adc_dco_n (dco_n), .rx_avdd (avdd), .rx_avss (avss),
     .out_data (data_ref), .out_strobe (strobe_ref), .out_clk (out_clk_ref),
