@@ -579,7 +579,47 @@ ports-scan-en: ports-reference
 	  || { grep -m 5 "^ports_tb: MISMATCH" $(PORTS_DIR)/scan_en.log; grep "^ports_tb: case" $(PORTS_DIR)/scan_en.log; exit 1; }
 	grep "^PASS ports_tb" $(PORTS_DIR)/scan_en.log
 
-ports-test: ports-random ports-test-mode ports-bad
+# SLOT PHASES
+# The cases of design review finding 35 are a CH_EN write landing in each
+# slot phase, channel on and off, an SPI SRAM read and write pending in each,
+# and both around a rephase that moves the grid. The bench times each write
+# on the reference's slot counter and fails if a case never hit a phase. The
+# bad cases change a bit of the skew buffer's output register, which every
+# case must see at the ports, and leave out phase 2 or all but one rephase
+# trial of each kind, which the phase count must refuse.
+PORTS_PHASES    := ch_en_phase sram_phase rephase
+PORTS_PHASE_BAD := tests/cases/skew_buf_output_bit.sed
+PORTS_SHORT     := ch_en_phase:+phases=2:CH_EN.on.to.off sram_phase:+phases=2:SRAM.read.requested \
+                   rephase:+attempts=1:SRAM.write.across.a.rephase
+
+.PHONY: ports-phases ports-phases-bad
+ports-phases: ports-reference
+	@for case in $(PORTS_PHASES); do \
+	  $(call ports-run,$(PORTS_RTL),+case=$$case,$(PORTS_DIR)/$$case.log) \
+	    || { grep -v -i warning $(PORTS_DIR)/$$case.log | tail -20; exit 1; }; \
+	  grep "^ports_tb: .*: slot phase 0 hit" $(PORTS_DIR)/$$case.log; \
+	  grep "^ports_tb: case" $(PORTS_DIR)/$$case.log; \
+	  grep -q "^PASS ports_tb" $(PORTS_DIR)/$$case.log || exit 1; \
+	done
+
+ports-phases-bad: ports-reference
+	sed -f $(PORTS_PHASE_BAD) rtl/skew_buf.sv > $(PORTS_DIR)/skew_buf_bad.sv
+	! cmp -s rtl/skew_buf.sv $(PORTS_DIR)/skew_buf_bad.sv
+	@for case in $(PORTS_PHASES); do \
+	  ! $(call ports-run,$(patsubst rtl/skew_buf.sv,$(PORTS_DIR)/skew_buf_bad.sv,$(PORTS_RTL)),+case=$$case,$(PORTS_DIR)/$${case}_bad.log) \
+	    || { echo "ports-phases-bad: case $$case passed on the changed skew buffer"; exit 1; }; \
+	  grep -m 1 "^ports_tb: MISMATCH" $(PORTS_DIR)/$${case}_bad.log || exit 1; \
+	  ! grep -q "^PASS ports_tb" $(PORTS_DIR)/$${case}_bad.log || exit 1; \
+	done
+	@for short in $(PORTS_SHORT); do \
+	  case=$${short%%:*}; rest=$${short#*:}; limit=$${rest%%:*}; kind=$$(echo $${rest#*:} | tr . ' '); \
+	  ! $(call ports-run,$(PORTS_RTL),+case=$$case $$limit,$(PORTS_DIR)/$${case}_short.log) \
+	    || { echo "ports-phases-bad: case $$case passed with $$limit"; exit 1; }; \
+	  grep -m 1 "ports_tb: $$kind never hit slot phase [0-2]" $(PORTS_DIR)/$${case}_short.log || exit 1; \
+	done
+	@echo "ports-phases-bad: every slot phase case fails on a bit of the skew buffer's output, and with a phase left out"
+
+ports-test: ports-random ports-test-mode ports-bad ports-phases ports-phases-bad
 
 # SRAM ACCESSES AGAINST RELEASE 2.0
 # The same bench, with release 2.0 as the reference, also compares every SRAM

@@ -76,11 +76,14 @@ module ports_tb;
   int     seed = 1;
   int     operations = 200;
   int     scan_en_cycles = 1;
+  int     phases = 3;                   // slot phases aimed at
+  int     attempts = 12;                // rephase trials a kind of write
   longint cycle = 0;
   longint compared = 0;
   int     mismatches = 0;
   string  step = "power-up";
   bit     comparing = 1;
+  int     bench_errors = 0;
 
   // CLOCKS
   initial begin
@@ -176,6 +179,37 @@ module ports_tb;
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge dco);
+  endtask
+
+  // A frame held before its last rising SCLK edge, so that the write can be
+  // placed in a chosen core cycle.
+  localparam real RELEASE_NS = 1.0;
+
+  logic [31:0] held_word;
+
+  task automatic spi_hold(bit read, int address, int data);
+    held_word = {read, 7'(address), 8'h00, 16'(data)};
+    cs_n = 1'b0;
+    for (int i = 0; i < 31; i++) begin
+      mosi = held_word[31 - i];
+      #(SCLK_HALF_NS);
+      sclk = 1'b1;
+      #(SCLK_HALF_NS);
+      sclk = 1'b0;
+    end
+    mosi = held_word[0];
+    #(SCLK_HALF_NS);
+  endtask
+
+  task automatic spi_release();
+    #(RELEASE_NS);
+    sclk = 1'b1;
+    #(SCLK_HALF_NS);
+    sclk = 1'b0;
+    #(SCLK_HALF_NS);
+    cs_n = 1'b1;
+    mosi = 1'b0;
+    #(2 * SCLK_HALF_NS);
   endtask
 
   task automatic chip_reset(int low_cycles, real offset_ns);
@@ -311,11 +345,318 @@ module ports_tb;
     wait_cycles(3000);
   endtask
 
+  // SLOT PHASES OF THE REFERENCE
+  // The phase cases time their writes and requests on the reference's own
+  // slot counter, register file and access path, whose timeline the present
+  // RTL must keep.
+  localparam int AIM_CHANNEL = 1;
+
+  wire  [1:0]  ref_slot      = reference.slot;
+  wire  [7:0]  ref_ch_en     = reference.ch_en;
+  wire  [15:0] ref_scratch   = reference.u_regs.scratch;
+  wire         ref_rephase   = reference.rephase;
+  wire  [7:0]  ref_request   = reference.acc_req;
+  wire  [7:0]  ref_ack       = reference.acc_ack;
+  wire         ref_access    = reference.u_skew[AIM_CHANNEL].access_now;
+  wire  [8:0]  ref_pointer   = reference.u_skew[AIM_CHANNEL].address;
+  wire  [8:0]  ref_delay     = reference.u_skew[AIM_CHANNEL].delay_used;
+  wire         ref_acquiring = reference.u_rx.u_align.acquire[8];
+  wire  [1:0]  ref_ticks     = reference.u_rx.u_align.acquire_ticks[8];
+
+  // EVENTS IN THE REFERENCE
+  longint     land_cycle = -1;
+  logic [1:0] land_slot;
+  longint     request_cycle = -1;
+  logic [1:0] request_slot;
+  longint     access_cycle = -1;
+  int         access_pointer;
+  longint     rephase_cycle = -1;
+  logic [1:0] rephase_slot;
+  int         rephase_skip = -1;
+  bit         pending_at_rephase;
+  longint     tick_cycle [4] = '{default: -1};
+  longint     acquired_cycle = -1;
+
+  logic [7:0]  ch_en_before = '0;
+  logic [15:0] scratch_before = '0;
+  bit          request_before = 0;
+  logic [1:0]  ticks_before = '0;
+  bit          acquiring_before = 1;
+
+  always @(negedge dco) begin
+    if (ref_ch_en !== ch_en_before || ref_scratch !== scratch_before) begin
+      land_cycle = cycle;
+      land_slot = ref_slot;
+    end
+    ch_en_before = ref_ch_en;
+    scratch_before = ref_scratch;
+
+    if (|ref_request && !request_before) begin
+      request_cycle = cycle;
+      request_slot = ref_slot;
+    end
+    request_before = |ref_request;
+    if (ref_access === 1'b1) begin
+      access_cycle = cycle;
+      access_pointer = int'(ref_pointer);
+    end
+
+    if (rephase_cycle == cycle - 1) rephase_skip = (int'(ref_slot) - int'(rephase_slot) + 2) % 3;
+    if (ref_rephase === 1'b1) begin
+      rephase_cycle = cycle;
+      rephase_slot = ref_slot;
+      rephase_skip = -1;
+      pending_at_rephase = |ref_request && !(|ref_ack);
+    end
+
+    if (ref_ticks !== ticks_before && ref_acquiring === 1'b1) tick_cycle[ref_ticks] = cycle;
+    ticks_before = ref_ticks;
+    if (ref_acquiring === 1'b0 && acquiring_before) acquired_cycle = cycle;
+    acquiring_before = (ref_acquiring !== 1'b0);
+  end
+
+  function automatic int slot_ahead(int ahead);
+    return (int'(ref_slot) + ahead) % 3;
+  endfunction
+
+  // HELD WRITES
+  // A held write lands a fixed number of cycles after the falling core clock
+  // edge that releases it, measured once on SCRATCH.
+  int land_latency = -1;
+
+  task automatic release_now(output longint released);
+    @(negedge dco);
+    released = cycle;
+    spi_release();
+  endtask
+
+  task automatic calibrate();
+    longint released;
+    step = "latency of a held write";
+    spi_hold(1'b0, REG_SCRATCH, int'(ref_scratch) ^ 16'h5A5A);
+    release_now(released);
+    wait_cycles(10);
+    land_latency = int'(land_cycle - released);
+    $display("ports_tb: a held write lands %0d cycles after its release", land_latency);
+    if (land_latency < 1 || land_latency > 10) $fatal(1, "ports_tb: held write landed %0d cycles after its release", land_latency);
+  endtask
+
+  // PHASES HIT
+  int    hits [string][3];
+  string kinds [$];
+
+  task automatic count_hit(string kind, int phase, bit counted, string what);
+    if (!hits.exists(kind)) begin
+      hits[kind] = '{0, 0, 0};
+      kinds.push_back(kind);
+    end
+    if (counted) hits[kind][phase]++;
+    $display("ports_tb: %s: %s, slot phase %0d%s", kind, what, phase, counted ? "" : " (not counted)");
+  endtask
+
+  task automatic report_hits();
+    foreach (kinds[index]) begin
+      string kind = kinds[index];
+      $display("ports_tb: %s: slot phase 0 hit %0d times, phase 1 %0d, phase 2 %0d",
+               kind, hits[kind][0], hits[kind][1], hits[kind][2]);
+      for (int phase = 0; phase < 3; phase++)
+        if (hits[kind][phase] == 0) begin
+          bench_errors++;
+          $error("ports_tb: %s never hit slot phase %0d", kind, phase);
+        end
+    end
+    if (kinds.size() == 0) begin
+      bench_errors++;
+      $error("ports_tb: no slot phase was counted");
+    end
+  endtask
+
+  // CH_EN WRITES AT EACH SLOT PHASE
+  int ch_en_channels [2] = '{0, 3};
+
+  task automatic run_ch_en_phase();
+    bring_up(8'h0F);
+    wait_cycles(3000);
+    calibrate();
+    foreach (ch_en_channels[round]) begin
+      int channel = ch_en_channels[round];
+      for (int phase = 0; phase < phases; phase++) begin
+        for (int on = 0; on < 2; on++) begin
+          int enables = on ? 8'h0F : 8'h0F & ~(1 << channel);
+          longint released;
+          step = $sformatf("CH_EN = %02h landing in slot phase %0d", enables, phase);
+          spi_hold(1'b0, REG_CH_EN, enables);
+          @(negedge dco iff slot_ahead(land_latency) == phase);
+          released = cycle;
+          spi_release();
+          wait_cycles(10);
+          count_hit(on ? "CH_EN off to on" : "CH_EN on to off", land_slot, land_cycle > released,
+                    $sformatf("channel %0d landed in cycle %0d", channel, land_cycle));
+          step = {step, ", then idle"};
+          wait_cycles(on ? 1200 : 400);
+        end
+      end
+    end
+    report_hits();
+  endtask
+
+  // SRAM ACCESSES PENDING AT EACH SLOT PHASE
+  // Each access is aimed at an address that the datapath writes or reads one
+  // instant before or after it, so that an access moved by an instant
+  // changes a datapath sample or the SRAM_RDATA word.
+  task automatic aimed_access(bit write_access, bit earlier, int phase);
+    int     offset;
+    int     address;
+    int     data = $urandom;
+    int     wanted;
+    longint released;
+    string  kind = write_access ? "SRAM write requested" : "SRAM read requested";
+
+    if (write_access) offset = earlier ? -int'(ref_delay) - 1 : -int'(ref_delay);
+    else offset = earlier ? -1 : 0;
+    address = (int'(ref_pointer) + 250) % 512;
+    wanted = (address - offset + 512) % 512;
+    write(REG_SRAM_ADDR, (AIM_CHANNEL << 12) | address);
+    if (write_access) write(REG_SRAM_WDATA, data);
+    step = $sformatf("%s in slot phase %0d at pointer %0d", kind, phase, wanted);
+    spi_hold(1'b0, REG_SRAM_CMD, write_access ? 2 : 1);
+    // Release where the request lands in the phase and the access finds the pointer.
+    for (int waited = 0; waited <= 3 * 512; waited++) begin
+      int to_access;
+      int zeros;
+      @(negedge dco);
+      to_access = land_latency + 2;
+      while (slot_ahead(to_access) != 2) to_access++;
+      zeros = 0;
+      for (int ahead = 0; ahead < to_access; ahead++)
+        if (slot_ahead(ahead) == 0) zeros++;
+      if (slot_ahead(land_latency) == phase && (int'(ref_pointer) + zeros) % 512 == wanted) break;
+      if (waited == 3 * 512) $fatal(1, "ports_tb: pointer %0d never reached for %s", wanted, step);
+    end
+    released = cycle;
+    spi_release();
+    wait_cycles(10);
+    count_hit(kind, request_slot, request_cycle > released && access_pointer == wanted && access_cycle > released,
+              $sformatf("request in cycle %0d, access in cycle %0d at write pointer %0d, address %0d",
+                        request_cycle, access_cycle, access_pointer, address));
+    if (access_pointer != wanted || access_cycle <= released) begin
+      bench_errors++;
+      $error("ports_tb: %s missed its aim, pointer %0d where %0d was wanted", kind, access_pointer, wanted);
+    end
+    if (!write_access) read(REG_SRAM_RDATA);
+    step = {step, ", then idle"};
+    wait_cycles(400);
+  endtask
+
+  task automatic run_sram_phase();
+    bring_up(8'h0F);
+    wait_cycles(3000);
+    calibrate();
+    for (int write_access = 0; write_access < 2; write_access++)
+      for (int earlier = 0; earlier < 2; earlier++)
+        for (int phase = 0; phase < phases; phase++)
+          aimed_access(write_access, earlier, phase);
+    report_hits();
+  endtask
+
+  // ACROSS A REPHASE
+  // While every channel is off, the ADC's words move by one or two core
+  // cycles, so that the frame lane's next boundary sets the grid again with a
+  // skip. The second write is held until the frame lane's fourth acquisition
+  // window is due. A CH_EN write then lands in the rephase cycle or one of
+  // the three after it, and an SRAM command raises a request that is still
+  // pending in the rephase cycle. Windows of 128 cycles leave the time to
+  // hold the frame. The boundary's distance from the window end depends on
+  // the move, so it is kept for each.
+  int rephase_after_ticks [2] = '{3, 3};
+
+  task automatic rephase_trial(string kind, int attempt);
+    bit     sram = (kind == "SRAM read" || kind == "SRAM write");
+    bit     write_access = (kind == "SRAM write");
+    int     trigger = (kind == "CH_EN off to on") ? 8'h0E : 8'h0F;
+    int     second = (kind == "CH_EN off to on") ? 8'h0F : 8'h0E;
+    int     move = attempt % 2;
+    int     delta = sram ? -((attempt / 2) % 3) : (attempt / 2) % 4;
+    int     address = $urandom_range(511);
+    int     data = $urandom;
+    longint triggered;
+    longint released;
+    longint due;
+    bit     counted;
+
+    step = $sformatf("rephase trial %0d for %s, channels off", attempt, kind);
+    write(REG_CH_EN, 0);
+    wait_cycles(50);
+    adc_lanes_pkg::origin_ns += (1 + move) * PERIOD_NS;
+    if (sram) begin
+      write(REG_SRAM_ADDR, (AIM_CHANNEL << 12) | address);
+      if (write_access) write(REG_SRAM_WDATA, data);
+    end
+    step = $sformatf("rephase trial %0d for %s, channels on", attempt, kind);
+    write(REG_CH_EN, trigger);
+    triggered = land_cycle;
+    step = $sformatf("rephase trial %0d for %s, held around the rephase", attempt, kind);
+    if (sram) spi_hold(1'b0, REG_SRAM_CMD, write_access ? 2 : 1);
+    else spi_hold(1'b0, REG_CH_EN, second);
+    for (int waited = 0; tick_cycle[3] <= triggered || tick_cycle[2] <= triggered; waited++) begin
+      @(negedge dco);
+      if (waited > 4000) $fatal(1, "ports_tb: the frame lane never reached its third window in %s", step);
+    end
+    due = tick_cycle[3] + (tick_cycle[3] - tick_cycle[2]) + rephase_after_ticks[move] + delta - land_latency;
+    if (cycle >= due) release_now(released);
+    else begin
+      @(negedge dco iff cycle == due);
+      released = cycle;
+      spi_release();
+    end
+    for (int waited = 0; rephase_cycle <= triggered || rephase_skip < 0; waited++) begin
+      @(negedge dco);
+      if (waited > 4000) $fatal(1, "ports_tb: no rephase in %s", step);
+    end
+    wait_cycles(10);
+    if (acquired_cycle > triggered) rephase_after_ticks[move] = int'(rephase_cycle - acquired_cycle);
+
+    if (sram) begin
+      counted = rephase_skip != 0 && pending_at_rephase && request_cycle > released && request_cycle <= rephase_cycle;
+      count_hit({kind, " across a rephase"}, request_slot, counted,
+                $sformatf("request in cycle %0d, rephase in cycle %0d at slot %0d skipping %0d", request_cycle,
+                          rephase_cycle, rephase_slot, rephase_skip));
+      if (write_access) sram_access(AIM_CHANNEL, 1'b0, address, 0);
+      else read(REG_SRAM_RDATA);
+    end else begin
+      counted = rephase_skip != 0 && land_cycle > released && land_cycle >= rephase_cycle && land_cycle <= rephase_cycle + 3;
+      count_hit({kind, " across a rephase"}, land_slot, counted,
+                $sformatf("landed in cycle %0d, rephase in cycle %0d at slot %0d skipping %0d", land_cycle,
+                          rephase_cycle, rephase_slot, rephase_skip));
+    end
+    step = $sformatf("rephase trial %0d for %s, then idle", attempt, kind);
+    wait_cycles(1500);
+  endtask
+
+  task automatic run_rephase();
+    string rephase_kinds [4] = '{"CH_EN off to on", "CH_EN on to off", "SRAM read", "SRAM write"};
+    bring_up(8'h0F);
+    write(REG_TRACK, 8'h13);
+    wait_cycles(3000);
+    calibrate();
+    foreach (rephase_kinds[index]) begin
+      string kind = rephase_kinds[index];
+      string counted = {kind, " across a rephase"};
+      for (int attempt = 0; attempt < attempts; attempt++) begin
+        if (hits.exists(counted) && hits[counted][0] > 0 && hits[counted][1] > 0 && hits[counted][2] > 0) break;
+        rephase_trial(kind, attempt);
+      end
+    end
+    report_hits();
+  endtask
+
   initial begin
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("operations=%d", operations));
     void'($value$plusargs("scan_en_cycles=%d", scan_en_cycles));
+    void'($value$plusargs("phases=%d", phases));
+    void'($value$plusargs("attempts=%d", attempts));
     void'($urandom(seed));
     adc_lanes_pkg::period_ns = PERIOD_NS;
     adc_lanes_pkg::origin_ns = 3.1;
@@ -325,6 +666,9 @@ module ports_tb;
       "random": run_random();
       "scan_en_functional": run_scan_en_functional();
       "test_mode": run_test_mode();
+      "ch_en_phase": run_ch_en_phase();
+      "sram_phase": run_sram_phase();
+      "rephase": run_rephase();
       default: $fatal(1, "ports_tb: unknown case %s", case_name);
     endcase
     step = "end";
@@ -334,8 +678,8 @@ module ports_tb;
     $display("ports_tb: reference activity, %0d out_strobe rises, %0d cycles with pll_lock, %0d MISO rises",
              strobes, lock_cycles, miso_highs);
     if (strobes == 0) $error("ports_tb: the reference sent no frame");
-    if (mismatches == 0) $display("PASS ports_tb");
-    else $error("FAIL ports_tb: %0d port mismatches against the reference RTL", mismatches);
+    if (mismatches == 0 && bench_errors == 0) $display("PASS ports_tb");
+    else $error("FAIL ports_tb: %0d port mismatches against the reference RTL, %0d bench errors", mismatches, bench_errors);
     $finish;
   end
 
