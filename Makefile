@@ -528,7 +528,59 @@ unit-read_always-bad:
 	! grep -q -E "$(rx_PASS)" $(TEST_BUILD)/unit/read_always_bad.log
 	@echo "unit-read_always-bad: the rx bench fails on a skew buffer that reads while its channel clock is stopped"
 
-unit-test: $(addprefix unit-,$(UNIT_BENCHES)) unit-cic-bad $(foreach case,$(BAD_UNITS),unit-$(case)-bad) unit-read_always-bad
+
+# RELEASE 2.0 UNITS
+# The skew buffer, the CIC and the resampler with its Farrow filter each run
+# beside release 2.0's module, renamed, on the same inputs, which follow the
+# chip's slot and decimation schedules, and every output is compared in every
+# cycle. Each bad case moves or changes one output register of the present
+# module (the skew buffer's sample a cycle late, dec_load a cycle late, a bit
+# of the Farrow filter's output word), and a run of 3000 cycles must fail the
+# bench's count of the cases it covered.
+COMPARE_DIR   := $(TEST_BUILD)/compare
+COMPARE_REF   := $(COMPARE_DIR)/reference.sv
+COMPARE_UNITS := skew_buf cic resampler
+
+skew_buf_COMPARE_RTL  := rtl/skew_buf.sv
+skew_buf_COMPARE_BAD  := tests/cases/skew_buf_late_output.sed
+cic_COMPARE_RTL       := rtl/cic.sv
+cic_COMPARE_BAD       := tests/cases/cic_late_load.sed
+resampler_COMPARE_RTL := rtl/farrow.sv
+resampler_COMPARE_BAD := tests/cases/farrow_output_bit.sed
+skew_buf_COMPARE_FEW  := skew_buf_compare_tb: slot [0-2] lacks
+cic_COMPARE_FEW       := cic_compare_tb: order [345]: only [0-9]* loads
+resampler_COMPARE_FEW := resampler_compare_tb: too few
+
+# $(call compare-run,UNIT,RTL,LOG)
+compare-run = $(call SIM_RUN,$(1)_compare_tb,$(SIM_NO_SPECIFY) $(2) $(COMPARE_REF) tests/compare/$(1)_compare_tb.sv,$(UNIT_MODELS)) > $(3) 2>&1
+
+.PHONY: compare-reference
+compare-reference:
+	@mkdir -p $(COMPARE_DIR)
+	python3 tests/ports/reference_rtl.py --commit $(PORTS_REF) --prefix r20_ --skip rtl/caramel_rx.sv --out $(COMPARE_REF)
+
+define compare-bench
+.PHONY: compare-$(1) compare-$(1)-bad
+compare-$(1): compare-reference
+	$$(call compare-run,$(1),$(UNIT_RTL),$(COMPARE_DIR)/$(1).log) || { grep -v -i warning $(COMPARE_DIR)/$(1).log | tail -20; exit 1; }
+	@grep -E "^PASS $(1)_compare_tb \([0-9]+ comparisons\)$$$$" $(COMPARE_DIR)/$(1).log \
+	  || { grep -v -i warning $(COMPARE_DIR)/$(1).log | tail -20; echo "compare-$(1): no pass line"; exit 1; }
+
+compare-$(1)-bad: compare-reference
+	@mkdir -p $(COMPARE_DIR)/$(1)_bad
+	sed -f $$($(1)_COMPARE_BAD) $$($(1)_COMPARE_RTL) > $(COMPARE_DIR)/$(1)_bad/$$(notdir $$($(1)_COMPARE_RTL))
+	! cmp -s $$($(1)_COMPARE_RTL) $(COMPARE_DIR)/$(1)_bad/$$(notdir $$($(1)_COMPARE_RTL))
+	! $$(call compare-run,$(1),$$(patsubst $$($(1)_COMPARE_RTL),$(COMPARE_DIR)/$(1)_bad/$$(notdir $$($(1)_COMPARE_RTL)),$(UNIT_RTL)),$(COMPARE_DIR)/$(1)_bad.log)
+	grep -m 1 "^$(1)_compare_tb: MISMATCH" $(COMPARE_DIR)/$(1)_bad.log
+	! grep -q "^PASS $(1)_compare_tb" $(COMPARE_DIR)/$(1)_bad.log
+	! $$(call compare-run,$(1),$(UNIT_RTL) +cycles=3000,$(COMPARE_DIR)/$(1)_short.log)
+	grep -m 1 "$$($(1)_COMPARE_FEW)" $(COMPARE_DIR)/$(1)_short.log
+	@echo "compare-$(1)-bad: the comparison fails on $$($(1)_COMPARE_BAD) and on a run too short for its cases"
+endef
+$(foreach unit,$(COMPARE_UNITS),$(eval $(call compare-bench,$(unit))))
+
+unit-test: $(addprefix unit-,$(UNIT_BENCHES)) unit-cic-bad $(foreach case,$(BAD_UNITS),unit-$(case)-bad) unit-read_always-bad \
+           $(addprefix compare-,$(COMPARE_UNITS)) $(addsuffix -bad,$(addprefix compare-,$(COMPARE_UNITS)))
 
 # PORTS AGAINST THE REFERENCE RTL
 # The two-chip bench runs the present RTL beside release 2.0's, with every

@@ -10,6 +10,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--commit", required=True)
 parser.add_argument("--prefix", default="ref_")
 parser.add_argument("--keep", nargs="*", default=["caramel_pkg", "lvds_rx"])
+parser.add_argument("--skip", nargs="*", default=[], help="files renamed but not written, such as the chip top")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -35,6 +36,8 @@ renamed = 0
 with open(args.out, "w") as out:
     for path, text in sources.items():
         if any(re.search(rf"^\s*(module|package)\s+{keep}\b", text, re.M) for keep in args.keep):
+            continue
+        if path in args.skip:
             continue
         text, count_module = declaration.subn(lambda m: m.group(1) + args.prefix + m.group(2), text)
         text, count_instance = instance.subn(lambda m: m.group(1) + args.prefix + m.group(2) + m.group(3), text)

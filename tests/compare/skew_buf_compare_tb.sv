@@ -1,0 +1,318 @@
+module skew_buf_compare_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int SHOWN = 10;
+
+  int cycles = 400000;
+
+  // CLOCK AND TIMELINE
+  logic clk = 1'b0;
+  int   cycle = 0;
+
+  always #5 clk = ~clk;
+
+  initial begin
+    void'($value$plusargs("cycles=%d", cycles));
+    #(10 * cycles + 100000);
+    $fatal(1, "skew_buf_compare_tb: watchdog, no end after %0d cycles", cycles);
+  end
+
+  logic       chip_rst_n = 1'b1;
+  logic       soft_rst = 1'b0;
+  logic       rst_n;
+  logic       rephase = 1'b0;
+  logic       rephase_late = 1'b0;
+  logic [1:0] slot;
+  logic [4:0] phase24;
+
+  assign rst_n = chip_rst_n & ~soft_rst;
+
+  initial begin
+    #1;
+    chip_rst_n = 1'b0;
+  end
+
+  slot_counter u_slots (
+    .clk          (clk),
+    .rst_n        (chip_rst_n),
+    .rephase      (rephase),
+    .rephase_late (rephase_late),
+    .slot         (slot),
+    .phase24      (phase24)
+  );
+
+  // CHANNEL INPUTS
+  // Every input changes on the rising edge, as the register file and the
+  // word aligner drive it: the enable, the delay and a request in any slot,
+  // a word by slot 2 and held through slot 0, and its valid flag in slot 0
+  // only, masked on the falling edge once the channel is off.
+  logic        enable = 1'b0;
+  logic [8:0]  delay = '0;
+  logic        word_ready = 1'b0;
+  logic        enable_seen = 1'b0;
+  logic        word_valid;
+  logic [11:0] word = '0;
+  logic        acc_req = 1'b0;
+  logic        acc_we = 1'b0;
+  logic [8:0]  acc_addr = '0;
+  logic [15:0] acc_wdata = '0;
+
+  assign word_valid = word_ready & enable_seen;
+
+  always @(negedge clk or negedge rst_n) begin
+    if (!rst_n) enable_seen <= 1'b0;
+    else enable_seen <= enable;
+  end
+
+  // CHANNEL CLOCK
+  // The clock runs while the channel is enabled, five cycles after, and while
+  // a request is pending.
+  logic [4:0] enable_history = '0;
+  logic       channel_clk;
+
+  always @(posedge clk) enable_history <= {enable_history[3:0], enable};
+
+  sg13g2_slgcp_1 u_gate (
+    .CLK  (clk),
+    .GATE (enable | (|enable_history) | acc_req),
+    .SCE  (1'b0),
+    .GCLK (channel_clk)
+  );
+
+  // DEVICES
+  logic [11:0] y_new, y_ref;
+  logic        ack_new, ack_ref;
+  logic [15:0] rdata_new, rdata_ref;
+
+  skew_buf u_new (
+    .clk        (channel_clk),
+    .rst_n      (rst_n),
+    .acc_rst_n  (chip_rst_n),
+    .scan_en    (1'b0),
+    .slot       (slot),
+    .enable     (enable),
+    .delay      (delay),
+    .word_valid (word_valid),
+    .word       (word),
+    .y          (y_new),
+    .acc_req    (acc_req),
+    .acc_we     (acc_we),
+    .acc_addr   (acc_addr),
+    .acc_wdata  (acc_wdata),
+    .acc_ack    (ack_new),
+    .acc_rdata  (rdata_new)
+  );
+
+  r20_skew_buf u_ref (
+    .clk        (channel_clk),
+    .rst_n      (rst_n),
+    .acc_rst_n  (chip_rst_n),
+    .scan_en    (1'b0),
+    .slot       (slot),
+    .enable     (enable),
+    .delay      (delay),
+    .word_valid (word_valid),
+    .word       (word),
+    .y          (y_ref),
+    .acc_req    (acc_req),
+    .acc_we     (acc_we),
+    .acc_addr   (acc_addr),
+    .acc_wdata  (acc_wdata),
+    .acc_ack    (ack_ref),
+    .acc_rdata  (rdata_ref)
+  );
+
+  // STIMULUS
+  // A re-acquisition (after a reset, or when every channel was off) stops
+  // the words until the frame lane's first boundary, which sets the grid with
+  // a skip of up to two cycles. A channel just enabled delivers zero words for
+  // a while, because its lane acquires again.
+  int  hold_left = 0;
+  int  reset_kind = 0;
+  int  acquire_left = -1;              // cycles to the rephase, -1 when aligned
+  int  since_rephase = 100;
+  bit  near_rephase;
+  int  deliver_after = 0;              // cycles after the rephase with no delivery
+  int  zero_slots = 0;
+  int  resets [2];
+  int  enable_changes [2][3];          // off and on, by slot
+  int  requests [2][3];                // read and write, by slot of the request
+  int  pending_rephases [3];           // by slot of the rephase cycle
+  int  enable_rephases = 0;            // enable changed within three cycles after a rephase
+  int  skips = 0;
+  int  delay_changes = 0;
+  int  nonzero_outputs = 0;
+
+  task automatic start_acquisition();
+    acquire_left = $urandom_range(20, 400);
+    deliver_after = $urandom_range(2, 8);
+  endtask
+
+  always @(posedge clk) begin
+    cycle        <= cycle + 1;
+    rephase      <= 1'b0;
+    rephase_late <= 1'b0;
+
+    if (cycle == 3) begin
+      chip_rst_n <= 1'b1;
+      start_acquisition();
+    end
+
+    // RESETS
+    if (cycle > 10 && cycle + 600 < cycles) begin
+      if (hold_left > 0) begin
+        hold_left <= hold_left - 1;
+        if (hold_left == 1) begin
+          chip_rst_n <= 1'b1;
+          soft_rst   <= 1'b0;
+          start_acquisition();
+        end
+      end else if ($urandom_range(0, 2999) == 0) begin
+        reset_kind = $urandom_range(0, 3) == 0;
+        resets[reset_kind]++;
+        hold_left <= $urandom_range(1, 40);
+        acquire_left = -1;
+        if (reset_kind == 1) chip_rst_n <= 1'b0;
+        else soft_rst <= 1'b1;
+      end
+    end
+
+    // ENABLE
+    // Turning the channel on sometimes stands for every channel coming on,
+    // which starts a re-acquisition. Enable changes and requests come more
+    // often in the few cycles around a rephase.
+    since_rephase = (since_rephase < 100) ? since_rephase + 1 : since_rephase;
+    near_rephase = (acquire_left > 0 && acquire_left <= 6) || since_rephase <= 3;
+    if (chip_rst_n && $urandom_range(0, near_rephase ? 3 : 599) == 0) begin
+      enable <= !enable;
+      if (!enable) begin
+        zero_slots = $urandom_range(1, 40);
+        word <= '0;
+        if ($urandom_range(0, 1) && acquire_left < 0) start_acquisition();
+      end
+    end
+
+    // DELAY
+    if ($urandom_range(0, 1499) == 0) begin
+      case ($urandom_range(0, 3))
+        0: delay <= 9'd0;
+        1: delay <= 9'd480;
+        default: delay <= 9'($urandom_range(1, 40));
+      endcase
+      delay_changes++;
+    end
+
+    // FRAME-LANE BOUNDARY
+    if (rst_n && acquire_left > 0) begin
+      acquire_left--;
+      if (acquire_left == 0) begin
+        rephase      <= 1'b1;
+        rephase_late <= 1'($urandom_range(0, 1));
+        acquire_left = -1;
+        since_rephase = 0;
+      end
+    end else if (deliver_after > 0 && acquire_left < 0) begin
+      deliver_after--;
+    end
+
+    // WORDS
+    // slot is the value before this edge, so slot 1 here starts slot 2.
+    if (slot == 2'd2) begin
+      word_ready <= rst_n && acquire_left < 0 && deliver_after == 0 && $urandom_range(0, 19) != 0;
+      if (zero_slots > 0) zero_slots--;
+    end else begin
+      word_ready <= 1'b0;
+    end
+    if ((slot == 2'd0 || slot == 2'd1) && $urandom_range(0, 2) != 0) begin
+      word <= (zero_slots > 0 || (slot == 2'd1 && !enable && $urandom_range(0, 1))) ? '0 : 12'($urandom);
+    end
+
+    // SRAM ACCESS
+    // The request falls at the edge after the acknowledge, as the register
+    // file drops it. Half of the addresses lie near the write pointer.
+    if (acc_req && ack_ref) begin
+      acc_req <= 1'b0;
+    end else if (!acc_req && chip_rst_n && $urandom_range(0, near_rephase ? 2 : 59) == 0) begin
+      acc_req   <= 1'b1;
+      acc_we    <= 1'($urandom_range(0, 1));
+      acc_addr  <= $urandom_range(0, 1) ? 9'($urandom) : 9'(u_ref.address + 9'($urandom_range(0, 30)) - 9'd25);
+      acc_wdata <= 16'($urandom);
+    end
+  end
+
+  // Enable changes, requests and rephases are counted in the cycle that
+  // they reach the skew buffer.
+  logic       enable_before = 1'b0;
+  logic       request_before = 1'b0;
+  logic [1:0] rephase_slot;
+  bit         rephase_seen = 1'b0;
+  bit         rephase_request;
+  int         rephase_cycle = -100;
+
+  always @(negedge clk) begin
+    if (chip_rst_n && cycle > 1) begin
+      if (enable !== enable_before) begin
+        enable_changes[enable][slot]++;
+        if (cycle - rephase_cycle <= 3) enable_rephases++;
+      end
+      if (acc_req && !request_before) requests[acc_we][slot]++;
+      if (rephase_seen && slot != 2'((rephase_slot + 1) % 3)) begin
+        skips++;
+        if (rephase_request) pending_rephases[rephase_slot]++;
+      end
+      rephase_seen = rephase;
+      if (rephase) begin
+        rephase_slot = slot;
+        rephase_request = acc_req && !ack_ref;
+        rephase_cycle = cycle;
+      end
+    end
+    enable_before = enable;
+    request_before = acc_req;
+  end
+
+  // COMPARISON
+  int comparisons = 0;
+  int mismatches = 0;
+
+  always @(negedge clk) begin
+    if (cycle > 1) begin
+      comparisons++;
+      if (y_ref !== 12'd0) nonzero_outputs++;
+      if (y_new !== y_ref || ack_new !== ack_ref || rdata_new !== rdata_ref) begin
+        mismatches++;
+        if (mismatches <= SHOWN)
+          $display("skew_buf_compare_tb: MISMATCH cycle %0d slot %0d: y %h/%h acc_ack %b/%b acc_rdata %h/%h (present/release 2.0)",
+                   cycle, slot, y_new, y_ref, ack_new, ack_ref, rdata_new, rdata_ref);
+      end
+    end
+    if (cycle == cycles) finish_run();
+  end
+
+  task automatic finish_run();
+    int faults = 0;
+    $display("skew_buf_compare_tb: %0d soft resets, %0d chip resets, %0d rephases with a skip, %0d delay changes, %0d nonzero outputs",
+             resets[0], resets[1], skips, delay_changes, nonzero_outputs);
+    for (int phase = 0; phase < 3; phase++) begin
+      $display("skew_buf_compare_tb: slot %0d: enable off %0d, on %0d, read requests %0d, write requests %0d, requests pending at a rephase %0d",
+               phase, enable_changes[0][phase], enable_changes[1][phase], requests[0][phase], requests[1][phase],
+               pending_rephases[phase]);
+      if (enable_changes[0][phase] == 0 || enable_changes[1][phase] == 0 || requests[0][phase] == 0 ||
+          requests[1][phase] == 0 || pending_rephases[phase] == 0) begin
+        faults++;
+        $error("skew_buf_compare_tb: slot %0d lacks an enable change, a request or a request pending at a rephase", phase);
+      end
+    end
+    $display("skew_buf_compare_tb: %0d enable changes in the cycle of a rephase or the three after it", enable_rephases);
+    if (resets[0] == 0 || resets[1] == 0 || skips < 20 || delay_changes == 0 || nonzero_outputs < 1000 || enable_rephases == 0) begin
+      faults++;
+      $error("skew_buf_compare_tb: too few resets, skips, delay changes, enable changes after a rephase or nonzero outputs");
+    end
+    if (mismatches == 0 && faults == 0) $display("PASS skew_buf_compare_tb (%0d comparisons)", comparisons);
+    else $error("FAIL skew_buf_compare_tb: %0d mismatching cycles of %0d", mismatches, comparisons);
+    $finish;
+  endtask
+
+endmodule
