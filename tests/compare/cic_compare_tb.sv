@@ -1,6 +1,6 @@
 module cic_compare_tb;
 
-  int            cycles      = 200000;
+  int            cycles      = 300000;
   localparam int MIN_LOADS   = 8000;
   localparam int MIN_RESETS  = 40;
   localparam int SHOWN       = 10;         // mismatching cycles printed for each order
@@ -63,6 +63,7 @@ module cic_compare_tb;
   int               cycle = 0;
   int               pattern = 0;
   int               hold_left = 0;         // cycles left in a reset or a stopped clock
+  int               spi_gap = 0;
   int               reset_kind = 0;
   int               resets [3];
   logic             grid_open = 1'b1;      // datapath still zero, grid not yet set
@@ -108,7 +109,11 @@ module cic_compare_tb;
     end
 
     // SHIFT
-    if ($urandom_range(0, 199) == 0) begin
+    // A soft reset, every channel off and a shift change are register
+    // writes, which the SPI frame keeps at least 190 cycles apart.
+    if (spi_gap > 0) spi_gap--;
+    if (spi_gap == 0 && $urandom_range(0, 199) == 0) begin
+      spi_gap = 190;
       case ($urandom_range(0, 4))
         0: cic_shift <= 5'd7;
         1: cic_shift <= 5'd0;
@@ -148,18 +153,19 @@ module cic_compare_tb;
           cic_en     <= 1'b1;
           cic_rst_n  <= 1'b1;
         end
-      end else if (cycle + 500 < cycles && $urandom_range(0, 1999) == 0) begin
+      end else if (cycle + 1000 < cycles && spi_gap == 0 && $urandom_range(0, 1999) == 0) begin
         reset_kind = $urandom_range(0, 5) == 0 ? 2 : $urandom_range(0, 1);
+        spi_gap = (reset_kind == 2) ? 0 : 190;
         resets[reset_kind] <= resets[reset_kind] + 1;
         grid_open <= 1'b1;
         case (reset_kind)
           0: begin
             cic_rst_n <= 1'b0;
-            hold_left <= $urandom_range(1, 40);
+            hold_left <= $urandom_range(190, 400);
           end
           1: begin
             cic_en    <= 1'b0;
-            hold_left <= $urandom_range(3, 100);
+            hold_left <= $urandom_range(190, 600);
           end
           default: begin
             chip_rst_n <= 1'b0;

@@ -174,6 +174,7 @@ module resampler_compare_tb;
   // The grid is set by a boundary that comes at any slot while the datapath
   // is still zero after a reset, and later boundaries skip nothing.
   int   hold_left = 0;
+  int   spi_gap = 0;
   int   reset_kind = 0;
   int   resets [3];
   logic grid_open = 1'b1;
@@ -201,13 +202,23 @@ module resampler_compare_tb;
     end
     if ($urandom_range(0, 2999) == 0) pattern <= $urandom_range(0, 2);
 
-    if ($urandom_range(0, 9999) == 0) begin
+    // Register writes come at least 190 cycles apart, as the SPI frame
+    // allows.
+    if (spi_gap > 0) spi_gap--;
+    if (spi_gap == 0 && $urandom_range(0, 9999) == 0) begin
+      spi_gap = 190;
       kp <= 5'($urandom_range(1, 2));
       ki <= 5'($urandom_range(9, 10));
       gain_changes++;
     end
-    if ($urandom_range(0, 19999) == 0) frame_strobe <= !frame_strobe;
-    if ($urandom_range(0, 4999) == 0) cic_shift <= 5'($urandom_range(5, 9));
+    if (spi_gap == 0 && $urandom_range(0, 19999) == 0) begin
+      spi_gap = 190;
+      frame_strobe <= !frame_strobe;
+    end
+    if (spi_gap == 0 && $urandom_range(0, 4999) == 0) begin
+      spi_gap = 190;
+      cic_shift <= 5'($urandom_range(5, 9));
+    end
 
     late = 1'($urandom_range(0, 1));
     if (chip_rst_n && rst_n && any_en && grid_open && $urandom_range(0, 29) == 0) begin
@@ -228,18 +239,19 @@ module resampler_compare_tb;
           soft_rst   <= 1'b0;
           any_en     <= 1'b1;
         end
-      end else if ($urandom_range(0, 9999) == 0) begin
+      end else if (spi_gap == 0 && $urandom_range(0, 9999) == 0) begin
         reset_kind = $urandom_range(0, 5) == 0 ? 2 : $urandom_range(0, 1);
+        spi_gap = (reset_kind == 2) ? 0 : 190;
         resets[reset_kind]++;
         grid_open <= 1'b1;
         case (reset_kind)
           0: begin
             soft_rst  <= 1'b1;
-            hold_left <= $urandom_range(1, 40);
+            hold_left <= $urandom_range(190, 400);
           end
           1: begin
             any_en    <= 1'b0;
-            hold_left <= $urandom_range(3, 600);
+            hold_left <= $urandom_range(190, 800);
           end
           default: begin
             chip_rst_n <= 1'b0;

@@ -5,7 +5,7 @@ module skew_buf_compare_tb;
 
   localparam int SHOWN = 10;
 
-  int cycles = 400000;
+  int cycles = 1500000;
 
   // CLOCK AND TIMELINE
   logic clk = 1'b0;
@@ -128,12 +128,19 @@ module skew_buf_compare_tb;
   // A re-acquisition (after a reset, or when every channel was off) stops
   // the words until the frame lane's first boundary, which sets the grid with
   // a skip of up to two cycles. A channel just enabled delivers zero words for
-  // a while, because its lane acquires again.
+  // a while, because its lane acquires again. Enable, delay, soft reset and
+  // SRAM command are register writes, which the SPI frame keeps at least 190
+  // cycles apart.
   int  hold_left = 0;
+  int  spi_gap = 0;
   int  reset_kind = 0;
   int  acquire_left = -1;              // cycles to the rephase, -1 when aligned
   int  since_rephase = 100;
   bit  near_rephase;
+  bit  quiet;
+  bit  enable_now;
+  bit  request_now;
+  bit  near_request;                   // the request, not the enable, comes near the rephase
   int  deliver_after = 0;              // cycles after the rephase with no delivery
   int  zero_slots = 0;
   int  resets [2];
@@ -146,8 +153,9 @@ module skew_buf_compare_tb;
   int  nonzero_outputs = 0;
 
   task automatic start_acquisition();
-    acquire_left = $urandom_range(20, 400);
+    acquire_left = $urandom_range(200, 500);
     deliver_after = $urandom_range(2, 8);
+    near_request = 1'($urandom_range(0, 1));
   endtask
 
   always @(posedge clk) begin
@@ -161,6 +169,7 @@ module skew_buf_compare_tb;
     end
 
     // RESETS
+    if (spi_gap > 0) spi_gap--;
     if (cycle > 10 && cycle + 600 < cycles) begin
       if (hold_left > 0) begin
         hold_left <= hold_left - 1;
@@ -168,24 +177,36 @@ module skew_buf_compare_tb;
           chip_rst_n <= 1'b1;
           soft_rst   <= 1'b0;
           start_acquisition();
+          spi_gap = 190;
         end
-      end else if ($urandom_range(0, 2999) == 0) begin
+      end else if (spi_gap == 0 && !quiet && $urandom_range(0, 2999) == 0) begin
         reset_kind = $urandom_range(0, 3) == 0;
         resets[reset_kind]++;
-        hold_left <= $urandom_range(1, 40);
         acquire_left = -1;
-        if (reset_kind == 1) chip_rst_n <= 1'b0;
-        else soft_rst <= 1'b1;
+        if (reset_kind == 1) begin
+          chip_rst_n <= 1'b0;
+          hold_left  <= $urandom_range(1, 40);
+        end else begin
+          soft_rst  <= 1'b1;
+          hold_left <= $urandom_range(190, 400);
+          spi_gap = 190;
+        end
       end
     end
 
     // ENABLE
     // Turning the channel on sometimes stands for every channel coming on,
     // which starts a re-acquisition. Enable changes and requests come more
-    // often in the few cycles around a rephase.
+    // often in the few cycles around a rephase (a request just before it, an
+    // enable change just after it), and none in the 200 before, so that no
+    // SPI frame is still in flight then.
     since_rephase = (since_rephase < 100) ? since_rephase + 1 : since_rephase;
     near_rephase = (acquire_left > 0 && acquire_left <= 6) || since_rephase <= 3;
-    if (chip_rst_n && $urandom_range(0, near_rephase ? 3 : 599) == 0) begin
+    enable_now = since_rephase <= 3 && !near_request;
+    request_now = acquire_left > 0 && acquire_left <= 6 && near_request;
+    quiet = acquire_left > 6 && acquire_left <= 200;
+    if (chip_rst_n && spi_gap == 0 && !quiet && $urandom_range(0, enable_now ? 1 : 599) == 0) begin
+      spi_gap = 190;
       enable <= !enable;
       if (!enable) begin
         zero_slots = $urandom_range(1, 40);
@@ -195,7 +216,8 @@ module skew_buf_compare_tb;
     end
 
     // DELAY
-    if ($urandom_range(0, 1499) == 0) begin
+    if (spi_gap == 0 && !quiet && !near_rephase && $urandom_range(0, 1499) == 0) begin
+      spi_gap = 190;
       case ($urandom_range(0, 3))
         0: delay <= 9'd0;
         1: delay <= 9'd480;
@@ -234,7 +256,8 @@ module skew_buf_compare_tb;
     // file drops it. Half of the addresses lie near the write pointer.
     if (acc_req && ack_ref) begin
       acc_req <= 1'b0;
-    end else if (!acc_req && chip_rst_n && $urandom_range(0, near_rephase ? 2 : 59) == 0) begin
+    end else if (!acc_req && chip_rst_n && spi_gap == 0 && !quiet && $urandom_range(0, request_now ? 1 : 299) == 0) begin
+      spi_gap = 190;
       acc_req   <= 1'b1;
       acc_we    <= 1'($urandom_range(0, 1));
       acc_addr  <= $urandom_range(0, 1) ? 9'($urandom) : 9'(u_ref.address + 9'($urandom_range(0, 30)) - 9'd25);
@@ -300,13 +323,13 @@ module skew_buf_compare_tb;
                phase, enable_changes[0][phase], enable_changes[1][phase], requests[0][phase], requests[1][phase],
                pending_rephases[phase]);
       if (enable_changes[0][phase] == 0 || enable_changes[1][phase] == 0 || requests[0][phase] == 0 ||
-          requests[1][phase] == 0 || pending_rephases[phase] == 0) begin
+          requests[1][phase] == 0 || pending_rephases[phase] < 3) begin
         faults++;
         $error("skew_buf_compare_tb: slot %0d lacks an enable change, a request or a request pending at a rephase", phase);
       end
     end
     $display("skew_buf_compare_tb: %0d enable changes in the cycle of a rephase or the three after it", enable_rephases);
-    if (resets[0] == 0 || resets[1] == 0 || skips < 20 || delay_changes == 0 || nonzero_outputs < 1000 || enable_rephases == 0) begin
+    if (resets[0] == 0 || resets[1] == 0 || skips < 20 || delay_changes == 0 || nonzero_outputs < 1000 || enable_rephases < 20) begin
       faults++;
       $error("skew_buf_compare_tb: too few resets, skips, delay changes, enable changes after a rephase or nonzero outputs");
     end
