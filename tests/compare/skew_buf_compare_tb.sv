@@ -21,13 +21,24 @@ module skew_buf_compare_tb;
 
   logic       chip_rst_n = 1'b1;
   logic       soft_rst = 1'b0;
+  logic       soft_rst_q = 1'b0;
   logic       rst_n;
+  logic       clear_next;
   logic       rephase = 1'b0;
   logic       rephase_late = 1'b0;
   logic [1:0] slot;
+  logic [1:0] slot_next;
   logic [4:0] phase24;
 
-  assign rst_n = chip_rst_n & ~soft_rst;
+  // SOFT RESET
+  // The register bit resets the datapath a cycle later, through its own flop.
+  always @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) soft_rst_q <= 1'b0;
+    else soft_rst_q <= soft_rst;
+  end
+
+  assign rst_n = chip_rst_n & ~soft_rst_q;
+  assign clear_next = soft_rst | soft_rst_q;
 
   initial begin
     #1;
@@ -40,16 +51,22 @@ module skew_buf_compare_tb;
     .rephase      (rephase),
     .rephase_late (rephase_late),
     .slot         (slot),
+    .slot_next    (slot_next),
     .phase24      (phase24)
   );
 
   // CHANNEL INPUTS
   // Every input changes on the rising edge, as the register file and the
   // word aligner drive it: the enable, the delay and a request in any slot,
-  // a word by slot 2 and held through slot 0, and its valid flag in slot 0
-  // only, masked on the falling edge once the channel is off.
+  // a word by slot 2 and held through slot 0, its delivery flag in slot 2 and
+  // the valid flag in the slot 0 after it, masked on the falling edge once
+  // the channel is off. The enable is loaded a cycle after its next value,
+  // and both clear at a chip reset.
+  logic        enable_next = 1'b0;
   logic        enable = 1'b0;
   logic [8:0]  delay = '0;
+  logic        delivery = 1'b0;
+  logic        word_due;
   logic        word_ready = 1'b0;
   logic        enable_seen = 1'b0;
   logic        word_valid;
@@ -58,6 +75,18 @@ module skew_buf_compare_tb;
   logic        acc_we = 1'b0;
   logic [8:0]  acc_addr = '0;
   logic [15:0] acc_wdata = '0;
+
+  always @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) enable <= 1'b0;
+    else enable <= enable_next;
+  end
+
+  assign word_due = delivery & rst_n;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) word_ready <= 1'b0;
+    else word_ready <= word_due & enable_seen;
+  end
 
   assign word_valid = word_ready & enable_seen;
 
@@ -87,22 +116,26 @@ module skew_buf_compare_tb;
   logic [15:0] rdata_new, rdata_ref;
 
   skew_buf u_new (
-    .clk        (channel_clk),
-    .rst_n      (rst_n),
-    .acc_rst_n  (chip_rst_n),
-    .scan_en    (1'b0),
-    .slot       (slot),
-    .enable     (enable),
-    .delay      (delay),
-    .word_valid (word_valid),
-    .word       (word),
-    .y          (y_new),
-    .acc_req    (acc_req),
-    .acc_we     (acc_we),
-    .acc_addr   (acc_addr),
-    .acc_wdata  (acc_wdata),
-    .acc_ack    (ack_new),
-    .acc_rdata  (rdata_new)
+    .clk         (channel_clk),
+    .ram_clk     (clk),
+    .rst_n       (rst_n),
+    .acc_rst_n   (chip_rst_n),
+    .scan_en     (1'b0),
+    .slot        (slot),
+    .slot_next   (slot_next),
+    .enable      (enable),
+    .enable_next (enable_next),
+    .clear_next  (clear_next),
+    .delay       (delay),
+    .word_due    (word_due),
+    .word        (word),
+    .y           (y_new),
+    .acc_req     (acc_req),
+    .acc_we      (acc_we),
+    .acc_addr    (acc_addr),
+    .acc_wdata   (acc_wdata),
+    .acc_ack     (ack_new),
+    .acc_rdata   (rdata_new)
   );
 
   r20_skew_buf u_ref (
@@ -138,6 +171,7 @@ module skew_buf_compare_tb;
   int  since_rephase = 100;
   bit  near_rephase;
   bit  quiet;
+  bit  enable_quiet;
   bit  enable_now;
   bit  request_now;
   bit  near_request;                   // the request, not the enable, comes near the rephase
@@ -183,13 +217,14 @@ module skew_buf_compare_tb;
         reset_kind = $urandom_range(0, 3) == 0;
         resets[reset_kind]++;
         acquire_left = -1;
+        spi_gap = 190;
         if (reset_kind == 1) begin
-          chip_rst_n <= 1'b0;
-          hold_left  <= $urandom_range(1, 40);
+          chip_rst_n  <= 1'b0;
+          enable_next <= 1'b0;
+          hold_left   <= $urandom_range(1, 40);
         end else begin
           soft_rst  <= 1'b1;
           hold_left <= $urandom_range(190, 400);
-          spi_gap = 190;
         end
       end
     end
@@ -199,20 +234,22 @@ module skew_buf_compare_tb;
     // which starts a re-acquisition. Enable changes and requests come more
     // often in the few cycles around a rephase (a request just before it, an
     // enable change just after it), and none in the 200 before, so that no
-    // SPI frame is still in flight then.
+    // SPI frame is still in flight then. The next enable is drawn a cycle
+    // ahead of the enable, so its windows and gap are a cycle earlier.
     since_rephase = (since_rephase < 100) ? since_rephase + 1 : since_rephase;
     near_rephase = (acquire_left > 0 && acquire_left <= 6) || since_rephase <= 3;
-    enable_now = since_rephase <= 3 && !near_request;
+    enable_now = (since_rephase <= 2 || (rst_n && acquire_left == 1)) && !near_request;
     request_now = acquire_left > 0 && acquire_left <= 6 && near_request;
     quiet = acquire_left > 6 && acquire_left <= 200;
-    if (chip_rst_n && spi_gap == 0 && !quiet && $urandom_range(0, enable_now ? 1 : 599) == 0) begin
-      spi_gap = 190;
-      enable <= !enable;
-      if (!enable) begin
-        zero_slots = $urandom_range(1, 40);
-        word <= '0;
-        if ($urandom_range(0, 1) && acquire_left < 0) start_acquisition();
-      end
+    enable_quiet = acquire_left > 7 && acquire_left <= 201;
+    if (chip_rst_n && spi_gap == 0 && !enable_quiet && $urandom_range(0, enable_now ? 1 : 599) == 0) begin
+      spi_gap = 191;
+      enable_next <= !enable_next;
+    end
+    if (chip_rst_n && enable_next && !enable) begin
+      zero_slots = $urandom_range(1, 40);
+      word <= '0;
+      if ($urandom_range(0, 1) && acquire_left < 0) start_acquisition();
     end
 
     // DELAY
@@ -240,13 +277,14 @@ module skew_buf_compare_tb;
     end
 
     // WORDS
-    // slot is the value before this edge, so slot 1 here starts slot 2.
-    if (slot == 2'd2) begin
-      word_ready <= rst_n && acquire_left < 0 && deliver_after == 0 && $urandom_range(0, 19) != 0;
-      if (zero_slots > 0) zero_slots--;
+    // slot is the value before this edge, so slot 1 here starts slot 2, and
+    // slot_next is the slot that this edge starts.
+    if (slot_next == 2'd2) begin
+      delivery <= rst_n && acquire_left < 0 && deliver_after == 0 && $urandom_range(0, 19) != 0;
     end else begin
-      word_ready <= 1'b0;
+      delivery <= 1'b0;
     end
+    if (slot == 2'd2 && zero_slots > 0) zero_slots--;
     if ((slot == 2'd0 || slot == 2'd1) && $urandom_range(0, 2) != 0) begin
       word <= (zero_slots > 0 || (slot == 2'd1 && !enable && $urandom_range(0, 1))) ? '0 : 12'($urandom);
     end
