@@ -580,9 +580,16 @@ rule holds: a later change to ``rtl/`` names its reason and run here.
    * - release 2.0 change after the freeze
      - reason
      - run
-   * - none
-     -
-     -
+   * - the CIC's history sum is formed over two steps, row k read in the
+       step before step k, under a gate of its own
+     - run r24 at 6.66 ns, ``history_term`` at -0.712 ns through 28 to 32
+       cells (-0.349 ns with the flow fix)
+     - none yet, synthesis at 6.66 ns only
+   * - the Farrow's cubic sum is fetched two cycles before its read and
+       added over those cycles, under two gates of its own
+     - run r24 at 6.66 ns, ``cubic_s`` at -0.427 ns through 26 to 28 cells
+       (-0.348 ns with the flow fix)
+     - none yet, synthesis at 6.66 ns only
 
 Revision 2
 ----------
