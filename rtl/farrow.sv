@@ -107,7 +107,7 @@ module farrow (
   // fetched two cycles before its read. The fetch takes the cubic sum of its
   // taps as far as two rows without a carry, the next cycle adds their low
   // bits, and the read adds the high bits.
-  logic [3:0]         fetch;       // stream read two cycles later
+  logic [15:0]        fetch;       // stream read two cycles later, one-hot
   logic               fetching;
   logic               fetch_clk;
   logic [63:0]        ahead;
@@ -125,17 +125,22 @@ module farrow (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
-      fetch <= 4'd0;
+      fetch <= 16'd0;
     else if (start)
-      fetch <= 4'd0;
+      fetch <= 16'd1;
     else if (fetching)
-      fetch <= fetch + 4'd1;
+      fetch <= {fetch[14:0], 1'b0};
+  end
+
+  always_comb begin
+    ahead = '0;
+    for (int s = 0; s < 16; s++)
+      ahead = ahead | ({64{fetch[s]}} & history[s]);
   end
 
   // tap_2 - tap_m1 + 3 (tap_0 - tap_1), each negation an inversion and a
   // carry-in of 1: two go into the free low bits of the carries, the third
   // into the low sum.
-  assign ahead   = history[fetch];
   assign rows[0] = 19'(signed'(ahead[15:0]));
   assign rows[1] = ~19'(signed'(ahead[63:48]));
   assign rows[2] = 19'(signed'(ahead[47:32])) <<< 1;
