@@ -46,6 +46,7 @@ for {set bit 0} {$bit < [llength [get_ports out_data*]]} {incr bit} {
 }
 lappend bus_ports out_strobe out_clk
 set bus_driver [[ord::get_db] findMaster $bus_driver_cell]
+set bus_inverter [[ord::get_db] findMaster $bus_inverter_cell]
 set bus_tap [[ord::get_db] findMaster $bus_tap_cell]
 
 # The cells from a bus register forward to the given cell, found by a short
@@ -94,9 +95,9 @@ foreach port $bus_ports {
     lappend chain $inst
     set net [[$inst findITerm A] getNet]
   }
-  if {$inversions % 2 != 0} {
-    flow_fail "the $port pad is inverted behind [plain_name $inst]"
-  }
+  # A chain with an odd number of inverters behind an inverting gate keeps
+  # one inversion: its pad driver is then an inverter of the same drive.
+  set inverted [expr {$inversions % 2}]
   set path [path_from_register $inst 4]
   if {[llength $path] == 0} {
     flow_fail "no bus register found behind the $port pad"
@@ -105,9 +106,9 @@ foreach port $bus_ports {
   set name [string map {\[ _ \] {}} $port]
   $pad_input disconnect
   set pad_net [odb::dbNet_create $block "bus_pad_$name"]
-  set driver [odb::dbInst_create $block $bus_driver "bus_drive_$name"]
+  set driver [odb::dbInst_create $block [expr {$inverted ? $bus_inverter : $bus_driver}] "bus_drive_$name"]
   [$driver findITerm A] connect $net
-  [$driver findITerm X] connect $pad_net
+  [$driver findITerm [expr {$inverted ? "Y" : "X"}]] connect $pad_net
   $pad_input connect $pad_net
   foreach cell $chain {
     set output [clock_output $cell]

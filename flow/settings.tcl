@@ -62,6 +62,7 @@ set skew_limit       0.6
 # OUTPUT BUS
 set bus_registers_pattern u_resamp/u_framer/bus_*
 set bus_driver_cell  sg13g2_buf_8
+set bus_inverter_cell sg13g2_inv_8  ;# where the path to a pad keeps an inversion
 set bus_tap_cell     sg13g2_buf_2   ;# other loads of a bus register
 
 # REPAIR
