@@ -574,22 +574,48 @@ was in and its placed timing met (+0.401 ns before the tree at the slow
 corner, and sign-off's slack check passing on the routed layout). The same
 rule holds: a later change to ``rtl/`` names its reason and run here.
 
+The 150 MHz grade changes release 2.0's RTL where run r24's layout at
+6.66 ns missed and no flow change could close it. No port behaviour moves
+by a cycle: the two-chip port bench (``make ports-test``), the SRAM access
+comparison (``make sram-access``) and the unit comparisons
+(``make compare-skew_buf``, ``compare-cic``, ``compare-resampler``) run each
+change beside release 2.0's RTL and find no difference. The grade's RTL is
+frozen at commit ``480f6b5``, the last of the changes below.
+
 .. list-table::
    :header-rows: 1
 
-   * - release 2.0 change after the freeze
+   * - 150 MHz grade change to release 2.0's RTL
      - reason
      - run
+   * - each SRAM takes the core clock ahead of its channel gate
+       (``ram_clk``); its enables stay low whenever the gate is off
+     - run r24 at 6.66 ns, SRAM reads at -0.616 ns on 224 endpoints; the
+       useful skew of section SRAM timing at 6.66 ns needs the SRAM on its
+       own clock net (design review, finding 34)
+     - r28, r29
+   * - the SRAM's address, data and enables are registered beside it a
+       cycle ahead, under a gate of their own on the SRAM's clock, from the
+       slot counter's next slot, the register file's next channel enable,
+       the soft reset's next cycle and the aligner's delivery due in
+       slot 2; the write's valid flag is the skew buffer's ``was_enabled``
+       with that delivery
+     - the SRAM inputs lose the useful skew, and ``A_DIN`` behind the
+       falling-edge ``any_seen`` fails on every SRAM by 0.06 to 0.48 ns
+       with it (design review, finding 35); run r28, ``any_seen`` to
+       ``A_DIN`` at -0.090 ns at the final stage
+     - r29
    * - the CIC's history sum is formed over two steps, row k read in the
        step before step k, under a gate of its own
      - run r24 at 6.66 ns, ``history_term`` at -0.712 ns through 28 to 32
        cells (-0.349 ns with the flow fix)
-     - none yet, synthesis at 6.66 ns only
-   * - the Farrow's cubic sum is fetched two cycles before its read and
-       added over those cycles, under two gates of its own
+     - r29
+   * - the Farrow's cubic sum is fetched two cycles before its read, with
+       a one-hot fetch pointer, and added over those cycles, under two
+       gates of its own
      - run r24 at 6.66 ns, ``cubic_s`` at -0.427 ns through 26 to 28 cells
-       (-0.348 ns with the flow fix)
-     - none yet, synthesis at 6.66 ns only
+       (-0.348 ns with the flow fix); run r28, +0.009 ns at the final stage
+     - r29
 
 Revision 2
 ----------
