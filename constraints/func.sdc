@@ -35,12 +35,12 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
   unset_clock_latency -source [get_clocks out_clk]
-  unset_clock_latency [get_pins {u_skew\[*\]/u_sram/u_macro/A_CLK}]
+  unset_clock_latency [get_pins u_skew*/u_sram/u_macro/A_CLK]
 } else {
   set_clock_latency -source 4.8 [get_clocks out_clk]
   # Each SRAM is clocked from the trunk ahead of its channel gate, about 0.8 ns before the
   # registers at the leaves, and placement times its pins so.
-  set_clock_latency -0.8 [get_pins {u_skew\[*\]/u_sram/u_macro/A_CLK}]
+  set_clock_latency -0.8 [get_pins u_skew*/u_sram/u_macro/A_CLK]
 }
 
 # DERATES
