@@ -690,7 +690,7 @@ sram-run = $(call SIM_RUN,ports_tb,$(1) $(SRAM_DIR)/reference.sv $(BENCH_MODELS)
 .PHONY: sram-reference sram-access sram-access-bad
 sram-reference:
 	@mkdir -p $(SRAM_DIR)
-	python3 tests/ports/reference_rtl.py --commit $(SRAM_REF) --prefix r12_ --out $(SRAM_DIR)/reference.sv
+	python3 tests/ports/reference_rtl.py --commit $(SRAM_REF) --prefix r20_ --out $(SRAM_DIR)/reference.sv
 
 sram-access: sram-reference
 	@for run in "random +seed=1 +operations=300" "random +seed=2 +operations=300" "test_mode"; do \
@@ -1056,26 +1056,26 @@ stage-paths:
 .PHONY: sram-reads
 sram-reads: PNR_THREADS = 4
 
-SRAM_STAGE := $(or $(STAGE),cts)
-SRAM_DIR   := build/sram_reads/$(SRAM_STAGE)
-SRAM_DB    := $(BUILD)/$(SRAM_STAGE)/$(TOP).odb
-SRAM_SPEF  := $(if $(filter place cts groute,$(SRAM_STAGE)),,$(BUILD)/$(SRAM_STAGE)/slow.spef)
+READS_STAGE := $(or $(STAGE),cts)
+READS_DIR   := build/sram_reads/$(READS_STAGE)
+READS_DB    := $(BUILD)/$(READS_STAGE)/$(TOP).odb
+READS_SPEF  := $(if $(filter place cts groute,$(READS_STAGE)),,$(BUILD)/$(READS_STAGE)/slow.spef)
 
 # $(call sram-reads-run,DATABASE,NAME)
-sram-reads-run = CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) CHECK_DB=$(1) CHECK_SPEF=$(SRAM_SPEF) BUILD=$(SRAM_DIR) STAGE=$(2) \
-  $(PNR_RUN) -log $(SRAM_DIR)/$(2).log tests/sram_reads.tcl > /dev/null 2>&1
+sram-reads-run = CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) CHECK_DB=$(1) CHECK_SPEF=$(READS_SPEF) BUILD=$(READS_DIR) STAGE=$(2) \
+  $(PNR_RUN) -log $(READS_DIR)/$(2).log tests/sram_reads.tcl > /dev/null 2>&1
 
 sram-reads:
-	@test -f $(SRAM_DB) || { echo "sram-reads: FAIL, $(SRAM_DB) is missing"; exit 1; }
-	@mkdir -p $(SRAM_DIR)/balanced
-	SOURCE_DB=$(SRAM_DB) TARGET_DB=$(SRAM_DIR)/balanced/$(TOP).odb \
-	  $(PNR_RUN) -log $(SRAM_DIR)/balanced/copy.log tests/sram_balanced.tcl > /dev/null 2>&1 \
-	  || { tail -5 $(SRAM_DIR)/balanced/copy.log; exit 1; }
-	! $(call sram-reads-run,$(SRAM_DIR)/balanced/$(TOP).odb,balanced)
-	grep "^sram-reads: FAIL, reads under +0.1 ns: u_skew\[0\]/u_sram/u_macro keeps" $(SRAM_DIR)/balanced.log
-	$(call sram-reads-run,$(SRAM_DB),check) || { grep -h "^sram-reads" $(SRAM_DIR)/check.log || tail -5 $(SRAM_DIR)/check.log; exit 1; }
-	grep "^sram-reads" $(SRAM_DIR)/check.log
-	@echo "sram-reads: PASS on $(SRAM_DB), and the SRAM on its read registers' leaf fails"
+	@test -f $(READS_DB) || { echo "sram-reads: FAIL, $(READS_DB) is missing"; exit 1; }
+	@mkdir -p $(READS_DIR)/balanced
+	SOURCE_DB=$(READS_DB) TARGET_DB=$(READS_DIR)/balanced/$(TOP).odb \
+	  $(PNR_RUN) -log $(READS_DIR)/balanced/copy.log tests/sram_balanced.tcl > /dev/null 2>&1 \
+	  || { tail -5 $(READS_DIR)/balanced/copy.log; exit 1; }
+	! $(call sram-reads-run,$(READS_DIR)/balanced/$(TOP).odb,balanced)
+	grep "^sram-reads: FAIL, reads under +0.1 ns: u_skew\[0\]/u_sram/u_macro keeps" $(READS_DIR)/balanced.log
+	$(call sram-reads-run,$(READS_DB),check) || { grep -h "^sram-reads" $(READS_DIR)/check.log || tail -5 $(READS_DIR)/check.log; exit 1; }
+	grep "^sram-reads" $(READS_DIR)/check.log
+	@echo "sram-reads: PASS on $(READS_DB), and the SRAM on its read registers' leaf fails"
 
 # CLOCK TREE SPLIT
 # The buffers under CLK_OUT in one stage's database, each counted in the
