@@ -16,9 +16,11 @@ bench run and sign-off check named in them, with the project's own checks
 on its layout. Findings 31 to 33 concern release 2.0's power changes; the
 runs named for them pass in its release run r23, and ``make ports-scan-en``
 fails on the same commit (2,222 of 8,775 comparisons) as finding 31 says.
-Findings 34 to 39 concern the plan of the 150 MHz grade. Of the runs named
-for them, only ``make bench-150`` (run r25) and ``make unit-rx`` exist, and
-both pass. The others are still to come.
+Findings 34 to 39 concern the plan of the 150 MHz grade. On commit a07356c
+and the grade's layout built from it, the runs named for them pass where
+the table says so. Sign-off itself has not been run on that layout.
+Findings 40 to 42 concern the grade as built, on the same commit and
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -381,10 +383,11 @@ both pass. The others are still to come.
        latency at placement. The read-data
        registers keep their depth, and the tree stage fails where a read
        keeps less than +0.1 ns.
-     - ``make stage-paths STAGE=cts CORE_PERIOD_NS=6.66`` on the grade's
-       first tree, with the per-SRAM check and its bad case (an SRAM left
-       on a balanced branch), in a run record to come; sign-off ``slack``
-       at 6.66 ns
+     - ``make sram-reads`` on the grade's tree (reads +0.194 to
+       +0.406 ns) and with ``STAGE=final`` on its routed layout (+0.199 to
+       +0.428 ns), whose bad case, the first SRAM on its read registers'
+       leaf, fails at -0.763 and -0.716 ns; sign-off ``slack`` at 6.66 ns
+       (not yet run on this layout)
    * - 35
      - 150 MHz grade: the plan registers the SRAM's inputs a cycle ahead,
        but not the slot 0 write data's valid flag. In r24 the tightest SRAM
@@ -407,10 +410,12 @@ both pass. The others are still to come.
        while the channel's words are still zero. The slot 0 enable and the
        pointer update are taken in the same cycle, and the next slot comes
        from the slot counter's own next state.
-     - bench run ``channels`` (every channel off and on at each slot
-       phase), ``make unit-stale_word-bad``, and ``make ports-test``
-       against release 2.0 with a ``CH_EN`` write and a pending SRAM access
-       at each slot phase and across a rephase (cases to be written)
+     - bench run ``channels`` in ``make bench-150``,
+       ``make unit-stale_word-bad``, ``make ports-phases`` against release
+       2.0 (a ``CH_EN`` write and a pending SRAM read and write at each slot
+       phase and across a rephase, 0 mismatches in 17,975, 22,059 and
+       64,316 comparisons), ``make ports-scan-en``, and
+       ``make sram-access``, which passes only with finding 40's fix
    * - 36
      - 150 MHz grade: the tree's estimated 0.3 ns rests on fewer balancing
        buffers, which cannot lower the deepest branch, since the tree
@@ -427,9 +432,9 @@ both pass. The others are still to come.
        branch of their own at the west edge, each local gate drives its
        leaf buffers itself, and the insertion aim is set together with
        finding 34, whose read-data registers must not move earlier.
-     - ``make tree-split`` and ``make stage-paths STAGE=cts`` (insertion and
-       skew) on the grade's first tree, ``make clock-check`` on its final
-       layout, in a run record to come
+     - ``make clock-check`` on the grade's final layout passes (2.682 ns,
+       0.251 ns at the slow corner), but ``make tree-split`` on its tree
+       counts 3,051 buffers, and the insertion aim is missed (finding 41)
    * - 37
      - 150 MHz grade: the plan dropped a two-cycle SRAM read because the
        SRAM shows written data at its output. It does not. The wrapper
@@ -460,10 +465,11 @@ both pass. The others are still to come.
        grade's figures beside the 120 MHz ones. The integration notes state
        the grade's frame-clock range, its carrier steps and the lane skew
        in ns.
-     - ``make bench-150`` (run r25), whose frame clock is 800 ns times
-       6.66 / 8.33 (639.6 ns, 96.04 cycles as 800 ns is at 8.33 ns), with
-       its bad case at 800 ns, which ends without lock; the interface's
-       figures for the grade (to be written)
+     - ``make bench-150`` (run r25, and 13 runs at 1,601.0 Mb/s on
+       a07356c), whose frame clock is 800 ns times 6.66 / 8.33 (639.6 ns,
+       96.04 cycles as 800 ns is at 8.33 ns), with its bad case at 800 ns,
+       which ends without lock; the interface specification's section Speed
+       grades
    * - 39
      - 150 MHz grade: the plan signs the grade off at 6.66 ns, but the only
        sign-off configuration holds the 120 MHz goals. Run at
@@ -481,8 +487,131 @@ both pass. The others are still to come.
        ``bench_out_mbps`` at least 1,600 and the grade's power goal. The
        bench takes its frame clock and rate bar from ``+period_ns`` (run
        r25).
-     - ``make bench-150`` (run r25), and ``make signoff`` with the grade's
-       configuration (to be written)
+     - ``make bench-150`` (run r25, and on a07356c), and ``make signoff``
+       with ``signoff/caramel_rx_150.toml`` (written, not yet run on the
+       grade's layout)
+   * - 40
+     - 150 MHz grade as built: ``make sram-access`` and
+       ``make sram-access-bad`` fail on a07356c before they simulate, and
+       with them the CI step of that name. Since 16001f1 the port bench
+       instantiates the reference as ``r20_caramel_rx``, but
+       ``sram-reference`` still writes release 2.0's modules with the
+       prefix ``r12_``, so elaboration stops. The Makefile also sets
+       ``SRAM_DIR`` twice, and the recipes take the second value, the SRAM
+       read check's ``build/sram_reads/cts``, which ``STAGE`` moves. With
+       the reference written as ``r20_`` from the same commit (9c63320) in
+       a directory of its own, the three runs match 607,770, 462,083 and
+       31,008 accesses with no difference, and the bad case reports reads
+       on channels 0 to 2 with none in the reference. The RTL holds, but
+       no check of 5510e92 against release 2.0 access by access can run.
+     - medium
+     - Makefile: ``sram-reference`` writes the prefix ``r20_`` (or the
+       target reuses ``ports-reference``, whose commit is the same), and
+       the SRAM read check gets a directory variable of its own.
+     - ``make sram-access`` and ``make sram-access-bad`` in ``make ci``,
+       run here by hand with the prefix changed
+   * - 41
+     - 150 MHz grade as built: the tree misses the plan's aims. At the
+       tree stage the flow reports insertion 2.499 to 2.752 ns over 7,816
+       registers, over the 2.7 ns limit, and ``make tree-split`` counts
+       3,051 buffers, 1,802 of them for balance, where the plan aims at
+       about 1,500 and reads any run over 1,800 before it routes. The flow
+       went on to route. On the final layout ``make clock-check`` reads
+       2.431 to 2.682 ns and 0.251 ns of skew at the slow corner, which
+       leaves 18 ps of the limit against the plan's 0.15 ns. The latest
+       pins are 12 of the CIC's ``history_sum`` registers behind
+       ``u_demod/u_cic/u_early_gate`` (0f7df43), which the tree builder
+       hung five buffers below ``u_gate_demod``. Against the tree of
+       02379f7 (2,427 buffers, 1,228 for balance, 7,777 sinks) the 349 new
+       sinks and 11 new local gates bring 574 more balancing buffers,
+       spread over branches whose loads did not change (the Farrow's
+       history gate, 1,027 loads, from 13 to 127), so the whole tree is
+       padded to the deeper branch. The records of ``make stage-paths``
+       and ``make tree-split`` in the layout build (2.555 ns, 1,228) were
+       made at 02379f7, before the RTL changes, so no report showed this.
+     - medium
+     - Flow: the tree stage fails where insertion exceeds the plan's
+       2.55 ns or the tree exceeds 1,800 buffers. Every local gate,
+       ``u_early_gate`` and the eight ``u_input_gate`` included, is driven
+       from its unit gate's net at the leaf level, as the plan states. The
+       layout is built again and compared with 02379f7's tree.
+     - ``make tree-split`` and ``make clock-check`` on the rebuilt layout,
+       and ``make stage-paths STAGE=final`` at 6.66 ns
+   * - 42
+     - 150 MHz grade as built: the skew limit of 0.6 ns is checked only by
+       ``make clock-check``, which counts register pins named ``CLK``.
+       Sign-off's timing reports no insertion or skew of the tree (its skew
+       report is empty in a partial run of the grade's slack check). The
+       eight SRAM clock pins are sinks of ``core_clk`` at 1.272 to
+       1.577 ns from ``CLK_OUT`` at the slow corner, 1.0 to 1.3 ns ahead of
+       their read-data registers (2.541 to 2.638 ns). Counted, they give
+       1.41 ns of skew. They are left out only because the macro's pin is
+       named ``A_CLK``, and neither the plan nor the integration notes say
+       that the limit leaves them out.
+     - low
+     - Plan and integration notes: the insertion and skew limits are taken
+       over register and latch clock pins, and the SRAM clock pins are a
+       stated useful-skew exception bounded by their reads. The clock check
+       selects sinks by the cell's clock-pin attribute, not by pin name,
+       and lists the SRAM pins apart with their lead, failing if one is
+       missing or counted.
+     - ``make clock-check`` with a bad case in which an SRAM pin is
+       counted, and ``make sram-reads`` (existing)
+
+Findings 40 to 42 come from a review of the grade as built on commit
+a07356c, with the changes since release 2.0 worked through at 6.66 ns. We
+ran the port and unit benches and timed the grade's routed layout with its
+own extraction, in each mode at the slow and fast corners. Nothing was
+laid out again, and sign-off was not run. These cases did not fail:
+
+* Next-state inputs of the SRAM. A rephase targets slot 1 or 2, so slot 0
+  follows only slot 2, and the write pointer never moves at the edge that
+  loads a slot 0 write. A soft reset holds the pointers at zero from the
+  cycle after ``soft_rst`` rises to the cycle after ``soft_rst_q`` falls,
+  which ``clear_next`` covers with both terms. A chip reset clears
+  ``ch_en`` and the input registers together. ``acc_we``, ``acc_addr``
+  and ``acc_wdata`` load with ``acc_req`` and hold while the access is
+  busy, so the slot 2 inputs taken a cycle early are the same.
+  ``make ports-phases`` (every ``CH_EN`` write phase and pending SRAM read
+  and write, also across a rephase of one and two cycles),
+  ``make ports-scan-en``, ``make bench-150`` (13 runs) and
+  ``make unit-stale_word-bad`` pass, as does ``make sram-access`` once its
+  prefix is corrected (finding 40), with the soft resets, chip resets and
+  test-mode capture of its random and test-mode cases.
+* Scan and test mode. In shift the SRAM takes whatever the scanned input
+  registers hold, as release 2.0's SRAM took whatever its scanned pointers
+  selected. Test-mode capture matches release 2.0 access by access
+  (31,008 accesses).
+* Power. With a channel off and no access, its input gate stays closed.
+  Only the gate's clock pin, the SRAM clock buffer and its net still
+  switch, a few buffers' worth. With a channel on, the 27 input registers
+  take a clock in every cycle, about 1 mW for the eight at full load from
+  release 1.2's clock-pin power per register, when every register took a
+  clock, against 55.0 mW. Power was not run.
+* SRAM timing on the routed layout. Reads keep +0.199 to +0.428 ns
+  (``make sram-reads STAGE=final``). The SRAM inputs keep +3.272 ns of
+  setup at the slow corner and +0.162 ns of hold at the fast one with no
+  hold buffer (``ram_wdata`` to ``A_DIN``, 0.242 ns of hold time). The
+  input registers keep +1.105 ns of setup and +0.183 ns of hold, and the
+  input gates' enables +0.962 ns.
+* The -0.8 ns latency of the SRAM clock pins. It applies only before the
+  tree. The flow and ``make stage-paths`` remove it with the tree, and
+  sign-off's timer drops latencies set on pins and propagates the clock
+  (the SRAM clock arrives at 2.657 ns in a partial run of its slack check
+  on an earlier layout of the grade). After the tree the pins lead
+  their input registers by 1.0 to 1.3 ns rather than 0.8 ns, which the
+  input paths' +3.272 ns absorbs.
+* Ports at 6.66 ns. MISO keeps +2.618 ns at the slow corner, 0.6 ns less
+  than in r24, about what the SPI tree's nine delay buffers add. MOSI keeps
+  +1.129 ns of hold, the SPI crossings +1.490 ns of their bound,
+  ``pll_lock`` +1.354 ns and the output bus +0.476 ns. In func,
+  ``scan_in`` keeps +33.191 ns of its 40 ns bound. In shift it keeps
+  +0.439 ns of hold at the fast corner, and the worst shift hold is
+  +0.115 ns.
+* The 120 MHz grade on the same layout. At 8.33 ns the same checks keep
+  the same hold figures. The reads keep +1.869 ns, and the worst setup is
+  the output bus at +0.476 ns, whose check does not depend on the period.
+  Its power and bench goals were not run on this layout.
 
 Findings 34 to 39 come from a review of the plan's 150 MHz grade
 (Caramel-RX plan, section 150 MHz grade) against the requirements, the
