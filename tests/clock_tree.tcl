@@ -46,6 +46,30 @@ read_constraints
 read_spef $parasitics
 report_clock_tree "at the $corner corner"
 
+# SRAM CLOCKS
+# The SRAMs are clocked from the trunk ahead of their read-data registers on
+# purpose (plan, section SRAM timing at 6.66 ns), so their clock pins stand
+# outside the insertion and skew limits, which are taken over register and
+# latch clock pins. They are listed apart, and each must be clocked.
+set reference [get_property [get_pins $rx_macro/CLK_OUT] arrival_max_rise]
+set sram_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  set name [plain_name $inst]
+  set arrival [get_property [get_pins [string map {[ \\[ ] \\]} $name]/A_CLK] arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    flow_fail "the clock pin of $name is not clocked"
+  }
+  puts [format "clock-check %s: SRAM clock %s/A_CLK at %.3f ns from CLK_OUT, outside the limits by design" \
+    $corner $name [expr {$arrival - $reference}]]
+  incr sram_pins
+}
+if {$sram_pins != 8} {
+  flow_fail "$sram_pins SRAM clock pins found, 8 expected"
+}
+
 set faults {}
 if {$::tree_insertion > $insertion_limit} {
   lappend faults [format "insertion %.3f ns over %.2f ns" $::tree_insertion $insertion_limit]
