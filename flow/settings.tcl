@@ -50,7 +50,7 @@ set clock_gate_masters sg13g2_*lgcp_*
 set west_branch_units {u_regs/* u_resamp/u_dpll/*}  ;# local gates on the trunk branch at the west edge
 set cts_cluster_size 8              ;# the kit's fanout limit
 set cts_max_skew     0.40           ;# ns, of 0.6 at sign-off
-set cts_buffers      {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8}  ;# buf_2 levels took 0.1 to 0.2 ns each
 set cts_root_buffer  sg13g2_buf_16
 set cts_leaf_buffer  sg13g2_buf_4
 set sram_clock_buffer sg13g2_buf_4  ;# one beside each SRAM clock pin
