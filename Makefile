@@ -1212,8 +1212,9 @@ pinout:
 	@echo "pinout: PASS, doc/pinout.rst is current and the four bad inputs fail"
 
 # HAND-OFF
-# Views of the chip for integration and packaging, built anew in one folder
-# from the final database, its GDS and sign-off's own runs. Each corner is
+# Views of the chip for integration and packaging, built anew for each grade
+# in a folder of its own from the final database, its GDS and that grade's
+# sign-off runs. Each corner is
 # timed in a session of its own, and no session writes the database. The SPEF
 # files and the power figures come from sign-off and the power-ratio runs, so
 # both must have read the present final DEF. The receiver's views must equal
@@ -1222,9 +1223,10 @@ pinout:
 .PHONY: handoff handoff-views handoff-receiver handoff-check
 handoff-views: PNR_THREADS = 4
 
-HANDOFF_CONFIG  ?= $(TOP)
-
-HANDOFF         := build/handoff
+# Each grade's views stand in a folder of their own, as its configuration
+# gives its period and sign-off runs; the receiver's views are shared.
+HANDOFF_ROOT    := build/handoff
+HANDOFF         := $(HANDOFF_ROOT)/$(CONFIG)
 HANDOFF_WORK    := $(HANDOFF)/work
 HANDOFF_SPEF    := $(SIGNOFF_OUT)/parasitics
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -1234,7 +1236,7 @@ HANDOFF_LIBS_typ_1p20V_25C   := $(LIBS_TYP)
 HANDOFF_LIBS_fast_1p32V_m40C := $(LIBS_FAST)
 HANDOFF_SDC_func  := $(FUNC_SDC)
 HANDOFF_SDC_shift := $(SHIFT_SDC)
-RX_HANDOFF      := $(HANDOFF)/lvds_rx
+RX_HANDOFF      := $(HANDOFF_ROOT)/lvds_rx
 RX_VIEWS        := lvds_rx.lef lvds_rx_slow.lib lvds_rx_typ.lib lvds_rx_fast.lib
 RX_MODELS       := rtl/lvds_rx.sv tb/lvds_rx_model.sv tb/adc_lanes_pkg.sv
 
@@ -1262,7 +1264,7 @@ handoff-check:
 	@echo "handoff-check: PASS, $(words $(HANDOFF_FILES)) files in $(HANDOFF), none empty"
 
 handoff:
-	$(MAKE) --no-print-directory handoff-views CONFIG=$(HANDOFF_CONFIG)
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory handoff-views CONFIG=$(grade) &&) true
 
 handoff-views:
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_WORK)
