@@ -505,11 +505,12 @@ layout.
        on channels 0 to 2 with none in the reference. The RTL holds, but
        no check of 5510e92 against release 2.0 access by access can run.
      - medium
-     - Makefile: ``sram-reference`` writes the prefix ``r20_`` (or the
-       target reuses ``ports-reference``, whose commit is the same), and
-       the SRAM read check gets a directory variable of its own.
-     - ``make sram-access`` and ``make sram-access-bad`` in ``make ci``,
-       run here by hand with the prefix changed
+     - Makefile: ``sram-reference`` writes the prefix ``r20_``, and the
+       SRAM read check gets a directory variable of its own. Done in
+       ``6376299``.
+     - ``make sram-access`` (607,770, 462,083 and 31,008 accesses, no
+       difference) and ``make sram-access-bad`` at ``6376299``, and the CI
+       step of that name
    * - 41
      - 150 MHz grade as built: the tree misses the plan's aims. At the
        tree stage the flow reports insertion 2.499 to 2.752 ns over 7,816
@@ -530,13 +531,18 @@ layout.
        and ``make tree-split`` in the layout build (2.555 ns, 1,228) were
        made at 02379f7, before the RTL changes, so no report showed this.
      - medium
-     - Flow: the tree stage fails where insertion exceeds the plan's
-       2.55 ns or the tree exceeds 1,800 buffers. Every local gate,
-       ``u_early_gate`` and the eight ``u_input_gate`` included, is driven
-       from its unit gate's net at the leaf level, as the plan states. The
-       layout is built again and compared with 02379f7's tree.
-     - ``make tree-split`` and ``make clock-check`` on the rebuilt layout,
-       and ``make stage-paths STAGE=final`` at 6.66 ns
+     - Proposed: the tree stage fails where insertion exceeds the plan's
+       2.55 ns or the tree exceeds 1,800 buffers, and every local gate is
+       driven from its unit gate's net at the leaf level. Taken instead
+       (``2596d67``): the tree is built from ``sg13g2_buf_4`` and
+       ``sg13g2_buf_8`` only, since its ``sg13g2_buf_2`` levels took 0.1 to
+       0.2 ns each on small loads. The tree stage then reads 2.319 to
+       2.571 ns with 2,616 buffers (1,367 for balance), and the final stage
+       2.230 to 2.497 ns with 0.267 ns of skew. The buffer count still
+       misses the plan's 1,500 (run r28 gives the cause); no stage fails on
+       it.
+     - ``make tree-split STAGE=cts`` and ``make clock-check`` on the layout
+       of run r29
    * - 42
      - 150 MHz grade as built: the skew limit of 0.6 ns is checked only by
        ``make clock-check``, which counts register pins named ``CLK``.
@@ -552,11 +558,12 @@ layout.
      - Plan and integration notes: the insertion and skew limits are taken
        over register and latch clock pins, and the SRAM clock pins are a
        stated useful-skew exception bounded by their reads. The clock check
-       selects sinks by the cell's clock-pin attribute, not by pin name,
-       and lists the SRAM pins apart with their lead, failing if one is
-       missing or counted.
-     - ``make clock-check`` with a bad case in which an SRAM pin is
-       counted, and ``make sram-reads`` (existing)
+       lists the SRAM pins apart with their time from ``CLK_OUT`` and fails
+       where one is not clocked (``5adbea4``). Not done: selecting
+       sinks by the clock-pin attribute rather than by the pin name, so a
+       register whose clock pin has another name would still go uncounted.
+     - ``make clock-check`` (its SRAM lines) and ``make sram-reads`` on the
+       layout of run r29
 
 Findings 40 to 42 come from a review of the grade as built on commit
 a07356c, with the changes since release 2.0 worked through at 6.66 ns. We

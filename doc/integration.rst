@@ -448,9 +448,22 @@ Each grade has its own sign-off configuration:
 The two configurations judge the same layout, and a die that passes at
 6.66 ns is sold at either grade. The constraints of both modes take the
 core period from ``CORE_PERIOD_NS``, so at 6.66 ns the one-period bounds on
-``frame_clk``, ``rst_n``, ``pll_lock``, ``scan_in`` and the SPI crossings
-shrink to 6.66 ns as well, while ``spi_sclk`` (50 ns) and ``scan_clk``
-(40 ns) stay as they are.
+``frame_clk``, ``rst_n``, ``pll_lock`` and the SPI crossings shrink to
+6.66 ns as well, while ``spi_sclk`` (50 ns) and ``scan_clk`` (40 ns) stay as
+they are. ``scan_in`` is bounded in func to one scan period, 40 ns, at both
+grades, since the chain heads take it only while ``scan_en`` is high.
+
+``make handoff`` writes each grade's views into a folder of its own,
+``build/handoff/caramel_rx`` and ``build/handoff/caramel_rx_150``: the SDC
+of each mode, the timing models and flat timing reports of each corner, and
+the power report at that grade's clock. The GDS, abstract, netlists and
+parasitics are the same in both.
+
+The clock tree's insertion and skew limits (2.7 and 0.6 ns at the slow
+corner) are taken over register and latch clock pins. The eight SRAM clock
+pins stand outside them on purpose: each SRAM is clocked from the trunk
+ahead of its read-data registers, by 1.0 to 1.3 ns, so that its read meets
+6.66 ns.
 
 The board must drive ``frame_clk`` at the grade's own rate, 1.5625 MHz
 nominal, because the DPLL never locks to a 1.25 MHz frame clock at 6.66 ns.

@@ -209,7 +209,11 @@ Insertion from ``CLK_OUT`` must stay under 2.7 ns at the slow corner with the
 5% late derate, so the underated tree must stay under 2.7 / 1.05 = 2.57 ns.
 We budget the mux (``sg13g2_mux2_2``) 0.4 ns, the trunk 0.7 ns, the gate
 0.3 ns and the local tree 1.0 ns, which leaves 0.17 ns of margin. Skew is held
-to 0.6 ns over all registers.
+to 0.6 ns over all registers. Both limits are taken over register and latch
+clock pins. From the 150 MHz grade on, the eight SRAM clock pins stand
+outside them on purpose: each SRAM is clocked ahead of its read-data
+registers (section SRAM timing at 6.66 ns), bounded by its read's setup
+(``make sram-reads``), and ``make clock-check`` lists those pins apart.
 
 ``out_clk`` is made by a divider flop beside the output registers, in the
 framer's leaf cluster. Data and strobe launch on the ``core_clk`` edge that
