@@ -1104,8 +1104,11 @@ FINAL_GDS     := gds
 
 drc-extra: $(FINAL_GDS)
 	mkdir -p $(DRC_EXTRA_DIR)
-	{ echo 'patience = 8'; sed -e 's/^extra_rules = false/extra_rules = true/' $(CONFIG_FILE); } > $(DRC_EXTRA_DIR)/$(CONFIG).toml
-	grep -q '^extra_rules = true' $(DRC_EXTRA_DIR)/$(CONFIG).toml
+	sed -e 's/^extra_rules = false/extra_rules = true/' signoff/$(TOP)_common.toml > $(DRC_EXTRA_DIR)/$(TOP)_common.toml
+	grep -q '^extra_rules = true' $(DRC_EXTRA_DIR)/$(TOP)_common.toml
+	{ echo 'patience = 8'; sed -e 's|"signoff/$(TOP)_common.toml"|"$(DRC_EXTRA_DIR)/$(TOP)_common.toml"|' $(CONFIG_FILE); } \
+	  > $(DRC_EXTRA_DIR)/$(CONFIG).toml
+	grep -q '"$(DRC_EXTRA_DIR)/$(TOP)_common.toml"' $(DRC_EXTRA_DIR)/$(CONFIG).toml
 	signoff run $(DRC_EXTRA_DIR)/$(CONFIG).toml --only drc -j 6 --out build/signoff/$(notdir $(DRC_EXTRA_DIR))
 
 # STRICT ANTENNA READING
