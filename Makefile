@@ -709,6 +709,25 @@ sram-access-bad: sram-reference
 	! grep -q -E "$(SRAM_PASS)" $(SRAM_DIR)/bad.log
 	@echo "sram-access-bad: the access check fails on a skew buffer that reads while its channel is off"
 
+# Survivors of the chip bench's mutant draw that the project's own checks
+# catch: the soft reset's next-cycle clear stuck low fails the SRAM access
+# comparison, and the pointers' enable inverted fails the skew buffer's
+# comparison with release 2.0.
+.PHONY: survivors
+survivors: sram-reference compare-reference
+	@mkdir -p $(SRAM_DIR)/survivors
+	sed -f tests/cases/dp_clear_stuck.sed rtl/caramel_rx.sv > $(SRAM_DIR)/survivors/caramel_rx.sv
+	! cmp -s rtl/caramel_rx.sv $(SRAM_DIR)/survivors/caramel_rx.sv
+	$(call sram-run,$(patsubst rtl/caramel_rx.sv,$(SRAM_DIR)/survivors/caramel_rx.sv,$(PORTS_RTL)),+case=random +seed=1 +operations=300,$(SRAM_DIR)/survivors/dp_clear.log) \
+	  || { grep -v -i warning $(SRAM_DIR)/survivors/dp_clear.log | tail -20; exit 1; }
+	grep -m 3 "^sram_access_check: DIFFERENCE" $(SRAM_DIR)/survivors/dp_clear.log
+	! grep -q -E "$(SRAM_PASS)" $(SRAM_DIR)/survivors/dp_clear.log
+	sed -f tests/cases/skew_buf_enable_inverted.sed rtl/skew_buf.sv > $(SRAM_DIR)/survivors/skew_buf.sv
+	! cmp -s rtl/skew_buf.sv $(SRAM_DIR)/survivors/skew_buf.sv
+	! $(call compare-run,skew_buf,$(patsubst rtl/skew_buf.sv,$(SRAM_DIR)/survivors/skew_buf.sv,$(UNIT_RTL)),$(SRAM_DIR)/survivors/enable.log)
+	grep -m 1 "^skew_buf_compare_tb: MISMATCH" $(SRAM_DIR)/survivors/enable.log
+	@echo "survivors: the SRAM access comparison fails on the stuck soft-reset clear, and the skew buffer comparison on the inverted enable"
+
 # The latency bench runs the RTL of the checked design, with the models that
 # its file list names. The bad case takes the frame clock through eight
 # synchroniser stages instead of two, six cycles more than the design.

@@ -120,6 +120,7 @@ step unit-test 10 "$MAKE" -k unit-test
 step latency 5 "$MAKE" latency
 step bench-150 10 "$MAKE" bench-150-test
 step sram-access 10 "$MAKE" sram-access sram-access-bad
+step survivors 5 "$MAKE" survivors
 step xcheck 10 "$MAKE" xcheck
 
 # FLOW THROUGH PLACEMENT
