@@ -386,8 +386,9 @@ layout.
      - ``make sram-reads`` on the grade's tree (reads +0.194 to
        +0.406 ns) and with ``STAGE=final`` on its routed layout (+0.199 to
        +0.428 ns), whose bad case, the first SRAM on its read registers'
-       leaf, fails at -0.763 and -0.716 ns; sign-off ``slack`` at 6.66 ns
-       (not yet run on this layout)
+       leaf, fails at -0.763 and -0.716 ns; on run r29's layout +0.150
+       to +0.289 ns at the final stage; sign-off ``slack`` at 6.66 ns passes
+       in run r29 (+0.185 ns)
    * - 35
      - 150 MHz grade: the plan registers the SRAM's inputs a cycle ahead,
        but not the slot 0 write data's valid flag. In r24 the tightest SRAM
@@ -434,7 +435,9 @@ layout.
        finding 34, whose read-data registers must not move earlier.
      - ``make clock-check`` on the grade's final layout passes (2.682 ns,
        0.251 ns at the slow corner), but ``make tree-split`` on its tree
-       counts 3,051 buffers, and the insertion aim is missed (finding 41)
+       counts 3,051 buffers, and the insertion aim is missed (finding 41);
+       on run r29's layout, after finding 41's fix, 2.497 / 0.267 ns with
+       2,616 buffers: the insertion aim is met, the buffer aim is not
    * - 37
      - 150 MHz grade: the plan dropped a two-cycle SRAM read because the
        SRAM shows written data at its output. It does not. The wrapper
@@ -461,8 +464,9 @@ layout.
        0.33 ns. The plan's 639.6 ns for 96 cycles is neither 639.36 ns
        (6.66 ns) nor 640 ns (150 MHz).
      - medium
-     - Plan corrected for the frame period. Interface change to come: the
-       grade's figures beside the 120 MHz ones. The integration notes state
+     - Plan corrected for the frame period. Interface changed: the
+       grade's figures stand beside the 120 MHz ones (section Speed
+       grades). The integration notes state
        the grade's frame-clock range, its carrier steps and the lane skew
        in ns.
      - ``make bench-150`` (run r25, and 13 runs at 1,601.0 Mb/s on
@@ -488,8 +492,8 @@ layout.
        bench takes its frame clock and rate bar from ``+period_ns`` (run
        r25).
      - ``make bench-150`` (run r25, and on a07356c), and ``make signoff``
-       with ``signoff/caramel_rx_150.toml`` (written, not yet run on the
-       grade's layout)
+       with ``signoff/caramel_rx_150.toml``: SIGNOFF PASS in run r29
+       (``bench_out_mbps`` 1601, ``power_mw`` 156.77 against 172.0)
    * - 40
      - 150 MHz grade as built: ``make sram-access`` and
        ``make sram-access-bad`` fail on a07356c before they simulate, and

@@ -462,7 +462,7 @@ parasitics are the same in both.
 The clock tree's insertion and skew limits (2.7 and 0.6 ns at the slow
 corner) are taken over register and latch clock pins. The eight SRAM clock
 pins stand outside them on purpose: each SRAM is clocked from the trunk
-ahead of its read-data registers, by 1.0 to 1.3 ns, so that its read meets
+ahead of its read-data registers, by 0.8 to 1.3 ns, so that its read meets
 6.66 ns.
 
 The board must drive ``frame_clk`` at the grade's own rate, 1.5625 MHz
