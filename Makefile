@@ -1164,8 +1164,11 @@ antenna-strict: $(FINAL_GDS)
 # grades share.
 .PHONY: signoff signoff-run signoff-scan
 
-SIGNOFF_STEPS := gds handoff-receiver clock-check hold-check ports-test signoff-scan xcheck latency bond-pad-load pinout
+# The receiver's views are written before the sign-off runs, whose rebuilt
+# check compares them with the committed ones.
+SETUP_STEPS   := gds handoff-receiver
 GRADE_STEPS   := signoff-run frame-clk-path power-ratio power-breakdown swapped-views bus-edges
+SIGNOFF_STEPS := clock-check hold-check ports-test signoff-scan xcheck latency bond-pad-load pinout
 
 # SIGNOFF_FLAGS selects a release run or a recorded one, for example
 # make signoff SIGNOFF_FLAGS="--release --record".
@@ -1179,8 +1182,7 @@ signoff-scan:
 
 signoff:
 	@passed=0; failed=""; \
-	for step in $(firstword $(SIGNOFF_STEPS)) $(foreach grade,$(GRADES),$(GRADE_STEPS:%=%@$(grade))) \
-	    $(wordlist 2,$(words $(SIGNOFF_STEPS)),$(SIGNOFF_STEPS)); do \
+	for step in $(SETUP_STEPS) $(foreach grade,$(GRADES),$(GRADE_STEPS:%=%@$(grade))) $(SIGNOFF_STEPS); do \
 	  config=; case $$step in *@*) config=CONFIG=$${step#*@};; esac; \
 	  echo "signoff: $$step"; \
 	  if $(MAKE) --no-print-directory $${step%@*} $$config; then \
