@@ -225,12 +225,57 @@ on.
      - 0 / 0
      - 890,391
      - ``67d3374``
+   * - r27 (flow fix, release 2.0's RTL, 6.66 ns)
+     - global route
+     - -0.615 / +0.800 (flow)
+     - -94.701
+     - +0.290 / +0.096 (flow)
+     - 0
+     - not run
+     -
+     - ``8ea28e7``
+   * - r27 (flow fix, release 2.0's RTL, 8.33 ns)
+     - global route
+     - +0.555 / +0.879 (flow)
+     - 0
+     - +0.230 / +0.099 (flow)
+     - 0
+     - not run
+     -
+     - ``8ea28e7``
+   * - r28 (the grade's tree, 6.66 ns)
+     - final, no GDS
+     - -0.046 / +0.916 (flow); sign-off's slack check +0.180
+     - -0.141 (flow)
+     - +0.348 / +0.114 (flow)
+     - 0
+     - not run
+     -
+     - ``02379f7``
+   * - r29 (the grade's layout, 6.66 ns; 120 MHz figures in its record)
+     - final, GDS, both sign-off runs
+     - +0.185 / +0.937
+     - 0
+     - +0.357 / +0.116
+     - 0
+     - 0 / 0
+     - 924,890
+     - layout at ``2596d67``, sign-off at ``433bed5``
+   * - r30 (release 3.0, 6.66 ns)
+     - final, GDS, both sign-off runs
+     - +0.185 / +0.937 (120 MHz: +0.503 / +0.937)
+     - 0
+     - +0.357 / +0.116
+     - 0
+     - 0 / 0
+     - 924,890
+     - ``d8b8d6e``
 
-``signoff.csv`` holds the main figures of release 2.0's layout, recorded
-before its release run r23 (earlier releases' stay in their commits). It is
-written by
-``signoff run signoff/<configuration>.toml --record``, and later full runs
-are compared with it.
+``signoff.csv`` holds the main figures of release 3.0's layout at both
+grades (``caramel_rx_150`` and ``caramel_rx``), recorded in run r29 before
+the release run r30 (earlier releases' stay in their commits). It is
+written by ``signoff run signoff/<configuration>.toml --record``, and later
+full runs are compared with it.
 
 r24 lays release 2.0's RTL out at the 150 MHz grade's 6.66 ns and signs
 off nothing. Its figures are func mode's at that period, and its record
@@ -245,3 +290,8 @@ r25 changed the testbench alone and ran the function checks on the RTL, so
 its row has no layout figures.
 r26 is a release run of main after release 2.0, with release 2.0's layout
 (the same DEF) and no new release.
+
+r27 and r28 read the flow's own timing (``make stage-paths``) and ran no
+sign-off check but r28's slack check; their cell areas were not read. From
+r29 on the table gives the 150 MHz grade's figures; the 120 MHz grade's, on
+the same layout, are in each run's record.
