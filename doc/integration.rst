@@ -333,9 +333,14 @@ What the board and the FPGA must meet:
 The timing models leave out exceptions given with ``-to`` (the bus
 multicycles and the ``pll_lock`` bound), so the model is tighter than the
 chip there. The layout tool's timer, which writes the flat reports, does not
-read exactly as sign-off's on the same parasitics: in run r19 it reads 9 to
-60 ps more setup slack (the most at the slow corner) and 7 to 13 ps less hold
-slack, where run r15 read 15 to 17 ps less setup slack. Every line of
+read exactly as sign-off's on the same parasitics and constraints. In release
+3.0's run (r30) it reads 2 to 28 ps less setup slack than sign-off in every
+mode and corner but func at the slow corner, where it reads 20 ps less at
+8.33 ns and 146 ps less at 6.66 ns (+0.039 against +0.185 ns, on a CIC
+integrator endpoint that sign-off reads at +0.303 ns), and 4 to 6 ps less
+hold slack. Since both read sign-off's own SPEF, the gap is not in the
+extraction; its cause was not found. Run r19 read 9 to 60 ps
+more setup slack than sign-off, run r15 15 to 17 ps less. Every line of
 ``timing_summary.txt`` therefore prints sign-off's slack beside its own, and
 sign-off's figures are the ones that count.
 
