@@ -5,12 +5,12 @@ caramel_rx,core_area_um2,2.65187e+06
 caramel_rx,die_area_um2,9.2416e+06
 caramel_rx,excepted_endpoints,742
 caramel_rx,exceptions,27
-caramel_rx,hold_slack_ns,0.115915
+caramel_rx,hold_slack_ns,0.111471
 caramel_rx,max_delays_ns,48.33
 caramel_rx,multicycles,2
 caramel_rx,period_ns,8.33
-caramel_rx,power_mw,131.451
-caramel_rx,setup_slack_ns,0.502618
+caramel_rx,power_mw,132.097
+caramel_rx,setup_slack_ns,0.454426
 caramel_rx,synth_cells,38832
 caramel_rx,timed_endpoints,40743
 caramel_rx,wire_length_um,2.65389e+06
@@ -20,12 +20,12 @@ caramel_rx_150,core_area_um2,2.65187e+06
 caramel_rx_150,die_area_um2,9.2416e+06
 caramel_rx_150,excepted_endpoints,742
 caramel_rx_150,exceptions,27
-caramel_rx_150,hold_slack_ns,0.115915
+caramel_rx_150,hold_slack_ns,0.111471
 caramel_rx_150,max_delays_ns,46.66
 caramel_rx_150,multicycles,2
 caramel_rx_150,period_ns,6.66
-caramel_rx_150,power_mw,156.77
-caramel_rx_150,setup_slack_ns,0.185165
+caramel_rx_150,power_mw,157.539
+caramel_rx_150,setup_slack_ns,0.039137
 caramel_rx_150,synth_cells,38832
 caramel_rx_150,timed_endpoints,40743
 caramel_rx_150,wire_length_um,2.65389e+06
