@@ -261,7 +261,7 @@ on.
      - 0 / 0
      - 924,890
      - layout at ``2596d67``, sign-off at ``433bed5``
-   * - r30 (release 3.0, 6.66 ns)
+   * - r30 (first release run of 3.0, platform's cell Liberty, 6.66 ns)
      - final, GDS, both sign-off runs
      - +0.185 / +0.937 (120 MHz: +0.503 / +0.937)
      - 0
@@ -270,10 +270,29 @@ on.
      - 0 / 0
      - 924,890
      - ``d8b8d6e``
+   * - r31 (sign-off on the kit's cell Liberty, r30's layout, 6.66 ns)
+     - timing, power and drop checks
+     - +0.039 / +0.904 (120 MHz: +0.454 / +0.904)
+     - 0
+     - +0.351 / +0.111
+     - 0
+     - not run
+     - 924,890
+     - ``241c21b``, record at ``fe94bd4``
+   * - r32 (release 3.0, 6.66 ns)
+     - final, GDS, both sign-off runs
+     - +0.039 / +0.904 (120 MHz: +0.454 / +0.904)
+     - 0
+     - +0.351 / +0.111
+     - 0
+     - 0 / 0
+     - 924,890
+     - ``fe94bd4``
 
 ``signoff.csv`` holds the main figures of release 3.0's layout at both
-grades (``caramel_rx_150`` and ``caramel_rx``), recorded in run r29 before
-the release run r30 (earlier releases' stay in their commits). It is
+grades (``caramel_rx_150`` and ``caramel_rx``), recorded in run r29, with the
+slack and power figures recorded again in run r31 on the kit's cell Liberty,
+before the release run r32 (earlier releases' stay in their commits). It is
 written by ``signoff run signoff/<configuration>.toml --record``, and later
 full runs are compared with it.
 
@@ -294,4 +313,6 @@ r26 is a release run of main after release 2.0, with release 2.0's layout
 r27 and r28 read the flow's own timing (``make stage-paths``) and ran no
 sign-off check but r28's slack check; their cell areas were not read. From
 r29 on the table gives the 150 MHz grade's figures; the 120 MHz grade's, on
-the same layout, are in each run's record.
+the same layout, are in each run's record. r29 and r30 were signed off with
+the flow platform's cell Liberty (revision 0.1.3), as were all runs before
+them; r31 and r32 with the kit's (revision 0.1.4), which the flow reads.

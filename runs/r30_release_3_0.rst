@@ -1,8 +1,14 @@
-Run r30: release 3.0
-====================
+Run r30: release 3.0, first release run
+=======================================
 
-Release 3.0 is commit ``d8b8d6e``: the 150 MHz grade's layout of run r29,
-signed off at 6.66 ns by ``signoff/caramel_rx_150.toml`` and at 8.33 ns by
+This run was release 3.0's first complete release run. Its hand-off then
+showed that sign-off had timed the cells with an older Liberty revision than
+the rest of the project (run r31), and release 3.0 was run again on
+``fe94bd4`` with the kit's Liberty named (run r32). This record stands as
+what ran on ``d8b8d6e``.
+
+The release candidate was commit ``d8b8d6e``: the 150 MHz grade's layout of
+run r29, signed off at 6.66 ns by ``signoff/caramel_rx_150.toml`` and at 8.33 ns by
 ``signoff/caramel_rx.toml``. The release run is ``make signoff
 SIGNOFF_FLAGS=--release`` and then ``make handoff`` on a clean clone in the
 project's workspace, with an empty build folder, so that sign-off's lock
@@ -138,8 +144,9 @@ under sign-off's. Its worst endpoint there is a CIC integrator bit
 sign-off's timing table reads at +0.303 ns against the flat report's
 +0.039 ns. Both read the same SPEF and constraints, so the gap is not the
 extraction; the flow's own final report (-0.017 ns on the same class, run
-r29) shows the same timer's reading. The cause was not found, and sign-off's
-figure is the one that counts. An integrator who reads the flat reports
+r29) shows the same timer's reading. Run r31 found the cause: sign-off had
+read the flow platform's copy of the cell Liberty, an older revision than
+the kit's files that the flow and the hand-off read. An integrator who reads the flat reports
 alone sees less slack than the chip has, not more.
 
 Against release 2.0
