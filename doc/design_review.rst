@@ -20,7 +20,8 @@ Findings 34 to 39 concern the plan of the 150 MHz grade. On commit a07356c
 and the grade's layout built from it, the runs named for them pass where
 the table says so. Sign-off itself has not been run on that layout.
 Findings 40 to 42 concern the grade as built, on the same commit and
-layout.
+layout. Finding 43 concerns the sign-off configuration of release 3.0,
+and its runs (r31, r32) pass.
 
 .. list-table::
    :header-rows: 1
@@ -568,6 +569,29 @@ layout.
        register whose clock pin has another name would still go uncounted.
      - ``make clock-check`` (its SRAM lines) and ``make sram-reads`` on the
        layout of run r29
+   * - 43
+     - Release 3.0's first release run (r30, ``d8b8d6e``): on sign-off's own
+       SPEF and constraints, the hand-off's flat report reads +0.039 ns of
+       setup at 6.66 ns, func, slow corner, where sign-off reads +0.185 ns;
+       one CIC integrator endpoint reads +0.039 against +0.303 ns. Sign-off
+       had timed the cells with the flow platform's copy of the cell
+       Liberty (revision 0.1.3), while synthesis, the layout's repairs, the
+       project's checks and the hand-off's timing models read the kit's
+       (revision 0.1.4). With revision 0.1.3 the flat report reads
+       sign-off's +0.185 / +0.357 ns exactly. So the release was judged on
+       other cell timing than it was built with, and its margin at
+       6.66 ns was overstated by 146 ps.
+     - medium
+     - The sign-off configuration names the kit's cell Liberty for each
+       corner (``241c21b``), and both grades' slack and power figures were
+       recorded again (``fe94bd4``). The grade keeps +0.039 ns of setup and
+       +0.111 ns of hold.
+     - Run r31 (both grades' timing, power and drop checks) and the release
+       run r32, whose flat reports read sign-off's setup and hold at 6.66 ns
+       at the slow corner to the picosecond
+
+Finding 43 comes from comparing the hand-off's flat reports with sign-off's
+figures after run r30; it was not a review.
 
 Findings 40 to 42 come from a review of the grade as built on commit
 a07356c, with the changes since release 2.0 worked through at 6.66 ns. We
