@@ -332,17 +332,17 @@ What the board and the FPGA must meet:
 
 The timing models leave out exceptions given with ``-to`` (the bus
 multicycles and the ``pll_lock`` bound), so the model is tighter than the
-chip there. The layout tool's timer, which writes the flat reports, does not
-read exactly as sign-off's on the same parasitics and constraints. In release
-3.0's run (r30) it reads 2 to 28 ps less setup slack than sign-off in every
-mode and corner but func at the slow corner, where it reads 20 ps less at
-8.33 ns and 146 ps less at 6.66 ns (+0.039 against +0.185 ns, on a CIC
-integrator endpoint that sign-off reads at +0.303 ns), and 4 to 6 ps less
-hold slack. Since both read sign-off's own SPEF, the gap is not in the
-extraction; its cause was not found. Run r19 read 9 to 60 ps
-more setup slack than sign-off, run r15 15 to 17 ps less. Every line of
-``timing_summary.txt`` therefore prints sign-off's slack beside its own, and
-sign-off's figures are the ones that count.
+chip there. The layout tool's timer, which writes the flat reports, reads
+the same SPEF, constraints and cell Liberty as sign-off (the kit's revision
+0.1.4, which sign-off's configuration names since run r31), but does not
+read exactly as sign-off does. In release 3.0's run (r32) it reads hold
+within 1 ps of sign-off and setup from 1 ps less to 29 ps more: equal at
+6.66 ns in func at the slow corner (+0.039 ns), 12 ps more at the typical
+and 5 ps more at the fast corner, and 29 ps more at 8.33 ns at the slow
+corner (+0.483 against +0.454 ns). In run r30, with sign-off on the flow
+platform's older Liberty, the flat reports had read 146 ps less at 6.66 ns.
+Every line of ``timing_summary.txt`` therefore prints sign-off's slack
+beside its own, and sign-off's figures are the ones that count.
 
 These figures rest on views we wrote ourselves and are estimates until the
 analog team's views replace them: every timing figure through the receiver
