@@ -104,8 +104,8 @@ On run r30's build (the same DEF):
   ratio 1.40, none over the limits of 200 and 20.
 
 CI (``.ci/run`` with an empty home folder on a clean clone of ``983b8b0``,
-the README commit on ``d8b8d6e``) passed 20 of 20 steps in 15 min 9 s; the
-run on the release head is in the README's State section.
+the README commit on ``d8b8d6e``) passed 20 of 20 steps in 15 min 9 s, and
+on ``a33494e``, the README commit on ``fe94bd4``, 20 of 20 in 15 min 46 s.
 
 Not run or not checked
 ----------------------
