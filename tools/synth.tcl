@@ -32,7 +32,15 @@ set_flatten_separator /
 set_keep_hierarchy -all -across
 
 # DESIGN
-read_rtl -top $top {*}$::env(SYNTH_RTL)
+# The design description's defines, such as the deep-buffer derivative's
+# CARAMEL_DEEP, as NAME=VALUE words.
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+  }
+}
+read_rtl -top $top {*}$defines {*}$::env(SYNTH_RTL)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 # Instantiated clock gates stay, also where synthesis finds one always open.

@@ -19,7 +19,7 @@ SYNTH_GUIDES_CHECK = test -s $(1)/stages/hints.lec \
 	|| { grep -h "FLOW-008" $(1)/synth.log; echo "$(1)/stages holds no guides"; exit 1; }
 
 # Reference of the RTL for the equivalence checker: $(call SYNTH_REF,OUT,LIBS,SOURCES)
-SYNTH_REF = $(SYNTH) ref --top $(TOP) --three-state --threads $(SYNTH_THREADS) \
+SYNTH_REF = $(SYNTH) ref --top $(TOP) --three-state --threads $(SYNTH_THREADS) $(addprefix -D ,$(DEFINES)) \
 	$(addprefix --lib ,$(2)) --findings $(1).findings -o $(1) $(3)
 
 # PLACE AND ROUTE
