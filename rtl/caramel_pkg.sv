@@ -5,12 +5,28 @@ package caramel_pkg;
   parameter int CIC_ORDER = 3;
   parameter int CIC_WIDTH = 14 + 3*CIC_ORDER;
 
+  // SKEW BUFFER DEPTH
+  // The base product has 512-word skew buffers and delays to 480 samples. The
+  // deep-buffer derivative, whose design description defines CARAMEL_DEEP,
+  // has 1024-word buffers and delays to 960 samples. Nothing else differs
+  // between the two, but the INFO register's depth field.
+`ifdef CARAMEL_DEEP
+  localparam int SKEW_WORDS = 1024;
+`else
+  localparam int SKEW_WORDS = 512;
+`endif
+  localparam int SKEW_ADDR_W = $clog2(SKEW_WORDS);
+  localparam int DELAY_W     = SKEW_ADDR_W;
+  localparam logic [DELAY_W-1:0] DELAY_MAX   = DELAY_W'(SKEW_WORDS - SKEW_WORDS / 16);
+  localparam logic [DELAY_W-1:0] WRITTEN_MAX = DELAY_MAX + 1'b1;
+  localparam logic [3:0]         DEPTH_CODE  = 4'(SKEW_ADDR_W - 9);
+
   // DPLL
   localparam logic [31:0] DPLL_F0 = 32'd44739243;
 
   // IDENTIFICATION
   localparam logic [15:0] CHIP_ID  = 16'hCA12;
-  localparam logic [7:0]  REVISION = 8'd2;
+  localparam logic [3:0]  REVISION = 4'd2;
   localparam logic [3:0]  CHANNELS = 4'd8;
 
   // REGISTER ADDRESSES
@@ -35,13 +51,12 @@ package caramel_pkg;
   localparam logic [6:0] REG_SCRATCH     = 7'h18;
 
   // REGISTER RESET VALUES
-  localparam logic [15:0] INFO_VALUE       = {REVISION, CHANNELS, 4'(CIC_ORDER)};
+  localparam logic [15:0] INFO_VALUE       = {DEPTH_CODE, REVISION, CHANNELS, 4'(CIC_ORDER)};
   localparam logic [5:0]  NCO_MULT_RESET   = 6'd4;
   localparam logic [4:0]  CIC_SHIFT_RESET  = 5'(3*CIC_ORDER - 2);
   localparam logic [4:0]  KP_RESET         = 5'd1;
   localparam logic [4:0]  KI_RESET         = 5'd10;
   localparam logic [2:0]  TRACK_WIN_RESET  = 3'd2;
   localparam logic [1:0]  TRACK_HYST_RESET = 2'd2;
-  localparam logic [8:0]  DELAY_MAX        = 9'd480;
 
 endpackage

@@ -446,10 +446,10 @@ module caramel_rx (
   // Their SRAM inputs are registered a cycle ahead, so they also take the
   // datapath reset of the next cycle, which a soft reset gives.
   logic         dp_clear_next;
-  logic [71:0]  delay;
+  logic [8*caramel_pkg::DELAY_W-1:0] delay;
   logic [95:0]  samples;
   logic         acc_we;
-  logic [8:0]   acc_addr;
+  logic [caramel_pkg::SKEW_ADDR_W-1:0] acc_addr;
   logic [15:0]  acc_wdata;
   logic [7:0]   acc_ack;
   logic [127:0] acc_rdata;

@@ -23,7 +23,7 @@ module spi_regs
   output logic [2:0]   track_window,
   output logic [1:0]   track_hyst,
   output logic [19:0]  rx_cfg,
-  output logic [71:0]  delay,          // channel c at [9c +: 9]
+  output logic [8*DELAY_W-1:0] delay, // channel c at [DELAY_W*c +: DELAY_W]
 
   input  logic         lock,
   input  logic         frame_missing,
@@ -33,7 +33,7 @@ module spi_regs
 
   output logic [7:0]   acc_req,
   output logic         acc_we,
-  output logic [8:0]   acc_addr,
+  output logic [SKEW_ADDR_W-1:0] acc_addr,
   output logic [15:0]  acc_wdata,
   input  logic [7:0]   acc_ack,
   input  logic [127:0] acc_rdata       // channel c at [16c +: 16]
@@ -185,11 +185,11 @@ module spi_regs
   // CONFIGURATION REGISTERS
   // Each register group takes a clock only when a write addresses it. The
   // short control registers share one gate.
-  logic [8:0]       delay_value;
-  logic [7:0][8:0]  delay_q;
+  logic [DELAY_W-1:0]       delay_value;
+  logic [7:0][DELAY_W-1:0]  delay_q;
   logic [15:0]      rx_cfg_lo;
   logic [3:0]       rx_cfg_hi;
-  logic [8:0]       sram_addr;
+  logic [SKEW_ADDR_W-1:0] sram_addr;
   logic [2:0]       sram_chan;
   logic [15:0]      sram_wdata;
   logic [15:0]      scratch;
@@ -201,7 +201,7 @@ module spi_regs
   logic             scratch_clk;
   logic [7:0]       delay_clk;
 
-  assign delay_value = (wr_data[8:0] > DELAY_MAX) ? DELAY_MAX : wr_data[8:0];
+  assign delay_value = (wr_data[DELAY_W-1:0] > DELAY_MAX) ? DELAY_MAX : wr_data[DELAY_W-1:0];
 
   always_comb begin
     case (wr_addr)
@@ -288,10 +288,10 @@ module spi_regs
 
   always_ff @(posedge sram_addr_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sram_addr <= 9'd0;
+      sram_addr <= '0;
       sram_chan <= 3'd0;
     end else begin
-      sram_addr <= wr_data[8:0];
+      sram_addr <= wr_data[SKEW_ADDR_W-1:0];
       sram_chan <= wr_data[14:12];
     end
   end
@@ -327,7 +327,7 @@ module spi_regs
   end
 
   for (genvar channel = 0; channel < 8; channel++) begin : g_delay
-    logic [8:0] value;
+    logic [DELAY_W-1:0] value;
 
     assign delay_q[channel] = value;
 
@@ -391,7 +391,7 @@ module spi_regs
   always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_we    <= 1'b0;
-      acc_addr  <= 9'd0;
+      acc_addr  <= '0;
       acc_wdata <= 16'd0;
       acc_chan  <= 3'd0;
     end else begin
@@ -470,14 +470,14 @@ module spi_regs
       REG_TRACK:       read_value = {11'd0, track_hyst, track_window};
       REG_RX_CFG_LO:   read_value = rx_cfg_lo;
       REG_RX_CFG_HI:   read_value = {12'd0, rx_cfg_hi};
-      REG_SRAM_ADDR:   read_value = {1'b0, sram_chan, 3'd0, sram_addr};
+      REG_SRAM_ADDR:   read_value = {1'b0, sram_chan, 12'(sram_addr)};
       REG_SRAM_WDATA:  read_value = sram_wdata;
       REG_SRAM_CMD:    read_value = {15'd0, sram_busy};
       REG_SRAM_RDATA:  read_value = sram_rdata;
       REG_SCRATCH:     read_value = scratch;
       default: begin
         if (rd_addr[6:3] == REG_DELAY0[6:3]) begin
-          read_value = {7'd0, delay_q[rd_addr[2:0]]};
+          read_value = 16'(delay_q[rd_addr[2:0]]);
         end
       end
     endcase
