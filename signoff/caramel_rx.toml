@@ -1,6 +1,6 @@
 # The 120 MHz grade: 40 MS/s ADCs, core clock 8.33 ns. It judges the same
 # layout as the 150 MHz grade (signoff/caramel_rx_150.toml), at its own period.
-include = ["signoff/caramel_rx.limits.toml", "signoff/caramel_rx_common.toml"]
+include = ["signoff/caramel_rx.limits.toml", "signoff/caramel_rx_common.toml", "signoff/base_product.toml"]
 design = "design.json"
 
 # MODES

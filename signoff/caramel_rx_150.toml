@@ -3,7 +3,7 @@
 # design.json and differs from it only in the first clock, whose period the
 # bench, the gate-level runs and power take. The layout is the one that
 # signoff/caramel_rx.toml judges at 8.33 ns.
-include = ["signoff/caramel_rx_150.limits.toml", "signoff/caramel_rx_common.toml"]
+include = ["signoff/caramel_rx_150.limits.toml", "signoff/caramel_rx_common.toml", "signoff/base_product.toml"]
 design = "design_150.json"
 
 # MODES

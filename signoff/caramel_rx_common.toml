@@ -1,17 +1,13 @@
-# The part of the sign-off configuration that both speed grades share: the
-# built files, views, corners, macros, exceptions, scan, simulation, power
-# and decks. signoff/caramel_rx.toml (120 MHz) and signoff/caramel_rx_150.toml
-# (150 MHz) include it beside their grade's limits, and add the design
-# description, the modes with the grade's period, and their goals.
+# The part of the sign-off configuration that both products and both speed
+# grades share: views, corners, the receiver macro, exceptions, scan,
+# simulation, power and decks. Each configuration includes it beside its
+# grade's limits and its product's part (signoff/base_product.toml or
+# signoff/deep_product.toml: the built files and the SRAM), and adds the
+# design description, the modes with the grade's period, and its goals.
 
 # The idle-power check runs the power group again with power_run = "test=idle".
 [vars]
 power_run = "test=workload"
-
-[files]
-synth = "build/caramel_rx/synth/caramel_rx.v"
-def = "build/caramel_rx/final/caramel_rx.def"
-gds = "build/caramel_rx/final/caramel_rx.gds"
 
 # LAYOUT VIEWS
 # The flow lays out with the platform's abstracts, pads and bond pads included, so sign-off reads the same.
@@ -46,9 +42,6 @@ name = "lvds_rx"
 lef = "views/lvds_rx.lef"
 lib = { slow = "views/lvds_rx_slow.lib", typical = "views/lvds_rx_typ.lib", fast = "views/lvds_rx_fast.lib" }
 model = ["tb/adc_lanes_pkg.sv", "tb/lvds_rx_model.sv"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 
 # The receiver's views are committed, and make handoff writes them again with
 # their generator.
