@@ -1,13 +1,38 @@
 TOP   := caramel_rx
-BUILD := build/$(TOP)
 KIT   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SRAM  := RM_IHPSG13_1P_512x16_c2_bm_bist
+
+# PRODUCTS
+# One RTL yields two products, each with a layout of its own: the base
+# product, with 512-word skew buffers (PRODUCT=base, the default), and the
+# deep-buffer derivative, with 1024-word ones (PRODUCT=deep). The design
+# description chooses the depth, the flow takes the derivative's settings
+# from flow/settings_deep.tcl, and each product's build, checks and sign-off
+# configurations (one a speed grade) stand apart.
+PRODUCTS := base deep
+PRODUCT  ?= base
+ifeq ($(PRODUCT),base)
+BUILD          := build/$(TOP)
+SRAM           := RM_IHPSG13_1P_512x16_c2_bm_bist
+DESIGN         ?= design.json
+GRADES         := caramel_rx_150 caramel_rx
+PRODUCT_SUFFIX :=
+else ifeq ($(PRODUCT),deep)
+BUILD          := build/$(TOP)_deep
+SRAM           := RM_IHPSG13_1P_1024x16_c2_bm_bist
+DESIGN         ?= design_deep.json
+GRADES         := caramel_rx_deep_150 caramel_rx_deep
+PRODUCT_SUFFIX := _deep
+else
+$(error PRODUCT is base or deep, not $(PRODUCT))
+endif
+PRODUCT_CONFIG   := $(lastword $(GRADES))
+PRODUCT_SETTINGS := flow/settings.tcl $(wildcard flow/settings_$(PRODUCT).tcl)
 
 include tools/tools.mk
 
 # SOURCES
-DESIGN   ?= design.json
 RTL      ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+DEFINES  := $(shell python3 -c 'import json; print(" ".join(f"{k}={v}" for k, v in (json.load(open("$(DESIGN)")).get("defines") or {}).items()))')
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 SDC_DIR  := /opt/signoff
@@ -19,7 +44,6 @@ SDC_DIR  := /opt/signoff
 # CORE_PERIOD_NS (signoff/caramel_rx.toml 8.33 ns, signoff/caramel_rx_150.toml
 # 6.66 ns). Both modes' constraints take the core period from CORE_PERIOD_NS.
 LAYOUT_PERIOD_NS ?= 6.66
-GRADES           := caramel_rx_150 caramel_rx
 
 # The receiver macro is a black box, given to synthesis by its Liberty view.
 SYNTH_SOURCES = $(filter-out %rtl/lvds_rx.sv,$(RTL))
@@ -28,7 +52,7 @@ SYNTH_SOURCES = $(filter-out %rtl/lvds_rx.sv,$(RTL))
 # Sign-off, the own checks and the hand-off judge the layout and design that a
 # sign-off configuration names, signoff/caramel_rx.toml unless CONFIG names
 # another. Only what reads the layout follows CONFIG, never what builds it.
-CONFIG       ?= $(TOP)
+CONFIG       ?= $(PRODUCT_CONFIG)
 CONFIG_FILE  := signoff/$(CONFIG).toml
 CONFIG_READ  := $(shell python3 scripts/config_files.py $(CONFIG_FILE))
 FINAL        ?= $(word 1,$(CONFIG_READ))
@@ -74,7 +98,7 @@ LIBS_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib \
              views/lvds_rx_fast.lib
 
-export CORE_PERIOD_NS TOP BUILD LIBS_SLOW LIBS_FAST LEFS FUNC_SDC SHIFT_SDC SDC_DIR RC_SETUP RCX_RULES PNR_HOOKS
+export CORE_PERIOD_NS TOP BUILD LIBS_SLOW LIBS_FAST LEFS FUNC_SDC SHIFT_SDC SDC_DIR RC_SETUP RCX_RULES PNR_HOOKS PRODUCT
 
 NETLIST := $(BUILD)/synth/$(TOP).v
 STAGES  := floorplan scan pdn gplace stitch place cts groute droute eco final
@@ -103,12 +127,12 @@ IO_SLOW    = $(filter %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(LIBS_SLOW))
 SYNTH_LIBS = $(patsubst $(IO_SLOW),$(BUILD)/synth/sg13g2_io_slow.lib,$(LIBS_SLOW))
 
 $(BUILD)/synth/inputs.sha: $(SYNTH_SOURCES) $(FUNC_SDC) $(LIBS_SLOW) $(SYNTH_LEFS) $(SYNTH_SCRIPT) $(PAD_VIEW_SCRIPT) tools/tools.mk FORCE
-	$(call stage-hash,$(SYNTH_SOURCES) $(SYNTH_THREADS) $(LAYOUT_PERIOD_NS))
+	$(call stage-hash,$(SYNTH_SOURCES) $(SYNTH_THREADS) $(LAYOUT_PERIOD_NS)$(if $(DEFINES), $(DEFINES)))
 
 $(NETLIST): $(BUILD)/synth/inputs.sha
 	rm -rf $(@D)/stages
 	$(SYNTH_PAD_VIEW) $(IO_SLOW) $(@D)/sg13g2_io_slow.lib
-	CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_RTL="$(SYNTH_SOURCES)" \
+	CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) TOP=$(TOP) SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_RTL="$(SYNTH_SOURCES)" SYNTH_DEFINES="$(DEFINES)" \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_SDC=$(FUNC_SDC) SYNTH_SDC_DIR=$(SDC_DIR) \
 	$(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	python3 flow/unit_cells.py $@ > $(@D)/units.rpt
@@ -119,7 +143,7 @@ synth: $(NETLIST)
 # LAYOUT STAGES
 # Each stage reads the database of the one before it and leaves its own
 # database and DEF under $(BUILD)/<stage>/.
-FLOW_COMMON := flow/settings.tcl flow/common.tcl $(FUNC_SDC) $(LIBS_SLOW) $(RC_SETUP)
+FLOW_COMMON := $(PRODUCT_SETTINGS) flow/common.tcl $(FUNC_SDC) $(LIBS_SLOW) $(RC_SETUP)
 
 floorplan_INPUTS := $(NETLIST) flow/floorplan.tcl flow/pads.tcl $(LEFS)
 scan_INPUTS      := $(BUILD)/floorplan/$(TOP).odb flow/scan.tcl
@@ -180,13 +204,13 @@ KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 DIE_SIZE  := $(shell sed -n 's/^set die_size *\([0-9.]*\).*/\1/p' flow/settings.tcl)
 
 $(BUILD_FINAL)/layout.png: $(BUILD_FINAL)/$(TOP).odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_FINAL)/$(TOP).def PICTURE_PNG=$@ PICTURE_SMALL=doc/layout.png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_FINAL)/$(TOP).def PICTURE_PNG=$@ PICTURE_SMALL=doc/layout$(PRODUCT_SUFFIX).png \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD_FINAL)/picture.log 2>&1 || { tail -20 $(BUILD_FINAL)/picture.log; exit 1; }
 
 # Spare sets over the core and macros, shaded by their reach.
-$(BUILD_FINAL)/spares.png: $(BUILD_FINAL)/$(TOP).odb flow/spares_picture.py flow/settings.tcl
-	python3 flow/spares_picture.py --def $(BUILD_FINAL)/$(TOP).def --lefs $(LEFS) --settings flow/settings.tcl \
-	  --out $@ --small doc/spares.png
+$(BUILD_FINAL)/spares.png: $(BUILD_FINAL)/$(TOP).odb flow/spares_picture.py $(PRODUCT_SETTINGS)
+	python3 flow/spares_picture.py --def $(BUILD_FINAL)/$(TOP).def --lefs $(LEFS) $(addprefix --settings ,$(PRODUCT_SETTINGS)) \
+	  --out $@ --small doc/spares$(PRODUCT_SUFFIX).png
 
 # The seal ring comes from the kit's own script, run at build time, and the
 # fill is added after it.
@@ -208,10 +232,10 @@ gds: $(BUILD_FINAL)/$(TOP).gds $(BUILD_FINAL)/layout.png $(BUILD_FINAL)/spares.p
 CHECK_FLOORPLAN = python3 tests/check_floorplan.py --build $(BUILD) --lefs $(LEFS)
 
 check-floorplan: place
-	$(CHECK_FLOORPLAN) --settings flow/settings.tcl
-	! $(CHECK_FLOORPLAN) --settings tests/cases/wrong_top_layer.tcl > $(BUILD)/check_bad_settings.log 2>&1
+	$(CHECK_FLOORPLAN) $(addprefix --settings ,$(PRODUCT_SETTINGS))
+	! $(CHECK_FLOORPLAN) $(addprefix --settings ,$(PRODUCT_SETTINGS) tests/cases/wrong_top_layer.tcl) > $(BUILD)/check_bad_settings.log 2>&1
 	grep -q "supply top layer TopMetal1" $(BUILD)/check_bad_settings.log
-	! $(CHECK_FLOORPLAN) --settings flow/settings.tcl --def tests/cases/cell_in_halo.def > $(BUILD)/check_bad_def.log 2>&1
+	! $(CHECK_FLOORPLAN) $(addprefix --settings ,$(PRODUCT_SETTINGS)) --def tests/cases/cell_in_halo.def > $(BUILD)/check_bad_def.log 2>&1
 	grep -q "1 cells inside the receiver halo" $(BUILD)/check_bad_def.log
 	@echo "check-floorplan: the placed design passes and both bad cases fail"
 
@@ -280,25 +304,32 @@ early: place
 	$(foreach grade,$(GRADES),signoff run signoff/$(grade).toml -j 4 --early $(BUILD)/place/$(TOP).def \
 	  --out build/signoff-early/$(grade) &&) true
 
-# GRADE DESIGN DESCRIPTIONS
-# The 150 MHz grade's design description is written from design.json with the
-# first clock at 6.66 ns (make grade-design), and must stay equal to what that
-# gives. The bad case is design.json with one more RTL file.
+# GRADE AND PRODUCT DESIGN DESCRIPTIONS
+# The 150 MHz grade's design description and the deep-buffer derivative's two
+# are written from design.json (make grade-design): the grade's with the first
+# clock at 6.66 ns, the derivative's with its SRAM wrapper, macro and define,
+# at 8.33 and 6.66 ns. Each must stay equal to what that gives. The bad case
+# is design.json with one more RTL file.
 .PHONY: grade-design grade-design-check
-GRADE_DESIGN := python3 scripts/grade_design.py --period 6.66
+GRADE_DESIGN   := python3 scripts/grade_design.py
+GRADE_DESIGNS  := design_150.json:--period=6.66 design_deep.json:--period=8.33:--deep \
+                  design_deep_150.json:--period=6.66:--deep
 
 grade-design:
-	$(GRADE_DESIGN) --out design_150.json
+	$(foreach entry,$(GRADE_DESIGNS),$(GRADE_DESIGN) $(subst :, ,$(wordlist 2,9,$(subst :, :,$(entry)))) --out $(firstword $(subst :, ,$(entry))) &&) true
 
 grade-design-check:
-	$(GRADE_DESIGN) --out design_150.json --check
+	$(foreach entry,$(GRADE_DESIGNS),$(GRADE_DESIGN) $(subst :, ,$(wordlist 2,9,$(subst :, :,$(entry)))) --out $(firstword $(subst :, ,$(entry))) --check &&) true
 	@mkdir -p build/grade_design
 	python3 -c 'import json, sys; d = json.load(open("design.json")); d["files"].append("rtl/extra.sv"); \
 	  json.dump(d, open(sys.argv[1], "w"), indent=2)' build/grade_design/design_extra.json
-	! $(GRADE_DESIGN) --design build/grade_design/design_extra.json --out design_150.json --check \
+	! $(GRADE_DESIGN) --period=6.66 --design build/grade_design/design_extra.json --out design_150.json --check \
 	  > build/grade_design/extra.log 2>&1
 	grep "^grade-design: FAIL, design_150.json differs" build/grade_design/extra.log
-	@echo "grade-design-check: PASS, and a design.json with one more file fails"
+	! $(GRADE_DESIGN) --period=8.33 --deep --design build/grade_design/design_extra.json --out design_deep.json --check \
+	  > build/grade_design/extra_deep.log 2>&1
+	grep "^grade-design: FAIL, design_deep.json differs" build/grade_design/extra_deep.log
+	@echo "grade-design-check: PASS, and a design.json with one more file fails for each"
 
 ci-flow: place check-floorplan equiv early
 
@@ -352,7 +383,7 @@ xcheck:
 # The shift check runs the placed netlist and a copy of it with one link of
 # chain 2 cut, which must fail on that chain alone. A revision that has no
 # placement of its own runs its final netlist.
-ifeq ($(CONFIG),$(TOP))
+ifeq ($(CONFIG),$(PRODUCT_CONFIG))
 SCAN_NETLIST ?= $(BUILD)/place/$(TOP).v
 else
 SCAN_NETLIST ?= $(FINAL)/$(TOP).v
@@ -1042,7 +1073,7 @@ stage-paths: PNR_THREADS = 4
 
 PATHS_STAGE  := $(or $(STAGE),cts)
 PATHS_PERIOD := $(if $(filter command line,$(origin CORE_PERIOD_NS)),$(CORE_PERIOD_NS),$(LAYOUT_PERIOD_NS))
-PATHS_DIR    ?= build/paths/$(PATHS_STAGE)_$(PATHS_PERIOD)
+PATHS_DIR    ?= build/paths$(PRODUCT_SUFFIX)/$(PATHS_STAGE)_$(PATHS_PERIOD)
 PATHS_DB     := $(BUILD)/$(PATHS_STAGE)/$(TOP).odb
 
 # Endpoints under this slack are listed too. It is the step from 8.33 to
@@ -1050,7 +1081,7 @@ PATHS_DB     := $(BUILD)/$(PATHS_STAGE)/$(TOP).odb
 # would put at risk first.
 PATHS_SLACK  ?= 1.67
 PATHS_ARGS   = STAGE=$(PATHS_STAGE) CORE_PERIOD_NS=$(PATHS_PERIOD)$(if \
-  $(filter-out build/$(TOP),$(BUILD)), BUILD=$(BUILD))$(if $(filter command line,$(origin PATHS_DIR)), PATHS_DIR=$(PATHS_DIR))$(if \
+  $(filter-out base,$(PRODUCT)), PRODUCT=$(PRODUCT))$(if $(filter command line,$(origin BUILD)), BUILD=$(BUILD))$(if $(filter command line,$(origin PATHS_DIR)), PATHS_DIR=$(PATHS_DIR))$(if \
   $(filter command line,$(origin PATHS_SLACK)), PATHS_SLACK=$(PATHS_SLACK))
 
 # $(call stage-paths-run,MODE,CORNER)
@@ -1076,7 +1107,7 @@ stage-paths:
 sram-reads: PNR_THREADS = 4
 
 READS_STAGE := $(or $(STAGE),cts)
-READS_DIR   := build/sram_reads/$(READS_STAGE)
+READS_DIR   := build/sram_reads$(PRODUCT_SUFFIX)/$(READS_STAGE)
 READS_DB    := $(BUILD)/$(READS_STAGE)/$(TOP).odb
 READS_SPEF  := $(if $(filter place cts groute,$(READS_STAGE)),,$(BUILD)/$(READS_STAGE)/slow.spef)
 
@@ -1139,7 +1170,7 @@ drc-extra: $(FINAL_GDS)
 ANTENNA_DIR  := $(OWN_BUILD)/antenna
 ANTENNA_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_NETS  = python3 tests/antenna_nets.py --def $(FINAL)/$(TOP).def --top $(TOP) --macro u_lvds_rx \
-  --sram RM_IHPSG13_1P_512x16_c2_bm_bist --lef $(LEFS)
+  --sram $(SRAM) --lef $(LEFS)
 
 antenna-strict: $(FINAL_GDS)
 	@mkdir -p $(ANTENNA_DIR)

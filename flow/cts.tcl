@@ -49,11 +49,13 @@ set bus_driver [[ord::get_db] findMaster $bus_driver_cell]
 set bus_inverter [[ord::get_db] findMaster $bus_inverter_cell]
 set bus_tap [[ord::get_db] findMaster $bus_tap_cell]
 
-# The cells from a bus register forward to the given cell, found by a short
-# search back through its fan-in. The low data bits pass a test-mode mux.
-proc path_from_register {inst depth} {
+# The cells from a port's own bus register forward to the given cell, found
+# by a short search back through its fan-in. The low data bits pass a
+# test-mode mux, whose other input is a scan chain's last flop, which can be
+# another port's bus register.
+proc path_from_register {inst depth pattern} {
   if {[[$inst getMaster] isSequential]} {
-    return [expr {[string match $::bus_registers_pattern [plain_name $inst]] ? [list $inst] : {}}]
+    return [expr {[string match $pattern [plain_name $inst]] ? [list $inst] : {}}]
   }
   if {$depth == 0} {
     return {}
@@ -62,7 +64,7 @@ proc path_from_register {inst depth} {
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
       set source [[$iterm getNet] getFirstOutput]
       if {$source ne "NULL"} {
-        set path [path_from_register [$source getInst] [expr {$depth - 1}]]
+        set path [path_from_register [$source getInst] [expr {$depth - 1}] $pattern]
         if {[llength $path] > 0} {
           return [concat $path [list $inst]]
         }
@@ -98,7 +100,10 @@ foreach port $bus_ports {
   # A chain with an odd number of inverters behind an inverting gate keeps
   # one inversion: its pad driver is then an inverter of the same drive.
   set inverted [expr {$inversions % 2}]
-  set path [path_from_register $inst 4]
+  # out_data[k] comes from bus_data[k], out_strobe from bus_strobe and
+  # out_clk from bus_clk.
+  set register [string map {out_ bus_ \[ \\\[ \] \\\]} $port]
+  set path [path_from_register $inst 4 "[string map {* {}} $bus_registers_pattern][string range $register 4 end]*"]
   if {[llength $path] == 0} {
     flow_fail "no bus register found behind the $port pad"
   }
@@ -313,18 +318,61 @@ foreach inst {u_spi_clk_inv/u_inv} {
 # buffer that drives it is swapped for the largest one, which keeps the
 # channel gate's branch at the arrival that the tree was balanced to.
 set trunk_driver [[ord::get_db] findMaster $cts_root_buffer]
-foreach item $sram_clock_buffers {
-  lassign $item channel buffer net
-  set trunk [[[find_inst "u_gate_ch\[$channel\]/u_icg"] findITerm CLK] getNet]
-  [$buffer findITerm A] connect $trunk
-  $buffer setDoNotTouch 1
-  $net setDoNotTouch 1
-  set driver [[$trunk getFirstOutput] getInst]
-  if {[string match "sg13g2_buf_*" [[$driver getMaster] getName]]} {
-    $driver swapMaster $trunk_driver
+if {$sram_clock_source eq "trunk"} {
+  foreach item $sram_clock_buffers {
+    lassign $item channel buffer net
+    set trunk [[[find_inst "u_gate_ch\[$channel\]/u_icg"] findITerm CLK] getNet]
+    [$buffer findITerm A] connect $trunk
+    $buffer setDoNotTouch 1
+    $net setDoNotTouch 1
+    set driver [[$trunk getFirstOutput] getInst]
+    if {[string match "sg13g2_buf_*" [[$driver getMaster] getName]]} {
+      $driver swapMaster $trunk_driver
+    }
   }
+  flow_note "8 SRAMs clocked from their channel gates' trunk nets"
+} elseif {$sram_clock_source eq "root"} {
+  # A root buffer beside the test mux takes the core clock ahead of the
+  # trunk, and drives one group buffer at the centre of each SRAM group's
+  # buffers: the west column and the north row (plan, section Deep-buffer
+  # derivative).
+  set mux [find_inst u_core_clk_mux/u_mux]
+  set core_net [clock_output $mux]
+  set group_master [[ord::get_db] findMaster $sram_group_buffer]
+  set root_net [odb::dbNet_create $block sram_clk_root]
+  $root_net setSigType CLOCK
+  set root [odb::dbInst_create $block $group_master sram_clk_root_buf]
+  [$root findITerm A] connect $core_net
+  [$root findITerm X] connect $root_net
+  lassign [$mux getLocation] mux_x mux_y
+  $root setLocation [expr {$mux_x + [[$mux getMaster] getWidth]}] $mux_y
+  $root setPlacementStatus PLACED
+  $root setDoNotTouch 1
+  foreach {group channels} [list west $west_channels north $north_channels] {
+    set group_net [odb::dbNet_create $block sram_clk_$group]
+    $group_net setSigType CLOCK
+    set group_buffer [odb::dbInst_create $block $group_master sram_clk_${group}_buf]
+    [$group_buffer findITerm A] connect $root_net
+    [$group_buffer findITerm X] connect $group_net
+    foreach item $sram_clock_buffers {
+      lassign $item channel buffer net
+      if {$channel in $channels} {
+        [$buffer findITerm A] connect $group_net
+        $buffer setDoNotTouch 1
+        $net setDoNotTouch 1
+      }
+    }
+    lassign [load_centre $group_net] x y
+    $group_buffer setLocation $x $y
+    $group_buffer setPlacementStatus PLACED
+    $group_buffer setDoNotTouch 1
+    $group_net setDoNotTouch 1
+  }
+  $root_net setDoNotTouch 1
+  flow_note "8 SRAMs clocked from the core clock mux through a root buffer and two group buffers"
+} else {
+  flow_fail "sram_clock_source is trunk or root, not $sram_clock_source"
 }
-flow_note "8 SRAMs clocked from their channel gates' trunk nets"
 
 # PROPAGATED CLOCKS
 # The constraints are read again with the tree built, which propagates the

@@ -54,6 +54,7 @@ set cts_buffers      {sg13g2_buf_4 sg13g2_buf_8}  ;# buf_2 levels took 0.1 to 0.
 set cts_root_buffer  sg13g2_buf_16
 set cts_leaf_buffer  sg13g2_buf_4
 set sram_clock_buffer sg13g2_buf_4  ;# one beside each SRAM clock pin
+set sram_clock_source trunk        ;# each SRAM from its channel gate's trunk net (plan, section SRAM timing at 6.66 ns)
 set spi_delay_buffer sg13g2_buf_4   ;# at the root of the SPI tree
 set spi_delay_limit  16
 set insertion_limit  2.7            ;# ns from CLK_OUT, slow corner, derated
@@ -84,3 +85,10 @@ set capacitance_scale {slow 1.12 typ 1.00 fast 0.88}   ;# on the kit's nominal e
 
 # FINISH
 set fill_cells       {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# PRODUCT
+# The deep-buffer derivative's flow runs with PRODUCT=deep, and its own
+# settings then replace some of the above.
+if {[info exists ::env(PRODUCT)] && $::env(PRODUCT) ne "base"} {
+  source [file join [file dirname [info script]] settings_$::env(PRODUCT).tcl]
+}

@@ -39,9 +39,9 @@ def read_lefs(paths):
     return sizes
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in open(path):
+    for line in (line for path in paths for line in open(path)):
         match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
         if match:
             settings[match.group(1)] = match.group(2).strip("{}")
@@ -185,7 +185,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="design", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="settings files, a later one overriding an earlier one")
     parser.add_argument("--out", required=True)
     parser.add_argument("--small", help="a second, smaller copy")
     parser.add_argument("--width", type=int, default=1600)

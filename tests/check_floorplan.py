@@ -95,9 +95,9 @@ def read_def(path):
     return {"die": die, "components": components, "nets": nets, "core": core}
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in open(path):
+    for line in (line for path in paths for line in open(path)):
         match = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
         if match:
             settings[match.group(1)] = match.group(2).strip("{}")
@@ -332,7 +332,8 @@ def check_chains(design, masters, settings):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append",
+                        help="settings files, a later one overriding an earlier one")
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--limits", default="signoff/caramel_rx.limits.toml")
     parser.add_argument("--def", dest="placed", help="placed DEF in place of the flow's own")
