@@ -213,6 +213,25 @@ module caramel_rx (
     .y   (core_clk)
   );
 
+  // SRAM CLOCK
+`ifdef CARAMEL_DEEP
+  // The 1024-word SRAMs take the receiver's clock through a test mux of their
+  // own, ahead of the core clock's buffer and mux, so that they run far
+  // enough ahead of their read registers for a one-cycle read.
+  logic sram_clk;
+
+  clk_mux u_sram_clk_mux (
+    .a   (rx_clk),
+    .b   (scan_clk_in),
+    .sel (test_mode_in),
+    .y   (sram_clk)
+  );
+`else
+  logic sram_clk;
+
+  assign sram_clk = core_clk;
+`endif
+
   // UNIT CLOCK GATES
   logic [7:0] ch_en;
   logic [7:0] ch_en_next;
@@ -459,6 +478,7 @@ module caramel_rx (
   skew_buf u_skew [7:0] (
     .clk         (ch_clk),
     .ram_clk     (core_clk),
+    .sram_clk    (sram_clk),
     .rst_n       (dp_rst_n),
     .acc_rst_n   (chip_rst_n),
     .scan_en     (scan_en_in),
