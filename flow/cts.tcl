@@ -103,7 +103,7 @@ foreach port $bus_ports {
   # out_data[k] comes from bus_data[k], out_strobe from bus_strobe and
   # out_clk from bus_clk.
   set register [string map {out_ bus_ \[ \\\[ \] \\\]} $port]
-  set path [path_from_register $inst 4 "[string map {* {}} $bus_registers_pattern][string range $register 4 end]*"]
+  set path [path_from_register $inst 8 "[string map {* {}} $bus_registers_pattern][string range $register 4 end]*"]
   if {[llength $path] == 0} {
     flow_fail "no bus register found behind the $port pad"
   }
@@ -178,6 +178,11 @@ flow_note "[llength $bus_paths] bus registers with their pad drivers placed leve
 set rx_clock_pin [[$block findInst $rx_macro] findITerm CLK_OUT]
 lassign [$rx_clock_pin getAvgXY] found pin_x pin_y
 place_clock_cell u_core_clk_mux/u_mux $pin_x [expr {$pin_y + [ord::microns_to_dbu [expr {$rx_halo + 2.0}]]}]
+if {$sram_clock_source eq "receiver"} {
+  set core_mux [find_inst u_core_clk_mux/u_mux]
+  place_clock_cell u_sram_clk_mux/u_mux [expr {$pin_x - [[[find_inst u_sram_clk_mux/u_mux] getMaster] getWidth]}] \
+    [expr {$pin_y + [ord::microns_to_dbu [expr {$rx_halo + 2.0}]]}]
+}
 
 foreach pattern $unit_clock_cells {
   foreach inst [$block getInsts] {
@@ -239,13 +244,14 @@ $west_buffer setPlacementStatus PLACED
 flow_note "[llength $west_pins] clock gates of the register file and the DPLL on a trunk branch of their own"
 
 # SRAM CLOCKS
-# Each SRAM is clocked from the trunk net that drives its channel gate,
-# through one buffer beside its clock pin, so that it runs ahead of its
-# read-data registers (plan, section SRAM timing at 6.66 ns). The pins leave
-# the core clock here, so that the tree builder neither sees nor balances
-# them, and each buffer joins its channel gate's trunk net once the tree is
-# built.
+# Each SRAM runs ahead of its read-data registers (plan, sections SRAM timing
+# at 6.66 ns and Deep-buffer derivative). The pins leave the core clock here,
+# so that the tree builder neither sees nor balances them. From the trunk,
+# each SRAM gets one buffer beside its clock pin, which joins its channel
+# gate's trunk net once the tree is built. From the root, the pins wait for
+# their group's buffer at the test mux.
 set sram_clock_buffers {}
+set sram_clock_pins {}
 foreach inst [lsort -command {apply {{a b} {string compare [plain_name $a] [plain_name $b]}}} [$block getInsts]] {
   if {[[$inst getMaster] getName] ne $sram_master} {
     continue
@@ -256,6 +262,10 @@ foreach inst [lsort -command {apply {{a b} {string compare [plain_name $a] [plai
   }
   set pin [$inst findITerm A_CLK]
   $pin disconnect
+  lappend sram_clock_pins [list $channel $pin]
+  if {$sram_clock_source ne "trunk"} {
+    continue
+  }
   set net [odb::dbNet_create $block sram_clk_$channel]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clk_buf_$channel]
@@ -270,8 +280,13 @@ foreach inst [lsort -command {apply {{a b} {string compare [plain_name $a] [plai
   $buffer setPlacementStatus PLACED
   lappend sram_clock_buffers [list $channel $buffer $net]
 }
-if {[llength $sram_clock_buffers] != 8} {
-  flow_fail "[llength $sram_clock_buffers] SRAM clock buffers placed, 8 expected"
+if {[llength $sram_clock_pins] != 8} {
+  flow_fail "[llength $sram_clock_pins] SRAM clock pins found, 8 expected"
+}
+if {$sram_clock_source eq "receiver"} {
+  set sram_mux_input [[find_inst u_sram_clk_mux/u_mux] findITerm A0]
+  set rx_clock_net [$sram_mux_input getNet]
+  $sram_mux_input disconnect
 }
 detailed_placement
 
@@ -331,47 +346,74 @@ if {$sram_clock_source eq "trunk"} {
     }
   }
   flow_note "8 SRAMs clocked from their channel gates' trunk nets"
-} elseif {$sram_clock_source eq "root"} {
-  # A root buffer beside the test mux takes the core clock ahead of the
-  # trunk, and drives one group buffer at the centre of each SRAM group's
-  # buffers: the west column and the north row (plan, section Deep-buffer
+} elseif {$sram_clock_source eq "receiver"} {
+  # The SRAMs' own test mux takes CLK_OUT ahead of the tree's root buffer and
+  # the core clock's mux. One group buffer beside it drives each group of
+  # four, and one buffer in each pin channel drives the facing pair's clock
+  # pins, so that they see a sharp edge (plan, section Deep-buffer
   # derivative).
-  set mux [find_inst u_core_clk_mux/u_mux]
-  set core_net [clock_output $mux]
+  $sram_mux_input connect $rx_clock_net
+  set sram_mux [find_inst u_sram_clk_mux/u_mux]
+  set sram_net [clock_output $sram_mux]
+  $sram_net setSigType CLOCK
   set group_master [[ord::get_db] findMaster $sram_group_buffer]
-  set root_net [odb::dbNet_create $block sram_clk_root]
-  $root_net setSigType CLOCK
-  set root [odb::dbInst_create $block $group_master sram_clk_root_buf]
-  [$root findITerm A] connect $core_net
-  [$root findITerm X] connect $root_net
-  lassign [$mux getLocation] mux_x mux_y
-  $root setLocation [expr {$mux_x + [[$mux getMaster] getWidth]}] $mux_y
-  $root setPlacementStatus PLACED
-  $root setDoNotTouch 1
-  foreach {group channels} [list west $west_channels north $north_channels] {
+  set pair_master [[ord::get_db] findMaster $sram_pair_buffer]
+  lassign [$sram_mux getLocation] x mux_y
+  array set pin_of {}
+  foreach item $sram_clock_pins {
+    lassign $item channel pin
+    set pin_of($channel) $pin
+  }
+  foreach {group channels} $sram_groups {
+    set x [expr {$x - [$group_master getWidth]}]
     set group_net [odb::dbNet_create $block sram_clk_$group]
     $group_net setSigType CLOCK
     set group_buffer [odb::dbInst_create $block $group_master sram_clk_${group}_buf]
-    [$group_buffer findITerm A] connect $root_net
+    [$group_buffer findITerm A] connect $sram_net
     [$group_buffer findITerm X] connect $group_net
-    foreach item $sram_clock_buffers {
-      lassign $item channel buffer net
-      if {$channel in $channels} {
-        [$buffer findITerm A] connect $group_net
-        $buffer setDoNotTouch 1
-        $net setDoNotTouch 1
-      }
-    }
-    lassign [load_centre $group_net] x y
-    $group_buffer setLocation $x $y
+    $group_buffer setLocation $x $mux_y
     $group_buffer setPlacementStatus PLACED
+    foreach {lower upper} $channels {
+      set pair_net [odb::dbNet_create $block sram_clk_${lower}_$upper]
+      $pair_net setSigType CLOCK
+      set pair_buffer [odb::dbInst_create $block $pair_master sram_clk_buf_${lower}_$upper]
+      [$pair_buffer findITerm A] connect $group_net
+      [$pair_buffer findITerm X] connect $pair_net
+      $pin_of($lower) connect $pair_net
+      $pin_of($upper) connect $pair_net
+      lassign [$pin_of($lower) getAvgXY] found lower_x lower_y
+      lassign [$pin_of($upper) getAvgXY] found upper_x upper_y
+      $pair_buffer setLocation $lower_x [expr {($lower_y + $upper_y - [$pair_master getHeight]) / 2}]
+      $pair_buffer setPlacementStatus PLACED
+      $pair_buffer setDoNotTouch 1
+      $pair_net setDoNotTouch 1
+    }
     $group_buffer setDoNotTouch 1
     $group_net setDoNotTouch 1
   }
-  $root_net setDoNotTouch 1
-  flow_note "8 SRAMs clocked from the core clock mux through a root buffer and two group buffers"
+  $sram_net setDoNotTouch 1
+  flow_note "8 SRAMs clocked from their own test mux on CLK_OUT, through a group buffer and a buffer a facing pair"
+
+  # The gates of each SRAM's read-data and register-port data registers take
+  # their clock one delay cell later, which the read needs and the insertion
+  # limit still allows.
+  set delayed 0
+  foreach item $sram_clock_pins {
+    lassign $item channel pin
+    foreach gate {u_output_gate u_access_gate} {
+      set clock_pin "u_skew\[$channel\]/$gate/u_icg/CLK"
+      set inst [insert_buffer -buffer_cell $sram_capture_delay -load_pins [get_pins $clock_pin] \
+        -buffer_name sram_capture_delay_${channel}_$gate -net_name sram_capture_clk_${channel}_$gate]
+      lassign [[find_inst "u_skew\[$channel\]/$gate/u_icg"] getLocation] x y
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      $inst setDoNotTouch 1
+      incr delayed
+    }
+  }
+  flow_note "$delayed read-data register gates behind a $sram_capture_delay"
 } else {
-  flow_fail "sram_clock_source is trunk or root, not $sram_clock_source"
+  flow_fail "sram_clock_source is trunk or receiver, not $sram_clock_source"
 }
 
 # PROPAGATED CLOCKS

@@ -88,9 +88,6 @@ foreach entry $pad_order(IO_SOUTH) {
 }
 
 # SRAMS
-# Channels 0 to 3 stand at the west core edge in facing pairs, the lower one
-# mirrored, so that each pair shares one pin channel. Channels 4 to 7 stand
-# along the north edge with their pins facing south into the core.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $sram_master} {
@@ -117,20 +114,46 @@ set core_ly_um [ord::dbu_to_microns [$core yMin]]
 set core_ux_um [ord::dbu_to_microns [$core xMax]]
 set core_uy_um [ord::dbu_to_microns [$core yMax]]
 
-set y $core_ly_um
-foreach {lower upper} $west_channels {
-  place_macro -macro_name [[sram_of_channel $lower] getName] -location [list $core_lx_um $y] -orientation MX -exact
-  set y [expr {$y + $sram_height + $sram_channel}]
-  place_macro -macro_name [[sram_of_channel $upper] getName] -location [list $core_lx_um $y] -orientation R0 -exact
-  set y [expr {$y + $sram_height + $sram_gap}]
-}
+if {$sram_arrangement eq "west_north"} {
+  # Channels 0 to 3 stand at the west core edge in facing pairs, the lower one
+  # mirrored, so that each pair shares one pin channel. Channels 4 to 7 stand
+  # along the north edge with their pins facing south into the core.
+  set y $core_ly_um
+  foreach {lower upper} $west_channels {
+    place_macro -macro_name [[sram_of_channel $lower] getName] -location [list $core_lx_um $y] -orientation MX -exact
+    set y [expr {$y + $sram_height + $sram_channel}]
+    place_macro -macro_name [[sram_of_channel $upper] getName] -location [list $core_lx_um $y] -orientation R0 -exact
+    set y [expr {$y + $sram_height + $sram_gap}]
+  }
 
-set row_width [expr {[llength $north_channels] * $sram_width + ([llength $north_channels] - 1) * $sram_gap}]
-set x [expr {$site_width * round(($core_lx_um + $core_ux_um - $row_width) / 2.0 / $site_width)}]
-set y [expr {$core_uy_um - $sram_height}]
-foreach channel $north_channels {
-  place_macro -macro_name [[sram_of_channel $channel] getName] -location [list $x $y] -orientation R0 -exact
-  set x [expr {$x + $sram_width + $sram_gap}]
+  set row_width [expr {[llength $north_channels] * $sram_width + ([llength $north_channels] - 1) * $sram_gap}]
+  set x [expr {$site_width * round(($core_lx_um + $core_ux_um - $row_width) / 2.0 / $site_width)}]
+  set y [expr {$core_uy_um - $sram_height}]
+  foreach channel $north_channels {
+    place_macro -macro_name [[sram_of_channel $channel] getName] -location [list $x $y] -orientation R0 -exact
+    set x [expr {$x + $sram_width + $sram_gap}]
+  }
+} elseif {$sram_arrangement eq "beside_rx"} {
+  # Four SRAMs stand on each side of the receiver at the south core edge,
+  # flush with the west and east edges, in two columns of facing pairs: the
+  # lower one mirrored, so that each pair shares a pin channel whose mouth
+  # faces the lanes above the receiver and the column gap. Their clock pins
+  # then lie within 0.8 mm of the test mux.
+  set block_width [expr {2 * $sram_width + $sram_gap}]
+  set rx_box [$rx getBBox]
+  if {$core_lx_um + $block_width + $sram_halo > [ord::dbu_to_microns [$rx_box xMin]]} {
+    flow_fail [format "the SRAM blocks need %.1f um beside the receiver, the core leaves %.1f" \
+      [expr {$block_width + $sram_halo}] [expr {[ord::dbu_to_microns [$rx_box xMin]] - $core_lx_um}]]
+  }
+  set columns [list $core_lx_um [expr {$core_lx_um + $sram_width + $sram_gap}] \
+    [expr {$core_ux_um - $block_width}] [expr {$core_ux_um - $sram_width}]]
+  foreach {lower upper} $sram_columns x $columns {
+    place_macro -macro_name [[sram_of_channel $lower] getName] -location [list $x $core_ly_um] -orientation MX -exact
+    place_macro -macro_name [[sram_of_channel $upper] getName] \
+      -location [list $x [expr {$core_ly_um + $sram_height + $sram_channel}]] -orientation R0 -exact
+  }
+} else {
+  flow_fail "sram_arrangement is west_north or beside_rx, not $sram_arrangement"
 }
 
 # MACRO CHECKS

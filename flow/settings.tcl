@@ -20,6 +20,7 @@ set sram_halo        6.0
 set sram_channel     60.0           ;# pin channel shared by a facing pair
 set sram_gap         40.0
 set sram_metal1_margin 0.3         ;# Metal1 blockage beyond each SRAM, for M1.e
+set sram_arrangement west_north   ;# pairs at the west edge, a row at the north edge
 set west_channels    {0 1 2 3}
 set north_channels   {4 5 6 7}
 

@@ -12,7 +12,16 @@ proc flow_fail {message} {
 
 read_db $::env(SOURCE_DB)
 set macro [find_inst {u_skew[0]/u_sram/u_macro}]
-set register [find_inst {u_skew[0]/y[0]$_DFF_PN0_}]
+# The deep-buffer derivative registers the word apart from its valid flag.
+set register ""
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[plain_name $inst] in {{u_skew[0]/y[0]$_DFF_PN0_} {u_skew[0]/y_word[0]$_DFF_PN0_}}} {
+    set register $inst
+  }
+}
+if {$register eq ""} {
+  flow_fail "no read-data register of SRAM 0"
+}
 set leaf [[$register findITerm CLK] getNet]
 set pin [$macro findITerm A_CLK]
 if {[$pin getNet] ne "NULL"} {
