@@ -6,7 +6,9 @@ the receiver macro, and sends eight channels of complex baseband samples,
 resampled onto the probe's frame clock, on a 24-bit bus. This note gives what
 is seen at every port and register, and the arithmetic of the datapath exactly
 enough to build a bit-accurate model from. Sizes, floorplan and clocking are in
-the plan (Caramel-RX plan).
+the plan (Caramel-RX plan). The chip is sold as the base product and as the
+deep-buffer derivative, whose skew buffers are twice as deep (section
+Deep-buffer derivative). Where this note names no product, it holds for both.
 
 Ports
 -----
@@ -123,6 +125,12 @@ this note gives a time or a rate in the text, it is the 120 MHz grade's.
    * - ``spi_sclk``, ``scan_clk``
      - up to 20 MHz, 25 MHz
      - unchanged
+   * - longest channel delay, base product (480 samples)
+     - 12.0 us
+     - 9.6 us
+   * - longest channel delay, deep-buffer derivative (960 samples)
+     - 24.0 us
+     - 19.2 us
 
 The probe must run the grade's own frame clock. At 6.66 ns a 1.25 MHz frame
 clock is 120.1 core cycles and needs ``F`` = 35,755,603, below the clamp's
@@ -204,7 +212,8 @@ range of a ``w``-bit two's complement number.
 
 Skew buffer
    ``skew_buf`` of channel ``c`` writes ``x[n]`` at address ``A(n)``
-   (``A`` advances by one per enabled instant, modulo 512) and reads address
+   (``A`` advances by one per enabled instant, modulo the buffer depth of 512
+   words, or 1,024 on the deep-buffer derivative) and reads address
    ``A(n) - d`` in slot 1, so that ``y[n] = x[n - d]`` with ``d`` the
    channel's delay. The stored word is ``x`` sign-extended to 16 bits; the
    datapath reads bits 11 to 0. A channel's lane receiver stops with its clock,
@@ -213,7 +222,8 @@ Skew buffer
    the enable (344 cycles at the reset ``TRACK``), it writes zero samples,
    which count as written. ``y[n]`` is zero until the channel has written
    ``d + 1`` samples since the last chip or soft reset, the last change of its
-   delay or the last time it was enabled (the count saturates at 481). While a
+   delay or the last time it was enabled (the count saturates at 481, or 961 on
+   the deep-buffer derivative). While a
    channel is disabled, ``y[n]`` is zero and nothing is written. The delay
    register is sampled at every slot 0: a delay written in the cycle of a slot
    0 takes effect at the next one.
@@ -383,8 +393,10 @@ bits read as zero.
    * - 0x01
      - INFO
      - R
-     - 0x0183 (rev. 1), 0x0283 (rev. 2)
-     - [3:0] CIC_ORDER, [7:4] channels (8), [15:8] revision (1 or 2)
+     - 0x0183 (rev. 1), 0x0283 (rev. 2), 0x1283 (deep-buffer derivative)
+     - [3:0] CIC_ORDER, [7:4] channels (8), [11:8] revision (1 or 2),
+       [15:12] skew-buffer depth (0: 512 words, delays to 480; 1: 1,024
+       words, delays to 960)
    * - 0x02
      - CTRL
      - RW
@@ -443,7 +455,8 @@ bits read as zero.
      - SRAM_ADDR
      - RW
      - 0x0000
-     - [8:0] word address, [14:12] channel
+     - word address [8:0] (base product) or [9:0] (deep-buffer
+       derivative), [14:12] channel
    * - 0x0D
      - SRAM_WDATA
      - RW
@@ -463,7 +476,9 @@ bits read as zero.
      - DELAY0 to DELAY7
      - RW
      - 0x0000
-     - [8:0] delay in samples, 0 to 480; a larger value is stored as 480
+     - delay in samples, [8:0] and 0 to 480 (base product) or [9:0] and 0
+       to 960 (deep-buffer derivative); a larger value in the field is
+       stored as the maximum
    * - 0x18
      - SCRATCH
      - RW
@@ -542,6 +557,37 @@ in the new setting. Since the write cannot be timed against the bus, the bit
 should be changed while the framer is held in reset, either with every
 channel disabled or by writing 0x0003 and then 0x0002. The first frame
 after that is wholly in the new setting.
+
+Deep-buffer derivative
+----------------------
+
+The deep-buffer derivative (release 4.0) fits the base product's board. Each
+channel's skew buffer holds 1,024 words where the base product's holds 512,
+so a channel can be delayed by up to 960 samples (section Speed grades gives
+the range in time). Package, pinout, ports, clocks, speed grades, modes,
+resets and test mode are those of the base product. So are the slot schedule
+(slot 0 write, slot 1 read, slot 2 SPI access) and every rule in section
+Where requests meet.
+
+Three registers differ, with the fields that the register map gives:
+
+* DELAY0 to DELAY7 hold a 10-bit delay in [9:0], and a value from 961 to
+  1023 is stored as 960.
+* SRAM_ADDR holds a 10-bit word address in [9:0], and the channel in
+  [14:12] as before.
+* INFO reads 0x1283, with 1 in the depth field [15:12]. Revisions 1 and 2
+  of the base product read 0 there, so their INFO values stand under the
+  new field layout.
+
+The written-sample count of the skew buffer saturates at 961, so that a
+channel's output stays zero until ``d + 1`` samples are written for every
+delay up to 960.
+
+Software must read ``INFO[15:12]`` before it writes a delay or an SRAM
+address, because bits above a field are ignored. The base product keeps
+bits 8 to 0 of a delay and then clamps it to 480, so a delay of 960 written
+to it is taken as 448. Bit 9 of ``SRAM_ADDR`` is likewise ignored there.
+Reading a delay register back returns the stored value in either product.
 
 Resets
 ------
