@@ -575,9 +575,9 @@ Three registers differ, with the fields that the register map gives:
   1023 is stored as 960.
 * SRAM_ADDR holds a 10-bit word address in [9:0], and the channel in
   [14:12] as before.
-* INFO reads 0x1283, with 1 in the depth field [15:12]. Revisions 1 and 2
-  of the base product read 0 there, so their INFO values stand under the
-  new field layout.
+* INFO reads 0x1283, which is revision 2, as on the base product, with 1
+  in the depth field [15:12]. Revisions 1 and 2 of the base product read 0
+  there, so their INFO values stand under the new field layout.
 
 The written-sample count of the skew buffer saturates at 961, so that a
 channel's output stays zero until ``d + 1`` samples are written for every
