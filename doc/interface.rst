@@ -569,7 +569,7 @@ resets and test mode are those of the base product. So are the slot schedule
 (slot 0 write, slot 1 read, slot 2 SPI access) and every rule in section
 Where requests meet.
 
-Three registers differ, with the fields that the register map gives:
+The register map differs in three places, with the fields it gives:
 
 * DELAY0 to DELAY7 hold a 10-bit delay in [9:0], and a value from 961 to
   1023 is stored as 960.
