@@ -928,3 +928,366 @@ Order of work
    retiming left, each with its reason in section RTL freeze.
 5. The layout at 6.66 ns, signed off at that period, and again at 8.33 ns
    from the same layout.
+
+Deep-buffer derivative
+----------------------
+
+Release 4.0 adds a deep-buffer derivative, sold beside the base product.
+Each channel is delayed in one ``RM_IHPSG13_1P_1024x16_c2_bm_bist`` in
+place of the 512-word macro, by 0 to 960 samples instead of 0 to 480. The
+derivative drops into the base product's board. Package, 3.04 mm die,
+pinout, pad ring, bond pads, receiver macro and its placement, clocks, modes
+and port names are the same, and the register map differs only in the
+width of the delay and SRAM address fields and in INFO (Caramel-RX
+interface specification, section Deep-buffer derivative). As with release
+3.0's base layout, one layout of the derivative is closed at 6.66 ns and
+sold at both speed grades. Both products are built from the same commit, and the base product
+does not move: its DEF stays byte for byte release 3.0's.
+
+Delay range
+~~~~~~~~~~~
+
+The delay counts samples, so its range in time shrinks as the ADC gets
+faster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - delay
+     - 40 MS/s (120 MHz grade)
+     - 50 MS/s (150 MHz grade)
+   * - base product
+     - 0 to 480 samples
+     - 12.0 us
+     - 9.6 us
+   * - deep-buffer derivative
+     - 0 to 960 samples
+     - 24.0 us
+     - 19.2 us
+
+At 50 MS/s the base product reaches only 9.6 us, a fifth less than at
+40 MS/s. The derivative reaches 19.2 us there, 1.6 times the base
+product's range at 40 MS/s. At 1,540 m/s in tissue, 12.0 us is 18.5 mm of
+one-way path difference between channels and 24.0 us is 37.0 mm.
+
+Memory
+~~~~~~
+
+From the kit's LEF and Liberty:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 512x16 (base product)
+     - 1024x16 (derivative)
+   * - size
+     - 236.8 x 191.34 um, 45,309 um2
+     - 236.8 x 336.46 um, 79,674 um2
+   * - eight macros
+     - 362,475 um2
+     - 637,390 um2 (+274,915)
+   * - read access, slow corner, lowest input slew over the load range
+     - 6.25 to 6.39 ns
+     - 7.12 to 7.25 ns
+   * - read access, fast corner
+     - 2.26 to 2.35 ns
+     - 2.58 to 2.67 ns
+   * - internal energy per access, typical (pJ, the library's unit)
+     - read 19.57, write 23.47
+     - read 26.49 (+35%), write 32.92 (+40%)
+   * - leakage, typical
+     - 99.0 nW
+     - 198.0 nW
+
+The macro keeps its width and pin edge and grows by 145.12 um in height.
+Its read is 0.86 to 0.87 ns slower at the slow corner, which decides the
+read scheme below.
+
+One RTL, two products
+~~~~~~~~~~~~~~~~~~~~~
+
+``rtl/caramel_pkg.sv`` sets the skew buffer's depth from the define
+``CARAMEL_DEEP``, and every width of the skew buffers, the register file
+and the chip top follows from it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - constant
+     - base product
+     - derivative
+   * - ``SKEW_WORDS``
+     - 512
+     - 1024 (``CARAMEL_DEEP`` defined)
+   * - ``SKEW_ADDR_W``, ``DELAY_W``
+     - 9
+     - 10
+   * - ``DELAY_MAX``, ``SKEW_WORDS - SKEW_WORDS/16``
+     - 480
+     - 960
+   * - ``WRITTEN_MAX``, the saturating written-sample count
+     - 481
+     - 961
+   * - ``DEPTH_CODE``, ``SKEW_ADDR_W - 9``
+     - 0
+     - 1
+   * - INFO, ``{DEPTH_CODE, REVISION, CHANNELS, CIC_ORDER}``
+     - 0x0283
+     - 0x1283
+
+The design description picks the product. ``make grade-design`` writes the
+derivative's, ``design_deep.json`` at 8.33 ns and ``design_deep_150.json``
+at 6.66 ns, from ``design.json`` (``scripts/grade_design.py --deep``). They
+swap ``rtl/sram_512x16.sv`` for ``rtl/sram_1024x16.sv`` and the 512-word
+macro for the 1024-word one, and define ``CARAMEL_DEEP``. Nothing else
+differs. The slot schedule (slot 0 write, slot 1 read, slot 2 SPI access),
+the rules of the interface specification's section Where requests meet,
+the resets and test mode are the base product's.
+
+Each product has a layout of its own, closed at 6.66 ns:
+
+* ``make`` builds the base product in ``build/caramel_rx`` with
+  ``flow/settings.tcl``.
+* ``make PRODUCT=deep`` builds the derivative in ``build/caramel_rx_deep``,
+  with ``flow/settings_deep.tcl`` read over ``flow/settings.tcl``. It names
+  the 1024-word macro and the SRAM clock of the next section.
+
+Four sign-off configurations judge the two layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - product
+     - ``core_clk``
+     - layout
+   * - ``signoff/caramel_rx.toml``
+     - base product
+     - 8.33 ns
+     - ``build/caramel_rx``
+   * - ``signoff/caramel_rx_150.toml``
+     - base product
+     - 6.66 ns
+     - ``build/caramel_rx``
+   * - ``signoff/caramel_rx_deep.toml``
+     - derivative
+     - 8.33 ns
+     - ``build/caramel_rx_deep``
+   * - ``signoff/caramel_rx_deep_150.toml``
+     - derivative
+     - 6.66 ns
+     - ``build/caramel_rx_deep``
+
+Each includes its own locked limits, the shared part
+``signoff/caramel_rx_common.toml`` and its product's part,
+``signoff/base_product.toml`` or ``signoff/deep_product.toml``, which names
+the built files and the SRAM. The derivative's limits keep the base grades'
+bars and goals and add one, that the bench checks a delay of 960 samples
+sample for sample (``bench_delay_max_samples``).
+
+SRAM read of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We keep the base product's one-cycle read, by useful skew. The SRAM must be
+clocked ahead of its read-data register by the derated access less the
+period, plus the capture's setup, the uncertainty and the read-valid gate,
+less the credit for the common clock path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term, slow corner
+     - 512x16
+     - 1024x16
+   * - read access, derated by 5%
+     - 6.56 to 6.71 ns
+     - 7.48 to 7.61 ns
+   * - less the period
+     - -6.66 ns
+     - -6.66 ns
+   * - setup of the capture flop (a scan flop)
+     - 0.33 ns
+     - 0.33 ns
+   * - uncertainty
+     - 0.25 ns
+     - 0.25 ns
+   * - read-valid gate
+     - 0.15 ns
+     - 0.15 ns
+   * - reconvergence credit
+     - about -0.17 ns
+     - about -0.17 ns
+   * - SRAM clock ahead of its capture register
+     - 0.46 to 0.61 ns
+     - 1.38 to 1.51 ns
+
+At the 7.16 ns that we take from the range, the derated access is 7.52 ns
+and the SRAM must run 1.42 ns ahead, so the aim is about 1.4 to 1.5 ns.
+
+Release 3.0 takes each SRAM's clock from the trunk net of its channel gate,
+through one buffer beside the SRAM, and puts the SRAMs 0.8 to 1.3 ns ahead
+of their read registers (section SRAM timing at 6.66 ns). On the
+derivative's first tree that scheme gave only 1.15 ns, and the reads missed
+by 0.32 to 0.47 ns at the tree stage.
+
+The derivative's SRAM clocks therefore leave the core clock at the test
+mux, ahead of the trunk. A root buffer beside the mux drives one buffer
+for each SRAM group, the west column and the north row, placed at the
+centre of the group's four SRAM clock buffers. Each SRAM keeps its own
+buffer beside it, and the root and group buffers are ``sg13g2_buf_16``
+(``flow/settings_deep.tcl``). The read-data registers stay deep in their
+channel's gated branch, so the SRAMs are clocked well ahead of them. As in
+release 3.0, the SRAM clock pins stand outside the tree's
+insertion and skew limits (section Clocks), and ``make sram-reads`` reports
+each read's own slack at the tree stage. The base product keeps release
+3.0's SRAM clock.
+
+Two other schemes were considered and dropped:
+
+* A two-cycle read. Its window is 13.32 ns, which leaves
+  13.32 - 7.52 - 0.33 - 0.25 - 0.15 = 5.07 ns of margin. A write does not
+  change the SRAM's output (Caramel-RX design review, finding 37), but every
+  read does, and each instant holds two reads (the datapath's and, when one
+  is pending, the SPI port's) and one write. A read held for two cycles
+  needs the edge after it to leave the output alone, so each of the two
+  reads would need a write after it. With slot 0 write, slot 1 read and
+  slot 2 SPI access, an SPI read in slot 2 changes the output before the
+  slot 1 read is captured at the next slot 0, and every order of the three
+  slots leaves one read followed by the other. The SPI read would then
+  have to stall the channel's datapath read for an instant or be refused
+  while the channel runs, which changes the interface, or be captured a
+  cycle later on a delayed clock, which is useful skew again.
+* A capture on the falling edge, 1.5 cycles after the read. At the fast
+  corner the access takes 2.58 ns, less than half a period (3.33 ns), so
+  the access at the next rising edge overwrites the output before the
+  falling edge takes it.
+
+Power and IR drop of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Beyond a few flops, only the SRAMs change in power. We estimate the
+derivative from release 3.0's release run (r32) at both grades, as follows.
+
+* The power reports give the macros as one row, the receiver and the eight
+  SRAMs together. The receiver's view states its bias as leakage, 9.60 mW
+  at every clock (8 mA at 1.2 V). The eight SRAMs therefore draw
+  15.70 - 9.60 = 6.10 mW at 6.66 ns and 5.35 mW at 8.33 ns, 0.76 and
+  0.67 mW a macro.
+* With every channel off and the SRAM enables low, the macros draw 9.92 and
+  9.86 mW, so 0.32 and 0.26 mW of the SRAMs' power does not come from
+  accesses. We keep that part, because the 1024-word macro's pin energies
+  lie within 10% of the 512-word macro's.
+* The rest, 5.78 and 5.10 mW, is accesses. Every enabled instant holds one
+  write and one read, so it splits as their energies do, 54.5% writes
+  (23.47 of 43.04 pJ) and 45.5% reads. Writes grow by 40% and reads by 35%,
+  38% together.
+* Leakage at the typical corner grows from 99.0 to 198.0 nW a macro,
+  0.8 uW for all eight, which does not show in these figures.
+* Standard cells gain about 50 flops (a bit on each skew buffer's pointers,
+  delay copy, fill count and SRAM address register, and on the register
+  file's delays and SRAM address), and the SRAM clock gains its root and
+  group buffers with their longer wires. We allow 0.3 mW at 6.66 ns and
+  0.25 mW at 8.33 ns, against 3.34 mW for the skew buffers' 784 registers
+  at 6.66 ns.
+
+Release 3.0's columns are r32's rows, with the SRAMs split as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item (mW, typical, func)
+     - release 3.0, 6.66 ns (r32)
+     - derivative, 6.66 ns (estimate)
+     - release 3.0, 8.33 ns (r32)
+     - derivative, 8.33 ns (estimate)
+   * - SRAM writes
+     - 3.15
+     - 4.42
+     - 2.78
+     - 3.90
+   * - SRAM reads
+     - 2.63
+     - 3.56
+     - 2.32
+     - 3.14
+   * - SRAMs apart from accesses
+     - 0.32
+     - 0.32
+     - 0.26
+     - 0.26
+   * - eight SRAMs
+     - 6.10
+     - 8.29
+     - 5.35
+     - 7.29
+   * - receiver bias (assumed view)
+     - 9.60
+     - 9.60
+     - 9.60
+     - 9.60
+   * - macros
+     - 15.70
+     - 17.89
+     - 14.95
+     - 16.89
+   * - standard cells
+     - 45.23
+     - 45.5
+     - 37.98
+     - 38.2
+   * - pad ring
+     - 96.61
+     - 96.61
+     - 79.16
+     - 79.16
+   * - ``power_mw``
+     - 157.54
+     - 160.0
+     - 132.10
+     - 134.3
+   * - bound
+     - 172.0
+     - 172.0
+     - 137.6
+     - 137.6
+
+The derivative keeps 12.0 mW under the bound at 6.66 ns and 3.3 mW at
+8.33 ns. The 8.33 ns grade is the tight one, because its bound is release
+2.0's 137.6 mW and the SRAMs take 1.94 mW of the 5.5 mW that release 3.0
+left there.
+
+Note that the estimate keeps sign-off's activity and so predicts sign-off's
+``power_mw``, not the most the SRAMs can draw. Sign-off reads 0.72 mW of
+accesses a macro at 6.66 ns, about a third of one write and one read in
+every instant at the Liberty's energies (50 M x 43.04 pJ = 2.15 mW). We
+have not traced whether the workload's activity or the power run's state
+probabilities make that difference. At the full rate the eight 1024-word
+SRAMs would draw 23.8 mW at 6.66 ns and 19.0 mW at 8.33 ns, against 17.2
+and 13.8 mW for the 512-word ones, which would put even the base product
+at about 140.5 mW at 8.33 ns, over its 137.6 mW bound.
+
+Release 3.0 reads a static drop of 1.78% on ``VDD`` and 1.60% on ``VSS``
+at 6.66 ns, and 1.70% and 1.54% at 8.33 ns, against 3%. The core grid
+carries the standard cells and the macros, 60.93 mW at 6.66 ns and
+52.93 mW at 8.33 ns, and sign-off's drop leaves the pad power out
+(run r04). The derivative adds about 2.5 and 2.2 mW there, 4.1%. With the
+whole drop scaled by the core's current it would read at most 1.85% and
+1.67% at 6.66 ns, and 1.77% and 1.60% at 8.33 ns.
+
+That is an upper bound. The worst drop lies at the receiver's supply bars,
+which draw a fixed 8 mA from the TopMetal2 mesh alone (run r04), while the
+added current enters at the SRAMs along the west and north core edges,
+beside the supply ring. Over each SRAM the grid lays Metal5 stripes 2 um
+wide every 16 um across the macro's upright Metal4 supply pins, and these
+rise to the TopMetal1 straps. The stripes keep their length, the macro's
+236.8 um width, and cross the same straps, but the taller macro takes 21
+of them where the 512-word macro takes 12. At 6.66 ns each stripe then
+carries 0.86 mA / 21 = 0.041 mA against 0.64 mA / 12 = 0.053 mA, about a
+fifth less, so the drop along the stripes falls. The straps and mesh above carry the
+whole macro's current, 36% more. In run r04, the last that located the
+drop, the worst SRAM pins read 8.8 mV on ``VDD`` and 7.0 mV on ``VSS``
+against 21.7 and 19.5 mV at the receiver's bars. Even 1.36 times those,
+12.0 and 9.5 mV, stays well under the worst point. The derivative's own
+sign-off gives the figures.
