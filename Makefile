@@ -59,6 +59,8 @@ FINAL        ?= $(word 1,$(CONFIG_READ))
 CHECK_DESIGN ?= $(word 2,$(CONFIG_READ))
 CHECK_PERIOD := $(word 3,$(CONFIG_READ))
 CHECK_RTL    := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHECK_DESIGN))
+CHECK_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' $(CHECK_DESIGN))
+CHECK_SIM_DEFINES := $(addprefix $(SIM_DEFINE),$(CHECK_DEFINES))
 SIGNOFF_OUT  := build/signoff/$(CONFIG)
 $(if $(CHECK_PERIOD),,$(error $(CONFIG_FILE) names no final DEF, design file and func period))
 
@@ -367,7 +369,7 @@ XCHECK_UNRESET       = soft_rst
 XCHECK_UNRESET_LABEL = soft reset
 
 # $(call xcheck-run,RTL,LOG)
-xcheck-run = $(call SIM_RUN,xcheck_tb,$(1) $(BENCH_MODELS) $(XCHECK_BENCH),$(KIT_MODELS)) > $(2) 2>&1
+xcheck-run = $(call SIM_RUN,xcheck_tb,$(CHECK_SIM_DEFINES) $(1) $(BENCH_MODELS) $(XCHECK_BENCH),$(KIT_MODELS)) > $(2) 2>&1
 
 xcheck:
 	@mkdir -p $(XCHECK_BAD)
@@ -770,7 +772,7 @@ endif
 LATENCY_RTL := $(filter-out %rtl/lvds_rx.sv,$(CHECK_RTL))
 
 # $(call latency-run,RTL,LOG)
-latency-run = $(call SIM_RUN,latency_tb,$(SIM_FILE_LIST) tests/latency/latency_tb.f $(1) tests/latency/latency_tb.sv) > $(2) 2>&1
+latency-run = $(call SIM_RUN,latency_tb,$(CHECK_SIM_DEFINES) $(SIM_FILE_LIST) tests/latency/latency_tb.f $(1) tests/latency/latency_tb.sv) > $(2) 2>&1
 
 latency:
 	@mkdir -p $(LATENCY_DIR)
@@ -1011,7 +1013,7 @@ swapped-views: PNR_THREADS = 4
 SWAPPED_DIR := $(OWN_BUILD)/swapped
 
 # $(call swapped-timing,VIEWS,LOG)
-swapped-timing = DEF=$(FINAL)/$(TOP).def SWAPPED=$(1) SPEF_SLOW=$(FINAL)/slow.spef SPEF_FAST=$(FINAL)/fast.spef \
+swapped-timing = DEF=$(FINAL)/$(TOP).def SRAM=$(SRAM) SWAPPED=$(1) SPEF_SLOW=$(FINAL)/slow.spef SPEF_FAST=$(FINAL)/fast.spef \
   $(PNR_RUN) -log $(2) views/swapped_timing.tcl > /dev/null 2>&1
 
 swapped-views:
@@ -1149,7 +1151,7 @@ tree-split:
 # configuration is the project's own with only the deck switch and patience
 # changed.
 .PHONY: drc-extra
-DRC_EXTRA_DIR := build/drc_extra
+DRC_EXTRA_DIR := build/drc_extra$(PRODUCT_SUFFIX)
 FINAL_GDS     := gds
 
 drc-extra: $(FINAL_GDS)
@@ -1193,13 +1195,13 @@ antenna-strict: $(FINAL_GDS)
 # time the layout or measure its power run once for each grade in GRADES,
 # with that grade's configuration and period; the others judge what both
 # grades share.
-.PHONY: signoff signoff-run signoff-scan
+.PHONY: signoff signoff-product signoff-run signoff-scan
 
 # The receiver's views are written before the sign-off runs, whose rebuilt
 # check compares them with the committed ones.
 SETUP_STEPS   := gds handoff-receiver
 GRADE_STEPS   := signoff-run frame-clk-path power-ratio power-breakdown swapped-views bus-edges
-SIGNOFF_STEPS := clock-check hold-check ports-test signoff-scan xcheck latency bond-pad-load pinout
+SIGNOFF_STEPS := clock-check hold-check sram-reads-final ports-test signoff-scan xcheck latency bond-pad-load pinout
 
 # SIGNOFF_FLAGS selects a release run or a recorded one, for example
 # make signoff SIGNOFF_FLAGS="--release --record".
@@ -1211,7 +1213,21 @@ signoff-run:
 signoff-scan:
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL)/$(TOP).v
 
+.PHONY: sram-reads-final
+sram-reads-final:
+	$(MAKE) --no-print-directory sram-reads STAGE=final
+
+# Both products, each with its layout, its grades and its own checks. A
+# product that fails does not stop the other.
 signoff:
+	@failed=""; for product in $(PRODUCTS); do \
+	  echo "signoff: product $$product"; \
+	  $(MAKE) --no-print-directory signoff-product PRODUCT=$$product || failed="$$failed $$product"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL,$$failed"; exit 1; fi; \
+	echo "signoff: PASS, products $(PRODUCTS)"
+
+signoff-product:
 	@passed=0; failed=""; \
 	for step in $(SETUP_STEPS) $(foreach grade,$(GRADES),$(GRADE_STEPS:%=%@$(grade))) $(SIGNOFF_STEPS); do \
 	  config=; case $$step in *@*) config=CONFIG=$${step#*@};; esac; \
@@ -1223,7 +1239,7 @@ signoff:
 	  fi; \
 	done; \
 	count=$$(echo $$failed | wc -w); \
-	echo "signoff: $$passed passed, $$count failed$${failed:+ (}$$(echo $$failed)$${failed:+)}"; \
+	echo "signoff: $(PRODUCT): $$passed passed, $$count failed$${failed:+ (}$$(echo $$failed)$${failed:+)}"; \
 	test $$count -eq 0
 
 # PINOUT
@@ -1275,7 +1291,7 @@ pinout:
 # both must have read the present final DEF. The receiver's views must equal
 # what their generator writes, and each mode's SDC is written at the typical
 # corner.
-.PHONY: handoff handoff-views handoff-receiver handoff-check
+.PHONY: handoff handoff-product handoff-views handoff-receiver handoff-check
 handoff-views: PNR_THREADS = 4
 
 # Each grade's views stand in a folder of their own, as its configuration
@@ -1319,6 +1335,9 @@ handoff-check:
 	@echo "handoff-check: PASS, $(words $(HANDOFF_FILES)) files in $(HANDOFF), none empty"
 
 handoff:
+	$(foreach product,$(PRODUCTS),$(MAKE) --no-print-directory handoff-product PRODUCT=$(product) &&) true
+
+handoff-product:
 	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory handoff-views CONFIG=$(grade) &&) true
 
 handoff-views:
