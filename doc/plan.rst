@@ -621,6 +621,30 @@ frozen at commit ``480f6b5``, the last of the changes below.
        (-0.348 ns with the flow fix); run r28, +0.009 ns at the final stage
      - r29
 
+The deep-buffer derivative shares the base product's RTL, which stays at
+release 3.0's netlist byte for byte. Its own RTL, the depth behind
+``CARAMEL_DEEP`` and the two changes below, is frozen at commit
+``6f0f252``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - derivative change, under ``CARAMEL_DEEP``
+     - reason
+     - run
+   * - the SRAMs take the receiver's clock through a test mux of their own
+       (``u_sram_clk_mux``), ahead of the tree's root buffer and the core
+       clock's mux
+     - run r33, reads at -0.32 to -0.60 ns at the tree stage with the SRAM
+       clock taken at the core clock's mux (section SRAM read of the
+       derivative)
+     - r33
+   * - the read-data register takes the SRAM word (``y_word``) and the
+       valid flag (``y_valid``) apart, and the valid gate follows it
+     - the same reads, 0.15 ns of which the gate took ahead of the
+       register
+     - r33
+
 Revision 2
 ----------
 
@@ -1129,20 +1153,34 @@ and the SRAM must run 1.42 ns ahead, so the aim is about 1.4 to 1.5 ns.
 Release 3.0 takes each SRAM's clock from the trunk net of its channel gate,
 through one buffer beside the SRAM, and puts the SRAMs 0.8 to 1.3 ns ahead
 of their read registers (section SRAM timing at 6.66 ns). On the
-derivative's first tree that scheme gave only 1.15 ns, and the reads missed
-by 0.32 to 0.47 ns at the tree stage.
+derivative's first tree (run r33) that scheme left the reads at -0.32 to
+-0.47 ns at the tree stage, and a root buffer beside the test mux with one
+buffer for each SRAM group gained nothing, because the group wires of up to
+1.6 mm either took three buffer stages or slowed the SRAM's clock edge to
+0.64 ns, which lengthens its access by 0.17 ns.
 
-The derivative's SRAM clocks therefore leave the core clock at the test
-mux, ahead of the trunk. A root buffer beside the mux drives one buffer
-for each SRAM group, the west column and the north row, placed at the
-centre of the group's four SRAM clock buffers. Each SRAM keeps its own
-buffer beside it, and the root and group buffers are ``sg13g2_buf_16``
-(``flow/settings_deep.tcl``). The read-data registers stay deep in their
-channel's gated branch, so the SRAMs are clocked well ahead of them. As in
-release 3.0, the SRAM clock pins stand outside the tree's
-insertion and skew limits (section Clocks), and ``make sram-reads`` reports
-each read's own slack at the tree stage. The base product keeps release
-3.0's SRAM clock.
+The insertion limit bounds the other side. A read-data register may sit at
+most 2.7 ns after ``CLK_OUT``, and the derivative's tree already puts them
+at 2.6 ns, so the SRAM clock must reach the pin within about 0.8 ns of
+``CLK_OUT``. Three changes together give that:
+
+* The SRAMs stand beside the receiver (section Floorplan of the derivative),
+  within 0.8 mm of ``CLK_OUT``.
+* The SRAMs take the receiver's clock through a test mux of their own
+  (``u_sram_clk_mux``), ahead of the tree's root buffer and the core
+  clock's mux, whose 0.56 ns then count on the register side only. One
+  ``sg13g2_buf_16`` beside the mux drives each group of four, and one
+  ``sg13g2_buf_8`` in each pin channel drives its facing pair, so that the
+  clock pins see a 0.05 ns edge.
+* The read-data register takes the SRAM word and the valid flag apart, and
+  the valid gate follows it (0.15 ns). Each SRAM's read-data and
+  register-port data gates take their clock one ``sg13g2_buf_1`` later
+  (0.08 ns), which the insertion limit still allows.
+
+In run r33 the SRAM clocks arrive 0.72 ns after ``CLK_OUT`` and the reads
+keep +0.14 to +0.20 ns at the tree stage and +0.11 to +0.16 ns at the
+final stage (``make sram-reads``). The base product keeps release 3.0's
+SRAM clock and RTL.
 
 Two other schemes were considered and dropped:
 
@@ -1163,6 +1201,48 @@ Two other schemes were considered and dropped:
   corner the access takes 2.58 ns, less than half a period (3.33 ns), so
   the access at the next rising edge overwrites the output before the
   falling edge takes it.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die, pad ring, bond pads and the receiver at the south centre of the
+core are the base product's, placed by the same scripts. Only the SRAMs
+move. In the base product they stand in pairs at the west core edge and in
+a row along the north edge, up to 1.6 mm from ``CLK_OUT``. The 1024-word
+macro is 336.46 um tall, almost the receiver's 320 um, so four fit on each
+side of the receiver along the south core edge, in two columns of facing
+pairs flush with the west and east core edges:
+
+* The lower SRAM of each pair is mirrored, so that the pair shares a 60 um
+  pin channel at the receiver's height. Each channel opens into the 40 um
+  gap between its block's columns and into the core above the receiver,
+  where the lanes and the aligner sit.
+* Channels 0 to 3 stand west of the receiver and 4 to 7 east of it, beside
+  their lane receivers. The data then flow from the receiver through the
+  lanes and aligner above it into the skew buffers beside it, north into
+  the demodulator and the resampler, and east to the bus pads.
+* A block is two macros and one gap wide, 513.6 um. The core is the
+  smallest that leaves this beside the receiver with the SRAM's 6 um halo,
+  1755.3 um square at 54% (the base product's is 1628 um at 52%). Outside
+  the macros the standard cells with scan fill 36% of the core at the
+  floorplan, against the base product's 38%.
+* Halos, the Metal1 margin along each SRAM edge and the grid over the
+  SRAMs (Metal5 stripes 2 um wide every 16 um across the macro's Metal4
+  supply pins, to TopMetal1) are the base product's. The taller macro takes
+  21 stripes.
+
+Run r33 placed this floorplan and routed it globally at 6.66 ns without
+overflow. The router's demand map is in the run record.
+
+Clock tree of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register tree is the base product's, built by the same script. The
+SRAM clocks and the read-data gates follow section SRAM read of the
+derivative. In run r33 the tree reaches its registers 2.31 to 2.66 ns after
+``CLK_OUT`` at the final stage (limit 2.7 ns), the read-data registers among
+the latest, and the SRAM clock pins 0.72 ns after it, which the clock check
+lists apart as the stated useful-skew exception.
 
 Power and IR drop of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
