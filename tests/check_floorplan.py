@@ -9,7 +9,7 @@ TOP = "caramel_rx"
 DIE = 3040.0
 RING = 320.0                     # bond pad, seal ring and pad depth
 RX_HALO = 30.0
-UTILIZATION = (50.0, 54.0)       # percent at the floorplan, with scan
+UTILIZATION_BAND = 2.0           # points either side of the settings' core utilization, at the floorplan with scan
 CHAIN_SPREAD = 0.01              # longest chain over shortest, less one
 SUPPLY = {"sg13g2_IOPadVdd", "sg13g2_IOPadVss", "sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss"}
 SIDES = {
@@ -140,8 +140,9 @@ def check_floorplan(design, masters, settings):
     core = design["core"]
     width, height = core[2] - core[0], core[3] - core[1]
     utilization = 100.0 * (cell_area + macro_area) / (width * height)
-    check(UTILIZATION[0] <= utilization <= UTILIZATION[1],
-          f"utilization {utilization:.1f}% at the floorplan, outside {UTILIZATION}")
+    aim = float(settings["core_utilization"])
+    window = (aim - UTILIZATION_BAND, aim + UTILIZATION_BAND)
+    check(window[0] <= utilization <= window[1], f"utilization {utilization:.1f}% at the floorplan, outside {window}")
     check(abs(core[0] + core[2] - DIE) <= 1.0, f"core {core} is not centred east to west")
     check(core[1] - RING <= 60.0, f"core bottom {core[1]:.2f} is not against the south pad ring")
     print(f"core {width:.1f} x {height:.1f} um at ({core[0]:.2f}, {core[1]:.2f}), utilization {utilization:.1f}%")
@@ -192,6 +193,9 @@ def check_macros(design, masters, settings, core):
         return
     boxes = {channel: box(srams[channel], masters) for channel in srams}
     orient = {channel: srams[channel]["place"][2] for channel in srams}
+    if settings.get("sram_arrangement", "west_north") == "beside_rx":
+        check_beside_receiver(boxes, orient, settings, core, box(receiver, masters) if receiver else None)
+        return
     for lower, upper in ((0, 1), (2, 3)):
         check(abs(boxes[lower][0] - core_lx) <= 0.01 and abs(boxes[upper][0] - core_lx) <= 0.01,
               f"SRAMs {lower} and {upper} are not at the west core edge")
@@ -205,6 +209,29 @@ def check_macros(design, masters, settings, core):
         check(abs(boxes[channel][3] - core_uy) <= 4.0, f"SRAM {channel} is not at the north core edge")
         if channel > 4:
             check(boxes[channel][0] > boxes[channel - 1][2], f"SRAM {channel} is not east of SRAM {channel - 1}")
+
+
+def check_beside_receiver(boxes, orient, settings, core, receiver):
+    """Four SRAMs on each side of the receiver at the south core edge, in
+    columns of facing pairs, the outer columns flush with the core edges."""
+    core_lx, core_ly, core_ux, core_uy = core
+    columns = [int(channel) for channel in settings["sram_columns"].split()]
+    check(sorted(columns) == list(range(8)), f"sram_columns {columns} do not name channels 0 to 7")
+    halo = float(settings["sram_halo"])
+    for index, (lower, upper) in enumerate(zip(columns[0::2], columns[1::2])):
+        check(orient[lower] == "FS" and orient[upper] == "N",
+              f"SRAMs {lower} and {upper} are {orient[lower]} and {orient[upper]}, not a facing pair (MX, R0)")
+        check(abs(boxes[lower][1] - core_ly) <= 0.01, f"SRAM {lower} is not at the south core edge")
+        check(abs(boxes[lower][0] - boxes[upper][0]) <= 0.01, f"SRAMs {lower} and {upper} are not one column")
+        channel = boxes[upper][1] - boxes[lower][3]
+        check(abs(channel - float(settings["sram_channel"])) <= 0.01,
+              f"pin channel between SRAMs {lower} and {upper} is {channel:.2f} um")
+        west = index < len(columns) // 4
+        if receiver is not None:
+            clear = receiver[0] - boxes[lower][2] if west else boxes[lower][0] - receiver[2]
+            check(clear >= halo, f"SRAM {lower} stands {clear:.2f} um from the receiver, under its {halo} um halo")
+    check(abs(boxes[columns[0]][0] - core_lx) <= 0.01, f"SRAM {columns[0]} is not at the west core edge")
+    check(abs(boxes[columns[-1]][2] - core_ux) <= 0.01, f"SRAM {columns[-1]} is not at the east core edge")
 
 
 def check_halo(design, masters, settings):

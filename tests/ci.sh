@@ -4,9 +4,11 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 MAKE=${MAKE:-make}
-# The 150 MHz grade's configuration first: mutants and coverage are judged on
-# its bench. Both grades share the RTL.
-GRADES=(caramel_rx_150 caramel_rx)
+# The deep-buffer derivative's 150 MHz configuration first: mutants and
+# coverage are judged on its bench. All four share the RTL, and the flow
+# through placement runs on the derivative's layout.
+GRADES=(caramel_rx_deep_150 caramel_rx_deep caramel_rx_150 caramel_rx)
+FLOW_PRODUCT=deep
 OUT=build/ci
 LOGS=$OUT/logs
 START=${CI_START:-$(date +%s)}
@@ -104,7 +106,7 @@ for grade in "${GRADES[@]}"; do
 done
 
 # Mutants and coverage are judged once the bench passes on the RTL, with the
-# 150 MHz grade's bench.
+# derivative's 150 MHz bench.
 grade=${GRADES[0]}
 if bench_passed "$grade"; then
   step mutants 40 signoff_run "signoff/$grade.toml" "$OUT/signoff-mutants" --only mutants
@@ -117,6 +119,7 @@ fi
 step grade-design 1 "$MAKE" grade-design-check
 step model-test 5 "$MAKE" model-test
 step unit-test 10 "$MAKE" -k unit-test
+step unit-test-deep 10 "$MAKE" -k unit-test PRODUCT=deep
 step latency 5 "$MAKE" latency
 step bench-150 10 "$MAKE" bench-150-test
 step sram-access 10 "$MAKE" sram-access sram-access-bad
@@ -126,24 +129,25 @@ step xcheck 10 "$MAKE" xcheck
 # FLOW THROUGH PLACEMENT
 # Each target that ci-flow names is a step of its own, so that a slow proof
 # cannot hide the other checks.
-flow_targets=$("$MAKE" -pq ci-flow 2> /dev/null | sed -n 's/^ci-flow: *//p')
+flow_targets=$("$MAKE" -pq ci-flow PRODUCT=$FLOW_PRODUCT 2> /dev/null | sed -n 's/^ci-flow: *//p')
 if [ -z "$flow_targets" ]; then
   step flow 1 bash -c 'echo "ci-flow names no targets"; exit 1'
 fi
 placed=1
 for target in $flow_targets; do
-  if [ "$target" = xcheck ]; then
-    continue
-  elif [ "$target" = place ]; then
+  name=$target-$FLOW_PRODUCT
+  if [ "$target" = place ]; then
     failures=$failed
-    step place 30 "$MAKE" place
+    step "$name" 30 "$MAKE" place PRODUCT=$FLOW_PRODUCT
     [ "$failed" -eq "$failures" ] || placed=0
+  elif [ "$target" = xcheck ]; then
+    step "$name" 10 "$MAKE" xcheck PRODUCT=$FLOW_PRODUCT
   elif [ "$placed" -eq 0 ]; then
-    step "$target" 1 bash -c 'echo "not run: placement failed"; exit 1'
+    step "$name" 1 bash -c 'echo "not run: placement failed"; exit 1'
   elif [ "$target" = equiv ]; then
-    step equiv 40 "$MAKE" equiv
+    step "$name" 40 "$MAKE" equiv PRODUCT=$FLOW_PRODUCT
   else
-    step "$target" 20 "$MAKE" "$target"
+    step "$name" 20 "$MAKE" "$target" PRODUCT=$FLOW_PRODUCT
   fi
 done
 
