@@ -1143,6 +1143,47 @@ tree-split:
 	python3 scripts/tree_split.py $(PATHS_DIR)/tree.tsv --database $(PATHS_DB) \
 	  --command "make tree-split $(PATHS_ARGS)" --out $(PATHS_DIR)/tree.rst
 
+# CONGESTION MAP
+# The global route's guides against the tracks of each gcell, one panel for
+# the horizontal and one for the vertical signal layers, from the guides and
+# DEF that a stage of BUILD left (groute unless STAGE names another). Like
+# stage-paths, it only reads BUILD. The check runs it on a missing guide file,
+# an empty one and a copy of the DEF without its DIEAREA, each of which must
+# fail with its own message.
+.PHONY: congestion-map congestion-map-check
+CONGESTION_STAGE := $(or $(STAGE),groute)
+CONGESTION_DIR   := build/congestion$(PRODUCT_SUFFIX)/$(CONGESTION_STAGE)
+CONGESTION_GUIDE := $(BUILD)/$(CONGESTION_STAGE)/$(TOP).guide
+CONGESTION_DEF   := $(BUILD)/$(CONGESTION_STAGE)/$(TOP).def
+CONGESTION_MAP    = python3 scripts/congestion_map.py --lefs $(LEFS) $(addprefix --settings ,$(PRODUCT_SETTINGS))
+
+congestion-map:
+	@mkdir -p $(CONGESTION_DIR)
+	$(CONGESTION_MAP) --guide $(CONGESTION_GUIDE) --def $(CONGESTION_DEF) \
+	  --title "$(TOP)$(PRODUCT_SUFFIX) $(CONGESTION_STAGE) guide demand / capacity" \
+	  --out $(CONGESTION_DIR)/congestion.png --summary $(CONGESTION_DIR)/summary.txt > $(CONGESTION_DIR)/congestion.log \
+	  || { cat $(CONGESTION_DIR)/congestion.log; exit 1; }
+	@sed -n '/^horizontal\|^vertical\|over 100%/p' $(CONGESTION_DIR)/summary.txt
+	@echo "congestion-map: $(CONGESTION_DIR)/congestion.png and summary.txt"
+
+congestion-map-check:
+	@mkdir -p $(CONGESTION_DIR)/bad
+	@test -s $(CONGESTION_DEF) || { echo "congestion-map-check: FAIL, $(CONGESTION_DEF) is missing"; exit 1; }
+	: > $(CONGESTION_DIR)/bad/empty.guide
+	sed '/^DIEAREA/d' $(CONGESTION_DEF) > $(CONGESTION_DIR)/bad/no_diearea.def
+	! grep -q '^DIEAREA' $(CONGESTION_DIR)/bad/no_diearea.def
+	! $(CONGESTION_MAP) --guide $(CONGESTION_DIR)/bad/missing.guide --def $(CONGESTION_DEF) \
+	  --out $(CONGESTION_DIR)/bad/missing.png --summary $(CONGESTION_DIR)/bad/missing.txt > $(CONGESTION_DIR)/bad/missing.log 2>&1
+	grep -q "guide file .*missing.guide is missing" $(CONGESTION_DIR)/bad/missing.log
+	! $(CONGESTION_MAP) --guide $(CONGESTION_DIR)/bad/empty.guide --def $(CONGESTION_DEF) \
+	  --out $(CONGESTION_DIR)/bad/empty.png --summary $(CONGESTION_DIR)/bad/empty.txt > $(CONGESTION_DIR)/bad/empty.log 2>&1
+	grep -q "guide file .*empty.guide is empty" $(CONGESTION_DIR)/bad/empty.log
+	! $(CONGESTION_MAP) --guide $(CONGESTION_GUIDE) --def $(CONGESTION_DIR)/bad/no_diearea.def \
+	  --out $(CONGESTION_DIR)/bad/no_diearea.png --summary $(CONGESTION_DIR)/bad/no_diearea.txt > $(CONGESTION_DIR)/bad/no_diearea.log 2>&1
+	grep -q "no_diearea.def has no DIEAREA" $(CONGESTION_DIR)/bad/no_diearea.log
+	! ls $(CONGESTION_DIR)/bad/*.png 2> /dev/null
+	@echo "congestion-map-check: the missing guide, the empty guide and the DEF without DIEAREA each fail"
+
 # EXTRA DRC RULES
 # The kit's extra rules take hours on this die, so they run apart from the
 # full sign-off, on the final GDS, with the time-outs raised. The run's
