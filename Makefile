@@ -100,7 +100,9 @@ LIBS_FAST := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
              $(KIT)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib \
              views/lvds_rx_fast.lib
 
-export CORE_PERIOD_NS TOP BUILD LIBS_SLOW LIBS_FAST LEFS FUNC_SDC SHIFT_SDC SDC_DIR RC_SETUP RCX_RULES PNR_HOOKS PRODUCT
+# SRAM_LEAD_NS, if given, is how far ahead of the leaf registers the constraints take the SRAMs'
+# clocks before the tree is built, 0.8 ns unless given.
+export CORE_PERIOD_NS TOP BUILD LIBS_SLOW LIBS_FAST LEFS FUNC_SDC SHIFT_SDC SDC_DIR RC_SETUP RCX_RULES PNR_HOOKS PRODUCT SRAM_LEAD_NS
 
 NETLIST := $(BUILD)/synth/$(TOP).v
 STAGES  := floorplan scan pdn gplace stitch place cts groute droute eco final
@@ -129,7 +131,7 @@ IO_SLOW    = $(filter %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(LIBS_SLOW))
 SYNTH_LIBS = $(patsubst $(IO_SLOW),$(BUILD)/synth/sg13g2_io_slow.lib,$(LIBS_SLOW))
 
 $(BUILD)/synth/inputs.sha: $(SYNTH_SOURCES) $(FUNC_SDC) $(LIBS_SLOW) $(SYNTH_LEFS) $(SYNTH_SCRIPT) $(PAD_VIEW_SCRIPT) tools/tools.mk FORCE
-	$(call stage-hash,$(SYNTH_SOURCES) $(SYNTH_THREADS) $(LAYOUT_PERIOD_NS)$(if $(DEFINES), $(DEFINES)))
+	$(call stage-hash,$(SYNTH_SOURCES) $(SYNTH_THREADS) $(LAYOUT_PERIOD_NS)$(if $(DEFINES), $(DEFINES))$(if $(SRAM_LEAD_NS), $(SRAM_LEAD_NS)))
 
 $(NETLIST): $(BUILD)/synth/inputs.sha
 	rm -rf $(@D)/stages
@@ -163,7 +165,7 @@ final_SCRIPT     := flow/finish.tcl
 
 define layout-stage
 $(BUILD)/$(1)/inputs.sha: $$($(1)_INPUTS) $(FLOW_COMMON) tools/tools.mk FORCE
-	$$(call stage-hash,$(PNR_THREADS) $(LAYOUT_PERIOD_NS))
+	$$(call stage-hash,$(PNR_THREADS) $(LAYOUT_PERIOD_NS)$(if $(SRAM_LEAD_NS), $(SRAM_LEAD_NS)))
 
 $(BUILD)/$(1)/$(TOP).odb: $(BUILD)/$(1)/inputs.sha
 	STAGE=$(1) CORE_PERIOD_NS=$(LAYOUT_PERIOD_NS) $$(PNR_RUN) -log $(BUILD)/$(1)/$(1).log $$(or $$($(1)_SCRIPT),flow/$(1).tcl) > /dev/null 2>&1 \

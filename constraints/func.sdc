@@ -38,9 +38,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   unset_clock_latency [get_pins u_skew*/u_sram/u_macro/A_CLK]
 } else {
   set_clock_latency -source 4.8 [get_clocks out_clk]
-  # Each SRAM is clocked from the trunk ahead of its channel gate, about 0.8 ns before the
-  # registers at the leaves, and placement times its pins so.
-  set_clock_latency -0.8 [get_pins u_skew*/u_sram/u_macro/A_CLK]
+  # Each SRAM is clocked ahead of the registers at the leaves, and placement times its pins so.
+  # The flow takes the base product's 0.8 ns from the trunk for both products. SRAM_LEAD_NS
+  # gives another lead for a report, such as the deep-buffer derivative's 1.5 ns from its own mux.
+  set sram_lead 0.8
+  if {[info exists ::env(SRAM_LEAD_NS)] && $::env(SRAM_LEAD_NS) ne ""} {
+    set sram_lead $::env(SRAM_LEAD_NS)
+  }
+  set_clock_latency -$sram_lead [get_pins u_skew*/u_sram/u_macro/A_CLK]
 }
 
 # DERATES
