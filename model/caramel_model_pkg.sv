@@ -13,13 +13,68 @@ package caramel_model_pkg;
   localparam int LOCK_GOOD_EDGES = 8;
   localparam int LOCK_BAD_EDGES = 4;
   localparam longint MISSING_CYCLES = 256;
-  localparam int SKEW_WORDS = 512;
+  localparam int SKEW_WORDS = 512;            // base product, the default depth
   localparam int DELAY_MAX = 480;
+  localparam int SKEW_WORDS_MAX = 1024;
   localparam int CHANNELS = 8;
   localparam int STREAMS = 16;
   localparam longint DECIMATION = 8;
   localparam int HISTORY = 8;
   localparam real PI = 3.14159265358979323846;
+
+  // SKEW BUFFER DEPTH
+  // One setting for every model, 512 or 1024 words, taken by the bench from
+  // INFO's depth field. The delay field is as wide as the word address, and
+  // the longest delay leaves a sixteenth of the buffer free.
+  int skew_words = SKEW_WORDS;
+
+  function automatic void set_skew_depth(int words);
+    if (words != 512 && words != 1024) begin
+      $error("caramel_model: skew buffer depth %0d is neither 512 nor 1024 words, using 512", words);
+      words = 512;
+    end
+    skew_words = words;
+  endfunction
+
+  // INFO[15:12]: 0 for 512 words, 1 for 1024
+  function automatic void set_depth_code(int code);
+    set_skew_depth(512 << code);
+  endfunction
+
+  function automatic int depth_code();
+    return (skew_words == 1024) ? 1 : 0;
+  endfunction
+
+  function automatic int delay_mask();
+    return skew_words - 1;
+  endfunction
+
+  function automatic int delay_max();
+    return skew_words - skew_words / 16;
+  endfunction
+
+  function automatic int written_max();
+    return delay_max() + 1;
+  endfunction
+
+  // DELAYn as written, read back and taken by the skew buffer
+  function automatic int clamp_delay(int value);
+    int field = value & delay_mask();
+    return (field > delay_max()) ? delay_max() : field;
+  endfunction
+
+  // SRAM_ADDR: channel [14:12], word address below it
+  function automatic int sram_addr_mask();
+    return 'h7000 | (skew_words - 1);
+  endfunction
+
+  function automatic int sram_word(int value);
+    return value & (skew_words - 1);
+  endfunction
+
+  function automatic int sram_channel(int value);
+    return (value >> 12) & 7;
+  endfunction
 
   // ARITHMETIC HELPERS
   function automatic longint sat_bits(longint v, int w);
@@ -108,11 +163,13 @@ package caramel_model_pkg;
     int           mu;
     bit           lock;
     logic [263:0] frame;
+    int           delay[CHANNELS];              // skew-buffer delays at the tick
+    longint       data_since[CHANNELS];         // first nonzero delayed sample of the present fill, -1 if none
   } model_frame_t;
 
   // SKEW BUFFER OF ONE CHANNEL
   class skew_buffer;
-    int  memory[SKEW_WORDS];
+    int  memory[SKEW_WORDS_MAX];
     int  address;
     int  written;
     int  delay_used;
@@ -140,9 +197,9 @@ package caramel_model_pkg;
       if (!enable) return 0;
 
       memory[address] = int'(wrap_signed(longint'(x), 12));
-      if (written < DELAY_MAX + 1) written++;
-      if (written >= delay + 1) y = memory[(address - delay) & (SKEW_WORDS - 1)];
-      address = (address + 1) & (SKEW_WORDS - 1);
+      if (written < written_max()) written++;
+      if (written >= delay + 1) y = memory[(address - delay) & (skew_words - 1)];
+      address = (address + 1) & (skew_words - 1);
       return y;
     endfunction
   endclass
@@ -213,6 +270,7 @@ package caramel_model_pkg;
     local skew_buffer skew[CHANNELS];
     local cic_stream cic[STREAMS];
     local int        delayed[CHANNELS];
+    local longint    data_since[CHANNELS];
     local bit        clocks_running;
 
     // decimated samples, newest at history_count - 1
@@ -295,8 +353,7 @@ package caramel_model_pkg;
     endfunction
 
     function void set_delay(int c, int d);
-      int field = d & 511;
-      channel_delay[c] = (field > DELAY_MAX) ? DELAY_MAX : field;
+      channel_delay[c] = clamp_delay(d);
     endfunction
 
     function void datapath_reset();
@@ -359,6 +416,7 @@ package caramel_model_pkg;
       foreach (skew[c]) skew[c].clear();
       foreach (cic[s]) cic[s].clear();
       foreach (delayed[c]) delayed[c] = 0;
+      foreach (data_since[c]) data_since[c] = -1;
       clocks_running = 0;
       history_count = 0;
       pending_valid = 0;
@@ -388,6 +446,8 @@ package caramel_model_pkg;
       for (int c = 0; c < CHANNELS; c++) begin
         delayed[c] = skew[c].slot0(channel_enable[c], channel_delay[c], sample_in[c]);
         clocks_running |= channel_enable[c];
+        if (!channel_enable[c] || skew[c].written < channel_delay[c] + 1) data_since[c] = -1;
+        else if (data_since[c] < 0 && delayed[c] != 0) data_since[c] = now;
       end
 
       // The shared datapath sits in reset while every channel is off.
@@ -462,6 +522,8 @@ package caramel_model_pkg;
       record.lock = lock;
       record.frame = '0;
       record.frame[263:256] = {4'b0000, lock, 3'b101};
+      record.delay = channel_delay;
+      record.data_since = data_since;
       for (int s = 0; s < STREAMS; s++)
         record.frame[255 - 16 * s -: 16] = 16'(farrow(taps[s][0], taps[s][1], taps[s][2], taps[s][3], mu));
       frames.push_back(record);
