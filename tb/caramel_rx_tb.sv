@@ -47,7 +47,9 @@ module caramel_rx_tb;
   localparam int STATUS_SRAM_BUSY = 8;
   localparam int STATUS_OVERRUN = 16;
 
-  localparam int REVISION = 2;               // INFO[15:8]
+  localparam int REVISION = 2;               // INFO[11:8]
+  localparam int INFO_BASE = 'h0283;         // 512-word skew buffers
+  localparam int INFO_DEEP = 'h1283;         // 1024-word skew buffers
   localparam int CTRL_SOFT_RST = 1;
   localparam int CTRL_FRAME_STROBE = 2;
 
@@ -264,6 +266,7 @@ module caramel_rx_tb;
   int     ticks_dropped = 0;
   longint drops_allowed_until = -1;
   int     mu_near_half = 0;
+  int     delay_checked_max = -1;            // longest delay of a channel compared with delayed data
 
   // expected register contents
   int     shadow[128];
@@ -285,6 +288,19 @@ module caramel_rx_tb;
     frame_nominal_ns = FRAME_NOMINAL_NS * time_scale;
     adc_lanes_pkg::period_ns = period_ns;
     adc_lanes_pkg::time_scale = time_scale;
+  endfunction
+
+  // SKEW BUFFER DEPTH
+  function automatic bit deep_buffers();
+    return caramel_model_pkg::skew_words == 1024;
+  endfunction
+
+  function automatic int delay_max();
+    return caramel_model_pkg::delay_max();
+  endfunction
+
+  function automatic int info_value();
+    return (caramel_model_pkg::depth_code() << 12) | (REVISION << 8) | 'h80 | cic_order;
   endfunction
 
   function automatic real edge_time(longint index);
@@ -901,6 +917,15 @@ module caramel_rx_tb;
     end
   endfunction
 
+  // A channel's delay counts once a matching frame's filter memory holds
+  // only samples that came through the full delay line.
+  function automatic void count_delays(caramel_model_pkg::model_frame_t expected);
+    for (int channel = 0; channel < 8; channel++)
+      if (expected.data_since[channel] >= 0 && expected.tick_cycle - expected.data_since[channel] >= SETTLE_CYCLES
+          && expected.delay[channel] > delay_checked_max)
+        delay_checked_max = expected.delay[channel];
+  endfunction
+
   function automatic void take_frame(longint start, real start_ns, logic [263:0] bits);
     int seq = bits[263:260];
     int hits;
@@ -1023,6 +1048,8 @@ module caramel_rx_tb;
     count_figures(expected);
     if (!frame_equal(expected, bits))
       fail($sformatf("frame from cycle %0d differs: %s", start, frame_difference(expected, bits)));
+    else
+      count_delays(expected);
   endfunction
 
   // SPI MASTER
@@ -1208,13 +1235,12 @@ module caramel_rx_tb;
       REG_TRACK: shadow[address] = value & 'h1F;
       REG_RX_CFG_LO: shadow[address] = value & 'hFFFF;
       REG_RX_CFG_HI: shadow[address] = value & 'hF;
-      REG_SRAM_ADDR: shadow[address] = value & 'h71FF;
+      REG_SRAM_ADDR: shadow[address] = value & caramel_model_pkg::sram_addr_mask();
       REG_SRAM_WDATA: shadow[address] = value & 'hFFFF;
       REG_SCRATCH: shadow[address] = value & 'hFFFF;
       default: begin
         if (address >= REG_DELAY0 && address < REG_DELAY0 + 8) begin
-          delay = value & 'h1FF;
-          if (delay > 480) delay = 480;
+          delay = caramel_model_pkg::clamp_delay(value);
           shadow[address] = delay;
           schedule(settle, EV_DELAY, address - REG_DELAY0, delay);
           if (shadow[REG_CH_EN][address - REG_DELAY0]) begin
@@ -1247,7 +1273,7 @@ module caramel_rx_tb;
   function automatic void reset_shadow();
     foreach (shadow[i]) shadow[i] = 0;
     shadow[REG_ID] = 'hCA12;
-    shadow[REG_INFO] = (REVISION << 8) | 'h80 | cic_order;
+    shadow[REG_INFO] = info_value();
     shadow[REG_NCO_MULT] = 4;
     shadow[REG_CIC_SHIFT] = 3 * cic_order - 2;
     shadow[REG_DPLL_GAIN] = 'h0A01;
@@ -1335,9 +1361,12 @@ module caramel_rx_tb;
     stop_models();
     wait_until_cycle(2);
     spi_read(REG_INFO, value);
-    if (value[3:0] >= 3 && value[3:0] <= 5) cic_order = value[3:0];
-    if (value[3:0] < 3 || value[3:0] > 5 || value[15:4] != ((REVISION << 4) | 'h8))
-      fail($sformatf("INFO reads %h: CIC order outside 3 to 5 or wrong channels and revision", value));
+    if (value == INFO_BASE || value == INFO_DEEP) begin
+      cic_order = value[3:0];
+      caramel_model_pkg::set_depth_code(value[15:12]);
+    end else begin
+      fail($sformatf("INFO reads %h, neither %h (512-word skew buffers) nor %h (1024 words)", value, INFO_BASE, INFO_DEEP));
+    end
     check_register(REG_ID, 'hCA12, "ID");
     note($sformatf("INFO %h, CIC order %0d", value, cic_order));
     chip_reset(4);
@@ -1550,7 +1579,7 @@ module caramel_rx_tb;
 
     // the chip reset after test mode clears FRAME_STROBE
     check_register(REG_CTRL, 0, "CTRL after test mode and a chip reset");
-    check_register(REG_INFO, (REVISION << 8) | 'h80 | cic_order, "INFO after test mode and a chip reset");
+    check_register(REG_INFO, info_value(), "INFO after test mode and a chip reset");
     frames_forbidden = 0;
     spi_write(REG_CH_EN, 'hFF);
     frames_after_reset("first frames after test mode and a chip reset", 1'b0);
@@ -1627,7 +1656,7 @@ module caramel_rx_tb;
     bring_up();
 
     // register map with the frame clock stopped
-    check_register(REG_INFO, (REVISION << 8) | 'h80 | cic_order, "INFO");
+    check_register(REG_INFO, info_value(), "INFO");
     check_register(REG_CIC_SHIFT, 3 * cic_order - 2, "CIC_SHIFT reset");
     check_register(REG_NCO_MULT, 4, "NCO_MULT reset");
     check_register(REG_DPLL_GAIN, 'h0A01, "DPLL_GAIN reset");
@@ -1642,7 +1671,7 @@ module caramel_rx_tb;
     masks[REG_TRACK] = 'h1F;
     masks[REG_RX_CFG_LO] = 'hFFFF;
     masks[REG_RX_CFG_HI] = 'hF;
-    masks[REG_SRAM_ADDR] = 'h71FF;
+    masks[REG_SRAM_ADDR] = caramel_model_pkg::sram_addr_mask();
     masks[REG_SRAM_WDATA] = 'hFFFF;
     masks[REG_SCRATCH] = 'hFFFF;
     foreach (patterns[p])
@@ -1656,10 +1685,19 @@ module caramel_rx_tb;
     if (adc_lanes_pkg::cfg !== 20'h9C3A5)
       fail($sformatf("macro CFG pins %h after RX_CFG writes of 9 and C3A5", adc_lanes_pkg::cfg));
     for (int channel = 0; channel < 8; channel++) begin
-      spi_write(REG_DELAY0 + channel, 481 + channel * 4);
-      check_register(REG_DELAY0 + channel, 480, "delay above 480");
+      spi_write(REG_DELAY0 + channel, delay_max() + 1 + channel * 4);
+      check_register(REG_DELAY0 + channel, delay_max(), $sformatf("delay above %0d", delay_max()));
       spi_write(REG_DELAY0 + channel, channel * 60 + 1);
       check_register(REG_DELAY0 + channel, channel * 60 + 1, "delay");
+    end
+    if (deep_buffers()) begin
+      // The field is [9:0], so bit 10 is dropped, bit 9 kept, and 961 to 1023 read 960.
+      int values[8] = '{1023, 961, 960, 959, 'h400, 'h7FF, 'h200 + 17, 'hFFFF};
+      int readback[8] = '{960, 960, 960, 959, 0, 960, 'h200 + 17, 960};
+      foreach (values[channel]) begin
+        spi_write(REG_DELAY0 + channel, values[channel]);
+        check_register(REG_DELAY0 + channel, readback[channel], $sformatf("delay written as %0d", values[channel]));
+      end
     end
     spi_write(REG_CTRL, 'hFFFF);
     check_register(REG_CTRL, CTRL_SOFT_RST | CTRL_FRAME_STROBE, "CTRL");
@@ -1679,7 +1717,7 @@ module caramel_rx_tb;
       check_register(address, 0, "unlisted address");
     end
     check_register(REG_ID, 'hCA12, "ID after writes");
-    check_register(REG_INFO, (REVISION << 8) | 'h80 | cic_order, "INFO after writes");
+    check_register(REG_INFO, info_value(), "INFO after writes");
     check_register(REG_LANE_STATUS, 0, "LANE_STATUS after writes");
     spi_write(REG_DPLL_GAIN, 'h0A01);
     spi_write(REG_TRACK, 'h0012);
@@ -1691,6 +1729,18 @@ module caramel_rx_tb;
     sram_check(4, 'h1A5, 'h3C5A);
     sram_check(7, 0, 'hFFFF);
     sram_check(7, 511, 'h8001);
+    if (deep_buffers()) begin
+      // words 512 to 1023 are their own, not copies of 0 to 511
+      sram_write(7, 1023, 'h7FFE);
+      sram_write(4, 'h3A5, 'hC3A5);
+      sram_write(7, 512, 'h0F0F);
+      sram_check(7, 1023, 'h7FFE);
+      sram_check(7, 511, 'h8001);
+      sram_check(4, 'h3A5, 'hC3A5);
+      sram_check(4, 'h1A5, 'h3C5A);
+      sram_check(7, 512, 'h0F0F);
+      sram_check(7, 0, 'hFFFF);
+    end
     for (int channel = 0; channel < 8; channel++)
       sram_write(channel, 'h0F0 + channel, 'h1111 * (channel + 1));
     for (int channel = 0; channel < 8; channel++)
@@ -1977,6 +2027,8 @@ module caramel_rx_tb;
   task automatic run_delays();
     int delays[8] = '{0, 1, 480, 2, 479, 100, 300, 17};
     int offsets[8] = '{-350, -300, -100, 0, 100, 200, 250, -200};
+    int field_top;
+    longint long_from;
 
     // Frame-lane edges in gap 2 (phase 0), lanes 0 and 1 in gap 1 (phase 3), so
     // that their words end one bit later than the frame lane's phase suggests.
@@ -1984,15 +2036,22 @@ module caramel_rx_tb;
     place_lanes(-583, offsets);
     start_frame_clock(frame_nominal_ns);
     bring_up();
+    if (deep_buffers()) delays = '{0, 1, 960, 2, 959, 100, 600, 17};
+    field_top = caramel_model_pkg::delay_mask();
     configure(delays, 'hFF);
-    lock_then_compare(480);
+    lock_then_compare(largest(delays));
     wait_checked(30, 6000);
 
     // changes while running
     spi_write(REG_DELAY0 + 5, 200);
     spi_write(REG_DELAY0 + 1, 0);
-    spi_write(REG_DELAY0 + 4, 511);
-    check_register(REG_DELAY0 + 4, 480, "DELAY4 written as 511");
+    spi_write(REG_DELAY0 + 4, field_top);
+    check_register(REG_DELAY0 + 4, delay_max(), $sformatf("DELAY4 written as %0d", field_top));
+    if (deep_buffers()) begin
+      spi_write(REG_DELAY0 + 6, 961);
+      check_register(REG_DELAY0 + 6, 960, "DELAY6 written as 961");
+      spi_write(REG_DELAY0 + 7, 900);
+    end
     wait_checked(40, 6000);
 
     // restart channels 0 to 2 so their zero spans begin from the enable
@@ -2001,6 +2060,15 @@ module caramel_rx_tb;
     wait_cycles(300);
     spi_write(REG_CH_EN, 'hFF);
     wait_checked(70, 8000);
+
+    // The long delays written while running and the restarted channel 2 are
+    // compared once each line has filled, and channel 6 then goes back to a short delay.
+    if (deep_buffers()) begin
+      long_from = cycle_now();
+      spi_write(REG_DELAY0 + 6, 5);
+      wait_until_cycle(long_from + 3 * 961 + 2 * SETTLE_CYCLES);
+      wait_checked(20, 4000);
+    end
 
     // channel 5 restarts at delay 0, its enable a cycle later each time so that it lands once in each slot
     spi_write(REG_DELAY0 + 5, 0);
@@ -2011,7 +2079,13 @@ module caramel_rx_tb;
       wait_cycles(300);
     end
     wait_checked(30, 6000);
-    note("delays: 0, 1, 2, 17, 100, 300, 479 and 480 from reset, 100 to 200, 1 to 0, 479 to 480, restarts at 0, 1 and 480, three at 0");
+    if (deep_buffers())
+      note("delays: 0, 1, 2, 17, 100, 600, 959 and 960 from reset, 100 to 200, 1 to 0, 959 to 960 (1023 written), 600 to 960 (961 written), 17 to 900, 960 to 5, restarts at 0, 1 and 960, three at 0");
+    else
+      note("delays: 0, 1, 2, 17, 100, 300, 479 and 480 from reset, 100 to 200, 1 to 0, 479 to 480, restarts at 0, 1 and 480, three at 0");
+    $display("FIGURE delay_max_samples %0d", delay_checked_max);
+    if (delay_checked_max != delay_max())
+      fail($sformatf("the longest delay compared with delayed data is %0d, not %0d", delay_checked_max, delay_max()));
   endtask
 
   task automatic run_channels();
@@ -2038,6 +2112,11 @@ module caramel_rx_tb;
     sram_write(5, 511, 'h0001);
     sram_check(5, 'h123, 'hBEEF);
     sram_check(5, 511, 'h0001);
+    if (deep_buffers()) begin
+      sram_write(5, 1023, 'h0002);
+      sram_check(5, 1023, 'h0002);
+      sram_check(5, 511, 'h0001);
+    end
     wait_checked(15, 4000);
 
     // back on at delay 300: zeros until 301 new samples, never the old words
