@@ -866,6 +866,68 @@ bench-150-bad: $(GRADE_DIR)/good/Vcaramel_rx_tb $(GRADE_DIR)/frame_800ns/Vcarame
 
 bench-150-test: bench-150 bench-150-bad
 
+# TESTBENCH AGAINST RELEASE 3.0
+# At the base depth the chip testbench must print what release 3.0's printed,
+# line for line, at both grades' periods, apart from the new delay_max_samples
+# figure of the delays run, which must read 480. make bench-logs-reference
+# builds release 3.0's testbench and RTL from an archive of its commit and
+# writes their logs into tests/cases/bench_release_3_0, where they are
+# committed. make bench-base-compare builds the present testbench on the base
+# RTL, whatever PRODUCT says, and compares each run's log with them. The bad
+# case is the present testbench with one note of the delays run changed.
+BENCH_REF_COMMIT  := fe94bd4
+BENCH_REF_LOGS    := tests/cases/bench_release_3_0
+BENCH_REF_BUILD   := $(TEST_BUILD)/bench_release_3_0
+BENCH_REF_SOURCE  := $(BENCH_REF_BUILD)/source
+BENCH_BASE_BUILD  := $(TEST_BUILD)/bench_base
+BENCH_PERIODS     := 8.33 6.66
+BENCH_LOGS        := python3 scripts/bench_logs.py
+BENCH_BASE_RUNS   := $(shell python3 -c 'import json; print(" ".join(run[6:] for run in json.load(open("design.json"))["bench"]["plusargs"]))') scan
+BENCH_BASE_SRAMS  := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x16_c2_bm_bist.v \
+                     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+BENCH_BASE_CELLS   = $(1)tb/pad_models.sv $(1)tb/analog_pad_model.sv $(1)tests/unit/cell_models.sv $(BENCH_BASE_SRAMS)
+BENCH_BAD_NOTE    := s/note("delays: 0, 1, 2, 17, /note("delays: 0, 1, 2, 18, /
+
+# $(call bench-base-runs,BINARY,BUILD DIR) runs every base run at both periods
+bench-base-runs = $(foreach period,$(BENCH_PERIODS),$(call tb-runs,$(1),$(2)/$(period),$(period),$(BENCH_BASE_RUNS)) &&) true
+
+.PHONY: bench-logs-reference bench-base-compare bench-base-compare-bad bench-base-test
+bench-logs-reference: BENCH_RTL = $(addprefix $(BENCH_REF_SOURCE)/,$(shell $(BENCH_LOGS) list $(BENCH_REF_COMMIT) rtl))
+bench-logs-reference: BENCH_CELLS = $(call BENCH_BASE_CELLS,$(BENCH_REF_SOURCE)/)
+bench-logs-reference:
+	rm -rf $(BENCH_REF_BUILD) && mkdir -p $(BENCH_REF_SOURCE)
+	$(BENCH_LOGS) extract $(BENCH_REF_COMMIT) $(BENCH_REF_SOURCE)
+	$(call verilate-tb,$(BENCH_REF_BUILD)/obj,$(addprefix $(BENCH_REF_SOURCE)/,$(shell $(BENCH_LOGS) list $(BENCH_REF_COMMIT) bench)))
+	$(call bench-base-runs,$(BENCH_REF_BUILD)/obj/Vcaramel_rx_tb,$(BENCH_REF_BUILD))
+	$(BENCH_LOGS) write --commit $(BENCH_REF_COMMIT) --build $(BENCH_REF_BUILD) --out $(BENCH_REF_LOGS) \
+	  --periods $(BENCH_PERIODS) --runs $(BENCH_BASE_RUNS)
+
+bench-base-compare: BENCH_RTL = $(filter-out %rtl/lvds_rx.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+bench-base-compare: BENCH_CELLS = $(call BENCH_BASE_CELLS,)
+bench-base-compare:
+	rm -rf $(BENCH_BASE_BUILD)/good
+	$(call verilate-tb,$(BENCH_BASE_BUILD)/good/obj,$(BENCH_TB))
+	$(call bench-base-runs,$(BENCH_BASE_BUILD)/good/obj/Vcaramel_rx_tb,$(BENCH_BASE_BUILD)/good)
+	$(BENCH_LOGS) compare --reference $(BENCH_REF_LOGS) --build $(BENCH_BASE_BUILD)/good \
+	  --periods $(BENCH_PERIODS) --runs $(BENCH_BASE_RUNS) --figure-value 480
+
+bench-base-compare-bad: BENCH_RTL = $(filter-out %rtl/lvds_rx.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+bench-base-compare-bad: BENCH_CELLS = $(call BENCH_BASE_CELLS,)
+bench-base-compare-bad:
+	rm -rf $(BENCH_BASE_BUILD)/bad && mkdir -p $(BENCH_BASE_BUILD)/bad
+	sed '$(BENCH_BAD_NOTE)' tb/caramel_rx_tb.sv > $(BENCH_BASE_BUILD)/bad/caramel_rx_tb.sv
+	! cmp -s tb/caramel_rx_tb.sv $(BENCH_BASE_BUILD)/bad/caramel_rx_tb.sv
+	$(call verilate-tb,$(BENCH_BASE_BUILD)/bad/obj,$(patsubst tb/caramel_rx_tb.sv,$(BENCH_BASE_BUILD)/bad/caramel_rx_tb.sv,$(BENCH_TB)))
+	$(call tb-runs,$(BENCH_BASE_BUILD)/bad/obj/Vcaramel_rx_tb,$(BENCH_BASE_BUILD)/bad/8.33,8.33,delays)
+	grep -x "BENCH PASS" $(BENCH_BASE_BUILD)/bad/8.33/delays.log
+	! $(BENCH_LOGS) compare --reference $(BENCH_REF_LOGS) --build $(BENCH_BASE_BUILD)/bad --periods 8.33 --runs delays \
+	  --figure-value 480 > $(BENCH_BASE_BUILD)/bad/compare.log
+	grep "^bench-base-compare: delays at 8.33 ns: FAIL, line [0-9]* differs, release: '.*delays: 0, 1, 2, 17, .*', now: '.*delays: 0, 1, 2, 18, " \
+	  $(BENCH_BASE_BUILD)/bad/compare.log
+	@echo "bench-base-compare-bad: the testbench with one note changed differs from release 3.0's log"
+
+bench-base-test: bench-base-compare bench-base-compare-bad
+
 # CONTINUOUS INTEGRATION
 CI_COMMANDS := signoff $(TOOL_COMMANDS) verilator yosys openroad klayout python3
 
