@@ -405,6 +405,16 @@ package caramel_model_pkg;
       return delayed[c];
     endfunction
 
+    // Skew-buffer SRAM of a channel: the next write address, and a word as
+    // the datapath wrote it (sign-extended to 16 bits on the chip).
+    function int skew_address(int c);
+      return skew[c].address;
+    endfunction
+
+    function int skew_word(int c, int address);
+      return skew[c].memory[address & (skew_words - 1)];
+    endfunction
+
     // Decimated sample of a stream, age 0 the newest produced.
     function int decimated_sample(int s, int age);
       if (age >= history_count || age >= HISTORY) return 0;

@@ -173,6 +173,8 @@ module caramel_rx_tb;
   model_event_t    history_events[$];
   longint          history_pad_edges[$];
   longint          model_cycle = -1;           // last cycle the models have stepped
+  caramel_model_pkg::caramel_model soft_entry_model;  // chosen model as the last soft reset came
+  longint          soft_release = -1;          // last SCLK edge of the last soft-reset release
 
   // NCO_MULT WRITES COMPARED EXACTLY
   // The chosen model takes a new NCO_MULT at one slot 0 and each copy at
@@ -469,6 +471,7 @@ module caramel_rx_tb;
     take_setting(change);
     history_events.push_back(change);
     if (change.kind == EV_SOFT && change.value[0]) begin
+      soft_entry_model = (chosen >= 0) ? candidate[chosen] : null;
       start_models(change.cycle);
       new_epoch();
       return;
@@ -1170,6 +1173,7 @@ module caramel_rx_tb;
             lock_uncertain_until = late + 3;
           end else begin
             soft_quiet_to = edge32;
+            soft_release = edge32;
             lock_uncertain_until = late + 3;
             foreach (zero_to[channel])
               if (shadow[REG_CH_EN][channel]) zero_to[channel] = edge32 + 3 * track_window_cycles();
@@ -2171,7 +2175,46 @@ module caramel_rx_tb;
     spi_write_away_from_frame_edge(REG_CTRL, 0);
     lock_then_compare(300);
     wait_checked(30, 6000);
+    if (deep_buffers()) soft_reset_entry(3, 300);
     note("channels: enable and disable, SRAM with the channel off and in soft reset, channel 5 back on at delay 300, every channel off and on in each slot with every frame compared");
+  endtask
+
+  // SOFT RESET ENTRY
+  // The skew buffer registers its SRAM inputs a cycle ahead, and a soft reset
+  // clears those that it finds there, so a slot 0 write that falls in the
+  // first cycle of the reset writes a zero to word 0 instead of a sample at
+  // the write pointer. The word at the pointer must therefore still be the one
+  // written a whole buffer earlier, and the word before it the newest sample.
+  // The first cycle of the reset is placed in slot 0, 1 and 2 in turn, each
+  // once the channel has filled its buffer twice since the last release.
+  task automatic soft_reset_entry(input int channel, input int oldest_delay);
+    int     words = caramel_model_pkg::skew_words;
+    int     address;
+    longint target;
+
+    for (int slot = 0; slot < 3; slot++) begin
+      wait_until_cycle(soft_release + 3 * (words + 200));
+      if (chosen < 0) begin
+        fail($sformatf("bench: no model chosen before the soft reset in slot %0d", slot));
+        return;
+      end
+      target = cycle_now() + write_lead();
+      while ((target + 4 + candidate_grid[chosen]) % 3 != slot || frame_edge_within(target - 30, target + 30)) target++;
+      spi_write_at(REG_CTRL, CTRL_SOFT_RST, target);
+      wait_cycles(10);
+      if (soft_entry_model == null) begin
+        fail($sformatf("bench: no model kept from the soft reset in slot %0d", slot));
+        return;
+      end
+      address = soft_entry_model.skew_address(channel);
+      sram_check(channel, (address - 1) & (words - 1), soft_entry_model.skew_word(channel, address - 1) & 'hFFFF);
+      sram_check(channel, address, soft_entry_model.skew_word(channel, address) & 'hFFFF);
+      note($sformatf("soft reset from slot %0d: channel %0d words %0d and %0d hold the newest and the oldest sample",
+                     slot, channel, (address - 1) & (words - 1), address));
+      spi_write_away_from_frame_edge(REG_CTRL, 0);
+      lock_then_compare(oldest_delay);
+      wait_checked(10, 6000);
+    end
   endtask
 
   task automatic run_drift();
