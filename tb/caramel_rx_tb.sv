@@ -1393,9 +1393,9 @@ module caramel_rx_tb;
   endtask
 
   // Lock and word alignment, then compare from when the oldest enabled delay has seen clean data.
-  task automatic lock_then_compare(input int oldest_delay);
+  task automatic lock_then_compare(input int oldest_delay, input int timeout_cycles = 6000);
     longint seen;
-    wait_status(STATUS_LOCK | STATUS_ALIGNED, STATUS_LOCK | STATUS_ALIGNED, 6000, "lock and word alignment", seen);
+    wait_status(STATUS_LOCK | STATUS_ALIGNED, STATUS_LOCK | STATUS_ALIGNED, timeout_cycles, "lock and word alignment", seen);
     if (pll_lock !== 1'b1) fail("STATUS.LOCK set but pll_lock low");
     compare_from = seen + 3 * oldest_delay + SETTLE_CYCLES;
     note($sformatf("epoch %0d: locked and aligned by cycle %0d, frames compared from cycle %0d", epoch, seen, compare_from));
@@ -2083,6 +2083,7 @@ module caramel_rx_tb;
       wait_cycles(300);
     end
     wait_checked(30, 6000);
+    if (deep_buffers()) grid_step_reads();
     if (deep_buffers())
       note("delays: 0, 1, 2, 17, 100, 600, 959 and 960 from reset, 100 to 200, 1 to 0, 959 to 960 (1023 written), 600 to 960 (961 written), 17 to 900, 960 to 5, restarts at 0, 1 and 960, three at 0");
     else
@@ -2090,6 +2091,51 @@ module caramel_rx_tb;
     $display("FIGURE delay_max_samples %0d", delay_checked_max);
     if (delay_checked_max != delay_max())
       fail($sformatf("the longest delay compared with delayed data is %0d, not %0d", delay_checked_max, delay_max()));
+  endtask
+
+  // READS AFTER A GRID STEP
+  // At the frame lane's first word boundary after a chip reset the slot
+  // counter steps onto the lanes' grid, and a slot 1 read that follows such a
+  // step takes the read address that the last slot 0 left. Each channel is
+  // set to delay 40, and an SPI write fills the word 40 below word 0, which
+  // the channel then reaches only a whole buffer later, while it is still off.
+  // With its lane quiet, every read up to the step must give zero. Three
+  // release edges in a row give each grid step once.
+  task automatic grid_step_reads();
+    int     delay = 40;
+    int     address = (0 - delay) & (caramel_model_pkg::skew_words - 1);
+    longint enable;
+    longint quiet_to;
+    longint first_edge;
+
+    for (int shift = 0; shift < 3; shift++) begin
+      assert_chip_reset();
+      wait_cycles(10);
+      first_edge = quiet_release_edge(edge_count + 3);
+      release_chip_reset(first_edge + (shift - first_edge % 3 + 3) % 3);
+      spi_write(REG_SRAM_WDATA, 'h0555);
+      for (int channel = 0; channel < 8; channel++) begin
+        spi_write(REG_DELAY0 + channel, delay);
+        spi_write(REG_SRAM_ADDR, (channel << 12) | address);
+        spi_write(REG_SRAM_CMD, 2);
+      end
+      check_register(REG_SRAM_CMD, 0, "SRAM writes with every channel off");
+
+      enable = cycle_now() + 250;
+      quiet_to = enable + reacquire_cycles() + 3 * (delay + 1) + 100;
+      set_lane_bits(4 * (cycle0_edge + enable - 60), 12 * ((cycle0_edge + quiet_to) / 3) - 1, 1'b0);
+      spi_write_at(REG_CH_EN, 'hFF, enable);
+      foreach (zero_to[channel]) zero_to[channel] = quiet_to - 24;
+      lock_then_compare(delay);
+
+      // The data lanes settle only once their data are back.
+      if (compare_from < quiet_to + 10 * track_window_cycles() + SETTLE_CYCLES)
+        compare_from = quiet_to + 10 * track_window_cycles() + SETTLE_CYCLES;
+      wait_until_cycle(compare_from);
+      wait_checked(10, 4000);
+      note($sformatf("grid step: release on an edge %0d past a multiple of 3, grid offset K = %0d, every channel quiet at delay %0d with word %0d written over SPI",
+                     shift, chosen >= 0 ? candidate_grid[chosen] : -1, delay, address));
+    end
   endtask
 
   task automatic run_channels();
