@@ -2053,7 +2053,7 @@ module caramel_rx_tb;
     check_register(REG_DELAY0 + 4, delay_max(), $sformatf("DELAY4 written as %0d", field_top));
     if (deep_buffers()) begin
       spi_write(REG_DELAY0 + 6, 961);
-      check_register(REG_DELAY0 + 6, 960, "DELAY6 written as 961");
+      check_register(REG_DELAY0 + 6, delay_max(), "DELAY6 written as 961");
       spi_write(REG_DELAY0 + 7, 900);
     end
     wait_checked(40, 6000);
@@ -2070,7 +2070,7 @@ module caramel_rx_tb;
     if (deep_buffers()) begin
       long_from = cycle_now();
       spi_write(REG_DELAY0 + 6, 5);
-      wait_until_cycle(long_from + 3 * 961 + 2 * SETTLE_CYCLES);
+      wait_until_cycle(long_from + 3 * caramel_model_pkg::written_max() + 2 * SETTLE_CYCLES);
       wait_checked(20, 4000);
     end
 
@@ -2096,11 +2096,11 @@ module caramel_rx_tb;
   // READS AFTER A GRID STEP
   // At the frame lane's first word boundary after a chip reset the slot
   // counter steps onto the lanes' grid, and a slot 1 read that follows such a
-  // step takes the read address that the last slot 0 left. Each channel is
-  // set to delay 40, and an SPI write fills the word 40 below word 0, which
-  // the channel then reaches only a whole buffer later, while it is still off.
-  // With its lane quiet, every read up to the step must give zero. Three
-  // release edges in a row give each grid step once.
+  // step takes the read address that the last enabled slot 0 left. While
+  // every channel is off at delay 40, an SPI write fills the word 40 below
+  // word 0, which runs the channel's clock and which its write pointer reaches
+  // only a buffer later. With the lanes quiet, every read up to the step must
+  // give zero. Three release edges in a row give each grid offset once.
   task automatic grid_step_reads();
     int     delay = 40;
     int     address = (0 - delay) & (caramel_model_pkg::skew_words - 1);
@@ -2232,7 +2232,8 @@ module caramel_rx_tb;
   // the write pointer. The word at the pointer must therefore still be the one
   // written a whole buffer earlier, and the word before it the newest sample.
   // The first cycle of the reset is placed in slot 0, 1 and 2 in turn, each
-  // once the channel has filled its buffer twice since the last release.
+  // once the channel has written a whole buffer of lane data since the last
+  // release.
   task automatic soft_reset_entry(input int channel, input int oldest_delay);
     int     words = caramel_model_pkg::skew_words;
     int     address;
