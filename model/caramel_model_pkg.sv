@@ -68,14 +68,6 @@ package caramel_model_pkg;
     return 'h7000 | (skew_words - 1);
   endfunction
 
-  function automatic int sram_word(int value);
-    return value & (skew_words - 1);
-  endfunction
-
-  function automatic int sram_channel(int value);
-    return (value >> 12) & 7;
-  endfunction
-
   // ARITHMETIC HELPERS
   function automatic longint sat_bits(longint v, int w);
     longint top = (longint'(1) <<< (w - 1)) - 1;
