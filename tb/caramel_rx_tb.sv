@@ -47,7 +47,9 @@ module caramel_rx_tb;
   localparam int STATUS_SRAM_BUSY = 8;
   localparam int STATUS_OVERRUN = 16;
 
-  localparam int REVISION = 2;               // INFO[15:8]
+  localparam int REVISION = 2;               // INFO[11:8]
+  localparam int INFO_BASE = 'h0283;         // 512-word skew buffers
+  localparam int INFO_DEEP = 'h1283;         // 1024-word skew buffers
   localparam int CTRL_SOFT_RST = 1;
   localparam int CTRL_FRAME_STROBE = 2;
 
@@ -171,6 +173,8 @@ module caramel_rx_tb;
   model_event_t    history_events[$];
   longint          history_pad_edges[$];
   longint          model_cycle = -1;           // last cycle the models have stepped
+  caramel_model_pkg::caramel_model soft_entry_model;  // chosen model as the last soft reset came
+  longint          soft_release = -1;          // last SCLK edge of the last soft-reset release
 
   // NCO_MULT WRITES COMPARED EXACTLY
   // The chosen model takes a new NCO_MULT at one slot 0 and each copy at
@@ -264,6 +268,7 @@ module caramel_rx_tb;
   int     ticks_dropped = 0;
   longint drops_allowed_until = -1;
   int     mu_near_half = 0;
+  int     delay_checked_max = -1;            // longest delay of a channel compared with delayed data
 
   // expected register contents
   int     shadow[128];
@@ -285,6 +290,19 @@ module caramel_rx_tb;
     frame_nominal_ns = FRAME_NOMINAL_NS * time_scale;
     adc_lanes_pkg::period_ns = period_ns;
     adc_lanes_pkg::time_scale = time_scale;
+  endfunction
+
+  // SKEW BUFFER DEPTH
+  function automatic bit deep_buffers();
+    return caramel_model_pkg::skew_words == 1024;
+  endfunction
+
+  function automatic int delay_max();
+    return caramel_model_pkg::delay_max();
+  endfunction
+
+  function automatic int info_value();
+    return (caramel_model_pkg::depth_code() << 12) | (REVISION << 8) | 'h80 | cic_order;
   endfunction
 
   function automatic real edge_time(longint index);
@@ -453,6 +471,7 @@ module caramel_rx_tb;
     take_setting(change);
     history_events.push_back(change);
     if (change.kind == EV_SOFT && change.value[0]) begin
+      soft_entry_model = (chosen >= 0) ? candidate[chosen] : null;
       start_models(change.cycle);
       new_epoch();
       return;
@@ -901,6 +920,15 @@ module caramel_rx_tb;
     end
   endfunction
 
+  // A channel's delay counts once a matching frame's filter memory holds
+  // only samples that came through the full delay line.
+  function automatic void count_delays(caramel_model_pkg::model_frame_t expected);
+    for (int channel = 0; channel < 8; channel++)
+      if (expected.data_since[channel] >= 0 && expected.tick_cycle - expected.data_since[channel] >= SETTLE_CYCLES
+          && expected.delay[channel] > delay_checked_max)
+        delay_checked_max = expected.delay[channel];
+  endfunction
+
   function automatic void take_frame(longint start, real start_ns, logic [263:0] bits);
     int seq = bits[263:260];
     int hits;
@@ -1023,6 +1051,8 @@ module caramel_rx_tb;
     count_figures(expected);
     if (!frame_equal(expected, bits))
       fail($sformatf("frame from cycle %0d differs: %s", start, frame_difference(expected, bits)));
+    else
+      count_delays(expected);
   endfunction
 
   // SPI MASTER
@@ -1143,6 +1173,7 @@ module caramel_rx_tb;
             lock_uncertain_until = late + 3;
           end else begin
             soft_quiet_to = edge32;
+            soft_release = edge32;
             lock_uncertain_until = late + 3;
             foreach (zero_to[channel])
               if (shadow[REG_CH_EN][channel]) zero_to[channel] = edge32 + 3 * track_window_cycles();
@@ -1208,13 +1239,12 @@ module caramel_rx_tb;
       REG_TRACK: shadow[address] = value & 'h1F;
       REG_RX_CFG_LO: shadow[address] = value & 'hFFFF;
       REG_RX_CFG_HI: shadow[address] = value & 'hF;
-      REG_SRAM_ADDR: shadow[address] = value & 'h71FF;
+      REG_SRAM_ADDR: shadow[address] = value & caramel_model_pkg::sram_addr_mask();
       REG_SRAM_WDATA: shadow[address] = value & 'hFFFF;
       REG_SCRATCH: shadow[address] = value & 'hFFFF;
       default: begin
         if (address >= REG_DELAY0 && address < REG_DELAY0 + 8) begin
-          delay = value & 'h1FF;
-          if (delay > 480) delay = 480;
+          delay = caramel_model_pkg::clamp_delay(value);
           shadow[address] = delay;
           schedule(settle, EV_DELAY, address - REG_DELAY0, delay);
           if (shadow[REG_CH_EN][address - REG_DELAY0]) begin
@@ -1247,7 +1277,7 @@ module caramel_rx_tb;
   function automatic void reset_shadow();
     foreach (shadow[i]) shadow[i] = 0;
     shadow[REG_ID] = 'hCA12;
-    shadow[REG_INFO] = (REVISION << 8) | 'h80 | cic_order;
+    shadow[REG_INFO] = info_value();
     shadow[REG_NCO_MULT] = 4;
     shadow[REG_CIC_SHIFT] = 3 * cic_order - 2;
     shadow[REG_DPLL_GAIN] = 'h0A01;
@@ -1335,9 +1365,12 @@ module caramel_rx_tb;
     stop_models();
     wait_until_cycle(2);
     spi_read(REG_INFO, value);
-    if (value[3:0] >= 3 && value[3:0] <= 5) cic_order = value[3:0];
-    if (value[3:0] < 3 || value[3:0] > 5 || value[15:4] != ((REVISION << 4) | 'h8))
-      fail($sformatf("INFO reads %h: CIC order outside 3 to 5 or wrong channels and revision", value));
+    if (value == INFO_BASE || value == INFO_DEEP) begin
+      cic_order = value[3:0];
+      caramel_model_pkg::set_depth_code(value[15:12]);
+    end else begin
+      fail($sformatf("INFO reads %h, neither %h (512-word skew buffers) nor %h (1024 words)", value, INFO_BASE, INFO_DEEP));
+    end
     check_register(REG_ID, 'hCA12, "ID");
     note($sformatf("INFO %h, CIC order %0d", value, cic_order));
     chip_reset(4);
@@ -1360,9 +1393,9 @@ module caramel_rx_tb;
   endtask
 
   // Lock and word alignment, then compare from when the oldest enabled delay has seen clean data.
-  task automatic lock_then_compare(input int oldest_delay);
+  task automatic lock_then_compare(input int oldest_delay, input int timeout_cycles = 6000);
     longint seen;
-    wait_status(STATUS_LOCK | STATUS_ALIGNED, STATUS_LOCK | STATUS_ALIGNED, 6000, "lock and word alignment", seen);
+    wait_status(STATUS_LOCK | STATUS_ALIGNED, STATUS_LOCK | STATUS_ALIGNED, timeout_cycles, "lock and word alignment", seen);
     if (pll_lock !== 1'b1) fail("STATUS.LOCK set but pll_lock low");
     compare_from = seen + 3 * oldest_delay + SETTLE_CYCLES;
     note($sformatf("epoch %0d: locked and aligned by cycle %0d, frames compared from cycle %0d", epoch, seen, compare_from));
@@ -1550,7 +1583,7 @@ module caramel_rx_tb;
 
     // the chip reset after test mode clears FRAME_STROBE
     check_register(REG_CTRL, 0, "CTRL after test mode and a chip reset");
-    check_register(REG_INFO, (REVISION << 8) | 'h80 | cic_order, "INFO after test mode and a chip reset");
+    check_register(REG_INFO, info_value(), "INFO after test mode and a chip reset");
     frames_forbidden = 0;
     spi_write(REG_CH_EN, 'hFF);
     frames_after_reset("first frames after test mode and a chip reset", 1'b0);
@@ -1627,7 +1660,7 @@ module caramel_rx_tb;
     bring_up();
 
     // register map with the frame clock stopped
-    check_register(REG_INFO, (REVISION << 8) | 'h80 | cic_order, "INFO");
+    check_register(REG_INFO, info_value(), "INFO");
     check_register(REG_CIC_SHIFT, 3 * cic_order - 2, "CIC_SHIFT reset");
     check_register(REG_NCO_MULT, 4, "NCO_MULT reset");
     check_register(REG_DPLL_GAIN, 'h0A01, "DPLL_GAIN reset");
@@ -1642,7 +1675,7 @@ module caramel_rx_tb;
     masks[REG_TRACK] = 'h1F;
     masks[REG_RX_CFG_LO] = 'hFFFF;
     masks[REG_RX_CFG_HI] = 'hF;
-    masks[REG_SRAM_ADDR] = 'h71FF;
+    masks[REG_SRAM_ADDR] = caramel_model_pkg::sram_addr_mask();
     masks[REG_SRAM_WDATA] = 'hFFFF;
     masks[REG_SCRATCH] = 'hFFFF;
     foreach (patterns[p])
@@ -1656,10 +1689,19 @@ module caramel_rx_tb;
     if (adc_lanes_pkg::cfg !== 20'h9C3A5)
       fail($sformatf("macro CFG pins %h after RX_CFG writes of 9 and C3A5", adc_lanes_pkg::cfg));
     for (int channel = 0; channel < 8; channel++) begin
-      spi_write(REG_DELAY0 + channel, 481 + channel * 4);
-      check_register(REG_DELAY0 + channel, 480, "delay above 480");
+      spi_write(REG_DELAY0 + channel, delay_max() + 1 + channel * 4);
+      check_register(REG_DELAY0 + channel, delay_max(), $sformatf("delay above %0d", delay_max()));
       spi_write(REG_DELAY0 + channel, channel * 60 + 1);
       check_register(REG_DELAY0 + channel, channel * 60 + 1, "delay");
+    end
+    if (deep_buffers()) begin
+      // The field is [9:0], so bit 10 is dropped, bit 9 kept, and 961 to 1023 read 960.
+      int values[8] = '{1023, 961, 960, 959, 'h400, 'h7FF, 'h200 + 17, 'hFFFF};
+      int readback[8] = '{960, 960, 960, 959, 0, 960, 'h200 + 17, 960};
+      foreach (values[channel]) begin
+        spi_write(REG_DELAY0 + channel, values[channel]);
+        check_register(REG_DELAY0 + channel, readback[channel], $sformatf("delay written as %0d", values[channel]));
+      end
     end
     spi_write(REG_CTRL, 'hFFFF);
     check_register(REG_CTRL, CTRL_SOFT_RST | CTRL_FRAME_STROBE, "CTRL");
@@ -1679,7 +1721,7 @@ module caramel_rx_tb;
       check_register(address, 0, "unlisted address");
     end
     check_register(REG_ID, 'hCA12, "ID after writes");
-    check_register(REG_INFO, (REVISION << 8) | 'h80 | cic_order, "INFO after writes");
+    check_register(REG_INFO, info_value(), "INFO after writes");
     check_register(REG_LANE_STATUS, 0, "LANE_STATUS after writes");
     spi_write(REG_DPLL_GAIN, 'h0A01);
     spi_write(REG_TRACK, 'h0012);
@@ -1691,6 +1733,18 @@ module caramel_rx_tb;
     sram_check(4, 'h1A5, 'h3C5A);
     sram_check(7, 0, 'hFFFF);
     sram_check(7, 511, 'h8001);
+    if (deep_buffers()) begin
+      // words 512 to 1023 are their own, not copies of 0 to 511
+      sram_write(7, 1023, 'h7FFE);
+      sram_write(4, 'h3A5, 'hC3A5);
+      sram_write(7, 512, 'h0F0F);
+      sram_check(7, 1023, 'h7FFE);
+      sram_check(7, 511, 'h8001);
+      sram_check(4, 'h3A5, 'hC3A5);
+      sram_check(4, 'h1A5, 'h3C5A);
+      sram_check(7, 512, 'h0F0F);
+      sram_check(7, 0, 'hFFFF);
+    end
     for (int channel = 0; channel < 8; channel++)
       sram_write(channel, 'h0F0 + channel, 'h1111 * (channel + 1));
     for (int channel = 0; channel < 8; channel++)
@@ -1977,6 +2031,8 @@ module caramel_rx_tb;
   task automatic run_delays();
     int delays[8] = '{0, 1, 480, 2, 479, 100, 300, 17};
     int offsets[8] = '{-350, -300, -100, 0, 100, 200, 250, -200};
+    int field_top;
+    longint long_from;
 
     // Frame-lane edges in gap 2 (phase 0), lanes 0 and 1 in gap 1 (phase 3), so
     // that their words end one bit later than the frame lane's phase suggests.
@@ -1984,15 +2040,22 @@ module caramel_rx_tb;
     place_lanes(-583, offsets);
     start_frame_clock(frame_nominal_ns);
     bring_up();
+    if (deep_buffers()) delays = '{0, 1, 960, 2, 959, 100, 600, 17};
+    field_top = caramel_model_pkg::delay_mask();
     configure(delays, 'hFF);
-    lock_then_compare(480);
+    lock_then_compare(largest(delays));
     wait_checked(30, 6000);
 
     // changes while running
     spi_write(REG_DELAY0 + 5, 200);
     spi_write(REG_DELAY0 + 1, 0);
-    spi_write(REG_DELAY0 + 4, 511);
-    check_register(REG_DELAY0 + 4, 480, "DELAY4 written as 511");
+    spi_write(REG_DELAY0 + 4, field_top);
+    check_register(REG_DELAY0 + 4, delay_max(), $sformatf("DELAY4 written as %0d", field_top));
+    if (deep_buffers()) begin
+      spi_write(REG_DELAY0 + 6, 961);
+      check_register(REG_DELAY0 + 6, delay_max(), "DELAY6 written as 961");
+      spi_write(REG_DELAY0 + 7, 900);
+    end
     wait_checked(40, 6000);
 
     // restart channels 0 to 2 so their zero spans begin from the enable
@@ -2001,6 +2064,15 @@ module caramel_rx_tb;
     wait_cycles(300);
     spi_write(REG_CH_EN, 'hFF);
     wait_checked(70, 8000);
+
+    // The long delays written while running and the restarted channel 2 are
+    // compared once each line has filled, and channel 6 then goes back to a short delay.
+    if (deep_buffers()) begin
+      long_from = cycle_now();
+      spi_write(REG_DELAY0 + 6, 5);
+      wait_until_cycle(long_from + 3 * caramel_model_pkg::written_max() + 2 * SETTLE_CYCLES);
+      wait_checked(20, 4000);
+    end
 
     // channel 5 restarts at delay 0, its enable a cycle later each time so that it lands once in each slot
     spi_write(REG_DELAY0 + 5, 0);
@@ -2011,7 +2083,59 @@ module caramel_rx_tb;
       wait_cycles(300);
     end
     wait_checked(30, 6000);
-    note("delays: 0, 1, 2, 17, 100, 300, 479 and 480 from reset, 100 to 200, 1 to 0, 479 to 480, restarts at 0, 1 and 480, three at 0");
+    if (deep_buffers()) grid_step_reads();
+    if (deep_buffers())
+      note("delays: 0, 1, 2, 17, 100, 600, 959 and 960 from reset, 100 to 200, 1 to 0, 959 to 960 (1023 written), 600 to 960 (961 written), 17 to 900, 960 to 5, restarts at 0, 1 and 960, three at 0");
+    else
+      note("delays: 0, 1, 2, 17, 100, 300, 479 and 480 from reset, 100 to 200, 1 to 0, 479 to 480, restarts at 0, 1 and 480, three at 0");
+    $display("FIGURE delay_max_samples %0d", delay_checked_max);
+    if (delay_checked_max != delay_max())
+      fail($sformatf("the longest delay compared with delayed data is %0d, not %0d", delay_checked_max, delay_max()));
+  endtask
+
+  // READS AFTER A GRID STEP
+  // At the frame lane's first word boundary after a chip reset the slot
+  // counter steps onto the lanes' grid, and a slot 1 read that follows such a
+  // step takes the read address that the last enabled slot 0 left. While
+  // every channel is off at delay 40, an SPI write fills the word 40 below
+  // word 0, which runs the channel's clock and which its write pointer reaches
+  // only a buffer later. With the lanes quiet, every read up to the step must
+  // give zero. Three release edges in a row give each grid offset once.
+  task automatic grid_step_reads();
+    int     delay = 40;
+    int     address = (0 - delay) & (caramel_model_pkg::skew_words - 1);
+    longint enable;
+    longint quiet_to;
+    longint first_edge;
+
+    for (int shift = 0; shift < 3; shift++) begin
+      assert_chip_reset();
+      wait_cycles(10);
+      first_edge = quiet_release_edge(edge_count + 3);
+      release_chip_reset(first_edge + (shift - first_edge % 3 + 3) % 3);
+      spi_write(REG_SRAM_WDATA, 'h0555);
+      for (int channel = 0; channel < 8; channel++) begin
+        spi_write(REG_DELAY0 + channel, delay);
+        spi_write(REG_SRAM_ADDR, (channel << 12) | address);
+        spi_write(REG_SRAM_CMD, 2);
+      end
+      check_register(REG_SRAM_CMD, 0, "SRAM writes with every channel off");
+
+      enable = cycle_now() + 250;
+      quiet_to = enable + reacquire_cycles() + 3 * (delay + 1) + 100;
+      set_lane_bits(4 * (cycle0_edge + enable - 60), 12 * ((cycle0_edge + quiet_to) / 3) - 1, 1'b0);
+      spi_write_at(REG_CH_EN, 'hFF, enable);
+      foreach (zero_to[channel]) zero_to[channel] = quiet_to - 24;
+      lock_then_compare(delay);
+
+      // The data lanes settle only once their data are back.
+      if (compare_from < quiet_to + 10 * track_window_cycles() + SETTLE_CYCLES)
+        compare_from = quiet_to + 10 * track_window_cycles() + SETTLE_CYCLES;
+      wait_until_cycle(compare_from);
+      wait_checked(10, 4000);
+      note($sformatf("grid step: release on an edge %0d past a multiple of 3, grid offset K = %0d, every channel quiet at delay %0d with word %0d written over SPI",
+                     shift, chosen >= 0 ? candidate_grid[chosen] : -1, delay, address));
+    end
   endtask
 
   task automatic run_channels();
@@ -2038,6 +2162,11 @@ module caramel_rx_tb;
     sram_write(5, 511, 'h0001);
     sram_check(5, 'h123, 'hBEEF);
     sram_check(5, 511, 'h0001);
+    if (deep_buffers()) begin
+      sram_write(5, 1023, 'h0002);
+      sram_check(5, 1023, 'h0002);
+      sram_check(5, 511, 'h0001);
+    end
     wait_checked(15, 4000);
 
     // back on at delay 300: zeros until 301 new samples, never the old words
@@ -2092,7 +2221,47 @@ module caramel_rx_tb;
     spi_write_away_from_frame_edge(REG_CTRL, 0);
     lock_then_compare(300);
     wait_checked(30, 6000);
+    if (deep_buffers()) soft_reset_entry(3, 300);
     note("channels: enable and disable, SRAM with the channel off and in soft reset, channel 5 back on at delay 300, every channel off and on in each slot with every frame compared");
+  endtask
+
+  // SOFT RESET ENTRY
+  // The skew buffer registers its SRAM inputs a cycle ahead, and a soft reset
+  // clears those that it finds there, so a slot 0 write that falls in the
+  // first cycle of the reset writes a zero to word 0 instead of a sample at
+  // the write pointer. The word at the pointer must therefore still be the one
+  // written a whole buffer earlier, and the word before it the newest sample.
+  // The first cycle of the reset is placed in slot 0, 1 and 2 in turn, each
+  // once the channel has written a whole buffer of lane data since the last
+  // release.
+  task automatic soft_reset_entry(input int channel, input int oldest_delay);
+    int     words = caramel_model_pkg::skew_words;
+    int     address;
+    longint target;
+
+    for (int slot = 0; slot < 3; slot++) begin
+      wait_until_cycle(soft_release + 3 * (words + 200));
+      if (chosen < 0) begin
+        fail($sformatf("bench: no model chosen before the soft reset in slot %0d", slot));
+        return;
+      end
+      target = cycle_now() + write_lead();
+      while ((target + 4 + candidate_grid[chosen]) % 3 != slot || frame_edge_within(target - 30, target + 30)) target++;
+      spi_write_at(REG_CTRL, CTRL_SOFT_RST, target);
+      wait_cycles(10);
+      if (soft_entry_model == null) begin
+        fail($sformatf("bench: no model kept from the soft reset in slot %0d", slot));
+        return;
+      end
+      address = soft_entry_model.skew_address(channel);
+      sram_check(channel, (address - 1) & (words - 1), soft_entry_model.skew_word(channel, address - 1) & 'hFFFF);
+      sram_check(channel, address, soft_entry_model.skew_word(channel, address) & 'hFFFF);
+      note($sformatf("soft reset from slot %0d: channel %0d words %0d and %0d hold the newest and the oldest sample",
+                     slot, channel, (address - 1) & (words - 1), address));
+      spi_write_away_from_frame_edge(REG_CTRL, 0);
+      lock_then_compare(oldest_delay);
+      wait_checked(10, 6000);
+    end
   endtask
 
   task automatic run_drift();
