@@ -44,6 +44,7 @@ SIM_VERILATE = poppy verilate
 SIM_FILE_LIST  = -f
 SIM_NO_SPECIFY = -nospecify
 SIM_ZERO_START = --x-initial 0
+SIM_DEFINE     = +define+
 
 # EQUIVALENCE
 EQUIV         = eqcheck
