@@ -444,12 +444,15 @@ scan-sim-liberty: $(SCAN_DIR)/chains.args
 	@echo "scan-sim-liberty: every chain shifts on $(SCAN_NETLIST), and the cut copy fails on chain 2"
 
 # PROJECT TESTS
-# Each test passes only on its exit code and its own pass line.
-TEST_BUILD  := build/ci
-MODEL_PKG   := model/caramel_model_pkg.sv
-UNIT_RTL    := $(filter-out %rtl/lvds_rx.sv %rtl/caramel_rx.sv,$(RTL))
-UNIT_MODELS := tests/unit/cell_models.sv $(KIT)/sg13g2_sram/verilog/$(SRAM).v \
-               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+# Each test passes only on its exit code and its own pass line. The benches
+# build the RTL of the chosen product with its defines, its file list and its
+# SRAM model, in a build folder of its own.
+TEST_BUILD   := build/ci$(PRODUCT_SUFFIX)
+TEST_DEFINES := $(addprefix $(SIM_DEFINE),$(DEFINES))
+MODEL_PKG    := model/caramel_model_pkg.sv
+UNIT_RTL     := $(filter-out %rtl/lvds_rx.sv %rtl/caramel_rx.sv,$(RTL))
+UNIT_MODELS  := tests/unit/cell_models.sv $(KIT)/sg13g2_sram/verilog/$(SRAM).v \
+                $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 .PHONY: model-test unit-test latency tools-check ci
 
@@ -478,7 +481,7 @@ define unit-bench
 .PHONY: unit-$(1)
 unit-$(1):
 	@mkdir -p $(TEST_BUILD)/unit
-	$$(call SIM_RUN,$(1)_tb,$(SIM_NO_SPECIFY) $$($(1)_OPTIONS) $(MODEL_PKG) $(UNIT_RTL) $$($(1)_SOURCES) tests/unit/$(1)_tb.sv,$(UNIT_MODELS)) \
+	$$(call SIM_RUN,$(1)_tb,$(SIM_NO_SPECIFY) $(TEST_DEFINES) $$($(1)_OPTIONS) $(MODEL_PKG) $(UNIT_RTL) $$($(1)_SOURCES) tests/unit/$(1)_tb.sv,$(UNIT_MODELS)) \
 	  > $(TEST_BUILD)/unit/$(1).log 2>&1 || { grep -v warning $(TEST_BUILD)/unit/$(1).log | tail -20; exit 1; }
 	@grep -E "$$($(1)_PASS)" $(TEST_BUILD)/unit/$(1).log \
 	  || { grep -v warning $(TEST_BUILD)/unit/$(1).log | tail -20; echo "unit-$(1): no pass line"; exit 1; }
@@ -493,7 +496,7 @@ CIC_BAD_RTL := $(patsubst rtl/cic.sv,tests/cases/cic_late_history.sv,$(UNIT_RTL)
 unit-cic-bad:
 	@mkdir -p $(TEST_BUILD)/unit
 	test -n "$(filter tests/cases/cic_late_history.sv,$(CIC_BAD_RTL))"
-	! $(call SIM_RUN,cic_tb,$(SIM_NO_SPECIFY) $(MODEL_PKG) $(CIC_BAD_RTL) $(cic_SOURCES) tests/unit/cic_tb.sv,$(UNIT_MODELS)) \
+	! $(call SIM_RUN,cic_tb,$(SIM_NO_SPECIFY) $(TEST_DEFINES) $(MODEL_PKG) $(CIC_BAD_RTL) $(cic_SOURCES) tests/unit/cic_tb.sv,$(UNIT_MODELS)) \
 	  > $(TEST_BUILD)/unit/cic_bad.log 2>&1
 	grep -m 3 "cic_tb: order 3 cycle [0-9]* phase24 [0-9]* dec_load 1: stream [0-9]* is .*, reference" $(TEST_BUILD)/unit/cic_bad.log
 	! grep -q "^PASS cic_tb" $(TEST_BUILD)/unit/cic_bad.log
@@ -534,7 +537,7 @@ define unit-bad
 unit-$(1)-bad:
 	@mkdir -p $(TEST_BUILD)/unit
 	test -n "$$(filter $$($(1)_CASE),$$(patsubst $$($(1)_RTL),$$($(1)_CASE),$(UNIT_RTL)))"
-	! $$(call SIM_RUN,$$($(1)_BENCH)_tb,$(SIM_NO_SPECIFY) $$($$($(1)_BENCH)_OPTIONS) $(MODEL_PKG) \
+	! $$(call SIM_RUN,$$($(1)_BENCH)_tb,$(SIM_NO_SPECIFY) $(TEST_DEFINES) $$($$($(1)_BENCH)_OPTIONS) $(MODEL_PKG) \
 	  $$(patsubst $$($(1)_RTL),$$($(1)_CASE),$(UNIT_RTL)) $$($$($(1)_BENCH)_SOURCES) tests/unit/$$($(1)_BENCH)_tb.sv,$(UNIT_MODELS)) \
 	  > $(TEST_BUILD)/unit/$(1)_bad.log 2>&1
 	grep -m 3 -E "$$($(1)_LINE)" $(TEST_BUILD)/unit/$(1)_bad.log
@@ -552,7 +555,7 @@ unit-read_always-bad:
 	@mkdir -p $(TEST_BUILD)/unit
 	sed -f tests/cases/skew_buf_read_always.sed rtl/skew_buf.sv > $(READ_ALWAYS_RTL)
 	! cmp -s rtl/skew_buf.sv $(READ_ALWAYS_RTL)
-	! $(call SIM_RUN,rx_tb,$(SIM_NO_SPECIFY) $(rx_OPTIONS) $(MODEL_PKG) \
+	! $(call SIM_RUN,rx_tb,$(SIM_NO_SPECIFY) $(TEST_DEFINES) $(rx_OPTIONS) $(MODEL_PKG) \
 	  $(patsubst rtl/skew_buf.sv,$(READ_ALWAYS_RTL),$(UNIT_RTL)) tests/unit/rx_tb.sv,$(UNIT_MODELS)) \
 	  > $(TEST_BUILD)/unit/read_always_bad.log 2>&1
 	grep -m 3 -E "^FAIL: SRAM enabled at cycle [0-9]+ while the channel clock is stopped$$" $(TEST_BUILD)/unit/read_always_bad.log
@@ -567,8 +570,14 @@ unit-read_always-bad:
 # cycle. Each bad case moves or changes one output register of the present
 # module (the skew buffer's sample a cycle late, dec_load a cycle late, a bit
 # of the Farrow filter's output word), and a run of 3000 cycles must fail the
-# bench's count of the cases it covered.
+# bench's count of the cases it covered. Release 2.0's modules take release
+# 2.0's package and SRAM model. At the deep depth the skew buffer is compared
+# on inputs where both products agree: delays to 480, addresses below 512,
+# and a datapath reset before the write pointer passes 512 words, so that an
+# address holds the same sample in both. All bad cases fail at both depths.
 COMPARE_DIR   := $(TEST_BUILD)/compare
+REF_SRAM      := RM_IHPSG13_1P_512x16_c2_bm_bist
+REF_MODELS    := $(UNIT_MODELS) $(filter-out $(UNIT_MODELS),$(KIT)/sg13g2_sram/verilog/$(REF_SRAM).v)
 COMPARE_REF   := $(COMPARE_DIR)/reference.sv
 COMPARE_UNITS := skew_buf cic resampler
 
@@ -583,7 +592,7 @@ cic_COMPARE_FEW       := cic_compare_tb: order [345]: only [0-9]* loads
 resampler_COMPARE_FEW := resampler_compare_tb: too few
 
 # $(call compare-run,UNIT,RTL,LOG)
-compare-run = $(call SIM_RUN,$(1)_compare_tb,$(SIM_NO_SPECIFY) $(2) $(COMPARE_REF) tests/compare/$(1)_compare_tb.sv,$(UNIT_MODELS)) > $(3) 2>&1
+compare-run = $(call SIM_RUN,$(1)_compare_tb,$(SIM_NO_SPECIFY) $(TEST_DEFINES) $(2) $(COMPARE_REF) tests/compare/$(1)_compare_tb.sv,$(REF_MODELS)) > $(3) 2>&1
 
 .PHONY: compare-reference
 compare-reference:

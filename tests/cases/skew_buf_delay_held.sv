@@ -1,5 +1,7 @@
 // Skew buffer whose full history holds still through a delay change, a bad case for the receiver unit testbench.
-module skew_buf (
+module skew_buf
+  import caramel_pkg::*;
+(
   input  logic        clk,
   input  logic        ram_clk,          // core clock ahead of the channel gate
   input  logic        rst_n,
@@ -10,26 +12,24 @@ module skew_buf (
   input  logic        enable,
   input  logic        enable_next,
   input  logic        clear_next,       // rst_n holds the pointers at zero in the next cycle
-  input  logic [8:0]  delay,
+  input  logic [DELAY_W-1:0] delay,
   input  logic        word_due,         // the aligner delivers words at the next slot 0
   input  logic [11:0] word,
   output logic [11:0] y,
   input  logic        acc_req,
   input  logic        acc_we,
-  input  logic [8:0]  acc_addr,
+  input  logic [SKEW_ADDR_W-1:0] acc_addr,
   input  logic [15:0] acc_wdata,
   output logic        acc_ack,
   output logic [15:0] acc_rdata
 );
 
-  localparam logic [8:0] WRITTEN_MAX = 9'd481;
-
   // WRITE AND READ POINTERS
 
-  logic [8:0] address;                 // A(n) of the next write
-  logic [8:0] read_address;
-  logic [8:0] delay_used;
-  logic [8:0] written;
+  logic [SKEW_ADDR_W-1:0] address;     // A(n) of the next write
+  logic [SKEW_ADDR_W-1:0] read_address;
+  logic [DELAY_W-1:0]     delay_used;
+  logic [DELAY_W-1:0]     written;
   logic       was_enabled;
   logic       reading;
   logic       read_ok;
@@ -46,7 +46,7 @@ module skew_buf (
   logic output_clk;
   logic access_clk;
 
-  assign history_still = (enable ? was_enabled && written == WRITTEN_MAX : written == 9'd0);
+  assign history_still = (enable ? was_enabled && written == WRITTEN_MAX : written == '0);
 
   clk_gate u_pointer_gate (
     .clk     (clk),
@@ -80,9 +80,9 @@ module skew_buf (
       was_enabled <= enable;
       reading <= enable;
       if (enable) begin
-        address <= address + 9'd1;
+        address <= address + 1'b1;
         read_address <= address - delay;
-        read_ok <= restart ? (delay == 9'd0) : (written >= delay);
+        read_ok <= restart ? (delay == '0) : (written >= delay);
       end else begin
         read_ok <= 1'b0;
       end
@@ -98,9 +98,9 @@ module skew_buf (
       if (!enable) begin
         written <= '0;
       end else if (restart) begin
-        written <= 9'd1;
+        written <= DELAY_W'(1);
       end else if (written != WRITTEN_MAX) begin
-        written <= written + 9'd1;
+        written <= written + 1'b1;
       end
     end
   end
@@ -145,11 +145,11 @@ module skew_buf (
   // and the access state after this edge.
   logic        next_en;
   logic        next_we;
-  logic [8:0]  next_addr;
+  logic [SKEW_ADDR_W-1:0] next_addr;
   logic [15:0] next_wdata;
   logic [11:0] next_sample;
   logic        next_reading;
-  logic [8:0]  next_read_address;
+  logic [SKEW_ADDR_W-1:0] next_read_address;
   logic        next_ready;
 
   // The slot 0 write takes its word and valid flag in slot 2. The channel's
@@ -166,7 +166,7 @@ module skew_buf (
       2'd0: begin
         next_en = enable_next;
         next_we = 1'b1;
-        next_addr = clear_next ? 9'd0 : address;
+        next_addr = clear_next ? '0 : address;
         next_wdata = {{4{next_sample[11]}}, next_sample};
       end
       2'd1: begin
@@ -191,7 +191,7 @@ module skew_buf (
   logic        input_clk;
   logic        ram_en;
   logic        ram_we;
-  logic [8:0]  ram_addr;
+  logic [SKEW_ADDR_W-1:0] ram_addr;
   logic [15:0] ram_wdata;
   logic [15:0] ram_rdata;
 
@@ -216,7 +216,11 @@ module skew_buf (
     end
   end
 
+`ifdef CARAMEL_DEEP
+  sram_1024x16 u_sram (
+`else
   sram_512x16 u_sram (
+`endif
     .clk   (ram_clk),
     .en    (ram_en),
     .we    (ram_we),
@@ -228,7 +232,7 @@ module skew_buf (
   // READ DATA REGISTERS
 
   // Both registers sit beside the macro because its output settles 6.3 ns
-  // after the clock at the slow corner.
+  // (512 words) or 7.2 ns (1024 words) after the clock at the slow corner.
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       y <= '0;

@@ -5,6 +5,14 @@ module skew_buf_compare_tb;
 
   localparam int SHOWN = 10;
 
+  // The deep buffer is compared on what both products share: delays to 480,
+  // addresses below 512, and write pointers that have not passed 512 words
+  // since a reset, so that an address holds the same sample in both. Its
+  // datapath is therefore reset after 300 to 450 writes, and delay 480 never
+  // fills there.
+  localparam bit DEEP = caramel_pkg::SKEW_WORDS != 512;
+  localparam int POINTER_RESET = 300;
+
   int cycles = 1500000;
 
   // CLOCK AND TIMELINE
@@ -65,6 +73,7 @@ module skew_buf_compare_tb;
   logic        enable_next = 1'b0;
   logic        enable = 1'b0;
   logic [8:0]  delay = '0;
+  logic [caramel_pkg::DELAY_W-1:0] delay_new;
   logic        delivery = 1'b0;
   logic        word_due;
   logic        word_ready = 1'b0;
@@ -75,6 +84,10 @@ module skew_buf_compare_tb;
   logic        acc_we = 1'b0;
   logic [8:0]  acc_addr = '0;
   logic [15:0] acc_wdata = '0;
+  logic [caramel_pkg::SKEW_ADDR_W-1:0] acc_addr_new;
+
+  assign delay_new = delay;
+  assign acc_addr_new = acc_addr;
 
   always @(posedge clk or negedge chip_rst_n) begin
     if (!chip_rst_n) enable <= 1'b0;
@@ -126,13 +139,13 @@ module skew_buf_compare_tb;
     .enable      (enable),
     .enable_next (enable_next),
     .clear_next  (clear_next),
-    .delay       (delay),
+    .delay       (delay_new),
     .word_due    (word_due),
     .word        (word),
     .y           (y_new),
     .acc_req     (acc_req),
     .acc_we      (acc_we),
-    .acc_addr    (acc_addr),
+    .acc_addr    (acc_addr_new),
     .acc_wdata   (acc_wdata),
     .acc_ack     (ack_new),
     .acc_rdata   (rdata_new)
@@ -185,6 +198,9 @@ module skew_buf_compare_tb;
   int  skips = 0;
   int  delay_changes = 0;
   int  nonzero_outputs = 0;
+  int  pointer_writes = 0;             // writes since the last datapath reset
+  int  pointer_resets = 0;
+  bit  pointer_due;
 
   task automatic start_acquisition();
     acquire_left = $urandom_range(200, 500);
@@ -204,7 +220,7 @@ module skew_buf_compare_tb;
 
     // RESETS
     if (spi_gap > 0) spi_gap--;
-    if (cycle > 10 && cycle + 600 < cycles) begin
+    if (cycle > 10 && (cycle + 600 < cycles || pointer_due)) begin
       if (hold_left > 0) begin
         hold_left <= hold_left - 1;
         if (hold_left == 1) begin
@@ -213,9 +229,10 @@ module skew_buf_compare_tb;
           start_acquisition();
           spi_gap = 190;
         end
-      end else if (spi_gap == 0 && !quiet && $urandom_range(0, 2999) == 0) begin
+      end else if (spi_gap == 0 && !quiet && ($urandom_range(0, 2999) == 0 || pointer_due)) begin
         reset_kind = $urandom_range(0, 3) == 0;
         resets[reset_kind]++;
+        if (pointer_due) pointer_resets++;
         acquire_left = -1;
         spi_gap = 190;
         if (reset_kind == 1) begin
@@ -303,6 +320,18 @@ module skew_buf_compare_tb;
     end
   end
 
+  // POINTER BOUND
+  always @(posedge clk) begin
+    if (!rst_n) pointer_writes <= 0;
+    else if (slot == 2'd0 && enable) pointer_writes <= pointer_writes + 1;
+  end
+
+  assign pointer_due = DEEP && pointer_writes >= POINTER_RESET;
+
+  always @(negedge clk) begin
+    if (DEEP && pointer_writes >= 512) $fatal(1, "skew_buf_compare_tb: %0d writes since a reset at cycle %0d", pointer_writes, cycle);
+  end
+
   // Enable changes, requests and rephases are counted in the cycle that
   // they reach the skew buffer.
   logic       enable_before = 1'b0;
@@ -367,6 +396,8 @@ module skew_buf_compare_tb;
       end
     end
     $display("skew_buf_compare_tb: %0d enable changes in the cycle of a rephase or the three after it", enable_rephases);
+    if (DEEP) $display("skew_buf_compare_tb: %0d-word buffers, %0d resets before the pointer passed %0d writes",
+                       caramel_pkg::SKEW_WORDS, pointer_resets, POINTER_RESET);
     if (resets[0] == 0 || resets[1] == 0 || skips < 20 || delay_changes == 0 || nonzero_outputs < 1000 || enable_rephases < 20) begin
       faults++;
       $error("skew_buf_compare_tb: too few resets, skips, delay changes, enable changes after a rephase or nonzero outputs");

@@ -31,6 +31,26 @@ module rx_tb;
   localparam int CASE_LANE_PHASE [3]  = '{3, 0, 3};
   localparam int CASE_SPREAD [8]      = '{-8, -5, -2, 0, 3, 0, 6, 8};   // within 0.2 bit
 
+  // SKEW BUFFER DEPTH
+  // The product's depth comes from the package. The longest delay and the
+  // fill count's top are the interface's values for each depth.
+  localparam int SKEW_WORDS  = caramel_pkg::SKEW_WORDS;
+  localparam int LONGEST     = (SKEW_WORDS == 1024) ? 960 : 480;
+  localparam bit DEEP        = SKEW_WORDS == 1024;
+
+  typedef logic [caramel_pkg::DELAY_W-1:0]     delay_t;
+  typedef logic [caramel_pkg::SKEW_ADDR_W-1:0] word_address_t;
+
+  initial begin
+    if (SKEW_WORDS != 512 && SKEW_WORDS != 1024) $fatal(1, "FAIL: no product has %0d-word skew buffers", SKEW_WORDS);
+    if (int'(caramel_pkg::DELAY_MAX) != LONGEST || int'(caramel_pkg::WRITTEN_MAX) != LONGEST + 1
+        || caramel_pkg::SKEW_ADDR_W != $clog2(SKEW_WORDS)) begin
+      $fatal(1, "FAIL: the package gives delays to %0d and a fill count to %0d for %0d words", caramel_pkg::DELAY_MAX,
+             caramel_pkg::WRITTEN_MAX, SKEW_WORDS);
+    end
+    $display("skew buffer of %0d words, delays to %0d", SKEW_WORDS, LONGEST);
+  end
+
   // CLOCK, RESET AND SLOTS
 
   logic       clk = 1'b0;
@@ -332,13 +352,13 @@ module rx_tb;
   logic        skew_rst_n;
   logic        skew_enable_next = 1'b0;
   logic        skew_enable = 1'b0;
-  logic [8:0]  skew_delay = '0;
+  delay_t      skew_delay = '0;
   logic        skew_word_due = 1'b0;
   logic [11:0] skew_word = '0;
   logic [11:0] skew_y;
   logic        acc_req = 1'b0;
   logic        acc_we = 1'b0;
-  logic [8:0]  acc_addr = '0;
+  word_address_t acc_addr = '0;
   logic [15:0] acc_wdata = '0;
   logic        acc_ack;
   logic [15:0] acc_rdata;
@@ -414,13 +434,62 @@ module rx_tb;
   end
 
   // SKEW BUFFER REFERENCE
+  // The reference model has the base product's 512 words, so the derivative
+  // is checked against the same rules written here for 1024 words.
+  class skew_reference;
+    skew_buffer model = new();
+    int memory [SKEW_WORDS];
+    int address;
+    int written;
+    int delay_used;
+    bit enabled;
 
-  skew_buffer reference = new();
+    function void clear();
+      model.clear();
+      address = 0;
+      written = 0;
+      delay_used = 0;
+      enabled = 0;
+    endfunction
+
+    function int slot0(bit enable, int delay, int x);
+      int y = 0;
+
+      if (!DEEP) return model.slot0(enable, delay, x);
+      if (delay != delay_used) written = 0;
+      if (enable && !enabled) written = 0;
+      delay_used = delay;
+      enabled = enable;
+      if (!enable) return 0;
+
+      memory[address] = int'(wrap_signed(longint'(x), 12));
+      if (written < LONGEST + 1) written++;
+      if (written >= delay + 1) y = memory[(address - delay) & (SKEW_WORDS - 1)];
+      address = (address + 1) & (SKEW_WORDS - 1);
+      return y;
+    endfunction
+
+    function int fill();
+      return DEEP ? written : model.written;
+    endfunction
+
+    function int word(int at);
+      return DEEP ? memory[at] : model.memory[at];
+    endfunction
+
+    function void store(int at, int data);
+      if (DEEP) memory[at] = data;
+      else model.memory[at] = data;
+    endfunction
+  endclass
+
+  skew_reference reference = new();
   int         expected_y [int];
   int         skew_checked = 0;
   int         skew_nonzero = 0;
   int         skew_zero_rule = 0;
   int         skew_planned = 0;            // sample that the next slot 0 writes
+  int         long_outputs = 0;            // nonzero outputs at delays past 480
   logic       skew_was_on = 1'b0;          // enable at the previous slot 0
 
   always @(negedge clk) begin
@@ -442,6 +511,7 @@ module rx_tb;
         want = 12'(expected_y[cycle]);
         skew_checked++;
         if (want != 12'd0) skew_nonzero++;
+        if (want != 12'd0 && skew_delay > 480) long_outputs++;
         if (want == 12'd0 && skew_enable && skew_delay > 0) skew_zero_rule++;
         if (skew_y !== want) begin
           if (errors < 20) $display("FAIL: skew y %03h expected %03h at cycle %0d", skew_y, want, cycle);
@@ -453,7 +523,7 @@ module rx_tb;
   end
 
   // SPI access with the request raised after an edge and dropped after the acknowledge.
-  task automatic sram_access(input logic write, input logic [8:0] address, input logic [15:0] data);
+  task automatic sram_access(input logic write, input word_address_t address, input logic [15:0] data);
     int raised;
     int due;
     logic [15:0] want;
@@ -475,8 +545,8 @@ module rx_tb;
       end
       // The model follows the SRAM at the access itself, ahead of the next datapath read.
       if (cycle == due) begin
-        want = 16'(reference.memory[address]);
-        if (write) reference.memory[address] = int'(data);
+        want = 16'(reference.word(int'(address)));
+        if (write) reference.store(int'(address), int'(data));
       end
       if (cycle == due + 2) begin
         if (!acc_ack) begin
@@ -506,6 +576,18 @@ module rx_tb;
     #300;
   endtask
 
+  // The fill count follows the reference, and stands at its top once the
+  // buffer holds the longest delay.
+  task automatic check_fill_count(input bit full);
+    int want;
+    want = full ? LONGEST + 1 : reference.fill();
+    if (int'(u_skew.written) != want || reference.fill() != want) begin
+      $display("FAIL: fill count %0d at delay %0d, reference %0d, expected %0d", u_skew.written, skew_delay,
+               reference.fill(), want);
+      errors++;
+    end
+  endtask
+
   initial begin : skew_sequence
     wait (chip_rst_n);
     wait (grid_sets > 0);
@@ -514,32 +596,33 @@ module rx_tb;
     wait_cycles(4);
 
     skew_enable_next <= 1'b1;
-    skew_delay <= 9'd0;
+    skew_delay <= 0;
     wait_cycles(90);
-    skew_delay <= 9'd1;
+    skew_delay <= 1;
     wait_cycles(91);
 
-    skew_delay <= 9'd480;
+    skew_delay <= 480;
     wait_cycles(3 * 520);
-    sram_access(1'b0, 9'd3, '0);
-    sram_access(1'b1, 9'd200, 16'h0ABC);
+    check_fill_count(!DEEP);
+    sram_access(1'b0, 3, '0);
+    sram_access(1'b1, 200, 16'h0ABC);
 
-    skew_delay <= 9'd37;
+    skew_delay <= 37;
     wait_cycles(3 * 60 + 1);
-    skew_delay <= 9'd5;
+    skew_delay <= 5;
     wait_cycles(2);
-    skew_delay <= 9'd6;
+    skew_delay <= 6;
     wait_cycles(100);
 
     // SPI write ahead of the read pointer, read back by the datapath.
-    sram_access(1'b1, 9'(u_skew.address + 9'd2 - 9'd6), 16'h0123);
+    sram_access(1'b1, word_address_t'(u_skew.address + 2 - 6), 16'h0123);
     wait_cycles(30);
 
     skew_enable_next <= 1'b0;
     wait_cycles(60);
-    sram_access(1'b0, 9'(u_skew.address - 9'd1), '0);
-    sram_access(1'b1, 9'd17, 16'hF00D);
-    sram_access(1'b0, 9'd17, '0);
+    sram_access(1'b0, word_address_t'(u_skew.address - 1), '0);
+    sram_access(1'b1, 17, 16'hF00D);
+    sram_access(1'b0, 17, '0);
     wait_cycles(40);
     skew_enable_next <= 1'b1;
     wait_cycles(200);
@@ -548,9 +631,31 @@ module rx_tb;
     skew_soft <= 1'b1;
     wait_cycles(7);
     skew_soft <= 1'b0;
-    sram_access(1'b0, 9'd17, '0);
+    sram_access(1'b0, 17, '0);
     wait_cycles(300);
-    skew_delay <= 9'd480;
+
+    // DELAYS AND ADDRESSES OF THE DEEP BUFFER
+    // The longest delay fills past the base product's 512 words, and a write
+    // ahead of the read pointer lands in the upper half.
+    if (DEEP) begin
+      skew_delay <= delay_t'(LONGEST);
+      wait_cycles(3 * (LONGEST + 60));
+      check_fill_count(1'b1);
+      sram_access(1'b0, 700, '0);
+      sram_access(1'b1, 1023, 16'h0DEF);
+      sram_access(1'b0, 1023, '0);
+      sram_access(1'b1, word_address_t'(u_skew.address + 2 - LONGEST), 16'h0456);
+      wait_cycles(30);
+      skew_delay <= 700;
+      wait_cycles(3 * 760);
+      sram_access(1'b1, 512, 16'h0A5A);
+      sram_access(1'b0, 512, '0);
+      skew_delay <= 481;
+      wait_cycles(3 * 540);
+      skew_delay <= 959;
+      wait_cycles(4);
+    end
+    skew_delay <= delay_t'(LONGEST);
     wait (cycle == RUN_CYCLES);
     #200;
     skew_soft <= 1'b1;
@@ -686,8 +791,8 @@ module rx_tb;
     $display("drift lane slips: %0d forward, %0d back", slips_forward, slips_back);
     $display("lane %0d slips: %0d forward, %0d back", BACK_LANE, back_lane_forward, back_lane_back);
     $display("channel %0d resumed at cycle %0d", OFF_CHANNEL, resume_cycle);
-    $display("skew buffer: %0d outputs checked, %0d nonzero, %0d held at zero by the count",
-             skew_checked, skew_nonzero, skew_zero_rule);
+    $display("skew buffer: %0d outputs checked, %0d nonzero, %0d held at zero by the count, %0d nonzero past delay 480",
+             skew_checked, skew_nonzero, skew_zero_rule, long_outputs);
     if (slips_forward == 0) begin
       $display("FAIL: the drifting lane never crossed a slot boundary");
       errors++;
@@ -708,7 +813,7 @@ module rx_tb;
       $display("FAIL: the grid was set %0d times", rephases[0]);
       errors++;
     end
-    if (skew_checked < 5000 || skew_nonzero < 1000 || skew_zero_rule < 400) begin
+    if (skew_checked < 5000 || skew_nonzero < 1000 || skew_zero_rule < 400 || (DEEP && long_outputs < 600)) begin
       $display("FAIL: skew buffer coverage too low");
       errors++;
     end

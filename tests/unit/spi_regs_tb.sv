@@ -7,6 +7,16 @@ module spi_regs_tb;
   localparam realtime CORE_HALF = 4.165ns;
   localparam realtime SCLK_HALF = 25ns;
 
+  // DEPTH OF THE PRODUCT
+  // Delays, SRAM addresses and INFO's depth field follow the package's
+  // skew buffer depth, with the interface's values for each depth.
+  localparam int  WORDS     = SKEW_WORDS;
+  localparam int  LONGEST   = (WORDS == 1024) ? 960 : 480;
+  localparam int  WIDTH     = $clog2(WORDS);
+  localparam bit  DEEP      = WORDS == 1024;
+  localparam logic [15:0] INFO_READ = DEEP ? 16'h1283 : 16'h0283;
+  localparam logic [15:0] SRAM_ADDR_MASK = 16'h7000 | 16'(WORDS - 1);
+
   // CLOCKS AND RESETS
   logic clk = 1'b0;
   logic rst_n = 1'b1;
@@ -34,7 +44,7 @@ module spi_regs_tb;
   logic [2:0]   track_window;
   logic [1:0]   track_hyst;
   logic [19:0]  rx_cfg;
-  logic [71:0]  delay;
+  logic [8*DELAY_W-1:0] delay;
   logic         lock = 1'b0;
   logic         frame_missing = 1'b0;
   logic         aligned = 1'b0;
@@ -42,7 +52,7 @@ module spi_regs_tb;
   logic         overrun = 1'b0;
   logic [7:0]   acc_req;
   logic         acc_we;
-  logic [8:0]   acc_addr;
+  logic [SKEW_ADDR_W-1:0] acc_addr;
   logic [15:0]  acc_wdata;
   logic [7:0]   acc_ack = 8'd0;
   logic [127:0] acc_rdata = '0;
@@ -162,7 +172,7 @@ module spi_regs_tb;
   // SRAM RESPONDER
   // Answers each request at the first slot 2 at least two cycles later, as the skew buffer does.
   logic [1:0]  slot = 2'd0;
-  logic [15:0] memory [8][512];
+  logic [15:0] memory [8][WORDS];
   int          requests = 0;
   logic        hold_ack = 1'b0;
 
@@ -206,7 +216,7 @@ module spi_regs_tb;
   // RESET VALUES
   task automatic check_reset_values();
     check_read(REG_ID,          16'hCA12, "ID");
-    check_read(REG_INFO,        16'h0283, "INFO");
+    check_read(REG_INFO,        INFO_READ, "INFO");
     check_read(REG_CTRL,        16'h0000, "CTRL");
     check_read(REG_CH_EN,       16'h0000, "CH_EN");
     check_read(REG_STATUS,      16'h0000, "STATUS");
@@ -273,7 +283,7 @@ module spi_regs_tb;
     check_rw(REG_TRACK,     16'h001F, "TRACK");
     check_rw(REG_RX_CFG_LO, 16'hFFFF, "RX_CFG_LO");
     check_rw(REG_RX_CFG_HI, 16'h000F, "RX_CFG_HI");
-    check_rw(REG_SRAM_ADDR, 16'h71FF, "SRAM_ADDR");
+    check_rw(REG_SRAM_ADDR, SRAM_ADDR_MASK, "SRAM_ADDR");
     check_rw(REG_SRAM_WDATA, 16'hFFFF, "SRAM_WDATA");
     check_rw(REG_SCRATCH,   16'hFFFF, "SCRATCH");
 
@@ -298,29 +308,46 @@ module spi_regs_tb;
     reg_write(REG_RX_CFG_HI, 16'h0009);
     expect_equal("rx_cfg out", rx_cfg, 20'h9BEEF);
 
-    // Delays, with the clamp to 480.
+    // Delays, with the clamp to the longest delay.
     for (int c = 0; c < 8; c++) begin
       reg_write(REG_DELAY0 + 7'(c), 16'(c * 37 + 1));
     end
     for (int c = 0; c < 8; c++) begin
       check_read(REG_DELAY0 + 7'(c), 16'(c * 37 + 1), "DELAY");
-      expect_equal($sformatf("delay out %0d", c), delay[9*c +: 9], c * 37 + 1);
+      expect_equal($sformatf("delay out %0d", c), delay[DELAY_W*c +: DELAY_W], c * 37 + 1);
     end
-    reg_write(REG_DELAY0 + 7'd3, 16'd480);
-    check_read(REG_DELAY0 + 7'd3, 16'd480, "DELAY 480");
-    reg_write(REG_DELAY0 + 7'd3, 16'd481);
-    check_read(REG_DELAY0 + 7'd3, 16'd480, "DELAY 481 clamped");
+    reg_write(REG_DELAY0 + 7'd3, 16'(LONGEST));
+    check_read(REG_DELAY0 + 7'd3, 16'(LONGEST), "DELAY longest");
+    reg_write(REG_DELAY0 + 7'd3, 16'(LONGEST + 1));
+    check_read(REG_DELAY0 + 7'd3, 16'(LONGEST), "DELAY longest + 1 clamped");
     reg_write(REG_DELAY0 + 7'd5, 16'hFFFF);
-    check_read(REG_DELAY0 + 7'd5, 16'd480, "DELAY 511 clamped");
-    reg_write(REG_DELAY0 + 7'd6, 16'hFE01);
+    check_read(REG_DELAY0 + 7'd5, 16'(LONGEST), "DELAY all ones clamped");
+    reg_write(REG_DELAY0 + 7'd6, 16'hFFFF & ~16'(WORDS - 2));
     check_read(REG_DELAY0 + 7'd6, 16'd1, "DELAY reserved bits");
     check_read(REG_DELAY0 + 7'd2, 16'd75, "DELAY neighbour kept");
+
+    // Delays past 480, which only the deep buffer keeps.
+    if (DEEP) begin
+      reg_write(REG_DELAY0 + 7'd0, 16'd481);
+      check_read(REG_DELAY0 + 7'd0, 16'd481, "DELAY 481");
+      expect_equal("delay out 0 at 481", delay[0 +: DELAY_W], 481);
+      reg_write(REG_DELAY0 + 7'd7, 16'd959);
+      check_read(REG_DELAY0 + 7'd7, 16'd959, "DELAY 959");
+      expect_equal("delay out 7 at 959", delay[7*DELAY_W +: DELAY_W], 959);
+      reg_write(REG_DELAY0 + 7'd4, 16'd961);
+      check_read(REG_DELAY0 + 7'd4, 16'd960, "DELAY 961 clamped");
+      expect_equal("delay out 4 clamped", delay[4*DELAY_W +: DELAY_W], 960);
+      reg_write(REG_DELAY0 + 7'd1, 16'd1023);
+      check_read(REG_DELAY0 + 7'd1, 16'd960, "DELAY 1023 clamped");
+      reg_write(REG_DELAY0 + 7'd1, 16'h0600);
+      check_read(REG_DELAY0 + 7'd1, 16'd512, "DELAY bit 10 reserved");
+    end
 
     // Read-only and unlisted addresses ignore writes.
     reg_write(REG_ID, 16'h0000);
     check_read(REG_ID, 16'hCA12, "ID after write");
     reg_write(REG_INFO, 16'h0000);
-    check_read(REG_INFO, 16'h0283, "INFO after write");
+    check_read(REG_INFO, INFO_READ, "INFO after write");
     reg_write(REG_LANE_STATUS, 16'hFFFF);
     check_read(REG_LANE_STATUS, 16'h0000, "LANE_STATUS after write");
     reg_write(REG_SRAM_RDATA, 16'hFFFF);
@@ -443,6 +470,28 @@ module spi_regs_tb;
     expect_equal("SRAM write after busy", memory[7][9'h001], 16'h1111);
     check_read(REG_SRAM_CMD, 16'h0000, "SRAM_CMD idle");
     expect_equal("SRAM requests", requests, 4);
+
+    // Upper half of the deep buffer, whose address bit 9 the base product lacks.
+    if (DEEP) begin
+      reg_write(REG_SRAM_ADDR, 16'h3200);
+      check_read(REG_SRAM_ADDR, 16'h3200, "SRAM_ADDR 512");
+      reg_write(REG_SRAM_WDATA, 16'hBEAD);
+      reg_write(REG_SRAM_CMD, 16'h0002);
+      wait (acc_req == 8'h00);
+      expect_equal("SRAM write at 512", memory[3][512], 16'hBEAD);
+      expect_equal("SRAM write at 512 leaves 0", memory[3][0], 16'(3 * 4096));
+      reg_write(REG_SRAM_ADDR, 16'h63FF);
+      reg_write(REG_SRAM_CMD, 16'h0001);
+      wait (acc_req == 8'h00);
+      expect_equal("acc_addr 1023", acc_addr, 1023);
+      check_read(REG_SRAM_RDATA, memory[6][1023], "SRAM_RDATA at 1023");
+      reg_write(REG_SRAM_ADDR, 16'h4A77);
+      check_read(REG_SRAM_ADDR, 16'h4277, "SRAM_ADDR bit 11 reserved");
+      reg_write(REG_SRAM_CMD, 16'h0001);
+      wait (acc_req == 8'h00);
+      check_read(REG_SRAM_RDATA, memory[4][631], "SRAM_RDATA at 631");
+      expect_equal("SRAM requests", requests, 7);
+    end
 
     // Chip reset returns every register to its reset value.
     reg_write(REG_SCRATCH, 16'hFFFF);
