@@ -562,6 +562,40 @@ unit-read_always-bad:
 	! grep -q -E "$(rx_PASS)" $(TEST_BUILD)/unit/read_always_bad.log
 	@echo "unit-read_always-bad: the rx bench fails on a skew buffer that reads while its channel clock is stopped"
 
+# The register file bench must fail on an SRAM_ADDR that drops the top bit
+# of its word address. That bench ends with its verdict line and no error
+# exit, so the lines of its log decide.
+ADDRESS_BIT_RTL := $(TEST_BUILD)/unit/spi_regs_address_bit.sv
+
+.PHONY: unit-address_bit-bad
+unit-address_bit-bad:
+	@mkdir -p $(TEST_BUILD)/unit
+	sed -f tests/cases/spi_regs_address_bit.sed rtl/spi_regs.sv > $(ADDRESS_BIT_RTL)
+	! cmp -s rtl/spi_regs.sv $(ADDRESS_BIT_RTL)
+	$(call SIM_RUN,spi_regs_tb,$(SIM_NO_SPECIFY) $(TEST_DEFINES) $(MODEL_PKG) \
+	  $(patsubst rtl/spi_regs.sv,$(ADDRESS_BIT_RTL),$(UNIT_RTL)) tests/unit/spi_regs_tb.sv,$(UNIT_MODELS)) \
+	  > $(TEST_BUILD)/unit/address_bit_bad.log 2>&1 || true
+	grep -m 3 "^ERROR SRAM_ADDR .*: got 0x[0-9a-f]*, expected 0x[0-9a-f]*" $(TEST_BUILD)/unit/address_bit_bad.log
+	grep "^spi_regs_tb FAIL" $(TEST_BUILD)/unit/address_bit_bad.log
+	! grep -q -E "$(spi_regs_PASS)" $(TEST_BUILD)/unit/address_bit_bad.log
+	@echo "unit-address_bit-bad: the register file bench fails on an SRAM_ADDR without its top address bit"
+
+# The rx bench must also fail on a write pointer that wraps at half the
+# buffer, which is 512 words in the derivative and 256 in the base product.
+HALF_WRAP_RTL := $(TEST_BUILD)/unit/skew_buf_half_wrap.sv
+
+.PHONY: unit-half_wrap-bad
+unit-half_wrap-bad:
+	@mkdir -p $(TEST_BUILD)/unit
+	sed -f tests/cases/skew_buf_half_wrap.sed rtl/skew_buf.sv > $(HALF_WRAP_RTL)
+	! cmp -s rtl/skew_buf.sv $(HALF_WRAP_RTL)
+	! $(call SIM_RUN,rx_tb,$(SIM_NO_SPECIFY) $(TEST_DEFINES) $(rx_OPTIONS) $(MODEL_PKG) \
+	  $(patsubst rtl/skew_buf.sv,$(HALF_WRAP_RTL),$(UNIT_RTL)) tests/unit/rx_tb.sv,$(UNIT_MODELS)) \
+	  > $(TEST_BUILD)/unit/half_wrap_bad.log 2>&1
+	grep -m 3 -E "^FAIL: skew y [0-9a-f]+ expected [0-9a-f]+ at cycle [0-9]+$$" $(TEST_BUILD)/unit/half_wrap_bad.log
+	! grep -q -E "$(rx_PASS)" $(TEST_BUILD)/unit/half_wrap_bad.log
+	@echo "unit-half_wrap-bad: the rx bench fails on a write pointer that wraps at half the buffer"
+
 
 # RELEASE 2.0 UNITS
 # The skew buffer, the CIC and the resampler with its Farrow filter each run
@@ -620,6 +654,7 @@ endef
 $(foreach unit,$(COMPARE_UNITS),$(eval $(call compare-bench,$(unit))))
 
 unit-test: $(addprefix unit-,$(UNIT_BENCHES)) unit-cic-bad $(foreach case,$(BAD_UNITS),unit-$(case)-bad) unit-read_always-bad \
+           unit-half_wrap-bad unit-address_bit-bad \
            $(addprefix compare-,$(COMPARE_UNITS)) $(addsuffix -bad,$(addprefix compare-,$(COMPARE_UNITS)))
 
 # PORTS AGAINST THE REFERENCE RTL
