@@ -659,8 +659,12 @@ unit-test: $(addprefix unit-,$(UNIT_BENCHES)) unit-cic-bad $(foreach case,$(BAD_
 
 # PORTS AGAINST THE REFERENCE RTL
 # The two-chip bench runs the present RTL beside release 2.0's, with every
-# module renamed, on the same pins, and compares every output port in every
-# cycle. The bad case holds the DPLL's phase step for more than one cycle.
+# module and package renamed, on the same pins, and compares every output
+# port in every cycle. The bad case holds the DPLL's phase step for more than
+# one cycle. Release 2.0 has the base product's depth, so the derivative is
+# compared on what both share: INFO but its depth field, which the bench
+# checks against PORTS_WORDS, delays to 480, and SRAM words below 512 that
+# hold the same sample or register-port write in both chips.
 # The scan_en case failed against release 1.2 (design review, finding 31).
 # Against release 2.0 it passes, because both take scan_en into the same
 # clock gates, but it stays out of ports-test, since the interface holds
@@ -671,9 +675,12 @@ PORTS_DIR   := $(TEST_BUILD)/ports
 PORTS_RTL   := $(filter-out %rtl/lvds_rx.sv,$(RTL))
 PORTS_SEEDS := 1 2 3 4
 PORTS_BAD   := tests/cases/dpll_adjust_held.sed
+PORTS_WORDS := $(if $(filter deep,$(PRODUCT)),1024,512)
+PORTS_MODELS := $(KIT_MODELS) $(filter-out $(KIT_MODELS),$(KIT)/sg13g2_sram/verilog/$(REF_SRAM).v)
 
 # $(call ports-run,RTL,PLUSARGS,LOG)
-ports-run = $(call SIM_RUN,ports_tb,$(1) $(PORTS_DIR)/reference.sv $(BENCH_MODELS) tests/ports/ports_tb.sv,$(KIT_MODELS)) $(2) > $(3) 2>&1
+# A +words among the PLUSARGS comes first, so it stands.
+ports-run = $(call SIM_RUN,ports_tb,$(TEST_DEFINES) $(1) $(PORTS_DIR)/reference.sv $(BENCH_MODELS) tests/ports/ports_tb.sv,$(PORTS_MODELS)) $(2) +words=$(PORTS_WORDS) > $(3) 2>&1
 
 .PHONY: ports-reference ports-random ports-test-mode ports-bad ports-scan-en ports-test
 ports-reference:
@@ -701,6 +708,27 @@ ports-bad: ports-reference
 	! grep -q "^PASS ports_tb" $(PORTS_DIR)/bad.log
 	@echo "ports-bad: the two-chip bench fails on a phase step held past its cycle"
 
+# The depth check must fail where the bench is told the other product's
+# depth. At the deep depth the shared-word check must fail on register-port
+# accesses at any address below 512 (+unshared). The base product shares
+# every word with release 2.0, so that check and its bad case are the deep
+# depth's alone.
+PORTS_OTHER_WORDS := $(if $(filter deep,$(PRODUCT)),512,1024)
+
+.PHONY: ports-depth-bad ports-shared-bad
+ports-depth-bad: ports-reference
+	! $(call ports-run,$(PORTS_RTL),+case=random +seed=1 +operations=1 +words=$(PORTS_OTHER_WORDS),$(PORTS_DIR)/depth_bad.log)
+	grep -m 1 "ports_tb: INFO depth field" $(PORTS_DIR)/depth_bad.log
+	! grep -q "^PASS ports_tb" $(PORTS_DIR)/depth_bad.log
+	@echo "ports-depth-bad: the two-chip bench fails when told $(PORTS_OTHER_WORDS) words"
+
+ports-shared-bad: ports-reference
+	test "$(PRODUCT)" = deep
+	! $(call ports-run,$(PORTS_RTL),+case=random +seed=1 +operations=40 +unshared,$(PORTS_DIR)/shared_bad.log)
+	grep -m 1 "ports_tb: SRAM .* a word the products do not share" $(PORTS_DIR)/shared_bad.log
+	! grep -q "^PASS ports_tb" $(PORTS_DIR)/shared_bad.log
+	@echo "ports-shared-bad: the two-chip bench fails on SRAM accesses to words that the products do not share"
+
 ports-scan-en: ports-reference
 	$(call ports-run,$(PORTS_RTL),+case=scan_en_functional +scan_en_cycles=1,$(PORTS_DIR)/scan_en.log) \
 	  || { grep -m 5 "^ports_tb: MISMATCH" $(PORTS_DIR)/scan_en.log; grep "^ports_tb: case" $(PORTS_DIR)/scan_en.log; exit 1; }
@@ -709,15 +737,17 @@ ports-scan-en: ports-reference
 # SLOT PHASES
 # The cases of design review finding 35 are a CH_EN write landing in each
 # slot phase, channel on and off, an SPI SRAM read and write pending in each,
-# and both around a rephase that moves the grid. The bench times each write
+# and both around a rephase that moves the grid. CTRL.SOFT_RST set and
+# cleared in each slot phase is a case of its own. The bench times each write
 # on the reference's slot counter and fails if a case never hit a phase. The
 # bad cases change a bit of the skew buffer's output register, which every
 # case must see at the ports, and leave out phase 2 or all but one rephase
-# trial of each kind, which the phase count must refuse.
-PORTS_PHASES    := ch_en_phase sram_phase rephase
+# trial of each kind, which the phase count must refuse. All of them run at
+# both depths.
+PORTS_PHASES    := ch_en_phase sram_phase rephase soft_reset_phase
 PORTS_PHASE_BAD := tests/cases/skew_buf_output_bit.sed
 PORTS_SHORT     := ch_en_phase:+phases=2:CH_EN.on.to.off sram_phase:+phases=2:SRAM.read.requested \
-                   rephase:+attempts=1:SRAM.write.across.a.rephase
+                   rephase:+attempts=1:SRAM.write.across.a.rephase soft_reset_phase:+phases=2:soft.reset.set
 
 .PHONY: ports-phases ports-phases-bad
 ports-phases: ports-reference
@@ -746,13 +776,15 @@ ports-phases-bad: ports-reference
 	done
 	@echo "ports-phases-bad: every slot phase case fails on a bit of the skew buffer's output, and with a phase left out"
 
-ports-test: ports-random ports-test-mode ports-bad ports-phases ports-phases-bad
+ports-test: ports-random ports-test-mode ports-bad ports-depth-bad $(if $(filter deep,$(PRODUCT)),ports-shared-bad) \
+            ports-phases ports-phases-bad
 
 # SRAM ACCESSES AGAINST RELEASE 2.0
 # The same bench, with release 2.0 as the reference, also compares every SRAM
 # access by its cycle, address and write data, so that an access made while
-# release 2.0's channel clock was stopped is a difference. The bad case reads
-# in every slot 1, also while the channel is off.
+# release 2.0's channel clock was stopped is a difference. The deep buffer's
+# addresses are compared modulo 512, since its write pointers run to 1023.
+# The bad case reads in every slot 1, also while the channel is off.
 SRAM_REF     := 9c63320
 SRAM_DIR     := $(TEST_BUILD)/ports_sram
 SRAM_CHECK   := tests/ports/sram_access_check.sv
@@ -760,7 +792,7 @@ SRAM_BAD     := tests/cases/skew_buf_read_always.sed
 SRAM_PASS    := ^PASS sram_access_check$$
 
 # $(call sram-run,RTL,PLUSARGS,LOG)
-sram-run = $(call SIM_RUN,ports_tb,$(1) $(SRAM_DIR)/reference.sv $(BENCH_MODELS) tests/ports/ports_tb.sv $(SRAM_CHECK),$(KIT_MODELS)) $(2) > $(3) 2>&1
+sram-run = $(call SIM_RUN,ports_tb,$(TEST_DEFINES) $(1) $(SRAM_DIR)/reference.sv $(BENCH_MODELS) tests/ports/ports_tb.sv $(SRAM_CHECK),$(PORTS_MODELS)) $(2) +words=$(PORTS_WORDS) > $(3) 2>&1
 
 .PHONY: sram-reference sram-access sram-access-bad
 sram-reference:

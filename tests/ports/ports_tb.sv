@@ -8,6 +8,7 @@ module ports_tb;
   localparam int  REPORT_MAX = 20;
 
   // REGISTER ADDRESSES
+  localparam int REG_INFO = 'h01;
   localparam int REG_CTRL = 'h02;
   localparam int REG_CH_EN = 'h03;
   localparam int REG_STATUS = 'h04;
@@ -78,6 +79,8 @@ module ports_tb;
   int     scan_en_cycles = 1;
   int     phases = 3;                   // slot phases aimed at
   int     attempts = 12;                // rephase trials a kind of write
+  int     words = 512;                  // skew buffer depth of the product
+  bit     unshared = 0;                 // random SRAM addresses at any depth
   longint cycle = 0;
   longint compared = 0;
   int     mismatches = 0;
@@ -112,10 +115,29 @@ module ports_tb;
   // COMPARISON
   // Every port is compared in the middle of each core cycle, and MISO also
   // half an SCLK period after each falling SCLK edge.
+  // INFO's depth field [15:12] is the one register field in which the two
+  // products differ from release 2.0, so MISO is not compared while a read
+  // of INFO shifts it out. It is checked against the product's depth instead.
+  bit         spi_info = 0;             // the frame reads INFO
+  int         spi_edge = 0;             // rising SCLK edge that comes next
+  logic [3:0] info_depth;
+
+  function automatic bit info_field();
+    return spi_info && spi_edge >= 16 && spi_edge <= 19;
+  endfunction
+
   function automatic void compare(string where);
     logic [27:0] seen_new, seen_ref;
     seen_new = {data_new, strobe_new, out_clk_new, miso_new, lock_new};
     seen_ref = {data_ref, strobe_ref, out_clk_ref, miso_ref, lock_ref};
+    if (info_field()) begin
+      if (where == "spi") info_depth[19 - spi_edge] = miso_new;
+      if (where == "spi" && miso_ref !== 1'b0) begin
+        bench_errors++;
+        $error("ports_tb: the reference's INFO has a depth field");
+      end
+      seen_new[1] = seen_ref[1];
+    end
     if (!comparing) return;
     compared++;
     if (seen_new !== seen_ref) begin
@@ -153,6 +175,8 @@ module ports_tb;
   // SPI
   task automatic spi_frame(bit read, int address, int data, int edges = 32);
     logic [31:0] word = {read, 7'(address), 8'h00, 16'(data)};
+    spi_info = read && address == REG_INFO;
+    info_depth = 'x;
     cs_n = 1'b0;
     for (int i = 0; i < edges; i++) begin
       mosi = (i < 32) ? word[31 - i] : 1'b1;
@@ -160,10 +184,17 @@ module ports_tb;
       sclk = 1'b1;
       #(SCLK_HALF_NS);
       sclk = 1'b0;
+      spi_edge = i + 1;
     end
     #(SCLK_HALF_NS);
     cs_n = 1'b1;
     mosi = 1'b0;
+    if (spi_info && edges >= 20 && info_depth !== 4'($clog2(words) - 9)) begin
+      bench_errors++;
+      $error("ports_tb: INFO depth field %h, where %0d words give %0d", info_depth, words, $clog2(words) - 9);
+    end
+    spi_info = 0;
+    spi_edge = 0;
     #(2 * SCLK_HALF_NS);
   endtask
 
@@ -235,6 +266,7 @@ module ports_tb;
     wait_cycles(8);
     rst_n = 1'b1;
     wait_cycles(4);
+    read(REG_INFO);
     for (int channel = 0; channel < 8; channel++) write(REG_DELAY0 + channel, 5 + 9 * channel);
     write(REG_CH_EN, enables);
   endtask
@@ -261,12 +293,16 @@ module ports_tb;
     else if (choice < 26) begin
       write(REG_CTRL, 1 | ($urandom_range(1) << 1));
       wait_cycles($urandom_range(1, 40));
-      if ($urandom_range(1)) sram_access(channel, $urandom_range(1), $urandom_range(511), $urandom);
+      // A soft reset leaves no word that the deep buffer shares.
+      if ($urandom_range(1) && words == 512) sram_access(channel, $urandom_range(1), $urandom_range(511), $urandom);
       write(REG_CTRL, $urandom_range(1) << 1);
     end
     else if (choice < 32) write(REG_TRACK, $urandom_range(31));
-    else if (choice < 40) write(REG_DELAY0 + channel, $urandom_range(511));
-    else if (choice < 52) sram_access(channel, $urandom_range(1), $urandom_range(511), $urandom);
+    else if (choice < 40) write(REG_DELAY0 + channel, $urandom_range((words == 512) ? 511 : 480));
+    else if (choice < 52) begin
+      if (words == 512 || unshared) sram_access(channel, $urandom_range(1), $urandom_range(511), $urandom);
+      else shared_access(channel, $urandom_range(1), $urandom);
+    end
     else if (choice < 56) write(REG_NCO_MULT, $urandom_range(63));
     else if (choice < 60) write(REG_CIC_SHIFT, $urandom_range(31));
     else if (choice < 64) write(REG_DPLL_GAIN, $urandom_range(16'h1F1F));
@@ -350,18 +386,129 @@ module ports_tb;
   // slot counter, register file and access path, whose timeline the present
   // RTL must keep.
   localparam int AIM_CHANNEL = 1;
+  localparam int SHARED_INSTANTS = 220;  // from the choice of an address to its access
 
   wire  [1:0]  ref_slot      = reference.slot;
   wire  [7:0]  ref_ch_en     = reference.ch_en;
   wire  [15:0] ref_scratch   = reference.u_regs.scratch;
+  wire         ref_soft      = reference.u_regs.soft_rst;
   wire         ref_rephase   = reference.rephase;
   wire  [7:0]  ref_request   = reference.acc_req;
   wire  [7:0]  ref_ack       = reference.acc_ack;
   wire         ref_access    = reference.u_skew[AIM_CHANNEL].access_now;
-  wire  [8:0]  ref_pointer   = reference.u_skew[AIM_CHANNEL].address;
   wire  [8:0]  ref_delay     = reference.u_skew[AIM_CHANNEL].delay_used;
   wire         ref_acquiring = reference.u_rx.u_align.acquire[8];
   wire  [1:0]  ref_ticks     = reference.u_rx.u_align.acquire_ticks[8];
+
+  // SHARED SRAM WORDS
+  // Release 2.0's write pointers wrap at 512 words and the deep buffer's at
+  // 1024, so at the deep depth a word below 512 holds the same sample in both
+  // chips only where both datapaths last wrote it at the same instant, at
+  // most 512 instants ago and since the channel's last datapath reset. A
+  // register-port write keeps a word equal in both until either datapath
+  // writes it again. The bench counts every channel's writes on the
+  // reference and checks each register-port access against these rules: a
+  // read must find a shared or equally written word, and a write must hit a
+  // shared word or one that neither datapath reads before writing it again.
+  longint     pointer_writes [8];       // since the channel's last datapath reset
+  logic [8:0] pointer_seen [8];         // reference pointer that they count to
+  logic [8:0] ref_pointers [8];
+  logic       ref_running [8];
+  bit         marked [8][512];          // register-port write not yet overwritten
+  int         port_accesses = 0;
+  int         tracker_faults = 0;
+
+  // The count is taken at the falling edge, so a write since then is added.
+  function automatic longint writes_of(int channel);
+    if (ref_running[channel] !== 1'b1) return 0;
+    return pointer_writes[channel] + ((ref_pointers[channel] !== pointer_seen[channel]) ? 1 : 0);
+  endfunction
+
+  function automatic int pointer_of(int channel);
+    return int'(writes_of(channel) % words);
+  endfunction
+
+  // Instants since a chip of the given depth wrote the word, or -1 where it
+  // has not written it since the last datapath reset.
+  function automatic int word_age(int channel, int address, int depth);
+    int age = (int'(writes_of(channel) % depth) - address + depth) % depth;
+    if (age == 0) age = depth;
+    return (age > writes_of(channel)) ? -1 : age;
+  endfunction
+
+  function automatic bit word_shared(int channel, int address);
+    int age = word_age(channel, address, words);
+    return words == 512 || (age > 0 && age == word_age(channel, address, 512));
+  endfunction
+
+  function automatic bit write_unread(int channel, int address, int delay);
+    int age_new = word_age(channel, address, words);
+    int age_ref = word_age(channel, address, 512);
+    return (age_new < 0 || age_new > delay + 1) && (age_ref < 0 || age_ref > delay + 1);
+  endfunction
+
+  function automatic void datapath_write(int channel);
+    marked[channel][pointer_writes[channel] % 512] = 0;
+    if (pointer_writes[channel] % words < 512) marked[channel][pointer_writes[channel] % words] = 0;
+    pointer_writes[channel]++;
+  endfunction
+
+  function automatic void port_access(int channel, bit write_access, int address, int delay);
+    port_accesses++;
+    if (write_access ? !(word_shared(channel, address) || write_unread(channel, address, delay))
+                     : !(word_shared(channel, address) || marked[channel][address])) begin
+      bench_errors++;
+      $error("ports_tb: SRAM %s of channel %0d at %0d, a word the products do not share (ages %0d and %0d, step '%s')",
+             write_access ? "write" : "read", channel, address, word_age(channel, address, words),
+             word_age(channel, address, 512), step);
+    end
+    if (write_access) marked[channel][address] = 1;
+  endfunction
+
+  for (genvar channel = 0; channel < 8; channel++) begin : g_pointer
+    wire  [8:0] pointer = reference.u_skew[channel].address;
+    wire        running = reference.u_skew[channel].rst_n;
+    wire        access  = reference.u_skew[channel].access_now;
+    wire  [8:0] delay   = reference.u_skew[channel].delay_used;
+
+    assign ref_pointers[channel] = pointer;
+    assign ref_running[channel] = running;
+
+    always @(negedge dco) begin
+      if (running !== 1'b1) pointer_writes[channel] = 0;
+      else if (pointer !== pointer_seen[channel]) datapath_write(channel);
+      pointer_seen[channel] = pointer;
+      if (running === 1'b1 && pointer_writes[channel] % 512 != pointer) begin
+        tracker_faults++;
+        if (tracker_faults == 1) begin
+          bench_errors++;
+          $error("ports_tb: channel %0d pointer %0d after %0d writes", channel, pointer, pointer_writes[channel]);
+        end
+      end
+      if (access === 1'b1 && words != 512) port_access(channel, reference.acc_we, int'(reference.acc_addr), int'(delay));
+    end
+  end
+
+  // Register-port access to a word that stays shared for SHARED_INSTANTS
+  // after the choice, on this channel or the next one that has such a word.
+  int accesses_left_out = 0;
+
+  task automatic shared_access(int channel, bit write_access, int data);
+    for (int next = 0; next < 8; next++) begin
+      int candidate = (channel + next) % 8;
+      int pointer = pointer_of(candidate);
+      int low = (pointer >= 512) ? pointer - 511 : 1;
+      int high = 512 - SHARED_INSTANTS;
+      if (pointer < 512 && pointer < high) high = pointer;
+      if (writes_of(candidate) < high) high = int'(writes_of(candidate));
+      if (low <= high) begin
+        sram_access(candidate, write_access, (pointer - int'($urandom_range(high, low)) + words) % words, data);
+        return;
+      end
+    end
+    accesses_left_out++;
+    step = "no shared SRAM word, access left out";
+  endtask
 
   // EVENTS IN THE REFERENCE
   longint     land_cycle = -1;
@@ -379,17 +526,19 @@ module ports_tb;
 
   logic [7:0]  ch_en_before = '0;
   logic [15:0] scratch_before = '0;
+  bit          soft_before = 0;
   bit          request_before = 0;
   logic [1:0]  ticks_before = '0;
   bit          acquiring_before = 1;
 
   always @(negedge dco) begin
-    if (ref_ch_en !== ch_en_before || ref_scratch !== scratch_before) begin
+    if (ref_ch_en !== ch_en_before || ref_scratch !== scratch_before || ref_soft !== soft_before) begin
       land_cycle = cycle;
       land_slot = ref_slot;
     end
     ch_en_before = ref_ch_en;
     scratch_before = ref_scratch;
+    soft_before = ref_soft;
 
     if (|ref_request && !request_before) begin
       request_cycle = cycle;
@@ -398,7 +547,7 @@ module ports_tb;
     request_before = |ref_request;
     if (ref_access === 1'b1) begin
       access_cycle = cycle;
-      access_pointer = int'(ref_pointer);
+      access_pointer = pointer_of(AIM_CHANNEL);
     end
 
     if (rephase_cycle == cycle - 1) rephase_skip = (int'(ref_slot) - int'(rephase_slot) + 2) % 3;
@@ -500,28 +649,73 @@ module ports_tb;
     report_hits();
   endtask
 
+  // SOFT RESET SET AND CLEARED AT EACH SLOT PHASE
+  // The clear starts a new acquisition and a rephase, which has passed before
+  // the next write is aimed.
+  task automatic run_soft_reset_phase();
+    bring_up(8'h0F);
+    wait_cycles(3000);
+    calibrate();
+    for (int phase = 0; phase < phases; phase++) begin
+      for (int clear = 0; clear < 2; clear++) begin
+        longint released;
+        step = $sformatf("CTRL.SOFT_RST = %0d landing in slot phase %0d", !clear, phase);
+        spi_hold(1'b0, REG_CTRL, !clear);
+        @(negedge dco iff slot_ahead(land_latency) == phase);
+        released = cycle;
+        spi_release();
+        wait_cycles(10);
+        count_hit(clear ? "soft reset cleared" : "soft reset set", land_slot, land_cycle > released && ref_soft === !clear,
+                  $sformatf("landed in cycle %0d", land_cycle));
+        step = {step, ", then idle"};
+        wait_cycles(clear ? 2500 : 300);
+      end
+    end
+    report_hits();
+  endtask
+
   // SRAM ACCESSES PENDING AT EACH SLOT PHASE
   // Each access is aimed at an address that the datapath writes or reads one
   // instant before or after it, so that an access moved by an instant
-  // changes a datapath sample or the SRAM_RDATA word.
+  // changes a datapath sample or the SRAM_RDATA word. A read that must find
+  // the word before the datapath writes it again reads a word that the
+  // register port wrote first, because the deep buffer's word there is older
+  // than release 2.0's. The address lies ahead of the write pointer by an
+  // amount that leaves time for the frames, and below 512.
   task automatic aimed_access(bit write_access, bit earlier, int phase);
     int     offset;
-    int     address;
+    int     address = -1;
+    int     lead;
     int     data = $urandom;
     int     wanted;
     longint released;
+    bit     before_write = !write_access && !earlier;
     string  kind = write_access ? "SRAM write requested" : "SRAM read requested";
 
     if (write_access) offset = earlier ? -int'(ref_delay) - 1 : -int'(ref_delay);
     else offset = earlier ? -1 : 0;
-    address = (int'(ref_pointer) + 250) % 512;
-    wanted = (address - offset + 512) % 512;
+    lead = before_write ? 400 : 250;
+    for (int waited = 0; address < 0; waited++) begin
+      for (int more = 0; more < 512 - lead - 16 && address < 0; more++) begin
+        int candidate = (pointer_of(AIM_CHANNEL) + lead + more) % words;
+        if (candidate < 512) address = candidate;
+      end
+      if (address < 0) wait_cycles(3);
+      if (waited > 2 * words) $fatal(1, "ports_tb: no address ahead of pointer %0d for %s", pointer_of(AIM_CHANNEL), kind);
+    end
+    wanted = (address - offset + words) % words;
+    if (before_write) begin
+      step = $sformatf("SRAM word %0d written ahead of its aimed read", address);
+      write(REG_SRAM_ADDR, (AIM_CHANNEL << 12) | address);
+      write(REG_SRAM_WDATA, 16'h0F00 ^ 16'(data));
+      write(REG_SRAM_CMD, 2);
+    end
     write(REG_SRAM_ADDR, (AIM_CHANNEL << 12) | address);
     if (write_access) write(REG_SRAM_WDATA, data);
     step = $sformatf("%s in slot phase %0d at pointer %0d", kind, phase, wanted);
     spi_hold(1'b0, REG_SRAM_CMD, write_access ? 2 : 1);
     // Release where the request lands in the phase and the access finds the pointer.
-    for (int waited = 0; waited <= 3 * 512; waited++) begin
+    for (int waited = 0; waited <= 3 * words; waited++) begin
       int to_access;
       int zeros;
       @(negedge dco);
@@ -530,8 +724,8 @@ module ports_tb;
       zeros = 0;
       for (int ahead = 0; ahead < to_access; ahead++)
         if (slot_ahead(ahead) == 0) zeros++;
-      if (slot_ahead(land_latency) == phase && (int'(ref_pointer) + zeros) % 512 == wanted) break;
-      if (waited == 3 * 512) $fatal(1, "ports_tb: pointer %0d never reached for %s", wanted, step);
+      if (slot_ahead(land_latency) == phase && (pointer_of(AIM_CHANNEL) + zeros) % words == wanted) break;
+      if (waited == 3 * words) $fatal(1, "ports_tb: pointer %0d never reached for %s", wanted, step);
     end
     released = cycle;
     spi_release();
@@ -588,6 +782,16 @@ module ports_tb;
     write(REG_CH_EN, 0);
     wait_cycles(50);
     adc_lanes_pkg::origin_ns += (1 + move) * PERIOD_NS;
+    // The deep buffer's datapath restarts, so that its pointers and release
+    // 2.0's stay equal through the trial, and the word is written first.
+    if (sram && words != 512) begin
+      step = $sformatf("rephase trial %0d for %s, soft reset while the channels are off", attempt, kind);
+      write(REG_CTRL, 1);
+      wait_cycles(20);
+      write(REG_CTRL, 0);
+      address = $urandom_range(64, 511);
+      sram_access(AIM_CHANNEL, 1'b1, address, data ^ 16'h00F0);
+    end
     if (sram) begin
       write(REG_SRAM_ADDR, (AIM_CHANNEL << 12) | address);
       if (write_access) write(REG_SRAM_WDATA, data);
@@ -657,6 +861,9 @@ module ports_tb;
     void'($value$plusargs("scan_en_cycles=%d", scan_en_cycles));
     void'($value$plusargs("phases=%d", phases));
     void'($value$plusargs("attempts=%d", attempts));
+    void'($value$plusargs("words=%d", words));
+    unshared = $test$plusargs("unshared");
+    if (words != 512 && words != 1024) $fatal(1, "ports_tb: no product has %0d-word skew buffers", words);
     void'($urandom(seed));
     adc_lanes_pkg::period_ns = PERIOD_NS;
     adc_lanes_pkg::origin_ns = 3.1;
@@ -669,6 +876,7 @@ module ports_tb;
       "ch_en_phase": run_ch_en_phase();
       "sram_phase": run_sram_phase();
       "rephase": run_rephase();
+      "soft_reset_phase": run_soft_reset_phase();
       default: $fatal(1, "ports_tb: unknown case %s", case_name);
     endcase
     step = "end";
@@ -678,6 +886,9 @@ module ports_tb;
     $display("ports_tb: reference activity, %0d out_strobe rises, %0d cycles with pll_lock, %0d MISO rises",
              strobes, lock_cycles, miso_highs);
     if (strobes == 0) $error("ports_tb: the reference sent no frame");
+    if (words != 512)
+      $display("ports_tb: %0d-word buffers, %0d SRAM accesses on shared words, %0d left out for want of one",
+               words, port_accesses, accesses_left_out);
     if (mismatches == 0 && bench_errors == 0) $display("PASS ports_tb");
     else $error("FAIL ports_tb: %0d port mismatches against the reference RTL, %0d bench errors", mismatches, bench_errors);
     $finish;

@@ -6,10 +6,15 @@ module sram_access_check;
   localparam real SKEW_NS = 1.0;          // both chips' clocks come from one pin
   localparam int  REPORT_MAX = 20;
 
+  // The deep buffer's datapath addresses run to 1023 and release 2.0's wrap
+  // at 511, so addresses are compared modulo 512, the words both products
+  // share. Register-port addresses lie below 512 in both.
+  localparam int ADDRESS_BITS = $bits(ports_tb.dut.u_skew[0].u_sram.u_macro.A_ADDR);
+
   typedef struct {
     realtime when;
     logic    write;
-    logic [8:0]  address;
+    logic [9:0]  address;
     logic [15:0] data;
   } access_t;
 
@@ -35,7 +40,7 @@ module sram_access_check;
       access_t a = seen_new[channel].pop_front();
       access_t b = seen_ref[channel].pop_front();
       if (a.when - b.when > SKEW_NS || b.when - a.when > SKEW_NS || a.write !== b.write
-          || a.address !== b.address || (a.write && a.data !== b.data)) begin
+          || a.address[8:0] !== b.address[8:0] || (a.write && a.data !== b.data)) begin
         report(channel, $sformatf("%s, reference %s", text(a), text(b)));
       end else begin
         matched++;
@@ -87,8 +92,8 @@ module sram_access_check;
   end
 
   final begin
-    $display("sram_access_check: %0d accesses matched, %0d of them writes, %0d differences",
-             matched, writes, differences);
+    $display("sram_access_check: %0d accesses matched, %0d of them writes, %0d differences, addresses of %0d bits",
+             matched, writes, differences, ADDRESS_BITS);
     if (matched == 0) $display("FAIL sram_access_check: no access compared");
     else if (differences > 0) $display("FAIL sram_access_check: %0d differences against the reference RTL", differences);
     else $display("PASS sram_access_check");
