@@ -448,12 +448,15 @@ scan-sim-liberty: $(SCAN_DIR)/chains.args
 	@echo "scan-sim-liberty: every chain shifts on $(SCAN_NETLIST), and the cut copy fails on chain 2"
 
 # PROJECT TESTS
-# Each test passes only on its exit code and its own pass line.
-TEST_BUILD  := build/ci
-MODEL_PKG   := model/caramel_model_pkg.sv
-UNIT_RTL    := $(filter-out %rtl/lvds_rx.sv %rtl/caramel_rx.sv,$(RTL))
-UNIT_MODELS := tests/unit/cell_models.sv $(KIT)/sg13g2_sram/verilog/$(SRAM).v \
-               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+# Each test passes only on its exit code and its own pass line. The benches
+# build the RTL of the chosen product with its defines, its file list and its
+# SRAM model, in a build folder of its own.
+TEST_BUILD   := build/ci$(PRODUCT_SUFFIX)
+TEST_DEFINES := $(addprefix $(SIM_DEFINE),$(DEFINES))
+MODEL_PKG    := model/caramel_model_pkg.sv
+UNIT_RTL     := $(filter-out %rtl/lvds_rx.sv %rtl/caramel_rx.sv,$(RTL))
+UNIT_MODELS  := tests/unit/cell_models.sv $(KIT)/sg13g2_sram/verilog/$(SRAM).v \
+                $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 .PHONY: model-test unit-test latency tools-check ci
 
@@ -482,7 +485,7 @@ define unit-bench
 .PHONY: unit-$(1)
 unit-$(1):
 	@mkdir -p $(TEST_BUILD)/unit
-	$$(call SIM_RUN,$(1)_tb,$(SIM_NO_SPECIFY) $$($(1)_OPTIONS) $(MODEL_PKG) $(UNIT_RTL) $$($(1)_SOURCES) tests/unit/$(1)_tb.sv,$(UNIT_MODELS)) \
+	$$(call SIM_RUN,$(1)_tb,$(SIM_NO_SPECIFY) $(TEST_DEFINES) $$($(1)_OPTIONS) $(MODEL_PKG) $(UNIT_RTL) $$($(1)_SOURCES) tests/unit/$(1)_tb.sv,$(UNIT_MODELS)) \
 	  > $(TEST_BUILD)/unit/$(1).log 2>&1 || { grep -v warning $(TEST_BUILD)/unit/$(1).log | tail -20; exit 1; }
 	@grep -E "$$($(1)_PASS)" $(TEST_BUILD)/unit/$(1).log \
 	  || { grep -v warning $(TEST_BUILD)/unit/$(1).log | tail -20; echo "unit-$(1): no pass line"; exit 1; }
@@ -497,7 +500,7 @@ CIC_BAD_RTL := $(patsubst rtl/cic.sv,tests/cases/cic_late_history.sv,$(UNIT_RTL)
 unit-cic-bad:
 	@mkdir -p $(TEST_BUILD)/unit
 	test -n "$(filter tests/cases/cic_late_history.sv,$(CIC_BAD_RTL))"
-	! $(call SIM_RUN,cic_tb,$(SIM_NO_SPECIFY) $(MODEL_PKG) $(CIC_BAD_RTL) $(cic_SOURCES) tests/unit/cic_tb.sv,$(UNIT_MODELS)) \
+	! $(call SIM_RUN,cic_tb,$(SIM_NO_SPECIFY) $(TEST_DEFINES) $(MODEL_PKG) $(CIC_BAD_RTL) $(cic_SOURCES) tests/unit/cic_tb.sv,$(UNIT_MODELS)) \
 	  > $(TEST_BUILD)/unit/cic_bad.log 2>&1
 	grep -m 3 "cic_tb: order 3 cycle [0-9]* phase24 [0-9]* dec_load 1: stream [0-9]* is .*, reference" $(TEST_BUILD)/unit/cic_bad.log
 	! grep -q "^PASS cic_tb" $(TEST_BUILD)/unit/cic_bad.log
@@ -538,7 +541,7 @@ define unit-bad
 unit-$(1)-bad:
 	@mkdir -p $(TEST_BUILD)/unit
 	test -n "$$(filter $$($(1)_CASE),$$(patsubst $$($(1)_RTL),$$($(1)_CASE),$(UNIT_RTL)))"
-	! $$(call SIM_RUN,$$($(1)_BENCH)_tb,$(SIM_NO_SPECIFY) $$($$($(1)_BENCH)_OPTIONS) $(MODEL_PKG) \
+	! $$(call SIM_RUN,$$($(1)_BENCH)_tb,$(SIM_NO_SPECIFY) $(TEST_DEFINES) $$($$($(1)_BENCH)_OPTIONS) $(MODEL_PKG) \
 	  $$(patsubst $$($(1)_RTL),$$($(1)_CASE),$(UNIT_RTL)) $$($$($(1)_BENCH)_SOURCES) tests/unit/$$($(1)_BENCH)_tb.sv,$(UNIT_MODELS)) \
 	  > $(TEST_BUILD)/unit/$(1)_bad.log 2>&1
 	grep -m 3 -E "$$($(1)_LINE)" $(TEST_BUILD)/unit/$(1)_bad.log
@@ -556,12 +559,46 @@ unit-read_always-bad:
 	@mkdir -p $(TEST_BUILD)/unit
 	sed -f tests/cases/skew_buf_read_always.sed rtl/skew_buf.sv > $(READ_ALWAYS_RTL)
 	! cmp -s rtl/skew_buf.sv $(READ_ALWAYS_RTL)
-	! $(call SIM_RUN,rx_tb,$(SIM_NO_SPECIFY) $(rx_OPTIONS) $(MODEL_PKG) \
+	! $(call SIM_RUN,rx_tb,$(SIM_NO_SPECIFY) $(TEST_DEFINES) $(rx_OPTIONS) $(MODEL_PKG) \
 	  $(patsubst rtl/skew_buf.sv,$(READ_ALWAYS_RTL),$(UNIT_RTL)) tests/unit/rx_tb.sv,$(UNIT_MODELS)) \
 	  > $(TEST_BUILD)/unit/read_always_bad.log 2>&1
 	grep -m 3 -E "^FAIL: SRAM enabled at cycle [0-9]+ while the channel clock is stopped$$" $(TEST_BUILD)/unit/read_always_bad.log
 	! grep -q -E "$(rx_PASS)" $(TEST_BUILD)/unit/read_always_bad.log
 	@echo "unit-read_always-bad: the rx bench fails on a skew buffer that reads while its channel clock is stopped"
+
+# The register file bench must fail on an SRAM_ADDR that drops the top bit
+# of its word address. That bench ends with its verdict line and no error
+# exit, so the lines of its log decide.
+ADDRESS_BIT_RTL := $(TEST_BUILD)/unit/spi_regs_address_bit.sv
+
+.PHONY: unit-address_bit-bad
+unit-address_bit-bad:
+	@mkdir -p $(TEST_BUILD)/unit
+	sed -f tests/cases/spi_regs_address_bit.sed rtl/spi_regs.sv > $(ADDRESS_BIT_RTL)
+	! cmp -s rtl/spi_regs.sv $(ADDRESS_BIT_RTL)
+	$(call SIM_RUN,spi_regs_tb,$(SIM_NO_SPECIFY) $(TEST_DEFINES) $(MODEL_PKG) \
+	  $(patsubst rtl/spi_regs.sv,$(ADDRESS_BIT_RTL),$(UNIT_RTL)) tests/unit/spi_regs_tb.sv,$(UNIT_MODELS)) \
+	  > $(TEST_BUILD)/unit/address_bit_bad.log 2>&1 || true
+	grep -m 3 "^ERROR SRAM_ADDR .*: got 0x[0-9a-f]*, expected 0x[0-9a-f]*" $(TEST_BUILD)/unit/address_bit_bad.log
+	grep "^spi_regs_tb FAIL" $(TEST_BUILD)/unit/address_bit_bad.log
+	! grep -q -E "$(spi_regs_PASS)" $(TEST_BUILD)/unit/address_bit_bad.log
+	@echo "unit-address_bit-bad: the register file bench fails on an SRAM_ADDR without its top address bit"
+
+# The rx bench must also fail on a write pointer that wraps at half the
+# buffer, which is 512 words in the derivative and 256 in the base product.
+HALF_WRAP_RTL := $(TEST_BUILD)/unit/skew_buf_half_wrap.sv
+
+.PHONY: unit-half_wrap-bad
+unit-half_wrap-bad:
+	@mkdir -p $(TEST_BUILD)/unit
+	sed -f tests/cases/skew_buf_half_wrap.sed rtl/skew_buf.sv > $(HALF_WRAP_RTL)
+	! cmp -s rtl/skew_buf.sv $(HALF_WRAP_RTL)
+	! $(call SIM_RUN,rx_tb,$(SIM_NO_SPECIFY) $(TEST_DEFINES) $(rx_OPTIONS) $(MODEL_PKG) \
+	  $(patsubst rtl/skew_buf.sv,$(HALF_WRAP_RTL),$(UNIT_RTL)) tests/unit/rx_tb.sv,$(UNIT_MODELS)) \
+	  > $(TEST_BUILD)/unit/half_wrap_bad.log 2>&1
+	grep -m 3 -E "^FAIL: skew y [0-9a-f]+ expected [0-9a-f]+ at cycle [0-9]+$$" $(TEST_BUILD)/unit/half_wrap_bad.log
+	! grep -q -E "$(rx_PASS)" $(TEST_BUILD)/unit/half_wrap_bad.log
+	@echo "unit-half_wrap-bad: the rx bench fails on a write pointer that wraps at half the buffer"
 
 
 # RELEASE 2.0 UNITS
@@ -571,8 +608,14 @@ unit-read_always-bad:
 # cycle. Each bad case moves or changes one output register of the present
 # module (the skew buffer's sample a cycle late, dec_load a cycle late, a bit
 # of the Farrow filter's output word), and a run of 3000 cycles must fail the
-# bench's count of the cases it covered.
+# bench's count of the cases it covered. Release 2.0's modules take release
+# 2.0's package and SRAM model. At the deep depth the skew buffer is compared
+# on inputs where both products agree: delays to 480, addresses below 512,
+# and a datapath reset before the write pointer passes 512 words, so that an
+# address holds the same sample in both. All bad cases fail at both depths.
 COMPARE_DIR   := $(TEST_BUILD)/compare
+REF_SRAM      := RM_IHPSG13_1P_512x16_c2_bm_bist
+REF_MODELS    := $(UNIT_MODELS) $(filter-out $(UNIT_MODELS),$(KIT)/sg13g2_sram/verilog/$(REF_SRAM).v)
 COMPARE_REF   := $(COMPARE_DIR)/reference.sv
 COMPARE_UNITS := skew_buf cic resampler
 
@@ -587,7 +630,7 @@ cic_COMPARE_FEW       := cic_compare_tb: order [345]: only [0-9]* loads
 resampler_COMPARE_FEW := resampler_compare_tb: too few
 
 # $(call compare-run,UNIT,RTL,LOG)
-compare-run = $(call SIM_RUN,$(1)_compare_tb,$(SIM_NO_SPECIFY) $(2) $(COMPARE_REF) tests/compare/$(1)_compare_tb.sv,$(UNIT_MODELS)) > $(3) 2>&1
+compare-run = $(call SIM_RUN,$(1)_compare_tb,$(SIM_NO_SPECIFY) $(TEST_DEFINES) $(2) $(COMPARE_REF) tests/compare/$(1)_compare_tb.sv,$(REF_MODELS)) > $(3) 2>&1
 
 .PHONY: compare-reference
 compare-reference:
@@ -615,12 +658,17 @@ endef
 $(foreach unit,$(COMPARE_UNITS),$(eval $(call compare-bench,$(unit))))
 
 unit-test: $(addprefix unit-,$(UNIT_BENCHES)) unit-cic-bad $(foreach case,$(BAD_UNITS),unit-$(case)-bad) unit-read_always-bad \
+           unit-half_wrap-bad unit-address_bit-bad \
            $(addprefix compare-,$(COMPARE_UNITS)) $(addsuffix -bad,$(addprefix compare-,$(COMPARE_UNITS)))
 
 # PORTS AGAINST THE REFERENCE RTL
 # The two-chip bench runs the present RTL beside release 2.0's, with every
-# module renamed, on the same pins, and compares every output port in every
-# cycle. The bad case holds the DPLL's phase step for more than one cycle.
+# module and package renamed, on the same pins, and compares every output
+# port in every cycle. The bad case holds the DPLL's phase step for more than
+# one cycle. Release 2.0 has the base product's depth, so the derivative is
+# compared on what both share: INFO but its depth field, which the bench
+# checks against PORTS_WORDS, delays to 480, and SRAM words below 512 that
+# hold the same sample or register-port write in both chips.
 # The scan_en case failed against release 1.2 (design review, finding 31).
 # Against release 2.0 it passes, because both take scan_en into the same
 # clock gates, but it stays out of ports-test, since the interface holds
@@ -631,9 +679,12 @@ PORTS_DIR   := $(TEST_BUILD)/ports
 PORTS_RTL   := $(filter-out %rtl/lvds_rx.sv,$(RTL))
 PORTS_SEEDS := 1 2 3 4
 PORTS_BAD   := tests/cases/dpll_adjust_held.sed
+PORTS_WORDS := $(if $(filter deep,$(PRODUCT)),1024,512)
+PORTS_MODELS := $(KIT_MODELS) $(filter-out $(KIT_MODELS),$(KIT)/sg13g2_sram/verilog/$(REF_SRAM).v)
 
 # $(call ports-run,RTL,PLUSARGS,LOG)
-ports-run = $(call SIM_RUN,ports_tb,$(1) $(PORTS_DIR)/reference.sv $(BENCH_MODELS) tests/ports/ports_tb.sv,$(KIT_MODELS)) $(2) > $(3) 2>&1
+# A +words among the PLUSARGS comes first, so it stands.
+ports-run = $(call SIM_RUN,ports_tb,$(TEST_DEFINES) $(1) $(PORTS_DIR)/reference.sv $(BENCH_MODELS) tests/ports/ports_tb.sv,$(PORTS_MODELS)) $(2) +words=$(PORTS_WORDS) > $(3) 2>&1
 
 .PHONY: ports-reference ports-random ports-test-mode ports-bad ports-scan-en ports-test
 ports-reference:
@@ -661,6 +712,27 @@ ports-bad: ports-reference
 	! grep -q "^PASS ports_tb" $(PORTS_DIR)/bad.log
 	@echo "ports-bad: the two-chip bench fails on a phase step held past its cycle"
 
+# The depth check must fail where the bench is told the other product's
+# depth. At the deep depth the shared-word check must fail on register-port
+# accesses at any address below 512 (+unshared). The base product shares
+# every word with release 2.0, so that check and its bad case are the deep
+# depth's alone.
+PORTS_OTHER_WORDS := $(if $(filter deep,$(PRODUCT)),512,1024)
+
+.PHONY: ports-depth-bad ports-shared-bad
+ports-depth-bad: ports-reference
+	! $(call ports-run,$(PORTS_RTL),+case=random +seed=1 +operations=1 +words=$(PORTS_OTHER_WORDS),$(PORTS_DIR)/depth_bad.log)
+	grep -m 1 "ports_tb: INFO depth field" $(PORTS_DIR)/depth_bad.log
+	! grep -q "^PASS ports_tb" $(PORTS_DIR)/depth_bad.log
+	@echo "ports-depth-bad: the two-chip bench fails when told $(PORTS_OTHER_WORDS) words"
+
+ports-shared-bad: ports-reference
+	test "$(PRODUCT)" = deep
+	! $(call ports-run,$(PORTS_RTL),+case=random +seed=1 +operations=40 +unshared,$(PORTS_DIR)/shared_bad.log)
+	grep -m 1 "ports_tb: SRAM .* a word the products do not share" $(PORTS_DIR)/shared_bad.log
+	! grep -q "^PASS ports_tb" $(PORTS_DIR)/shared_bad.log
+	@echo "ports-shared-bad: the two-chip bench fails on SRAM accesses to words that the products do not share"
+
 ports-scan-en: ports-reference
 	$(call ports-run,$(PORTS_RTL),+case=scan_en_functional +scan_en_cycles=1,$(PORTS_DIR)/scan_en.log) \
 	  || { grep -m 5 "^ports_tb: MISMATCH" $(PORTS_DIR)/scan_en.log; grep "^ports_tb: case" $(PORTS_DIR)/scan_en.log; exit 1; }
@@ -669,15 +741,17 @@ ports-scan-en: ports-reference
 # SLOT PHASES
 # The cases of design review finding 35 are a CH_EN write landing in each
 # slot phase, channel on and off, an SPI SRAM read and write pending in each,
-# and both around a rephase that moves the grid. The bench times each write
+# and both around a rephase that moves the grid. CTRL.SOFT_RST set and
+# cleared in each slot phase is a case of its own. The bench times each write
 # on the reference's slot counter and fails if a case never hit a phase. The
 # bad cases change a bit of the skew buffer's output register, which every
 # case must see at the ports, and leave out phase 2 or all but one rephase
-# trial of each kind, which the phase count must refuse.
-PORTS_PHASES    := ch_en_phase sram_phase rephase
+# trial of each kind, which the phase count must refuse. All of them run at
+# both depths.
+PORTS_PHASES    := ch_en_phase sram_phase rephase soft_reset_phase
 PORTS_PHASE_BAD := tests/cases/skew_buf_output_bit.sed
 PORTS_SHORT     := ch_en_phase:+phases=2:CH_EN.on.to.off sram_phase:+phases=2:SRAM.read.requested \
-                   rephase:+attempts=1:SRAM.write.across.a.rephase
+                   rephase:+attempts=1:SRAM.write.across.a.rephase soft_reset_phase:+phases=2:soft.reset.set
 
 .PHONY: ports-phases ports-phases-bad
 ports-phases: ports-reference
@@ -706,13 +780,15 @@ ports-phases-bad: ports-reference
 	done
 	@echo "ports-phases-bad: every slot phase case fails on a bit of the skew buffer's output, and with a phase left out"
 
-ports-test: ports-random ports-test-mode ports-bad ports-phases ports-phases-bad
+ports-test: ports-random ports-test-mode ports-bad ports-depth-bad $(if $(filter deep,$(PRODUCT)),ports-shared-bad) \
+            ports-phases ports-phases-bad
 
 # SRAM ACCESSES AGAINST RELEASE 2.0
 # The same bench, with release 2.0 as the reference, also compares every SRAM
 # access by its cycle, address and write data, so that an access made while
-# release 2.0's channel clock was stopped is a difference. The bad case reads
-# in every slot 1, also while the channel is off.
+# release 2.0's channel clock was stopped is a difference. The deep buffer's
+# addresses are compared modulo 512, since its write pointers run to 1023.
+# The bad case reads in every slot 1, also while the channel is off.
 SRAM_REF     := 9c63320
 SRAM_DIR     := $(TEST_BUILD)/ports_sram
 SRAM_CHECK   := tests/ports/sram_access_check.sv
@@ -720,7 +796,7 @@ SRAM_BAD     := tests/cases/skew_buf_read_always.sed
 SRAM_PASS    := ^PASS sram_access_check$$
 
 # $(call sram-run,RTL,PLUSARGS,LOG)
-sram-run = $(call SIM_RUN,ports_tb,$(1) $(SRAM_DIR)/reference.sv $(BENCH_MODELS) tests/ports/ports_tb.sv $(SRAM_CHECK),$(KIT_MODELS)) $(2) > $(3) 2>&1
+sram-run = $(call SIM_RUN,ports_tb,$(TEST_DEFINES) $(1) $(SRAM_DIR)/reference.sv $(BENCH_MODELS) tests/ports/ports_tb.sv $(SRAM_CHECK),$(PORTS_MODELS)) $(2) +words=$(PORTS_WORDS) > $(3) 2>&1
 
 .PHONY: sram-reference sram-access sram-access-bad
 sram-reference:
