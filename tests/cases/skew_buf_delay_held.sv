@@ -4,6 +4,7 @@ module skew_buf
 (
   input  logic        clk,
   input  logic        ram_clk,          // core clock ahead of the channel gate
+  input  logic        sram_clk,         // the macro's own clock
   input  logic        rst_n,
   input  logic        acc_rst_n,
   input  logic        scan_en,
@@ -221,7 +222,7 @@ module skew_buf
 `else
   sram_512x16 u_sram (
 `endif
-    .clk   (ram_clk),
+    .clk   (sram_clk),
     .en    (ram_en),
     .we    (ram_we),
     .addr  (ram_addr),
@@ -233,6 +234,24 @@ module skew_buf
 
   // Both registers sit beside the macro because its output settles 6.3 ns
   // (512 words) or 7.2 ns (1024 words) after the clock at the slow corner.
+`ifdef CARAMEL_DEEP
+  // The 1024-word read leaves no time for the valid gate ahead of the
+  // register, so the word and its flag are registered and the gate follows.
+  logic [11:0] y_word;
+  logic        y_valid;
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y_word <= '0;
+      y_valid <= 1'b0;
+    end else begin
+      y_word <= ram_rdata[11:0];
+      y_valid <= read_ok;
+    end
+  end
+
+  assign y = y_valid ? y_word : 12'd0;
+`else
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       y <= '0;
@@ -240,6 +259,7 @@ module skew_buf
       y <= read_ok ? ram_rdata[11:0] : 12'd0;
     end
   end
+`endif
 
   clk_gate u_access_gate (
     .clk     (clk),

@@ -131,6 +131,7 @@ module skew_buf_compare_tb;
   skew_buf u_new (
     .clk         (channel_clk),
     .ram_clk     (clk),
+    .sram_clk    (clk),
     .rst_n       (rst_n),
     .acc_rst_n   (chip_rst_n),
     .scan_en     (1'b0),

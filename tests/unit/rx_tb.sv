@@ -396,6 +396,7 @@ module rx_tb;
   skew_buf u_skew (
     .clk         (skew_clk),
     .ram_clk     (clk),
+    .sram_clk    (clk),
     .rst_n       (skew_rst_n),
     .acc_rst_n   (chip_rst_n),
     .scan_en     (1'b0),
