@@ -21,7 +21,8 @@ and the grade's layout built from it, the runs named for them pass where
 the table says so. Sign-off itself has not been run on that layout.
 Findings 40 to 42 concern the grade as built, on the same commit and
 layout. Finding 43 concerns the sign-off configuration of release 3.0,
-and its runs (r31, r32) pass.
+and its runs (r31, r32) pass. Findings 44 to 46 concern the deep-buffer
+derivative of release 4.0 on commit fb09a8a and the layout of its run r33.
 
 .. list-table::
    :header-rows: 1
@@ -589,6 +590,151 @@ and its runs (r31, r32) pass.
      - Run r31 (both grades' timing, power and drop checks) and the release
        run r32, whose flat reports read sign-off's setup and hold at 6.66 ns
        at the slow corner to the picosecond
+   * - 44
+     - Deep-buffer derivative: the chip testbench knows only the base
+       product, so no sign-off check that simulates it can pass. On the
+       derivative every one of its twelve runs stops at 1768.3 ns, because
+       INFO reads 0x1283 and the bench accepts 0x0283 alone (``CIC order
+       outside 3 to 5 or wrong channels and revision``). The power and drop
+       checks stop the same way in their workload on the final netlist.
+       With that compare masked in a scratch copy, ten runs pass at
+       6.66 ns and two fail on the base product's widths. Run ``idle``
+       reads SRAM_ADDR back as 0x73FF against 0x71FF, and run ``delays``
+       reads DELAY4, written as 511, back as 0x1FF against 480. The bench
+       clamps its model's delays at 480 and prints no
+       ``FIGURE delay_max_samples``, so the goal
+       ``bench_delay_max_samples`` (at least 960) has no figure. Bench,
+       gatesim, coverage, mutants, power, drop and goals therefore cannot
+       pass in either of the derivative's configurations, and the 8.33 ns
+       power bound has no sign-off figure.
+     - high
+     - The bench reads the depth from ``INFO[15:12]`` at bring-up and
+       takes from it the expected INFO, the delay field's width and
+       clamp (480 or 960), the written-sample limit and the SRAM_ADDR
+       mask. On the derivative the ``delays`` run adds 959 and 960 from
+       reset, a change from 960 to 959, writes of 961 and 1023, and
+       register-port accesses at 512 to 1023, and prints
+       ``FIGURE delay_max_samples``. The base product's runs keep their
+       values.
+     - sign-off ``bench``, ``gatesim``, ``power``, ``ir`` and ``goals``
+       with ``signoff/caramel_rx_deep.toml`` and
+       ``signoff/caramel_rx_deep_150.toml``, and the same checks with the
+       base product's configurations
+   * - 45
+     - Deep-buffer derivative: before the tree the constraints give the
+       SRAM clock pins a latency of -0.8 ns, the base product's lead from
+       the trunk. The derivative's SRAMs lead their read-data registers by
+       1.5 to 1.9 ns once the tree is built (``A_CLK`` 0.72 ns after
+       ``CLK_OUT``, the registers 2.3 to 2.66 ns). At the placement stage of
+       run r33 the 224 read endpoints (``y_word`` and ``acc_rdata`` of every
+       channel) read down to -0.63 ns, 138 ns of the stage's 178 ns of
+       negative slack, and the stage's worst slack is a read
+       (``u_skew[2]/acc_rdata[11]``, -0.626 ns), where the base product's
+       is a capture flop at -0.288 ns. The placement repair gives up on
+       reads that it cannot mend, and the stage's figures hide any real
+       miss of up to 0.63 ns.
+     - low
+     - The SRAM clock pins' latency before the tree follows the product's
+       SRAM clock source, about -1.6 ns for the derivative, from the flow's
+       settings rather than a fixed value in the constraints.
+     - the placement stage of ``make PRODUCT=deep``, with no read endpoint
+       under zero and the worst slack at the capture flops as on the base
+       product; ``make sram-reads`` at the tree stage
+   * - 46
+     - Deep-buffer derivative: the plan (sections SRAM read of the
+       derivative, Floorplan of the derivative, Clock tree of the
+       derivative and RTL freeze) quotes run r33 for the reads, setup,
+       hold, insertion and the router's demand map, and says that the
+       demand map is in the run record. No record of r33 is committed, and
+       neither is the derivative's layout picture, which the build writes
+       into the work tree's documentation folder.
+       The figures that this review starts from can therefore not be
+       traced to a committed record.
+     - low
+     - A record of run r33 with its stage summaries, the demand map and
+       the reports behind the quoted figures, and the layout picture
+       committed with its generator (``make PRODUCT=deep`` writes it).
+     - reading of the run records; the derivative's release run
+
+Findings 44 to 46 come from a review of the deep-buffer derivative on
+commit fb09a8a against the interface specification, the plan's section
+Deep-buffer derivative and the built layout of run r33. We read the RTL
+under ``CARAMEL_DEEP``, timed the layout with sign-off's slack check at
+6.66 ns, and ran sign-off's bench, power and drop checks on the final
+netlist. The power and drop figures below come from a scratch copy of the
+chip testbench that differs from it only where it compares INFO,
+SRAM_ADDR and the delay clamp with the base product's values (finding 44).
+A scratch testbench of one skew buffer under ``CARAMEL_DEEP`` was run
+against a model of the interface rules and was not kept. It made 17,197
+comparisons with 5,634 nonzero outputs, and a copy of the skew buffer whose
+count saturates at 481 fails it with 5,511 mismatches. Nothing was laid
+out again. These cases did not fail:
+
+* The read scheme, slot by slot. The SRAM edge that starts slot 2 takes the
+  datapath read, which ``y_word`` and ``y_valid`` capture at the edge that
+  starts slot 0. That edge takes a pending register-port access, whose
+  read ``acc_rdata`` captures at the edge that starts slot 1, where the
+  datapath write leaves the output alone (finding 37). Both are one-cycle
+  reads on the early SRAM clock. ``y_valid ? y_word : 0`` equals the base
+  product's registered ``y`` at every edge, because the word and its flag
+  load on the same gated edge and reset together.
+* Timing at 6.66 ns. Sign-off's slack check passes all 36 items, func and
+  shift at every corner, with +0.108 ns of setup (the flow's extraction
+  reads +0.018 ns) and +0.115 ns of hold, the SRAM inputs and the read
+  registers at the fast corner among them.
+* The SRAM clock in test mode and scan shift. Its mux and the core
+  clock's mux take ``scan_clk`` from the same ``test_mode`` pin, and in
+  shift the SRAM pins still lead their input registers, which sign-off's
+  shift scenes time. The two muxes can switch apart at a test-mode entry or
+  exit, but no word written then is read, because a chip reset must follow
+  test mode and a buffer reads only words written since.
+* ``CH_EN`` changes with the SRAM clock running. The SRAM's enables come
+  from its input registers, which load on the ungated core clock from the
+  next slot's enable (slot 0), the read flag that the first slot 0 after a
+  disable clears within the five-cycle hold (slot 1), and a pending access
+  (slot 2), as on the base product. A disabled channel therefore gets no
+  datapath access, and its held ``y_valid`` is low. The scratch bench turns
+  the channel off and on at a delay of 960 and reads the SRAM while the
+  channel is off.
+* Mode changes. The rephase, the soft reset with ``clear_next`` and the
+  channel gate are the base product's logic at other widths. With the
+  INFO compare masked, the chip bench's ``workload``, ``resets``,
+  ``channels``, ``coherence``, ``drift``, ``frame_clock``,
+  ``frame_strobe``, ``fullscale``, ``spi_abort`` and ``lane_tracking``
+  runs pass on the derivative at 6.66 ns, and the scratch bench holds a
+  soft reset of 30 cycles at a delay of 960.
+* The delay range. A write of 961 to 1023 is stored as 960, bits above 9
+  are dropped, and a read returns the stored value. The count saturates at
+  961, so a delay of 960 reads its first sample after 961 writes. The
+  scratch bench runs a delay of 960 through three address wraps at 1024,
+  changes it between 960, 959, 0 and 1 in each slot phase, and reads
+  addresses 512 to 1023 through the register port while the channel runs.
+  The base product keeps bits 8 to 0 of a delay (960 becomes 448) and of
+  SRAM_ADDR, as the interface specification says.
+* Power. On the final netlist, sign-off's power check reads 134.01 mW at
+  8.33 ns against 137.6 mW (plan 134.3 mW) and 159.69 mW at 6.66 ns against
+  172.0 mW (plan 160.0 mW). At 8.33 ns the macros take 16.80 mW (plan
+  16.89 mW), the standard cells 37.91 mW (plan 38.2 mW, release 3.0
+  37.98 mW) and the pads 79.30 mW, so the larger core and the SRAM clock
+  buffers cost no more than the plan allowed. Idle standard-cell power is
+  3.890 mW, 10.3% of full load (the ratio of ``make power-ratio``, limit
+  15%).
+* Drop. The static drop reads 1.64% (19.7 mV) at 8.33 ns and 1.71%
+  (20.5 mV) at 6.66 ns, against 3%. The worst point is still the
+  receiver's supply pin. The SRAMs now stand beside the receiver rather
+  than along the west and north edges that the plan's bound assumes, but
+  their pins read at most 6.3 mV on ``VDD`` and 5.2 mV on ``VSS`` at
+  8.33 ns.
+* Insertion. At the final stage the tree reaches its registers 2.309 to
+  2.658 ns after ``CLK_OUT``, under 2.7 ns, and the latest pins are the
+  register-port data registers behind their ``sg13g2_buf_1``. That cell
+  takes 0.14 ns at the slow corner, where the plan gives 0.08 ns. At the
+  tree stage, before routing, the same pins read 2.707 ns, and 2.715 ns
+  after setup repair. The tree stage notes the figure without checking it,
+  so only the final stage meets the limit.
+* Area. The die and pad ring are the base product's. The synthesized
+  netlist has 38,952 cells against the ceiling of 62,000, and the final
+  core is 58.3% full with 50,745 standard cells.
 
 Finding 43 comes from comparing the hand-off's flat reports with sign-off's
 figures after run r30; it was not a review.
