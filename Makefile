@@ -22,6 +22,10 @@ SRAM           := RM_IHPSG13_1P_1024x16_c2_bm_bist
 DESIGN         ?= design_deep.json
 GRADES         := caramel_rx_deep_150 caramel_rx_deep
 PRODUCT_SUFFIX := _deep
+# Its SRAM block and denser logic beside the receiver's empty outline leave
+# the metal fill of the window over the receiver near the 25% minimum, so
+# windows under 27% are filled again more densely (flow/gds_fill.py).
+FILL_WINDOW_TARGET := 27.0
 else
 $(error PRODUCT is base or deep, not $(PRODUCT))
 endif
@@ -224,9 +228,10 @@ $(BUILD_FINAL)/$(TOP).gds: $(BUILD_FINAL)/$(TOP).odb flow/gds_merge.py flow/gds_
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
 	  -rd width=$(DIE_SIZE) -rd height=$(DIE_SIZE) -rd input=$(BUILD_FINAL)/merged.gds -rd output=$(BUILD_FINAL)/sealed.gds \
 	  >> $(BUILD_FINAL)/gds.log 2>&1 || { tail $(BUILD_FINAL)/gds.log; exit 1; }
-	python3 flow/gds_fill.py $(BUILD_FINAL)/sealed.gds $(TOP) $@.new >> $(BUILD_FINAL)/gds.log 2>&1 || { tail $(BUILD_FINAL)/gds.log; exit 1; }
+	FILL_WINDOW_TARGET=$(FILL_WINDOW_TARGET) python3 flow/gds_fill.py $(BUILD_FINAL)/sealed.gds $(TOP) $@.new >> $(BUILD_FINAL)/gds.log 2>&1 \
+	  || { tail $(BUILD_FINAL)/gds.log; exit 1; }
 	mv $@.new $@
-	@grep -h "cells under\|fill shapes" $(BUILD_FINAL)/gds.log
+	@grep -h "cells under\|fill shapes\|window" $(BUILD_FINAL)/gds.log
 
 gds: $(BUILD_FINAL)/$(TOP).gds $(BUILD_FINAL)/layout.png $(BUILD_FINAL)/spares.png
 

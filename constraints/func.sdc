@@ -39,8 +39,10 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 } else {
   set_clock_latency -source 4.8 [get_clocks out_clk]
   # Each SRAM is clocked ahead of the registers at the leaves, and placement times its pins so.
-  # The flow takes the base product's 0.8 ns from the trunk for both products. SRAM_LEAD_NS
-  # gives another lead for a report, such as the deep-buffer derivative's 1.5 ns from its own mux.
+  # The flow takes the base product's 0.8 ns from the trunk for both products. The derivative's
+  # SRAMs lead by 1.6 to 1.9 ns once its tree is built, and SRAM_LEAD_NS=1.6 times its placement
+  # so for a report; placed with that lead, its tree came out over the insertion limit (plan,
+  # section Clock tree of the derivative).
   set sram_lead 0.8
   if {[info exists ::env(SRAM_LEAD_NS)] && $::env(SRAM_LEAD_NS) ne ""} {
     set sram_lead $::env(SRAM_LEAD_NS)

@@ -254,6 +254,156 @@ with multiprocessing.get_context("fork").Pool(workers) as pool:
         totals[name] = (count + len(filled) + len(shaped), drawn_sum + drawn_area, fill_sum + fill_area)
 print(f"metal fill and drawn density: {len(jobs)} strips on {workers} processes, {time.time() - begin:.0f} s")
 
+# WINDOW REPAIR
+# The kit's deck reads each metal's density in windows of 800 um that step by
+# 400 um from the die's lower left corner, with a last row and column flush
+# with the top and right edges, and wants at least 25% in each. Where routing
+# is dense, the passes above leave about half of the free area unfilled,
+# because their rectangles stand on a fixed grid. FILL_WINDOW_TARGET, in
+# percent, names the density under which a window gets a second fill: there
+# the free area that the first passes left, at least 1 um wide, is filled
+# with its own shape. In such a window every fill shape smaller than the
+# first pass's 5 um squares is taken out, and the area between the squares
+# and the wires, at least 1 um wide, is filled again in pieces of at most
+# 5 um that stand 0.45 um apart; a piece that comes within 0.45 um of another
+# is cut back at that place or dropped. The squares stay, so open areas keep
+# their density under the 75% window limit. Only windows under the target
+# are refilled, so the global densities, which must stay under 60%, grow by
+# little. Without the variable no window is refilled.
+WINDOW = 800.0
+WINDOW_STEP = 400.0
+REPAIR_LAYERS = ("Metal2", "Metal3", "Metal4")
+REPAIR_SPACE = 0.45
+REPAIR_PIECE = 5.0
+
+
+def window_boxes():
+    size, step = microns(WINDOW), microns(WINDOW_STEP)
+    def starts(low, high):
+        points = list(range(low, high - size + 1, step))
+        if points[-1] + size < high:
+            points.append(high - size)
+        return points
+    return [db.Box(x, y, x + size, y + size)
+            for x in starts(die.left, die.right) for y in starts(die.bottom, die.top)]
+
+
+def layer_region(layer, datatypes, box=None):
+    region = db.Region()
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.layer == layer and info.datatype in datatypes:
+            shapes = top_cell.begin_shapes_rec(index) if box is None else top_cell.begin_shapes_rec_touching(index, box)
+            region += db.Region(shapes)
+    return region.merged()
+
+
+def dense_pieces(free):
+    """Cut the free area into fill pieces that keep the fill width and spacing."""
+    half = microns(0.5)
+    space = microns(REPAIR_SPACE)
+    pitch = microns(REPAIR_PIECE + REPAIR_SPACE)
+    opened = free.sized(-half).sized(half) & free
+    if opened.is_empty():
+        return []
+    outline = opened.bbox()
+    gaps = db.Region()
+    x = outline.left - outline.left % pitch - space
+    while x < outline.right:
+        gaps.insert(db.Box(x, outline.bottom - space, x + space, outline.top + space))
+        x += pitch
+    y = outline.bottom - outline.bottom % pitch - space
+    while y < outline.top:
+        gaps.insert(db.Box(outline.left - space, y, outline.right + space, y + space))
+        y += pitch
+    pieces = opened - gaps
+    for _ in range(3):
+        pieces = pieces.sized(-half).sized(half) & pieces
+        crowded = pieces.space_check(space).polygons()
+        if crowded.is_empty():
+            break
+        pieces -= crowded.sized(space)
+    pieces = pieces.sized(-half).sized(half) & pieces
+    crowded = pieces.space_check(space).polygons()
+    pieces = pieces - pieces.interacting(crowded)
+    narrow = pieces.width_check(microns(1.0)).polygons()
+    pieces = pieces - pieces.interacting(narrow)
+    kept = []
+    for polygon in pieces.each():
+        points = [(point.x, point.y) for point in polygon.each_point_hull()]
+        if polygon.holes() == 0 and polygon.is_rectilinear() and all(x % GRID == 0 and y % GRID == 0 for x, y in points):
+            kept.append(points)
+    return kept
+
+
+def repair_strip(job):
+    name, layer, clearance, bottom, top_edge, windows = job
+    band = db.Box(die.left, microns(bottom), die.right, microns(top_edge))
+    reach = band.enlarged(microns(clearance + 1.0), microns(clearance + 1.0))
+    drawn = db.Region()
+    for index in drawn_indexes(layer):
+        drawn += db.Region(top_cell.begin_shapes_rec_touching(index, reach))
+    filled = layer_region(layer, (22,), reach)
+    area = inner_metal_area if name in PAD_FILL_LAYERS else metal_area
+    edge = microns(REPAIR_SPACE / 2)
+    free = (area & db.Region(band.enlarged(0, -edge)) & db.Region(windows)) \
+        - drawn.merged().sized(microns(clearance)) - filled.sized(microns(REPAIR_SPACE))
+    return name, layer, dense_pieces(free)
+
+
+target = os.environ.get("FILL_WINDOW_TARGET", "")
+if target:
+    begin = time.time()
+    target = float(target) / 100
+    jobs = []
+    for name, layer, clearance, minimum, passes in METALS:
+        if name not in REPAIR_LAYERS:
+            continue
+        metal = layer_region(layer, (0, 22))
+        low = [box for box in window_boxes() if (metal & db.Region(box)).area() < target * box.area()]
+        for box in low:
+            density = (metal & db.Region(box)).area() / box.area()
+            print(f"{name}: window ({(box.left - die.left) / um:.0f}, {(box.bottom - die.bottom) / um:.0f}) "
+                  f"at {100 * density:.1f}%, under the {100 * target:.1f}% target")
+        if not low:
+            continue
+        shapes = top_cell.shapes(layout.layer(layer, 22))
+        square = microns(LOWER_PASSES[0][0])
+        taken = []
+        for shape in shapes.each():
+            outline = shape.bbox()
+            if (outline.width() < square or outline.height() < square or not shape.is_box()) \
+                    and any(box.contains(outline.p1) and box.contains(outline.p2) for box in low):
+                taken.append(shape)
+        taken_area = sum(db.Region(shape.polygon).area() for shape in taken)
+        for shape in taken:
+            shapes.erase(shape)
+        count, drawn_sum, fill_sum = totals[name]
+        totals[name] = (count - len(taken), drawn_sum, fill_sum - taken_area)
+        print(f"{name}: {len(taken)} fill shapes under the first pass's squares taken out of {len(low)} windows")
+        bottom = die.bottom / um
+        while bottom < die.top / um:
+            top_edge = min(bottom + STRIP, die.top / um)
+            if any(box.bottom < microns(top_edge) and box.top > microns(bottom) for box in low):
+                jobs.append((name, layer, clearance, bottom, top_edge, low))
+            bottom = top_edge
+    with multiprocessing.get_context("fork").Pool(workers) as pool:
+        for name, layer, pieces in pool.imap_unordered(repair_strip, jobs):
+            shapes = top_cell.shapes(layout.layer(layer, 22))
+            for piece in pieces:
+                shapes.insert(db.Polygon([db.Point(*point) for point in piece]))
+            count, drawn_sum, fill_sum = totals[name]
+            added = sum(db.Polygon([db.Point(*point) for point in piece]).area() for piece in pieces)
+            totals[name] = (count + len(pieces), drawn_sum, fill_sum + added)
+    for name, layer, clearance, minimum, passes in METALS:
+        if name not in REPAIR_LAYERS:
+            continue
+        metal = layer_region(layer, (0, 22))
+        lowest = min(((metal & db.Region(box)).area() / box.area(), box) for box in window_boxes())
+        print(f"{name}: lowest window after repair ({(lowest[1].left - die.left) / um:.0f}, "
+              f"{(lowest[1].bottom - die.bottom) / um:.0f}) at {100 * lowest[0]:.1f}%")
+    print(f"window repair: {len(jobs)} strips, {time.time() - begin:.0f} s")
+
 # ACTIVE AND POLY FILL
 begin = time.time()
 feol = {(1, 22): ACTIV_FILL, (5, 22): POLY_FILL}
