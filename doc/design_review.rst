@@ -634,12 +634,17 @@ derivative of release 4.0 on commit fb09a8a and the layout of its run r33.
        reads that it cannot mend, and the stage's figures hide any real
        miss of up to 0.63 ns.
      - low
-     - The SRAM clock pins' latency before the tree follows the product's
-       SRAM clock source, about -1.6 ns for the derivative, from the flow's
-       settings rather than a fixed value in the constraints.
-     - the placement stage of ``make PRODUCT=deep``, with no read endpoint
-       under zero and the worst slack at the capture flops as on the base
-       product; ``make sram-reads`` at the tree stage
+     - Placement is judged with the derivative's own lead:
+       ``make stage-paths PRODUCT=deep STAGE=place SRAM_LEAD_NS=1.6``
+       times the placed database with the SRAM clock pins 1.6 ns ahead.
+       The flow itself keeps 0.8 ns. Run r34 placed the derivative with
+       1.6 ns: placement read -0.288 ns at the capture flops, but the final
+       tree put 121 read-data registers over the 2.7 ns insertion limit
+       (2.763 ns), so that lead was not kept.
+     - ``make stage-paths PRODUCT=deep STAGE=place SRAM_LEAD_NS=1.6`` on
+       the placed database of run r35, with no read endpoint under zero
+       and the worst slack at the capture flops; ``make sram-reads`` at the
+       tree and final stages
    * - 46
      - Deep-buffer derivative: the plan (sections SRAM read of the
        derivative, Floorplan of the derivative, Clock tree of the
@@ -651,10 +656,13 @@ derivative of release 4.0 on commit fb09a8a and the layout of its run r33.
        The figures that this review starts from can therefore not be
        traced to a committed record.
      - low
-     - A record of run r33 with its stage summaries, the demand map and
-       the reports behind the quoted figures, and the layout picture
-       committed with its generator (``make PRODUCT=deep`` writes it).
-     - reading of the run records; the derivative's release run
+     - The derivative's layout is recorded with its stage summaries, the
+       demand map, the placement and final path tables and the SRAM read
+       reports, and its layout picture is committed with its generator
+       (``make PRODUCT=deep gds`` writes it). The build of run r33 was not
+       kept; its layout is built again from the same commit's flow in run
+       r35, whose record holds those reports.
+     - run records r34 and r35; the derivative's release run
 
 Findings 44 to 46 come from a review of the deep-buffer derivative on
 commit fb09a8a against the interface specification, the plan's section

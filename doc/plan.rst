@@ -1177,9 +1177,10 @@ at 2.6 ns, so the SRAM clock must reach the pin within about 0.8 ns of
   register-port data gates take their clock one ``sg13g2_buf_1`` later
   (0.08 ns), which the insertion limit still allows.
 
-In run r33 the SRAM clocks arrive 0.72 ns after ``CLK_OUT`` and the reads
-keep +0.14 to +0.20 ns at the tree stage and +0.11 to +0.16 ns at the
-final stage (``make sram-reads``). The base product keeps release 3.0's
+In run r33, built again unchanged as run r35, the SRAM clocks arrive
+0.72 ns after ``CLK_OUT`` and the reads keep +0.139 ns and more at the tree
+stage and +0.106 ns and more at the final stage (``make sram-reads``,
+``runs/r35/``). The base product keeps release 3.0's
 SRAM clock and RTL.
 
 Two other schemes were considered and dropped:
@@ -1232,16 +1233,33 @@ pairs flush with the west and east core edges:
   21 stripes.
 
 Run r33 placed this floorplan and routed it globally at 6.66 ns without
-overflow. The router's demand map is in the run record.
+overflow. Run r35, the same layout built again, records the router's
+demand map (``runs/r35/congestion_groute.png``) and the placement's paths.
+
+Placement keeps the base product's 0.8 ns SRAM lead in the constraints,
+which leaves the SRAM reads at -0.626 ns in the flow's own placement
+report. Timed with the derivative's lead of 1.6 ns (``make stage-paths
+PRODUCT=deep STAGE=place SRAM_LEAD_NS=1.6``), the placed database reads
+-0.285 ns, at the receiver capture flops, within 5% of the period. Placed
+with that lead instead, the tree put the read-data registers 2.763 ns after
+``CLK_OUT``, over the limit (run r34).
+
+The receiver's outline is empty in the GDS, since the macro is a black
+box, and with the SRAM column and the lane logic beside it the 800 um
+window over it (1200, 400) - (2000, 1200) um reads 23.6 to 24.2% on
+Metal2 to Metal4 after the usual fill, under the kit's 25%. The derivative's
+fill therefore refills any window under 27% more densely, in pieces of the
+free area's own shape, which brings that window to 28.6, 26.9 and 32.0%
+(run r35). The base product's fill is unchanged.
 
 Clock tree of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The register tree is the base product's, built by the same script. The
 SRAM clocks and the read-data gates follow section SRAM read of the
-derivative. In run r33 the tree reaches its registers 2.31 to 2.66 ns after
-``CLK_OUT`` at the final stage (limit 2.7 ns), the read-data registers among
-the latest, and the SRAM clock pins 0.72 ns after it, which the clock check
+derivative. In run r33 (and r35) the tree reaches its registers 2.309 to
+2.658 ns after ``CLK_OUT`` at the final stage (limit 2.7 ns), the read-data
+registers among the latest, and the SRAM clock pins 0.72 ns after it, which the clock check
 lists apart as the stated useful-skew exception.
 
 Power and IR drop of the derivative

@@ -122,6 +122,9 @@ step unit-test 10 "$MAKE" -k unit-test
 step unit-test-deep 10 "$MAKE" -k unit-test PRODUCT=deep
 step latency 5 "$MAKE" latency
 step bench-150 10 "$MAKE" bench-150-test
+# The base product's bench against the logs of release 3.0's bench, at both
+# grades, and a changed log that must fail the comparison.
+step bench-base 25 "$MAKE" bench-base-test
 step sram-access 10 "$MAKE" sram-access sram-access-bad
 step survivors 5 "$MAKE" survivors
 step xcheck 10 "$MAKE" xcheck
