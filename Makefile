@@ -1179,7 +1179,9 @@ swapped-views:
 # whose setup check then captures on the next out_clk edge. It runs first, so
 # that the check is seen to fail whatever the layout gives. The placed database
 # is judged on the edges alone, and the final one, once it exists, on the
-# edges and the 1.5 ns window at both corners.
+# edges and the 1.5 ns window at both corners. A run that names CONFIG, as
+# sign-off's steps do, fails without the final database; one that does not,
+# as CI's flow through placement, notes it and judges the placed one.
 .PHONY: bus-edges
 bus-edges: PNR_THREADS = 4
 ci-flow: bus-edges
@@ -1205,7 +1207,7 @@ bus-edges:
 	  $(call bus-edges-run,final_$(corner),$(corner),$(FINAL)/$(TOP).odb,$(FINAL)/$(corner).spef,$(FUNC_SDC)) \
 	  || failed=1; grep "^bus-edges:" $(BUS_DIR)/final_$(corner).log || { tail -5 $(BUS_DIR)/final_$(corner).log; failed=1; };) \
 	  test $$failed = 0; \
-	elif test "$(CONFIG)" = "$(TOP)"; then echo "bus-edges: no final database, $(FINAL)/$(TOP).odb is not checked"; \
+	elif test "$(origin CONFIG)" = file; then echo "bus-edges: no final database, $(FINAL)/$(TOP).odb is not checked"; \
 	else echo "bus-edges: FAIL, no final database $(FINAL)/$(TOP).odb"; exit 1; fi
 	@echo "bus-edges: PASS on the placed database and any final one, and the constraints without the bus multicycles fail"
 
