@@ -1,4 +1,5 @@
 name,figure,value
+caramel_rx,bench_delay_max_samples,480
 caramel_rx,bench_out_mbps,1280
 caramel_rx,cell_area_um2,924890
 caramel_rx,core_area_um2,2.65187e+06
@@ -14,6 +15,7 @@ caramel_rx,setup_slack_ns,0.454426
 caramel_rx,synth_cells,38832
 caramel_rx,timed_endpoints,40743
 caramel_rx,wire_length_um,2.65389e+06
+caramel_rx_150,bench_delay_max_samples,480
 caramel_rx_150,bench_out_mbps,1601
 caramel_rx_150,cell_area_um2,924890
 caramel_rx_150,core_area_um2,2.65187e+06
