@@ -328,10 +328,24 @@ def dense_pieces(free):
     pieces = pieces - pieces.interacting(crowded)
     narrow = pieces.width_check(microns(1.0)).polygons()
     pieces = pieces - pieces.interacting(narrow)
+    # Two parts that touch only at a corner pass both checks above, which
+    # take touching shapes as one, but the kit's deck reads them as fill
+    # under 1 um wide and under 0.42 um apart. Every piece is therefore grown
+    # by half the kit's fill spacing, and pieces whose grown shapes meet are
+    # dropped, as is a piece that meets itself at a vertex.
+    polygons = list(pieces.merged(True, 0).each())
+    single = db.Region()
+    single.merged_semantics = False
+    for polygon in polygons:
+        single.insert(polygon)
+    grown = db.Region([polygon.sized(microns(0.21)) for polygon in polygons]).merged()
+    too_close = single.interacting(grown.interacting(single, 2))
+    dropped = set(tuple((point.x, point.y) for point in polygon.each_point_hull()) for polygon in too_close.each())
     kept = []
-    for polygon in pieces.each():
+    for polygon in polygons:
         points = [(point.x, point.y) for point in polygon.each_point_hull()]
-        if polygon.holes() == 0 and polygon.is_rectilinear() and all(x % GRID == 0 and y % GRID == 0 for x, y in points):
+        if polygon.holes() == 0 and polygon.is_rectilinear() and len(set(points)) == len(points) \
+                and tuple(points) not in dropped and all(x % GRID == 0 and y % GRID == 0 for x, y in points):
             kept.append(points)
     return kept
 
