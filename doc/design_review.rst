@@ -22,7 +22,9 @@ the table says so. Sign-off itself has not been run on that layout.
 Findings 40 to 42 concern the grade as built, on the same commit and
 layout. Finding 43 concerns the sign-off configuration of release 3.0,
 and its runs (r31, r32) pass. Findings 44 to 46 concern the deep-buffer
-derivative of release 4.0 on commit fb09a8a and the layout of its run r33.
+derivative of release 4.0 on commit fb09a8a and the layout of its run r33;
+the runs named for them pass on the same layout built again (run r35)
+and in the release run r36.
 
 .. list-table::
    :header-rows: 1

@@ -288,11 +288,51 @@ on.
      - 0 / 0
      - 924,890
      - ``fe94bd4``
+   * - r33 (the derivative's first layout, 6.66 ns)
+     - final, GDS; sign-off slack and a drc trial
+     - +0.018 (flow) / +0.823 (flow); sign-off +0.108
+     - 0
+     - +0.357 / +0.115 (flow)
+     - 0
+     - 0 / density under 25% in one window on Metal2 to Metal4
+     - 930,998
+     - ``df006a4``
+   * - r34 (the derivative placed with a 1.6 ns SRAM lead, 6.66 ns)
+     - final, GDS; sign-off slack
+     - -0.001 (flow) / +0.824 (flow); sign-off +0.075
+     - 0.001 (flow)
+     - +0.360 / +0.116 (flow)
+     - 0
+     - 0 / not run
+     - 936,258
+     - ``3d98933`` with the changes in its record
+   * - r35 (the derivative's layout with the window refill, 6.66 ns)
+     - final, GDS, both sign-off runs
+     - +0.108 / +0.799 (120 MHz: +0.251 / +0.799)
+     - 0
+     - +0.355 / +0.115
+     - 0
+     - 0 / 0
+     - 930,998
+     - layout at ``43d550c``, sign-off at ``867813d``
+   * - r36 (release 4.0, both products, 6.66 ns)
+     - final, GDS, all four sign-off runs
+     - base as r32; derivative as r35
+     - 0
+     - base as r32; derivative as r35
+     - 0
+     - 0 / 0 (the kit's extra rules: 2 on the derivative's GDS)
+     - 924,890 and 930,998
+     - ``bc0c6fe``
 
 ``signoff.csv`` holds the main figures of release 3.0's layout at both
 grades (``caramel_rx_150`` and ``caramel_rx``), recorded in run r29, with the
 slack and power figures recorded again in run r31 on the kit's cell Liberty,
-before the release run r32 (earlier releases' stay in their commits). It is
+before the release run r32 (earlier releases' stay in their commits), and
+from release 4.0 the derivative's at both grades (``caramel_rx_deep_150``
+and ``caramel_rx_deep``), recorded in run r35, with the base product's
+``bench_delay_max_samples`` (480), which its bench prints since release 4.0
+and a first release run at ``d4b88bc`` measured. It is
 written by ``signoff run signoff/<configuration>.toml --record``, and later
 full runs are compared with it.
 
@@ -316,3 +356,8 @@ r29 on the table gives the 150 MHz grade's figures; the 120 MHz grade's, on
 the same layout, are in each run's record. r29 and r30 were signed off with
 the flow platform's cell Liberty (revision 0.1.3), as were all runs before
 them; r31 and r32 with the kit's (revision 0.1.4), which the flow reads.
+
+r33 has no record file of its own: its build was not kept, and r35 built
+the same layout again from the same flow, with the window refill added
+after it, and records it. r34's record also gives a trial with a placement
+density of 0.50 that has no row here.

@@ -1,5 +1,5 @@
 Run r34: the derivative placed with its own SRAM lead, and the fill window over the receiver
-==========================================================================================
+============================================================================================
 
 Two questions on the deep-buffer derivative's layout of run r33 (commit
 ``df006a4``): whether placement should time the SRAM clock pins with the
