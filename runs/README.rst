@@ -315,7 +315,7 @@ on.
      - 0 / 0
      - 930,998
      - layout at ``43d550c``, sign-off at ``867813d``
-   * - r36 (release 4.0, both products, 6.66 ns)
+   * - r36 (first release run of 4.0, both products, 6.66 ns)
      - final, GDS, all four sign-off runs
      - base as r32; derivative as r35
      - 0
@@ -324,6 +324,15 @@ on.
      - 0 / 0 (the kit's extra rules: 2 on the derivative's GDS)
      - 924,890 and 930,998
      - ``bc0c6fe``
+   * - r37 (release 4.0, both products, 6.66 ns)
+     - final, GDS, all four sign-off runs
+     - base as r32; derivative as r35
+     - 0
+     - base as r32; derivative as r35
+     - 0
+     - 0 / 0 (the kit's extra rules: 0 on both GDS files)
+     - 924,890 and 930,998
+     - ``10b66a6``
 
 ``signoff.csv`` holds the main figures of release 3.0's layout at both
 grades (``caramel_rx_150`` and ``caramel_rx``), recorded in run r29, with the

@@ -1,7 +1,8 @@
-Run r36: release 4.0
-====================
+Run r36: first release run of release 4.0
+==========================================
 
-Release 4.0 is commit ``bc0c6fe``: the base product, whose layout is
+Run r36 is the first release run of release 4.0, at commit ``bc0c6fe``
+(the release itself is ``10b66a6``, run r37): the base product, whose layout is
 release 3.0's, and the deep-buffer derivative of run r35, each laid out at
 6.66 ns and signed off at 6.66 ns and 8.33 ns. The release run is ``make
 signoff SIGNOFF_FLAGS=--release`` and then ``make handoff`` on a clean clone
