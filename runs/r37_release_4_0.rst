@@ -54,5 +54,6 @@ Extra checks on the release GDS files
        inputs, none over; 15.3 min
 
 The bad cases of the project's checks in the chain failed as they should,
-as in r36. CI passed on ``bc0c6fe`` (run record r36); ``10b66a6`` changes
-no file that CI runs apart from the fill script, which CI does not reach.
+as in r36. CI (``.ci/run``, clean clone, empty home folder) passed 25 of
+25 steps in 18 min 54 s on ``5267945``, which adds only records and
+README text to ``10b66a6``.
