@@ -166,19 +166,39 @@ Port budgets
    * - ``frame_clk``, ``rst_n``
      - ``func``
      - none
-     - 8.33 ns maximum delay, no hold check
+     - one core period (8.33 ns) maximum delay, no hold check
    * - ``pll_lock``
      - ``func``
      - none
-     - 8.33 ns maximum delay
+     - one core period (8.33 ns) maximum delay
    * - ``scan_in``
      - ``func``
      - none
-     - 8.33 ns maximum delay, no hold check
-   * - every port that is not a clock or held
+     - 40 ns (one scan period) maximum delay, no hold check
+   * - ``scan_in``
      - ``shift``
      - ``scan_clk`` rising
-     - 20 ns max, 0 ns min each way
+     - input delay 20 ns max, 0 ns min
+   * - ``out_data``
+     - ``shift``
+     - ``scan_clk`` rising
+     - output delay 20 ns max, 0 ns min
+   * - ``frame_clk``
+     - ``shift``
+     - none
+     - one core period (8.33 ns) maximum delay, no hold check
+   * - ``pll_lock``
+     - ``shift``
+     - none
+     - one core period (8.33 ns) maximum delay
+   * - ``spi_mosi``
+     - ``shift``
+     - none
+     - 40 ns (one scan period) maximum delay, no hold check
+   * - ``out_clk``, ``out_strobe``
+     - ``shift``
+     - none
+     - 40 ns (one scan period) maximum delay
 
 The bus window is the plan's 1.5 ns either side of the forwarded edge. Data and
 strobe are launched by the ``core_clk`` edge that raises ``out_clk``, so both
@@ -189,6 +209,10 @@ host's 13 ns setup and 2 ns hold. ``pll_lock`` is a status bit that the probe
 reads without a clock. It gets a bound in place of an output delay, so that its
 pad path is still timed. The scan inputs reach the first flop of each chain, which
 takes its functional input in this mode, so they get a bound as well.
+In ``shift`` the tester drives ``scan_in`` and strobes ``out_data`` at half
+the scan period. It holds every other input still and strobes no other
+output, so the rest get a bound only where a path still runs, and
+``spi_cs_n`` and ``spi_miso`` get none.
 
 Exceptions
 ----------
@@ -208,12 +232,17 @@ Every exception is commented in the SDC. We list here why each is true.
 * ``frame_clk`` and ``rst_n`` are asynchronous. Each is bounded to one core
   period, with no hold check, into its two-flop synchroniser.
 * The output bus multicycles (0 for setup, -1 for hold, counted at the launch)
-  place both checks on the ``out_clk`` edge that the data leave with. This holds
-  because ``out_framer`` writes ``bus_data`` and ``bus_strobe`` only when
-  ``raise`` is set, which is when ``bus_clk`` goes from 0 to 1. The proof is this
-  structure of the RTL, and every testbench run asserts at the pins that
-  ``out_data`` and ``out_strobe`` change only at a core edge where ``out_clk``
-  rises.
+  place both checks on the ``out_clk`` edge that the data leave with. They hold
+  for the data launched by ``raise``: ``out_framer`` loads ``bus_data`` and
+  ``bus_strobe`` only when ``raise`` is set, which is when ``bus_clk`` goes
+  from 0 to 1. The one other change is the framer's asynchronous reset, which
+  clears ``bus_data``, ``bus_strobe`` and ``bus_clk`` together at any core
+  edge and is a reset path, not a bus transfer. The proof is this structure
+  of the RTL. Every testbench run asserts at the pins that ``out_data`` and
+  ``out_strobe`` change only at a core edge where ``out_clk`` rises, except
+  in chip reset and in the cycles where a write that sets ``CTRL.SOFT_RST``
+  or disables every channel takes effect. A change there must leave
+  ``out_data``, ``out_strobe`` and ``out_clk`` all low.
 * The CS_N multicycles (2 for recovery, 1 for removal, at the falling-edge SPI
   flops) rest on SPI mode 0. SCLK is low while CS_N is high, so the first edge
   after CS_N falls is a rising one. This is a rule for the host, and the

@@ -186,9 +186,13 @@ cycle in which the word aligner first holds the whole frame word. A boundary
 found after a loss of word alignment leaves the grid alone. With the ADC's
 timing unchanged, every later setting skips 0 cycles. Because the ADC's
 frame word fixes the grid, chips on one ADC clock write every ADC sample at
-the same grid position whatever their reset times, and so mix and resample
-it at the same instant. All datapath state is zero when the grid is set, so
-the skip changes no output.
+the same grid position whatever their reset times, and so mix it at the
+same instant. Chips reset at different times decimate on periods a whole
+number of instants apart, so their outputs of one instant agree only to
+within the cubic interpolation's own error, which grows toward the band
+edge: about 12% of the amplitude for a baseband tone at a quarter of the
+output rate (11.6% from the Farrow formulas below). All datapath state is
+zero when the grid is set, so the skip changes no output.
 
 * Slot ``u mod 3``: slot 0 writes the new sample of every channel into its
   skew buffer, slot 1 reads the delayed sample, slot 2 serves SPI access to
@@ -212,19 +216,23 @@ range of a ``w``-bit two's complement number.
 
 Skew buffer
    ``skew_buf`` of channel ``c`` writes ``x[n]`` at address ``A(n)``
-   (``A`` advances by one per enabled instant, modulo the buffer depth of 512
-   words, or 1,024 on the deep-buffer derivative) and reads address
-   ``A(n) - d`` in slot 1, so that ``y[n] = x[n - d]`` with ``d`` the
-   channel's delay. The stored word is ``x`` sign-extended to 16 bits; the
-   datapath reads bits 11 to 0. A channel's lane receiver stops with its clock,
+   (modulo the buffer depth of 512 words, or 1,024 on the deep-buffer
+   derivative) and reads address ``A(n) - d`` in slot 1, so that
+   ``y[n] = x[n - d]`` with ``d`` the channel's delay. ``A`` is 0 after a
+   chip or soft reset. It holds while the channel is disabled and advances at
+   every slot 0 while the channel is enabled. A grid skip that passes over a
+   slot 0 leaves ``A`` one behind the count of enabled instants. The stored
+   word is ``x`` sign-extended to 16 bits; the datapath reads bits 11 to 0.
+   A channel's lane receiver stops with its clock,
    so an enabled channel first acquires its lane again and is matched to the
    frame lane. Until then, at most five tracking windows and 24 cycles after
    the enable (344 cycles at the reset ``TRACK``), it writes zero samples,
-   which count as written. ``y[n]`` is zero until the channel has written
-   ``d + 1`` samples since the last chip or soft reset, the last change of its
-   delay or the last time it was enabled (the count saturates at 481, or 961 on
-   the deep-buffer derivative). While a
-   channel is disabled, ``y[n]`` is zero and nothing is written. The delay
+   which count as written. While word alignment is lost, every enabled
+   channel writes zero samples, which count as written. ``y[n]`` is zero
+   until the channel has written ``d + 1`` samples since the last chip or
+   soft reset, the last change of its delay or the last time it was enabled
+   (the count saturates at 481, or 961 on the deep-buffer derivative). While
+   a channel is disabled, ``y[n]`` is zero and nothing is written. The delay
    register is sampled at every slot 0: a delay written in the cycle of a slot
    0 takes effect at the next one.
 
@@ -280,11 +288,19 @@ DPLL
      or ``|e| >= 2**30``): ``theta(tp+4) = theta(tp+3) + F(tp+3) - e``, ``F``
      unchanged; the loop then tracks.
 
+   After a chip or soft reset the loop sees no edge before the reset's cycle
+   3 (section Resets): a rise before core edge 1, or a frame clock that is
+   already high when the reset ends, is not an edge, and the next rise
+   acquires.
+
    ``KP`` and ``KI`` are ``DPLL_GAIN`` fields. The frame clock is missing when
    256 cycles pass without an edge; ``F`` then holds and the next edge
    acquires. ``pll_lock`` rises after eight consecutive tracking edges with
    ``|e| < 2**27`` and falls after four consecutive edges with
    ``|e| >= 2**28``, on a missing frame clock, and at any reset.
+   ``pll_lock`` changes at edge ``tp + 4`` of the edge that decides it. On a
+   missing frame clock it falls, and ``FRAME_MISSING`` is set, at edge
+   ``s + 257`` after an edge seen in cycle ``s``.
 
    From the pad edge to the updated phase register is at most five cycles,
    within the nine that the requirements allow. "Without contention" means
@@ -294,9 +310,11 @@ Output instants
    ``q(t) = theta(t)[31:30]``. A register ``nq`` holds the next quarter
    expected (``nq = 1`` at reset, and ``q + 1`` of the phase loaded by an
    acquisition). Cycle ``t`` is an output instant (a tick) when
-   ``(q(t) - nq) mod 4`` is 0 or 1; ``nq`` then becomes ``q(t) + 1``. A tick
-   at an acquisition cycle counts like any other. With
-   ``rem = theta(t)[29:0]`` when ``q(t) = nq`` and 0 otherwise:
+   ``(q(t) - nq) mod 4`` is 0 or 1; ``nq`` then becomes ``q(t) + 1``. An
+   acquisition loads ``nq`` from the loaded phase at edge ``tp + 4``, so
+   cycle ``tp + 4`` is never a tick. A tick in cycle ``tp + 3``, the update's
+   cycle, uses ``theta(tp + 3)``. With ``rem = theta(t)[29:0]`` when
+   ``q(t) = nq`` and 0 otherwise:
 
    ``sub = min(65535, (rem * 96) >> 16)`` and
    ``mu = min(65535, ((s(u) * 65536 - sub) * 2731) >> 16)``, with ``u`` the
@@ -324,22 +342,32 @@ bits ``263 - 24w`` down to ``240 - 24w``.
 
 * ``header = {seq[3:0], lock, 3'b101}``: ``seq`` counts frames sent since the
   datapath left reset (modulo 16), ``lock`` is ``pll_lock`` at the tick.
-* Words change on the ``core_clk`` edge that raises ``out_clk``; the receiver
-  samples on the falling edge of ``out_clk``. ``out_strobe`` is high with
-  word 0 only, or with words 0 to 10 while ``CTRL.FRAME_STROBE`` is set
-  (revision 2), so that a receiver can take it as frame-valid. Between
-  frames ``out_data`` and ``out_strobe`` are low. Note that a frame can
+* Words change on the ``core_clk`` edge that raises ``out_clk``, or are
+  cleared by the framer's reset (below); the receiver samples on the falling
+  edge of ``out_clk``. ``out_strobe`` is high with word 0 only, or with words
+  0 to 10 while ``CTRL.FRAME_STROBE`` is set (revision 2), so that a receiver
+  can take it as frame-valid. Between frames ``out_data`` and ``out_strobe``
+  are low. Note that a frame can
   follow word 10 of the one before with no idle word, which happens often
   whenever the frame clock runs faster than nominal.
-* Word 0 of a tick's frame appears within 40 cycles of the tick. A tick that
-  comes while the previous frame is still waiting for the bus is dropped and
-  sets ``STATUS.OVERRUN``. At any steady frame clock up to 8% fast none is
-  dropped; for a few frame periods after a step in frequency, while the loop
-  settles, one tick a period can be.
+* The framer's reset (every channel off, a soft reset, the chip reset) clears
+  ``out_data``, ``out_strobe`` and ``out_clk`` at once, at any core edge, and
+  cuts a frame in flight. A receiver drops a frame of fewer than 11 words and
+  starts counting again at the next strobe.
+* Word 0 of a tick's frame appears within 40 cycles of the tick. A tick is
+  dropped, and sets ``STATUS.OVERRUN``, when it comes after the tick of the
+  frame that waits and at least two cycles before that frame's word 0 appears
+  on ``out_data``. At any steady frame clock up to 8% fast none is dropped. At
+  the reset gains, after a step within 8%, one tick a period can be dropped
+  for up to about ten frame periods while the loop settles.
 * While every channel is disabled, the demodulator, resampler datapath and
   framer are held in reset and their clocks stop: no frames are sent, and
-  ``out_clk`` stays low. They start again from zero state, with ``seq`` at 0,
-  when a channel is enabled. The DPLL keeps tracking throughout.
+  ``out_clk`` stays low, as it does while the datapath is in soft reset. They
+  start again from zero state, with ``seq`` at 0, when a channel is enabled.
+  The first frame after a restart carries the first output instant in or
+  after the cycle in which ``CH_EN`` first holds an enabled channel, or, after
+  a soft reset, the first instant after the release. The DPLL keeps tracking
+  while every channel is disabled.
 
 At the 120 MHz grade's nominal frame clock the bus carries 4 frames of 256
 payload bits every 800 ns, 1,280 Mb/s.
@@ -365,11 +393,13 @@ falling edge), 32 bits a frame, MSB first:
      - write data on MOSI, read data on MISO
 
 The read request crosses to the core clock during the turnaround byte, and
-the register's value at that moment is returned. A write is done in the core
-domain within six core cycles of the 32nd rising edge. A frame that ends
+the register's value at that moment is returned. A write is done at the
+third or fourth core edge after the 32nd rising SCLK edge, and the register
+holds the new value in the cycle that this edge starts. A frame that ends
 (``spi_cs_n`` rising) before its 32nd rising edge does nothing. ``spi_miso``
-is low outside the data phase of a read. Frames must be separated by at least
-one SCLK period with ``spi_cs_n`` high.
+is low outside the data phase of a read, and keeps bit 0 from the last
+falling SCLK edge until ``spi_cs_n`` rises. Frames must be separated by at
+least one SCLK period with ``spi_cs_n`` high.
 
 Registers
 ---------
@@ -419,7 +449,8 @@ bits read as zero.
      - LANE_STATUS
      - R
      - 0x0000
-     - [8:0] lane tracking settled, lane 8 is the frame lane
+     - [8:0] lane tracking settled, lane 8 is the frame lane; a disabled
+       lane reads 0
    * - 0x06
      - NCO_MULT
      - RW
@@ -466,7 +497,8 @@ bits read as zero.
      - SRAM_CMD
      - RW
      - 0x0000
-     - write 1 to read, 2 to write; reads [0] busy
+     - bits [1:0] decide: 1 reads, 2 writes, 0 and 3 start nothing; bits 15
+       to 2 are ignored; reads [0] busy
    * - 0x0F
      - SRAM_RDATA
      - R
@@ -490,12 +522,12 @@ Where requests meet
 
 * SPI access to an SRAM against the datapath: SPI accesses use slot 2 alone
   and never collide with the datapath's write (slot 0) or read (slot 1). A
-  command is done at the first slot 2 that is at least two cycles after the
-  write of ``SRAM_CMD``; ``SRAM_BUSY`` is high until then. A write to an
-  address that the datapath reads later is read by the datapath.
-* SPI write to a register that the datapath is reading: the register changes
-  in the cycle after the write is done, and each unit samples it where this
-  note says (delays at slot 0, ``NCO_MULT`` per instant, ``CIC_SHIFT`` per
+  command is done at the first slot 2 at least two cycles after the first
+  cycle in which ``SRAM_CMD`` holds it; ``SRAM_BUSY`` is high until then. A
+  write to an address that the datapath reads later is read by the datapath.
+* SPI write to a register that the datapath is reading: the register takes
+  the new value when the write is done (section SPI register port), and each
+  unit samples it where this note says (delays at slot 0, ``NCO_MULT`` per instant, ``CIC_SHIFT`` per
   decimated sample in the cycle with ``u = 24(k + 1)`` for ``z[k]``, ``DPLL_GAIN`` in the
   cycle a frame-clock edge is seen). The order of an SPI
   write against a datapath sample in the same cycle is therefore fixed: the
@@ -507,7 +539,9 @@ Where requests meet
   that its skew buffer sees the disable at a slot 0), and while an access to
   its SRAM is pending. Its SRAM access path is outside the soft reset.
 * Frame-clock edge during a phase update: an edge is processed in full before
-  the next is seen; a tick in the cycle of an update uses the phase before it.
+  the next is seen. An edge that would be seen in cycle ``tp + 2`` or
+  ``tp + 3`` of the edge before it is seen in cycle ``tp + 4``, on the updated
+  phase. Section Output instants gives the tick in the update's cycle.
 * A second ``SRAM_CMD`` while busy is ignored.
 
 Revision 2
@@ -545,12 +579,10 @@ and can check the header's ``3'b101`` in each word 0.
 The framer loads a new bus word every second core cycle and takes that
 word's strobe from FRAME_STROBE as it stands at the load. A write of the bit
 during a frame therefore shows from the first word loaded after the write is
-done in the core domain, and the words loaded before keep the old setting.
-Every write is done within six core cycles of the 32nd SCLK rising edge. The
-write crosses through a two-flop synchroniser and is done on the third or
-fourth core clock edge after that SCLK edge, so a word loaded within two
-cycles of the edge keeps the old setting and one loaded five or more cycles
-after it shows the new one.
+done (section SPI register port), and the words loaded before keep the old
+setting: a word loaded at the third core edge after the 32nd rising SCLK edge
+or earlier keeps the old setting, and one loaded at the fifth or later shows
+the new one.
 That frame switches at one word boundary, for example strobe on word 0 and
 then on words k to 10 after setting the bit, and every later frame is wholly
 in the new setting. Since the write cannot be timed against the bus, the bit
@@ -610,9 +642,14 @@ Resets
      - the SPI shift logic and bit counter
      - the core, the write toggle and held write data
 
+The datapath and the DPLL are in soft reset from the cycle after the first
+cycle in which ``CTRL.SOFT_RST`` holds 1. When a write clears the bit, the
+cycle after the first cycle in which it holds 0 is their cycle 0: reset
+values in it, first change at its end.
+
 The SPI shift logic is reset while ``spi_cs_n`` is high or the core is in
 chip reset. The chip reset ends at ``t = 0``; an SPI frame whose
-``spi_cs_n`` falls in the core cycle after that is accepted. No frame is
+``spi_cs_n`` falls in cycle 0 or later is accepted. No frame is
 accepted while the core is in chip reset, no frame is sent on the output bus
 while the datapath is in soft reset, and ADC data are ignored while the
 datapath is in reset.

@@ -107,8 +107,12 @@ at the first word boundary found after the frame lane acquires, the slot and
 decimation counters skip zero to two cycles, so that the instant that takes
 that word starts three cycles after the word is complete. A chip released from
 reset a cycle later therefore writes every sample at the same grid position
-and time. Before this rule a reset one cycle later moved the output phase by
-15 degrees at 5 MHz. The skip happens while all datapath state is still zero,
+and time, and mixes it with the same carrier phase. Its decimation periods
+still follow its reset time, a whole number of instants from the other
+chip's, so the outputs of one instant agree only to within the cubic
+interpolation's own error (Caramel-RX interface specification, section
+Reference timeline). Before this rule a reset one cycle later moved the
+output phase by 15 degrees at 5 MHz. The skip happens while all datapath state is still zero,
 and a boundary found after a loss of word alignment keeps the grid.
 
 The carrier is limited to whole multiples of the 1.25 MHz frame clock
