@@ -397,9 +397,9 @@ the register's value at that moment is returned. A write is done at the
 third or fourth core edge after the 32nd rising SCLK edge, and the register
 holds the new value in the cycle that this edge starts. A frame that ends
 (``spi_cs_n`` rising) before its 32nd rising edge does nothing. ``spi_miso``
-is low outside the data phase of a read, and keeps bit 0 from the last
-falling SCLK edge until ``spi_cs_n`` rises. Frames must be separated by at
-least one SCLK period with ``spi_cs_n`` high.
+is low outside the data phase of a read, which ends at the 32nd falling SCLK
+edge. Frames must be separated by at least one SCLK period with ``spi_cs_n``
+high.
 
 Registers
 ---------
